@@ -1,0 +1,563 @@
+zrop interface
+==============
+
+zrop takes quads in API order from the raster engine, receives their shaded
+depth and stencil data from the shader out of order, tests them against a
+tile cache of depth and stencil values in API order, and sends a pass mask
+for each quad to the color stage. This page gives everything that is seen at
+the ports and in the registers. A testbench written from it alone must be
+able to predict every output.
+
+All ports are synchronous to ``clk`` except the AXI4-Lite port, which is
+synchronous to ``axi_clk`` (``clk`` divided by two inside zrop). Every input
+is registered at its pin on the first rising edge, and every output comes
+from a register. A transfer on a valid/ready pair takes place on a rising
+edge at which both are high.
+
+Quads and samples
+-----------------
+
+A quad is 2 by 2 pixels with one sample each. Its position is given as
+quad coordinates ``qx`` and ``qy`` (12 bits each, pixel x divided by two).
+Samples are numbered 0 (top left), 1 (top right), 2 (bottom left) and 3
+(bottom right). Sample ``i`` uses bits ``[32*i+31:32*i]`` of a depth field,
+bits ``[8*i+7:8*i]`` of a stencil field and bit ``i`` of a mask.
+
+A tile-cache line covers 4 by 4 pixels, that is 2 by 2 quads. Its line
+address is ``{ly, lx}`` with ``lx = qx[11:1]`` and ``ly = qy[11:1]``
+(22 bits). The quad index inside the line is ``{qy[0], qx[0]}``.
+
+Banks
+-----
+
+The tile cache has ``NUM_BANKS`` banks, 4 in this implementation. Each bank
+holds 32 direct-mapped lines. The bank and the set of a line are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_BANKS
+     - bank
+     - set
+   * - 4
+     - ``lx[1:0] ^ ly[1:0]``
+     - ``{ly[1:0], lx[4:2]}``
+   * - 3
+     - ``(lx[2:0] + ly[2:0]) mod 3``
+     - ``{ly[1:0], lx[4:2]}``
+   * - 2
+     - ``lx[0] ^ ly[0]``
+     - ``{ly[1:0], lx[3:1]}``
+
+Lines that are horizontal or vertical neighbours always fall in different
+banks. The hash assumes a raster order in which the two quads of an
+allocation pair lie in neighbouring lines. With 4 banks every line of a
+region 32 lines wide and 4 lines high (128 by 16 pixels) has its own set, so
+such a region stays resident. Two quads of one line always share a bank, so
+a raster order that sends the quads of one line back to back is served at
+one quad a cycle.
+
+Clock, reset and test ports
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 909 ps (869 ps after the clock raise).
+   * - ``axi_clk_phase``
+     - in
+     - 1
+     - Phase of the chip's core/2 clock, sampled on ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assertion.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous assertion.
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in the scan modes. Every register is then clocked by ``clk``.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable.
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs.
+
+``axi_clk`` rises on every second rising edge of ``clk``. When
+``axi_clk_phase`` is sampled high on a rising edge of ``clk``, ``axi_clk``
+rises together with the next rising edge of ``clk``. Otherwise the divider
+alternates on its own. The chip drives ``axi_clk_phase`` high at every
+second rising edge of ``clk``, one edge before each rising edge of its own
+core/2 clock, so that ``axi_clk`` keeps that phase. The divider has no
+reset, and in ``test_mode`` it passes every edge of ``clk``.
+
+Raster allocation (west)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``alloc_valid``
+     - in
+     - 2
+     - Allocation requests. Bit 1 may be high only with bit 0.
+   * - ``alloc_ready``
+     - out
+     - 1
+     - Both requests can be taken.
+   * - ``alloc_tag_valid``
+     - out
+     - 2
+     - Tags of an accepted allocation.
+   * - ``alloc_tag``
+     - out
+     - 16
+     - ``[7:0]`` tag of request 0, ``[15:8]`` tag of request 1.
+
+Tags are handed out in order, modulo 256, starting at 0 after a core reset.
+An allocation taken on edge ``n`` has its tags at the port in the cycle that
+follows edge ``n+1``, with ``alloc_tag_valid`` equal to the ``alloc_valid``
+that was taken. ``alloc_ready`` is high only when two more tags can be given
+without exceeding 256 tags in flight. A tag is in flight from its allocation
+until its result leaves on the color port.
+
+Shader completion (west)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``cmpl_valid``
+     - in
+     - 2
+     - One per lane.
+   * - ``cmpl_ready``
+     - out
+     - 2
+     - One per lane.
+   * - ``cmpl_tag``
+     - in
+     - 16
+     - Tag, 8 bits a lane.
+   * - ``cmpl_depth``
+     - in
+     - 256
+     - Four FP32 depths, 128 bits a lane.
+   * - ``cmpl_stencil_ref``
+     - in
+     - 16
+     - Stencil reference, 8 bits a lane.
+   * - ``cmpl_coverage``
+     - in
+     - 8
+     - Sample coverage, 4 bits a lane.
+   * - ``cmpl_back_facing``
+     - in
+     - 2
+     - 1 selects the back-face stencil state.
+   * - ``cmpl_qx``
+     - in
+     - 24
+     - Quad x, 12 bits a lane.
+   * - ``cmpl_qy``
+     - in
+     - 24
+     - Quad y, 12 bits a lane.
+
+Lane ``k`` carries only tags whose bit 0 equals ``k``. Each tag must be
+completed exactly once. ``cmpl_ready`` is high whenever the core domain is
+out of reset, so both lanes take one completion each cycle. A completion is
+dropped, and sets one bit of ``ERROR``, when it is on the wrong lane
+(``LANE``), when its tag is not allocated or has already been committed
+(``TAG``), or when its tag has already been completed (``DUP``). The checks
+are made in that order and only the first that fails is recorded.
+
+Color stage (east)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``color_ready``
+     - in
+     - 1
+     - Dispatch may go on.
+   * - ``color_retire_valid``
+     - out
+     - 2
+     - Retire notice, lane ``k`` for tags with bit 0 equal to ``k``.
+   * - ``color_retire_tag``
+     - out
+     - 16
+     - Tag of the notice, 8 bits a lane.
+   * - ``color_valid``
+     - out
+     - 2
+     - Result, lane ``k`` for tags with bit 0 equal to ``k``.
+   * - ``color_tag``
+     - out
+     - 16
+     - Tag of the result, 8 bits a lane.
+   * - ``color_mask``
+     - out
+     - 8
+     - Pass mask, 4 bits a lane.
+   * - ``color_depth``
+     - out
+     - 256
+     - Depth of the four samples after the quad's write, 128 bits a lane.
+   * - ``color_stencil``
+     - out
+     - 64
+     - Stencil of the four samples after the quad's write, 32 bits a lane.
+
+Quads retire in tag order, at most two a cycle. Each retired quad gives
+exactly one retire notice and exactly one result, and its result is at the
+port exactly 2 cycles after its notice. When two quads retire in one cycle
+they are consecutive tags and sit on different lanes. Retire notices and
+results have no back-pressure. ``color_ready`` only stops dispatch: a
+result can still appear up to 9 cycles after the last cycle in which
+``color_ready`` was high, so the color stage must have room for 18 results
+beyond the point where it lowers ``color_ready``. ``color_depth`` and
+``color_stencil`` give the values that the tile cache holds for the quad's
+samples once its write is done, for all four samples, covered or not.
+
+The time from a quad's retire notice to its result is at most 10 cycles for
+every quad, including quads of same-bank pairs and quads that missed.
+
+L2 slice (north)
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``l2_req_valid``, ``l2_req_ready``
+     - out, in
+     - 1, 1
+     - Fill request.
+   * - ``l2_req_addr``
+     - out
+     - 22
+     - Line address to fill.
+   * - ``l2_req_gen``
+     - out
+     - 1
+     - Reset generation of the request.
+   * - ``l2_fill_valid``, ``l2_fill_ready``
+     - in, out
+     - 1, 1
+     - Fill data beat.
+   * - ``l2_fill_data``
+     - in
+     - 256
+     - Beat data.
+   * - ``l2_fill_gen``
+     - in
+     - 1
+     - Generation of the request that the beat answers.
+   * - ``l2_evict_valid``, ``l2_evict_ready``
+     - out, in
+     - 1, 1
+     - Eviction data beat.
+   * - ``l2_evict_addr``
+     - out
+     - 22
+     - Line address of the evicted line, the same on its three beats.
+   * - ``l2_evict_data``
+     - out
+     - 256
+     - Beat data.
+   * - ``l2_evict_gen``
+     - out
+     - 1
+     - Reset generation of the eviction.
+   * - ``l2_ack_valid``, ``l2_ack_ready``
+     - in, out
+     - 1, 1
+     - Eviction acknowledge.
+   * - ``l2_ack_gen``
+     - in
+     - 1
+     - Generation of the eviction acknowledged.
+
+A line moves in three beats, in this order. Quad ``q`` is quad index
+``{qy[0], qx[0]}`` inside the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - ``[128*q+127:128*q]``, q = 0, 1
+     - depth of quads 0 and 1
+   * - 1
+     - ``[128*(q-2)+127:128*(q-2)]``, q = 2, 3
+     - depth of quads 2 and 3
+   * - 2
+     - ``[32*q+31:32*q]``, q = 0 to 3
+     - stencil of the four quads, bits ``[255:128]`` zero
+
+zrop runs one line operation at a time. For a miss it first evicts the
+set's line if that line is dirty: it sends the three eviction beats and
+waits for one acknowledge. It then sends one fill request and takes three
+fill beats. Beats of one line are never interleaved with another line's.
+The L2 answers each fill request with exactly three beats and each
+eviction with exactly one acknowledge, echoing the generation bit.
+``l2_fill_ready`` and ``l2_ack_ready`` are high whenever the core domain is
+out of reset. A beat or acknowledge with the current generation that no
+operation waits for is dropped and sets ``ERROR.FILL`` or ``ERROR.ACK``. One
+with the other generation is dropped silently.
+
+The generation bit is 0 after a reset of both domains and is inverted at the
+start of every core reset that comes alone. A core reset can end an
+eviction after any number of beats. The L2 must then discard the partial
+line: it receives no third beat of that generation. Its acknowledge, if it
+sends one, is dropped.
+
+AXI4-Lite (south)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``
+     - in, out, in
+     - 1, 1, 8
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata``, ``axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr``
+     - in, out, in
+     - 1, 1, 8
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata``, ``axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+
+The slave handles one access at a time. It takes a write only when both
+``axi_awvalid`` and ``axi_wvalid`` have been high, and raises
+``axi_awready`` and ``axi_wready`` together for one cycle. When a read and a
+write are both waiting, the write goes first. Responses are OKAY, or SLVERR
+for an address that is not in the register map and for an access that the
+core reset interrupts. Address bits ``[1:0]`` are ignored. ``axi_wstrb``
+selects the bytes written.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[0]`` depth test enable, ``[1]`` depth write enable, ``[4:2]``
+       depth function, ``[5]`` stencil enable
+   * - 0x04
+     - ``STENCIL_FRONT``
+     - RW
+     - 0
+     - ``[2:0]`` function, ``[5:3]`` fail op, ``[8:6]`` depth-fail op,
+       ``[11:9]`` pass op, ``[19:12]`` read mask, ``[27:20]`` write mask
+   * - 0x08
+     - ``STENCIL_BACK``
+     - RW
+     - 0
+     - as ``STENCIL_FRONT``, for back-facing quads
+   * - 0x0C
+     - ``FLUSH``
+     - W
+     - 0
+     - Writing 1 to ``[0]`` starts a flush. Reads 0.
+   * - 0x10
+     - ``STATUS``
+     - R
+     - 1
+     - ``[0]`` idle, ``[1]`` flush busy, ``[2]`` dispatch held
+   * - 0x14
+     - ``ERROR``
+     - R, W1C
+     - 0
+     - ``[0]`` TAG, ``[1]`` DUP, ``[2]`` LANE, ``[3]`` FILL, ``[4]`` ACK
+   * - 0x20
+     - ``QUADS``
+     - R
+     - 0
+     - Quads retired
+   * - 0x24
+     - ``SAMPLES``
+     - R
+     - 0
+     - Samples that passed, counted from the results
+   * - 0x28
+     - ``MISSES``
+     - R
+     - 0
+     - Line operations started for a miss
+   * - 0x2C
+     - ``EVICTIONS``
+     - R
+     - 0
+     - Lines written back, by misses and flushes
+
+Unused bits read 0. The counters are 32 bits and wrap. ``STATUS.idle`` is
+high when no tag is in flight and no line operation or flush is running.
+A write to ``CTRL``, ``STENCIL_FRONT`` or ``STENCIL_BACK`` applies to every
+quad dispatched after the write's response. Its order against quads already
+dispatched is free, so software changes test state only while
+``STATUS.idle`` is high.
+
+Depth and stencil test
+----------------------
+
+Each covered sample is tested. An uncovered sample passes nothing and keeps
+its stored values. The compare functions are shared by depth and stencil:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - function
+     - code
+     - function
+   * - 0
+     - NEVER
+     - 4
+     - GREATER
+   * - 1
+     - LESS
+     - 5
+     - NOT_EQUAL
+   * - 2
+     - EQUAL
+     - 6
+     - GREATER_EQUAL
+   * - 3
+     - LESS_EQUAL
+     - 7
+     - ALWAYS
+
+The depth test compares the quad's depth (left) with the stored depth
+(right) as IEEE single-precision values. Negative and positive zero are
+equal. Denormals are compared at their value, not flushed. If either value
+is a NaN, every function but NOT_EQUAL and ALWAYS fails, and NOT_EQUAL
+passes. With the depth test disabled the depth test passes and no depth is
+written.
+
+The stencil test compares ``ref & read_mask`` (left) with
+``stored & read_mask`` (right) as unsigned values, with the state of the
+quad's face. With the stencil test disabled it passes and no stencil is
+written. The stencil ops are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - op
+     - code
+     - op
+   * - 0
+     - KEEP
+     - 4
+     - DECR_SAT
+   * - 1
+     - ZERO
+     - 5
+     - INVERT
+   * - 2
+     - REPLACE (with ref)
+     - 6
+     - INCR_WRAP
+   * - 3
+     - INCR_SAT
+     - 7
+     - DECR_WRAP
+
+A covered sample that fails the stencil test applies the fail op. One that
+passes the stencil test but fails the depth test applies the depth-fail op.
+One that passes both applies the pass op, writes its depth when depth write
+is enabled, and sets its bit in the pass mask. The new stencil value is
+``(op_result & write_mask) | (stored & ~write_mask)``.
+
+Order and hazards
+-----------------
+
+The outcome is always that of testing every quad in tag order against the
+values left by all older quads. This holds in every one of the following
+cases, whatever the timing:
+
+* Two quads to the same samples, at any distance in the pipeline, including
+  back to back in one bank and across a line fill. The younger quad sees
+  the older quad's writes.
+* A quad whose line is missing, or being filled or evicted. The quad and
+  every younger quad wait. No younger quad retires before it.
+* A completion that arrives while older quads are being dispatched or held.
+  Dispatch waits for the oldest quad that is not completed.
+* A flush. Dispatch stops, every dispatched quad retires, every dirty line
+  is written back, every line is invalidated, and dispatch resumes.
+  ``STATUS.flush_busy`` is high from the write's response until then.
+* A state write while quads are in flight. The order is free, as above.
+
+A core reset alone empties the tile cache without writing it back, forgets
+every tag in flight, clears the error bits and counters, and resets the
+test state. Software flushes before a core reset to keep the tile cache's
+contents. It does not stop ``axi_clk`` or change the AXI slave's state,
+except that an access the slave has accepted and not yet answered is
+answered with SLVERR and has no effect, and that ``axi_awready``,
+``axi_wready`` and ``axi_arready`` stay low while the core domain is in
+reset.
+
+An AXI reset alone ends any open access without a response and leaves the
+registers and the pipeline as they are. Whether an access that was open at
+that moment took effect is free.
+
+While its domain is in reset, every valid and ready output of that domain
+is low from the moment the reset is asserted, so no transfer takes place.
+After a reset is released, a request that is already waiting is taken
+within eight cycles of the domain's clock.

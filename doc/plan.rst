@@ -1,0 +1,363 @@
+zrop plan
+=========
+
+zrop is the depth and stencil unit of one raster slice of a desktop GPU.
+Quads are allocated in API order by the raster engine, leave the shader out
+of order, wait in a reorder buffer, and are tested against a tile cache of
+depth and stencil in API order. The block is hardened flat in ASAP7, signed
+off at 1.10 GHz (909 ps) and then taken to 1.15 GHz (869 ps) by a timing
+ECO on the frozen database. The RTL and the floorplan are designed for
+869 ps from the start, because the ECO can only size, swap Vt, buffer and
+move cells.
+
+What the ports and registers do is given in the interface specification
+(``doc/interface.rst``). This page gives the units, the pipeline, the
+clocks and the floorplan, and derives the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - Sequence tagger
+     - ``zrop_tagger``
+     - Hands out tags two a cycle, counts tags in flight, releases a tag
+       when its result leaves.
+   * - Reorder buffer
+     - ``zrop_rob``
+     - Checks and writes completions, keeps a done bit and a bank for each
+       of the 256 tags, dispatches the oldest pair in tag order.
+   * - Commit unit
+     - ``zrop_commit``
+     - Retires quads in tag order once their line hits, squashes and
+       rewinds dispatch at a miss.
+   * - Quad crossbar
+     - ``zrop_xbar``
+     - Two dispatch lanes to the banks, the banks' results back to two
+       output lanes.
+   * - Tile-cache bank
+     - ``zrop_bank``
+     - Tag and data read, hit check, forwarding, test, write-back, line
+       states.
+   * - Depth and stencil test
+     - ``zrop_zstest``
+     - Four samples of one quad, inside each bank.
+   * - L2 interface
+     - ``zrop_l2if``
+     - Runs line operations (fill, eviction, flush) and the L2 ports.
+   * - Color interface
+     - ``zrop_colorif``
+     - Retire notices and results to the color stage, its ready to
+       dispatch.
+   * - State registers
+     - ``zrop_regs``
+     - Test state, flush, status, errors and counters in the core domain.
+   * - AXI4-Lite slave
+     - ``zrop_axi``
+     - Handshakes on ``axi_clk`` and passes each access to ``zrop_regs``.
+   * - Wrappers
+     - ``zrop_sram_128x64``, ``zrop_sram_32x46``, ``zrop_clock_gate``,
+       ``zrop_clock_divider``, ``zrop_reset_sync``
+     - The only modules that instantiate kit cells or macros.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - ROB payload
+     - ``fakeregfile_128x64``
+     - 6
+     - Three macros a lane, 192 bits a quad (165 used), address
+       ``tag[7:1]``.
+   * - Tile-cache data
+     - ``fakeregfile_128x64``
+     - 12
+     - Three a bank, 128 quads of four D32F and four S8 (160 of 192 bits
+       used), address ``{set, quad index}``.
+   * - Tile-cache tags
+     - ``fakeregfile_32x46``
+     - 4
+     - One a bank, 32 lines, the 22-bit line address in bits ``[21:0]``.
+
+Each macro's read and write clocks are both ``clk``. A read returns the
+word at the rising edge on which ``ren`` is high, 218 ps after that edge
+(typical view). A read and a write of one address on the same edge return
+undefined data, so every such case is covered by forwarding or by the
+dispatch hold, as given below. Line states are kept in flip-flops.
+
+Pipeline
+--------
+
+A quad is dispatched in cycle 0. Every stage register below is loaded at the
+end of the cycle named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - unit
+     - work
+   * - 0
+     - dispatch
+     - ROB
+     - Choose one or two quads, drive the payload macros' read addresses,
+       register tag and bank.
+   * - 1
+     - ROB read
+     - crossbar
+     - Payload from the macros into the lane register.
+   * - 2
+     - crossbar
+     - crossbar
+     - Route each lane to its bank's input register.
+   * - 3
+     - bank read
+     - bank
+     - Tag and data macro reads at ``set`` and ``{set, quad index}``.
+   * - 4
+     - hit check
+     - bank
+     - Tag compare and line state, forwarded old values for distances 2
+       and 3, distance-1 match; hit result registered for the commit unit.
+   * - 5
+     - commit and test
+     - commit, bank
+     - Commit in tag order, retire notices into the color port registers.
+       Bank: distance-1 bypass, depth and stencil test, merge.
+   * - 6
+     - write-back
+     - bank
+     - Data macro write for a committed quad, line marked dirty, result
+       into the return register.
+   * - 7
+     - return
+     - crossbar
+     - Route each bank's result to its lane's color port register.
+   * - 8
+     - output
+     - color
+     - Result at the port.
+
+The notice is at the port in cycle 6 and the result in cycle 8, so every
+quad's result is 2 cycles after its notice, within the 10-cycle bound.
+
+Forwarding
+~~~~~~~~~~
+
+Distances count cycles between two quads in one bank. A quad B at distance
+``d`` behind quad A reads the data macro on the edge that ends B's cycle 3,
+which is the edge that ends A's cycle ``3+d``. A writes on the edge that
+ends its cycle 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - B's macro read
+     - source of B's old value
+   * - 1
+     - before A's write
+     - A's result register, by the bypass in B's cycle 5
+   * - 2
+     - before A's write
+     - A's result register (stage 6), selected in B's cycle 4
+   * - 3
+     - on the edge of A's write, undefined
+     - A's return register (stage 7), selected in B's cycle 4
+   * - 4 or more
+     - after A's write
+     - the data macro
+
+When several older quads match, the youngest wins. Addresses compare as the
+7-bit data macro address ``{set, quad index}``: if B hits, its line is the
+line in that set, so it is A's line whenever A hit. Forwarding does not look
+at commit. A quad that is not committed is a missed quad or younger than
+one, and every quad younger than it is squashed too, so its forwarded
+values are never used.
+
+Commit, squash and rewind
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit unit keeps ``commit_ptr``, the oldest tag not yet committed. In
+cycle 5 it takes the hit results of the banks (at most two valid). The quad
+with tag ``commit_ptr`` commits if it hit; then the quad with tag
+``commit_ptr + 1`` commits if it is present and hit. Every other quad is
+squashed by not committing: it writes nothing and gives no notice.
+
+The first quad with tag ``commit_ptr`` that misses is held. At the end of
+cycle 5 the commit unit raises ``dispatch_hold`` and ``rewind`` with the
+held tag, and sends a miss request to the L2 interface. The ROB sets its
+dispatch pointer to the held tag in cycle 6. The L2 interface waits until
+the pipeline has drained, runs the line operation and pulses
+``line_op_done``, and the commit unit then lowers ``dispatch_hold`` (unless
+a flush holds it). The held quad is dispatched again and hits. ROB entries
+are released at commit, tags when the result leaves, so a tag is never in
+flight twice.
+
+Line operations
+~~~~~~~~~~~~~~~
+
+The L2 interface runs one operation at a time and touches the macros only
+while dispatch is held and at least 8 cycles after the hold began, so line
+operations never meet the pipeline. For a miss it reads the set's line
+state at that time (an older quad may have dirtied it after the hit check),
+and if it is dirty it marks the line evicting, reads the four quads, sends
+three beats with the old line address and waits for the acknowledge. It
+then marks the line filling, sends the fill request, takes three beats,
+writes the four quads and the tag, marks the line valid and pulses
+``line_op_done``. A flush raises ``flush_hold``, waits 16 cycles for the
+dispatched quads to commit, serves a pending miss first, evicts every
+dirty line of every bank, invalidates every line and lowers
+``flush_hold``.
+
+Unit interfaces
+---------------
+
+The signals below connect the units in ``rtl/zrop.sv``. "Registered" means
+the signal comes straight from a flip-flop in the driving unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - timing and meaning
+   * - ``core_rst_n``
+     - reset synchronizer, all core units
+     - Asserted asynchronously with ``rst_n``, released on ``clk`` after two
+       registers. Core registers reset synchronously on it. Valid and ready
+       outputs are ANDed with it after their port registers.
+   * - ``axi_rst_core_n``
+     - reset synchronizer, L2 interface
+     - ``axi_rst_n`` synchronized on ``clk``. It clears the reset
+       generation bit and its edge detector, which ``core_rst_n`` does not
+       reset; the bit inverts on the first cycle of each core reset.
+   * - ``alloc_ptr[8:0]``
+     - tagger, ROB
+     - Registered. Next tag to allocate, counting modulo 512; the tag is
+       bits ``[7:0]``. Advanced one edge after the transfer.
+   * - ``release_count[1:0]``
+     - color interface, tagger
+     - Number of results at the color port in this cycle.
+   * - ``inflight_count[8:0]``
+     - tagger, registers
+     - Tags in flight, 0 to 256.
+   * - ``commit_ptr[8:0]``
+     - commit, ROB
+     - Registered. Oldest tag not committed, modulo 512. A completion's tag
+       is allocated and not committed when
+       ``(tag - commit_ptr[7:0]) mod 256 < alloc_ptr - commit_ptr``.
+   * - ``done_clear_valid[1:0]``, ``done_clear_tag[15:0]``
+     - commit, ROB
+     - Registered, cycle 6. Tags committed in cycle 5; the ROB clears
+       their done bits.
+   * - ``rewind``, ``rewind_tag[7:0]``
+     - commit, ROB
+     - Registered, cycle 6 of the held quad. The dispatch pointer becomes
+       ``rewind_tag``; nothing is dispatched in that cycle.
+   * - ``dispatch_hold``
+     - commit, ROB and registers
+     - Registered. No dispatch while high.
+   * - ``color_ready_q``
+     - color interface, ROB
+     - ``color_ready`` registered at its pin. No dispatch while low.
+   * - ``disp_valid[1:0]``, ``disp_tag[15:0]``, ``disp_bank[3:0]``
+     - ROB, crossbar
+     - Registered at the end of cycle 0, valid in cycle 1. Lane ``k``
+       carries tags with bit 0 equal to ``k``; bank is 2 bits a lane.
+   * - ``disp_payload[329:0]``
+     - ROB, crossbar
+     - The payload macros' read data in cycle 1, 165 bits a lane.
+   * - ``bin_valid``, ``bin_tag``, ``bin_payload``
+     - crossbar, bank
+     - Registered at the end of cycle 2, valid in cycle 3. At most one
+       quad a bank.
+   * - ``hc_valid``, ``hc_tag``, ``hc_hit``, ``hc_line``,
+       ``hc_old_line``, ``hc_old_state``
+     - bank, commit
+     - Registered at the end of cycle 4. Hit, the quad's line, the line
+       address and state found in its set.
+   * - ``commit_bank[NB-1:0]``
+     - commit, bank
+     - Registered, cycle 6. The quad in the bank's write-back stage is
+       committed.
+   * - ``retire_valid[1:0]``, ``retire_tag[15:0]``
+     - commit, color interface
+     - Combinational in cycle 5. Lane is tag bit 0. Loaded into the retire
+       notice port registers.
+   * - ``miss_req``, ``miss_bank``, ``miss_line``, ``miss_old_line``,
+       ``miss_old_state``
+     - commit, L2 interface
+     - Registered, one-cycle pulse in cycle 6 of the held quad.
+   * - ``line_op_done``
+     - L2 interface, commit
+     - Registered pulse when a miss's line is valid.
+   * - ``flush_start``
+     - registers, L2 interface
+     - Pulse when 1 is written to ``FLUSH[0]``.
+   * - ``flush_hold``, ``flush_busy``, ``line_busy``
+     - L2 interface, commit and registers
+     - Registered. ``flush_hold`` stops dispatch during a flush;
+       ``flush_busy`` is the status bit; ``line_busy`` is high during any
+       line operation.
+   * - ``lop_rd_en[b]``, ``lop_addr[6:0]``
+     - L2 interface, bank
+     - Data macro read; ``lop_rdata[b]`` holds the entry in the next
+       cycle.
+   * - ``lop_wr_en[b]``, ``lop_addr``, ``lop_wdata[159:0]``,
+       ``lop_wpart[1:0]``
+     - L2 interface, bank
+     - Data macro write. ``lop_wpart[0]`` writes the depth bits
+       ``[127:0]``, ``lop_wpart[1]`` the stencil bits ``[159:128]``.
+   * - ``lop_tag_wr_en[b]``, ``lop_set[4:0]``, ``lop_tag_wdata[21:0]``
+     - L2 interface, bank
+     - Tag macro write.
+   * - ``lop_state_wr_en[b]``, ``lop_set``, ``lop_state[2:0]``
+     - L2 interface, bank
+     - Line state write. ``lop_state_rd[b]`` is the state of ``lop_set``,
+       combinational.
+   * - ``lop_invalidate_all[b]``
+     - L2 interface, bank
+     - Every line of the bank becomes invalid.
+   * - ``res_valid``, ``res_tag``, ``res_mask``, ``res_entry``
+     - bank, crossbar
+     - Registered at the end of cycle 6 (return register), valid in cycle
+       7. ``res_valid`` only for a committed quad.
+   * - ``lane_valid``, ``lane_tag``, ``lane_mask``, ``lane_entry``
+     - crossbar, color interface
+     - Combinational in cycle 7, loaded into the result port registers.
+   * - ``cfg[61:0]``
+     - registers, banks
+     - Registered test state ``{STENCIL_BACK[27:0], STENCIL_FRONT[27:0],
+       CTRL[5:0]}``.
+   * - ``event_*``, ``err_*``
+     - units, registers
+     - One-cycle pulses or counts for the counters and error bits.
+   * - ``req``, ``req_write``, ``req_addr``, ``req_wdata``, ``req_wstrb``
+     - AXI slave, registers
+     - Registered on ``axi_clk``. ``req`` stays high until ``ack`` is seen.
+   * - ``ack``, ``ack_rdata``, ``ack_err``
+     - registers, AXI slave
+     - Registered on ``clk``. ``ack`` rises once the access is done and
+       falls after ``req`` falls.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every input goes straight into a register, and every output comes straight
+from a register, except that a valid or ready output is ANDed with its
+domain's synchronized reset after its register. A port register may take a
+load enable or clear from the other pin of its handshake (the data register
+of an input loads on ``valid & ready``, an output's valid register clears
+on its pin's ready). Nothing else lies between a pin and its register.

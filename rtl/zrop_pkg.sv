@@ -1,0 +1,78 @@
+// zrop shared definitions
+
+package zrop_pkg;
+
+  // quad payload as carried from completion to bank
+  localparam int QUAD_W = 165;
+  localparam int Q_DEPTH_LSB = 0;
+  localparam int Q_SREF_LSB = 128;
+  localparam int Q_COV_LSB = 136;
+  localparam int Q_BACK_BIT = 140;
+  localparam int Q_QX_LSB = 141;
+  localparam int Q_QY_LSB = 153;
+
+  // tile-cache entry: four D32F then four S8
+  localparam int ENTRY_W = 160;
+  localparam int E_STENCIL_LSB = 128;
+
+  // line address {ly, lx}
+  localparam int LINE_W = 22;
+
+  // test state: {back, front, ctrl}
+  localparam int CFG_W = 62;
+  localparam int CFG_DEPTH_TEST = 0;
+  localparam int CFG_DEPTH_WRITE = 1;
+  localparam int CFG_DEPTH_FUNC_LSB = 2;
+  localparam int CFG_STENCIL_EN = 5;
+  localparam int CFG_FRONT_LSB = 6;
+  localparam int CFG_BACK_LSB = 34;
+
+  // fields of one face's stencil state
+  localparam int S_FUNC_LSB = 0;
+  localparam int S_FAIL_LSB = 3;
+  localparam int S_ZFAIL_LSB = 6;
+  localparam int S_PASS_LSB = 9;
+  localparam int S_RMASK_LSB = 12;
+  localparam int S_WMASK_LSB = 20;
+
+  // line states
+  localparam logic [2:0] LINE_INVALID = 3'd0;
+  localparam logic [2:0] LINE_VALID = 3'd1;
+  localparam logic [2:0] LINE_DIRTY = 3'd2;
+  localparam logic [2:0] LINE_FILLING = 3'd3;
+  localparam logic [2:0] LINE_EVICTING = 3'd4;
+
+  // line address of a quad
+  function automatic logic [LINE_W-1:0] line_of(input logic [11:0] qx, input logic [11:0] qy);
+    line_of = {qy[11:1], qx[11:1]};
+  endfunction
+
+  // bank hash for 2, 3 or 4 banks
+  function automatic logic [1:0] bank_of(input logic [LINE_W-1:0] line, input int num_banks);
+    logic [10:0] lx;
+    logic [10:0] ly;
+    logic [3:0] sum;
+    lx = line[10:0];
+    ly = line[21:11];
+    sum = {1'b0, lx[2:0]} + {1'b0, ly[2:0]};
+    if (num_banks == 4)
+      bank_of = lx[1:0] ^ ly[1:0];
+    else if (num_banks == 3)
+      bank_of = 2'(sum % 4'd3);
+    else
+      bank_of = {1'b0, lx[0] ^ ly[0]};
+  endfunction
+
+  // set index inside a bank
+  function automatic logic [4:0] set_of(input logic [LINE_W-1:0] line, input int num_banks);
+    logic [10:0] lx;
+    logic [10:0] ly;
+    lx = line[10:0];
+    ly = line[21:11];
+    if (num_banks == 2)
+      set_of = {ly[1:0], lx[3:1]};
+    else
+      set_of = {ly[1:0], lx[4:2]};
+  endfunction
+
+endpackage
