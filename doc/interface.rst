@@ -337,7 +337,9 @@ set's line if that line is dirty: it sends the three eviction beats and
 waits for one acknowledge. It then sends one fill request and takes three
 fill beats. Beats of one line are never interleaved with another line's.
 The L2 answers each fill request with exactly three beats and each
-eviction with exactly one acknowledge, echoing the generation bit.
+eviction with exactly one acknowledge, echoing the generation bit. The
+acknowledge comes after the eviction's third beat has been taken, on a
+later edge.
 ``l2_fill_ready`` and ``l2_ack_ready`` are high whenever the core domain is
 out of reset. A beat or acknowledge with the current generation that no
 operation waits for is dropped and sets ``ERROR.FILL`` or ``ERROR.ACK``. One

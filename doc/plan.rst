@@ -315,6 +315,10 @@ the signal comes straight from a flip-flop in the driving unit.
      - L2 interface, bank
      - Data macro read; ``lop_rdata[b]`` holds the entry in the next
        cycle.
+   * - ``lop_tag_rdata[b]``
+     - bank, L2 interface
+     - Tag macro read data (line address of the set read by the last
+       ``lop_rd_en``), for a flush's eviction address.
    * - ``lop_wr_en[b]``, ``lop_addr``, ``lop_wdata[159:0]``,
        ``lop_wpart[1:0]``
      - L2 interface, bank
@@ -361,3 +365,149 @@ domain's synchronized reset after its register. A port register may take a
 load enable or clear from the other pin of its handshake (the data register
 of an input loads on ``valid & ready``, an output's valid register clears
 on its pin's ready). Nothing else lies between a pin and its register.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period at 1.10 GHz
+     - period at 1.15 GHz
+   * - ``clk``
+     - port ``clk``
+     - 909 ps
+     - 869 ps
+   * - ``axi_clk``
+     - ``clk`` gated on every second edge in ``zrop_clock_divider``
+     - 1818 ps
+     - 1738 ps
+   * - ``clk`` in test modes
+     - port ``clk``
+     - 10 ns
+     - 10 ns
+
+``axi_clk`` is the output of a clock gate (ICG) on ``clk`` whose enable is
+high in every second cycle, so it is one tree with ``clk`` and its edges
+coincide with ``clk`` edges. It is constrained as a generated clock with
+edges 1, 2 and 5 of ``clk``. A path between the two clocks therefore gets
+one ``clk`` period, and a path inside ``axi_clk`` gets two. The divider's
+enable follows ``axi_clk_phase`` (see the interface specification) and has
+no reset, so neither reset stops ``axi_clk``. In ``test_mode`` the enable is
+forced high and every register runs on ``clk``.
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released
+through a two-register synchronizer in their own domain. ``rst_n`` has a
+second synchronizer on ``axi_clk``, which holds the AXI slave's ready
+outputs low while the core is in reset, and ``axi_rst_n`` has a second one
+on ``clk``, which clears the reset generation bit. Every other register has
+a synchronous reset, because ASAP7's scan flip-flops have no asynchronous
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 909 ps, ``axi_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 10 ns
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` at 10 ns
+
+There are 16 scan chains, declared in the RTL with their outputs tied low.
+Scan flip-flops are swapped in after the floorplan and stitched by location
+after the first global placement. The reset synchronizers' flip-flops have
+an asynchronous clear and stay out of the chains.
+
+Timing budgets
+--------------
+
+Port delays are the specification's shares of the period, measured from
+the mean clock arrival at the registers. Every input and output is
+registered at its pin, so the budget inside the block is one register and
+its wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - share
+     - outside at 909 ps
+     - inside at 909 ps
+     - outside at 869 ps
+     - inside at 869 ps
+   * - ``alloc_``, ``cmpl_`` (west)
+     - 40%
+     - 364 ps
+     - 545 ps
+     - 348 ps
+     - 521 ps
+   * - ``color_`` (east)
+     - 35%
+     - 318 ps
+     - 591 ps
+     - 304 ps
+     - 565 ps
+   * - ``l2_`` (north)
+     - 55%
+     - 500 ps
+     - 409 ps
+     - 478 ps
+     - 391 ps
+   * - ``axi_`` (south, of ``axi_clk``)
+     - 50%
+     - 909 ps
+     - 909 ps
+     - 869 ps
+     - 869 ps
+   * - clock, phase, resets, test
+     - 50%
+     - 455 ps
+     - 455 ps
+     - 435 ps
+     - 435 ps
+
+Inside the block a register-to-register path at 869 ps has about 710 ps
+for logic and wire at SS, after 25 ps of uncertainty, about 100 ps of
+clock-to-output and setup, and the 5% derate. The critical paths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - content
+   * - Forwarding loop
+     - Stage-6 result register, distance-1 bypass mux, 32-bit depth compare
+       and stencil compare in parallel, function select, stencil op, merge,
+       back into the stage-6 register.
+   * - Macro reads
+     - 218 ps clock-to-output, 240 ps with the 10% derate on the
+       typical-only view, then a 22-bit tag compare (hit check) or a
+       three-way forwarding mux (data), into the stage-4 registers.
+   * - Commit
+     - Hit registers of four banks, tag compare with ``commit_ptr``, commit
+       decision, about 100 um to the color port registers and back to the
+       banks' write enables.
+   * - Return crossbar
+     - A bank's return register, four-way lane mux, up to 200 um to the
+       east-edge color port registers.
+
+Power
+-----
+
+The static IR-drop limit is 3% of the supply on each rail. The
+specification counts each 128x64 macro at 3 mW and each 32x46 at 1 mW, so
+the 22 macros take 58 mW. The logic's power comes from the sustained
+workload's activity at 909 ps.

@@ -164,6 +164,7 @@ module zrop
   logic [2:0] lop_state;
   logic [NB-1:0] lop_invalidate_all;
   logic [NB*ENTRY_W-1:0] lop_rdata;
+  logic [NB*LINE_W-1:0] lop_tag_rdata;
   logic [NB*3-1:0] lop_state_rd;
   logic err_fill;
   logic err_ack;
@@ -316,6 +317,7 @@ module zrop
       .lop_state      (lop_state),
       .lop_invalidate_all(lop_invalidate_all[b]),
       .lop_rdata      (lop_rdata[b*ENTRY_W +: ENTRY_W]),
+      .lop_tag_rdata  (lop_tag_rdata[b*LINE_W +: LINE_W]),
       .lop_state_rd   (lop_state_rd[b*3 +: 3])
     );
   end
@@ -393,6 +395,7 @@ module zrop
     .lop_state        (lop_state),
     .lop_invalidate_all(lop_invalidate_all),
     .lop_rdata        (lop_rdata),
+    .lop_tag_rdata    (lop_tag_rdata),
     .lop_state_rd     (lop_state_rd),
     .err_fill         (err_fill),
     .err_ack          (err_ack),

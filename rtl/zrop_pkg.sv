@@ -42,19 +42,19 @@ package zrop_pkg;
   localparam logic [2:0] LINE_FILLING = 3'd3;
   localparam logic [2:0] LINE_EVICTING = 3'd4;
 
-  // line address of a quad
+  // line address of a quad; bit 0 of each coordinate is the quad index
   function automatic logic [LINE_W-1:0] line_of(input logic [11:0] qx, input logic [11:0] qy);
     line_of = {qy[11:1], qx[11:1]};
   endfunction
 
   // bank hash for 2, 3 or 4 banks
   function automatic logic [1:0] bank_of(input logic [LINE_W-1:0] line, input int num_banks);
-    logic [10:0] lx;
-    logic [10:0] ly;
+    logic [2:0] lx;
+    logic [2:0] ly;
     logic [3:0] sum;
-    lx = line[10:0];
-    ly = line[21:11];
-    sum = {1'b0, lx[2:0]} + {1'b0, ly[2:0]};
+    lx = line[2:0];
+    ly = line[13:11];
+    sum = {1'b0, lx} + {1'b0, ly};
     if (num_banks == 4)
       bank_of = lx[1:0] ^ ly[1:0];
     else if (num_banks == 3)
@@ -65,14 +65,10 @@ package zrop_pkg;
 
   // set index inside a bank
   function automatic logic [4:0] set_of(input logic [LINE_W-1:0] line, input int num_banks);
-    logic [10:0] lx;
-    logic [10:0] ly;
-    lx = line[10:0];
-    ly = line[21:11];
     if (num_banks == 2)
-      set_of = {ly[1:0], lx[3:1]};
+      set_of = {line[12:11], line[3:1]};
     else
-      set_of = {ly[1:0], lx[4:2]};
+      set_of = {line[12:11], line[4:2]};
   endfunction
 
 endpackage

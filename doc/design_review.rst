@@ -1,0 +1,112 @@
+zrop design review
+==================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only faults they could show. Each row gives the failing case, its
+severity, the fix now in the design or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs
+(``test=NAME``); the bench is ``tb/zrop_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A cold bank takes one quad a cycle. Quads 5 to 8 on a missing line
+       were retired before a four-entry hazard queue could report full, and
+       reached hit check with nowhere to go.
+     - serious
+     - No queue. The first quad that misses is held, every younger quad is
+       squashed and dispatched again from the ROB, whose entries are freed
+       only at commit.
+     - TBD
+   * - DR-2
+     - Quad P (LESS, stored 1.0, P at 0.5) waits on line A. Quad R (0.7,
+       same samples) reaches hit check as A turns valid and is tested
+       before P's replay, so both pass.
+     - serious
+     - Retirement is a commit in tag order. Nothing younger than a held quad
+       commits.
+     - TBD
+   * - DR-3
+     - A replayed quad enters bank read level with a pair retired three
+       cycles earlier, so three results meet two output lanes, or a hit is
+       delayed to 11 cycles.
+     - serious
+     - A held quad is dispatched again through the ROB's two lanes like any
+       other, so at most two quads a cycle enter the banks.
+     - TBD
+   * - DR-4
+     - Tag 5 waits behind an eviction and a fill; freed at retirement, it is
+       allocated again and its new result overtakes the old one.
+     - serious
+     - A tag is freed when its result leaves the block; the retire notice is
+       sent at commit.
+     - TBD
+   * - DR-5
+     - Quad D, three behind A at one address, reads the data macro on the
+       edge of A's write; by D's test stage A's result has left the bank.
+     - serious
+     - Distances 2 and 3 are taken at hit check from the stage-6 and
+       stage-7 registers; at distance 3 every bit comes from the forward.
+     - TBD
+   * - DR-6
+     - The two quads of a line always share a bank, so a raster order that
+       sends one line's quads back to back gives one quad a cycle.
+     - minor
+     - None in the design, since the requirements accept two cycles for a
+       same-bank pair. The interface specification states the raster order
+       that the hash assumes.
+     - TBD
+   * - DR-7
+     - The AXI divider was reset by the AXI reset, whose synchronizer needs
+       the held divider's edges; released by the pin it came up out of phase
+       with the chip's core/2 clock in half of all resets.
+     - serious
+     - ``axi_clk_phase``, registered on ``clk``, gives the chip's phase, and
+       the divider follows it with no reset.
+     - TBD
+   * - DR-8
+     - ``rst_n`` falls between two edges and the synchronously reset
+       ``alloc_ready`` register is still high at the next edge, so a
+       transfer completes that the reset discards.
+     - serious
+     - Every valid and ready output is ANDed after its port register with
+       its domain's asynchronously asserted reset.
+     - TBD
+   * - DR-9
+     - A fill requested before a core reset returns while a bank waits for
+       its first fill after the reset, and is taken as new.
+     - serious
+     - Each fill request and eviction carries a reset generation bit that
+       the L2 returns, and data of the other generation is dropped.
+     - TBD
+   * - DR-10
+     - At 194 by 53.8 um the band between the macro rows runs at 60% and
+       its long buses need 94% of the usable horizontal tracks on M4 and
+       M6.
+     - serious
+     - Cells also use the gaps in the macro rows, the long buses run on M4
+       and M6 with M6 over the macro rows, and the L2 interface sits at the
+       middle of the north edge.
+     - Congestion map and overflow at global route, in ``runs/``.
+   * - DR-11
+     - About 10,000 scan flip-flops take 58% of the planned 6,240 um2 of
+       cells, leaving 0.068 um2 for each other cell.
+     - minor
+     - The core is sized from the first synthesis.
+     - Trial synthesis, ``runs/synthesis.rst``.
+   * - DR-12
+     - Port registers may be 5% of the period from the mean arrival: 45 ps
+       at 909 ps but 43 ps at 869 ps, and the tree is frozen before the
+       clock raise.
+     - minor
+     - The tree holds port registers within 30 ps from its first build,
+       reported at both periods.
+     - The port-register skew script, once the clock tree is built.

@@ -1,0 +1,22 @@
+// Integrated clock gate model
+
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // open while the clock is low
+  // verilator lint_off LATCH
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+  // verilator lint_on LATCH
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
