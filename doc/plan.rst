@@ -240,9 +240,10 @@ the signal comes straight from a flip-flop in the driving unit.
        outputs are ANDed with it after their port registers.
    * - ``axi_rst_core_n``
      - reset synchronizer, L2 interface
-     - ``axi_rst_n`` synchronized on ``clk``. It clears the reset
-       generation bit and its edge detector, which ``core_rst_n`` does not
-       reset; the bit inverts on the first cycle of each core reset.
+     - ``axi_rst_n`` synchronized on ``clk``. The reset generation bit is
+       cleared while both this and ``core_rst_n`` are low, and otherwise
+       inverts on the first cycle of each core reset. Clearing it on the AXI
+       reset alone would strand a fill in flight whose generation is 1.
    * - ``alloc_ptr[8:0]``
      - tagger, ROB
      - Registered. Next tag to allocate, counting modulo 512; the tag is
@@ -317,8 +318,9 @@ the signal comes straight from a flip-flop in the driving unit.
        cycle.
    * - ``lop_tag_rdata[b]``
      - bank, L2 interface
-     - Tag macro read data (line address of the set read by the last
-       ``lop_rd_en``), for a flush's eviction address.
+     - Tag macro word at ``lop_addr[6:2]``, valid the cycle after
+       ``lop_rd_en``. It gives a flush the address of each line it
+       evicts.
    * - ``lop_wr_en[b]``, ``lop_addr``, ``lop_wdata[159:0]``,
        ``lop_wpart[1:0]``
      - L2 interface, bank
@@ -329,8 +331,11 @@ the signal comes straight from a flip-flop in the driving unit.
      - Tag macro write.
    * - ``lop_state_wr_en[b]``, ``lop_set``, ``lop_state[2:0]``
      - L2 interface, bank
-     - Line state write. ``lop_state_rd[b]`` is the state of ``lop_set``,
-       combinational.
+     - Line state write. Each bank registers ``lop_set``, the state write
+       and ``lop_invalidate_all`` before use, so a write lands one cycle
+       later and ``lop_state_rd[b]`` is the state of the previous cycle's
+       ``lop_set``. One ``lop_set`` register fanning out to every bank's
+       decoder was the block's worst path.
    * - ``lop_invalidate_all[b]``
      - L2 interface, bank
      - Every line of the bank becomes invalid.
@@ -344,7 +349,8 @@ the signal comes straight from a flip-flop in the driving unit.
    * - ``cfg[61:0]``
      - registers, banks
      - Registered test state ``{STENCIL_BACK[27:0], STENCIL_FRONT[27:0],
-       CTRL[5:0]}``.
+       CTRL[5:0]}``. Each bank takes its quad's face state and ``CTRL``
+       into the stage-5 register, so a quad sees one snapshot.
    * - ``event_*``, ``err_*``
      - units, registers
      - One-cycle pulses or counts for the counters and error bits.

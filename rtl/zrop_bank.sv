@@ -1,0 +1,324 @@
+// Tile-cache bank
+
+module zrop_bank
+  import zrop_pkg::*;
+#(
+  parameter int NUM_BANKS = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [CFG_W-1:0]   cfg,
+
+  // quad from the crossbar, cycle 3
+  input  logic               bin_valid,
+  input  logic [7:0]         bin_tag,
+  input  logic [QUAD_W-1:0]  bin_payload,
+
+  // hit check to the commit unit, cycle 5
+  output logic               hc_valid,
+  output logic [7:0]         hc_tag,
+  output logic               hc_hit,
+  output logic [LINE_W-1:0]  hc_line,
+  output logic [LINE_W-1:0]  hc_old_line,
+  output logic [2:0]         hc_old_state,
+
+  // commit of the quad in write-back, cycle 6
+  input  logic               commit,
+
+  // return register, cycle 7
+  output logic               res_valid,
+  output logic [7:0]         res_tag,
+  output logic [3:0]         res_mask,
+  output logic [ENTRY_W-1:0] res_entry,
+
+  // line operations
+  input  logic               lop_rd_en,
+  input  logic               lop_wr_en,
+  input  logic [6:0]         lop_addr,
+  input  logic [ENTRY_W-1:0] lop_wdata,
+  input  logic [1:0]         lop_wpart,
+  input  logic               lop_tag_wr_en,
+  input  logic [4:0]         lop_set,
+  input  logic [LINE_W-1:0]  lop_tag_wdata,
+  input  logic               lop_state_wr_en,
+  input  logic [2:0]         lop_state,
+  input  logic               lop_invalidate_all,
+  output logic [ENTRY_W-1:0] lop_rdata,
+  output logic [LINE_W-1:0]  lop_tag_rdata,
+  output logic [2:0]         lop_state_rd
+);
+
+  localparam int DATA_W = 192;
+  localparam int TAG_W = 46;
+
+  // line states
+  logic [2:0] line_state [32];
+
+  // macro ports
+  logic              tag_ren;
+  logic [4:0]        tag_raddr;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [TAG_W-1:0]  tag_rdata;
+  logic [DATA_W-1:0] data_rdata;
+  // verilator lint_on UNUSEDSIGNAL
+  logic              tag_wen;
+  logic [TAG_W-1:0]  tag_wdata;
+  logic              data_ren;
+  logic [6:0]        data_raddr;
+  logic              data_wen;
+  logic [6:0]        data_waddr;
+  logic [DATA_W-1:0] data_wdata;
+  logic [DATA_W-1:0] data_wmask;
+
+  // stage 3: bank read
+  logic [LINE_W-1:0] in_line;
+  logic [4:0]        in_set;
+  logic [6:0]        in_addr;
+
+  assign in_line = line_of(bin_payload[Q_QX_LSB +: 12], bin_payload[Q_QY_LSB +: 12]);
+  assign in_set = set_of(in_line, NUM_BANKS);
+  assign in_addr = {in_set, bin_payload[Q_QY_LSB], bin_payload[Q_QX_LSB]};
+
+  // Line operations use the ports only while dispatch is held and the
+  // pipeline is empty, so their enables select the macro addresses.
+  assign tag_ren = bin_valid | lop_rd_en;
+  assign tag_raddr = lop_rd_en ? lop_addr[6:2] : in_set;
+  assign data_ren = bin_valid | lop_rd_en;
+  assign data_raddr = lop_rd_en ? lop_addr : in_addr;
+
+  logic              s4_valid;
+  logic [7:0]        s4_tag;
+  logic [QUAD_W-1:0] s4_quad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s4_valid <= 1'b0;
+    else
+      s4_valid <= bin_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s4_tag <= bin_tag;
+    s4_quad <= bin_payload;
+  end
+
+  // stage 4: hit check and forwarding
+  logic [LINE_W-1:0] s4_line;
+  logic [4:0]        s4_set;
+  logic [6:0]        s4_addr;
+  logic [2:0]        s4_state;
+  logic              s4_hit;
+  logic              s4_match1;
+  logic              s4_match2;
+  logic              s4_match3;
+  logic [ENTRY_W-1:0] s4_old;
+
+  assign s4_line = line_of(s4_quad[Q_QX_LSB +: 12], s4_quad[Q_QY_LSB +: 12]);
+  assign s4_set = set_of(s4_line, NUM_BANKS);
+  assign s4_addr = {s4_set, s4_quad[Q_QY_LSB], s4_quad[Q_QX_LSB]};
+  assign s4_state = line_state[s4_set];
+  assign s4_hit = ((s4_state == LINE_VALID) | (s4_state == LINE_DIRTY)) & (tag_rdata[LINE_W-1:0] == s4_line);
+
+  logic               s5_valid;
+  logic [7:0]         s5_tag;
+  logic [Q_QX_LSB-1:0] s5_quad;
+  logic [6:0]         s5_addr;
+  logic [3:0]         s5_bypass;
+  logic [ENTRY_W-1:0] s5_old;
+  logic [27:0]        s5_face;
+  logic [CFG_FRONT_LSB-1:0] s5_ctrl;
+
+  logic               s6_valid;
+  logic [7:0]         s6_tag;
+  logic [6:0]         s6_addr;
+  logic [3:0]         s6_mask;
+  logic [ENTRY_W-1:0] s6_entry;
+
+  logic               r7_forward;
+  logic [6:0]         r7_addr;
+
+  // Forward from the youngest older quad. Distance 1 is only flagged here
+  // because its result is not ready until the end of this quad's cycle 5.
+  assign s4_match1 = s5_valid & (s5_addr == s4_addr);
+  assign s4_match2 = s6_valid & (s6_addr == s4_addr);
+  assign s4_match3 = r7_forward & (r7_addr == s4_addr);
+  assign s4_old = s4_match2 ? s6_entry : (s4_match3 ? res_entry : data_rdata[ENTRY_W-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s5_valid <= 1'b0;
+    else
+      s5_valid <= s4_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s5_tag <= s4_tag;
+    s5_quad <= s4_quad[Q_QX_LSB-1:0];
+    s5_addr <= s4_addr;
+    s5_bypass <= {4{s4_match1}};
+    s5_old <= s4_old;
+    s5_face <= s4_quad[Q_BACK_BIT] ? cfg[CFG_BACK_LSB +: 28] : cfg[CFG_FRONT_LSB +: 28];
+    s5_ctrl <= cfg[CFG_FRONT_LSB-1:0];
+    hc_hit <= s4_hit;
+    hc_line <= s4_line;
+    hc_old_line <= tag_rdata[LINE_W-1:0];
+    hc_old_state <= s4_state;
+  end
+
+  assign hc_valid = s5_valid;
+  assign hc_tag = s5_tag;
+
+  // stage 5: bypass and test
+  logic [ENTRY_W-1:0] s5_entry;
+  logic [ENTRY_W-1:0] s5_result;
+  logic [3:0]         s5_mask;
+
+  // The bypass select is kept once per sample to hold its fan-out off the
+  // forwarding loop. The face state was chosen in stage 4, so it is given
+  // to the test for both faces and the back-facing bit leaves this stage.
+  for (genvar i = 0; i < 4; i++) begin : gen_bypass
+    assign s5_entry[32*i +: 32] = s5_bypass[i] ? s6_entry[32*i +: 32] : s5_old[32*i +: 32];
+    assign s5_entry[E_STENCIL_LSB + 8*i +: 8] = s5_bypass[i] ? s6_entry[E_STENCIL_LSB + 8*i +: 8] : s5_old[E_STENCIL_LSB + 8*i +: 8];
+  end
+
+  zrop_zstest u_zstest (
+    .cfg       ({s5_face, s5_face, s5_ctrl}),
+    .quad      ({{(QUAD_W-Q_QX_LSB){1'b0}}, s5_quad}),
+    .old_entry (s5_entry),
+    .new_entry (s5_result),
+    .pass_mask (s5_mask)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s6_valid <= 1'b0;
+    else
+      s6_valid <= s5_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    s6_tag <= s5_tag;
+    s6_addr <= s5_addr;
+    s6_mask <= s5_mask;
+    s6_entry <= s5_result;
+  end
+
+  // stage 6: write-back and return register
+  logic write_back;
+
+  assign write_back = s6_valid & commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      r7_forward <= 1'b0;
+    end else begin
+      res_valid <= write_back;
+      r7_forward <= s6_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_tag <= s6_tag;
+    res_mask <= s6_mask;
+    res_entry <= s6_entry;
+    r7_addr <= s6_addr;
+  end
+
+  // data macro write port
+  assign data_wen = write_back | lop_wr_en;
+  assign data_waddr = lop_wr_en ? lop_addr : s6_addr;
+  assign data_wdata = {{(DATA_W-ENTRY_W){1'b0}}, (lop_wr_en ? lop_wdata : s6_entry)};
+  assign data_wmask[E_STENCIL_LSB-1:0] = {E_STENCIL_LSB{~lop_wr_en | lop_wpart[0]}};
+  assign data_wmask[ENTRY_W-1:E_STENCIL_LSB] = {(ENTRY_W-E_STENCIL_LSB){~lop_wr_en | lop_wpart[1]}};
+  assign data_wmask[DATA_W-1:ENTRY_W] = {(DATA_W-ENTRY_W){1'b1}};
+
+  // tag macro write port
+  assign tag_wen = lop_tag_wr_en;
+  assign tag_wdata = {{(TAG_W-LINE_W){1'b0}}, lop_tag_wdata};
+
+  // Register the line-state controls of the L2 interface before decoding
+  // them, because one lop_set register drives every bank.
+  logic       state_wr_q;
+  logic       invalidate_q;
+  logic [4:0] state_set_q;
+  logic [2:0] state_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_wr_q <= 1'b0;
+      invalidate_q <= 1'b0;
+    end else begin
+      state_wr_q <= lop_state_wr_en;
+      invalidate_q <= lop_invalidate_all;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    state_set_q <= lop_set;
+    state_q <= lop_state;
+  end
+
+  // line state updates
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 32; s++) begin
+      if (!rst_n || invalidate_q)
+        line_state[s] <= LINE_INVALID;
+      else if (state_wr_q && (state_set_q == 5'(s)))
+        line_state[s] <= state_q;
+      else if (write_back && (s6_addr[6:2] == 5'(s)))
+        line_state[s] <= LINE_DIRTY;
+    end
+  end
+
+  // line operation read back
+  assign lop_rdata = data_rdata[ENTRY_W-1:0];
+  assign lop_tag_rdata = tag_rdata[LINE_W-1:0];
+  assign lop_state_rd = line_state[state_set_q];
+
+  // macros
+  zrop_sram_32x46 u_tag (
+    .clk   (clk),
+    .ren   (tag_ren),
+    .raddr (tag_raddr),
+    .rdata (tag_rdata),
+    .wen   (tag_wen),
+    .waddr (lop_set),
+    .wdata (tag_wdata),
+    .wmask ({TAG_W{1'b1}})
+  );
+
+  zrop_sram_128x64 u_data_0 (
+    .clk   (clk),
+    .ren   (data_ren),
+    .raddr (data_raddr),
+    .rdata (data_rdata[63:0]),
+    .wen   (data_wen),
+    .waddr (data_waddr),
+    .wdata (data_wdata[63:0]),
+    .wmask (data_wmask[63:0])
+  );
+
+  zrop_sram_128x64 u_data_1 (
+    .clk   (clk),
+    .ren   (data_ren),
+    .raddr (data_raddr),
+    .rdata (data_rdata[127:64]),
+    .wen   (data_wen),
+    .waddr (data_waddr),
+    .wdata (data_wdata[127:64]),
+    .wmask (data_wmask[127:64])
+  );
+
+  zrop_sram_128x64 u_data_2 (
+    .clk   (clk),
+    .ren   (data_ren),
+    .raddr (data_raddr),
+    .rdata (data_rdata[191:128]),
+    .wen   (data_wen),
+    .waddr (data_waddr),
+    .wdata (data_wdata[191:128]),
+    .wmask (data_wmask[191:128])
+  );
+
+endmodule
