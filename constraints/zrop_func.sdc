@@ -19,8 +19,10 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 40 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
-# Hold the scan controls off, because functional mode has no scan or bypass
+# Hold test mode off, because functional mode has no divider bypass
 set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan enable off, so every scan flip-flop takes functional data
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers, loads, derates and resets

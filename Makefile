@@ -1,0 +1,47 @@
+# zrop build
+
+TOP := zrop
+BUILD := build
+THREADS ?= 8
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+STAMPS := $(BUILD)/stamps
+
+include tools/synth.mk
+include flow/flow.mk
+include tools/sim.mk
+
+.PHONY: all bench mutants model early ci signoff clean
+
+all: place
+
+# Run a stamp rule on every call; the stamp itself changes only with content
+.PHONY: FORCE
+FORCE:
+
+# Check the lock, design.json and every bench run
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# Bench runs with mutants
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+# Model-check the line protocol and the bank pipeline (outside CI)
+model:
+	$(MAKE) -C model
+
+# Constraints and taps on the placed design, in every mode and corner
+early: $(LAYOUT_DIR)/place/$(TOP).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Everything CI runs, in order
+ci: mutants place check-floorplan equiv-place early
+
+# Prove the placed netlist equal to the RTL
+.PHONY: equiv-place
+equiv-place: $(LAYOUT_DIR)/place/$(TOP).v
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/place/$(TOP).v EQUIV_NAME=place
+
+clean:
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff $(STAMPS)

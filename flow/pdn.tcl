@@ -1,0 +1,105 @@
+# zrop power grid
+
+set stage pdn
+set previous_stage floorplan
+source [file join [file dirname [info script]] setup.tcl]
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Put the M5 straps on free M7 tracks. A strap pair's centres stand one
+# reserved-track period apart, and the strap pitch is a whole number of
+# periods, so every via stack from M5 to M8 lands between reserved tracks.
+set m7_tracks [[$block findTrackGrid [$tech findLayer $reserved_layer]] getGridX]
+set m7_period [um [expr {$reserved_period * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0])}]]
+set m5_pair [expr {[dict get $strap_m5 width] + [dict get $strap_m5 spacing]}]
+if {abs($m5_pair - $m7_period) > 1e-6 || abs(fmod([dict get $strap_m5 pitch] + 1e-9, $m7_period)) > 1e-6} {
+  error "pdn: M5 straps are out of step with the reserved $reserved_layer tracks"
+}
+set m5_offset [m5_strap_offset]
+puts [format "pdn: M5 straps from %.3f um, pitch %.3f um" $m5_offset [dict get $strap_m5 pitch]]
+
+# Core grid: rails, M5 and M6 straps, and the M8 and M9 mesh that carries the pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] \
+  -spacing [dict get $strap_m5 spacing] -pitch [dict get $strap_m5 pitch] -offset $m5_offset
+foreach {layer strap} [list M6 $strap_m6 M8 $mesh_m8 M9 $mesh_m9] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 4 -fixed_vias {VIA56 VIA67 VIA78} \
+  -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# Macro grid: M5 straps over each register file join its M4 supply pins to
+# the M6 straps. They take no via stack to M8, which would keep pdngen from
+# joining them to M6.
+define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE \
+  -halo $macro_halo
+add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
+  -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
+  -offset [dict get $macro_strap_m5 offset]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# Block the reserved M7 tracks over the whole die. The grid goes first,
+# because its via stacks would otherwise be refused beside the blockages.
+set die_height [um [[$block getDieArea] yMax]]
+set half_width [expr {[um [[$tech findLayer $reserved_layer] getWidth]] / 2}]
+set reserved_x [reserved_tracks]
+foreach x $reserved_x {
+  create_obstruction -layer $reserved_layer -region [list [expr {$x - $half_width}] 0 [expr {$x + $half_width}] $die_height]
+}
+puts "pdn: [llength $reserved_x] $reserved_layer tracks blocked"
+
+# Check that no supply shape on M7 comes within spacing of a reserved track
+set reach [expr {$half_width + [um [[$tech findLayer $reserved_layer] getSpacing]]}]
+set crossings 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set via_x [lindex [$box getViaXY] 0]
+        set shapes [lmap shape [$via getBoxes] {
+          list [$shape getTechLayer] [expr {$via_x + [$shape xMin]}] [expr {$via_x + [$shape xMax]}]
+        }]
+      } else {
+        set shapes [list [list [$box getTechLayer] [$box xMin] [$box xMax]]]
+      }
+      foreach shape $shapes {
+        lassign $shape layer x_min x_max
+        if {[$layer getName] ne $reserved_layer} {
+          continue
+        }
+        foreach x $reserved_x {
+          if {[um $x_min] < $x + $reach - 1e-6 && [um $x_max] > $x - $reach + 1e-6} {
+            incr crossings
+          }
+        }
+      }
+    }
+  }
+}
+if {$crossings} {
+  error "pdn: $crossings supply shapes on $reserved_layer within spacing of a reserved track"
+}
+
+# Check that every supply pin reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage

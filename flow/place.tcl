@@ -1,0 +1,57 @@
+# zrop placement
+
+set stage place
+set previous_stage pdn
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/report.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place for timing at the slow corner, with ideal clocks
+global_placement -timing_driven -density $place_density
+report_stage_area
+
+# Stitch the scan chains by location
+stitch_scan_chains
+
+# Buffer the ports, then repair slew, capacitance and fanout. The case
+# analysis of functional mode is lifted meanwhile, because it would leave the
+# scan enable's thousands of loads and the test mode port unbuffered.
+estimate_parasitics -placement
+unset_case_analysis [all_inputs]
+buffer_ports -inputs -outputs
+repair_design
+read_sdc $::env(SDC_FILE)
+detailed_placement
+
+# Repair setup at the signed-off period. Pins and logic cones stay as they
+# are, so that the equivalence check of this netlist stays quick.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+check_placement
+
+# Fail on any endpoint that the constraints leave untimed
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $stage_dir/check_setup.rpt
+set report [open $stage_dir/check_setup.rpt]
+set gaps [read $report]
+close $report
+if {[string match *Warning* $gaps]} {
+  error "place: the constraints leave gaps, see $stage_dir/check_setup.rpt"
+}
+
+# Join the supply pins of the new cells and check the grid again
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report area and timing at both periods
+report_stage_area
+foreach period $report_periods {
+  report_stage_timing $period
+}
+save_stage
+
+# Route globally for the congestion report only, after the stage is saved
+global_route -allow_congestion -verbose

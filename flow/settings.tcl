@@ -1,0 +1,86 @@
+# zrop layout settings
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set site_name asap7sc7p5t
+set vt_flavours {R L SL}
+set tap_master TAPCELL_ASAP7_75t_R
+set slow_corner SS
+set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
+
+# Keep repair away from weak, scan, clock-gate and SLVT cells, so that
+# the SLVT share stays what synthesis chose
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# Floorplan: outline
+set core_utilization 0.50
+set core_aspect 1.6
+set core_margin 2.16
+set core_height_step 2.16
+set core_width_step 0.216
+
+# Floorplan: macro rows, in um. Each macro has its pin channel on its
+# west side. The free length of a row is divided between the gap from
+# the reorder buffer to the first bank, the middle gap under the L2
+# interface and the east end, in these shares. The middle gap then lies at
+# the middle of the north edge, below the L2 pins.
+set macro_channel 4.86
+set macro_halo {1.08 1.08}
+set row_gap_shares {0 0.5 0.5}
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+
+# Floorplan: pins. Each entry gives the edge, the span as shares of the
+# edge, the layers and the ports in order (west and east from north to
+# south, north and south from west to east). NAME/k takes lane k of a
+# two-lane bus, whose lane k is its k-th half; every bit is placed once.
+set pin_plan {
+  {west  {0.04 0.96} {M4 M6} {cmpl_*/0 alloc_* cmpl_*/1}}
+  {east  {0.04 0.96} {M4 M6} {color_*/0 color_ready color_*/1}}
+  {north {0.25 0.75} {M5 M7} {l2_*}}
+  {south {0.48 0.52} {M5 M7} {rst_n axi_clk_phase clk test_mode scan_en axi_rst_n}}
+  {south {0.56 0.86} {M5 M7} {axi_*}}
+}
+set scan_pin_layers {M5 M7}
+set pin_length 0.2
+set scan_pin_span {0.02 0.98}
+
+# Floorplan: the L2 crossbar above the block takes every third M7 track
+set reserved_layer M7
+set reserved_period 3
+set reserved_phase 0
+
+# Floorplan: taps
+set tap_distance 25
+
+# Power grid, in um. M5 straps repeat at a whole number of reserved-track
+# periods, so that each via stack through M7 lands on a free track.
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 3.456}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set mesh_m8 {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+set mesh_m9 {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+set strap_clearance 0.25
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.688 offset 1.344}
+set cut_pitch_m5_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set setup_margin 0.0
+
+# Scan: plain flops swap to their scan twin. Reset synchronizers keep
+# their flops, which have an asynchronous clear.
+set scan_chains 16
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_pattern {u_*reset*sync.*}
+
+# Reports
+set report_periods {909 869}
+set report_path_count 20
