@@ -61,8 +61,10 @@
       "+test=axi",
       "+test=resets",
       "+test=backpressure",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/zrop_ref.sv",

@@ -332,6 +332,8 @@ A line moves in three beats, in this order. Quad ``q`` is quad index
      - ``[32*q+31:32*q]``, q = 0 to 3
      - stencil of the four quads, bits ``[255:128]`` zero
 
+A line becomes dirty when a quad commits to it, whether or not the quad
+changed a value, and is written back when it is replaced or flushed.
 zrop runs one line operation at a time. For a miss it first evicts the
 set's line if that line is dirty: it sends the three eviction beats and
 waits for one acknowledge. It then sends one fill request and takes three
@@ -448,7 +450,10 @@ Registers
      - 0
      - Lines written back, by misses and flushes
 
-Unused bits read 0. The counters are 32 bits and wrap. ``STATUS.idle`` is
+Unused bits read 0. A write to a read-only register or field is answered
+OKAY and changes nothing. The counters are 32 bits and wrap.
+``STATUS.dispatch_held`` is high while dispatch is held for a miss or a
+flush. ``STATUS.idle`` is
 high when no tag is in flight and no line operation or flush is running.
 A write to ``CTRL``, ``STENCIL_FRONT`` or ``STENCIL_BACK`` applies to every
 quad dispatched after the write's response. Its order against quads already

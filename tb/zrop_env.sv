@@ -1,0 +1,2672 @@
+// zrop testbench environment
+
+package zrop_env;
+
+  import zrop_ref::*;
+  import zrop_l2::*;
+
+  localparam int PATTERN_REGION = 0;
+  localparam int PATTERN_RASTER = 1;
+  localparam int PATTERN_LINES = 2;
+  localparam int PATTERN_TILES = 3;
+  localparam int COMPLETE_WINDOW = 0;
+  localparam int COMPLETE_BLOCK = 1;
+  localparam int COLOR_ALWAYS = 0;
+  localparam int COLOR_RANDOM = 1;
+  localparam int COLOR_BURSTS = 2;
+
+  typedef struct {
+    quad_t quad;
+    int group;
+  } queued_quad_t;
+
+  typedef struct {
+    int due;
+    bit [1:0] valid;
+    bit [7:0] tag0;
+    bit [7:0] tag1;
+  } tag_report_t;
+
+  typedef struct {
+    int lane;
+    bit [7:0] tag;
+    quad_t quad;
+    int outcome;
+  } injection_t;
+
+  typedef struct {
+    bit write;
+    bit [7:0] addr;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int address_delay;
+    int data_delay;
+    int ready_delay;
+    bit check_resp;
+    bit [1:0] expect_resp;
+    bit check_model;
+    bit check_data;
+    bit [31:0] expect_data;
+    bit [31:0] expect_mask;
+    bit check_busy;
+    bit done;
+    bit aborted;
+    bit [1:0] resp;
+    bit [31:0] rdata;
+    int accept_cycle;
+    int response_cycle;
+    int post_cycle;
+  } access_t;
+
+  class bench;
+    // port values, copied to and from the pins every cycle
+    logic axi_clk_phase;
+    logic rst_n;
+    logic axi_rst_n;
+    logic test_mode;
+    logic scan_en;
+    logic [15:0] scan_in;
+    logic [15:0] scan_out;
+    logic [1:0] alloc_valid;
+    logic alloc_ready;
+    logic [1:0] alloc_tag_valid;
+    logic [15:0] alloc_tag;
+    logic [1:0] cmpl_valid;
+    logic [1:0] cmpl_ready;
+    logic [15:0] cmpl_tag;
+    logic [255:0] cmpl_depth;
+    logic [15:0] cmpl_stencil_ref;
+    logic [7:0] cmpl_coverage;
+    logic [1:0] cmpl_back_facing;
+    logic [23:0] cmpl_qx;
+    logic [23:0] cmpl_qy;
+    logic color_ready;
+    logic [1:0] color_retire_valid;
+    logic [15:0] color_retire_tag;
+    logic [1:0] color_valid;
+    logic [15:0] color_tag;
+    logic [7:0] color_mask;
+    logic [255:0] color_depth;
+    logic [63:0] color_stencil;
+    logic l2_req_valid;
+    logic l2_req_ready;
+    logic [21:0] l2_req_addr;
+    logic l2_req_gen;
+    logic l2_fill_valid;
+    logic l2_fill_ready;
+    logic [255:0] l2_fill_data;
+    logic l2_fill_gen;
+    logic l2_evict_valid;
+    logic l2_evict_ready;
+    logic [21:0] l2_evict_addr;
+    logic [255:0] l2_evict_data;
+    logic l2_evict_gen;
+    logic l2_ack_valid;
+    logic l2_ack_ready;
+    logic l2_ack_gen;
+    logic axi_awvalid;
+    logic axi_awready;
+    logic [7:0] axi_awaddr;
+    logic axi_wvalid;
+    logic axi_wready;
+    logic [31:0] axi_wdata;
+    logic [3:0] axi_wstrb;
+    logic axi_bvalid;
+    logic axi_bready;
+    logic [1:0] axi_bresp;
+    logic axi_arvalid;
+    logic axi_arready;
+    logic [7:0] axi_araddr;
+    logic axi_rvalid;
+    logic axi_rready;
+    logic [31:0] axi_rdata;
+    logic [1:0] axi_rresp;
+
+
+    function new();
+      for (int t = 0; t < 256; t++) begin
+        tag_quad[t].quad = '0;
+        tag_quad[t].group = 0;
+        expected_result[t] = '0;
+        last_result[t] = '0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        presented_quads[i].quad = '0;
+        presented_quads[i].group = 0;
+        cmpl_presented_quad[i] = '0;
+      end
+      axi_clk_phase = 1'b0;
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      scan_in = '0;
+      alloc_valid = '0;
+      cmpl_valid = '0;
+      cmpl_tag = '0;
+      cmpl_depth = '0;
+      cmpl_stencil_ref = '0;
+      cmpl_coverage = '0;
+      cmpl_back_facing = '0;
+      cmpl_qx = '0;
+      cmpl_qy = '0;
+      color_ready = 1'b0;
+      l2_req_ready = 1'b0;
+      l2_fill_valid = 1'b0;
+      l2_fill_data = '0;
+      l2_fill_gen = 1'b0;
+      l2_evict_ready = 1'b0;
+      l2_ack_valid = 1'b0;
+      l2_ack_gen = 1'b0;
+      axi_awvalid = 1'b0;
+      axi_awaddr = '0;
+      axi_wvalid = 1'b0;
+      axi_wdata = '0;
+      axi_wstrb = '0;
+      axi_bready = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_araddr = '0;
+      axi_rready = 1'b0;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 0.909;
+      period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+      model = new(64'(seed) * 64'h10001 + 64'(test_name.len()));
+      l2 = new(model, 64'(seed));
+      random = new(64'(seed) ^ 64'h5A5A);
+    endfunction
+
+    // run settings
+    string test_name;
+    int seed = 0;
+    real period_ns = 0.0;
+    int period_ps = 0;
+    int max_cycles = 0;
+    int watchdog_limit = 0;
+    event sampled;
+
+    zrop_model model;
+    l2_agent l2;
+    prng random;
+
+    // rising edges so far, outputs are sampled before edge cycle + 1
+    int cycle = 0;
+    int errors_found = 0;
+    bit [31:0] ignore_value = '0;
+    bit run_finished = '0;
+
+    // check counts
+    int checks_notice = 0;
+    int checks_result = 0;
+    int checks_alloc = 0;
+    int checks_completion = 0;
+    int checks_quiet = 0;
+    int checks_ready = 0;
+    int checks_axi = 0;
+    int checks_register = 0;
+    int checks_phase = 0;
+
+    // report a mismatch and stop after too many
+    function void fail(string message);
+      errors_found++;
+      $display("MISMATCH [%0d] %s: %s", cycle, test_name, message);
+      if (errors_found >= 20)
+        finish_run();
+    endfunction
+
+    function void note(string message);
+      $display("[%0d] %s: %s", cycle, test_name, message);
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // reset control
+
+    bit request_core_assert = '0;
+    bit request_core_release = '0;
+    bit request_axi_assert = '0;
+    bit request_axi_release = '0;
+    bit reset_seen = '0;
+    int core_release_cycle = 0;
+    int axi_release_cycle = 0;
+    int core_assert_cycle = 0;
+    int last_reset_event = 0;
+    int core_epoch = 0;
+    int core_resets = 0;
+    int axi_resets = 0;
+
+    //--------------------------------------------------------------------------
+    // raster agent
+
+
+
+    queued_quad_t alloc_queue[$];
+    bit alloc_enable = '0;
+    int alloc_percent = 0;
+    int single_percent = 0;
+    bit [1:0] alloc_presented = '0;
+    queued_quad_t presented_quads[2];
+    tag_report_t tag_reports[$];
+    queued_quad_t tag_quad[256];
+    int alloc_transfers = 0;
+    int last_alloc_cycle = 0;
+    int max_in_flight = 0;
+    int first_alloc_after_release = 0;
+
+    // traffic pattern
+
+    int pattern = 0;
+    int region_lx = 0;
+    int region_ly = 0;
+    int region_width = 0;
+    int region_height = 0;
+    int pattern_position = 0;
+    int tile_count = 0;
+    int tile_lx[8] = '{default: 0};
+    int tile_ly[8] = '{default: 0};
+    int tile_quads = 0;
+    bit distinct_banks = '0;
+    bit raster_swap = '0;
+    int previous_bank = 0;
+    int cover_full_percent = 0;
+    int back_percent = 0;
+    int special_percent = 0;
+    int quads_to_generate = 0;
+    int generated = 0;
+
+    //--------------------------------------------------------------------------
+    // shader agent
+
+
+
+    int pool[2][$];
+    int block[2][$];
+    int ready_cycle[256] = '{default: 0};
+    int complete_mode = 0;
+    int complete_window = 0;
+    int complete_idle_percent = 0;
+    bit group_held[int];
+    injection_t injections[$];
+    bit [1:0] cmpl_presented = '0;
+    bit [7:0] cmpl_presented_tag[2] = '{default: '0};
+    quad_t cmpl_presented_quad[2];
+    bit cmpl_presented_injected[2] = '{default: '0};
+    int cmpl_presented_expect[2] = '{default: 0};
+    int cmpl_presented_epoch[2] = '{default: 0};
+    int completions = 0;
+    int injected_completions = 0;
+
+    //--------------------------------------------------------------------------
+    // color agent and retire checks
+
+
+    int color_mode = 0;
+    int color_high_percent = 0;
+    int color_burst_left = 0;
+    bit color_state = '0;
+    int last_ready_high = 0;
+    bit pending[256] = '{default: '0};
+    int notice_cycle[256] = '{default: 0};
+    result_t expected_result[256];
+    bit [1:0] late_reported[256] = '{default: '0};
+    int pending_order[$];
+    int notices = 0;
+    int results = 0;
+    int max_latency = 0;
+    int last_progress = 0;
+    result_t last_result[256];
+
+    //--------------------------------------------------------------------------
+    // L2 statistics
+
+    int fills_per_bank[4] = '{default: 0};
+    int evictions_per_bank[4] = '{default: 0};
+
+    //--------------------------------------------------------------------------
+    // AXI master
+
+
+    access_t accesses[int];
+    int write_queue[$];
+    int read_queue[$];
+    int write_current = 0;
+    int write_age = 0;
+    int read_current = 0;
+    int read_age = 0;
+    int slave_busy = 0;
+    int busy_id = 0;
+    int response_seen = 0;
+    bit [1:0] seen_resp = '0;
+    bit [31:0] seen_rdata = '0;
+    int next_access_id = 0;
+    int axi_random_delays = 0;
+    int axi_writes_done = 0;
+    int axi_reads_done = 0;
+    int axi_slverr_seen = 0;
+    bit [45:0] axi_outputs_mid = '0;
+    int last_zero_in_flight = 0;
+
+    //--------------------------------------------------------------------------
+    // quiet outputs in reset
+
+    function void check_core_quiet(string when);
+      checks_quiet++;
+      if (alloc_ready !== 1'b0 || alloc_tag_valid !== 2'b00 || cmpl_ready !== 2'b00 ||
+          color_retire_valid !== 2'b00 || color_valid !== 2'b00 || l2_req_valid !== 1'b0 ||
+          l2_fill_ready !== 1'b0 || l2_evict_valid !== 1'b0 || l2_ack_ready !== 1'b0)
+        fail($sformatf("%s: core valid or ready high in core reset (alloc_ready %b tag_valid %b cmpl_ready %b retire %b color %b req %b fill_ready %b evict %b ack_ready %b)",
+                       when, alloc_ready, alloc_tag_valid, cmpl_ready, color_retire_valid, color_valid,
+                       l2_req_valid, l2_fill_ready, l2_evict_valid, l2_ack_ready));
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+        fail($sformatf("%s: AXI ready high in core reset (aw %b w %b ar %b)", when, axi_awready, axi_wready,
+                       axi_arready));
+    endfunction
+
+    function void check_axi_quiet(string when);
+      checks_quiet++;
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
+          axi_rvalid !== 1'b0)
+        fail($sformatf("%s: AXI valid or ready high in AXI reset (aw %b w %b b %b ar %b r %b)", when, axi_awready,
+                       axi_wready, axi_bvalid, axi_arready, axi_rvalid));
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // model side of the resets
+
+    function void clear_core_agents();
+      tag_reports.delete();
+      pool[0].delete();
+      pool[1].delete();
+      block[0].delete();
+      block[1].delete();
+      injections.delete();
+      for (int t = 0; t < 256; t++) begin
+        pending[t] = 0;
+        late_reported[t] = 2'b00;
+      end
+      pending_order.delete();
+      core_epoch++;
+    endfunction
+
+    function void on_core_reset(bit with_axi);
+      // an accepted access without a response gets SLVERR
+      if (slave_busy != 0 && response_seen == 0 && !(slave_busy == 1 && axi_bvalid === 1'b1) &&
+          !(slave_busy == 2 && axi_rvalid === 1'b1)) begin
+        accesses[busy_id].check_resp = 1;
+        accesses[busy_id].expect_resp = RESP_SLVERR;
+        accesses[busy_id].check_model = 0;
+        accesses[busy_id].check_data = 0;
+      end
+      model.core_reset(with_axi);
+      if (with_axi)
+        l2.full_reset();
+      else
+        l2.core_reset(cycle);
+      clear_core_agents();
+      core_resets++;
+    endfunction
+
+    function void on_axi_reset();
+      if (write_current >= 0) begin
+        accesses[write_current].done = 1;
+        accesses[write_current].aborted = 1;
+        write_current = -1;
+      end
+      if (read_current >= 0) begin
+        accesses[read_current].done = 1;
+        accesses[read_current].aborted = 1;
+        read_current = -1;
+      end
+      if (slave_busy != 0) begin
+        accesses[busy_id].done = 1;
+        accesses[busy_id].aborted = 1;
+        slave_busy = 0;
+      end
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_resets++;
+    endfunction
+
+
+    //--------------------------------------------------------------------------
+    // traffic generation
+
+    function quad_t make_quad(int lx, int ly, int index);
+      quad_t quad;
+      quad.qx = 12'(2 * lx + (index & 1));
+      quad.qy = 12'(2 * ly + (index >> 1));
+      for (int i = 0; i < 4; i++)
+        quad.depth[32*i +: 32] = depth_value(random.next(), special_percent);
+      quad.stencil_ref = stencil_value(random.next());
+      quad.coverage = random.chance(cover_full_percent) ? 4'hF : 4'(random.below(16));
+      quad.back_facing = random.chance(back_percent);
+      return quad;
+    endfunction
+
+    function void push_quad(quad_t quad, int group);
+      queued_quad_t entry;
+      entry.quad = quad;
+      entry.group = group;
+      alloc_queue.push_back(entry);
+    endfunction
+
+    function void generate_quad();
+      int lx;
+      int ly;
+      int index;
+      int rest;
+      int tile;
+      int bank;
+      lx = 0;
+      ly = 0;
+      index = 0;
+      case (pattern)
+        PATTERN_RASTER: begin
+          rest = pattern_position % (region_width * 4);
+          ly = region_ly + (pattern_position / (region_width * 4)) % region_height;
+          lx = region_lx + 2 * (rest / 8);
+          if (rest % 2 == 0)
+            raster_swap = bank_of(line_at(lx, ly)) == previous_bank;
+          lx = lx + ((rest % 2) ^ int'(raster_swap));
+          index = (rest % 8) / 2;
+        end
+        PATTERN_LINES: begin
+          rest = pattern_position % (region_width * 4);
+          ly = region_ly + (pattern_position / (region_width * 4)) % region_height;
+          lx = region_lx + rest / 4;
+          index = rest % 4;
+        end
+        default: begin
+          tile = (pattern_position / tile_quads) % tile_count;
+          for (int attempt = 0; attempt < 8; attempt++) begin
+            if (pattern == PATTERN_TILES) begin
+              lx = tile_lx[tile] + random.below(4);
+              ly = tile_ly[tile] + random.below(4);
+            end else begin
+              lx = region_lx + random.below(region_width);
+              ly = region_ly + random.below(region_height);
+            end
+            bank = bank_of(line_at(lx, ly));
+            if (!distinct_banks || bank != previous_bank)
+              break;
+          end
+          index = random.below(4);
+        end
+      endcase
+      previous_bank = bank_of(line_at(lx, ly));
+      pattern_position++;
+      push_quad(make_quad(lx, ly, index), 0);
+      quads_to_generate--;
+      generated++;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // drive
+
+    function void raster_drive();
+      while (alloc_queue.size() < 4 && quads_to_generate > 0)
+        generate_quad();
+      if (alloc_presented == 2'b00 && alloc_enable && alloc_queue.size() != 0 && random.chance(alloc_percent)) begin
+        presented_quads[0] = alloc_queue.pop_front();
+        alloc_presented = 2'b01;
+        if (alloc_queue.size() != 0 && !random.chance(single_percent)) begin
+          presented_quads[1] = alloc_queue.pop_front();
+          alloc_presented = 2'b11;
+        end
+      end
+      alloc_valid = alloc_presented;
+    endfunction
+
+    function int pick_completion(int lane);
+      int candidates[$];
+      int tag;
+      int choice;
+      int waited;
+      for (int i = 0; i < pool[lane].size() && candidates.size() < complete_window; i++)
+        if (!group_held.exists(tag_quad[pool[lane][i]].group))
+          candidates.push_back(pool[lane][i]);
+
+      // shuffled blocks, one tag a lane each cycle once the backlog is full
+      if (complete_mode == COMPLETE_BLOCK) begin
+        if (block[lane].size() == 0 && candidates.size() != 0) begin
+          waited = cycle - ready_cycle[candidates[0]];
+          if (candidates.size() >= complete_window || waited >= 2 * complete_window) begin
+            block[lane] = candidates;
+            for (int i = block[lane].size() - 1; i > 0; i--) begin
+              choice = random.below(i + 1);
+              tag = block[lane][i];
+              block[lane][i] = block[lane][choice];
+              block[lane][choice] = tag;
+            end
+          end
+        end
+        if (block[lane].size() == 0)
+          return -1;
+        tag = block[lane].pop_front();
+
+      // random pick in a window, the oldest forced after waiting a full window
+      end else begin
+        if (candidates.size() == 0)
+          return -1;
+        waited = cycle - ready_cycle[candidates[0]];
+        if (waited >= complete_window)
+          tag = candidates[0];
+        else if (candidates.size() < complete_window || random.chance(complete_idle_percent))
+          return -1;
+        else
+          tag = candidates[random.below(candidates.size())];
+      end
+
+      for (int i = 0; i < pool[lane].size(); i++) begin
+        if (pool[lane][i] == tag) begin
+          pool[lane].delete(i);
+          break;
+        end
+      end
+      return tag;
+    endfunction
+
+    function void shader_drive();
+      int tag;
+      int found;
+      quad_t quad;
+      for (int lane = 0; lane < 2; lane++) begin
+        cmpl_presented[lane] = 0;
+        cmpl_presented_injected[lane] = 0;
+        found = -1;
+        foreach (injections[i]) begin
+          if (injections[i].lane == lane) begin
+            found = i;
+            break;
+          end
+        end
+        if (found >= 0) begin
+          cmpl_presented[lane] = 1;
+          cmpl_presented_injected[lane] = 1;
+          cmpl_presented_tag[lane] = injections[found].tag;
+          cmpl_presented_quad[lane] = injections[found].quad;
+          cmpl_presented_expect[lane] = injections[found].outcome;
+          injections.delete(found);
+        end else begin
+          tag = pick_completion(lane);
+          if (tag >= 0) begin
+            cmpl_presented[lane] = 1;
+            cmpl_presented_tag[lane] = 8'(tag);
+            cmpl_presented_quad[lane] = tag_quad[tag].quad;
+            cmpl_presented_expect[lane] = -1;
+          end
+        end
+        cmpl_presented_epoch[lane] = core_epoch;
+        if (cmpl_presented[lane]) begin
+          quad = cmpl_presented_quad[lane];
+          cmpl_tag[8*lane +: 8] = cmpl_presented_tag[lane];
+        end else begin
+          quad = quad_t'(165'(random.bits256()));
+          cmpl_tag[8*lane +: 8] = 8'(random.next());
+        end
+        cmpl_depth[128*lane +: 128] = quad.depth;
+        cmpl_stencil_ref[8*lane +: 8] = quad.stencil_ref;
+        cmpl_coverage[4*lane +: 4] = quad.coverage;
+        cmpl_back_facing[lane] = quad.back_facing;
+        cmpl_qx[12*lane +: 12] = quad.qx;
+        cmpl_qy[12*lane +: 12] = quad.qy;
+      end
+      cmpl_valid = cmpl_presented;
+    endfunction
+
+    function void color_drive();
+      case (color_mode)
+        COLOR_RANDOM: color_state = random.chance(color_high_percent);
+        COLOR_BURSTS: begin
+          if (color_burst_left <= 0) begin
+            color_state = !color_state;
+            color_burst_left = color_state ? random.range(1, 40) : random.range(1, 24);
+          end
+          color_burst_left--;
+        end
+        default: color_state = 1;
+      endcase
+      color_ready = color_state;
+    endfunction
+
+    function void l2_drive();
+      l2.drive(cycle);
+      l2_req_ready = l2.req_ready;
+      l2_evict_ready = l2.evict_ready;
+      l2_fill_valid = l2.fill_valid;
+      l2_fill_data = l2.fill_data;
+      l2_fill_gen = l2.fill_generation;
+      l2_ack_valid = l2.ack_valid;
+      l2_ack_gen = l2.ack_generation;
+    endfunction
+
+    function int pick_delay(int low, int high);
+      if (axi_random_delays == 0)
+        return low;
+      return random.range(low, high);
+    endfunction
+
+    function void axi_drive();
+      access_t access;
+      if (axi_rst_n !== 1'b1) begin
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_arvalid = 0;
+        axi_bready = 0;
+        axi_rready = 0;
+        return;
+      end
+      if (write_current < 0 && write_queue.size() != 0) begin
+        write_current = write_queue.pop_front();
+        write_age = 0;
+      end
+      if (read_current < 0 && read_queue.size() != 0) begin
+        read_current = read_queue.pop_front();
+        read_age = 0;
+      end
+
+      // write address and data
+      if (write_current >= 0) begin
+        access = accesses[write_current];
+        axi_awvalid = write_age >= access.address_delay;
+        axi_wvalid = write_age >= access.data_delay;
+        axi_awaddr = axi_awvalid ? access.addr : 8'(random.next());
+        axi_wdata = axi_wvalid ? access.data : 32'(random.next());
+        axi_wstrb = axi_wvalid ? access.strobe : 4'(random.next());
+        write_age++;
+      end else begin
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_awaddr = 8'(random.next());
+        axi_wdata = 32'(random.next());
+        axi_wstrb = 4'(random.next());
+      end
+
+      // read address
+      if (read_current >= 0) begin
+        access = accesses[read_current];
+        axi_arvalid = read_age >= access.address_delay;
+        axi_araddr = axi_arvalid ? access.addr : 8'(random.next());
+        read_age++;
+      end else begin
+        axi_arvalid = 0;
+        axi_araddr = 8'(random.next());
+      end
+
+      // response readies
+      if (slave_busy == 1)
+        axi_bready = accesses[busy_id].ready_delay < 0 || response_seen > accesses[busy_id].ready_delay;
+      else
+        axi_bready = random.chance(50);
+      if (slave_busy == 2)
+        axi_rready = accesses[busy_id].ready_delay < 0 || response_seen > accesses[busy_id].ready_delay;
+      else
+        axi_rready = random.chance(50);
+    endfunction
+
+    function void drive_inputs();
+      raster_drive();
+      shader_drive();
+      color_drive();
+      l2_drive();
+      if (cycle % 2 == 0)
+        axi_drive();
+      axi_clk_phase = (cycle % 2 == 0);
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // sample
+
+    function void reset_checks();
+      if (!reset_seen)
+        return;
+      if (rst_n !== 1'b1)
+        check_core_quiet("core reset");
+      if (axi_rst_n !== 1'b1)
+        check_axi_quiet("AXI reset");
+      if (rst_n === 1'b1) begin
+        if ($isunknown({alloc_ready, alloc_tag_valid, cmpl_ready, color_retire_valid, color_valid, l2_req_valid,
+                        l2_fill_ready, l2_evict_valid, l2_ack_ready}))
+          fail("unknown valid or ready on a core port");
+        if (cycle >= core_release_cycle + 8) begin
+          checks_ready++;
+          if (cmpl_ready !== 2'b11 || l2_fill_ready !== 1'b1 || l2_ack_ready !== 1'b1)
+            fail($sformatf("cmpl_ready %b l2_fill_ready %b l2_ack_ready %b while the core is out of reset",
+                           cmpl_ready, l2_fill_ready, l2_ack_ready));
+        end
+      end
+      if (axi_rst_n === 1'b1 &&
+          $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+        fail("unknown valid or ready on the AXI port");
+    endfunction
+
+    function void color_sample();
+      int lanes[$];
+      int tags[$];
+      int tag;
+      int latency;
+      result_t expected;
+      result_t observed;
+      string message;
+
+      if (color_ready === 1'b1)
+        last_ready_high = cycle;
+
+      // results
+      for (int lane = 0; lane < 2; lane++) begin
+        if (color_valid[lane] === 1'b1) begin
+          checks_result++;
+          results++;
+          last_progress = cycle;
+          tag = int'(color_tag[8*lane +: 8]);
+          observed.tag = color_tag[8*lane +: 8];
+          observed.mask = color_mask[4*lane +: 4];
+          observed.depth = color_depth[128*lane +: 128];
+          observed.stencil = color_stencil[32*lane +: 32];
+          if (tag % 2 != lane)
+            fail($sformatf("result for tag %0d on lane %0d", tag, lane));
+          if (cycle - last_ready_high > 9)
+            fail($sformatf("result for tag %0d %0d cycles after color_ready was last high", tag,
+                           cycle - last_ready_high));
+          if (!pending[tag]) begin
+            fail($sformatf("result for tag %0d without a retire notice", tag));
+          end else begin
+            latency = cycle - notice_cycle[tag];
+            if (latency > max_latency)
+              max_latency = latency;
+            if (latency != 2)
+              fail($sformatf("result for tag %0d %0d cycles after its notice", tag, latency));
+            if (latency > 10)
+              fail($sformatf("result for tag %0d exceeds 10 cycles after its notice", tag));
+            expected = expected_result[tag];
+            if ($isunknown({color_mask[4*lane +: 4], color_depth[128*lane +: 128], color_stencil[32*lane +: 32]}) ||
+                observed != expected)
+              fail($sformatf("result for tag %0d: mask %h depth %032h stencil %08h, expected mask %h depth %032h stencil %08h",
+                             tag, observed.mask, observed.depth, observed.stencil, expected.mask, expected.depth,
+                             expected.stencil));
+            pending[tag] = 0;
+            last_result[tag] = observed;
+            model.result_left(8'(tag), expected.mask);
+          end
+        end
+      end
+      while (pending_order.size() != 0 && !pending[pending_order[0]])
+        void'(pending_order.pop_front());
+      foreach (pending_order[i]) begin
+        tag = pending_order[i];
+        if (pending[tag] && notice_cycle[tag] + 2 < cycle && !late_reported[tag][0]) begin
+          late_reported[tag][0] = 1;
+          fail($sformatf("no result for tag %0d 2 cycles after its notice", tag));
+        end
+        if (pending[tag] && notice_cycle[tag] + 10 < cycle && !late_reported[tag][1]) begin
+          late_reported[tag][1] = 1;
+          fail($sformatf("no result for tag %0d within 10 cycles of its notice", tag));
+        end
+      end
+
+      // retire notices, older tag first
+      if (color_retire_valid[0] === 1'b1 && color_retire_valid[1] === 1'b1) begin
+        if (color_retire_tag[15:8] == model.oldest_uncommitted()) begin
+          lanes.push_back(1);
+          lanes.push_back(0);
+        end else begin
+          lanes.push_back(0);
+          lanes.push_back(1);
+        end
+      end else if (color_retire_valid[0] === 1'b1) begin
+        lanes.push_back(0);
+      end else if (color_retire_valid[1] === 1'b1) begin
+        lanes.push_back(1);
+      end
+      foreach (lanes[i]) begin
+        checks_notice++;
+        notices++;
+        last_progress = cycle;
+        tag = int'(color_retire_tag[8*lanes[i] +: 8]);
+        if ($isunknown(color_retire_tag[8*lanes[i] +: 8]))
+          fail("unknown retire tag");
+        if (tag % 2 != lanes[i])
+          fail($sformatf("retire notice for tag %0d on lane %0d", tag, lanes[i]));
+        if (pending[tag])
+          fail($sformatf("second notice for tag %0d before its result", tag));
+        message = model.retire(8'(tag), expected);
+        if (message != "")
+          fail(message);
+        pending[tag] = 1;
+        late_reported[tag] = 2'b00;
+        notice_cycle[tag] = cycle;
+        expected_result[tag] = expected;
+        pending_order.push_back(tag);
+      end
+      if (lanes.size() == 2 && color_retire_tag[7:0] + 8'd1 != color_retire_tag[15:8] &&
+          color_retire_tag[15:8] + 8'd1 != color_retire_tag[7:0])
+        fail($sformatf("two notices with tags %0d and %0d that are not consecutive", color_retire_tag[7:0],
+                       color_retire_tag[15:8]));
+    endfunction
+
+    function void l2_sample();
+      if (l2_req_valid === 1'b1 && l2.req_ready) begin
+        fills_per_bank[bank_of(l2_req_addr)]++;
+        last_progress = cycle;
+      end
+      if (l2_evict_valid === 1'b1 && l2.evict_ready && l2.evict_beats == 0)
+        evictions_per_bank[bank_of(l2_evict_addr)]++;
+      if ((l2_evict_valid === 1'b1 && l2.evict_ready) || (l2.fill_valid && l2_fill_ready === 1'b1) ||
+          (l2.ack_valid && l2_ack_ready === 1'b1))
+        last_progress = cycle;
+      l2.sample(cycle, l2_req_valid === 1'b1, l2_req_addr, l2_req_gen, l2_fill_ready === 1'b1,
+                l2_evict_valid === 1'b1, l2_evict_addr, l2_evict_data, l2_evict_gen, l2_ack_ready === 1'b1);
+      while (l2.errors.size() != 0)
+        fail(l2.errors.pop_front());
+    endfunction
+
+    function void alloc_sample();
+      tag_report_t report;
+      bit [1:0] expected_valid;
+      bit [7:0] tag;
+
+      // tags of the allocation taken two edges ago
+      expected_valid = 2'b00;
+      if (tag_reports.size() != 0 && tag_reports[0].due == cycle) begin
+        report = tag_reports.pop_front();
+        expected_valid = report.valid;
+      end
+      checks_alloc++;
+      if (alloc_tag_valid !== expected_valid) begin
+        fail($sformatf("alloc_tag_valid %b, expected %b", alloc_tag_valid, expected_valid));
+      end else if (expected_valid != 2'b00) begin
+        if (alloc_tag[7:0] !== report.tag0 || (expected_valid[1] && alloc_tag[15:8] !== report.tag1))
+          fail($sformatf("alloc_tag %04h, expected %02h %02h", alloc_tag, report.tag1, report.tag0));
+      end
+      if (expected_valid != 2'b00) begin
+        pool[report.tag0[0]].push_back(int'(report.tag0));
+        ready_cycle[report.tag0] = cycle;
+        if (expected_valid[1]) begin
+          pool[report.tag1[0]].push_back(int'(report.tag1));
+          ready_cycle[report.tag1] = cycle;
+        end
+      end
+
+      // allocation at the coming edge
+      if (alloc_presented != 2'b00 && alloc_ready === 1'b1) begin
+        report.due = cycle + 2;
+        report.valid = alloc_presented;
+        report.tag0 = '0;
+        report.tag1 = '0;
+        for (int i = 0; i < 2; i++) begin
+          if (alloc_presented[i]) begin
+            tag = model.allocate();
+            tag_quad[tag] = presented_quads[i];
+            if (i == 0)
+              report.tag0 = tag;
+            else
+              report.tag1 = tag;
+          end
+        end
+        tag_reports.push_back(report);
+        alloc_transfers++;
+        last_alloc_cycle = cycle;
+        last_progress = cycle;
+        if (first_alloc_after_release < 0)
+          first_alloc_after_release = cycle;
+        if (model.in_flight() > max_in_flight)
+          max_in_flight = model.in_flight();
+        if (model.in_flight() > 256)
+          fail($sformatf("allocation brings %0d tags in flight", model.in_flight()));
+        alloc_presented = 2'b00;
+      end
+    endfunction
+
+    function void completion_sample();
+      int outcome;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (cmpl_presented[lane]) begin
+          if (cmpl_ready[lane] === 1'b1) begin
+            checks_completion++;
+            last_progress = cycle;
+            outcome = model.complete(lane, cmpl_presented_tag[lane], cmpl_presented_quad[lane]);
+            if (cmpl_presented_injected[lane]) begin
+              injected_completions++;
+              if (outcome != cmpl_presented_expect[lane])
+                fail($sformatf("injected completion of tag %0d on lane %0d gives model outcome %0d, test expected %0d",
+                               cmpl_presented_tag[lane], lane, outcome, cmpl_presented_expect[lane]));
+            end else begin
+              completions++;
+              if (outcome != -1)
+                fail($sformatf("completion of tag %0d refused by the model (%0d)", cmpl_presented_tag[lane], outcome));
+            end
+          end else if (!cmpl_presented_injected[lane] && cmpl_presented_epoch[lane] == core_epoch) begin
+            pool[lane].push_front(int'(cmpl_presented_tag[lane]));
+          end
+        end
+      end
+    endfunction
+
+    function void response_done(int id, bit [1:0] resp, bit [31:0] data);
+      access_t access;
+      bit [31:0] known;
+      bit flush;
+      access = accesses[id];
+      accesses[id].resp = resp;
+      accesses[id].rdata = data;
+      accesses[id].response_cycle = cycle;
+      checks_axi++;
+      if (access.check_resp && resp != access.expect_resp)
+        fail($sformatf("%s %02h: response %0d, expected %0d", access.write ? "write" : "read", access.addr, resp,
+                       access.expect_resp));
+      if (resp == RESP_SLVERR)
+        axi_slverr_seen++;
+      if (access.write) begin
+        axi_writes_done++;
+        if (resp == RESP_OKAY)
+          flush = model.write_register(access.addr, access.data, access.strobe);
+      end else begin
+        axi_reads_done++;
+        if (resp == RESP_OKAY && access.check_model && model.read_known(access.addr, known)) begin
+          checks_register++;
+          if (data != known)
+            fail($sformatf("read %02h: %08h, model %08h", access.addr, data, known));
+        end
+        if (resp == RESP_OKAY && access.check_busy && last_zero_in_flight < access.accept_cycle - 4) begin
+          checks_register++;
+          if (data[0])
+            fail($sformatf("STATUS %08h reads idle while tags were in flight", data));
+        end
+        if (resp == RESP_OKAY && access.check_data) begin
+          checks_register++;
+          if ((data & access.expect_mask) != (access.expect_data & access.expect_mask))
+            fail($sformatf("read %02h: %08h, expected %08h under mask %08h", access.addr, data, access.expect_data,
+                           access.expect_mask));
+        end
+      end
+    endfunction
+
+    function void axi_sample();
+      bit completing;
+      bit write_taken;
+      bit read_taken;
+      if (axi_rst_n !== 1'b1)
+        return;
+      checks_axi++;
+      if (axi_awready !== axi_wready)
+        fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
+      if (axi_awready === 1'b1 && !(axi_awvalid && axi_wvalid))
+        fail("awready raised without both awvalid and wvalid");
+      if (axi_awready === 1'b1 && axi_arready === 1'b1)
+        fail("write and read taken at once");
+      if (axi_bvalid === 1'b1 && slave_busy != 1)
+        fail("bvalid without an open write");
+      if (axi_rvalid === 1'b1 && slave_busy != 2)
+        fail("rvalid without an open read");
+
+      // responses
+      completing = 0;
+      if (slave_busy == 1) begin
+        if (axi_bvalid === 1'b1) begin
+          if (response_seen > 0 && axi_bresp !== seen_resp)
+            fail("bresp changed while bready was low");
+          if (response_seen == 0)
+            response_done(busy_id, axi_bresp, '0);
+          seen_resp = axi_bresp;
+          response_seen++;
+          if (axi_bready) begin
+            completing = 1;
+            accesses[busy_id].done = 1;
+          end
+        end else if (response_seen > 0) begin
+          fail("bvalid fell before bready");
+        end
+      end else if (slave_busy == 2) begin
+        if (axi_rvalid === 1'b1) begin
+          if (response_seen > 0 && (axi_rresp !== seen_resp || axi_rdata !== seen_rdata))
+            fail("read response changed while rready was low");
+          if (response_seen == 0)
+            response_done(busy_id, axi_rresp, axi_rdata);
+          seen_resp = axi_rresp;
+          seen_rdata = axi_rdata;
+          response_seen++;
+          if (axi_rready) begin
+            completing = 1;
+            accesses[busy_id].done = 1;
+          end
+        end else if (response_seen > 0) begin
+          fail("rvalid fell before rready");
+        end
+      end
+
+      // new accesses
+      write_taken = axi_awvalid && axi_awready === 1'b1 && axi_wvalid && axi_wready === 1'b1;
+      read_taken = axi_arvalid && axi_arready === 1'b1;
+      if ((write_taken || read_taken) && slave_busy != 0 && !completing)
+        fail("access taken while another is open");
+      if (completing)
+        slave_busy = 0;
+      if (write_taken && write_current >= 0) begin
+        slave_busy = 1;
+        busy_id = write_current;
+        accesses[busy_id].accept_cycle = cycle;
+        response_seen = 0;
+        if ({accesses[busy_id].addr[7:2], 2'b00} == ADDR_FLUSH && accesses[busy_id].data[0] &&
+            accesses[busy_id].strobe[0])
+          model.flush_started();
+        write_current = -1;
+      end else if (read_taken && read_current >= 0) begin
+        slave_busy = 2;
+        busy_id = read_current;
+        accesses[busy_id].accept_cycle = cycle;
+        response_seen = 0;
+        read_current = -1;
+      end
+    endfunction
+
+    // AXI outputs change only on edges of axi_clk
+    function void phase_check();
+      bit [45:0] outputs;
+      outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, 5'd0};
+      if (cycle % 2 == 0) begin
+        axi_outputs_mid = outputs;
+      end else if (reset_seen && cycle > last_reset_event + 24) begin
+        checks_phase++;
+        if (outputs !== axi_outputs_mid)
+          fail("AXI outputs changed on a clk edge that is not an edge of axi_clk");
+      end
+    endfunction
+
+    function void sample_outputs();
+      if (!reset_seen)
+        return;
+      reset_checks();
+      color_sample();
+      l2_sample();
+      alloc_sample();
+      completion_sample();
+      if (cycle % 2 == 1)
+        axi_sample();
+      phase_check();
+      if (model.in_flight() == 0)
+        last_zero_in_flight = cycle;
+      if (model.in_flight() == 0 || rst_n !== 1'b1)
+        last_progress = cycle;
+      if (cycle - last_progress > watchdog_limit) begin
+        fail($sformatf("no progress for %0d cycles with %0d tags in flight", watchdog_limit, model.in_flight()));
+        finish_run();
+      end
+      if (cycle > max_cycles) begin
+        fail($sformatf("watchdog: run exceeds %0d cycles", max_cycles));
+        finish_run();
+      end
+    endfunction
+
+
+    //--------------------------------------------------------------------------
+    // test helpers
+
+    task step(int count = 1);
+      repeat (count) @(sampled);
+    endtask
+
+    // let the L2 answer older requests first, because the one-bit generation would match them again
+    task wait_stale_answered();
+      for (int waited = 0; l2.stale_pending() != 0 && waited < 2000; waited++)
+        step(1);
+    endtask
+
+    task core_reset_pulse(int length);
+      wait_stale_answered();
+      request_core_assert = 1;
+      step(1 + length);
+      request_core_release = 1;
+      step(1);
+    endtask
+
+    task axi_reset_pulse(int length);
+      request_axi_assert = 1;
+      step(1 + 2 * length);
+      request_axi_release = 1;
+      step(1);
+    endtask
+
+    function int axi_post(bit write, bit [7:0] addr, bit [31:0] data, bit [3:0] strobe);
+      access_t access;
+      int id;
+      access.write = write;
+      access.addr = addr;
+      access.data = data;
+      access.strobe = strobe;
+      access.address_delay = pick_delay(0, 3);
+      access.data_delay = pick_delay(0, 3);
+      access.ready_delay = pick_delay(-1, 4);
+      access.check_resp = 1;
+      access.expect_resp = model.mapped(addr) ? RESP_OKAY : RESP_SLVERR;
+      access.check_model = !write;
+      access.check_data = 0;
+      access.expect_data = '0;
+      access.expect_mask = '0;
+      access.check_busy = 0;
+      access.done = 0;
+      access.aborted = 0;
+      access.resp = '0;
+      access.rdata = '0;
+      access.accept_cycle = -1;
+      access.response_cycle = -1;
+      access.post_cycle = cycle;
+      id = next_access_id++;
+      accesses[id] = access;
+      if (write)
+        write_queue.push_back(id);
+      else
+        read_queue.push_back(id);
+      return id;
+    endfunction
+
+    task axi_wait(int id, output access_t access);
+      int waited;
+      waited = 0;
+      while (!accesses[id].done) begin
+        step(1);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("AXI access to %02h not finished", accesses[id].addr));
+          finish_run();
+        end
+      end
+      access = accesses[id];
+      accesses.delete(id);
+    endtask
+
+    task reg_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strobe = 4'hF);
+      access_t access;
+      axi_wait(axi_post(1, addr, data, strobe), access);
+    endtask
+
+    task reg_read(bit [7:0] addr, output bit [31:0] data);
+      access_t access;
+      axi_wait(axi_post(0, addr, '0, '0), access);
+      data = access.rdata;
+    endtask
+
+    task reg_expect(bit [7:0] addr, bit [31:0] value, bit [31:0] mask = 32'hFFFFFFFF);
+      access_t access;
+      int id;
+      id = axi_post(0, addr, '0, '0);
+      accesses[id].check_data = 1;
+      accesses[id].expect_data = value;
+      accesses[id].expect_mask = mask;
+      axi_wait(id, access);
+    endtask
+
+    task check_registers();
+      bit [31:0] ignore;
+      reg_read(ADDR_CTRL, ignore);
+      reg_read(ADDR_STENCIL_FRONT, ignore);
+      reg_read(ADDR_STENCIL_BACK, ignore);
+      reg_read(ADDR_FLUSH, ignore);
+      reg_read(ADDR_ERROR, ignore);
+      reg_read(ADDR_QUADS, ignore);
+      reg_read(ADDR_SAMPLES, ignore);
+      reg_read(ADDR_MISSES, ignore);
+      reg_read(ADDR_EVICTIONS, ignore);
+    endtask
+
+    // poll STATUS until idle and no flush
+    task wait_idle(string why);
+      bit [31:0] status;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[1:0] == 2'b01)
+          return;
+        step(4);
+      end
+      fail($sformatf("STATUS never idle (%s)", why));
+      finish_run();
+    endtask
+
+    task drain(int limit = 30000);
+      int waited;
+      waited = 0;
+      quads_to_generate = 0;
+      while (alloc_queue.size() != 0 || alloc_presented != 2'b00 || tag_reports.size() != 0 ||
+             model.in_flight() != 0) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("drain: %0d tags still in flight, %0d quads not allocated", model.in_flight(),
+                         alloc_queue.size()));
+          finish_run();
+        end
+      end
+    endtask
+
+    task set_state(bit [5:0] ctrl, bit [27:0] front, bit [27:0] back);
+      wait_idle("state write");
+      reg_write(ADDR_CTRL, {26'd0, ctrl}, 4'hF);
+      reg_write(ADDR_STENCIL_FRONT, {4'd0, front}, 4'hF);
+      reg_write(ADDR_STENCIL_BACK, {4'd0, back}, 4'hF);
+    endtask
+
+    function bit [27:0] random_face();
+      bit [7:0] read_mask;
+      bit [7:0] write_mask;
+      bit [2:0] func;
+      bit [2:0] fail_op;
+      bit [2:0] depth_fail_op;
+      bit [2:0] pass_op;
+      read_mask = random.chance(60) ? 8'hFF : 8'(random.next());
+      write_mask = random.chance(60) ? 8'hFF : 8'(random.next());
+      func = 3'(random.below(8));
+      fail_op = 3'(random.below(8));
+      depth_fail_op = 3'(random.below(8));
+      pass_op = 3'(random.below(8));
+      return stencil_state(func, fail_op, depth_fail_op, pass_op, read_mask, write_mask);
+    endfunction
+
+    task random_state();
+      bit [5:0] ctrl;
+      ctrl[0] = random.chance(85);
+      ctrl[1] = random.chance(75);
+      ctrl[4:2] = 3'(random.below(8));
+      ctrl[5] = random.chance(65);
+      set_state(ctrl, random_face(), random_face());
+    endtask
+
+    task flush_and_check();
+      string message;
+      int evictions_before;
+      evictions_before = l2.evicted_lines;
+      reg_write(ADDR_FLUSH, 32'h1);
+      wait_idle("flush");
+      message = model.flush_finished();
+      if (message != "")
+        fail(message);
+      if (l2.busy())
+        fail("L2 operation still open after the flush");
+      note($sformatf("flush wrote back %0d lines", l2.evicted_lines - evictions_before));
+    endtask
+
+    function void default_knobs();
+      alloc_enable = 1;
+      alloc_percent = 100;
+      single_percent = 0;
+      complete_mode = COMPLETE_WINDOW;
+      complete_window = 8;
+      complete_idle_percent = 0;
+      color_mode = COLOR_ALWAYS;
+      color_high_percent = 70;
+      l2.req_ready_percent = 100;
+      l2.evict_ready_percent = 100;
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 4;
+      l2.beat_gap_percent = 0;
+      l2.ack_latency_min = 1;
+      l2.ack_latency_max = 4;
+      l2.hold_fills = 0;
+      l2.hold_acks = 0;
+      cover_full_percent = 75;
+      back_percent = 30;
+      special_percent = 8;
+      distinct_banks = 0;
+      tile_quads = 32;
+      axi_random_delays = 1;
+    endfunction
+
+    function void use_region(int lx, int ly, int width, int height, int kind);
+      region_lx = lx;
+      region_ly = ly;
+      region_width = width;
+      region_height = height;
+      pattern = kind;
+      pattern_position = 0;
+    endfunction
+
+    function void use_tiles(int count, int quads_per_visit);
+      tile_count = count;
+      tile_quads = quads_per_visit;
+      pattern = PATTERN_TILES;
+      pattern_position = 0;
+    endfunction
+
+    // random region base that keeps the set mapping of the spec
+    function void random_base(output int lx, output int ly);
+      lx = 32 * random.below(60);
+      ly = 4 * random.below(500);
+    endfunction
+
+    task wait_generated(int limit = 100000);
+      int waited;
+      waited = 0;
+      while (quads_to_generate > 0) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail("traffic generation stalled");
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_committed(int count, int limit = 100000);
+      int waited;
+      waited = 0;
+      while (model.committed < count) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("only %0d of %0d quads retired", model.committed, count));
+          finish_run();
+        end
+      end
+    endtask
+
+    // quiesce, compare registers, flush and compare again
+    task closing_checks();
+      bit [31:0] status;
+      note("closing checks");
+      default_knobs();
+      group_held.delete();
+      drain();
+      wait_idle("end of run");
+      check_registers();
+      flush_and_check();
+      check_registers();
+      reg_read(ADDR_STATUS, status);
+      checks_register++;
+      if (status != 32'h1)
+        fail($sformatf("STATUS %08h at the end, expected 00000001", status));
+    endtask
+
+    function void finish_run();
+      if (run_finished)
+        return;
+      run_finished = 1;
+      $display("SUMMARY %s seed %0d: %0d cycles, %0d allocations, %0d completions (%0d injected), %0d notices, %0d results",
+               test_name, seed, cycle, alloc_transfers, completions, injected_completions, notices, results);
+      $display("SUMMARY L2: %0d fill requests, %0d lines evicted, %0d stale responses, %0d partial evictions, fills per bank %0d %0d %0d %0d, evictions per bank %0d %0d %0d %0d",
+               l2.fill_requests, l2.evicted_lines, l2.stale_sent, l2.partial_evictions, fills_per_bank[0],
+               fills_per_bank[1], fills_per_bank[2], fills_per_bank[3], evictions_per_bank[0], evictions_per_bank[1],
+               evictions_per_bank[2], evictions_per_bank[3]);
+      $display("SUMMARY AXI: %0d writes, %0d reads, %0d SLVERR, %0d core resets, %0d AXI resets", axi_writes_done,
+               axi_reads_done, axi_slverr_seen, core_resets, axi_resets);
+      $display("SUMMARY checks: notices %0d, results %0d, allocation cycles %0d, completions %0d, reset quiet %0d, readies %0d, AXI %0d, registers %0d, clock phase %0d, L2 %0d",
+               checks_notice, checks_result, checks_alloc, checks_completion, checks_quiet, checks_ready, checks_axi,
+               checks_register, checks_phase, l2.checks);
+      $display("FIGURE retire_latency_max %0d", max_latency);
+      $display("FIGURE max_in_flight %0d", max_in_flight);
+      if (errors_found == 0) begin
+        $display("BENCH PASS");
+        $finish;
+      end else begin
+        $display("%0d mismatches", errors_found);
+        $display("BENCH FAIL");
+        $error("zrop bench failed");
+        $finish;
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // test helpers on tags and groups
+
+    int next_group = 0;
+    int hazard_lx[4] = '{default: 0};
+    int hazard_ly = 0;
+
+    function int waiting_completions();
+      int count;
+      count = injections.size() + alloc_queue.size() + tag_reports.size() + block[0].size() + block[1].size();
+      if (alloc_presented != 2'b00 || cmpl_presented != 2'b00)
+        count++;
+      for (int lane = 0; lane < 2; lane++)
+        for (int i = 0; i < pool[lane].size(); i++)
+          if (!group_held.exists(tag_quad[pool[lane][i]].group))
+            count++;
+      return count;
+    endfunction
+
+    task wait_all_but_held(int limit = 6000);
+      int waited;
+      waited = 0;
+      while (waiting_completions() != 0) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail("completions of a batch never finished");
+          finish_run();
+        end
+      end
+    endtask
+
+    function int find_group_tag(int group);
+      for (int t = 0; t < 256; t++)
+        if (tag_quad[t].group == group)
+          return t;
+      return -1;
+    endfunction
+
+    function void take_from_pool(int tag);
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < pool[lane].size(); i++) begin
+          if (pool[lane][i] == tag) begin
+            pool[lane].delete(i);
+            break;
+          end
+        end
+      end
+    endfunction
+
+    // hold the oldest quad until every other one is completed, so the batch dispatches back to back
+    task run_batch(int group);
+      group_held[group] = 1;
+      wait_all_but_held();
+      group_held.delete(group);
+      drain();
+    endtask
+
+    function void inject(int lane, int tag, quad_t quad, int outcome);
+      injection_t injection;
+      injection.lane = lane;
+      injection.tag = 8'(tag);
+      injection.quad = quad;
+      injection.outcome = outcome;
+      injections.push_back(injection);
+    endfunction
+
+    // one line in each bank, next to each other
+    task warm_hazard_lines(int lx, int ly);
+      hazard_ly = ly;
+      for (int k = 0; k < 4; k++)
+        hazard_lx[bank_of(line_at(lx + k, ly))] = lx + k;
+      for (int k = 0; k < 4; k++)
+        for (int index = 0; index < 4; index++)
+          push_quad(make_quad(lx + k, ly, index), 0);
+      drain();
+    endtask
+
+    function quad_t quad_in_bank(int bank, int index);
+      return make_quad(hazard_lx[bank], hazard_ly, index);
+    endfunction
+
+    function void other_banks(int bank, output int first, output int second);
+      int list[$];
+      int pick;
+      for (int b = 0; b < 4; b++)
+        if (b != bank)
+          list.push_back(b);
+      pick = random.below(3);
+      first = list[pick];
+      list.delete(pick);
+      second = list[random.below(2)];
+    endfunction
+
+    function void push_filler_pair(int avoid);
+      int first;
+      int second;
+      other_banks(avoid, first, second);
+      push_quad(quad_in_bank(first, random.below(4)), 0);
+      push_quad(quad_in_bank(second, random.below(4)), 0);
+    endfunction
+
+    // same-address quads at a given distance in one bank, dispatched back to back
+    task distance_batch(int distance, int slot_a, int slot_b, bit chain, bit partial);
+      int target_bank;
+      int target_index;
+      int group;
+      int first;
+      int second;
+      int banks[2];
+      quad_t quad;
+      target_bank = random.below(4);
+      target_index = random.below(4);
+      group = next_group++;
+      for (int p = 0; p <= distance + 2; p++) begin
+        other_banks(target_bank, first, second);
+        if (p == 0) begin
+          banks[slot_a] = target_bank;
+          banks[1 - slot_a] = first;
+        end else if (p == distance || (chain && p == distance + 1)) begin
+          banks[slot_b] = target_bank;
+          banks[1 - slot_b] = first;
+        end else begin
+          banks[0] = first;
+          banks[1] = second;
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (banks[s] == target_bank) begin
+            quad = quad_in_bank(target_bank, target_index);
+            if (partial)
+              quad.coverage = 4'(random.below(16));
+          end else begin
+            quad = quad_in_bank(banks[s], random.below(4));
+          end
+          push_quad(quad, (p == 0 && s == 0) ? group : 0);
+        end
+      end
+      run_batch(group);
+    endtask
+
+    // two quads to one sample set across a line fill
+    task fill_race(int variant);
+      int lx;
+      int ly;
+      int index;
+      int distance;
+      int slot;
+      int group_older;
+      int group_younger;
+      int tag_older;
+      int tag_younger;
+      int fills_before;
+      line_addr_t addr;
+      line_t line;
+      quad_t older;
+      quad_t younger;
+      lx = 1984 + variant;
+      ly = 2044;
+      addr = line_at(lx, ly);
+      line = model.l2_line(addr);
+      for (int s = 0; s < 16; s++)
+        line[32*s +: 32] = 32'h3F800000;
+      model.preset_l2(addr, line);
+      index = random.below(4);
+      older = make_quad(lx, ly, index);
+      older.depth = {4{32'h3F000000}};
+      older.coverage = 4'hF;
+      younger = older;
+      younger.depth = {4{32'h3F333333}};
+      distance = variant % 5;
+      group_older = next_group++;
+      group_younger = next_group++;
+      slot = random.below(2);
+
+      // older first, younger at the given distance in pairs
+      for (int p = 0; p <= distance + 1; p++) begin
+        if (p == 0) begin
+          push_quad(older, group_older);
+          if (distance == 0)
+            push_quad(younger, group_younger);
+          else
+            push_quad(quad_in_bank((bank_of(addr) + 1) % 4, random.below(4)), 0);
+        end else if (p == distance) begin
+          if (slot == 0) begin
+            push_quad(younger, group_younger);
+            push_quad(quad_in_bank((bank_of(addr) + 2) % 4, random.below(4)), 0);
+          end else begin
+            push_quad(quad_in_bank((bank_of(addr) + 2) % 4, random.below(4)), 0);
+            push_quad(younger, group_younger);
+          end
+        end else begin
+          push_filler_pair(bank_of(addr));
+        end
+      end
+
+      // the younger quad completes first, or arrives during the fill
+      if (variant < 5) begin
+        run_batch(group_older);
+      end else begin
+        fills_before = l2.fill_requests;
+        group_held[group_younger] = 1;
+        for (int waited = 0; l2.fill_requests == fills_before && waited < 2000; waited++)
+          step(1);
+        step(random.below(40));
+        group_held.delete(group_younger);
+        drain();
+      end
+      tag_older = find_group_tag(group_older);
+      tag_younger = find_group_tag(group_younger);
+      checks_result++;
+      if (last_result[tag_older].mask != 4'hF || last_result[tag_older].depth != {4{32'h3F000000}})
+        fail($sformatf("fill race %0d: older quad (tag %0d) mask %h, expected f", variant, tag_older,
+                       last_result[tag_older].mask));
+      if (last_result[tag_younger].mask != 4'h0 || last_result[tag_younger].depth != {4{32'h3F000000}})
+        fail($sformatf("fill race %0d: younger quad (tag %0d) mask %h depth %032h, expected 0 with 0.5", variant,
+                       tag_younger, last_result[tag_younger].mask, last_result[tag_younger].depth));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // tests
+
+    task test_workload();
+      int lx;
+      int ly;
+      int start_notices;
+      int start_fills;
+      int window;
+      real rate;
+      random_base(lx, ly);
+      note($sformatf("region of 32 by 4 lines at line x %0d y %0d", lx, ly));
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_DECR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_GREATER_EQUAL, OP_ZERO, OP_KEEP, OP_REPLACE, 8'h0F, 8'hF0));
+      complete_mode = COMPLETE_BLOCK;
+      complete_window = 8;
+      special_percent = 2;
+
+      // fill the region once in raster order
+      use_region(lx, ly, 32, 4, PATTERN_RASTER);
+      quads_to_generate = 512;
+      wait_generated();
+      wait_committed(512);
+      note($sformatf("region resident after %0d fills", l2.fill_requests));
+
+      // sustained random traffic inside the region
+      use_region(lx, ly, 32, 4, PATTERN_REGION);
+      distinct_banks = 1;
+      window = 2048;
+      quads_to_generate = 2 * (window + 1400);
+      step(700);
+      start_notices = notices;
+      start_fills = l2.fill_requests;
+      step(window);
+      rate = 4.0 * real'(notices - start_notices) / real'(window);
+      note($sformatf("%0d quads retired in a window of %0d cycles", notices - start_notices, window));
+      $display("FIGURE samples_per_cycle %0.3f", rate);
+      if (notices - start_notices < 2 * window)
+        fail($sformatf("sustained rate %0.3f samples a cycle, below 8", rate));
+      if (l2.fill_requests != start_fills)
+        fail($sformatf("%0d misses in the steady window", l2.fill_requests - start_fills));
+      wait_generated();
+      drain();
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    task measure_rate(int settle, int window, output real rate);
+      int start_notices;
+      int start_fills;
+      step(settle);
+      start_notices = notices;
+      start_fills = l2.fill_requests;
+      step(window);
+      rate = 4.0 * real'(notices - start_notices) / real'(window);
+      if (l2.fill_requests != start_fills)
+        fail("misses during a rate window");
+    endtask
+
+    task test_raster();
+      int lx;
+      int ly;
+      real rate;
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_LESS, 1), stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_NOT_EQUAL, OP_INVERT, OP_DECR_SAT, OP_INCR_SAT, 8'hF0, 8'hFF));
+      complete_mode = COMPLETE_BLOCK;
+      complete_window = 8;
+      use_region(lx, ly, 32, 4, PATTERN_RASTER);
+      quads_to_generate = 512;
+      wait_generated();
+      drain();
+      note("region resident");
+
+      // pairs in horizontally neighbouring lines
+      use_region(lx, ly, 32, 4, PATTERN_RASTER);
+      quads_to_generate = 5 * 512;
+      measure_rate(500, 640, rate);
+      $display("FIGURE raster_samples_per_cycle %0.3f", rate);
+      if (rate < 8.0)
+        fail($sformatf("raster order gives %0.3f samples a cycle, below 8", rate));
+      wait_generated();
+      drain();
+
+      // the quads of one line back to back share a bank
+      use_region(lx, ly, 32, 4, PATTERN_LINES);
+      quads_to_generate = 2 * 512;
+      measure_rate(200, 640, rate);
+      $display("FIGURE same_bank_samples_per_cycle %0.3f", rate);
+      if (rate < 4.0)
+        fail($sformatf("line order gives %0.3f samples a cycle, below one quad a cycle", rate));
+      wait_generated();
+      drain();
+    endtask
+
+    task test_misses();
+      int lx;
+      int ly;
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_INCR_WRAP, OP_INCR_SAT, 8'hFF, 8'hFF),
+                stencil_state(FUNC_LESS, OP_DECR_WRAP, OP_INVERT, OP_REPLACE, 8'h7F, 8'hFE));
+
+      // overdraw of one cold tile of 4 by 4 lines, so every bank misses
+      note("overdraw of one cold tile");
+      tile_lx[0] = lx;
+      tile_ly[0] = ly;
+      use_tiles(1, 64);
+      l2.fill_latency_min = 2;
+      l2.fill_latency_max = 8;
+      quads_to_generate = 6 * 64;
+      wait_generated();
+      drain();
+      for (int b = 0; b < 4; b++)
+        if (fills_per_bank[b] == 0)
+          fail($sformatf("bank %0d never missed on the cold tile", b));
+      note($sformatf("cold tile: %0d fills", l2.fill_requests));
+
+      // conflict misses and dirty evictions on tiles that share sets
+      note("conflicting tiles");
+      tile_lx[1] = lx;
+      tile_ly[1] = ly + 4;
+      tile_lx[2] = lx + 32;
+      tile_ly[2] = ly;
+      tile_lx[3] = lx + 64;
+      tile_ly[3] = ly + 8;
+      use_tiles(4, 24);
+      l2.req_ready_percent = 70;
+      l2.evict_ready_percent = 70;
+      l2.beat_gap_percent = 20;
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 12;
+      l2.ack_latency_min = 1;
+      l2.ack_latency_max = 10;
+      color_mode = COLOR_BURSTS;
+      complete_window = 16;
+      complete_idle_percent = 10;
+      alloc_percent = 90;
+      single_percent = 10;
+      quads_to_generate = 2400;
+      wait_generated();
+      drain();
+      for (int b = 0; b < 4; b++)
+        if (evictions_per_bank[b] == 0)
+          fail($sformatf("bank %0d never evicted a line", b));
+      note($sformatf("conflicts: %0d fills, %0d evictions", l2.fill_requests, l2.evicted_lines));
+
+      // conflicts without writes
+      note("conflicts without writes");
+      set_state(ctrl_value(1, 0, FUNC_LESS, 0), '0, '0);
+      quads_to_generate = 600;
+      wait_generated();
+      drain();
+      note($sformatf("no writes: %0d fills, %0d evictions", l2.fill_requests, l2.evicted_lines));
+    endtask
+
+    task test_hazards();
+      int lx;
+      int ly;
+      bit chain;
+      bit partial;
+      int quads;
+      bit [27:0] faces[6];
+      bit [5:0] controls[3];
+      random_base(lx, ly);
+      controls[0] = ctrl_value(1, 1, FUNC_LESS_EQUAL, 1);
+      faces[0] = stencil_state(FUNC_ALWAYS, OP_KEEP, OP_DECR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF);
+      faces[1] = stencil_state(FUNC_EQUAL, OP_INCR_SAT, OP_INVERT, OP_REPLACE, 8'h0F, 8'h3C);
+      controls[1] = ctrl_value(1, 1, FUNC_ALWAYS, 0);
+      faces[2] = '0;
+      faces[3] = '0;
+      controls[2] = ctrl_value(1, 1, FUNC_GREATER, 1);
+      faces[4] = stencil_state(FUNC_NOT_EQUAL, OP_ZERO, OP_INCR_WRAP, OP_DECR_SAT, 8'hFF, 8'hF7);
+      faces[5] = stencil_state(FUNC_GREATER_EQUAL, OP_REPLACE, OP_KEEP, OP_INCR_WRAP, 8'h33, 8'hFF);
+      special_percent = 30;
+      complete_window = 2;
+      warm_hazard_lines(lx, ly);
+
+      // same samples at distances 1 to 5 in one bank
+      for (int setting = 0; setting < 3; setting++) begin
+        set_state(controls[setting], faces[2 * setting], faces[2 * setting + 1]);
+        for (int distance = 1; distance <= 5; distance++)
+          for (int slots = 0; slots < 4; slots++) begin
+            chain = random.chance(40);
+            partial = random.chance(40);
+            distance_batch(distance, slots % 2, slots / 2, chain, partial);
+          end
+        note($sformatf("distance batches done for state %0d, %0d quads retired", setting, notices));
+      end
+
+      // older quad on a line being filled, younger one to the same samples
+      note("same samples across a line fill");
+      set_state(ctrl_value(1, 1, FUNC_LESS, 0), '0, '0);
+      l2.fill_latency_min = 20;
+      l2.fill_latency_max = 30;
+      for (int variant = 0; variant < 10; variant++)
+        fill_race(variant);
+      default_knobs();
+
+      // dense random traffic on four lines, pairs often in one bank
+      note("dense same-address traffic");
+      special_percent = 30;
+      for (int round = 0; round < 6; round++) begin
+        random_state();
+        use_region(hazard_lx[0] & ~3, hazard_ly, 4, 1, PATTERN_REGION);
+        distinct_banks = random.chance(50);
+        complete_window = random.range(1, 16);
+        color_mode = random.chance(50) ? COLOR_RANDOM : COLOR_ALWAYS;
+        quads = 250;
+        quads_to_generate = quads;
+        wait_generated();
+        drain();
+      end
+    endtask
+
+    task test_hold();
+      int lx;
+      int ly;
+      int waited;
+      int allocated_before;
+      int notices_before;
+      line_addr_t dirty_line;
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      watchdog_limit = 20000;
+      complete_window = 4;
+
+      // a fill held back while the raster keeps allocating
+      note("miss held by a withheld fill");
+      l2.hold_fills = 1;
+      allocated_before = model.allocated;
+      notices_before = notices;
+      use_region(lx, ly, 4, 1, PATTERN_REGION);
+      distinct_banks = 1;
+      quads_to_generate = 700;
+      waited = 0;
+      while (model.in_flight() < 254 && waited < 4000) begin
+        step(1);
+        waited++;
+      end
+      step(300);
+      note($sformatf("held: %0d allocated, %0d in flight, last allocation %0d cycles ago", model.allocated -
+                     allocated_before, model.in_flight(), cycle - last_alloc_cycle));
+      if (notices != notices_before)
+        fail("quads retired while the oldest one waited for its fill");
+      if (max_in_flight < 254)
+        fail($sformatf("allocation stopped at %0d tags in flight", max_in_flight));
+      if (cycle - last_alloc_cycle < 250 || alloc_presented == 2'b00)
+        fail("allocation did not stop while the fill was held");
+      reg_expect(ADDR_STATUS, 32'h4, 32'h7);
+      l2.hold_fills = 0;
+      wait_generated();
+      drain();
+      note($sformatf("released: %0d quads retired, tags wrapped %0d times", notices - notices_before,
+                     model.allocated / 256));
+
+      // an eviction whose acknowledge is withheld
+      note("miss held by a withheld acknowledge");
+      dirty_line = line_at(lx, ly);
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx, ly, index), 0);
+      drain();
+      if (!model.modified.exists(dirty_line))
+        note("line not modified by its quads, the eviction may not happen");
+      l2.hold_acks = 1;
+      notices_before = notices;
+      max_in_flight = 0;
+      use_region(lx + 32, ly, 1, 1, PATTERN_REGION);
+      quads_to_generate = 700;
+      waited = 0;
+      while (model.in_flight() < 254 && waited < 4000) begin
+        step(1);
+        waited++;
+      end
+      step(300);
+      if (notices != notices_before)
+        fail("quads retired while the oldest one waited for an acknowledge");
+      if (max_in_flight < 254)
+        fail($sformatf("allocation stopped at %0d tags in flight", max_in_flight));
+      reg_expect(ADDR_STATUS, 32'h4, 32'h7);
+      l2.hold_acks = 0;
+      wait_generated();
+      drain();
+      $display("FIGURE hold_max_in_flight %0d", max_in_flight);
+    endtask
+
+    task test_errors();
+      int lx;
+      int ly;
+      int group;
+      int second_group;
+      int base;
+      int tag;
+      quad_t quad;
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_LESS, 1), stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      complete_window = 2;
+      warm_hazard_lines(lx, ly);
+
+      // completions that must be dropped while the oldest quad is open
+      note("duplicate, wrong lane and unallocated completions");
+      base = int'(model.next_tag());
+      group = next_group++;
+      push_quad(quad_in_bank(0, 0), group);
+      for (int i = 1; i < 4; i++)
+        push_quad(quad_in_bank(i, random.below(4)), 0);
+      group_held[group] = 1;
+      wait_all_but_held();
+      quad = quad_in_bank(2, random.below(4));
+      tag = (base + 2) % 256;
+      inject(tag % 2, tag, quad, ERR_DUP);
+      inject(1 - base % 2, base, quad, ERR_LANE);
+      tag = (base + 60) % 256;
+      inject(tag % 2, tag, quad, ERR_TAG);
+      tag = (base + 61) % 256;
+      inject(1 - tag % 2, tag, quad, ERR_LANE);
+      step(24);
+      reg_read(ADDR_ERROR, ignore_value);
+      group_held.delete(group);
+      drain();
+
+      // committed tag, then clear with strobes
+      tag = (model.committed - 1) % 256;
+      inject(tag % 2, tag, quad, ERR_TAG);
+      step(24);
+      reg_read(ADDR_ERROR, ignore_value);
+      reg_write(ADDR_ERROR, 32'h1F, 4'h0);
+      reg_read(ADDR_ERROR, ignore_value);
+      reg_write(ADDR_ERROR, 32'h1 << ERR_DUP, 4'h1);
+      reg_read(ADDR_ERROR, ignore_value);
+      reg_write(ADDR_ERROR, 32'hFFFFFFFF, 4'hF);
+      reg_read(ADDR_ERROR, ignore_value);
+
+      // duplicate in the cycle after the first completion
+      note("back-to-back duplicate");
+      base = int'(model.next_tag());
+      group = next_group++;
+      second_group = next_group++;
+      group_held[group] = 1;
+      group_held[second_group] = 1;
+      push_quad(quad_in_bank(0, 1), group);
+      push_quad(quad_in_bank(1, 1), second_group);
+      wait_all_but_held();
+      tag = (base + 1) % 256;
+      take_from_pool(tag);
+      inject(tag % 2, tag, tag_quad[tag].quad, -1);
+      inject(tag % 2, tag, quad, ERR_DUP);
+      group_held.delete(second_group);
+      step(24);
+      reg_read(ADDR_ERROR, ignore_value);
+      group_held.delete(group);
+      drain();
+      reg_write(ADDR_ERROR, 32'h1 << ERR_DUP);
+      reg_read(ADDR_ERROR, ignore_value);
+
+      // L2 beats and acknowledges that nothing waits for
+      note("unexpected fill beat and acknowledge");
+      wait_idle("L2 injection");
+      l2.inject_fill(model.generation, cycle);
+      step(24);
+      reg_read(ADDR_ERROR, ignore_value);
+      l2.inject_ack(model.generation, cycle);
+      step(24);
+      reg_read(ADDR_ERROR, ignore_value);
+      reg_write(ADDR_ERROR, 32'h1 << ERR_FILL);
+      reg_read(ADDR_ERROR, ignore_value);
+      l2.inject_fill(!model.generation, cycle);
+      l2.inject_ack(!model.generation, cycle);
+      step(24);
+      reg_read(ADDR_ERROR, ignore_value);
+      reg_write(ADDR_ERROR, 32'h1F);
+      reg_read(ADDR_ERROR, ignore_value);
+
+      // the block keeps working, with unallocated tags completed under traffic
+      note("unallocated tags under traffic");
+      tile_lx[0] = lx;
+      tile_ly[0] = ly;
+      tile_lx[1] = lx;
+      tile_ly[1] = ly + 4;
+      use_tiles(2, 32);
+      l2.fill_latency_max = 10;
+      quads_to_generate = 900;
+      for (int round = 0; round < 5; round++) begin
+        step(120);
+        if (model.in_flight() < 100) begin
+          tag = (int'(model.next_tag()) + 128) % 256;
+          inject(tag % 2, tag, quad, ERR_TAG);
+        end
+      end
+      wait_generated();
+      drain();
+      wait_idle("after errors in traffic");
+      reg_read(ADDR_ERROR, ignore_value);
+      reg_write(ADDR_ERROR, 32'h1F);
+      use_tiles(2, 32);
+      quads_to_generate = 300;
+      wait_generated();
+      drain();
+    endtask
+
+    task test_flush();
+      int lx;
+      int ly;
+      int id;
+      int evictions_before;
+      int flushes_in_flight;
+      bit hold;
+      access_t access;
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_DECR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_LESS, OP_INVERT, OP_KEEP, OP_REPLACE, 8'hFF, 8'h0F));
+      tile_lx[0] = lx;
+      tile_ly[0] = ly;
+      tile_lx[1] = lx;
+      tile_ly[1] = ly + 4;
+      tile_lx[2] = lx + 32;
+      tile_ly[2] = ly + 4;
+      use_tiles(3, 40);
+      l2.fill_latency_max = 10;
+      l2.ack_latency_max = 8;
+      color_mode = COLOR_RANDOM;
+      color_high_percent = 80;
+      complete_window = 8;
+      flushes_in_flight = 0;
+
+      // flushes while quads are in flight, state writes between bursts
+      for (int round = 0; round < 6; round++) begin
+        quads_to_generate = 500;
+        step(random.range(80, 250));
+        hold = round % 2 == 1 && model.modified.size() != 0;
+        if (hold)
+          l2.hold_acks = 1;
+        id = axi_post(1, ADDR_FLUSH, 32'h1, 4'hF);
+        axi_wait(id, access);
+        if (model.in_flight() > 0)
+          flushes_in_flight++;
+        note($sformatf("flush %0d written with %0d tags in flight", round, model.in_flight()));
+        if (hold) begin
+          reg_expect(ADDR_STATUS, 32'h2, 32'h3);
+          step(40);
+          reg_expect(ADDR_STATUS, 32'h2, 32'h3);
+          l2.hold_acks = 0;
+        end
+        wait_generated();
+        drain();
+        wait_idle("flush round");
+        check_registers();
+        random_state();
+      end
+      if (flushes_in_flight == 0)
+        fail("no flush was written while quads were in flight");
+
+      // flush writes that start nothing
+      note("flush writes without effect");
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 0), '0, '0);
+      quads_to_generate = 200;
+      wait_generated();
+      drain();
+      wait_idle("before flush without effect");
+      evictions_before = l2.evicted_lines;
+      reg_write(ADDR_FLUSH, 32'h0);
+      reg_write(ADDR_FLUSH, 32'h1, 4'b1110);
+      reg_write(ADDR_FLUSH, 32'hFFFFFFFE, 4'hF);
+      step(100);
+      if (l2.evicted_lines != evictions_before)
+        fail("a flush write without bit 0 wrote lines back");
+      if (model.modified.size() == 0)
+        fail("no modified line to test the flush with");
+
+      // an idle flush, then every line must be filled again
+      flush_and_check();
+      quads_to_generate = 300;
+      wait_generated();
+      drain();
+      flush_and_check();
+    endtask
+
+    task test_axi();
+      int lx;
+      int ly;
+      bit [7:0] low;
+      bit [3:0] strobe;
+      bit [7:0] addr;
+      bit [7:0] read_only[5];
+      int write_id;
+      int read_id;
+      access_t write_access;
+      access_t read_access;
+      bit [31:0] value;
+
+      // every address after reset
+      note("reset values and the register map");
+      for (int word = 0; word < 64; word++) begin
+        addr = 8'(4 * word);
+        if (addr == ADDR_STATUS)
+          reg_expect(addr, 32'h1);
+        else
+          reg_read(addr, ignore_value);
+      end
+
+      // writes with strobes and ignored low address bits
+      note("writes with strobes");
+      for (int i = 0; i < 60; i++) begin
+        case (random.below(3))
+          0: addr = ADDR_CTRL;
+          1: addr = ADDR_STENCIL_FRONT;
+          default: addr = ADDR_STENCIL_BACK;
+        endcase
+        low = 8'(random.below(4));
+        value = 32'(random.next());
+        strobe = 4'(random.below(16));
+        reg_write(addr | low, value, strobe);
+        reg_read(addr | 8'(random.below(4)), ignore_value);
+      end
+
+      // writes to read-only and unmapped addresses
+      note("read-only and unmapped addresses");
+      read_only[0] = ADDR_STATUS;
+      read_only[1] = ADDR_QUADS;
+      read_only[2] = ADDR_SAMPLES;
+      read_only[3] = ADDR_MISSES;
+      read_only[4] = ADDR_EVICTIONS;
+      foreach (read_only[i]) begin
+        reg_write(read_only[i], 32'(random.next()));
+        if (read_only[i] == ADDR_STATUS)
+          reg_expect(ADDR_STATUS, 32'h1);
+        else
+          reg_read(read_only[i], ignore_value);
+      end
+      for (int word = 0; word < 64; word++) begin
+        addr = 8'(4 * word) | 8'(random.below(4));
+        if (!model.mapped(addr)) begin
+          value = 32'(random.next());
+          strobe = 4'(random.below(16));
+          reg_write(addr, value, strobe);
+          if (word % 8 == 0)
+            check_registers();
+        end
+      end
+      check_registers();
+
+      // write first when a read waits with it
+      note("read and write waiting together");
+      for (int i = 0; i < 10; i++) begin
+        value = 32'(random.next());
+        step(random.below(3));
+        write_id = axi_post(1, ADDR_CTRL, value, 4'hF);
+        read_id = axi_post(0, ADDR_CTRL, '0, '0);
+        accesses[write_id].address_delay = 0;
+        accesses[write_id].data_delay = 0;
+        accesses[read_id].address_delay = 0;
+        axi_wait(write_id, write_access);
+        axi_wait(read_id, read_access);
+        checks_axi++;
+        if (write_access.accept_cycle >= read_access.accept_cycle)
+          fail("a read was taken before a write that waited with it");
+        if (read_access.rdata != (value & 32'h3F))
+          fail($sformatf("read after write gives %08h, expected %08h", read_access.rdata, value & 32'h3F));
+      end
+
+      // address and data far apart, long response stalls
+      note("skewed address and data, response stalls");
+      for (int i = 0; i < 24; i++) begin
+        value = 32'(random.next());
+        strobe = 4'(random.below(16));
+        write_id = axi_post(1, ADDR_STENCIL_FRONT, value, strobe);
+        accesses[write_id].address_delay = random.below(9);
+        accesses[write_id].data_delay = random.below(9);
+        accesses[write_id].ready_delay = random.range(-1, 10);
+        axi_wait(write_id, write_access);
+        read_id = axi_post(0, ADDR_STENCIL_FRONT, '0, '0);
+        accesses[read_id].address_delay = random.below(6);
+        accesses[read_id].ready_delay = random.range(-1, 10);
+        axi_wait(read_id, read_access);
+      end
+
+      // counters after some traffic
+      note("counters after traffic");
+      set_state(ctrl_value(1, 1, FUNC_LESS, 1), stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                '0);
+      random_base(lx, ly);
+      use_region(lx, ly, 16, 4, PATTERN_REGION);
+      quads_to_generate = 400;
+      wait_generated();
+      drain();
+      wait_idle("counters");
+      check_registers();
+    endtask
+
+    // traffic for the reset runs
+    task reset_traffic(int lx, int ly, int quads);
+      tile_lx[0] = lx;
+      tile_ly[0] = ly;
+      tile_lx[1] = lx;
+      tile_ly[1] = ly + 4;
+      tile_lx[2] = lx + 32;
+      tile_ly[2] = ly;
+      use_tiles(3, 32);
+      quads_to_generate = quads;
+    endtask
+
+    task stop_and_check(string why);
+      quads_to_generate = 0;
+      alloc_queue.delete();
+      drain();
+      wait_idle(why);
+      check_registers();
+    endtask
+
+    int accesses_cut = 0;
+
+    task test_resets();
+      int lx;
+      int ly;
+      int id;
+      int open_id;
+      int waited;
+      int baseline;
+      int notices_before;
+      access_t access;
+      random_base(lx, ly);
+      l2.fill_latency_max = 12;
+      l2.req_ready_percent = 80;
+
+      // core reset alone with an allocation and an AXI write waiting through it
+      for (int round = 0; round < 3; round++) begin
+        random_state();
+        reset_traffic(lx, ly, 5000);
+        step(random.range(60, 300));
+        wait_stale_answered();
+        note($sformatf("core reset alone in mid-traffic, %0d tags in flight", model.in_flight()));
+        request_core_assert = 1;
+        step(1);
+        id = axi_post(1, ADDR_CTRL, 32'h0, 4'hF);
+        accesses[id].address_delay = 0;
+        accesses[id].data_delay = 0;
+        step(random.range(2, 8));
+        request_core_release = 1;
+        step(1);
+        axi_wait(id, access);
+        checks_axi++;
+        if (access.accept_cycle + 1 - core_release_cycle > 16)
+          fail($sformatf("AXI write waiting through a core reset taken %0d cycles after the release",
+                         access.accept_cycle + 1 - core_release_cycle));
+        step(10);
+        checks_alloc++;
+        if (first_alloc_after_release < 0 || first_alloc_after_release + 1 - core_release_cycle > 8)
+          fail($sformatf("allocation waiting through a core reset taken at %0d, release at %0d",
+                         first_alloc_after_release, core_release_cycle));
+        step(random.range(50, 200));
+        stop_and_check("after core reset");
+      end
+
+      // core reset while a fill is outstanding
+      note("core reset with a fill outstanding");
+      random_state();
+      l2.fill_latency_min = 40;
+      l2.fill_latency_max = 60;
+      for (int round = 0; round < 2; round++) begin
+        random_base(lx, ly);
+        reset_traffic(lx, ly, 3000);
+        waited = 0;
+        while (!(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0) && waited < 5000) begin
+          step(1);
+          waited++;
+        end
+        if (waited >= 5000)
+          fail("no fill outstanding to reset over");
+        baseline = l2.stale_sent;
+        note($sformatf("reset with fill of line %06h outstanding, generation %0d", l2.last_fill_addr, model.generation));
+        core_reset_pulse(random.range(2, 6));
+        id = axi_post(0, ADDR_ERROR, '0, '0);
+        axi_wait(id, access);
+        if (access.accept_cycle + 1 - core_release_cycle > 16)
+          fail("AXI read after a core reset taken late");
+        step(300);
+        if (l2.stale_sent == baseline)
+          fail("no beat of the old generation was sent after the reset");
+        stop_and_check("after reset with fills outstanding");
+        random_state();
+      end
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 12;
+
+      // core reset in the middle of an eviction
+      note("core reset during an eviction");
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1), stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF));
+      l2.evict_ready_percent = 20;
+      baseline = l2.partial_evictions;
+      for (int round = 0; round < 2; round++) begin
+        reset_traffic(lx, ly, 4000);
+        waited = 0;
+        while (!(l2.evict_beats == 1 + round) && waited < 8000) begin
+          step(1);
+          waited++;
+        end
+        core_reset_pulse(random.range(2, 5));
+        stop_and_check("after reset during an eviction");
+        set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                  stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF), '0);
+      end
+      if (l2.partial_evictions == baseline)
+        fail("no core reset met a partial eviction");
+      l2.evict_ready_percent = 100;
+
+      // core reset while an AXI access is accepted and not answered
+      note("core reset with an AXI access open");
+      accesses_cut = 0;
+      for (int round = 0; round < 4; round++) begin
+        reset_traffic(lx, ly, 2000);
+        step(random.range(20, 80));
+        if (round % 2 == 0)
+          open_id = axi_post(1, ADDR_CTRL, {26'd0, model.ctrl}, 4'hF);
+        else
+          open_id = axi_post(0, ADDR_QUADS, '0, '0);
+        waited = 0;
+        while (accesses[open_id].accept_cycle < 0 && waited < 200) begin
+          step(1);
+          waited++;
+        end
+        core_reset_pulse(random.range(2, 4));
+        axi_wait(open_id, access);
+        if (access.resp == RESP_SLVERR)
+          accesses_cut++;
+        stop_and_check("after reset with an open access");
+        random_state();
+      end
+      if (accesses_cut == 0)
+        fail("no AXI access was cut by a core reset");
+
+      // AXI reset alone while the pipeline goes on
+      note("AXI reset alone in mid-traffic");
+      l2.fill_latency_min = 10;
+      l2.fill_latency_max = 30;
+      for (int round = 0; round < 3; round++) begin
+        random_state();
+        reset_traffic(lx, ly, 4000);
+        step(random.range(50, 200));
+        waited = 0;
+        while (round == 0 && !(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0) && waited < 5000) begin
+          step(1);
+          waited++;
+        end
+        open_id = axi_post(round == 1, round == 1 ? ADDR_CTRL : ADDR_STATUS, {26'd0, model.ctrl}, 4'hF);
+        accesses[open_id].check_resp = 0;
+        step(random.below(8));
+        notices_before = notices;
+        note($sformatf("AXI reset, generation %0d, fill outstanding %0d", model.generation, l2.op_state == OP_WAIT_FILL));
+        axi_reset_pulse(random.range(30, 50));
+        if (notices == notices_before)
+          fail("no quad retired during the AXI reset");
+        id = axi_post(0, ADDR_CTRL, '0, '0);
+        accesses[id].address_delay = 0;
+        axi_wait(open_id, access);
+        axi_wait(id, access);
+        checks_axi++;
+        if (access.accept_cycle + 1 - axi_release_cycle > 16)
+          fail($sformatf("AXI read after an AXI reset taken %0d cycles after the release",
+                         access.accept_cycle + 1 - axi_release_cycle));
+        stop_and_check("after AXI reset");
+      end
+
+      // both domains, released in either order
+      for (int round = 0; round < 2; round++) begin
+        random_state();
+        reset_traffic(lx, ly, 4000);
+        step(random.range(50, 200));
+        note($sformatf("reset of both domains, %s released first", round == 0 ? "core" : "AXI"));
+        request_core_assert = 1;
+        request_axi_assert = 1;
+        step(8);
+        if (round == 0)
+          request_core_release = 1;
+        else
+          request_axi_release = 1;
+        step(6);
+        if (round == 0)
+          request_axi_release = 1;
+        else
+          request_core_release = 1;
+        step(1);
+        id = axi_post(0, ADDR_STATUS, '0, '0);
+        accesses[id].address_delay = 0;
+        axi_wait(id, access);
+        checks_axi++;
+        if (access.accept_cycle + 1 - (round == 0 ? axi_release_cycle : core_release_cycle) > 16)
+          fail("AXI read after a reset of both domains taken late");
+        step(10);
+        checks_alloc++;
+        if (first_alloc_after_release < 0 || first_alloc_after_release + 1 - core_release_cycle > 8)
+          fail("allocation after a reset of both domains taken late");
+        stop_and_check("after reset of both domains");
+      end
+      random_state();
+      reset_traffic(lx, ly, 600);
+      wait_generated();
+      drain();
+    endtask
+
+    task background_reads(int limit);
+      int id;
+      access_t access;
+      bit [7:0] addr;
+      int started;
+      started = cycle;
+      while ((quads_to_generate > 0 || model.in_flight() > 0 || alloc_queue.size() != 0) && cycle - started < limit) begin
+        case (random.below(6))
+          0: addr = ADDR_CTRL;
+          1: addr = ADDR_STENCIL_FRONT;
+          2: addr = ADDR_STENCIL_BACK;
+          3: addr = ADDR_ERROR;
+          4: addr = ADDR_FLUSH;
+          default: addr = ADDR_STATUS;
+        endcase
+        id = axi_post(0, addr, '0, '0);
+        accesses[id].address_delay = random.below(6);
+        accesses[id].ready_delay = random.range(-1, 10);
+        accesses[id].check_busy = addr == ADDR_STATUS;
+        axi_wait(id, access);
+        step(random.below(20));
+      end
+    endtask
+
+    task test_backpressure();
+      int lx;
+      int ly;
+      random_base(lx, ly);
+      random_state();
+      tile_lx[0] = lx;
+      tile_ly[0] = ly;
+      tile_lx[1] = lx + 32;
+      tile_ly[1] = ly;
+      tile_lx[2] = lx + 4;
+      tile_ly[2] = ly + 4;
+      tile_lx[3] = lx + 36;
+      tile_ly[3] = ly + 4;
+      use_tiles(4, 48);
+      l2.req_ready_percent = 40;
+      l2.evict_ready_percent = 40;
+      l2.beat_gap_percent = 40;
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 25;
+      l2.ack_latency_min = 1;
+      l2.ack_latency_max = 25;
+      color_mode = COLOR_BURSTS;
+      complete_window = 32;
+      complete_idle_percent = 30;
+      alloc_percent = 60;
+      single_percent = 25;
+      note("heavy back-pressure on every port");
+      quads_to_generate = 2000;
+      background_reads(60000);
+      drain();
+      wait_idle("back-pressure");
+      check_registers();
+
+      note("color_ready mostly low");
+      random_state();
+      color_mode = COLOR_RANDOM;
+      color_high_percent = 25;
+      use_region(lx, ly, 32, 4, PATTERN_REGION);
+      quads_to_generate = 1200;
+      background_reads(60000);
+      drain();
+    endtask
+
+    task test_random();
+      int lx;
+      int ly;
+      int width;
+      int height;
+      int choice;
+      int id;
+      int tag;
+      access_t access;
+      for (int phase = 0; cycle < 24000; phase++) begin
+        drain();
+        wait_idle("random phase");
+        random_state();
+        random_base(lx, ly);
+        choice = random.below(4);
+        case (choice)
+          0: begin
+            width = 4 << random.below(4);
+            height = 1 << random.below(4);
+            use_region(lx, ly, width, height, PATTERN_REGION);
+          end
+          1: use_region(lx, ly, 32, 4, PATTERN_RASTER);
+          2: use_region(lx, ly, 16, 2, PATTERN_LINES);
+          default: begin
+            for (int t = 0; t < 4; t++) begin
+              tile_lx[t] = lx + 32 * random.below(3);
+              tile_ly[t] = ly + 4 * random.below(3);
+            end
+            width = random.range(1, 4);
+            height = random.range(8, 64);
+            use_tiles(width, height);
+          end
+        endcase
+        distinct_banks = random.chance(50);
+        l2.req_ready_percent = random.range(30, 100);
+        l2.evict_ready_percent = random.range(30, 100);
+        l2.beat_gap_percent = random.below(40);
+        l2.fill_latency_max = random.range(1, 30);
+        l2.ack_latency_max = random.range(1, 30);
+        color_mode = random.below(3);
+        color_high_percent = random.range(20, 90);
+        complete_mode = random.below(2);
+        complete_window = random.range(1, 32);
+        complete_idle_percent = random.below(40);
+        alloc_percent = random.range(30, 100);
+        single_percent = random.below(40);
+        cover_full_percent = random.range(20, 100);
+        special_percent = random.below(30);
+        quads_to_generate = random.range(200, 800);
+        note($sformatf("phase %0d: pattern %0d, %0d quads", phase, choice, quads_to_generate));
+        choice = random.below(10);
+        step(random.range(20, 200));
+        case (choice)
+          0: begin
+            id = axi_post(1, ADDR_FLUSH, 32'h1, 4'hF);
+            axi_wait(id, access);
+          end
+          1: begin
+            if (model.in_flight() < 100) begin
+              tag = (int'(model.next_tag()) + 128) % 256;
+              inject(tag % 2, tag, make_quad(lx, ly, 0), ERR_TAG);
+            end
+          end
+          2: begin
+            core_reset_pulse(random.range(2, 6));
+            quads_to_generate = 0;
+            alloc_queue.delete();
+          end
+          3: axi_reset_pulse(random.range(2, 6));
+          default: ;
+        endcase
+        wait_generated();
+        drain();
+        wait_idle("end of random phase");
+        check_registers();
+        if (model.error != 0 && random.chance(50))
+          reg_write(ADDR_ERROR, 32'h1F);
+      end
+    endtask
+
+    // bookkeeping once the reset pins have changed
+    function void resets_applied(bit core_assert, bit axi_assert, bit core_release, bit axi_release);
+      if (core_release) begin
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+        first_alloc_after_release = -1;
+      end
+      if (axi_release) begin
+        axi_rst_n = 1'b1;
+        axi_release_cycle = cycle;
+      end
+      if (core_assert)
+        rst_n = 1'b0;
+      if (axi_assert)
+        axi_rst_n = 1'b0;
+      if (core_assert || axi_assert || core_release || axi_release)
+        last_reset_event = cycle;
+      request_core_assert = 0;
+      request_core_release = 0;
+      request_axi_assert = 0;
+      request_axi_release = 0;
+      if (core_assert || axi_assert) begin
+        if (reset_seen && core_assert && axi_assert) begin
+          check_core_quiet("assertion of both resets");
+          check_axi_quiet("assertion of both resets");
+        end else if (reset_seen && core_assert) begin
+          check_core_quiet("assertion of the core reset");
+        end else if (reset_seen && axi_assert) begin
+          check_axi_quiet("assertion of the AXI reset");
+        end
+        if (core_assert) begin
+          core_assert_cycle = cycle;
+          on_core_reset(axi_assert || axi_rst_n !== 1'b1);
+        end
+        if (axi_assert)
+          on_axi_reset();
+        reset_seen = 1;
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // run sequence
+
+    task run();
+      bit [31:0] status;
+      max_cycles = 400000;
+      watchdog_limit = 3000;
+      cycle = 0;
+      write_current = -1;
+      read_current = -1;
+      slave_busy = 0;
+      core_release_cycle = 0;
+      axi_release_cycle = 0;
+      last_reset_event = 0;
+      first_alloc_after_release = -1;
+      next_group = 1;
+      default_knobs();
+      color_state = 1;
+      $display("zrop bench: test %s, seed %0d, clock period %0d ps", test_name, seed, period_ps);
+      if (self_test() != 0) begin
+        fail("reference model self-test failed");
+        finish_run();
+      end
+
+      // reset of both domains
+      step(2);
+      request_core_assert = 1;
+      request_axi_assert = 1;
+      step(12);
+      request_core_release = 1;
+      request_axi_release = 1;
+      step(12);
+      reg_read(ADDR_STATUS, status);
+      if (status != 32'h1)
+        fail($sformatf("STATUS %08h after reset, expected 00000001", status));
+
+      case (test_name)
+        "workload": test_workload();
+        "raster": test_raster();
+        "misses": test_misses();
+        "hazards": test_hazards();
+        "hold": test_hold();
+        "errors": test_errors();
+        "flush": test_flush();
+        "axi": test_axi();
+        "resets": test_resets();
+        "backpressure": test_backpressure();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      closing_checks();
+      finish_run();
+    endtask
+  endclass
+
+endpackage

@@ -1,0 +1,265 @@
+// zrop testbench
+
+module zrop_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import zrop_env::*;
+
+  // block ports
+  logic clk;
+  logic axi_clk_phase;
+  logic rst_n;
+  logic axi_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [1:0] alloc_valid;
+  logic alloc_ready;
+  logic [1:0] alloc_tag_valid;
+  logic [15:0] alloc_tag;
+  logic [1:0] cmpl_valid;
+  logic [1:0] cmpl_ready;
+  logic [15:0] cmpl_tag;
+  logic [255:0] cmpl_depth;
+  logic [15:0] cmpl_stencil_ref;
+  logic [7:0] cmpl_coverage;
+  logic [1:0] cmpl_back_facing;
+  logic [23:0] cmpl_qx;
+  logic [23:0] cmpl_qy;
+  logic color_ready;
+  logic [1:0] color_retire_valid;
+  logic [15:0] color_retire_tag;
+  logic [1:0] color_valid;
+  logic [15:0] color_tag;
+  logic [7:0] color_mask;
+  logic [255:0] color_depth;
+  logic [63:0] color_stencil;
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic [21:0] l2_req_addr;
+  logic l2_req_gen;
+  logic l2_fill_valid;
+  logic l2_fill_ready;
+  logic [255:0] l2_fill_data;
+  logic l2_fill_gen;
+  logic l2_evict_valid;
+  logic l2_evict_ready;
+  logic [21:0] l2_evict_addr;
+  logic [255:0] l2_evict_data;
+  logic l2_evict_gen;
+  logic l2_ack_valid;
+  logic l2_ack_ready;
+  logic l2_ack_gen;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [7:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [7:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  zrop dut (
+    .clk(clk),
+    .axi_clk_phase(axi_clk_phase),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .alloc_valid(alloc_valid),
+    .alloc_ready(alloc_ready),
+    .alloc_tag_valid(alloc_tag_valid),
+    .alloc_tag(alloc_tag),
+    .cmpl_valid(cmpl_valid),
+    .cmpl_ready(cmpl_ready),
+    .cmpl_tag(cmpl_tag),
+    .cmpl_depth(cmpl_depth),
+    .cmpl_stencil_ref(cmpl_stencil_ref),
+    .cmpl_coverage(cmpl_coverage),
+    .cmpl_back_facing(cmpl_back_facing),
+    .cmpl_qx(cmpl_qx),
+    .cmpl_qy(cmpl_qy),
+    .color_ready(color_ready),
+    .color_retire_valid(color_retire_valid),
+    .color_retire_tag(color_retire_tag),
+    .color_valid(color_valid),
+    .color_tag(color_tag),
+    .color_mask(color_mask),
+    .color_depth(color_depth),
+    .color_stencil(color_stencil),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_gen(l2_req_gen),
+    .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready),
+    .l2_fill_data(l2_fill_data),
+    .l2_fill_gen(l2_fill_gen),
+    .l2_evict_valid(l2_evict_valid),
+    .l2_evict_ready(l2_evict_ready),
+    .l2_evict_addr(l2_evict_addr),
+    .l2_evict_data(l2_evict_data),
+    .l2_evict_gen(l2_evict_gen),
+    .l2_ack_valid(l2_ack_valid),
+    .l2_ack_ready(l2_ack_ready),
+    .l2_ack_gen(l2_ack_gen),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp)
+  );
+
+  bench env;
+  bit bench_ready = 1'b0;
+
+  function automatic void copy_inputs();
+    axi_clk_phase = env.axi_clk_phase;
+    test_mode = env.test_mode;
+    scan_en = env.scan_en;
+    scan_in = env.scan_in;
+    alloc_valid = env.alloc_valid;
+    cmpl_valid = env.cmpl_valid;
+    cmpl_tag = env.cmpl_tag;
+    cmpl_depth = env.cmpl_depth;
+    cmpl_stencil_ref = env.cmpl_stencil_ref;
+    cmpl_coverage = env.cmpl_coverage;
+    cmpl_back_facing = env.cmpl_back_facing;
+    cmpl_qx = env.cmpl_qx;
+    cmpl_qy = env.cmpl_qy;
+    color_ready = env.color_ready;
+    l2_req_ready = env.l2_req_ready;
+    l2_fill_valid = env.l2_fill_valid;
+    l2_fill_data = env.l2_fill_data;
+    l2_fill_gen = env.l2_fill_gen;
+    l2_evict_ready = env.l2_evict_ready;
+    l2_ack_valid = env.l2_ack_valid;
+    l2_ack_gen = env.l2_ack_gen;
+    axi_awvalid = env.axi_awvalid;
+    axi_awaddr = env.axi_awaddr;
+    axi_wvalid = env.axi_wvalid;
+    axi_wdata = env.axi_wdata;
+    axi_wstrb = env.axi_wstrb;
+    axi_bready = env.axi_bready;
+    axi_arvalid = env.axi_arvalid;
+    axi_araddr = env.axi_araddr;
+    axi_rready = env.axi_rready;
+  endfunction
+
+  function automatic void copy_outputs();
+    env.scan_out = scan_out;
+    env.alloc_ready = alloc_ready;
+    env.alloc_tag_valid = alloc_tag_valid;
+    env.alloc_tag = alloc_tag;
+    env.cmpl_ready = cmpl_ready;
+    env.color_retire_valid = color_retire_valid;
+    env.color_retire_tag = color_retire_tag;
+    env.color_valid = color_valid;
+    env.color_tag = color_tag;
+    env.color_mask = color_mask;
+    env.color_depth = color_depth;
+    env.color_stencil = color_stencil;
+    env.l2_req_valid = l2_req_valid;
+    env.l2_req_addr = l2_req_addr;
+    env.l2_req_gen = l2_req_gen;
+    env.l2_fill_ready = l2_fill_ready;
+    env.l2_evict_valid = l2_evict_valid;
+    env.l2_evict_addr = l2_evict_addr;
+    env.l2_evict_data = l2_evict_data;
+    env.l2_evict_gen = l2_evict_gen;
+    env.l2_ack_ready = l2_ack_ready;
+    env.axi_awready = axi_awready;
+    env.axi_wready = axi_wready;
+    env.axi_bvalid = axi_bvalid;
+    env.axi_bresp = axi_bresp;
+    env.axi_arready = axi_arready;
+    env.axi_rvalid = axi_rvalid;
+    env.axi_rdata = axi_rdata;
+    env.axi_rresp = axi_rresp;
+  endfunction
+
+  // reset pins change between the drive point and the falling edge
+  task automatic apply_resets();
+    int offset_ps;
+    bit core_assert;
+    bit axi_assert;
+    bit core_release;
+    bit axi_release;
+    offset_ps = 1 + env.random.below(env.period_ps / 8);
+    #(offset_ps / 1000.0);
+    core_assert = env.request_core_assert;
+    axi_assert = env.request_axi_assert;
+    core_release = env.request_core_release;
+    axi_release = env.request_axi_release;
+    if (core_release)
+      rst_n = 1'b1;
+    if (axi_release)
+      axi_rst_n = 1'b1;
+    if (core_assert)
+      rst_n = 1'b0;
+    if (axi_assert)
+      axi_rst_n = 1'b0;
+    #0.001;
+    copy_outputs();
+    env.resets_applied(core_assert, axi_assert, core_release, axi_release);
+    copy_inputs();
+    #((env.period_ps / 4 - offset_ps - 1) / 1000.0);
+  endtask
+
+  // clock, drive a quarter period after the rising edge, sample an eighth before the next
+  initial begin : cycle_process
+    clk = 1'b0;
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait (bench_ready);
+    copy_inputs();
+    #((env.period_ps / 2) / 1000.0);
+    forever begin
+      clk = 1'b1;
+      env.cycle++;
+      #((env.period_ps / 4) / 1000.0);
+      env.drive_inputs();
+      copy_inputs();
+      apply_resets();
+      clk = 1'b0;
+      #((env.period_ps - env.period_ps / 2 - env.period_ps / 8) / 1000.0);
+      copy_outputs();
+      env.sample_outputs();
+      ->env.sampled;
+      #((env.period_ps / 8) / 1000.0);
+    end
+  end
+
+  initial begin : main_process
+    env = new();
+    bench_ready = 1;
+    env.run();
+  end
+
+endmodule
