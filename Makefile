@@ -35,8 +35,9 @@ model:
 early: $(LAYOUT_DIR)/place/$(TOP).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Everything CI runs, in order
-ci: mutants place check-floorplan equiv-place early
+# Everything CI runs, in order, with a count of passed steps
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 # Prove the placed netlist equal to the RTL
 .PHONY: equiv-place

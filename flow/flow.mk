@@ -17,6 +17,8 @@ floorplan: $(LAYOUT_DIR)/floorplan/$(TOP).odb
 pdn: $(LAYOUT_DIR)/pdn/$(TOP).odb
 place: $(LAYOUT_DIR)/place/$(TOP).odb
 
+$(LAYOUT_DIR)/place/$(TOP).def $(LAYOUT_DIR)/place/$(TOP).v: $(LAYOUT_DIR)/place/$(TOP).odb
+
 $(LAYOUT_DIR)/floorplan/$(TOP).odb: $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) $(LAYOUT_SCRIPTS) \
   flow/floorplan.tcl flow/scan.tcl
 	mkdir -p $(@D)

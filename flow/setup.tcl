@@ -51,7 +51,8 @@ proc save_stage {} {
   global stage_dir design stage
   write_db $stage_dir/$design.odb
   write_def $stage_dir/$design.def
-  puts "$stage: wrote $stage_dir/$design.odb and $design.def"
+  write_verilog $stage_dir/$design.v
+  puts "$stage: wrote $stage_dir/$design.odb, $design.def and $design.v"
 }
 
 # Convert between database units and microns
