@@ -25,7 +25,7 @@ run that covers it. Bench runs are named by their plusargs
      - No queue. The first quad that misses is held, every younger quad is
        squashed and dispatched again from the ROB, whose entries are freed
        only at commit.
-     - TBD
+     - ``test=misses``: a cold tile of 4 by 4 lines overdrawn six times, failing if any bank never missed, then conflicting tiles with dirty evictions.
    * - DR-2
      - Quad P (LESS, stored 1.0, P at 0.5) waits on line A. Quad R (0.7,
        same samples) reaches hit check as A turns valid and is tested
@@ -33,7 +33,7 @@ run that covers it. Bench runs are named by their plusargs
      - serious
      - Retirement is a commit in tag order. Nothing younger than a held quad
        commits.
-     - TBD
+     - ``test=hazards``, same samples across a line fill (ten cases at pair distances 0 to 4), checking the older quad passes and the younger fails.
    * - DR-3
      - A replayed quad enters bank read level with a pair retired three
        cycles earlier, so three results meet two output lanes, or a hit is
@@ -41,21 +41,21 @@ run that covers it. Bench runs are named by their plusargs
      - serious
      - A held quad is dispatched again through the ROB's two lanes like any
        other, so at most two quads a cycle enter the banks.
-     - TBD
+     - The per-cycle checks of every run (at most two results, distinct lanes, result 2 cycles after its notice, at most 10), in the runs with misses.
    * - DR-4
      - Tag 5 waits behind an eviction and a fill; freed at retirement, it is
        allocated again and its new result overtakes the old one.
      - serious
      - A tag is freed when its result leaves the block; the retire notice is
        sent at commit.
-     - TBD
+     - ``test=hold``: a fill and then an acknowledge withheld for more than 256 allocations; allocation must stop at 256 tags in flight.
    * - DR-5
      - Quad D, three behind A at one address, reads the data macro on the
        edge of A's write; by D's test stage A's result has left the bank.
      - serious
      - Distances 2 and 3 are taken at hit check from the stage-6 and
        stage-7 registers; at distance 3 every bit comes from the forward.
-     - TBD
+     - ``test=hazards``, same-address batches at distances 1 to 5 in one bank, then dense same-address traffic.
    * - DR-6
      - The two quads of a line always share a bank, so a raster order that
        sends one line's quads back to back gives one quad a cycle.
@@ -63,7 +63,7 @@ run that covers it. Bench runs are named by their plusargs
      - None in the design, since the requirements accept two cycles for a
        same-bank pair. The interface specification states the raster order
        that the hash assumes.
-     - TBD
+     - ``test=raster``, reporting both rates (8.0 samples a cycle for pairs in neighbouring lines, 4.956 for one line's quads back to back).
    * - DR-7
      - The AXI divider was reset by the AXI reset, whose synchronizer needs
        the held divider's edges; released by the pin it came up out of phase
@@ -71,7 +71,7 @@ run that covers it. Bench runs are named by their plusargs
      - serious
      - ``axi_clk_phase``, registered on ``clk``, gives the chip's phase, and
        the divider follows it with no reset.
-     - TBD
+     - ``test=resets``: an AXI access in the first cycle after a core reset alone, an AXI reset alone and both, and the check that AXI outputs change only on ``axi_clk`` edges.
    * - DR-8
      - ``rst_n`` falls between two edges and the synchronously reset
        ``alloc_ready`` register is still high at the next edge, so a
@@ -79,14 +79,14 @@ run that covers it. Bench runs are named by their plusargs
      - serious
      - Every valid and ready output is ANDed after its port register with
        its domain's asynchronously asserted reset.
-     - TBD
+     - Every run checks that every valid and ready output is low 1 ps after a reset asserts and while it lasts; ``test=resets`` and ``test=random`` assert resets in mid-traffic.
    * - DR-9
      - A fill requested before a core reset returns while a bank waits for
        its first fill after the reset, and is taken as new.
      - serious
      - Each fill request and eviction carries a reset generation bit that
        the L2 returns, and data of the other generation is dropped.
-     - TBD
+     - ``test=resets``, a core reset with a fill outstanding, twice, with old-generation beats dropped and later data correct.
    * - DR-10
      - At 194 by 53.8 um the band between the macro rows runs at 60% and
        its long buses need 94% of the usable horizontal tracks on M4 and

@@ -510,6 +510,63 @@ clock-to-output and setup, and the 5% derate. The critical paths are:
      - A bank's return register, four-way lane mux, up to 200 um to the
        east-edge color port registers.
 
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle, long side east-west, sized for 50%
+utilization of cells and macros. The cell area is taken from the
+synthesized netlist with every flip-flop counted as its scan twin. For
+commit ``72918bd`` that is 5,919 um2 of cells (8,644 scan flip-flops) and
+5,465 um2 of macros, which gives a core of 190.08 by 118.80 um (22,582 um2,
+50.4%) inside a die of 194.40 by 123.12 um. Four banks were kept because
+their 36,600 synthesized cells come nearest the planned 48,000 once layout
+adds buffers, taps and the tree (48,612 after placement); three banks gave
+30,900 and two 24,900 (``runs/synthesis.rst``).
+
+The macros stand in two rows, flush with the north and south core edges,
+upright and unmirrored, so that their M4 pins face a pin channel on their
+west side. The north row holds, from west to east, the three even-lane ROB
+macros, bank 0 and bank 1; the south row holds the odd-lane ROB macros,
+bank 2 and bank 3. Each bank's tag macro stands west of its three data
+macros. Every pin channel is 4.9 um or more, sized so that about five hold
+buffers fit beside each macro input, and channels between macros carry
+soft blockages. The rows leave a 20.7 um gap in the middle, under the L2
+pins, and another at the east end, where cells of the line-state and L2
+logic are placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``cmpl_`` lane 0 to the north half, ``alloc_`` in the middle,
+       ``cmpl_`` lane 1 to the south half
+     - M4, M6
+   * - east
+     - ``color_`` by lane
+     - M4, M6
+   * - north
+     - ``l2_``, over the middle half
+     - M5, M7
+   * - south
+     - ``clk``, ``axi_clk_phase``, resets, ``test_mode``, ``scan_en`` in
+       the middle, ``axi_`` east of them, each scan chain's pair in its own
+       sixteenth of the edge
+     - M5, M7
+
+Signals route on M2 to M7 (M1 carries the cell pins and rails). Every
+third M7 track is blocked over the whole block for the chip's L2 crossbar
+above it, and no pin sits on such a track. The power grid has M1 and M2
+rails, M5 straps at a 3.456 um pitch, M6 straps at 5.4 um, and an M8 and M9
+mesh of 1.6 um straps at 21.6 um that carries the supply pins. The stacks
+from M5 to M8 stand on free M7 tracks.
+
+The long buses cross the band east-west on M4 and M6, and M6 also runs
+over the macro rows, which block only M1 to M4. At placement the global
+route used 29% of M4 and 31.6% of M6 with no overflow.
+
 Power
 -----
 
