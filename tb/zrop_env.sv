@@ -347,6 +347,8 @@ package zrop_env;
     int axi_slverr_seen = 0;
     bit [45:0] axi_outputs_mid = '0;
     int last_zero_in_flight = 0;
+    bit phase_pulses = 1'b1;
+    bit reset_on_offer = 1'b0;
 
     //--------------------------------------------------------------------------
     // quiet outputs in reset
@@ -714,7 +716,7 @@ package zrop_env;
       l2_drive();
       if (cycle % 2 == 0)
         axi_drive();
-      axi_clk_phase = (cycle % 2 == 0);
+      axi_clk_phase = phase_pulses && cycle % 2 == 0;
     endfunction
 
     //--------------------------------------------------------------------------
@@ -1079,6 +1081,10 @@ package zrop_env;
       if (!reset_seen)
         return;
       reset_checks();
+      if (reset_on_offer && cycle % 2 == 0 && rst_n === 1'b1 && (axi_awready === 1'b1 || axi_arready === 1'b1)) begin
+        request_core_assert = 1;
+        reset_on_offer = 0;
+      end
       color_sample();
       l2_sample();
       alloc_sample();
@@ -1463,6 +1469,63 @@ package zrop_env;
       drain();
     endtask
 
+    // hold one quad of a batch until the others have completed
+    task held_batch(int count, int held);
+      int group;
+      int bank;
+      group = next_group++;
+      for (int i = 0; i < count; i++) begin
+        bank = random.below(4);
+        push_quad(quad_in_bank(bank, random.below(4)), i == held ? group : 0);
+      end
+      run_batch(group);
+    endtask
+
+    // write to a line just before the miss that evicts it
+    task victim_batch(int lx, int ly, int distance, bit slot);
+      int group;
+      int bank;
+      quad_t quad;
+      bank = bank_of(line_at(lx, ly));
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx, ly, index), 0);
+      drain();
+      group = next_group++;
+      quad = make_quad(lx, ly, random.below(4));
+      quad.coverage = 4'hF;
+      push_quad(quad, group);
+      for (int p = 0; p < distance; p++)
+        push_filler_pair(bank);
+      if (slot)
+        push_quad(quad_in_bank((bank + 1) % 4, random.below(4)), 0);
+      push_quad(make_quad(lx + 32, ly, random.below(4)), 0);
+      for (int p = 0; p < 8; p++)
+        push_quad(quad_in_bank(bank, random.below(4)), 0);
+      run_batch(group);
+    endtask
+
+    // write just before a miss on an empty set of the same bank
+    task cold_miss_batch(int base_lx, int base_ly, int bank, int fresh, int distance, bit slot);
+      int group;
+      int row;
+      int lx;
+      quad_t quad;
+      row = 1 + fresh % 3;
+      lx = base_lx + 4 * (fresh / 3) + (bank ^ row);
+      group = next_group++;
+      quad = quad_in_bank(bank, random.below(4));
+      quad.coverage = 4'hF;
+      push_quad(quad, group);
+      for (int p = 0; p < distance; p++)
+        push_filler_pair(bank);
+      if (slot)
+        push_quad(quad_in_bank((bank + 1) % 4, random.below(4)), 0);
+      push_quad(make_quad(lx, base_ly + row, random.below(4)), 0);
+      for (int p = 0; p < 8; p++)
+        push_quad(quad_in_bank(bank, random.below(4)), 0);
+      run_batch(group);
+    endtask
+
     function void inject(int lane, int tag, quad_t quad, int outcome);
       injection_t injection;
       injection.lane = lane;
@@ -1787,6 +1850,8 @@ package zrop_env;
       int quads;
       bit [27:0] faces[6];
       bit [5:0] controls[3];
+      int victim_lx;
+      int victim_ly;
       random_base(lx, ly);
       controls[0] = ctrl_value(1, 1, FUNC_LESS_EQUAL, 1);
       faces[0] = stencil_state(FUNC_ALWAYS, OP_KEEP, OP_DECR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF);
@@ -1812,6 +1877,28 @@ package zrop_env;
           end
         note($sformatf("distance batches done for state %0d, %0d quads retired", setting, notices));
       end
+
+      // oldest quad completed last
+      note("held quad with younger completions");
+      set_state(controls[0], faces[0], faces[1]);
+      for (int held = 0; held < 8; held++)
+        held_batch(12, held);
+
+      // writes just before a miss
+      note("writes just before a miss");
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 1;
+      for (int distance = 0; distance < 3; distance++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          victim_lx = lx + 8 + random.below(4);
+          victim_ly = ly + 1 + random.below(3);
+          victim_batch(victim_lx, victim_ly, distance, slot);
+          cold_miss_batch(lx, ly, random.below(4), 2 * distance + slot, distance, slot);
+        end
+      end
+      default_knobs();
+      special_percent = 30;
+      complete_window = 2;
 
       // older quad on a line being filled, younger one to the same samples
       note("same samples across a line fill");
@@ -2116,6 +2203,8 @@ package zrop_env;
       access_t write_access;
       access_t read_access;
       bit [31:0] value;
+      int write_latency[8];
+      int read_latency[8];
 
       // every address after reset
       note("reset values and the register map");
@@ -2203,6 +2292,35 @@ package zrop_env;
         axi_wait(read_id, read_access);
       end
 
+      // divider without phase pulses, at the latencies seen with them
+      note("axi_clk_phase held low");
+      for (int round = 0; round < 2; round++) begin
+        phase_pulses = round == 0;
+        for (int i = 0; i < 8; i++) begin
+          value = 32'(random.next());
+          write_id = axi_post(1, ADDR_STENCIL_BACK, value, 4'hF);
+          accesses[write_id].address_delay = i % 3;
+          accesses[write_id].data_delay = i % 2;
+          accesses[write_id].ready_delay = -1;
+          axi_wait(write_id, write_access);
+          read_id = axi_post(0, ADDR_STENCIL_BACK, '0, '0);
+          accesses[read_id].address_delay = 0;
+          accesses[read_id].ready_delay = i % 4 - 1;
+          axi_wait(read_id, read_access);
+          checks_axi++;
+          if (round == 0) begin
+            write_latency[i] = write_access.response_cycle - write_access.post_cycle;
+            read_latency[i] = read_access.response_cycle - read_access.post_cycle;
+          end else if (write_access.response_cycle - write_access.post_cycle != write_latency[i] ||
+                       read_access.response_cycle - read_access.post_cycle != read_latency[i]) begin
+            fail($sformatf("access %0d without phase pulses answered after %0d and %0d cycles, with pulses %0d and %0d",
+                           i, write_access.response_cycle - write_access.post_cycle,
+                           read_access.response_cycle - read_access.post_cycle, write_latency[i], read_latency[i]));
+          end
+        end
+      end
+      phase_pulses = 1;
+
       // counters after some traffic
       note("counters after traffic");
       set_state(ctrl_value(1, 1, FUNC_LESS, 1), stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
@@ -2246,8 +2364,40 @@ package zrop_env;
       int waited;
       int baseline;
       int notices_before;
+      int group;
+      int count;
+      int first_accept;
       access_t access;
+      access_t open_access;
       random_base(lx, ly);
+      l2.fill_latency_max = 12;
+      l2.req_ready_percent = 80;
+
+      // one-edge core resets in dense traffic
+      for (int round = 0; round < 4; round++) begin
+        random_state();
+        warm_hazard_lines(lx, ly);
+        use_region(lx, ly, 4, 1, PATTERN_REGION);
+        distinct_banks = 1;
+        complete_window = 1 + round;
+        single_percent = 50 * (round % 2);
+        quads_to_generate = 600;
+        step(random.range(30, 100));
+        wait_stale_answered();
+        note($sformatf("one-edge core reset with tag %0d oldest, %0d tags in flight", model.committed % 256,
+                       model.in_flight()));
+        request_core_assert = 1;
+        step(1);
+        request_core_release = 1;
+        step(1);
+        step(random.range(50, 200));
+        checks_alloc++;
+        if (first_alloc_after_release < 0 || first_alloc_after_release + 1 - core_release_cycle > 8)
+          fail($sformatf("allocation waiting through a one-edge core reset taken at %0d, release at %0d",
+                         first_alloc_after_release, core_release_cycle));
+        stop_and_check("after one-edge core reset");
+      end
+      default_knobs();
       l2.fill_latency_max = 12;
       l2.req_ready_percent = 80;
 
@@ -2333,6 +2483,98 @@ package zrop_env;
         fail("no core reset met a partial eviction");
       l2.evict_ready_percent = 100;
 
+      // completed tags behind a held one at the reset, allocated again at once
+      note("core reset with completed tags waiting behind a held one");
+      random_state();
+      warm_hazard_lines(lx, ly);
+      for (int round = 0; round < 4; round++) begin
+        count = (254 - 2 * round - int'(model.next_tag()) + 256) % 256;
+        for (int i = 0; i < count; i++)
+          push_quad(quad_in_bank(i % 4, random.below(4)), 0);
+        drain();
+        group = next_group++;
+        push_quad(quad_in_bank(0, random.below(4)), group);
+        for (int i = 1; i < 16; i++)
+          push_quad(quad_in_bank(i % 4, random.below(4)), 0);
+        group_held[group] = 1;
+        wait_all_but_held();
+        core_reset_pulse(random.range(0, 3));
+        group_held.delete(group);
+        for (int held = 0; held < 2; held++)
+          held_batch(12, (round + held) % 4);
+        stop_and_check("after reset with completed tags");
+        warm_hazard_lines(lx, ly);
+      end
+
+      // core reset with a fill request or an eviction beat waiting for its ready
+      for (int round = 0; round < 4; round++) begin
+        random_state();
+        if (round < 2)
+          random_base(lx, ly);
+        reset_traffic(lx, ly, 3000);
+        step(random.range(20, 200));
+        if (round % 2 == 0)
+          l2.req_ready_percent = 0;
+        else
+          l2.evict_ready_percent = 0;
+        waited = 0;
+        while (!(round % 2 == 0 ? l2_req_valid === 1'b1 : l2_evict_valid === 1'b1) && waited < 4000) begin
+          step(1);
+          waited++;
+        end
+        step(random.range(1, 6));
+        checks_quiet++;
+        if (round % 2 == 0 && l2_req_valid !== 1'b1)
+          fail("no fill request waiting for l2_req_ready before the core reset");
+        if (round % 2 == 1 && l2_evict_valid !== 1'b1)
+          fail("no eviction beat waiting for l2_evict_ready before the core reset");
+        if (round % 2 == 0)
+          note("core reset with l2_req_valid waiting");
+        else
+          note("core reset with l2_evict_valid waiting");
+        core_reset_pulse(random.range(2, 5));
+        l2.req_ready_percent = 80;
+        l2.evict_ready_percent = 100;
+        stop_and_check("after reset with an L2 transfer waiting");
+      end
+
+      // core reset while the slave offers its ready, so the access is taken after the release
+      note("core reset while awready or arready is high");
+      for (int round = 0; round < 4; round++) begin
+        reset_traffic(lx, ly, 400);
+        step(random.range(20, 80));
+        wait_stale_answered();
+
+        // no new quads, so the state write meets no quad in flight
+        quads_to_generate = 0;
+        alloc_queue.delete();
+        for (waited = 0; alloc_presented != 2'b00 && waited < 4000; waited++)
+          step(1);
+        if (round % 2 == 0)
+          open_id = axi_post(1, ADDR_CTRL, {26'd0, 6'(random.next())}, 4'hF);
+        else
+          open_id = axi_post(0, ADDR_ERROR, '0, '0);
+        accesses[open_id].address_delay = 0;
+        accesses[open_id].data_delay = 0;
+        baseline = core_resets;
+        reset_on_offer = 1;
+        for (waited = 0; core_resets == baseline && waited < 200; waited++)
+          step(1);
+        reset_on_offer = 0;
+        if (core_resets == baseline)
+          fail("the slave never offered its ready");
+        step(random.range(1, 5));
+        request_core_release = 1;
+        step(1);
+        axi_wait(open_id, access);
+        checks_axi++;
+        if (access.resp != RESP_OKAY || access.accept_cycle < core_release_cycle ||
+            access.accept_cycle + 1 - core_release_cycle > 16)
+          fail($sformatf("access offered at a core reset: response %0d, taken at %0d, release at %0d", access.resp,
+                         access.accept_cycle, core_release_cycle));
+        stop_and_check("after reset at an offered ready");
+      end
+
       // core reset while an AXI access is accepted and not answered
       note("core reset with an AXI access open");
       accesses_cut = 0;
@@ -2376,17 +2618,23 @@ package zrop_env;
         step(random.below(8));
         notices_before = notices;
         note($sformatf("AXI reset, generation %0d, fill outstanding %0d", model.generation, l2.op_state == OP_WAIT_FILL));
-        axi_reset_pulse(random.range(30, 50));
+        axi_reset_pulse(random.range(60, 100));
         if (notices == notices_before)
-          fail("no quad retired during the AXI reset");
+          fail($sformatf("no quad retired during the AXI reset, %0d tags in flight", model.in_flight()));
         id = axi_post(0, ADDR_CTRL, '0, '0);
         accesses[id].address_delay = 0;
-        axi_wait(open_id, access);
+        axi_wait(open_id, open_access);
         axi_wait(id, access);
+
+        // an access still queued in the master at the reset may go first
+        first_accept = access.accept_cycle;
+        if (!open_access.aborted && open_access.accept_cycle >= axi_release_cycle &&
+            open_access.accept_cycle < first_accept)
+          first_accept = open_access.accept_cycle;
         checks_axi++;
-        if (access.accept_cycle + 1 - axi_release_cycle > 16)
-          fail($sformatf("AXI read after an AXI reset taken %0d cycles after the release",
-                         access.accept_cycle + 1 - axi_release_cycle));
+        if (first_accept + 1 - axi_release_cycle > 16)
+          fail($sformatf("AXI access after an AXI reset taken %0d cycles after the release",
+                         first_accept + 1 - axi_release_cycle));
         stop_and_check("after AXI reset");
       end
 
