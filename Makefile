@@ -11,7 +11,7 @@ include tools/synth.mk
 include flow/flow.mk
 include tools/sim.mk
 
-.PHONY: all bench mutants model early ci signoff clean
+.PHONY: all bench verify model early ci signoff clean
 
 all: place
 
@@ -23,9 +23,9 @@ FORCE:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
-# Bench runs with mutants
-mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+# Bench runs with coverage and mutants
+verify:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/verify
 
 # Model-check the line protocol and the bank pipeline (outside CI)
 model:

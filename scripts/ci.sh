@@ -2,7 +2,7 @@
 # CI steps in order
 
 # Run each step and stop at the first failure
-steps="mutants place check-floorplan equiv-place early"
+steps="verify place check-floorplan equiv-place early"
 passed=0
 failed=0
 start=$(date +%s)
