@@ -29,6 +29,7 @@ verify:
 
 # Model-check the line protocol and the bank pipeline (outside CI)
 model:
+	command -v rumur > /dev/null || apt-get install -y -qq rumur
 	$(MAKE) -C model
 
 # Constraints and taps on the placed design, in every mode and corner

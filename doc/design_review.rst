@@ -110,3 +110,42 @@ run that covers it. Bench runs are named by their plusargs
      - The tree holds port registers within 30 ps from its first build,
        reported at both periods.
      - The port-register skew script, once the clock tree is built.
+   * - MC-1
+     - Pipeline model: tag 0 commits and tag 1 misses in the same cycle; a
+       rule that holds only ``commit_ptr`` squashes tag 1, and nothing
+       retires again.
+     - serious
+     - The oldest missing quad is held, ``commit_ptr + 1`` included.
+     - ``bank_pipeline.m``; the bench's miss runs take the hold of the
+       second quad of a pair (both arms of the commit unit's miss select
+       are covered).
+   * - MC-2
+     - Pipeline model: a hit dirties its line one cycle after a conflicting
+       miss's hit check, so the eviction decision taken at hit check loses
+       the write.
+     - serious
+     - The line operation reads the line state again when it starts.
+     - ``bank_pipeline.m``; ``test=hazards``, writes just before a miss at
+       distances 0 to 2.
+   * - MC-3
+     - Protocol model: two core resets bring the generation bit back to its
+       old value, and an old beat is taken as the new line's data.
+     - serious
+     - None in the block, since one bit serves. The interface specification
+       requires the L2 to drain one generation before the next core reset.
+     - ``line_protocol.m`` under that rule; the bench lets responses drain
+       between core resets.
+   * - MC-4
+     - Protocol model: an AXI reset alone clearing the generation bit makes
+       an old beat current, or strands a fill of generation 1.
+     - serious
+     - The bit is cleared only while both resets are asserted.
+     - ``line_protocol.m``; ``test=resets``, AXI reset alone with a fill
+       outstanding.
+   * - MC-5
+     - Protocol model: after two resets the L2 appends a new eviction's
+       beats to an old partial line.
+     - minor
+     - The L2 drops a partial eviction when it takes a fill request, which
+       is safe because the cache is empty after a core reset.
+     - ``line_protocol.m``; the bench's L2 model.

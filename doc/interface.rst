@@ -348,10 +348,18 @@ operation waits for is dropped and sets ``ERROR.FILL`` or ``ERROR.ACK``. One
 with the other generation is dropped silently.
 
 The generation bit is 0 after a reset of both domains and is inverted at the
-start of every core reset that comes alone. A core reset can end an
-eviction after any number of beats. The L2 must then discard the partial
-line: it receives no third beat of that generation. Its acknowledge, if it
-sends one, is dropped.
+start of every core reset that comes alone. An AXI reset alone leaves it
+unchanged. A core reset can end an eviction after any number of beats. The
+L2 must then discard the partial line: it receives no third beat of that
+generation, and it drops a partial eviction when it takes the next fill
+request. Its acknowledge, if it sends one, is dropped.
+
+One bit tells apart only the current generation and the one before it. The
+L2 must therefore have delivered or dropped every beat and acknowledge of
+one generation before the next core reset starts, and must owe nothing to
+any generation when both domains are reset together. A beat of the current
+generation that arrives before its request has been taken counts as
+unexpected.
 
 AXI4-Lite (south)
 -----------------

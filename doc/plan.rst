@@ -195,7 +195,10 @@ with tag ``commit_ptr`` commits if it hit; then the quad with tag
 ``commit_ptr + 1`` commits if it is present and hit. Every other quad is
 squashed by not committing: it writes nothing and gives no notice.
 
-The first quad with tag ``commit_ptr`` that misses is held. At the end of
+The oldest quad that misses is held: the quad with tag ``commit_ptr``, or
+the quad with tag ``commit_ptr + 1`` when ``commit_ptr`` commits beside
+it. Squashing the younger quad of that pair instead would deadlock, as the
+pipeline model showed: the held tag would never come round again. At the end of
 cycle 5 the commit unit raises ``dispatch_hold`` and ``rewind`` with the
 held tag, and sends a miss request to the L2 interface. The ROB sets its
 dispatch pointer to the held tag in cycle 6. The L2 interface waits until
@@ -210,7 +213,10 @@ Line operations
 
 The L2 interface runs one operation at a time and touches the macros only
 while dispatch is held and at least 8 cycles after the hold began, so line
-operations never meet the pipeline. For a miss it reads the set's line
+operations never meet the pipeline. The pipeline model needs 7: with 6, the
+quad dispatched in the held quad's cycle 5 is still in its bank's return
+register. Every register added between dispatch and the return register
+adds one cycle to that minimum. For a miss it reads the set's line
 state at that time (an older quad may have dirtied it after the hit check),
 and if it is dirty it marks the line evicting, reads the four quads, sends
 three beats with the old line address and waits for the acknowledge. It
@@ -220,6 +226,48 @@ writes the four quads and the tag, marks the line valid and pulses
 dispatched quads to commit, serves a pending miss first, evicts every
 dirty line of every bank, invalidates every line and lowers
 ``flush_hold``.
+
+Model checking
+--------------
+
+The line protocol and the bank pipeline were model-checked in Murphi
+(``model/``, run by ``make model``, outside CI) before the bank and commit
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - checks
+     - leaves out
+   * - ``line_protocol.m``
+     - 3.7 million, 52 s
+     - Ownership (the cache while dirty or evicting, else the L2), fill
+       data equal to what quads last wrote, beat order, no interleaving, the
+       error flags, deadlock, progress of every line operation; core resets
+       at any time.
+     - The pipeline (quads act at once, with one write-back in flight at a
+       miss), flush and other banks. A line is three one-bit words, at most
+       3 resets and one stray beat and acknowledge each.
+   * - ``bank_pipeline.m``
+     - 3.3 million, 113 s
+     - Every committed old value against a tag-order reference, notices in
+       tag order, results 2 cycles after notices, no tag twice in flight, the
+       held quad hits on replay, done bits clear at release, line operations
+       off the pipeline, deadlock and progress.
+     - Flush, ``color_ready``, the test state, completion errors, the ROB
+       payload macros, the tagger's latency and the L2 round trip. One set a
+       bank with 2 lines of 2 entries, 4 tags, data followed in one cell.
+
+The models settled these points, which the documents now state: the oldest
+missing quad is held even when it is ``commit_ptr + 1``; the drain before a
+line operation is at least 7 cycles; the line state is read again when the
+operation starts, because an older write-back can dirty the line after the
+hit check; forwarding ignores commit, so the commit decision stays out of
+the distance-1 bypass; an AXI reset alone keeps the generation bit; the L2
+drops a partial eviction at its next fill request and must drain one
+generation before the next core reset.
 
 Unit interfaces
 ---------------
