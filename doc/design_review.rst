@@ -148,4 +148,5 @@ run that covers it. Bench runs are named by their plusargs
      - minor
      - The L2 drops a partial eviction when it takes a fill request, which
        is safe because the cache is empty after a core reset.
-     - ``line_protocol.m``; the bench's L2 model.
+     - ``line_protocol.m``; ``test=resets``, a core reset during a partial
+       eviction.
