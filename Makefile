@@ -10,6 +10,7 @@ STAMPS := $(BUILD)/stamps
 include tools/synth.mk
 include flow/flow.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: all bench verify model early ci signoff clean
 

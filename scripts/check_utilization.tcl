@@ -1,0 +1,82 @@
+# zrop utilization check
+
+source flow/settings.tcl
+
+# Hold each stage to the sized utilization less rounding, and up to twelve
+# points more for taps, ties, port buffers and repair, as the floorplan
+# check does on the placed design
+set low [expr {$core_utilization - 0.02}]
+set high [expr {$core_utilization + 0.12}]
+
+set db [odb::dbDatabase_create]
+odb::read_lef $db $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  odb::read_lef $db $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  odb::read_lef $db $platform_dir/lef/$macro.lef
+}
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set failures 0
+set summary {}
+puts [format "%-8s %8s %8s %8s %8s %9s %9s  %s" stage "core um2" cells taps macros "+macros" "+taps" file]
+
+foreach entry $::env(UTIL_STAGES) {
+  lassign [split $entry =] stage def_file
+  if {$def_file eq "" || ![file exists $def_file]} {
+    puts "utilization: FAIL: no $stage DEF at '$def_file'"
+    incr failures
+    continue
+  }
+  set chip [odb::read_def [$db getTech] $def_file]
+  if {$chip eq "NULL"} {
+    puts "utilization: FAIL: $def_file could not be read"
+    incr failures
+    continue
+  }
+  set block [$chip getBlock]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  if {$core_area <= 0} {
+    puts "utilization: FAIL: $def_file has no core rows"
+    incr failures
+    odb::dbChip_destroy $chip
+    continue
+  }
+
+  # Sum the area of each kind of instance. Fill and decap cells only fill
+  # gaps, so they stay out.
+  array set area {cells 0.0 taps 0.0 macros 0.0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[string match TAPCELL* $name]} {
+      set kind taps
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    } else {
+      set kind cells
+    }
+    set area($kind) [expr {$area($kind) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set with_macros [expr {($area(cells) + $area(macros)) / $core_area}]
+  set utilization [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]
+  puts [format "%-8s %8.0f %8.0f %8.0f %8.0f %8.1f%% %8.1f%%  %s" $stage $core_area $area(cells) $area(taps) \
+    $area(macros) [expr {100 * $with_macros}] [expr {100 * $utilization}] $def_file]
+  if {$utilization < $low || $utilization > $high} {
+    puts [format "utilization: FAIL: %s at %.1f%%, outside %.0f%% to %.0f%%" $stage [expr {100 * $utilization}] \
+      [expr {100 * $low}] [expr {100 * $high}]]
+    incr failures
+  }
+  lappend summary [format "%s %.1f%%" $stage [expr {100 * $utilization}]]
+  odb::dbChip_destroy $chip
+}
+
+set range [format "%.0f%% to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]]
+if {$failures || ![llength $summary]} {
+  puts "check_utilization: FAIL, $failures stages outside $range or unread ([join $summary {, }])"
+  exit 1
+}
+puts "check_utilization: PASS, cells, taps and macros over the core within $range ([join $summary {, }])"
