@@ -495,6 +495,17 @@ package zrop_env;
             if (!distinct_banks || bank != previous_bank)
               break;
           end
+
+          // step to a neighbouring line when every draw hit the previous bank
+          if (distinct_banks && bank == previous_bank) begin
+            if (pattern == PATTERN_TILES) begin
+              lx = lx + 1 < tile_lx[tile] + 4 ? lx + 1 : lx - 1;
+            end else if (region_width > 1) begin
+              lx = lx + 1 < region_lx + region_width ? lx + 1 : lx - 1;
+            end else if (region_height > 1) begin
+              ly = ly + 1 < region_ly + region_height ? ly + 1 : ly - 1;
+            end
+          end
           index = random.below(4);
         end
       endcase
@@ -2517,8 +2528,11 @@ package zrop_env;
           l2.req_ready_percent = 0;
         else
           l2.evict_ready_percent = 0;
+
+        // wait for a transfer that meets a low ready, because the ready for the coming edge is already driven
         waited = 0;
-        while (!(round % 2 == 0 ? l2_req_valid === 1'b1 : l2_evict_valid === 1'b1) && waited < 4000) begin
+        while (!(round % 2 == 0 ? l2_req_valid === 1'b1 && l2_req_ready === 1'b0 :
+                 l2_evict_valid === 1'b1 && l2_evict_ready === 1'b0) && waited < 4000) begin
           step(1);
           waited++;
         end
