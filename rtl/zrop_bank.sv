@@ -123,7 +123,7 @@ module zrop_bank
   logic [7:0]         s5_tag;
   logic [Q_QX_LSB-1:0] s5_quad;
   logic [6:0]         s5_addr;
-  logic [19:0]        s5_bypass;
+  logic [3:0]         s5_bypass;
   logic [ENTRY_W-1:0] s5_old;
   logic [27:0]        s5_face;
   logic [CFG_FRONT_LSB-1:0] s5_ctrl;
@@ -155,7 +155,7 @@ module zrop_bank
     s5_tag <= s4_tag;
     s5_quad <= s4_quad[Q_QX_LSB-1:0];
     s5_addr <= s4_addr;
-    s5_bypass <= {20{s4_match1}};
+    s5_bypass <= {4{s4_match1}};
     s5_old <= s4_old;
     s5_face <= s4_quad[Q_BACK_BIT] ? cfg[CFG_BACK_LSB +: 28] : cfg[CFG_FRONT_LSB +: 28];
     s5_ctrl <= cfg[CFG_FRONT_LSB-1:0];
@@ -173,12 +173,12 @@ module zrop_bank
   logic [ENTRY_W-1:0] s5_result;
   logic [3:0]         s5_mask;
 
-  // The bypass select is kept once per byte of the entry, so that each
-  // copy drives eight mux selects and needs no buffer tree in the
+  // The bypass select is kept once per sample to hold its fan-out off the
   // forwarding loop. The face state was chosen in stage 4, so it is given
   // to the test for both faces and the back-facing bit leaves this stage.
-  for (genvar b = 0; b < ENTRY_W / 8; b++) begin : gen_bypass
-    assign s5_entry[8*b +: 8] = s5_bypass[b] ? s6_entry[8*b +: 8] : s5_old[8*b +: 8];
+  for (genvar i = 0; i < 4; i++) begin : gen_bypass
+    assign s5_entry[32*i +: 32] = s5_bypass[i] ? s6_entry[32*i +: 32] : s5_old[32*i +: 32];
+    assign s5_entry[E_STENCIL_LSB + 8*i +: 8] = s5_bypass[i] ? s6_entry[E_STENCIL_LSB + 8*i +: 8] : s5_old[E_STENCIL_LSB + 8*i +: 8];
   end
 
   zrop_zstest u_zstest (

@@ -53,11 +53,9 @@ module zrop_rob
   logic [1:0] lane_ok;
   logic [1:0] tag_ok;
   logic [1:0] dup;
-  logic [1:0] accept;
   logic [1:0] write_entry;
   logic [1:0] bank_new [2];
-  logic       alloc_below_commit;
-  logic       window_full;
+  logic [8:0] window;
 
   // done bits and banks, one array a lane indexed by tag[7:1]
   logic [127:0] done_q [2];
@@ -122,24 +120,17 @@ module zrop_rob
 
   assign cmpl_ready = {2{ready_q & rst_n}};
 
-  // Check lane, tag window and duplicate in that order. The window
-  // alloc_ptr - commit_ptr is 256 or more when its bit 8 is set, and else
-  // the tag lies in [commit_ptr, alloc_ptr) modulo 256. Three compares
-  // replace the two subtractions, so the check reaches the done bits early.
-  assign alloc_below_commit = alloc_ptr[7:0] < commit_ptr[7:0];
-  assign window_full = alloc_ptr[8] ^ commit_ptr[8] ^ alloc_below_commit;
+  // check lane, tag window and duplicate in that order
+  assign window = alloc_ptr - commit_ptr;
 
   for (genvar k = 0; k < 2; k++) begin : gen_check
-    logic from_commit;
-    logic below_alloc;
+    logic [7:0] offset;
 
-    assign from_commit = cmpl_tag_q[k] >= commit_ptr[7:0];
-    assign below_alloc = cmpl_tag_q[k] < alloc_ptr[7:0];
+    assign offset = cmpl_tag_q[k] - commit_ptr[7:0];
     assign lane_ok[k] = cmpl_tag_q[k][0] == 1'(k);
-    assign tag_ok[k] = window_full | (alloc_below_commit ? (from_commit | below_alloc) : (from_commit & below_alloc));
+    assign tag_ok[k] = {1'b0, offset} < window;
     assign dup[k] = done_q[k][cmpl_tag_q[k][7:1]];
-    assign accept[k] = cmpl_valid_q[k] & lane_ok[k] & tag_ok[k];
-    assign write_entry[k] = accept[k] & ~dup[k];
+    assign write_entry[k] = cmpl_valid_q[k] & lane_ok[k] & tag_ok[k] & ~dup[k];
     assign bank_new[k] = bank_of(line_of(cmpl_payload_q[k][Q_QX_LSB +: 12], cmpl_payload_q[k][Q_QY_LSB +: 12]), NUM_BANKS);
   end
 
@@ -155,28 +146,22 @@ module zrop_rob
     end
   end
 
-  // Set done at an accepted completion and clear it at commit. Each entry
-  // checks its own done bit for a duplicate, so the wide read of the done
-  // bits stays off the write enables of the 128 entries.
+  // set done at an accepted completion, clear it at commit
   for (genvar k = 0; k < 2; k++) begin : gen_done
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         done_q[k] <= '0;
       end else begin
-        for (int e = 0; e < 128; e++) begin
-          if (done_clear_valid[k] && done_clear_tag[8*k+1 +: 7] == 7'(e))
-            done_q[k][e] <= 1'b0;
-          if (accept[k] && cmpl_tag_q[k][7:1] == 7'(e) && !done_q[k][e])
-            done_q[k][e] <= 1'b1;
-        end
+        if (done_clear_valid[k])
+          done_q[k][done_clear_tag[8*k+1 +: 7]] <= 1'b0;
+        if (write_entry[k])
+          done_q[k][cmpl_tag_q[k][7:1]] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int e = 0; e < 128; e++) begin
-        if (accept[k] && cmpl_tag_q[k][7:1] == 7'(e) && !done_q[k][e])
-          bank_q[k][e] <= bank_new[k];
-      end
+      if (write_entry[k])
+        bank_q[k][cmpl_tag_q[k][7:1]] <= bank_new[k];
     end
   end
 
