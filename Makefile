@@ -46,5 +46,12 @@ ci:
 equiv-place: $(LAYOUT_DIR)/place/$(TOP).v
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/place/$(TOP).v EQUIV_NAME=place
 
+# Rebuild every stage to GDS, then run the whole sign-off and the own checks
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) check-all || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff $(STAMPS)

@@ -11,7 +11,7 @@ LAYOUT_ENV = DESIGN_NAME=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOU
   NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 LAYOUT_PICTURE := doc/images/$(TOP)_placed.png
 
-.PHONY: floorplan pdn place picture check-floorplan
+.PHONY: floorplan pdn place cts route final gds picture routed-picture check-floorplan
 
 floorplan: $(LAYOUT_DIR)/floorplan/$(TOP).odb
 pdn: $(LAYOUT_DIR)/pdn/$(TOP).odb
@@ -32,6 +32,55 @@ $(LAYOUT_DIR)/place/$(TOP).odb: $(LAYOUT_DIR)/pdn/$(TOP).odb $(LAYOUT_SCRIPTS) f
   flow/scan.tcl flow/report.tcl
 	mkdir -p $(@D)
 	$(call run_pnr,flow/place.tcl,$(@D)/place.log)
+
+# Clock tree, routing and the final database
+cts: $(LAYOUT_DIR)/cts/$(TOP).odb
+route: $(LAYOUT_DIR)/route/$(TOP).odb
+final: $(LAYOUT_DIR)/final/$(TOP).odb
+
+$(LAYOUT_DIR)/cts/$(TOP).def $(LAYOUT_DIR)/cts/$(TOP).v: $(LAYOUT_DIR)/cts/$(TOP).odb
+
+$(LAYOUT_DIR)/cts/$(TOP).odb: $(LAYOUT_DIR)/place/$(TOP).odb $(LAYOUT_SCRIPTS) flow/cts.tcl flow/report.tcl
+	mkdir -p $(@D)
+	$(call run_pnr,flow/cts.tcl,$(@D)/cts.log)
+
+$(LAYOUT_DIR)/route/$(TOP).def $(LAYOUT_DIR)/route/$(TOP).v: $(LAYOUT_DIR)/route/$(TOP).odb
+
+$(LAYOUT_DIR)/route/$(TOP).odb: $(LAYOUT_DIR)/cts/$(TOP).odb $(LAYOUT_SCRIPTS) flow/route.tcl flow/report.tcl
+	mkdir -p $(@D)
+	$(call run_pnr,flow/route.tcl,$(@D)/route.log)
+
+$(LAYOUT_DIR)/final/$(TOP).def $(LAYOUT_DIR)/final/$(TOP).v: $(LAYOUT_DIR)/final/$(TOP).odb
+
+$(LAYOUT_DIR)/final/$(TOP).odb: $(LAYOUT_DIR)/route/$(TOP).odb $(LAYOUT_SCRIPTS) flow/final.tcl flow/report.tcl
+	mkdir -p $(@D)
+	$(call run_pnr,flow/final.tcl,$(@D)/final.log)
+
+# GDS of the final database, with the cells' layouts from the kit. The
+# register files have none and stay empty.
+GDS_FILE := $(LAYOUT_DIR)/final/$(TOP).gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+
+gds: $(GDS_FILE)
+
+$(GDS_FILE): $(LAYOUT_DIR)/final/$(TOP).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+# Picture of the routed design for the README
+ROUTED_PICTURE := doc/images/$(TOP)_routed.png
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final/$(TOP).def flow/picture_routed.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=640 \
+	  openroad -exit -no_splash flow/picture_routed.tcl
 
 # Picture of the placed design for the README, and its congestion map
 picture: $(LAYOUT_PICTURE)

@@ -43,14 +43,173 @@ proc report_worst_paths {count} {
 }
 
 # Print the slack and the worst paths at one period, with the constraints
-# read again for it
-proc report_stage_timing {period} {
+# read again for it. The wires are estimated from the placement or the
+# global routes, or keep the parasitics already read when none is named.
+proc report_stage_timing {period {parasitics placement}} {
   global stage report_path_count
   set ::env(ZROP_CLK_PERIOD_PS) $period
   read_sdc $::env(SDC_FILE)
-  estimate_parasitics -placement
+  if {$parasitics ne ""} {
+    estimate_parasitics -$parasitics
+  }
   puts "$stage: at $period ps, WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
   report_worst_paths $report_path_count
+}
+
+# Print setup and hold slack at each corner
+proc report_corner_slack {} {
+  global stage
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+  }
+}
+
+# Return the instances of the registers at the data ports, found through
+# the buffers and inverters between each port and its register
+proc port_registers {} {
+  global block scan_enable_port
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in [list clk test_mode $scan_enable_port]} {
+      continue
+    }
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$bterm getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] in {CLK SE}} {
+          continue
+        }
+        if {[$master findMTerm CLK] ne "NULL"} {
+          dict set found [$inst getName] 1
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach pin [$inst getITerms] {
+            set next [$pin getNet]
+            if {$next ne "NULL" && $next ne $net && [$next getSigType] eq "SIGNAL"} {
+              lappend nets $next
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Return the clock arrival at a pin at one corner, midway between early and
+# late, with its clock
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+    return [list $clock [expr {($early + $late) / 2}]]
+  }
+  return {}
+}
+
+# Print, for each corner and clock, the spread of the clock arrival at the
+# flops, the largest distance of a port register from the mean and the
+# arrival at the register files
+proc report_clock_arrivals {} {
+  global block stage
+  set at_ports [port_registers]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    array unset times
+    array unset port_times
+    array unset macro_times
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] eq "CLOCK" || [string match *clk [$mterm getName]]} {
+            set arrival [clock_arrival [get_pins "[$inst getName]/[$mterm getName]"] $name]
+            if {[llength $arrival]} {
+              lappend macro_times([lindex $arrival 0]) [lindex $arrival 1]
+            }
+          }
+        }
+      } elseif {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+        set arrival [clock_arrival [get_pins "[$inst getName]/CLK"] $name]
+        if {[llength $arrival]} {
+          lappend times([lindex $arrival 0]) [lindex $arrival 1]
+          if {[$inst getName] in $at_ports} {
+            lappend port_times([lindex $arrival 0]) [lindex $arrival 1]
+          }
+        }
+      }
+    }
+    foreach clock [lsort [array names times]] {
+      set values $times($clock)
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set port_off 0.0
+      if {[info exists port_times($clock)]} {
+        foreach value $port_times($clock) {
+          set port_off [expr {max($port_off, abs($value - $mean))}]
+        }
+      }
+      set line [format "%s: %s %s flops %d at %.1f to %.1f ps, mean %.1f, port registers %d within %.1f ps of it" \
+        $stage $name $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        $mean [expr {[info exists port_times($clock)] ? [llength $port_times($clock)] : 0}] $port_off]
+      if {[info exists macro_times($clock)]} {
+        append line [format ", macro clock pins at %.1f to %.1f ps" \
+          [tcl::mathfunc::min {*}$macro_times($clock)] [tcl::mathfunc::max {*}$macro_times($clock)]]
+      }
+      puts $line
+    }
+  }
+}
+
+# Print the buffers of the scan enable tree, its depth and its largest
+# fanout, and fail if the port drives more than a few pins itself
+proc report_scan_enable_tree {} {
+  global block stage scan_enable_port
+  set net [[$block findBTerm $scan_enable_port] getNet]
+  set root_loads [llength [$net getITerms]]
+  set level [list $net]
+  set depth 0
+  set buffers 0
+  set fanout 0
+  set flops 0
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          incr buffers
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        } else {
+          incr flops
+        }
+      }
+      set fanout [expr {max($fanout, $loads)}]
+    }
+    set level $next
+    incr depth
+  }
+  puts "$stage: $scan_enable_port drives $flops pins through $buffers buffers, $depth levels, fanout at most $fanout"
+  if {$root_loads > 8} {
+    error "$stage: $scan_enable_port drives $root_loads pins with no buffer tree"
+  }
 }
 
 # Print cell area, utilization and the threshold-voltage mix
@@ -65,6 +224,9 @@ proc report_stage_area {} {
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area(all) [expr {$area(all) + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       continue

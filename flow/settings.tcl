@@ -84,3 +84,37 @@ set synchronizer_pattern {u_*reset*sync.*}
 # Reports
 set report_periods {909 869}
 set report_path_count 20
+
+# Timing corners from the clock tree on, each with the kit's corner, and
+# the scan modes, timed at the fast corner
+set timing_corners {slow SS fast FF}
+set corner_stages {cts route final}
+set test_modes {shift capture}
+
+# Clock tree, in ps. Clock wires are estimated on M5, whose resistance is
+# close to that of the layers the tree routes on, in place of the kit's
+# far higher default. The register files' clock pins join the tree only
+# after it is built.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 50
+set clock_max_skew 25
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# Repair after the tree and after global routing, in ps
+set tree_setup_margin 25
+set route_setup_margin 10
+set hold_margin 10
+
+# Routing. A via on a register file's pin comes within the wide-metal
+# spacing of the macro's M4 obstruction, so M5 is kept off each pin column
+# and the pins are reached along their M4 tracks from the channel. The
+# keep-out reaches this far west of the pins, east of them and beyond the
+# first and last pin, in um.
+set pin_column_layer M5
+set pin_column_keepout {0.03 0.076 0.1}
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

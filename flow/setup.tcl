@@ -16,15 +16,31 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-# Read the slow corner, cells first for the ps and fF units
+# Read the slow corner alone up to placement and every timing corner from
+# the clock tree on, cells first for the ps and fF units. A file that only
+# links to another of the kit is skipped, so each library is read once.
 set lib_dir $platform_dir/lib/NLDM
-foreach flavour $vt_flavours {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}VT_${slow_corner}_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
+if {$stage in $corner_stages} {
+  set corner_libs $timing_corners
+  define_corners {*}[dict keys $timing_corners]
+} else {
+  set corner_libs [list "" $slow_corner]
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+set corner_files [dict create]
+foreach {corner kit_corner} $corner_libs {
+  set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach flavour $vt_flavours {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}VT_${kit_corner}_nldm_2*.lib*]] {
+      if {[file type $lib] ne "link"} {
+        read_liberty {*}$scope $lib
+        dict lappend corner_files $corner $lib
+      }
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+    dict lappend corner_files $corner $lib_dir/$macro.lib
+  }
 }
 
 # Load the netlist or the previous stage
@@ -38,8 +54,40 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Constrain and set the wire models
-read_sdc $::env(SDC_FILE)
+# Read the constraints. From the clock tree on, the scan modes are timed
+# at the fast corner beside the functional mode, so that hold is repaired
+# in them too. Their port budgets count from clk, which reaches the AXI
+# registers later than the rest.
+proc read_constraints {} {
+  global stage corner_stages test_modes design
+  if {$stage ni $corner_stages} {
+    read_sdc $::env(SDC_FILE)
+    return
+  }
+  read_sdc -mode func $::env(SDC_FILE)
+  foreach mode $test_modes {
+    read_sdc -mode $mode [file join [file dirname $::env(SDC_FILE)] ${design}_$mode.sdc]
+  }
+  set_mode func
+}
+
+# Make the modes and their scenes before any parasitics are read, which
+# go to the scenes that exist by then
+if {$stage in $corner_stages} {
+  set_mode func
+  foreach mode $test_modes {
+    set_mode $mode
+    define_scene ${mode}_fast -mode $mode -liberty [dict get $corner_files fast]
+  }
+  set_mode func
+}
+
+# Constrain and set the wire models. A stage may read the constraints
+# itself once its wires are extracted, because a second reading with
+# another reference pin for the port budgets leaves the first one in force.
+if {![info exists constraints_after_extraction]} {
+  read_constraints
+}
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $m8_m9_rc {
   set_layer_rc -layer $layer -resistance $resistance
