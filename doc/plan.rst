@@ -615,6 +615,17 @@ The long buses cross the band east-west on M4 and M6, and M6 also runs
 over the macro rows, which block only M1 to M4. At placement the global
 route used 29% of M4 and 31.6% of M6 with no overflow.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3a2de57``, whose ``rtl/`` is the same as that
+of commit ``72918bd``. The first whole sign-off ran on it. With the cells
+measured there (6,606 um2 of standard cells and 5,465 um2 of macros after
+routing), the die is 194.40 by 123.12 um (23,935 um2) and the core 190.08 by
+118.80 um, a 1.60:1 outline at 50.4% utilization of the synthesized cells
+and 54.3% after routing. From here on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
+
 Power
 -----
 
