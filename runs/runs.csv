@@ -4,4 +4,10 @@ synth-banks3,2026-12-19,72918bd,synth,0.869,0.0077,,,,,8828.9,30898,"NUM_BANKS=3
 synth-banks2,2026-12-19,72918bd,synth,0.869,0.0000,,,,,7111.3,24912,"NUM_BANKS=2; 6204 flip-flops; 14 macros of 3467.1 um2; LVT 12.1%; slack is the layout estimate of synthesis"
 synth-banks4-909,2026-12-19,72918bd,synth,0.909,0.0018,,,,,10536.5,36198,"NUM_BANKS=4 built for 0.909 for comparison; LVT 7.3%; slack is the layout estimate of synthesis"
 place-1,2026-12-19,ef9852e,place,0.909,0.0662,0.0,,0,,,48612,"ideal clocks, SS; 53.1% utilization; WNS +0.0262 ns at 0.869; 16 chains of 540-541"
+route-1,2026-12-20,334404a,route,0.909,,,,0,2201,,,"detailed route stopped at iteration 18: 2016 M4 fixed-spacing markers at the register files' pins; no M5 keep-out over the pin columns yet; netlist of an uncommitted bank edit"
+route-2,2026-12-20,f63696d,route,0.909,,,,0,16,,,"M5 kept off the register files' pin columns; 16 markers left at the read clock pin on top of eight data macros"
+timing-try-1,2026-12-20,f63696d,final,0.909,0.0460,0.0,-0.0022,0,0,,,"signoff --only slack,electrical,clocks; hold fails in shift and capture at FF on axi_wdata inputs; the flow repaired hold in func alone"
+timing-try-2,2026-12-20,1f19da4,final,0.909,0.0516,0.0,0.0010,0,0,,,"signoff --only slack,electrical,clocks; scan modes timed at FF in the flow; no hold repair on extracted wires yet"
 signoff-1,2026-12-20,e7a4336,final,0.909,0.0515,0.0,0.0130,0,0,23934.5,45048,"whole sign-off: FAIL on ir (22.7% at a tag macro) and record; every timing, layout, LVS and DRC check passed; 212.3 mW at TT"
+ir-pins,2026-12-20,e7a4336,final,0.909,,,,,,,,"power and ir alone on the signoff-1 layout fed over every M9 pin: 12.5% on VDD and 12.7% on VSS at the bank 0 tag macro; 212.3 mW"
+ir-macro-power,2026-12-20,e7a4336,final,0.909,,,,,,,,"power and ir alone on the signoff-1 layout with its bumps and each register file at 3 mW or 1 mW alone (Liberty internal power left out of a run-time copy): 7.4% on VDD and 7.2% on VSS; 82.0 mW"
