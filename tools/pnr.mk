@@ -8,6 +8,8 @@ PNR := laypnr -exit -no_splash -threads $(THREADS)
 PNR_STRICT := --no-guess
 
 # Run one layout script with its log: $(call run_pnr,script,log[,strict])
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 define run_pnr
-	$(LAYOUT_ENV) $(PNR) $(if $(3),$(PNR_STRICT)) -log $(2) $(1)
+	$(LAYOUT_ENV) PNR_HOOKS=$(PNR_HOOKS) $(PNR) $(if $(3),$(PNR_STRICT)) -log $(2) $(1)
 endef
