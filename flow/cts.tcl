@@ -14,8 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Build one tree from the clock port. The register files are sinks like the
 # flops, and the divider's clock gate is balanced against the flops of clk.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew
 report_cts -out_file $stage_dir/cts.rpt
 
 # Read the constraints again, so that the port budgets count from the

@@ -58,18 +58,17 @@ report_corner_slack
 # repairs. The estimates of global routing read the port paths of the scan
 # modes several ps slower than extraction does.
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations -verbose 1
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_hold $hold_margin $platform_dir/rcx_patterns.rules
 
 # Count what is left
-detailed_route -check_only -output_drc $stage_dir/drc.rpt
+write_routing_markers $stage_dir/drc.rpt
 set report [open $stage_dir/drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 puts "$stage: $violations routing violations"
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "$stage: $antennas antenna violations"
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "$stage: $faults wiring faults"
 
 save_stage

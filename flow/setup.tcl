@@ -2,6 +2,9 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+
+# Read the router's own commands, which the make include names
+source $::env(PNR_HOOKS)
 set design $::env(DESIGN_NAME)
 set results_dir $::env(RESULTS_DIR)
 set stage_dir $results_dir/$stage
