@@ -11,3 +11,4 @@ timing-try-2,2026-12-20,1f19da4,final,0.909,0.0516,0.0,0.0010,0,0,,,"signoff --o
 signoff-1,2026-12-20,e7a4336,final,0.909,0.0515,0.0,0.0130,0,0,23934.5,45048,"whole sign-off: FAIL on ir (22.7% at a tag macro) and record; every timing, layout, LVS and DRC check passed; 212.3 mW at TT"
 ir-pins,2026-12-20,e7a4336,final,0.909,,,,,,,,"power and ir alone on the signoff-1 layout fed over every M9 pin: 12.5% on VDD and 12.7% on VSS at the bank 0 tag macro; 212.3 mW"
 ir-macro-power,2026-12-20,e7a4336,final,0.909,,,,,,,,"power and ir alone on the signoff-1 layout with its bumps and each register file at 3 mW or 1 mW alone (Liberty internal power left out of a run-time copy): 7.4% on VDD and 7.2% on VSS; 82.0 mW"
+signoff-2,2026-12-20,f8f72b5,final,0.909,0.0515,0.0,0.0130,0,0,23934.5,45048,"whole sign-off with --record on the signoff-1 layout; same results; figures in runs/signoff.csv"

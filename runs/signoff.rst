@@ -76,7 +76,16 @@ the mesh, not the bump pitch. Two things add up:
   alone. That is 3.3 times the 58 mW that the requirements give.
 
 The fix to try next is a macro grid with its own M5 and M6 straps and vias
-over each register file; it has not been run yet. The record row is missing because this run was not
-made with ``--record``; the run that writes it follows.
+over each register file; it has not been run yet.
 
-Not checked in this run: the 869 ps revision, which is the ECO's.
+Recorded run
+------------
+
+The run was repeated with ``--record`` (``signoff-2``, 35 minutes) on the
+same layout, in a clean clone of commit ``f8f72b5``, whose RTL, flow and
+configuration are those of ``signoff-1``. Every check gave the same result,
+and its 21 main figures are in ``runs/signoff.csv``. That clone was made
+before ``signoff/pending`` was committed, so its verdict reads FAIL rather
+than OPEN.
+
+Not checked in either run: the 869 ps revision, which is the ECO's.
