@@ -101,7 +101,7 @@ run that covers it. Bench runs are named by their plusargs
        cells, leaving 0.068 um2 for each other cell.
      - minor
      - The core is sized from the first synthesis.
-     - Trial synthesis, ``runs/synthesis.rst``.
+     - Trial synthesis, in the synthesis run record (Tile-cache sizing).
    * - DR-12
      - Port registers may be 5% of the period from the mean arrival: 45 ps
        at 909 ps but 43 ps at 869 ps, and the tree is frozen before the

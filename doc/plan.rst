@@ -10,8 +10,8 @@ ECO on the frozen database. The RTL and the floorplan are designed for
 869 ps from the start, because the ECO can only size, swap Vt, buffer and
 move cells.
 
-What the ports and registers do is given in the interface specification
-(``doc/interface.rst``). This page gives the units, the pipeline, the
+What the ports and registers do is given in the interface specification.
+This page gives the units, the pipeline, the
 clocks and the floorplan, and derives the main sizes and margins.
 
 Units
@@ -569,7 +569,7 @@ commit ``72918bd`` that is 5,919 um2 of cells (8,644 scan flip-flops) and
 50.4%) inside a die of 194.40 by 123.12 um. Four banks were kept because
 their 36,600 synthesized cells come nearest the planned 48,000 once layout
 adds buffers, taps and the tree (48,612 after placement); three banks gave
-30,900 and two 24,900 (``runs/synthesis.rst``).
+30,900 and two 24,900 (synthesis run record, Tile-cache sizing).
 
 The macros stand in two rows, flush with the north and south core edges,
 upright and unmirrored, so that their M4 pins face a pin channel on their
