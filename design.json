@@ -7,6 +7,7 @@
     "rtl/zrop_clock_gate.sv",
     "rtl/zrop_clock_divider.sv",
     "rtl/zrop_reset_sync.sv",
+    "rtl/zrop_reset_handshake.sv",
     "rtl/zrop_tagger.sv",
     "rtl/zrop_rob.sv",
     "rtl/zrop_xbar.sv",

@@ -15,11 +15,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
 
 # Bound the asynchronous resets to half a clock period. They only reach the
-# clear pins of the reset synchronizers, which release them on the clock.
+# first register of the reset synchronizers, which sample them on the clock.
+# The zero input delay only gives the paths a start, the maximum delay
+# replaces its check.
+set_input_delay 0 -clock clk [get_ports {rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] [expr {0.5 * $clk_period}]
 
-# Drop removal checks on the resets, because assertion is asynchronous and
-# release is retimed by the synchronizers
+# Drop hold checks on the resets, because they have no phase to the clock
+# and the synchronizers retime both edges
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # Apply a share of the period to the ports of one interface, counted from

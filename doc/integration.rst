@@ -24,12 +24,19 @@ reported by the flow.
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are asynchronous, active low and synchronized
-inside. You can assert either alone. A core reset alone drops the tile
-cache's contents without writing them back, so software must flush first
-if the contents matter. The L2 slice must discard a partial eviction and
-may see fill requests of a new reset generation while responses of the old
-one drain.
+``rst_n`` and ``axi_rst_n`` are active low and may change at any time.
+Inside, each is synchronized to its domain's clock on assertion and
+release, so zrop's outputs change only on clock edges, also when a reset
+begins. Hold a reset low for at least four ``clk`` periods. You can assert
+either alone. A core reset alone drops the tile cache's contents without
+writing them back, so software must flush first if the contents matter.
+
+After a core reset, zrop runs a reset handshake with the shader side and
+with the L2 slice (interface specification, Reset handshakes), because
+they are not reset with it. The shader side answers once it owes no
+completion of an earlier tag, and the L2 once it has dropped any partial
+eviction and delivered what it owed. A neighbour that is reset together
+with zrop owes nothing and can answer at once.
 
 Neighbouring units
 ------------------
@@ -44,14 +51,16 @@ Neighbouring units
        neighbouring 4 by 4 lines to reach two quads a cycle, and pass each
        returned tag to the shader.
    * - Shader
-     - Complete each tag exactly once, on the lane given by its bit 0.
+     - Complete each tag exactly once, on the lane given by its bit 0, and
+       answer the completion port's reset handshake.
    * - Color stage
-     - Accept retire notices and results without back-pressure, and keep
-       room for 18 results beyond the cycle in which it lowers
-       ``color_ready``.
+     - Treat ``color_ready`` as an early stop: accept retire notices and
+       results without back-pressure, and keep room for 14 notices and 18
+       results beyond the cycle in which it lowers ``color_ready``.
    * - L2 slice
      - Answer each fill request with three beats and each eviction with one
-       acknowledge after its third beat, echoing the generation bit.
+       acknowledge after its third beat, and answer the L2 port's reset
+       handshake.
 
 Physical
 --------

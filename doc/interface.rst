@@ -78,11 +78,11 @@ Clock, reset and test ports
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asynchronous assertion.
+     - Core reset, active low, synchronized to ``clk``.
    * - ``axi_rst_n``
      - in
      - 1
-     - AXI reset, active low, asynchronous assertion.
+     - AXI reset, active low, synchronized to ``axi_clk``.
    * - ``test_mode``
      - in
      - 1
@@ -139,8 +139,9 @@ Tags are handed out in order, modulo 256, starting at 0 after a core reset.
 An allocation taken on edge ``n`` has its tags at the port in the cycle that
 follows edge ``n+1``, with ``alloc_tag_valid`` equal to the ``alloc_valid``
 that was taken. ``alloc_ready`` is high only when two more tags can be given
-without exceeding 256 tags in flight. A tag is in flight from its allocation
-until its result leaves on the color port.
+without exceeding 256 tags in flight, and never during the completion
+port's reset handshake. A tag is in flight from its allocation until its
+result leaves on the color port.
 
 Shader completion (west)
 ------------------------
@@ -188,10 +189,20 @@ Shader completion (west)
      - in
      - 24
      - Quad y, 12 bits a lane.
+   * - ``cmpl_reset_req``
+     - out
+     - 1
+     - Reset handshake request, high from a core reset until answered.
+   * - ``cmpl_reset_ack``
+     - in
+     - 1
+     - The shader side owes no completion of a tag given out earlier.
 
 Lane ``k`` carries only tags whose bit 0 equals ``k``. Each tag must be
 completed exactly once. ``cmpl_ready`` is high whenever the core domain is
-out of reset, so both lanes take one completion each cycle. A completion is
+out of reset, so both lanes take one completion each cycle. During the reset
+handshake (see Resets) every completion is taken and dropped without
+setting ``ERROR``. Otherwise a completion is
 dropped, and sets one bit of ``ERROR``, when it is on the wrong lane
 (``LANE``), when its tag is not allocated or has already been committed
 (``TAG``), or when its tag has already been completed (``DUP``). The checks
@@ -210,7 +221,7 @@ Color stage (east)
    * - ``color_ready``
      - in
      - 1
-     - Dispatch may go on.
+     - Early stop. Low stops dispatch, not the outputs.
    * - ``color_retire_valid``
      - out
      - 2
@@ -244,10 +255,12 @@ Quads retire in tag order, at most two a cycle. Each retired quad gives
 exactly one retire notice and exactly one result, and its result is at the
 port exactly 2 cycles after its notice. When two quads retire in one cycle
 they are consecutive tags and sit on different lanes. Retire notices and
-results have no back-pressure. ``color_ready`` only stops dispatch: a
-result can still appear up to 9 cycles after the last cycle in which
-``color_ready`` was high, so the color stage must have room for 18 results
-beyond the point where it lowers ``color_ready``. ``color_depth`` and
+results have no back-pressure. ``color_ready`` is an early stop, not a
+handshake: it only stops dispatch, and every notice and result that zrop
+drives is taken. A retire notice can still appear up to 7 cycles, and a
+result up to 9 cycles, after the last cycle in which ``color_ready`` was
+high. The color stage must therefore take up to 14 notices and 18 results
+after it lowers ``color_ready``. ``color_depth`` and
 ``color_stencil`` give the values that the tile cache holds for the quad's
 samples once its write is done, for all four samples, covered or not.
 
@@ -272,10 +285,6 @@ L2 slice (north)
      - out
      - 22
      - Line address to fill.
-   * - ``l2_req_gen``
-     - out
-     - 1
-     - Reset generation of the request.
    * - ``l2_fill_valid``, ``l2_fill_ready``
      - in, out
      - 1, 1
@@ -284,10 +293,6 @@ L2 slice (north)
      - in
      - 256
      - Beat data.
-   * - ``l2_fill_gen``
-     - in
-     - 1
-     - Generation of the request that the beat answers.
    * - ``l2_evict_valid``, ``l2_evict_ready``
      - out, in
      - 1, 1
@@ -300,18 +305,18 @@ L2 slice (north)
      - out
      - 256
      - Beat data.
-   * - ``l2_evict_gen``
-     - out
-     - 1
-     - Reset generation of the eviction.
    * - ``l2_ack_valid``, ``l2_ack_ready``
      - in, out
      - 1, 1
      - Eviction acknowledge.
-   * - ``l2_ack_gen``
+   * - ``l2_reset_req``
+     - out
+     - 1
+     - Reset handshake request, high from a core reset until answered.
+   * - ``l2_reset_ack``
      - in
      - 1
-     - Generation of the eviction acknowledged.
+     - The L2 holds no partial eviction and owes no beat or acknowledge.
 
 A line moves in three beats, in this order. Quad ``q`` is quad index
 ``{qy[0], qx[0]}`` inside the line.
@@ -339,27 +344,15 @@ set's line if that line is dirty: it sends the three eviction beats and
 waits for one acknowledge. It then sends one fill request and takes three
 fill beats. Beats of one line are never interleaved with another line's.
 The L2 answers each fill request with exactly three beats and each
-eviction with exactly one acknowledge, echoing the generation bit. The
+eviction with exactly one acknowledge. The
 acknowledge comes after the eviction's third beat has been taken, on a
 later edge.
 ``l2_fill_ready`` and ``l2_ack_ready`` are high whenever the core domain is
-out of reset. A beat or acknowledge with the current generation that no
-operation waits for is dropped and sets ``ERROR.FILL`` or ``ERROR.ACK``. One
-with the other generation is dropped silently.
-
-The generation bit is 0 after a reset of both domains and is inverted at the
-start of every core reset that comes alone. An AXI reset alone leaves it
-unchanged. A core reset can end an eviction after any number of beats. The
-L2 must then discard the partial line: it receives no third beat of that
-generation, and it drops a partial eviction when it takes the next fill
-request. Its acknowledge, if it sends one, is dropped.
-
-One bit tells apart only the current generation and the one before it. The
-L2 must therefore have delivered or dropped every beat and acknowledge of
-one generation before the next core reset starts, and must owe nothing to
-any generation when both domains are reset together. A beat of the current
-generation that arrives before its request has been taken counts as
-unexpected.
+out of reset. A beat or acknowledge that no operation waits for is dropped
+and sets ``ERROR.FILL`` or ``ERROR.ACK``, except during the L2 port's reset
+handshake, when every beat and acknowledge is taken and dropped without
+setting ``ERROR``. A beat that arrives before its request has been taken
+counts as unexpected.
 
 AXI4-Lite (south)
 -----------------
@@ -559,6 +552,24 @@ cases, whatever the timing:
   ``STATUS.flush_busy`` is high from the write's response until then.
 * A state write while quads are in flight. The order is free, as above.
 
+Resets
+------
+
+Each reset input is sampled on the rising edges of its own domain's clock
+through two registers, on assertion as on release, so the domain enters and
+leaves reset on its clock edges. If edge ``n`` is the first edge to sample
+the input low, the domain's valid and ready outputs are low from edge
+``n+1`` and its registers take their reset values on edge ``n+2``. A
+transfer on edge ``n+1`` or earlier is taken, but what it started may be
+lost. If edge ``m`` is the first edge to sample the input high again, the
+registers leave reset after edge ``m+1``. A reset input must stay low for at
+least four periods of ``clk``.
+
+While its domain is in reset, every valid and ready output of that domain
+is low, so no transfer takes place. After a reset ends, a request that is
+already waiting is taken within eight cycles of the domain's clock, except
+that allocations and L2 traffic first wait for the reset handshakes below.
+
 A core reset alone empties the tile cache without writing it back, forgets
 every tag in flight, clears the error bits and counters, and resets the
 test state. Software flushes before a core reset to keep the tile cache's
@@ -572,7 +583,43 @@ An AXI reset alone ends any open access without a response and leaves the
 registers and the pipeline as they are. Whether an access that was open at
 that moment took effect is free.
 
-While its domain is in reset, every valid and ready output of that domain
-is low from the moment the reset is asserted, so no transfer takes place.
-After a reset is released, a request that is already waiting is taken
-within eight cycles of the domain's clock.
+Reset handshakes
+----------------
+
+The shader side and the L2 are not reset with the core domain, so they may
+still hold traffic of tags and lines that zrop has forgotten. After every
+core reset, zrop runs a handshake on the completion port
+(``cmpl_reset_req``, ``cmpl_reset_ack``) and on the L2 port
+(``l2_reset_req``, ``l2_reset_ack``) before it takes that port's traffic
+as new again. The two handshakes are independent.
+
+Each request is high from edge ``n+2`` of the reset. After the reset ends,
+zrop ends the handshake on the edge after it samples the acknowledge high,
+provided it has sampled the acknowledge low on some edge since the request
+rose, and lowers the request on that edge. The request is then low for at
+least one cycle before the next reset raises it again. A core reset during
+a handshake keeps the request high and keeps a low acknowledge already
+seen. The neighbour samples the request on every rising edge of ``clk``,
+raises the acknowledge when the condition below holds, keeps it high until
+it samples the request low, and then lowers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - the neighbour raises the acknowledge when
+     - until the handshake ends, zrop
+   * - completion
+     - every completion of a tag given out before the request rose has
+       been transferred or cancelled
+     - holds ``alloc_ready`` low, and takes every completion and drops it
+       without setting ``ERROR``
+   * - L2
+     - it has dropped any eviction of which it took only some beats, and
+       has transferred every fill beat and acknowledge that it owed
+     - sends no fill request and no eviction beat, and takes every fill
+       beat and acknowledge and drops it without setting ``ERROR``
+
+A miss that occurs during the L2 handshake waits for its end. A neighbour
+that owes nothing can answer by raising the acknowledge a few cycles after
+it samples the request high.

@@ -59,6 +59,10 @@ Units
    * - AXI4-Lite slave
      - ``zrop_axi``
      - Handshakes on ``axi_clk`` and passes each access to ``zrop_regs``.
+   * - Reset handshake
+     - ``zrop_reset_handshake``
+     - One for the completion port and one for the L2 port. Holds the
+       port's new traffic after a core reset until the neighbour answers.
    * - Wrappers
      - ``zrop_sram_128x64``, ``zrop_sram_32x46``, ``zrop_clock_gate``,
        ``zrop_clock_divider``, ``zrop_reset_sync``
@@ -242,14 +246,19 @@ RTL was written.
      - checks
      - leaves out
    * - ``line_protocol.m``
-     - 3.7 million, 52 s
+     - 1.3 million, 17 s
      - Ownership (the cache while dirty or evicting, else the L2), fill
        data equal to what quads last wrote, beat order, no interleaving, the
-       error flags, deadlock, progress of every line operation; core resets
-       at any time.
+       error flags, deadlock, progress of every line operation and of every
+       reset handshake; core resets at any time, also during a handshake
+       and right after one ends. No eviction that the L2 keeps mixes two
+       lines or two resets, no fill data from before a reset is written,
+       and no acknowledge is taken for another eviction.
      - The pipeline (quads act at once, with one write-back in flight at a
        miss), flush and other banks. A line is three one-bit words, at most
-       3 resets and one stray beat and acknowledge each.
+       4 resets and one stray beat and acknowledge each. Messages are
+       whole steps, so the exact sampling edges around a reset are not
+       modelled.
    * - ``bank_pipeline.m``
      - 3.3 million, 113 s
      - Every committed old value against a tag-order reference, notices in
@@ -265,9 +274,14 @@ missing quad is held even when it is ``commit_ptr + 1``; the drain before a
 line operation is at least 7 cycles; the line state is read again when the
 operation starts, because an older write-back can dirty the line after the
 hit check; forwarding ignores commit, so the commit decision stays out of
-the distance-1 bypass; an AXI reset alone keeps the generation bit; the L2
-drops a partial eviction at its next fill request and must drain one
-generation before the next core reset.
+the distance-1 bypass. The protocol model was rerun when the reset
+generation bit gave way to the L2 reset handshake. It showed that a reset
+during a handshake must keep the record of a low acknowledge (clearing it
+deadlocks when the L2 has already answered), and that the L2 must sample
+the request on every edge, since the request may be low for one cycle
+only. It fails, as it should, on an L2 that answers before it has
+delivered what it owes and on a zrop that takes an acknowledge it has not
+seen low.
 
 Unit interfaces
 ---------------
@@ -282,16 +296,21 @@ the signal comes straight from a flip-flop in the driving unit.
      - from, to
      - timing and meaning
    * - ``core_rst_n``
-     - reset synchronizer, all core units
-     - Asserted asynchronously with ``rst_n``, released on ``clk`` after two
-       registers. Core registers reset synchronously on it. Valid and ready
-       outputs are ANDed with it after their port registers.
-   * - ``axi_rst_core_n``
-     - reset synchronizer, L2 interface
-     - ``axi_rst_n`` synchronized on ``clk``. The reset generation bit is
-       cleared while both this and ``core_rst_n`` are low, and otherwise
-       inverts on the first cycle of each core reset. Clearing it on the AXI
-       reset alone would strand a fill in flight whose generation is 1.
+     - reset synchronizer, all core units and the AXI slave
+     - Registered. ``rst_n`` after two registers on ``clk``, for assertion
+       and release. Core registers reset synchronously on it, and valid and
+       ready outputs are ANDed with it after their port registers. The AXI
+       slave registers it once more on ``axi_clk``.
+   * - ``cmpl_reset_busy``
+     - completion handshake, tagger and ROB
+     - Registered. High from the core reset until the shader side has
+       answered. The tagger holds ``alloc_ready`` low and the ROB drops
+       every completion while it is high.
+   * - ``l2_reset_busy``
+     - L2 handshake, L2 interface
+     - Registered. High from the core reset until the L2 has answered. No
+       line operation starts, and fill beats and acknowledges are dropped,
+       while it is high.
    * - ``alloc_ptr[8:0]``
      - tagger, ROB
      - Registered. Next tag to allocate, counting modulo 512; the tag is
@@ -452,13 +471,21 @@ enable follows ``axi_clk_phase`` (see the interface specification) and has
 no reset, so neither reset stops ``axi_clk``. In ``test_mode`` the enable is
 forced high and every register runs on ``clk``.
 
-``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released
-through a two-register synchronizer in their own domain. ``rst_n`` has a
-second synchronizer on ``axi_clk``, which holds the AXI slave's ready
-outputs low while the core is in reset, and ``axi_rst_n`` has a second one
-on ``clk``, which clears the reset generation bit. Every other register has
-a synchronous reset, because ASAP7's scan flip-flops have no asynchronous
-reset.
+``rst_n`` and ``axi_rst_n`` each pass through a two-register synchronizer
+in their own domain, for assertion as well as release. An asynchronous
+assertion would force the port handshakes low in mid-cycle while the
+neighbours, which are not in reset, sample them, so every path from a
+reset starts at a clock edge and is timed like any other. The AXI slave
+takes the core reset from ``core_rst_n`` through one more register on
+``axi_clk``, which is a timed path between the two synchronous clocks.
+Every register has a synchronous reset, because ASAP7's scan flip-flops
+have no asynchronous reset.
+
+After a core reset the shader side and the L2 may still deliver traffic of
+tags and lines that zrop has forgotten, so the completion and L2 ports each
+run a reset handshake before they take new traffic (interface
+specification, Reset handshakes). This replaces the reset generation bit
+of the first plan, which could not tell two resets apart.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +509,8 @@ reset.
 
 There are 16 scan chains, declared in the RTL with their outputs tied low.
 Scan flip-flops are swapped in after the floorplan and stitched by location
-after the first global placement. The reset synchronizers' flip-flops have
-an asynchronous clear and stay out of the chains.
+after the first global placement. The reset synchronizers' flip-flops stay
+out of the chains.
 
 Timing budgets
 --------------

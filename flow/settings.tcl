@@ -35,7 +35,7 @@ set hold_buffers_per_input 5
 # south, north and south from west to east). NAME/k takes lane k of a
 # two-lane bus, whose lane k is its k-th half; every bit is placed once.
 set pin_plan {
-  {west  {0.04 0.96} {M4 M6} {cmpl_*/0 alloc_* cmpl_*/1}}
+  {west  {0.04 0.96} {M4 M6} {cmpl_*/0 alloc_* cmpl_reset_req cmpl_reset_ack cmpl_*/1}}
   {east  {0.04 0.96} {M4 M6} {color_*/0 color_ready color_*/1}}
   {north {0.25 0.75} {M5 M7} {l2_*}}
   {south {0.48 0.52} {M5 M7} {rst_n axi_clk_phase clk test_mode scan_en axi_rst_n}}

@@ -4,7 +4,7 @@
 -- Quads act at once, except that one write-back may still be on its way when
 -- a younger quad misses. Flushes are left out.
 const
-  MAX_RESETS: 3;
+  MAX_RESETS: 4;
   STRAYS: 1;
 
 type
@@ -16,22 +16,26 @@ type
   State: enum { INVALID, VALID, DIRTY, FILLING, EVICTING };
   Op: enum { OP_IDLE, OP_DRAIN, OP_EVICT, OP_WAIT_ACK, OP_FILL };
   Slot: 0..1;
+  Epoch: 0..MAX_RESETS;
 
+  -- The epoch is the number of core resets before the request was taken. It
+  -- is kept for the checks only and never travels on the port.
   FillJob: record
     valid: boolean;
     line: Line;
-    gen: boolean;
+    epoch: Epoch;
     beat: Word;
   end;
 
+  -- line and epoch of the eviction answered
   Ack: record
     valid: boolean;
-    gen: boolean;
+    line: Line;
+    epoch: Epoch;
   end;
 
 var
   -- zrop side
-  gen: boolean;
   tag: Line;
   state: State;
   cache: Data;
@@ -45,7 +49,8 @@ var
   pending_value: Value;
   req_valid: boolean;
   req_line: Line;
-  req_gen: boolean;
+  reset_req: boolean;
+  ack_low_seen: boolean;
   err_fill: boolean;
   err_ack: boolean;
 
@@ -54,33 +59,59 @@ var
   jobs: array [Slot] of FillJob;
   acks: array [Slot] of Ack;
   part_count: Count;
-  part_gen: boolean;
   part_line: Line;
   part_data: Data;
+  reset_ack: boolean;
+  req_sample: boolean;
+  ack_release: boolean;
 
   -- checker
   ref: array [Line] of Data;
-  resets: 0..MAX_RESETS;
+  resets: Epoch;
+  part_epoch: Epoch;
+  part_mixed: boolean;
   stray_fill: 0..STRAYS;
   stray_ack: 0..STRAYS;
-
--- L2 traffic still owed to one generation
-function traffic(g: boolean): boolean;
-begin
-  return exists s: Slot do
-           (jobs[s].valid & jobs[s].gen = g) | (acks[s].valid & acks[s].gen = g)
-         end;
-end;
 
 function owned_by_cache(x: Line): boolean;
 begin
   return (state = DIRTY | state = EVICTING) & tag = x;
 end;
 
--- Drop every line and operation, and lose what was dirty
-procedure core_reset(new_gen: boolean);
+-- Note a low acknowledge while the request is high. The L2 needs an edge to
+-- answer any change of the request and zrop samples every edge, so each low
+-- acknowledge lasts long enough to be seen.
+procedure sample_ack();
 begin
-  gen := new_gen;
+  if reset_req & !reset_ack then
+    ack_low_seen := true;
+  end;
+end;
+
+procedure drop_partial();
+begin
+  part_count := 0;
+  undefine part_line;
+  undefine part_data;
+  undefine part_epoch;
+  undefine part_mixed;
+end;
+
+-- Drop a partial eviction on a high request, and owe a low acknowledge on a
+-- low one
+procedure l2_sample_req();
+begin
+  req_sample := reset_req;
+  if reset_req then
+    drop_partial();
+  elsif reset_ack then
+    ack_release := true;
+  end;
+end;
+
+-- Drop every line and operation, lose what was dirty, and raise the request
+procedure core_reset();
+begin
   state := INVALID;
   undefine tag;
   undefine cache;
@@ -94,11 +125,21 @@ begin
   undefine pending_value;
   req_valid := false;
   undefine req_line;
-  undefine req_gen;
   err_fill := false;
   err_ack := false;
   ref := mem;
   resets := resets + 1;
+
+  -- The request stays low for at least one cycle between handshakes and the
+  -- L2 samples it on every edge of clk, so the L2 sees it low before it rises.
+  if !reset_req & req_sample then
+    l2_sample_req();
+  end;
+
+  -- A reset during a handshake leaves the request high and keeps a low
+  -- acknowledge already seen, because zrop has sent nothing since it rose.
+  reset_req := true;
+  sample_ack();
 end;
 
 -- Keep the L2's queues packed
@@ -120,17 +161,8 @@ begin
   end;
 end;
 
-procedure drop_partial();
+startstate "core domain leaves its first reset"
 begin
-  part_count := 0;
-  undefine part_gen;
-  undefine part_line;
-  undefine part_data;
-end;
-
-startstate "both domains out of reset"
-begin
-  gen := false;
   undefine tag;
   state := INVALID;
   undefine cache;
@@ -144,7 +176,6 @@ begin
   undefine pending_value;
   req_valid := false;
   undefine req_line;
-  undefine req_gen;
   err_fill := false;
   err_ack := false;
   for x: Line do
@@ -159,6 +190,12 @@ begin
     acks[s].valid := false;
   end;
   drop_partial();
+  reset_ack := false;
+  req_sample := false;
+  ack_release := false;
+  reset_req := true;
+  ack_low_seen := false;
+  sample_ack();
   ref := mem;
   resets := 0;
   stray_fill := 0;
@@ -223,8 +260,9 @@ end;
 
 -- Line operation
 
+-- A miss during the reset handshake waits for its end.
 rule "start line operation"
-  op = OP_DRAIN & !pending
+  op = OP_DRAIN & !pending & !reset_req
 ==>
 begin
   if state = DIRTY then
@@ -237,37 +275,43 @@ begin
     beats := 0;
     req_valid := true;
     req_line := op_line;
-    req_gen := gen;
   end;
 end;
 
 rule "eviction beat"
   op = OP_EVICT
 ==>
+var
+  s: Slot;
 begin
+  assert !reset_req "eviction beat during the reset handshake";
+
   -- Take the beat at the L2
-  if part_count > 0 & part_gen != gen then
-    drop_partial();
+  if part_count = 0 then
+    part_line := tag;
+    part_epoch := resets;
+    part_mixed := false;
+  elsif part_line != tag | part_epoch != resets then
+    part_mixed := true;
   end;
-  assert part_count = beats "eviction beats out of step";
-  if part_count > 0 then
-    assert part_line = tag "eviction beats of two lines interleaved";
-  end;
-  part_gen := gen;
-  part_line := tag;
-  part_data[beats] := cache[beats];
+  part_data[part_count] := cache[beats];
   part_count := part_count + 1;
+
+  -- Commit the line and queue its acknowledge
   if part_count = 3 then
-    mem[tag] := part_data;
-    drop_partial();
+    assert !part_mixed "L2 commits an eviction of two lines or two resets";
+    assert beats = 2 "eviction beats out of step";
     assert !acks[1].valid "acknowledge queue full";
+    mem[part_line] := part_data;
     if acks[0].valid then
-      acks[1].valid := true;
-      acks[1].gen := gen;
+      s := 1;
     else
-      acks[0].valid := true;
-      acks[0].gen := gen;
+      s := 0;
     end;
+    acks[s].valid := true;
+    acks[s].line := part_line;
+    acks[s].epoch := part_epoch;
+    drop_partial();
   end;
 
   beats := beats + 1;
@@ -280,27 +324,23 @@ end;
 rule "L2 takes fill request"
   req_valid & !jobs[1].valid
 ==>
+var
+  s: Slot;
 begin
-  -- A fill request shows that no eviction of an older generation is still open.
-  if part_count > 0 then
-    drop_partial();
-  end;
-  assert !exists s: Slot do jobs[s].valid & jobs[s].gen = req_gen end
-    "two fill requests of one generation";
+  assert !reset_req "fill request during the reset handshake";
+  assert !exists t: Slot do jobs[t].valid & jobs[t].epoch = resets end
+    "fill request while one is open";
   if jobs[0].valid then
-    jobs[1].valid := true;
-    jobs[1].line := req_line;
-    jobs[1].gen := req_gen;
-    jobs[1].beat := 0;
+    s := 1;
   else
-    jobs[0].valid := true;
-    jobs[0].line := req_line;
-    jobs[0].gen := req_gen;
-    jobs[0].beat := 0;
+    s := 0;
   end;
+  jobs[s].valid := true;
+  jobs[s].line := req_line;
+  jobs[s].epoch := resets;
+  jobs[s].beat := 0;
   req_valid := false;
   undefine req_line;
-  undefine req_gen;
 end;
 
 ruleset s: Slot do
@@ -314,9 +354,10 @@ ruleset s: Slot do
     b := jobs[s].beat;
     d := mem[jobs[s].line][b];
 
-    -- Take the beat at zrop
-    if jobs[s].gen = gen then
+    -- Take the beat at zrop, and drop it during the reset handshake
+    if !reset_req then
       if op = OP_FILL & !req_valid then
+        assert jobs[s].epoch = resets "fill data from before a reset";
         assert beats = b "fill beat out of order";
         cache[beats] := d;
         beats := beats + 1;
@@ -346,14 +387,15 @@ ruleset s: Slot do
     acks[s].valid
   ==>
   begin
-    if acks[s].gen = gen then
+    if !reset_req then
       if op = OP_WAIT_ACK then
+        assert acks[s].epoch = resets & acks[s].line = tag
+          "acknowledge of another eviction";
         state := FILLING;
         op := OP_FILL;
         beats := 0;
         req_valid := true;
         req_line := op_line;
-        req_gen := gen;
       else
         err_ack := true;
       end;
@@ -364,10 +406,11 @@ ruleset s: Slot do
   end;
 end;
 
--- Strays from the L2, sent while no operation waits for them
+-- Strays from the L2, sent while no operation waits for them. During the
+-- reset handshake a stray is dropped like any owed beat and changes nothing.
 
 rule "stray fill beat"
-  stray_fill < STRAYS & !(op = OP_FILL & !req_valid)
+  stray_fill < STRAYS & !reset_req & !(op = OP_FILL & !req_valid)
 ==>
 begin
   err_fill := true;
@@ -375,7 +418,7 @@ begin
 end;
 
 rule "stray acknowledge"
-  stray_ack < STRAYS & op != OP_WAIT_ACK
+  stray_ack < STRAYS & !reset_req & op != OP_WAIT_ACK
 ==>
 begin
   err_ack := true;
@@ -384,25 +427,50 @@ end;
 
 -- Resets
 
--- The generation bit cannot tell apart generations two resets apart, so the
--- L2 must have answered every request of the generation that a reset makes
--- current. An AXI reset alone leaves the bit as it is and is not modelled.
+-- An AXI reset alone leaves the core domain and the L2 port as they are,
+-- and a reset of both domains acts on them as a core reset does.
 rule "core reset"
-  resets < MAX_RESETS & !traffic(!gen)
+  resets < MAX_RESETS
 ==>
 begin
-  core_reset(!gen);
+  core_reset();
   stray_fill := 0;
   stray_ack := 0;
 end;
 
-rule "reset of both domains"
-  resets < MAX_RESETS & !traffic(false)
+-- L2 side of the reset handshake
+
+rule "L2 samples reset request"
+  req_sample != reset_req
 ==>
 begin
-  core_reset(false);
-  stray_fill := 0;
-  stray_ack := 0;
+  l2_sample_req();
+end;
+
+rule "L2 raises reset acknowledge"
+  req_sample & !reset_ack & part_count = 0 & !jobs[0].valid & !acks[0].valid
+==>
+begin
+  reset_ack := true;
+end;
+
+rule "L2 lowers reset acknowledge"
+  ack_release
+==>
+begin
+  reset_ack := false;
+  ack_release := false;
+  sample_ack();
+end;
+
+-- zrop side of the reset handshake
+
+rule "reset handshake ends"
+  reset_req & ack_low_seen & reset_ack
+==>
+begin
+  reset_req := false;
+  ack_low_seen := false;
 end;
 
 -- Checks
@@ -431,3 +499,6 @@ invariant "held quad has an operation or a valid line"
 
 liveness "line operations finish"
   op = OP_IDLE & !held;
+
+liveness "reset handshakes end"
+  !reset_req;

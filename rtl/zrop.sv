@@ -31,6 +31,8 @@ module zrop
   input  logic [1:0]     cmpl_back_facing,
   input  logic [23:0]    cmpl_qx,
   input  logic [23:0]    cmpl_qy,
+  output logic           cmpl_reset_req,
+  input  logic           cmpl_reset_ack,
 
   // color stage
   input  logic           color_ready,
@@ -46,25 +48,25 @@ module zrop
   output logic           l2_req_valid,
   input  logic           l2_req_ready,
   output logic [21:0]    l2_req_addr,
-  output logic           l2_req_gen,
 
   // L2 fill data
   input  logic           l2_fill_valid,
   output logic           l2_fill_ready,
   input  logic [255:0]   l2_fill_data,
-  input  logic           l2_fill_gen,
 
   // L2 eviction data
   output logic           l2_evict_valid,
   input  logic           l2_evict_ready,
   output logic [21:0]    l2_evict_addr,
   output logic [255:0]   l2_evict_data,
-  output logic           l2_evict_gen,
 
   // L2 eviction acknowledge
   input  logic           l2_ack_valid,
   output logic           l2_ack_ready,
-  input  logic           l2_ack_gen,
+
+  // L2 reset handshake
+  output logic           l2_reset_req,
+  input  logic           l2_reset_ack,
 
   // AXI4-Lite state registers
   input  logic           axi_awvalid,
@@ -92,8 +94,8 @@ module zrop
   logic axi_clk;
   logic core_rst_n;
   logic axi_rst_sync_n;
-  logic core_rst_axi_n;
-  logic axi_rst_core_n;
+  logic cmpl_reset_busy;
+  logic l2_reset_busy;
 
   // tagger
   logic [8:0] alloc_ptr;
@@ -209,16 +211,21 @@ module zrop
     .rst_out_n     (axi_rst_sync_n)
   );
 
-  zrop_reset_sync u_core_reset_axi_sync (
-    .clk           (axi_clk),
-    .rst_in_n      (rst_n),
-    .rst_out_n     (core_rst_axi_n)
+  // reset handshakes with the shader side and the L2
+  zrop_reset_handshake u_cmpl_reset_handshake (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .ack           (cmpl_reset_ack),
+    .req           (cmpl_reset_req),
+    .busy          (cmpl_reset_busy)
   );
 
-  zrop_reset_sync u_axi_reset_core_sync (
+  zrop_reset_handshake u_l2_reset_handshake (
     .clk           (clk),
-    .rst_in_n      (axi_rst_n),
-    .rst_out_n     (axi_rst_core_n)
+    .rst_n         (core_rst_n),
+    .ack           (l2_reset_ack),
+    .req           (l2_reset_req),
+    .busy          (l2_reset_busy)
   );
 
   // sequence tagger
@@ -230,6 +237,7 @@ module zrop
     .alloc_tag_valid (alloc_tag_valid),
     .alloc_tag       (alloc_tag),
     .release_count   (release_count),
+    .hold            (cmpl_reset_busy),
     .alloc_ptr       (alloc_ptr),
     .inflight_count  (inflight_count)
   );
@@ -247,6 +255,7 @@ module zrop
     .cmpl_back_facing (cmpl_back_facing),
     .cmpl_qx          (cmpl_qx),
     .cmpl_qy          (cmpl_qy),
+    .cmpl_drop        (cmpl_reset_busy),
     .alloc_ptr        (alloc_ptr),
     .commit_ptr       (commit_ptr),
     .done_clear_valid (done_clear_valid),
@@ -356,23 +365,19 @@ module zrop
   zrop_l2if #(.NUM_BANKS(NB)) u_l2if (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .gen_rst_n        (axi_rst_core_n),
+    .reset_busy       (l2_reset_busy),
     .l2_req_valid     (l2_req_valid),
     .l2_req_ready     (l2_req_ready),
     .l2_req_addr      (l2_req_addr),
-    .l2_req_gen       (l2_req_gen),
     .l2_fill_valid    (l2_fill_valid),
     .l2_fill_ready    (l2_fill_ready),
     .l2_fill_data     (l2_fill_data),
-    .l2_fill_gen      (l2_fill_gen),
     .l2_evict_valid   (l2_evict_valid),
     .l2_evict_ready   (l2_evict_ready),
     .l2_evict_addr    (l2_evict_addr),
     .l2_evict_data    (l2_evict_data),
-    .l2_evict_gen     (l2_evict_gen),
     .l2_ack_valid     (l2_ack_valid),
     .l2_ack_ready     (l2_ack_ready),
-    .l2_ack_gen       (l2_ack_gen),
     .miss_req         (miss_req),
     .miss_bank        (miss_bank),
     .miss_line        (miss_line),
@@ -458,7 +463,7 @@ module zrop
   zrop_axi u_axi (
     .axi_clk          (axi_clk),
     .axi_rst_n        (axi_rst_sync_n),
-    .core_rst_n       (core_rst_axi_n),
+    .core_rst_n       (core_rst_n),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),

@@ -73,6 +73,13 @@ module zrop_axi (
 
   logic        respond;
   logic [1:0]  resp_code;
+  logic        core_active_q;
+
+  // Take the core reset from its clk register on an edge of axi_clk, so the
+  // slave's own paths from it are timed in its domain
+  always_ff @(posedge axi_clk) begin
+    core_active_q <= core_rst_n;
+  end
 
   // sample the valid pins
   always_ff @(posedge axi_clk) begin
@@ -107,8 +114,8 @@ module zrop_axi (
 
   // Answer with SLVERR and without a request once the core reset is seen,
   // because the core registers lose whatever the access did.
-  assign respond = (state_q == LAUNCH && !core_rst_n) || (state_q == REQUEST && (!core_rst_n || ack));
-  assign resp_code = (!core_rst_n || ack_err) ? RESP_SLVERR : RESP_OKAY;
+  assign respond = (state_q == LAUNCH && !core_active_q) || (state_q == REQUEST && (!core_active_q || ack));
+  assign resp_code = (!core_active_q || ack_err) ? RESP_SLVERR : RESP_OKAY;
 
   // sequence accesses, writes first
   always_ff @(posedge axi_clk) begin
@@ -122,12 +129,12 @@ module zrop_axi (
     end else begin
       case (state_q)
         IDLE: begin
-          if (core_rst_n && !ack && aw_valid_q && w_valid_q) begin
+          if (core_active_q && !ack && aw_valid_q && w_valid_q) begin
             state_q <= OFFER_WRITE;
             write_q <= 1'b1;
             awready_q <= 1'b1;
             wready_q <= 1'b1;
-          end else if (core_rst_n && !ack && ar_valid_q) begin
+          end else if (core_active_q && !ack && ar_valid_q) begin
             state_q <= OFFER_READ;
             write_q <= 1'b0;
             arready_q <= 1'b1;
@@ -138,13 +145,13 @@ module zrop_axi (
           awready_q <= 1'b0;
           wready_q <= 1'b0;
           arready_q <= 1'b0;
-          if (core_rst_n)
+          if (core_active_q)
             state_q <= LAUNCH;
           else
             state_q <= IDLE;
         end
         LAUNCH: begin
-          if (core_rst_n) begin
+          if (core_active_q) begin
             state_q <= REQUEST;
             req_q <= 1'b1;
           end else begin
@@ -201,9 +208,9 @@ module zrop_axi (
   end
 
   // drive the outputs
-  assign axi_awready = awready_q & axi_rst_n & core_rst_n;
-  assign axi_wready = wready_q & axi_rst_n & core_rst_n;
-  assign axi_arready = arready_q & axi_rst_n & core_rst_n;
+  assign axi_awready = awready_q & axi_rst_n & core_active_q;
+  assign axi_wready = wready_q & axi_rst_n & core_active_q;
+  assign axi_arready = arready_q & axi_rst_n & core_active_q;
   assign axi_bvalid = bvalid_q & axi_rst_n;
   assign axi_bresp = bresp_q;
   assign axi_rvalid = rvalid_q & axi_rst_n;

@@ -7,31 +7,27 @@ module zrop_l2if
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       gen_rst_n,
+  input  logic                       reset_busy,
 
   // L2 fill request
   output logic                       l2_req_valid,
   input  logic                       l2_req_ready,
   output logic [LINE_W-1:0]          l2_req_addr,
-  output logic                       l2_req_gen,
 
   // L2 fill data
   input  logic                       l2_fill_valid,
   output logic                       l2_fill_ready,
   input  logic [255:0]               l2_fill_data,
-  input  logic                       l2_fill_gen,
 
   // L2 eviction data
   output logic                       l2_evict_valid,
   input  logic                       l2_evict_ready,
   output logic [LINE_W-1:0]          l2_evict_addr,
   output logic [255:0]               l2_evict_data,
-  output logic                       l2_evict_gen,
 
   // L2 eviction acknowledge
   input  logic                       l2_ack_valid,
   output logic                       l2_ack_ready,
-  input  logic                       l2_ack_gen,
 
   // miss from the commit unit
   input  logic                       miss_req,
@@ -91,32 +87,12 @@ module zrop_l2if
     OP_INVALIDATE
   } op_state_t;
 
-  // Reset generation. The bit is cleared only while both domains are in
-  // reset, so that an AXI reset alone cannot orphan a fill or acknowledge in
-  // flight. The edge detector follows the core reset without a reset of its
-  // own, which keeps the bit from inverting when the AXI reset ends first.
-  logic generation;
-  logic was_in_reset;
-
-  always_ff @(posedge clk) begin
-    was_in_reset <= ~rst_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!gen_rst_n && !rst_n)
-      generation <= 1'b0;
-    else if (!rst_n && !was_in_reset)
-      generation <= ~generation;
-  end
-
   // input port registers
   logic         req_taken;
   logic         evict_taken;
   logic         fill_taken;
-  logic         fill_gen_q;
   logic [255:0] fill_data_q;
   logic         ack_taken;
-  logic         ack_gen_q;
 
   // output port registers
   logic         req_valid_q;
@@ -148,21 +124,18 @@ module zrop_l2if
   end
 
   always_ff @(posedge clk) begin
-    if (l2_fill_valid && l2_fill_ready) begin
+    if (l2_fill_valid && l2_fill_ready)
       fill_data_q <= l2_fill_data;
-      fill_gen_q <= l2_fill_gen;
-    end
-    if (l2_ack_valid && l2_ack_ready)
-      ack_gen_q <= l2_ack_gen;
   end
 
-  // sort incoming beats and acknowledges
+  // Drop beats and acknowledges during the reset handshake, because they
+  // answer requests from before the core reset
   op_state_t op_state;
   logic      fill_beat;
   logic      ack_beat;
 
-  assign fill_beat = fill_taken & (fill_gen_q == generation);
-  assign ack_beat = ack_taken & (ack_gen_q == generation);
+  assign fill_beat = fill_taken & ~reset_busy;
+  assign ack_beat = ack_taken & ~reset_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,8 +284,8 @@ module zrop_l2if
   logic       start_miss;
   logic       start_flush;
 
-  assign start_miss = miss_pending & (miss_wait == 4'd0);
-  assign start_flush = flush_q & (flush_wait == 5'd0) & ~miss_pending;
+  assign start_miss = miss_pending & (miss_wait == 4'd0) & ~reset_busy;
+  assign start_flush = flush_q & (flush_wait == 5'd0) & ~miss_pending & ~reset_busy;
   assign miss_finish = (op_state == OP_FILL_WRITE) & (write_quad == 2'd3);
   assign flush_finish = op_state == OP_INVALIDATE;
 
@@ -500,8 +473,6 @@ module zrop_l2if
       line_depth[2'(step - 3'd1)] <= bank_rdata[127:0];
       line_stencil[2'(step - 3'd1)] <= bank_rdata[159:128];
     end
-    // A stale beat may land in the slot still waiting, because the real
-    // beat overwrites it. This keeps the generation compare off the enable.
     if (op_state == OP_FILL_DATA && fill_taken) begin
       case (beat)
         2'd0: begin
@@ -520,16 +491,11 @@ module zrop_l2if
     end
   end
 
-  // Load the request and the eviction generation while their valid is low.
-  // The miss line and the generation hold during an operation, so the
-  // registers are ready when valid rises.
+  // Load the request address while valid is low. The miss line holds
+  // during an operation, so the register is ready when valid rises.
   always_ff @(posedge clk) begin
     if (!req_valid_q)
       l2_req_addr <= miss_line_q;
-    if (!req_valid_q)
-      l2_req_gen <= generation;
-    if (!evict_valid_q)
-      l2_evict_gen <= generation;
   end
 
   assign lop_tag_wdata = miss_line_q;

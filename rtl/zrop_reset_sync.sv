@@ -9,15 +9,11 @@ module zrop_reset_sync (
   logic stage_q;
   logic out_q;
 
-  // assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage_q <= 1'b0;
-      out_q <= 1'b0;
-    end else begin
-      stage_q <= 1'b1;
-      out_q <= stage_q;
-    end
+  // Sample assertion and release alike, so that the domain enters and
+  // leaves reset on its own clock edges and every reset path is timed
+  always_ff @(posedge clk) begin
+    stage_q <= rst_in_n;
+    out_q <= stage_q;
   end
 
   assign rst_out_n = out_q;

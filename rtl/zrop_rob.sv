@@ -18,6 +18,7 @@ module zrop_rob
   input  logic [1:0]          cmpl_back_facing,
   input  logic [23:0]         cmpl_qx,
   input  logic [23:0]         cmpl_qy,
+  input  logic                cmpl_drop,
 
   // pointers and commit
   input  logic [8:0]          alloc_ptr,
@@ -100,7 +101,7 @@ module zrop_rob
       cmpl_valid_q <= 2'b00;
     end else begin
       ready_q <= 1'b1;
-      cmpl_valid_q <= cmpl_valid & cmpl_ready;
+      cmpl_valid_q <= cmpl_valid & cmpl_ready & ~{2{cmpl_drop}};
     end
   end
 

@@ -8,6 +8,7 @@ module zrop_tagger (
   output logic [1:0]  alloc_tag_valid,
   output logic [15:0] alloc_tag,
   input  logic [1:0]  release_count,
+  input  logic        hold,
   output logic [8:0]  alloc_ptr,
   output logic [8:0]  inflight_count
 );
@@ -44,7 +45,7 @@ module zrop_tagger (
   // more on the edge after it, because the ready register cannot see the
   // coming edge's transfer.
   assign ready_limit = ready_q ? 9'd252 : 9'd254;
-  assign ready_next = inflight_next <= ready_limit;
+  assign ready_next = (inflight_next <= ready_limit) & ~hold;
 
   // update pointers and ready
   always_ff @(posedge clk) begin
