@@ -9,6 +9,7 @@ package zrop_env;
   localparam int PATTERN_RASTER = 1;
   localparam int PATTERN_LINES = 2;
   localparam int PATTERN_TILES = 3;
+  localparam int PATTERN_STREAM = 4;
   localparam int COMPLETE_WINDOW = 0;
   localparam int COMPLETE_BLOCK = 1;
   localparam int COLOR_ALWAYS = 0;
@@ -56,7 +57,63 @@ package zrop_env;
     int accept_cycle;
     int response_cycle;
     int post_cycle;
+    int accept_epoch;
+    int slverr_from;
   } access_t;
+
+  typedef struct {
+    bit [7:0] tag;
+    quad_t quad;
+  } stale_completion_t;
+
+  localparam int RESET_NEVER = 32'h3FFF_FFFF;
+
+  // Request of one reset handshake as the specification gives it: high from
+  // the reset's third edge, ended on the edge after the acknowledge is seen
+  // high, once it has been seen low since the request rose
+  class handshake_predictor;
+    string name;
+    bit known;
+    bit request;
+    bit low_before;
+    bit low_seen;
+    bit ack_before;
+    int start_edge;
+    int end_edge;
+
+    function new(string port);
+      name = port;
+      known = 0;
+      request = 0;
+      low_before = 0;
+      low_seen = 0;
+      ack_before = 0;
+      start_edge = 0;
+      end_edge = -1;
+    endfunction
+
+    // Advance over one rising edge with the acknowledge sampled on it. The
+    // neighbours answer only from the first reset on, because the request
+    // may rise at power-up before it.
+    function void edge_taken(int number, bit ack, bit registers_in_reset);
+      if (registers_in_reset) begin
+        if (!known || !request) begin
+          start_edge = number;
+          low_before = 0;
+          low_seen = 0;
+        end
+        known = 1;
+        request = 1;
+      end else if (known && request && ack_before && low_before) begin
+        request = 0;
+        end_edge = number;
+      end
+      low_before = low_seen;
+      if (known && request && !ack)
+        low_seen = 1;
+      ack_before = ack;
+    endfunction
+  endclass
 
   class bench;
     // port values, copied to and from the pins every cycle
@@ -80,6 +137,8 @@ package zrop_env;
     logic [1:0] cmpl_back_facing;
     logic [23:0] cmpl_qx;
     logic [23:0] cmpl_qy;
+    logic cmpl_reset_req;
+    logic cmpl_reset_ack;
     logic color_ready;
     logic [1:0] color_retire_valid;
     logic [15:0] color_retire_tag;
@@ -91,19 +150,17 @@ package zrop_env;
     logic l2_req_valid;
     logic l2_req_ready;
     logic [21:0] l2_req_addr;
-    logic l2_req_gen;
     logic l2_fill_valid;
     logic l2_fill_ready;
     logic [255:0] l2_fill_data;
-    logic l2_fill_gen;
     logic l2_evict_valid;
     logic l2_evict_ready;
     logic [21:0] l2_evict_addr;
     logic [255:0] l2_evict_data;
-    logic l2_evict_gen;
     logic l2_ack_valid;
     logic l2_ack_ready;
-    logic l2_ack_gen;
+    logic l2_reset_req;
+    logic l2_reset_ack;
     logic axi_awvalid;
     logic axi_awready;
     logic [7:0] axi_awaddr;
@@ -150,14 +207,14 @@ package zrop_env;
       cmpl_back_facing = '0;
       cmpl_qx = '0;
       cmpl_qy = '0;
+      cmpl_reset_ack = 1'b0;
       color_ready = 1'b0;
       l2_req_ready = 1'b0;
       l2_fill_valid = 1'b0;
       l2_fill_data = '0;
-      l2_fill_gen = 1'b0;
       l2_evict_ready = 1'b0;
       l2_ack_valid = 1'b0;
-      l2_ack_gen = 1'b0;
+      l2_reset_ack = 1'b0;
       axi_awvalid = 1'b0;
       axi_awaddr = '0;
       axi_wvalid = 1'b0;
@@ -177,6 +234,8 @@ package zrop_env;
       model = new(64'(seed) * 64'h10001 + 64'(test_name.len()));
       l2 = new(model, 64'(seed));
       random = new(64'(seed) ^ 64'h5A5A);
+      cmpl_handshake = new("completion");
+      l2_handshake = new("L2");
     endfunction
 
     // run settings
@@ -208,6 +267,7 @@ package zrop_env;
     int checks_axi = 0;
     int checks_register = 0;
     int checks_phase = 0;
+    int checks_output_edges = 0;
 
     // report a mismatch and stop after too many
     function void fail(string message);
@@ -229,13 +289,45 @@ package zrop_env;
     bit request_axi_assert = '0;
     bit request_axi_release = '0;
     bit reset_seen = '0;
-    int core_release_cycle = 0;
-    int axi_release_cycle = 0;
-    int core_assert_cycle = 0;
-    int last_reset_event = 0;
     int core_epoch = 0;
     int core_resets = 0;
     int axi_resets = 0;
+
+    // Edges of the latest reset of each domain: the pin changes in the cycle
+    // before the first edge that samples it, at a random point of that cycle
+    int core_fall_cycle = 0;
+    int core_fall_offset = 0;
+    int core_first_low = RESET_NEVER;
+    int core_first_high = RESET_NEVER;
+    int axi_fall_cycle = 0;
+    int axi_fall_offset = 0;
+    int axi_first_low = RESET_NEVER;
+    int axi_first_high = RESET_NEVER;
+    bit core_reset_pending = '0;
+    int core_running_from = RESET_NEVER;
+    int axi_running_from = RESET_NEVER;
+    bit axi_abort_pending = '0;
+    bit axi_master_reset = '1;
+    int sampling_from = RESET_NEVER;
+
+    // reset handshakes, predicted from the spec and answered by the neighbours
+    handshake_predictor cmpl_handshake;
+    handshake_predictor l2_handshake;
+    bit cmpl_ack = '0;
+    int cmpl_handshake_state = 0;
+    int cmpl_handshake_timer = -1;
+    bit cmpl_handshake_again = '0;
+    logic cmpl_last_req = 1'bx;
+    int cmpl_ack_delay_min = 1;
+    int cmpl_ack_delay_max = 6;
+    int cmpl_lower_delay_min = 0;
+    int cmpl_lower_delay_max = 4;
+    int cmpl_handshakes = 0;
+    int cmpl_stale_ack_handshakes = 0;
+    bit alloc_after_handshake = '0;
+    int alloc_deadline = -1;
+    int checks_handshake = 0;
+    int checks_alloc_after_handshake = 0;
 
     //--------------------------------------------------------------------------
     // raster agent
@@ -253,7 +345,7 @@ package zrop_env;
     int alloc_transfers = 0;
     int last_alloc_cycle = 0;
     int max_in_flight = 0;
-    int first_alloc_after_release = 0;
+    int first_alloc_after_reset = -1;
 
     // traffic pattern
 
@@ -263,6 +355,9 @@ package zrop_env;
     int region_width = 0;
     int region_height = 0;
     int pattern_position = 0;
+    int stream_lx = 0;
+    int stream_ly = 0;
+    int stream_width = 0;
     int tile_count = 0;
     int tile_lx[8] = '{default: 0};
     int tile_ly[8] = '{default: 0};
@@ -295,8 +390,18 @@ package zrop_env;
     bit cmpl_presented_injected[2] = '{default: '0};
     int cmpl_presented_expect[2] = '{default: 0};
     int cmpl_presented_epoch[2] = '{default: 0};
+    bit cmpl_presented_stale[2] = '{default: '0};
     int completions = 0;
     int injected_completions = 0;
+
+    // completions owed from before a core reset
+    stale_completion_t stale[2][$];
+    bit stale_after_reset = '0;
+    int stale_cancel_percent = 0;
+    int stale_gap_percent = 0;
+    int stale_taken = 0;
+    int stale_cancelled = 0;
+    int stale_taken_cycle[256] = '{default: -1};
 
     //--------------------------------------------------------------------------
     // color agent and retire checks
@@ -307,6 +412,17 @@ package zrop_env;
     int color_burst_left = 0;
     bit color_state = '0;
     int last_ready_high = 0;
+    int color_low_min = 1;
+    int color_low_max = 24;
+    int color_high_min = 1;
+    int color_high_max = 40;
+    int notices_after_fall = 0;
+    int results_after_fall = 0;
+    int max_notices_after_fall = 0;
+    int max_results_after_fall = 0;
+    int color_falls = 0;
+    int full_rate_falls = 0;
+    int notices_in_cycle[8] = '{default: 0};
     bit pending[256] = '{default: '0};
     int notice_cycle[256] = '{default: 0};
     result_t expected_result[256];
@@ -351,7 +467,36 @@ package zrop_env;
     bit reset_on_offer = 1'b0;
 
     //--------------------------------------------------------------------------
-    // quiet outputs in reset
+    // reset windows, in sample cycles: outputs low from edge n+1, registers
+    // reset on edges n+2 to m+1, where n and m are the first edges to sample
+    // the pin low and high
+
+    function bit core_quiet(int at);
+      return reset_seen && at >= core_first_low + 1 && at <= core_first_high + 1;
+    endfunction
+
+    function bit core_registers_in_reset(int edge_number);
+      return edge_number >= core_first_low + 2 && edge_number <= core_first_high + 1;
+    endfunction
+
+    function bit core_running(int at);
+      return reset_seen && !core_quiet(at) && at >= core_running_from;
+    endfunction
+
+    // the slave takes the core reset on its next edge
+    function bit axi_ready_blocked(int at);
+      int first;
+      first = core_first_low + 2 + (core_first_low % 2);
+      return reset_seen && at >= first && at <= core_first_high + 1;
+    endfunction
+
+    function bit axi_quiet(int at);
+      return reset_seen && at >= axi_first_low + 2 && at <= axi_first_high + 3;
+    endfunction
+
+    function bit axi_running(int at);
+      return reset_seen && !axi_quiet(at) && at >= axi_running_from;
+    endfunction
 
     function void check_core_quiet(string when);
       checks_quiet++;
@@ -361,6 +506,10 @@ package zrop_env;
         fail($sformatf("%s: core valid or ready high in core reset (alloc_ready %b tag_valid %b cmpl_ready %b retire %b color %b req %b fill_ready %b evict %b ack_ready %b)",
                        when, alloc_ready, alloc_tag_valid, cmpl_ready, color_retire_valid, color_valid,
                        l2_req_valid, l2_fill_ready, l2_evict_valid, l2_ack_ready));
+    endfunction
+
+    function void check_axi_blocked(string when);
+      checks_quiet++;
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
         fail($sformatf("%s: AXI ready high in core reset (aw %b w %b ar %b)", when, axi_awready, axi_wready,
                        axi_arready));
@@ -377,35 +526,47 @@ package zrop_env;
     //--------------------------------------------------------------------------
     // model side of the resets
 
+    // Keep the shader's open completions as owed ones, so that they are
+    // still delivered or cancelled during the completion handshake
     function void clear_core_agents();
+      stale_completion_t entry;
       tag_reports.delete();
-      pool[0].delete();
-      pool[1].delete();
-      block[0].delete();
-      block[1].delete();
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < block[lane].size(); i++) begin
+          entry.tag = 8'(block[lane][i]);
+          entry.quad = tag_quad[block[lane][i]].quad;
+          stale[lane].push_back(entry);
+        end
+        for (int i = 0; i < pool[lane].size(); i++) begin
+          entry.tag = 8'(pool[lane][i]);
+          entry.quad = tag_quad[pool[lane][i]].quad;
+          stale[lane].push_back(entry);
+        end
+        pool[lane].delete();
+        block[lane].delete();
+      end
       injections.delete();
       for (int t = 0; t < 256; t++) begin
         pending[t] = 0;
         late_reported[t] = 2'b00;
       end
       pending_order.delete();
+      alloc_deadline = -1;
+      first_alloc_after_reset = -1;
       core_epoch++;
     endfunction
 
-    function void on_core_reset(bit with_axi);
-      // an accepted access without a response gets SLVERR
-      if (slave_busy != 0 && response_seen == 0 && !(slave_busy == 1 && axi_bvalid === 1'b1) &&
-          !(slave_busy == 2 && axi_rvalid === 1'b1)) begin
-        accesses[busy_id].check_resp = 1;
-        accesses[busy_id].expect_resp = RESP_SLVERR;
+    // An access accepted and not answered gets SLVERR, except one that the
+    // core answered on the last edges before its registers reset
+    function void on_core_reset();
+      if (slave_busy != 0 && response_seen == 0) begin
+        accesses[busy_id].check_resp = 0;
+        accesses[busy_id].slverr_from = cycle + 5;
         accesses[busy_id].check_model = 0;
         accesses[busy_id].check_data = 0;
+        accesses[busy_id].check_busy = 0;
       end
-      model.core_reset(with_axi);
-      if (with_axi)
-        l2.full_reset();
-      else
-        l2.core_reset(cycle);
+      model.core_reset();
       clear_core_agents();
       core_resets++;
     endfunction
@@ -429,6 +590,7 @@ package zrop_env;
       axi_awvalid = 0;
       axi_wvalid = 0;
       axi_arvalid = 0;
+      axi_master_reset = 1;
       axi_resets++;
     endfunction
 
@@ -481,6 +643,14 @@ package zrop_env;
           lx = region_lx + rest / 4;
           index = rest % 4;
         end
+
+        // two neighbouring lines at a time, each line once
+        PATTERN_STREAM: begin
+          rest = pattern_position % 8;
+          lx = stream_lx + (2 * (pattern_position / 8)) % stream_width + rest % 2;
+          ly = stream_ly + (2 * (pattern_position / 8)) / stream_width;
+          index = rest / 2;
+        end
         default: begin
           tile = (pattern_position / tile_quads) % tile_count;
           for (int attempt = 0; attempt < 8; attempt++) begin
@@ -522,7 +692,8 @@ package zrop_env;
     function void raster_drive();
       while (alloc_queue.size() < 4 && quads_to_generate > 0)
         generate_quad();
-      if (alloc_presented == 2'b00 && alloc_enable && alloc_queue.size() != 0 && random.chance(alloc_percent)) begin
+      if (alloc_presented == 2'b00 && alloc_enable && alloc_queue.size() != 0 && random.chance(alloc_percent) &&
+          !(alloc_after_handshake && completion_handshake_open())) begin
         presented_quads[0] = alloc_queue.pop_front();
         alloc_presented = 2'b01;
         if (alloc_queue.size() != 0 && !random.chance(single_percent)) begin
@@ -582,34 +753,112 @@ package zrop_env;
       return tag;
     endfunction
 
+    function bit completion_handshake_open();
+      return cmpl_handshake.request || core_reset_pending || core_quiet(cycle);
+    endfunction
+
+    function bit owes_completions();
+      return stale[0].size() != 0 || stale[1].size() != 0;
+    endfunction
+
+    // shader side of the completion handshake
+    function void shader_handshake_drive();
+      case (cmpl_handshake_state)
+        HANDSHAKE_OWING: begin
+          if (!owes_completions()) begin
+            if (cmpl_handshake_timer < 0)
+              cmpl_handshake_timer = random.range(cmpl_ack_delay_min, cmpl_ack_delay_max);
+            if (cmpl_handshake_timer == 0) begin
+              cmpl_ack = 1;
+              cmpl_handshake_state = HANDSHAKE_ACKED;
+              cmpl_handshake_timer = -1;
+            end else begin
+              cmpl_handshake_timer--;
+            end
+          end
+        end
+        HANDSHAKE_LOWERING: begin
+          if (cmpl_handshake_timer <= 0) begin
+            cmpl_ack = 0;
+            cmpl_handshake_state = cmpl_handshake_again ? HANDSHAKE_OWING : HANDSHAKE_IDLE;
+            cmpl_handshake_again = 0;
+            cmpl_handshake_timer = -1;
+          end else begin
+            cmpl_handshake_timer--;
+          end
+        end
+        default: ;
+      endcase
+      cmpl_reset_ack = cmpl_ack;
+    endfunction
+
+    function void shader_handshake_sample();
+      if (cmpl_reset_req === 1'b1 && cmpl_last_req !== 1'b1) begin
+        cmpl_handshakes++;
+        if (cmpl_ack) begin
+          cmpl_stale_ack_handshakes++;
+          cmpl_handshake_again = 1;
+        end else begin
+          cmpl_handshake_state = HANDSHAKE_OWING;
+          cmpl_handshake_timer = -1;
+        end
+      end
+      if (cmpl_reset_req === 1'b0 && cmpl_handshake_state == HANDSHAKE_ACKED) begin
+        cmpl_handshake_state = HANDSHAKE_LOWERING;
+        cmpl_handshake_timer = random.range(cmpl_lower_delay_min, cmpl_lower_delay_max);
+      end
+      cmpl_last_req = cmpl_reset_req;
+    endfunction
+
     function void shader_drive();
       int tag;
       int found;
       quad_t quad;
+      shader_handshake_drive();
       for (int lane = 0; lane < 2; lane++) begin
         cmpl_presented[lane] = 0;
         cmpl_presented_injected[lane] = 0;
-        found = -1;
-        foreach (injections[i]) begin
-          if (injections[i].lane == lane) begin
-            found = i;
-            break;
+        cmpl_presented_stale[lane] = 0;
+
+        // owed completions go first, some cancelled instead
+        if (stale[lane].size() != 0) begin
+          if (!stale_after_reset || core_running(cycle)) begin
+            while (stale[lane].size() != 0 && random.chance(stale_cancel_percent)) begin
+              void'(stale[lane].pop_front());
+              stale_cancelled++;
+            end
+            if (stale[lane].size() != 0 && !random.chance(stale_gap_percent)) begin
+              cmpl_presented[lane] = 1;
+              cmpl_presented_stale[lane] = 1;
+              cmpl_presented_tag[lane] = stale[lane][0].tag;
+              cmpl_presented_quad[lane] = stale[lane][0].quad;
+              cmpl_presented_expect[lane] = -1;
+              void'(stale[lane].pop_front());
+            end
           end
-        end
-        if (found >= 0) begin
-          cmpl_presented[lane] = 1;
-          cmpl_presented_injected[lane] = 1;
-          cmpl_presented_tag[lane] = injections[found].tag;
-          cmpl_presented_quad[lane] = injections[found].quad;
-          cmpl_presented_expect[lane] = injections[found].outcome;
-          injections.delete(found);
         end else begin
-          tag = pick_completion(lane);
-          if (tag >= 0) begin
+          found = -1;
+          foreach (injections[i]) begin
+            if (injections[i].lane == lane) begin
+              found = i;
+              break;
+            end
+          end
+          if (found >= 0) begin
             cmpl_presented[lane] = 1;
-            cmpl_presented_tag[lane] = 8'(tag);
-            cmpl_presented_quad[lane] = tag_quad[tag].quad;
-            cmpl_presented_expect[lane] = -1;
+            cmpl_presented_injected[lane] = 1;
+            cmpl_presented_tag[lane] = injections[found].tag;
+            cmpl_presented_quad[lane] = injections[found].quad;
+            cmpl_presented_expect[lane] = injections[found].outcome;
+            injections.delete(found);
+          end else begin
+            tag = pick_completion(lane);
+            if (tag >= 0) begin
+              cmpl_presented[lane] = 1;
+              cmpl_presented_tag[lane] = 8'(tag);
+              cmpl_presented_quad[lane] = tag_quad[tag].quad;
+              cmpl_presented_expect[lane] = -1;
+            end
           end
         end
         cmpl_presented_epoch[lane] = core_epoch;
@@ -636,7 +885,8 @@ package zrop_env;
         COLOR_BURSTS: begin
           if (color_burst_left <= 0) begin
             color_state = !color_state;
-            color_burst_left = color_state ? random.range(1, 40) : random.range(1, 24);
+            color_burst_left = color_state ? random.range(color_high_min, color_high_max) :
+                                             random.range(color_low_min, color_low_max);
           end
           color_burst_left--;
         end
@@ -651,9 +901,8 @@ package zrop_env;
       l2_evict_ready = l2.evict_ready;
       l2_fill_valid = l2.fill_valid;
       l2_fill_data = l2.fill_data;
-      l2_fill_gen = l2.fill_generation;
       l2_ack_valid = l2.ack_valid;
-      l2_ack_gen = l2.ack_generation;
+      l2_reset_ack = l2.reset_ack;
     endfunction
 
     function int pick_delay(int low, int high);
@@ -664,7 +913,7 @@ package zrop_env;
 
     function void axi_drive();
       access_t access;
-      if (axi_rst_n !== 1'b1) begin
+      if (axi_master_reset) begin
         axi_awvalid = 0;
         axi_wvalid = 0;
         axi_arvalid = 0;
@@ -734,26 +983,44 @@ package zrop_env;
     // sample
 
     function void reset_checks();
-      if (!reset_seen)
-        return;
-      if (rst_n !== 1'b1)
+      if (core_quiet(cycle))
         check_core_quiet("core reset");
-      if (axi_rst_n !== 1'b1)
+      if (axi_ready_blocked(cycle))
+        check_axi_blocked("core reset");
+      if (axi_quiet(cycle))
         check_axi_quiet("AXI reset");
-      if (rst_n === 1'b1) begin
+      if (core_running(cycle)) begin
         if ($isunknown({alloc_ready, alloc_tag_valid, cmpl_ready, color_retire_valid, color_valid, l2_req_valid,
-                        l2_fill_ready, l2_evict_valid, l2_ack_ready}))
-          fail("unknown valid or ready on a core port");
-        if (cycle >= core_release_cycle + 8) begin
-          checks_ready++;
-          if (cmpl_ready !== 2'b11 || l2_fill_ready !== 1'b1 || l2_ack_ready !== 1'b1)
-            fail($sformatf("cmpl_ready %b l2_fill_ready %b l2_ack_ready %b while the core is out of reset",
-                           cmpl_ready, l2_fill_ready, l2_ack_ready));
-        end
+                        l2_fill_ready, l2_evict_valid, l2_ack_ready, cmpl_reset_req, l2_reset_req}))
+          fail("unknown valid, ready or handshake request on a core port");
+        checks_ready++;
+        if (cmpl_ready !== 2'b11 || l2_fill_ready !== 1'b1 || l2_ack_ready !== 1'b1)
+          fail($sformatf("cmpl_ready %b l2_fill_ready %b l2_ack_ready %b while the core is out of reset",
+                         cmpl_ready, l2_fill_ready, l2_ack_ready));
       end
-      if (axi_rst_n === 1'b1 &&
-          $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+      if (axi_running(cycle) && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
         fail("unknown valid or ready on the AXI port");
+    endfunction
+
+    function void check_request(handshake_predictor handshake, logic observed);
+      checks_handshake++;
+      if (observed !== handshake.request)
+        fail($sformatf("%s reset request %b, expected %b (request from edge %0d, last end at edge %0d)",
+                       handshake.name, observed, handshake.request, handshake.start_edge, handshake.end_edge));
+    endfunction
+
+    // requests against the prediction, and what each handshake holds back
+    function void handshake_checks();
+      if (cmpl_handshake.known) begin
+        check_request(cmpl_handshake, cmpl_reset_req);
+        if (cmpl_handshake.request && alloc_ready !== 1'b0)
+          fail("alloc_ready high during the completion handshake");
+      end
+      if (l2_handshake.known) begin
+        check_request(l2_handshake, l2_reset_req);
+        if (l2_handshake.request && (l2_req_valid !== 1'b0 || l2_evict_valid !== 1'b0))
+          fail($sformatf("l2_req_valid %b l2_evict_valid %b during the L2 handshake", l2_req_valid, l2_evict_valid));
+      end
     endfunction
 
     function void color_sample();
@@ -765,8 +1032,16 @@ package zrop_env;
       result_t observed;
       string message;
 
-      if (color_ready === 1'b1)
+      // count what comes after each fall of color_ready
+      if (color_ready === 1'b1) begin
         last_ready_high = cycle;
+      end else if (last_ready_high == cycle - 1) begin
+        color_falls++;
+        if (notices_in_cycle.sum() == 16)
+          full_rate_falls++;
+        notices_after_fall = 0;
+        results_after_fall = 0;
+      end
 
       // results
       for (int lane = 0; lane < 2; lane++) begin
@@ -784,6 +1059,11 @@ package zrop_env;
           if (cycle - last_ready_high > 9)
             fail($sformatf("result for tag %0d %0d cycles after color_ready was last high", tag,
                            cycle - last_ready_high));
+          if (cycle > last_ready_high) begin
+            results_after_fall++;
+            if (results_after_fall > max_results_after_fall)
+              max_results_after_fall = results_after_fall;
+          end
           if (!pending[tag]) begin
             fail($sformatf("result for tag %0d without a retire notice", tag));
           end else begin
@@ -843,6 +1123,14 @@ package zrop_env;
           fail("unknown retire tag");
         if (tag % 2 != lanes[i])
           fail($sformatf("retire notice for tag %0d on lane %0d", tag, lanes[i]));
+        if (cycle - last_ready_high > 7)
+          fail($sformatf("retire notice for tag %0d %0d cycles after color_ready was last high", tag,
+                         cycle - last_ready_high));
+        if (cycle > last_ready_high) begin
+          notices_after_fall++;
+          if (notices_after_fall > max_notices_after_fall)
+            max_notices_after_fall = notices_after_fall;
+        end
         if (pending[tag])
           fail($sformatf("second notice for tag %0d before its result", tag));
         message = model.retire(8'(tag), expected);
@@ -854,6 +1142,7 @@ package zrop_env;
         expected_result[tag] = expected;
         pending_order.push_back(tag);
       end
+      notices_in_cycle[cycle % 8] = lanes.size();
       if (lanes.size() == 2 && color_retire_tag[7:0] + 8'd1 != color_retire_tag[15:8] &&
           color_retire_tag[15:8] + 8'd1 != color_retire_tag[7:0])
         fail($sformatf("two notices with tags %0d and %0d that are not consecutive", color_retire_tag[7:0],
@@ -870,8 +1159,8 @@ package zrop_env;
       if ((l2_evict_valid === 1'b1 && l2.evict_ready) || (l2.fill_valid && l2_fill_ready === 1'b1) ||
           (l2.ack_valid && l2_ack_ready === 1'b1))
         last_progress = cycle;
-      l2.sample(cycle, l2_req_valid === 1'b1, l2_req_addr, l2_req_gen, l2_fill_ready === 1'b1,
-                l2_evict_valid === 1'b1, l2_evict_addr, l2_evict_data, l2_evict_gen, l2_ack_ready === 1'b1);
+      l2.sample(cycle, l2_req_valid === 1'b1, l2_req_addr, l2_fill_ready === 1'b1, l2_evict_valid === 1'b1,
+                l2_evict_addr, l2_evict_data, l2_ack_ready === 1'b1, l2_handshake.known ? l2_reset_req : 1'bx);
       while (l2.errors.size() != 0)
         fail(l2.errors.pop_front());
     endfunction
@@ -903,8 +1192,23 @@ package zrop_env;
         end
       end
 
+      // An allocation waiting when the completion handshake ends is taken
+      // within eight cycles, unless the next core reset has already begun
+      if (core_reset_pending || core_quiet(cycle)) begin
+        alloc_deadline = -1;
+      end else if (cmpl_handshake.end_edge == cycle && alloc_presented != 2'b00) begin
+        alloc_deadline = cycle + 7;
+        checks_alloc_after_handshake++;
+      end
+      if (alloc_deadline >= 0 && cycle > alloc_deadline) begin
+        fail($sformatf("allocation waiting at the end of the completion handshake (edge %0d) not taken by edge %0d",
+                       cmpl_handshake.end_edge, alloc_deadline + 1));
+        alloc_deadline = -1;
+      end
+
       // allocation at the coming edge
       if (alloc_presented != 2'b00 && alloc_ready === 1'b1) begin
+        alloc_deadline = -1;
         report.due = cycle + 2;
         report.valid = alloc_presented;
         report.tag0 = '0;
@@ -923,8 +1227,8 @@ package zrop_env;
         alloc_transfers++;
         last_alloc_cycle = cycle;
         last_progress = cycle;
-        if (first_alloc_after_release < 0)
-          first_alloc_after_release = cycle;
+        if (first_alloc_after_reset < 0)
+          first_alloc_after_reset = cycle;
         if (model.in_flight() > max_in_flight)
           max_in_flight = model.in_flight();
         if (model.in_flight() > 256)
@@ -940,6 +1244,16 @@ package zrop_env;
           if (cmpl_ready[lane] === 1'b1) begin
             checks_completion++;
             last_progress = cycle;
+
+            // an owed completion is dropped by the block during the handshake
+            if (cmpl_presented_stale[lane]) begin
+              stale_taken++;
+              stale_taken_cycle[cmpl_presented_tag[lane]] = cycle;
+              if (!cmpl_handshake.request)
+                fail($sformatf("owed completion of tag %0d taken after the completion handshake ended",
+                               cmpl_presented_tag[lane]));
+              continue;
+            end
             outcome = model.complete(lane, cmpl_presented_tag[lane], cmpl_presented_quad[lane]);
             if (cmpl_presented_injected[lane]) begin
               injected_completions++;
@@ -951,7 +1265,13 @@ package zrop_env;
               if (outcome != -1)
                 fail($sformatf("completion of tag %0d refused by the model (%0d)", cmpl_presented_tag[lane], outcome));
             end
-          end else if (!cmpl_presented_injected[lane] && cmpl_presented_epoch[lane] == core_epoch) begin
+          end else if (cmpl_presented_stale[lane] ||
+                       (!cmpl_presented_injected[lane] && cmpl_presented_epoch[lane] != core_epoch)) begin
+            stale_completion_t entry;
+            entry.tag = cmpl_presented_tag[lane];
+            entry.quad = cmpl_presented_quad[lane];
+            stale[lane].push_front(entry);
+          end else if (!cmpl_presented_injected[lane]) begin
             pool[lane].push_front(int'(cmpl_presented_tag[lane]));
           end
         end
@@ -970,11 +1290,14 @@ package zrop_env;
       if (access.check_resp && resp != access.expect_resp)
         fail($sformatf("%s %02h: response %0d, expected %0d", access.write ? "write" : "read", access.addr, resp,
                        access.expect_resp));
+      if (access.slverr_from >= 0 && cycle >= access.slverr_from && resp != RESP_SLVERR)
+        fail($sformatf("%s %02h cut by a core reset: response %0d, expected SLVERR", access.write ? "write" : "read",
+                       access.addr, resp));
       if (resp == RESP_SLVERR)
         axi_slverr_seen++;
       if (access.write) begin
         axi_writes_done++;
-        if (resp == RESP_OKAY)
+        if (resp == RESP_OKAY && access.accept_epoch == core_epoch)
           flush = model.write_register(access.addr, access.data, access.strobe);
       end else begin
         axi_reads_done++;
@@ -997,11 +1320,25 @@ package zrop_env;
       end
     endfunction
 
+    // An access taken while the core is in reset can only get SLVERR
+    function void accept_access(int id);
+      accesses[id].accept_cycle = cycle;
+      accesses[id].accept_epoch = core_epoch;
+      response_seen = 0;
+      if (core_quiet(cycle)) begin
+        accesses[id].check_resp = 0;
+        accesses[id].check_model = 0;
+        accesses[id].check_data = 0;
+        accesses[id].check_busy = 0;
+        accesses[id].slverr_from = cycle;
+      end
+    endfunction
+
     function void axi_sample();
       bit completing;
       bit write_taken;
       bit read_taken;
-      if (axi_rst_n !== 1'b1)
+      if (axi_master_reset)
         return;
       checks_axi++;
       if (axi_awready !== axi_wready)
@@ -1060,8 +1397,7 @@ package zrop_env;
       if (write_taken && write_current >= 0) begin
         slave_busy = 1;
         busy_id = write_current;
-        accesses[busy_id].accept_cycle = cycle;
-        response_seen = 0;
+        accept_access(busy_id);
         if ({accesses[busy_id].addr[7:2], 2'b00} == ADDR_FLUSH && accesses[busy_id].data[0] &&
             accesses[busy_id].strobe[0])
           model.flush_started();
@@ -1069,8 +1405,7 @@ package zrop_env;
       end else if (read_taken && read_current >= 0) begin
         slave_busy = 2;
         busy_id = read_current;
-        accesses[busy_id].accept_cycle = cycle;
-        response_seen = 0;
+        accept_access(busy_id);
         read_current = -1;
       end
     endfunction
@@ -1081,18 +1416,20 @@ package zrop_env;
       outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, 5'd0};
       if (cycle % 2 == 0) begin
         axi_outputs_mid = outputs;
-      end else if (reset_seen && cycle > last_reset_event + 24) begin
+      end else if (reset_seen && cycle >= axi_running_from) begin
         checks_phase++;
         if (outputs !== axi_outputs_mid)
           fail("AXI outputs changed on a clk edge that is not an edge of axi_clk");
       end
     endfunction
 
+    // outputs mean nothing at power-up until the first reset has acted
     function void sample_outputs();
-      if (!reset_seen)
+      if (!reset_seen || cycle < sampling_from)
         return;
       reset_checks();
-      if (reset_on_offer && cycle % 2 == 0 && rst_n === 1'b1 && (axi_awready === 1'b1 || axi_arready === 1'b1)) begin
+      handshake_checks();
+      if (reset_on_offer && cycle % 2 == 0 && core_running(cycle) && (axi_awready === 1'b1 || axi_arready === 1'b1)) begin
         request_core_assert = 1;
         reset_on_offer = 0;
       end
@@ -1100,12 +1437,29 @@ package zrop_env;
       l2_sample();
       alloc_sample();
       completion_sample();
+      if (cmpl_handshake.known)
+        shader_handshake_sample();
       if (cycle % 2 == 1)
         axi_sample();
       phase_check();
+
+      // the transfers on edge n+1 were the last ones before the reset
+      if (core_reset_pending && cycle >= core_first_low) begin
+        core_reset_pending = 0;
+        on_core_reset();
+      end
+      if (axi_abort_pending && cycle >= axi_first_low + 1) begin
+        axi_abort_pending = 0;
+        on_axi_reset();
+      end
+
+      // advance the handshake predictions over the coming edge
+      cmpl_handshake.edge_taken(cycle + 1, cmpl_reset_ack === 1'b1, core_registers_in_reset(cycle + 1));
+      l2_handshake.edge_taken(cycle + 1, l2_reset_ack === 1'b1, core_registers_in_reset(cycle + 1));
+
       if (model.in_flight() == 0)
         last_zero_in_flight = cycle;
-      if (model.in_flight() == 0 || rst_n !== 1'b1)
+      if (model.in_flight() == 0 || !core_running(cycle) || cmpl_handshake.request || l2_handshake.request)
         last_progress = cycle;
       if (cycle - last_progress > watchdog_limit) begin
         fail($sformatf("no progress for %0d cycles with %0d tags in flight", watchdog_limit, model.in_flight()));
@@ -1117,6 +1471,59 @@ package zrop_env;
       end
     endfunction
 
+    // Take the reset requests at a rising edge. A pin changes at a random
+    // point of the cycle that follows, and a release keeps the pin low for
+    // at least four periods.
+    function void reset_edge(output int core_offset, output int axi_offset);
+      core_offset = -1;
+      axi_offset = -1;
+      if (request_core_assert && rst_n === 1'b1) begin
+        core_offset = random.range(1, period_ps - 2);
+        rst_n = 1'b0;
+        core_fall_cycle = cycle;
+        core_fall_offset = core_offset;
+        core_first_low = cycle + 1;
+        core_first_high = RESET_NEVER;
+        core_reset_pending = 1;
+        request_core_assert = 0;
+        if (!reset_seen)
+          sampling_from = cycle + 2;
+        reset_seen = 1;
+      end else if (request_core_release && rst_n === 1'b0 && cycle - core_fall_cycle >= 4) begin
+        if (cycle - core_fall_cycle == 4)
+          core_offset = random.range(core_fall_offset, period_ps - 2);
+        else
+          core_offset = random.range(1, period_ps - 2);
+        rst_n = 1'b1;
+        core_first_high = cycle + 1;
+        core_running_from = cycle + 3;
+        request_core_release = 0;
+      end
+      if (request_axi_assert && axi_rst_n === 1'b1) begin
+        axi_offset = random.range(1, period_ps - 2);
+        axi_rst_n = 1'b0;
+        axi_fall_cycle = cycle;
+        axi_fall_offset = axi_offset;
+        axi_first_low = cycle + 1 + (cycle + 1) % 2;
+        axi_first_high = RESET_NEVER;
+        axi_abort_pending = 1;
+        request_axi_assert = 0;
+        if (!reset_seen)
+          sampling_from = axi_first_low + 2;
+        reset_seen = 1;
+      end else if (request_axi_release && axi_rst_n === 1'b0 && cycle - axi_fall_cycle >= 4) begin
+        if (cycle - axi_fall_cycle == 4)
+          axi_offset = random.range(axi_fall_offset, period_ps - 2);
+        else
+          axi_offset = random.range(1, period_ps - 2);
+        axi_rst_n = 1'b1;
+        axi_first_high = cycle + 1 + (cycle + 1) % 2;
+        axi_running_from = axi_first_high + 4;
+        axi_master_reset = 0;
+        request_axi_release = 0;
+      end
+    endfunction
+
 
     //--------------------------------------------------------------------------
     // test helpers
@@ -1125,25 +1532,38 @@ package zrop_env;
       repeat (count) @(sampled);
     endtask
 
-    // let the L2 answer older requests first, because the one-bit generation would match them again
-    task wait_stale_answered();
-      for (int waited = 0; l2.stale_pending() != 0 && waited < 2000; waited++)
-        step(1);
-    endtask
-
+    // pulse a reset pin for a number of clk periods, four at least
     task core_reset_pulse(int length);
-      wait_stale_answered();
       request_core_assert = 1;
-      step(1 + length);
+      step(length);
       request_core_release = 1;
+      while (request_core_release)
+        step(1);
       step(1);
     endtask
 
     task axi_reset_pulse(int length);
       request_axi_assert = 1;
-      step(1 + 2 * length);
+      step(length);
       request_axi_release = 1;
+      while (request_axi_release)
+        step(1);
       step(1);
+    endtask
+
+    // wait until the core is out of reset and both handshakes have ended
+    task wait_handshakes(string why, int limit = 4000);
+      int waited;
+      waited = 0;
+      while (core_reset_pending || !core_running(cycle) || cmpl_handshake.request || l2_handshake.request) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("reset handshakes not finished (%s): completion %0d, L2 %0d", why, cmpl_handshake.request,
+                         l2_handshake.request));
+          finish_run();
+        end
+      end
     endtask
 
     function int axi_post(bit write, bit [7:0] addr, bit [31:0] data, bit [3:0] strobe);
@@ -1170,6 +1590,8 @@ package zrop_env;
       access.accept_cycle = -1;
       access.response_cycle = -1;
       access.post_cycle = cycle;
+      access.accept_epoch = -1;
+      access.slverr_from = -1;
       id = next_access_id++;
       accesses[id] = access;
       if (write)
@@ -1327,6 +1749,23 @@ package zrop_env;
       distinct_banks = 0;
       tile_quads = 32;
       axi_random_delays = 1;
+      color_high_min = 1;
+      color_high_max = 40;
+      color_low_min = 1;
+      color_low_max = 24;
+      l2.evict_stop_beats = 0;
+      l2.ack_delay_min = 1;
+      l2.ack_delay_max = 6;
+      l2.lower_delay_min = 0;
+      l2.lower_delay_max = 4;
+      cmpl_ack_delay_min = 1;
+      cmpl_ack_delay_max = 6;
+      cmpl_lower_delay_min = 0;
+      cmpl_lower_delay_max = 4;
+      stale_after_reset = 0;
+      stale_cancel_percent = 0;
+      stale_gap_percent = 20;
+      alloc_after_handshake = 0;
     endfunction
 
     function void use_region(int lx, int ly, int width, int height, int kind);
@@ -1388,11 +1827,21 @@ package zrop_env;
       check_registers();
       flush_and_check();
       check_registers();
+      check_memory("end of run");
       reg_read(ADDR_STATUS, status);
       checks_register++;
       if (status != 32'h1)
         fail($sformatf("STATUS %08h at the end, expected 00000001", status));
     endtask
+
+    // L2 memory against the expected image, once every dirty line is back
+    function void check_memory(string when);
+      string message;
+      l2.checks++;
+      message = l2.compare_memory();
+      if (message != "")
+        fail($sformatf("%s: %s", when, message));
+    endfunction
 
     function void finish_run();
       if (run_finished)
@@ -1406,9 +1855,14 @@ package zrop_env;
                evictions_per_bank[2], evictions_per_bank[3]);
       $display("SUMMARY AXI: %0d writes, %0d reads, %0d SLVERR, %0d core resets, %0d AXI resets", axi_writes_done,
                axi_reads_done, axi_slverr_seen, core_resets, axi_resets);
-      $display("SUMMARY checks: notices %0d, results %0d, allocation cycles %0d, completions %0d, reset quiet %0d, readies %0d, AXI %0d, registers %0d, clock phase %0d, L2 %0d",
+      $display("SUMMARY handshakes: completion %0d (%0d with the acknowledge still high), L2 %0d (%0d), owed completions %0d dropped and %0d cancelled, %0d allocations checked after a handshake",
+               cmpl_handshakes, cmpl_stale_ack_handshakes, l2.handshakes, l2.stale_ack_handshakes, stale_taken,
+               stale_cancelled, checks_alloc_after_handshake);
+      $display("SUMMARY color: %0d falls of color_ready, at most %0d notices and %0d results after a fall",
+               color_falls, max_notices_after_fall, max_results_after_fall);
+      $display("SUMMARY checks: notices %0d, results %0d, allocation cycles %0d, completions %0d, reset quiet %0d, readies %0d, AXI %0d, registers %0d, clock phase %0d, L2 %0d, handshakes %0d, output changes %0d",
                checks_notice, checks_result, checks_alloc, checks_completion, checks_quiet, checks_ready, checks_axi,
-               checks_register, checks_phase, l2.checks);
+               checks_register, checks_phase, l2.checks, checks_handshake, checks_output_edges);
       $display("FIGURE retire_latency_max %0d", max_latency);
       $display("FIGURE max_in_flight %0d", max_in_flight);
       if (errors_found == 0) begin
@@ -1641,7 +2095,7 @@ package zrop_env;
       line = model.l2_line(addr);
       for (int s = 0; s < 16; s++)
         line[32*s +: 32] = 32'h3F800000;
-      model.preset_l2(addr, line);
+      l2.preset(addr, line);
       index = random.below(4);
       older = make_quad(lx, ly, index);
       older.depth = {4{32'h3F000000}};
@@ -2012,6 +2466,7 @@ package zrop_env;
     task test_errors();
       int lx;
       int ly;
+      int baseline;
       int group;
       int second_group;
       int base;
@@ -2082,20 +2537,32 @@ package zrop_env;
       // L2 beats and acknowledges that nothing waits for
       note("unexpected fill beat and acknowledge");
       wait_idle("L2 injection");
-      l2.inject_fill(model.generation, cycle);
+      l2.inject_fill(0, cycle);
       step(24);
       reg_read(ADDR_ERROR, ignore_value);
-      l2.inject_ack(model.generation, cycle);
+      l2.inject_ack(0, cycle);
       step(24);
       reg_read(ADDR_ERROR, ignore_value);
       reg_write(ADDR_ERROR, 32'h1 << ERR_FILL);
       reg_read(ADDR_ERROR, ignore_value);
-      l2.inject_fill(!model.generation, cycle);
-      l2.inject_ack(!model.generation, cycle);
-      step(24);
-      reg_read(ADDR_ERROR, ignore_value);
+
+      // the same during the L2 handshake, owed and dropped without an error
+      note("fill beat and acknowledge during the L2 handshake");
+      baseline = l2.handshakes;
+      request_core_assert = 1;
+      while (l2.handshakes == baseline)
+        step(1);
+      l2.inject_fill(1, cycle);
+      l2.inject_ack(1, cycle);
+      step(3);
+      request_core_release = 1;
+      wait_handshakes("L2 injection");
+      reg_expect(ADDR_ERROR, 32'h0);
       reg_write(ADDR_ERROR, 32'h1F);
       reg_read(ADDR_ERROR, ignore_value);
+      set_state(ctrl_value(1, 1, FUNC_LESS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
 
       // the block keeps working, with unallocated tags completed under traffic
       note("unallocated tags under traffic");
@@ -2367,6 +2834,23 @@ package zrop_env;
 
     int accesses_cut = 0;
 
+    // AXI read posted for the first cycle after a reset ends, taken within eight axi_clk cycles
+    task access_after_reset(int reset_end, string which);
+      int id;
+      access_t access;
+      if (cycle >= reset_end)
+        fail($sformatf("AXI read for the end of the %s reset posted late", which));
+      while (cycle < reset_end)
+        step(1);
+      id = axi_post(0, ADDR_CTRL, '0, '0);
+      accesses[id].address_delay = 0;
+      axi_wait(id, access);
+      checks_axi++;
+      if (access.accept_cycle + 1 - reset_end > 16)
+        fail($sformatf("AXI read posted when the %s reset ended (edge %0d) taken on edge %0d", which, reset_end,
+                       access.accept_cycle + 1));
+    endtask
+
     task test_resets();
       int lx;
       int ly;
@@ -2384,7 +2868,7 @@ package zrop_env;
       l2.fill_latency_max = 12;
       l2.req_ready_percent = 80;
 
-      // one-edge core resets in dense traffic
+      // short core resets in dense traffic, allocations waiting or first offered after the handshake
       for (int round = 0; round < 4; round++) begin
         random_state();
         warm_hazard_lines(lx, ly);
@@ -2392,21 +2876,22 @@ package zrop_env;
         distinct_banks = 1;
         complete_window = 1 + round;
         single_percent = 50 * (round % 2);
+        stale_cancel_percent = 20 * (round % 2);
+        alloc_after_handshake = round >= 2;
         quads_to_generate = 600;
         step(random.range(30, 100));
-        wait_stale_answered();
-        note($sformatf("one-edge core reset with tag %0d oldest, %0d tags in flight", model.committed % 256,
+        note($sformatf("short core reset with tag %0d oldest, %0d tags in flight", model.committed % 256,
                        model.in_flight()));
-        request_core_assert = 1;
-        step(1);
-        request_core_release = 1;
-        step(1);
+        baseline = checks_alloc_after_handshake;
+        core_reset_pulse(4 + round % 2);
+        wait_handshakes("short core reset");
+        step(2);
+        if (checks_alloc_after_handshake == baseline)
+          fail("no allocation waited for the end of the completion handshake");
+        alloc_after_handshake = 0;
+        stale_cancel_percent = 0;
         step(random.range(50, 200));
-        checks_alloc++;
-        if (first_alloc_after_release < 0 || first_alloc_after_release + 1 - core_release_cycle > 8)
-          fail($sformatf("allocation waiting through a one-edge core reset taken at %0d, release at %0d",
-                         first_alloc_after_release, core_release_cycle));
-        stop_and_check("after one-edge core reset");
+        stop_and_check("after short core reset");
       end
       default_knobs();
       l2.fill_latency_max = 12;
@@ -2417,31 +2902,35 @@ package zrop_env;
         random_state();
         reset_traffic(lx, ly, 5000);
         step(random.range(60, 300));
-        wait_stale_answered();
         note($sformatf("core reset alone in mid-traffic, %0d tags in flight", model.in_flight()));
         request_core_assert = 1;
         step(1);
-        id = axi_post(1, ADDR_CTRL, 32'h0, 4'hF);
-        accesses[id].address_delay = 0;
-        accesses[id].data_delay = 0;
+        while (!axi_ready_blocked(cycle))
+          step(1);
+        if (round < 2) begin
+          id = axi_post(1, ADDR_CTRL, 32'h0, 4'hF);
+          accesses[id].address_delay = 0;
+          accesses[id].data_delay = 0;
+        end
         step(random.range(2, 8));
         request_core_release = 1;
-        step(1);
-        axi_wait(id, access);
-        checks_axi++;
-        if (access.accept_cycle + 1 - core_release_cycle > 16)
-          fail($sformatf("AXI write waiting through a core reset taken %0d cycles after the release",
-                         access.accept_cycle + 1 - core_release_cycle));
-        step(10);
-        checks_alloc++;
-        if (first_alloc_after_release < 0 || first_alloc_after_release + 1 - core_release_cycle > 8)
-          fail($sformatf("allocation waiting through a core reset taken at %0d, release at %0d",
-                         first_alloc_after_release, core_release_cycle));
+        while (request_core_release)
+          step(1);
+        if (round < 2) begin
+          axi_wait(id, access);
+          checks_axi++;
+          if (access.accept_cycle + 1 - (core_first_high + 1) > 16)
+            fail($sformatf("AXI write waiting through a core reset taken on edge %0d, the reset ended on edge %0d",
+                           access.accept_cycle + 1, core_first_high + 1));
+        end else begin
+          access_after_reset(core_first_high + 1, "core");
+        end
+        wait_handshakes("core reset alone");
         step(random.range(50, 200));
         stop_and_check("after core reset");
       end
 
-      // core reset while a fill is outstanding
+      // core reset while a fill is outstanding, its beats owed through the L2 handshake
       note("core reset with a fill outstanding");
       random_state();
       l2.fill_latency_min = 40;
@@ -2457,42 +2946,20 @@ package zrop_env;
         if (waited >= 5000)
           fail("no fill outstanding to reset over");
         baseline = l2.stale_sent;
-        note($sformatf("reset with fill of line %06h outstanding, generation %0d", l2.last_fill_addr, model.generation));
-        core_reset_pulse(random.range(2, 6));
+        note($sformatf("reset with fill of line %06h outstanding", l2.last_fill_addr));
+        core_reset_pulse(random.range(4, 8));
         id = axi_post(0, ADDR_ERROR, '0, '0);
         axi_wait(id, access);
-        if (access.accept_cycle + 1 - core_release_cycle > 16)
+        if (access.accept_cycle + 1 - (core_first_high + 1) > 16)
           fail("AXI read after a core reset taken late");
-        step(300);
+        wait_handshakes("fill outstanding");
         if (l2.stale_sent == baseline)
-          fail("no beat of the old generation was sent after the reset");
+          fail("no owed beat was sent during the L2 handshake");
         stop_and_check("after reset with fills outstanding");
         random_state();
       end
       l2.fill_latency_min = 1;
       l2.fill_latency_max = 12;
-
-      // core reset in the middle of an eviction
-      note("core reset during an eviction");
-      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1), stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
-                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF));
-      l2.evict_ready_percent = 20;
-      baseline = l2.partial_evictions;
-      for (int round = 0; round < 2; round++) begin
-        reset_traffic(lx, ly, 4000);
-        waited = 0;
-        while (!(l2.evict_beats == 1 + round) && waited < 8000) begin
-          step(1);
-          waited++;
-        end
-        core_reset_pulse(random.range(2, 5));
-        stop_and_check("after reset during an eviction");
-        set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
-                  stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF), '0);
-      end
-      if (l2.partial_evictions == baseline)
-        fail("no core reset met a partial eviction");
-      l2.evict_ready_percent = 100;
 
       // completed tags behind a held one at the reset, allocated again at once
       note("core reset with completed tags waiting behind a held one");
@@ -2509,7 +2976,7 @@ package zrop_env;
           push_quad(quad_in_bank(i % 4, random.below(4)), 0);
         group_held[group] = 1;
         wait_all_but_held();
-        core_reset_pulse(random.range(0, 3));
+        core_reset_pulse(random.range(4, 6));
         group_held.delete(group);
         for (int held = 0; held < 2; held++)
           held_batch(12, (round + held) % 4);
@@ -2546,18 +3013,18 @@ package zrop_env;
           note("core reset with l2_req_valid waiting");
         else
           note("core reset with l2_evict_valid waiting");
-        core_reset_pulse(random.range(2, 5));
+        core_reset_pulse(random.range(4, 6));
         l2.req_ready_percent = 80;
         l2.evict_ready_percent = 100;
         stop_and_check("after reset with an L2 transfer waiting");
       end
 
-      // core reset while the slave offers its ready, so the access is taken after the release
+      // Core reset while the slave offers its ready. The access is taken on
+      // the edge before the reset acts and must still be answered.
       note("core reset while awready or arready is high");
       for (int round = 0; round < 4; round++) begin
         reset_traffic(lx, ly, 400);
         step(random.range(20, 80));
-        wait_stale_answered();
 
         // no new quads, so the state write meets no quad in flight
         quads_to_generate = 0;
@@ -2579,13 +3046,13 @@ package zrop_env;
           fail("the slave never offered its ready");
         step(random.range(1, 5));
         request_core_release = 1;
-        step(1);
+        while (request_core_release)
+          step(1);
         axi_wait(open_id, access);
         checks_axi++;
-        if (access.resp != RESP_OKAY || access.accept_cycle < core_release_cycle ||
-            access.accept_cycle + 1 - core_release_cycle > 16)
-          fail($sformatf("access offered at a core reset: response %0d, taken at %0d, release at %0d", access.resp,
-                         access.accept_cycle, core_release_cycle));
+        if (access.accept_cycle < 0 || access.accept_cycle >= core_first_low + 1)
+          fail($sformatf("access offered at a core reset taken at %0d, the reset's first edge %0d", access.accept_cycle,
+                         core_first_low));
         stop_and_check("after reset at an offered ready");
       end
 
@@ -2604,7 +3071,7 @@ package zrop_env;
           step(1);
           waited++;
         end
-        core_reset_pulse(random.range(2, 4));
+        core_reset_pulse(random.range(4, 6));
         axi_wait(open_id, access);
         if (access.resp == RESP_SLVERR)
           accesses_cut++;
@@ -2613,6 +3080,26 @@ package zrop_env;
       end
       if (accesses_cut == 0)
         fail("no AXI access was cut by a core reset");
+
+      // accesses posted just before a core reset, so that the slave offers or launches them as it arrives
+      note("AXI accesses posted just before a core reset");
+      for (int round = 0; round < 8; round++) begin
+        reset_traffic(lx, ly, 400);
+        step(random.range(20, 60));
+        quads_to_generate = 0;
+        alloc_queue.delete();
+        if (round % 2 == 0)
+          open_id = axi_post(1, ADDR_CTRL, {26'd0, model.ctrl}, 4'hF);
+        else
+          open_id = axi_post(0, ADDR_QUADS, '0, '0);
+        accesses[open_id].address_delay = 0;
+        accesses[open_id].data_delay = 0;
+        accesses[open_id].ready_delay = -1;
+        step(round);
+        core_reset_pulse(random.range(4, 6));
+        axi_wait(open_id, access);
+        stop_and_check("after an access posted before a core reset");
+      end
 
       // AXI reset alone while the pipeline goes on
       note("AXI reset alone in mid-traffic");
@@ -2631,7 +3118,7 @@ package zrop_env;
         accesses[open_id].check_resp = 0;
         step(random.below(8));
         notices_before = notices;
-        note($sformatf("AXI reset, generation %0d, fill outstanding %0d", model.generation, l2.op_state == OP_WAIT_FILL));
+        note($sformatf("AXI reset, fill outstanding %0d", l2.op_state == OP_WAIT_FILL));
         axi_reset_pulse(random.range(60, 100));
         if (notices == notices_before)
           fail($sformatf("no quad retired during the AXI reset, %0d tags in flight", model.in_flight()));
@@ -2642,13 +3129,13 @@ package zrop_env;
 
         // an access still queued in the master at the reset may go first
         first_accept = access.accept_cycle;
-        if (!open_access.aborted && open_access.accept_cycle >= axi_release_cycle &&
+        if (!open_access.aborted && open_access.accept_cycle >= axi_first_high &&
             open_access.accept_cycle < first_accept)
           first_accept = open_access.accept_cycle;
         checks_axi++;
-        if (first_accept + 1 - axi_release_cycle > 16)
-          fail($sformatf("AXI access after an AXI reset taken %0d cycles after the release",
-                         first_accept + 1 - axi_release_cycle));
+        if (first_accept + 1 - (axi_first_high + 2) > 16)
+          fail($sformatf("AXI access after an AXI reset taken on edge %0d, the reset ended on edge %0d",
+                         first_accept + 1, axi_first_high + 2));
         stop_and_check("after AXI reset");
       end
 
@@ -2670,23 +3157,279 @@ package zrop_env;
           request_axi_release = 1;
         else
           request_core_release = 1;
-        step(1);
+        while (request_core_release || request_axi_release)
+          step(1);
         id = axi_post(0, ADDR_STATUS, '0, '0);
         accesses[id].address_delay = 0;
         axi_wait(id, access);
         checks_axi++;
-        if (access.accept_cycle + 1 - (round == 0 ? axi_release_cycle : core_release_cycle) > 16)
+        if (access.accept_cycle + 1 - (round == 0 ? axi_first_high + 2 : core_first_high + 1) > 16)
           fail("AXI read after a reset of both domains taken late");
-        step(10);
-        checks_alloc++;
-        if (first_alloc_after_release < 0 || first_alloc_after_release + 1 - core_release_cycle > 8)
-          fail("allocation after a reset of both domains taken late");
+        wait_handshakes("both domains");
         stop_and_check("after reset of both domains");
       end
       random_state();
       reset_traffic(lx, ly, 600);
       wait_generated();
       drain();
+      test_handshakes();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // reset handshakes
+
+    // A tag still in the shader at a core reset: its old completion comes
+    // after the reset and before the acknowledge, and the tag is given out
+    // again to a quad on the same samples
+    task stale_completion_case(int lx, int ly);
+      int group;
+      int held_tag;
+      int count;
+      int pushed;
+      int stale_edge;
+      int end_edge;
+      bit owed;
+      quad_t old_quad;
+      quad_t quad;
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      warm_hazard_lines(lx, ly);
+      count = random.range(0, 12);
+      for (int i = 0; i < count; i++)
+        push_quad(quad_in_bank(i % 4, random.below(4)), 0);
+      group = next_group++;
+      old_quad = quad_in_bank(random.below(4), random.below(4));
+      old_quad.coverage = 4'hF;
+      old_quad.depth = {4{32'h3E800000}};
+      push_quad(old_quad, group);
+      for (int i = 0; i < 6; i++)
+        push_quad(quad_in_bank(i % 4, random.below(4)), 0);
+      group_held[group] = 1;
+      wait_all_but_held();
+      held_tag = find_group_tag(group);
+      stale_taken_cycle[held_tag] = -1;
+      step(random.range(2, 20));
+      note($sformatf("core reset with tag %0d still in the shader, %0d tags in flight", held_tag, model.in_flight()));
+
+      // Reset, then queue the new quads while the core is in reset. The
+      // reset clears the test state, so only the coverage tells the old
+      // payload from the new one in the pass mask.
+      stale_after_reset = 1;
+      request_core_assert = 1;
+      step(1);
+      while (core_reset_pending)
+        step(1);
+      group_held.delete(group);
+      owed = 0;
+      for (int i = 0; i < stale[held_tag % 2].size(); i++)
+        if (stale[held_tag % 2][i].tag == 8'(held_tag))
+          owed = 1;
+      if (!owed)
+        fail($sformatf("tag %0d is not owed by the shader after the reset", held_tag));
+      pushed = held_tag + random.range(2, 8);
+      for (int i = 0; i < pushed; i++) begin
+        quad = old_quad;
+        for (int s = 0; s < 4; s++)
+          quad.depth[32*s +: 32] = depth_value(random.next(), 0);
+        quad.stencil_ref = stencil_value(random.next());
+        quad.coverage = 4'(random.below(15));
+        push_quad(quad, 0);
+      end
+      step(random.range(3, 8));
+      request_core_release = 1;
+      while (request_core_release)
+        step(1);
+      wait_handshakes("owed completion");
+      stale_after_reset = 0;
+      stale_edge = stale_taken_cycle[held_tag] + 1;
+      end_edge = cmpl_handshake.end_edge;
+      checks_completion++;
+      if (stale_taken_cycle[held_tag] < 0)
+        fail($sformatf("the old completion of tag %0d was never taken", held_tag));
+      else if (stale_edge <= core_first_high + 1 || stale_edge >= end_edge)
+        fail($sformatf("old completion of tag %0d taken on edge %0d, not between the reset's end (%0d) and the handshake's end (%0d)",
+                       held_tag, stale_edge, core_first_high + 1, end_edge));
+
+      // every new quad retires with its own data, with no error
+      drain();
+      checks_alloc++;
+      if (first_alloc_after_reset < 0 || first_alloc_after_reset + 1 <= end_edge ||
+          first_alloc_after_reset + 1 > end_edge + 8)
+        fail($sformatf("first allocation after the reset on edge %0d, the completion handshake ended on edge %0d",
+                       first_alloc_after_reset + 1, end_edge));
+      checks_register++;
+      if (model.allocated != pushed || model.released != pushed)
+        fail($sformatf("%0d quads pushed after the reset, %0d allocated and %0d retired", pushed, model.allocated,
+                       model.released));
+      if (int'(model.allocated) <= held_tag)
+        fail($sformatf("tag %0d was not given out again", held_tag));
+      reg_expect(ADDR_ERROR, 32'h0);
+      reg_expect(ADDR_QUADS, 32'(pushed));
+      note($sformatf("old completion of tag %0d dropped on edge %0d, handshake ended on edge %0d, %0d quads after the reset",
+                     held_tag, stale_edge, end_edge, pushed));
+      stop_and_check("after an owed completion");
+    endtask
+
+    // Core reset after the L2 took some beats of an eviction, or all three
+    // with the acknowledge still owed
+    task partial_eviction_case(int beats);
+      int lx;
+      int ly;
+      int waited;
+      int partial_before;
+      int stale_before;
+      line_addr_t addr;
+      line_t line_before;
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF));
+      random_base(lx, ly);
+      reset_traffic(lx, ly, 4000);
+      l2.evict_ready_percent = 50;
+      if (beats < 3)
+        l2.evict_stop_beats = beats;
+      else
+        l2.hold_acks = 1;
+      waited = 0;
+      while (!(beats < 3 ? l2.evict_beats == beats : l2.op_state == OP_WAIT_ACK) && waited < 8000) begin
+        step(1);
+        waited++;
+      end
+      if (waited >= 8000)
+        fail($sformatf("no eviction reached %0d beats", beats));
+      addr = l2.evict_addr;
+      line_before = l2.line(addr);
+      partial_before = l2.partial_evictions;
+      stale_before = l2.stale_sent;
+      step(random.range(0, 4));
+      note($sformatf("core reset after %0d beats of the eviction of line %06h", beats, addr));
+      core_reset_pulse(random.range(4, 7));
+      l2.evict_stop_beats = 0;
+      l2.hold_acks = 0;
+      l2.evict_ready_percent = 100;
+      wait_handshakes("reset during an eviction");
+      l2.checks++;
+      if (beats < 3) begin
+        if (l2.partial_evictions != partial_before + 1)
+          fail($sformatf("the L2 dropped %0d partial evictions, expected 1", l2.partial_evictions - partial_before));
+        if (l2.line(addr) != line_before)
+          fail($sformatf("line %06h changed in the L2 by a partial eviction", addr));
+      end else if (l2.stale_sent == stale_before) begin
+        fail("the owed acknowledge was not sent during the L2 handshake");
+      end
+      stop_and_check("after reset during an eviction");
+      flush_and_check();
+      check_memory("after reset during an eviction");
+    endtask
+
+    // two core resets within the round trip of one fill
+    task fill_round_trip_case();
+      int lx;
+      int ly;
+      int waited;
+      int stale_before;
+      random_state();
+      random_base(lx, ly);
+      l2.fill_latency_min = 60;
+      l2.fill_latency_max = 80;
+      reset_traffic(lx, ly, 3000);
+      waited = 0;
+      while (!(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0 && l2.fills[0].due > cycle + 40) &&
+             waited < 5000) begin
+        step(1);
+        waited++;
+      end
+      if (waited >= 5000)
+        fail("no fill outstanding for two resets");
+      stale_before = l2.stale_sent;
+      note($sformatf("two core resets with the fill of line %06h outstanding", l2.last_fill_addr));
+      core_reset_pulse(random.range(4, 6));
+      step(random.range(1, 12));
+      checks_quiet++;
+      if (!l2.owes())
+        fail("the fill came back before the second reset");
+      core_reset_pulse(random.range(4, 6));
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 12;
+      wait_handshakes("two resets in one fill");
+      if (l2.stale_sent < stale_before + 3)
+        fail($sformatf("%0d owed beats sent, expected 3 at least", l2.stale_sent - stale_before));
+      reg_expect(ADDR_ERROR, 32'h0);
+      stop_and_check("after two resets in one fill");
+      flush_and_check();
+      check_memory("after two resets in one fill");
+    endtask
+
+    // A core reset soon after a handshake, with both acknowledges still high
+    // and traffic from between the two resets still owed
+    task quick_reset_case();
+      int lx;
+      int ly;
+      int waited;
+      int fills_before;
+      int cmpl_before;
+      int l2_before;
+      random_state();
+      random_base(lx, ly);
+      reset_traffic(lx, ly, 3000);
+      complete_window = 1;
+      l2.fill_latency_min = 20;
+      l2.fill_latency_max = 30;
+      cmpl_lower_delay_min = 150;
+      cmpl_lower_delay_max = 200;
+      l2.lower_delay_min = 150;
+      l2.lower_delay_max = 200;
+      step(random.range(50, 150));
+      core_reset_pulse(random.range(4, 6));
+      wait_handshakes("before a quick reset");
+      fills_before = l2.fill_requests;
+      for (waited = 0; l2.fill_requests == fills_before && waited < 60; waited++)
+        step(1);
+      step(random.range(0, 3));
+      checks_quiet++;
+      if (!cmpl_ack || !l2.reset_ack)
+        fail("an acknowledge was already low before the quick reset");
+      if (l2.fill_requests == fills_before)
+        note("no fill request between the two resets");
+      cmpl_before = cmpl_stale_ack_handshakes;
+      l2_before = l2.stale_ack_handshakes;
+      note($sformatf("quick core reset %0d cycles after the handshakes ended, %0d tags in flight",
+                     cycle - cmpl_handshake.end_edge, model.in_flight()));
+      core_reset_pulse(random.range(4, 6));
+      cmpl_lower_delay_min = 0;
+      cmpl_lower_delay_max = 4;
+      l2.lower_delay_min = 0;
+      l2.lower_delay_max = 4;
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 12;
+      wait_handshakes("quick reset");
+      if (cmpl_stale_ack_handshakes == cmpl_before || l2.stale_ack_handshakes == l2_before)
+        fail("a handshake did not begin with the acknowledge still high");
+      reg_expect(ADDR_ERROR, 32'h0);
+      stop_and_check("after a quick reset");
+      flush_and_check();
+      check_memory("after a quick reset");
+    endtask
+
+    task test_handshakes();
+      int lx;
+      int ly;
+      random_base(lx, ly);
+      note("owed completions of tags given out again");
+      for (int round = 0; round < 3; round++)
+        stale_completion_case(lx, ly);
+      note("core resets during an eviction");
+      for (int beats = 1; beats <= 3; beats++)
+        partial_eviction_case(beats);
+      partial_eviction_case(1 + random.below(2));
+      note("two core resets within one fill's round trip");
+      for (int round = 0; round < 2; round++)
+        fill_round_trip_case();
+      note("quick core resets with acknowledges still high");
+      for (int round = 0; round < 2; round++)
+        quick_reset_case();
+      default_knobs();
     endtask
 
     task background_reads(int limit);
@@ -2716,6 +3459,7 @@ package zrop_env;
     task test_backpressure();
       int lx;
       int ly;
+      test_color_stop();
       random_base(lx, ly);
       random_state();
       tile_lx[0] = lx;
@@ -2753,6 +3497,113 @@ package zrop_env;
       use_region(lx, ly, 32, 4, PATTERN_REGION);
       quads_to_generate = 1200;
       background_reads(60000);
+      drain();
+    endtask
+
+    // Drops of color_ready at two quads a cycle. Notices stop within 7
+    // cycles and results within 9, which every run checks.
+    task test_color_stop();
+      int lx;
+      int ly;
+      int falls_before;
+      int full_before;
+      random_base(lx, ly);
+      note("color_ready drops at two quads a cycle");
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_DECR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_GREATER_EQUAL, OP_ZERO, OP_KEEP, OP_REPLACE, 8'h0F, 8'hF0));
+      complete_mode = COMPLETE_BLOCK;
+      complete_window = 8;
+      special_percent = 2;
+      use_region(lx, ly, 32, 4, PATTERN_RASTER);
+      quads_to_generate = 512;
+      wait_generated();
+      drain();
+
+      // sustained traffic in the resident region, color_ready in long bursts
+      use_region(lx, ly, 32, 4, PATTERN_REGION);
+      distinct_banks = 1;
+      color_mode = COLOR_BURSTS;
+      color_high_min = 24;
+      color_high_max = 60;
+      color_low_min = 12;
+      color_low_max = 30;
+      falls_before = color_falls;
+      full_before = full_rate_falls;
+      max_notices_after_fall = 0;
+      max_results_after_fall = 0;
+      quads_to_generate = 3000;
+      wait_generated();
+      drain();
+      note($sformatf("%0d falls of color_ready, %0d of them at two quads a cycle", color_falls - falls_before,
+                     full_rate_falls - full_before));
+      $display("FIGURE color_stop_notices_max %0d", max_notices_after_fall);
+      $display("FIGURE color_stop_results_max %0d", max_results_after_fall);
+      checks_notice++;
+      if (full_rate_falls - full_before < 5)
+        fail($sformatf("only %0d falls of color_ready came at two quads a cycle", full_rate_falls - full_before));
+      if (max_notices_after_fall > 14 || max_results_after_fall > 18)
+        fail($sformatf("%0d notices and %0d results after color_ready fell, the limits are 14 and 18",
+                       max_notices_after_fall, max_results_after_fall));
+      default_knobs();
+    endtask
+
+    // Every line new, so the rate is set by the line traffic. Pairs sit in
+    // neighbouring lines, and the L2 answers at once. Three fill beats a line
+    // of 16 samples give 16/3 samples a cycle. Because every committed quad
+    // dirties its line, the run without write-backs fills one empty region of
+    // 32 by 4 lines, whose lines all have sets of their own.
+    task test_miss_stream();
+      int lx;
+      int ly;
+      int evictions;
+      int quads;
+      int first_notice;
+      int last_notice;
+      int start_cycle;
+      int start_evictions;
+      real rate;
+      if (!$value$plusargs("evictions=%d", evictions))
+        evictions = 1;
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      l2.fill_latency_min = 0;
+      l2.fill_latency_max = 0;
+      l2.ack_latency_min = 0;
+      l2.ack_latency_max = 0;
+      complete_window = 1;
+      stream_lx = lx;
+      stream_ly = ly;
+      stream_width = evictions != 0 ? 1024 : 32;
+      quads = evictions != 0 ? 1536 : 512;
+      first_notice = evictions != 0 ? 256 : 32;
+      last_notice = quads - first_notice;
+      pattern = PATTERN_STREAM;
+      pattern_position = 0;
+      quads_to_generate = quads;
+
+      // time the quads between the first and the last few
+      wait_committed(first_notice);
+      start_cycle = cycle;
+      start_evictions = l2.evicted_lines;
+      wait_committed(last_notice);
+      rate = 4.0 * real'(last_notice - first_notice) / real'(cycle - start_cycle);
+      note($sformatf("%0d quads retired and %0d lines written back in %0d cycles, every line new",
+                     last_notice - first_notice, l2.evicted_lines - start_evictions, cycle - start_cycle));
+      $display("FIGURE miss_samples_per_cycle %0.3f", rate);
+      if (evictions != 0 && l2.evicted_lines == start_evictions)
+        fail("no dirty line was written back while the rate was taken");
+      if (evictions == 0 && l2.evicted_lines != start_evictions)
+        fail("lines were written back in the run without write-backs");
+      if (rate < 16.0 / 3.0) begin
+        $display("check_miss_rate: FAIL, %0.3f samples a cycle with every line new, below 16/3", rate);
+        fail($sformatf("streaming misses give %0.3f samples a cycle, below 16/3", rate));
+      end else begin
+        $display("check_miss_rate: PASS, %0.3f samples a cycle with every line new", rate);
+      end
+      wait_generated();
       drain();
     endtask
 
@@ -2820,11 +3671,16 @@ package zrop_env;
             end
           end
           2: begin
-            core_reset_pulse(random.range(2, 6));
+            stale_cancel_percent = random.below(30);
+            cmpl_lower_delay_max = random.range(0, 12);
+            l2.lower_delay_max = random.range(0, 12);
+            core_reset_pulse(random.range(4, 10));
             quads_to_generate = 0;
             alloc_queue.delete();
+            wait_handshakes("random phase");
+            stale_cancel_percent = 0;
           end
-          3: axi_reset_pulse(random.range(2, 6));
+          3: axi_reset_pulse(random.range(4, 12));
           default: ;
         endcase
         wait_generated();
@@ -2835,46 +3691,6 @@ package zrop_env;
           reg_write(ADDR_ERROR, 32'h1F);
       end
     endtask
-
-    // bookkeeping once the reset pins have changed
-    function void resets_applied(bit core_assert, bit axi_assert, bit core_release, bit axi_release);
-      if (core_release) begin
-        rst_n = 1'b1;
-        core_release_cycle = cycle;
-        first_alloc_after_release = -1;
-      end
-      if (axi_release) begin
-        axi_rst_n = 1'b1;
-        axi_release_cycle = cycle;
-      end
-      if (core_assert)
-        rst_n = 1'b0;
-      if (axi_assert)
-        axi_rst_n = 1'b0;
-      if (core_assert || axi_assert || core_release || axi_release)
-        last_reset_event = cycle;
-      request_core_assert = 0;
-      request_core_release = 0;
-      request_axi_assert = 0;
-      request_axi_release = 0;
-      if (core_assert || axi_assert) begin
-        if (reset_seen && core_assert && axi_assert) begin
-          check_core_quiet("assertion of both resets");
-          check_axi_quiet("assertion of both resets");
-        end else if (reset_seen && core_assert) begin
-          check_core_quiet("assertion of the core reset");
-        end else if (reset_seen && axi_assert) begin
-          check_axi_quiet("assertion of the AXI reset");
-        end
-        if (core_assert) begin
-          core_assert_cycle = cycle;
-          on_core_reset(axi_assert || axi_rst_n !== 1'b1);
-        end
-        if (axi_assert)
-          on_axi_reset();
-        reset_seen = 1;
-      end
-    endfunction
 
     //--------------------------------------------------------------------------
     // run sequence
@@ -2887,10 +3703,6 @@ package zrop_env;
       write_current = -1;
       read_current = -1;
       slave_busy = 0;
-      core_release_cycle = 0;
-      axi_release_cycle = 0;
-      last_reset_event = 0;
-      first_alloc_after_release = -1;
       next_group = 1;
       default_knobs();
       color_state = 1;
@@ -2908,6 +3720,7 @@ package zrop_env;
       request_core_release = 1;
       request_axi_release = 1;
       step(12);
+      wait_handshakes("first reset");
       reg_read(ADDR_STATUS, status);
       if (status != 32'h1)
         fail($sformatf("STATUS %08h after reset, expected 00000001", status));
@@ -2922,8 +3735,11 @@ package zrop_env;
         "flush": test_flush();
         "axi": test_axi();
         "resets": test_resets();
+        "handshakes": test_handshakes();
         "backpressure": test_backpressure();
+        "color_stop": test_color_stop();
         "random": test_random();
+        "miss_stream": test_miss_stream();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       closing_checks();

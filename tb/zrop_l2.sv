@@ -9,10 +9,15 @@ package zrop_l2;
   localparam int OP_WAIT_ACK = 2;
   localparam int OP_WAIT_FILL = 3;
 
+  localparam int HANDSHAKE_IDLE = 0;
+  localparam int HANDSHAKE_OWING = 1;
+  localparam int HANDSHAKE_ACKED = 2;
+  localparam int HANDSHAKE_LOWERING = 3;
+
   typedef struct {
     bit injected;
+    bit stale;
     line_addr_t addr;
-    bit generation;
     line_t data;
     int beats;
     int due;
@@ -32,7 +37,16 @@ package zrop_l2;
     int ack_latency_max;
     bit hold_fills;
     bit hold_acks;
-    int partial_ack_percent;
+    int evict_stop_beats;
+
+    // reset handshake timing
+    int ack_delay_min;
+    int ack_delay_max;
+    int lower_delay_min;
+    int lower_delay_max;
+
+    // lines behind the port, written only by whole evictions
+    line_t memory[line_addr_t];
 
     // responses waiting to be sent
     response_t fills[$];
@@ -44,22 +58,27 @@ package zrop_l2;
     // eviction being received
     int evict_beats;
     line_addr_t evict_addr;
-    bit evict_generation;
     line_t evict_data;
 
-    // line operation of the current generation
+    // line operation since the last handshake
     int op_state;
     int fill_beats_left;
     bit [21:0] last_fill_addr;
+
+    // reset handshake
+    int handshake_state;
+    int handshake_timer;
+    bit handshake_open;
+    bit handshake_again;
+    logic last_reset_req;
 
     // values driven into the block
     bit req_ready;
     bit evict_ready;
     bit fill_valid;
     bit [255:0] fill_data;
-    bit fill_generation;
     bit ack_valid;
-    bit ack_generation;
+    bit reset_ack;
 
     // statistics
     int fill_requests;
@@ -68,6 +87,8 @@ package zrop_l2;
     int acks_sent;
     int stale_sent;
     int partial_evictions;
+    int handshakes;
+    int stale_ack_handshakes;
     int checks;
     string errors[$];
 
@@ -83,7 +104,12 @@ package zrop_l2;
       ack_latency_max = 4;
       hold_fills = 0;
       hold_acks = 0;
-      partial_ack_percent = 50;
+      evict_stop_beats = 0;
+      ack_delay_min = 1;
+      ack_delay_max = 6;
+      lower_delay_min = 0;
+      lower_delay_max = 4;
+      memory.delete();
       fills.delete();
       acks.delete();
       fill_beat = 0;
@@ -91,24 +117,29 @@ package zrop_l2;
       ack_presented = 0;
       evict_beats = 0;
       evict_addr = '0;
-      evict_generation = 0;
       evict_data = '0;
       op_state = OP_IDLE;
       fill_beats_left = 0;
       last_fill_addr = '0;
+      handshake_state = HANDSHAKE_IDLE;
+      handshake_timer = -1;
+      handshake_open = 0;
+      handshake_again = 0;
+      last_reset_req = 1'bx;
       req_ready = 0;
       evict_ready = 0;
       fill_valid = 0;
       fill_data = '0;
-      fill_generation = 0;
       ack_valid = 0;
-      ack_generation = 0;
+      reset_ack = 0;
       fill_requests = 0;
       evicted_lines = 0;
       fill_beats_sent = 0;
       acks_sent = 0;
       stale_sent = 0;
       partial_evictions = 0;
+      handshakes = 0;
+      stale_ack_handshakes = 0;
       checks = 0;
     endfunction
 
@@ -116,29 +147,82 @@ package zrop_l2;
       errors.push_back(message);
     endfunction
 
-    function bit busy();
-      return op_state != OP_IDLE || evict_beats != 0 || fills.size() != 0 || acks.size() != 0;
+    function line_t line(line_addr_t addr);
+      if (memory.exists(addr))
+        return memory[addr];
+      return initial_line(model.seed, addr);
     endfunction
 
-    // take the transfers of the coming edge, block outputs first
-    function void sample(int cycle, bit req_valid, bit [21:0] req_addr, bit req_generation, bit fill_ready,
-                         bit evict_valid, bit [21:0] evict_addr_in, bit [255:0] evict_data_in,
-                         bit evict_generation_in, bit ack_ready);
+    function void preset(line_addr_t addr, line_t data);
+      memory[addr] = data;
+      model.preset_l2(addr, data);
+    endfunction
+
+    // responses owed from before the last core reset
+    function bit owes();
+      foreach (fills[i])
+        if (fills[i].stale)
+          return 1;
+      foreach (acks[i])
+        if (acks[i].stale)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit busy();
+      if (op_state != OP_IDLE || evict_beats != 0)
+        return 1;
+      foreach (fills[i])
+        if (!fills[i].stale)
+          return 1;
+      foreach (acks[i])
+        if (!acks[i].stale)
+          return 1;
+      return 0;
+    endfunction
+
+    // lines whose memory differs from the expected image
+    function string compare_memory();
+      string message;
+      int count;
+      message = "";
+      count = 0;
+      foreach (memory[addr]) begin
+        if (memory[addr] != model.l2_line(addr)) begin
+          count++;
+          if (count <= 4)
+            message = {message, $sformatf(" %06h", addr)};
+        end
+      end
+      foreach (model.l2_lines[addr]) begin
+        if (!memory.exists(addr) && model.l2_lines[addr] != initial_line(model.seed, addr)) begin
+          count++;
+          if (count <= 4)
+            message = {message, $sformatf(" %06h (never written)", addr)};
+        end
+      end
+      if (count != 0)
+        return $sformatf("L2 memory differs from the expected image in %0d lines:%s", count, message);
+      return "";
+    endfunction
+
+    // take the transfers of the coming edge, block outputs first, then the handshake request
+    function void sample(int cycle, bit req_valid, bit [21:0] req_addr, bit fill_ready, bit evict_valid,
+                         bit [21:0] evict_addr_in, bit [255:0] evict_data_in, bit ack_ready, logic reset_req);
       response_t response;
       string message;
 
       // eviction beat
       if (evict_valid && evict_ready) begin
         checks++;
-        if (evict_generation_in != model.generation)
-          fail($sformatf("eviction beat with generation %0d, expected %0d", evict_generation_in, model.generation));
+        if (reset_req === 1'b1)
+          fail($sformatf("eviction beat of line %06h during the L2 reset handshake", evict_addr_in));
         if (evict_beats == 0) begin
           if (op_state != OP_IDLE)
             fail($sformatf("eviction of line %06h while a line operation is open (state %0d)", evict_addr_in,
                            op_state));
           op_state = OP_EVICT;
           evict_addr = evict_addr_in;
-          evict_generation = evict_generation_in;
         end else if (evict_addr_in != evict_addr) begin
           fail($sformatf("eviction beat %0d with line %06h, first beat had %06h", evict_beats, evict_addr_in,
                          evict_addr));
@@ -150,11 +234,14 @@ package zrop_l2;
           fail($sformatf("eviction of line %06h: beat 2 bits 255:128 are not zero", evict_addr));
         evict_data[256*evict_beats +: 256] = evict_data_in;
         evict_beats++;
+
+        // commit three beats of one line
         if (evict_beats == 3) begin
-          model.evict_done(evict_addr, evict_data);
+          memory[evict_addr] = evict_data;
+          model.evict_done(evict_addr);
           response.injected = 0;
+          response.stale = 0;
           response.addr = evict_addr;
-          response.generation = evict_generation;
           response.data = '0;
           response.beats = 1;
           response.due = cycle + random.range(ack_latency_min, ack_latency_max);
@@ -168,8 +255,8 @@ package zrop_l2;
       // fill request
       if (req_valid && req_ready) begin
         checks++;
-        if (req_generation != model.generation)
-          fail($sformatf("fill request with generation %0d, expected %0d", req_generation, model.generation));
+        if (reset_req === 1'b1)
+          fail($sformatf("fill request for line %06h during the L2 reset handshake", req_addr));
         if (op_state != OP_IDLE)
           fail($sformatf("fill request for line %06h while a line operation is open (state %0d)", req_addr,
                          op_state));
@@ -177,9 +264,9 @@ package zrop_l2;
         if (message != "")
           fail(message);
         response.injected = 0;
+        response.stale = 0;
         response.addr = req_addr;
-        response.generation = req_generation;
-        response.data = model.l2_line(req_addr);
+        response.data = line(req_addr);
         response.beats = 3;
         response.due = cycle + random.range(fill_latency_min, fill_latency_max);
         fills.push_back(response);
@@ -194,8 +281,11 @@ package zrop_l2;
         response = fills[0];
         fill_presented = 0;
         fill_beats_sent++;
-        if (response.generation != model.generation) begin
+        if (response.stale) begin
           stale_sent++;
+          if (!handshake_open)
+            fail($sformatf("fill beat for line %06h, requested before a core reset, taken after the L2 handshake ended",
+                           response.addr));
         end else if (response.injected) begin
           model.error[ERR_FILL] = 1'b1;
         end else begin
@@ -217,8 +307,11 @@ package zrop_l2;
         response = acks.pop_front();
         ack_presented = 0;
         acks_sent++;
-        if (response.generation != model.generation) begin
+        if (response.stale) begin
           stale_sent++;
+          if (!handshake_open)
+            fail($sformatf("acknowledge for line %06h, evicted before a core reset, taken after the L2 handshake ended",
+                           response.addr));
         end else if (response.injected) begin
           model.error[ERR_ACK] = 1'b1;
         end else begin
@@ -227,42 +320,96 @@ package zrop_l2;
           op_state = OP_IDLE;
         end
       end
+
+      // A rising request means a core reset: owe the old responses, drop a
+      // partial eviction and start the handshake. An acknowledge still high
+      // from the previous handshake is lowered first.
+      if (reset_req === 1'b1 && last_reset_req !== 1'b1) begin
+        handshakes++;
+        handshake_open = 1;
+        foreach (fills[i])
+          fills[i].stale = 1;
+        foreach (acks[i])
+          acks[i].stale = 1;
+        if (evict_beats != 0)
+          partial_evictions++;
+        evict_beats = 0;
+        op_state = OP_IDLE;
+        fill_beats_left = 0;
+        if (reset_ack) begin
+          stale_ack_handshakes++;
+          handshake_again = 1;
+        end else begin
+          handshake_state = HANDSHAKE_OWING;
+          handshake_timer = -1;
+        end
+      end
+      if (reset_req === 1'b0) begin
+        handshake_open = 0;
+        if (handshake_state == HANDSHAKE_ACKED) begin
+          handshake_state = HANDSHAKE_LOWERING;
+          handshake_timer = random.range(lower_delay_min, lower_delay_max);
+        end
+      end
+      last_reset_req = reset_req;
     endfunction
 
     // values for the next cycle
     function void drive(int cycle);
       response_t response;
       req_ready = random.chance(req_ready_percent);
-      evict_ready = random.chance(evict_ready_percent);
+      evict_ready = random.chance(evict_ready_percent) && !(evict_stop_beats != 0 && evict_beats >= evict_stop_beats);
 
-      if (!fill_presented && fills.size() != 0 && !hold_fills && cycle >= fills[0].due &&
+      if (!fill_presented && fills.size() != 0 && !(hold_fills && !fills[0].stale) && cycle >= fills[0].due &&
           !random.chance(beat_gap_percent))
         fill_presented = 1;
       fill_valid = fill_presented;
       if (fill_presented) begin
         response = fills[0];
         fill_data = response.data[256*fill_beat +: 256];
-        fill_generation = response.generation;
       end else begin
         fill_data = random.bits256();
-        fill_generation = 1'(random.next() >> 63);
       end
 
-      if (!ack_presented && acks.size() != 0 && !hold_acks && cycle >= acks[0].due)
+      if (!ack_presented && acks.size() != 0 && !(hold_acks && !acks[0].stale) && cycle >= acks[0].due)
         ack_presented = 1;
       ack_valid = ack_presented;
-      if (ack_presented)
-        ack_generation = acks[0].generation;
-      else
-        ack_generation = 1'(random.next() >> 63);
+
+      // raise the acknowledge once nothing old is owed, lower it after the request falls
+      case (handshake_state)
+        HANDSHAKE_OWING: begin
+          if (!owes()) begin
+            if (handshake_timer < 0)
+              handshake_timer = random.range(ack_delay_min, ack_delay_max);
+            if (handshake_timer == 0) begin
+              reset_ack = 1;
+              handshake_state = HANDSHAKE_ACKED;
+              handshake_timer = -1;
+            end else begin
+              handshake_timer--;
+            end
+          end
+        end
+        HANDSHAKE_LOWERING: begin
+          if (handshake_timer <= 0) begin
+            reset_ack = 0;
+            handshake_state = handshake_again ? HANDSHAKE_OWING : HANDSHAKE_IDLE;
+            handshake_again = 0;
+            handshake_timer = -1;
+          end else begin
+            handshake_timer--;
+          end
+        end
+        default: ;
+      endcase
     endfunction
 
-    // unrequested beat or acknowledge
-    function void inject_fill(bit generation, int cycle);
+    // beat or acknowledge that nothing asked for, owed as old traffic when stale
+    function void inject_fill(bit stale, int cycle);
       response_t response;
       response.injected = 1;
+      response.stale = stale;
       response.addr = '0;
-      response.generation = generation;
       response.data = '0;
       response.data[255:0] = random.bits256();
       response.beats = 1;
@@ -270,59 +417,15 @@ package zrop_l2;
       fills.push_back(response);
     endfunction
 
-    function void inject_ack(bit generation, int cycle);
+    function void inject_ack(bit stale, int cycle);
       response_t response;
       response.injected = 1;
+      response.stale = stale;
       response.addr = '0;
-      response.generation = generation;
       response.data = '0;
       response.beats = 1;
       response.due = cycle;
       acks.push_back(response);
-    endfunction
-
-    // drop a partial eviction and keep older responses queued
-    function void core_reset(int cycle);
-      response_t response;
-      if (evict_beats != 0) begin
-        partial_evictions++;
-        if (random.chance(partial_ack_percent)) begin
-          response.injected = 0;
-          response.addr = evict_addr;
-          response.generation = evict_generation;
-          response.data = '0;
-          response.beats = 1;
-          response.due = cycle + random.range(ack_latency_min, ack_latency_max);
-          acks.push_back(response);
-        end
-      end
-      evict_beats = 0;
-      op_state = OP_IDLE;
-      fill_beats_left = 0;
-    endfunction
-
-    // restart the L2 side with a reset of both domains
-    function void full_reset();
-      fills.delete();
-      acks.delete();
-      fill_beat = 0;
-      fill_presented = 0;
-      ack_presented = 0;
-      evict_beats = 0;
-      op_state = OP_IDLE;
-      fill_beats_left = 0;
-    endfunction
-
-    function int stale_pending();
-      int count;
-      count = 0;
-      foreach (fills[i])
-        if (fills[i].generation != model.generation)
-          count++;
-      foreach (acks[i])
-        if (acks[i].generation != model.generation)
-          count++;
-      return count;
     endfunction
   endclass
 

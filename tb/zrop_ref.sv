@@ -315,7 +315,6 @@ package zrop_ref;
     bit [31:0] samples;
     bit [31:0] misses;
     bit [31:0] evictions;
-    bit generation;
 
     // tags since the last core reset
     int unsigned allocated;
@@ -335,13 +334,12 @@ package zrop_ref;
 
     function new(bit [63:0] run_seed);
       seed = run_seed;
-      generation = 1'b0;
       l2_lines.delete();
-      core_reset(1'b1);
+      core_reset();
     endfunction
 
-    // reset of the core domain, alone or with the AXI domain
-    function void core_reset(bit with_axi);
+    // reset of the core domain
+    function void core_reset();
       ctrl = '0;
       front = '0;
       back = '0;
@@ -365,7 +363,6 @@ package zrop_ref;
           resident_line[b][s] = '0;
         end
       end
-      generation = with_axi ? 1'b0 : ~generation;
     endfunction
 
     // line contents
@@ -501,10 +498,12 @@ package zrop_ref;
       return message;
     endfunction
 
-    function void evict_done(line_addr_t addr, line_t data);
+    // The expected L2 image takes the model's own view of the line, so that
+    // the L2 agent's memory, built from the beats it received, can be compared
+    function void evict_done(line_addr_t addr);
       line_t current;
       current = view(addr);
-      l2_lines[addr] = data;
+      l2_lines[addr] = current;
       set_view(addr, current);
       evictions++;
     endfunction

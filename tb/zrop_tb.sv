@@ -29,6 +29,8 @@ module zrop_tb;
   logic [1:0] cmpl_back_facing;
   logic [23:0] cmpl_qx;
   logic [23:0] cmpl_qy;
+  logic cmpl_reset_req;
+  logic cmpl_reset_ack;
   logic color_ready;
   logic [1:0] color_retire_valid;
   logic [15:0] color_retire_tag;
@@ -40,19 +42,17 @@ module zrop_tb;
   logic l2_req_valid;
   logic l2_req_ready;
   logic [21:0] l2_req_addr;
-  logic l2_req_gen;
   logic l2_fill_valid;
   logic l2_fill_ready;
   logic [255:0] l2_fill_data;
-  logic l2_fill_gen;
   logic l2_evict_valid;
   logic l2_evict_ready;
   logic [21:0] l2_evict_addr;
   logic [255:0] l2_evict_data;
-  logic l2_evict_gen;
   logic l2_ack_valid;
   logic l2_ack_ready;
-  logic l2_ack_gen;
+  logic l2_reset_req;
+  logic l2_reset_ack;
   logic axi_awvalid;
   logic axi_awready;
   logic [7:0] axi_awaddr;
@@ -93,6 +93,8 @@ module zrop_tb;
     .cmpl_back_facing(cmpl_back_facing),
     .cmpl_qx(cmpl_qx),
     .cmpl_qy(cmpl_qy),
+    .cmpl_reset_req(cmpl_reset_req),
+    .cmpl_reset_ack(cmpl_reset_ack),
     .color_ready(color_ready),
     .color_retire_valid(color_retire_valid),
     .color_retire_tag(color_retire_tag),
@@ -104,19 +106,17 @@ module zrop_tb;
     .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
     .l2_req_addr(l2_req_addr),
-    .l2_req_gen(l2_req_gen),
     .l2_fill_valid(l2_fill_valid),
     .l2_fill_ready(l2_fill_ready),
     .l2_fill_data(l2_fill_data),
-    .l2_fill_gen(l2_fill_gen),
     .l2_evict_valid(l2_evict_valid),
     .l2_evict_ready(l2_evict_ready),
     .l2_evict_addr(l2_evict_addr),
     .l2_evict_data(l2_evict_data),
-    .l2_evict_gen(l2_evict_gen),
     .l2_ack_valid(l2_ack_valid),
     .l2_ack_ready(l2_ack_ready),
-    .l2_ack_gen(l2_ack_gen),
+    .l2_reset_req(l2_reset_req),
+    .l2_reset_ack(l2_reset_ack),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -153,14 +153,14 @@ module zrop_tb;
     cmpl_back_facing = env.cmpl_back_facing;
     cmpl_qx = env.cmpl_qx;
     cmpl_qy = env.cmpl_qy;
+    cmpl_reset_ack = env.cmpl_reset_ack;
     color_ready = env.color_ready;
     l2_req_ready = env.l2_req_ready;
     l2_fill_valid = env.l2_fill_valid;
     l2_fill_data = env.l2_fill_data;
-    l2_fill_gen = env.l2_fill_gen;
     l2_evict_ready = env.l2_evict_ready;
     l2_ack_valid = env.l2_ack_valid;
-    l2_ack_gen = env.l2_ack_gen;
+    l2_reset_ack = env.l2_reset_ack;
     axi_awvalid = env.axi_awvalid;
     axi_awaddr = env.axi_awaddr;
     axi_wvalid = env.axi_wvalid;
@@ -178,6 +178,7 @@ module zrop_tb;
     env.alloc_tag_valid = alloc_tag_valid;
     env.alloc_tag = alloc_tag;
     env.cmpl_ready = cmpl_ready;
+    env.cmpl_reset_req = cmpl_reset_req;
     env.color_retire_valid = color_retire_valid;
     env.color_retire_tag = color_retire_tag;
     env.color_valid = color_valid;
@@ -187,13 +188,12 @@ module zrop_tb;
     env.color_stencil = color_stencil;
     env.l2_req_valid = l2_req_valid;
     env.l2_req_addr = l2_req_addr;
-    env.l2_req_gen = l2_req_gen;
     env.l2_fill_ready = l2_fill_ready;
     env.l2_evict_valid = l2_evict_valid;
     env.l2_evict_addr = l2_evict_addr;
     env.l2_evict_data = l2_evict_data;
-    env.l2_evict_gen = l2_evict_gen;
     env.l2_ack_ready = l2_ack_ready;
+    env.l2_reset_req = l2_reset_req;
     env.axi_awready = axi_awready;
     env.axi_wready = axi_wready;
     env.axi_bvalid = axi_bvalid;
@@ -204,36 +204,56 @@ module zrop_tb;
     env.axi_rresp = axi_rresp;
   endfunction
 
-  // reset pins change between the drive point and the falling edge
-  task automatic apply_resets();
-    int offset_ps;
-    bit core_assert;
-    bit axi_assert;
-    bit core_release;
-    bit axi_release;
-    offset_ps = 1 + env.random.below(env.period_ps / 8);
-    #(offset_ps / 1000.0);
-    core_assert = env.request_core_assert;
-    axi_assert = env.request_axi_assert;
-    core_release = env.request_core_release;
-    axi_release = env.request_axi_release;
-    if (core_release)
-      rst_n = 1'b1;
-    if (axi_release)
-      axi_rst_n = 1'b1;
-    if (core_assert)
-      rst_n = 1'b0;
-    if (axi_assert)
-      axi_rst_n = 1'b0;
-    #0.001;
-    copy_outputs();
-    env.resets_applied(core_assert, axi_assert, core_release, axi_release);
-    copy_inputs();
-    #((env.period_ps / 4 - offset_ps - 1) / 1000.0);
-  endtask
+  // reset pins, each changed at its own random point of a cycle
+  event core_pin_event;
+  event axi_pin_event;
+  int core_pin_delay = 0;
+  int axi_pin_delay = 0;
+  logic core_pin_value = 1'b1;
+  logic axi_pin_value = 1'b1;
+
+  initial begin : core_pin_process
+    forever begin
+      @(core_pin_event);
+      #(core_pin_delay / 1000.0);
+      rst_n = core_pin_value;
+    end
+  end
+
+  initial begin : axi_pin_process
+    forever begin
+      @(axi_pin_event);
+      #(axi_pin_delay / 1000.0);
+      axi_rst_n = axi_pin_value;
+    end
+  end
+
+  // Every output comes from a register, so it may change only in the time
+  // step of a rising edge of clk. The monitor sees every change.
+  wire [747:0] block_outputs = {scan_out, alloc_ready, alloc_tag_valid, alloc_tag, cmpl_ready, cmpl_reset_req,
+                                 color_retire_valid, color_retire_tag, color_valid, color_tag, color_mask,
+                                 color_depth, color_stencil, l2_req_valid, l2_req_addr, l2_fill_ready,
+                                 l2_evict_valid, l2_evict_addr, l2_evict_data, l2_ack_ready, l2_reset_req,
+                                 axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata,
+                                 axi_rresp};
+  realtime rise_time = 0.0;
+  bit edge_check_on = 1'b0;
+  int edge_reports = 0;
+
+  always @(block_outputs) begin
+    if (edge_check_on) begin
+      env.checks_output_edges++;
+      if ($realtime - rise_time > 0.0005 && edge_reports < 5) begin
+        edge_reports++;
+        env.fail($sformatf("an output changed %0.3f ns after the rising edge of clk", $realtime - rise_time));
+      end
+    end
+  end
 
   // clock, drive a quarter period after the rising edge, sample an eighth before the next
   initial begin : cycle_process
+    int core_offset;
+    int axi_offset;
     clk = 1'b0;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -241,12 +261,25 @@ module zrop_tb;
     copy_inputs();
     #((env.period_ps / 2) / 1000.0);
     forever begin
+      rise_time = $realtime;
       clk = 1'b1;
       env.cycle++;
+      edge_check_on = 1'b1;
+      env.reset_edge(core_offset, axi_offset);
+      if (core_offset >= 0) begin
+        core_pin_delay = core_offset;
+        core_pin_value = env.rst_n;
+        ->core_pin_event;
+      end
+      if (axi_offset >= 0) begin
+        axi_pin_delay = axi_offset;
+        axi_pin_value = env.axi_rst_n;
+        ->axi_pin_event;
+      end
       #((env.period_ps / 4) / 1000.0);
       env.drive_inputs();
       copy_inputs();
-      apply_resets();
+      #((env.period_ps / 2 - env.period_ps / 4) / 1000.0);
       clk = 1'b0;
       #((env.period_ps - env.period_ps / 2 - env.period_ps / 8) / 1000.0);
       copy_outputs();

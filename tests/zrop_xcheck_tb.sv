@@ -32,6 +32,8 @@ module zrop_xcheck_tb;
   logic [1:0] cmpl_back_facing;
   logic [23:0] cmpl_qx;
   logic [23:0] cmpl_qy;
+  logic cmpl_reset_req;
+  logic cmpl_reset_ack;
   logic color_ready;
   logic [1:0] color_retire_valid;
   logic [15:0] color_retire_tag;
@@ -43,19 +45,17 @@ module zrop_xcheck_tb;
   logic l2_req_valid;
   logic l2_req_ready;
   logic [21:0] l2_req_addr;
-  logic l2_req_gen;
   logic l2_fill_valid;
   logic l2_fill_ready;
   logic [255:0] l2_fill_data;
-  logic l2_fill_gen;
   logic l2_evict_valid;
   logic l2_evict_ready;
   logic [21:0] l2_evict_addr;
   logic [255:0] l2_evict_data;
-  logic l2_evict_gen;
   logic l2_ack_valid;
   logic l2_ack_ready;
-  logic l2_ack_gen;
+  logic l2_reset_req;
+  logic l2_reset_ack;
   logic axi_awvalid;
   logic axi_awready;
   logic [7:0] axi_awaddr;
@@ -88,7 +88,6 @@ module zrop_xcheck_tb;
   bit axi_edge;
   bit phase_sampled;
   bit fill_pending;
-  bit fill_generation;
   int fill_wait;
   string stage;
 
@@ -154,21 +153,24 @@ module zrop_xcheck_tb;
     #(PERIOD / 4);
   endtask
 
-  // Answer each fill request with three beats of its generation
+  // Answer both reset handshakes one edge after the request, as neighbours that owe nothing
+  always @(posedge clk) begin
+    cmpl_reset_ack <= cmpl_reset_req === 1'b1;
+    l2_reset_ack <= l2_reset_req === 1'b1;
+  end
+
+  // Answer each fill request with three beats
   initial begin : l2_process
     l2_req_ready = 1'b1;
     l2_evict_ready = 1'b1;
     l2_fill_valid = 1'b0;
     l2_fill_data = '0;
-    l2_fill_gen = 1'b0;
     l2_ack_valid = 1'b0;
-    l2_ack_gen = 1'b0;
     forever begin
       @(posedge clk);
       if (l2_req_valid === 1'b1 && l2_req_ready) begin
         fill_requests++;
         fill_pending = 1'b1;
-        fill_generation = l2_req_gen;
         fill_wait = 3;
       end
       if (l2_fill_valid && l2_fill_ready === 1'b1)
@@ -179,7 +181,6 @@ module zrop_xcheck_tb;
       l2_ack_valid = 1'b0;
       if (evict_beats == 3) begin
         l2_ack_valid = 1'b1;
-        l2_ack_gen = l2_evict_gen;
         evict_beats = 0;
       end
       l2_fill_valid = 1'b0;
@@ -188,7 +189,6 @@ module zrop_xcheck_tb;
           fill_wait--;
         end else begin
           l2_fill_valid = 1'b1;
-          l2_fill_gen = fill_generation;
           l2_fill_data = {8{32'h3F000000}};
           if (fill_beats % 3 == 2)
             fill_pending = 1'b0;
@@ -240,14 +240,16 @@ module zrop_xcheck_tb;
     {test_mode, scan_en, scan_in} = '0;
     {alloc_valid, cmpl_valid, cmpl_tag, cmpl_depth, cmpl_stencil_ref, cmpl_coverage, cmpl_back_facing} = '0;
     {cmpl_qx, cmpl_qy} = '0;
+    {cmpl_reset_ack, l2_reset_ack} = '0;
     color_ready = 1'b1;
     {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_arvalid, axi_araddr} = '0;
     axi_bready = 1'b1;
     axi_rready = 1'b1;
     $display("xcheck: both resets asserted");
 
-    // Check from the first edge in reset on
-    @(posedge clk);
+    // Check from the second edge in reset on, once the synchronized resets have acted
+    repeat (2)
+      @(posedge clk);
     stage = "in reset";
     repeat (7)
       next_cycle();
