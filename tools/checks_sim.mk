@@ -20,3 +20,20 @@ check-bad-xprop:
 	printf '%s\n' $(patsubst rtl/$(TOP)_l2if.sv,$(XPROP_DIR)/case/$(TOP)_l2if.sv,$(XPROP_RTL)) \
 	  $(SIM_MODELS) $(XPROP_BENCH) > $(XPROP_DIR)/case/files.f
 	$(CHECK_RUN) --expect-fail $(CHECK_BAD_RESULTS) xprop $(XPROP_SIM) $(XPROP_DIR)/case/files.f
+
+# Streaming misses in Poppy, every line new, against the L2 port's 16/3 samples a cycle
+MISS_RATE_DIR = $(CHECK_DIR)/miss_rate
+MISS_RATE_SIM := poppy sim --top zrop_tb --seed 1 --threads 1 --timescale 1ns/1ps -f
+MISS_RATE_ARGS := +test=miss_stream +seed=1 +period_ns=0.909
+
+.PHONY: check-miss-rate
+
+# Run the stream with dirty lines written back, then into an empty region without write-backs
+check-miss-rate:
+	mkdir -p $(MISS_RATE_DIR)
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(MISS_RATE_DIR)/files.f
+	status=0; \
+	$(CHECK_RUN) $(CHECK_RESULTS) miss_rate $(MISS_RATE_SIM) $(MISS_RATE_DIR)/files.f $(MISS_RATE_ARGS) || status=1; \
+	$(CHECK_RUN) $(CHECK_RESULTS) miss_rate_clean $(MISS_RATE_SIM) $(MISS_RATE_DIR)/files.f $(MISS_RATE_ARGS) \
+	  +evictions=0 || status=1; \
+	exit $$status
