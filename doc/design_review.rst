@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or
-run that covers it. Bench runs are named by their plusargs
+run that covers it. DR-13 to DR-17 come from a second review of the plan
+after the RTL freeze, made in the same way. Bench runs are named by their plusargs
 (``test=NAME``); the bench is ``tb/zrop_tb.sv``.
 
 .. list-table::
@@ -78,15 +79,18 @@ run that covers it. Bench runs are named by their plusargs
        transfer completes that the reset discards.
      - serious
      - Every valid and ready output is ANDed after its port register with
-       its domain's asynchronously asserted reset.
-     - Every run checks that every valid and ready output is low 1 ps after a reset asserts and while it lasts; ``test=resets`` and ``test=random`` assert resets in mid-traffic.
+       its domain's synchronized reset, so it is low from the edge after
+       the reset is sampled (the reset's assertion is synchronized since
+       DR-14).
+     - Every run checks that every valid and ready output is low from edge ``n+1`` of a reset until it ends; ``test=resets`` and ``test=random`` assert resets in mid-traffic.
    * - DR-9
      - A fill requested before a core reset returns while a bank waits for
        its first fill after the reset, and is taken as new.
      - serious
-     - Each fill request and eviction carries a reset generation bit that
-       the L2 returns, and data of the other generation is dropped.
-     - ``test=resets``, a core reset with a fill outstanding, twice, with old-generation beats dropped and later data correct.
+     - First a reset generation bit on fill requests and beats. Replaced
+       by the L2 reset handshake of DR-15, since one bit cannot tell two
+       resets apart.
+     - ``test=resets``, core resets with fills outstanding, twice within one round trip, with the old beats dropped and later data correct.
    * - DR-10
      - At 194 by 53.8 um the band between the macro rows runs at 60% and
        its long buses need 94% of the usable horizontal tracks on M4 and
@@ -131,22 +135,73 @@ run that covers it. Bench runs are named by their plusargs
      - Protocol model: two core resets bring the generation bit back to its
        old value, and an old beat is taken as the new line's data.
      - serious
-     - None in the block, since one bit serves. The interface specification
-       requires the L2 to drain one generation before the next core reset.
-     - ``line_protocol.m`` under that rule; the bench lets responses drain
-       between core resets.
+     - First a rule that the L2 drains one generation before the next core
+       reset, which the L2 cannot know. Replaced by the L2 reset handshake
+       of DR-15.
+     - ``line_protocol.m`` with the handshake, which fails on an L2 that
+       answers before it has delivered what it owes; ``test=resets``.
    * - MC-4
      - Protocol model: an AXI reset alone clearing the generation bit makes
        an old beat current, or strands a fill of generation 1.
      - serious
-     - The bit is cleared only while both resets are asserted.
-     - ``line_protocol.m``; ``test=resets``, AXI reset alone with a fill
-       outstanding.
+     - The bit was cleared only while both resets were asserted. The bit is
+       gone with DR-15, and an AXI reset alone does not touch the L2 port.
+     - ``test=resets``, AXI reset alone with a fill outstanding.
    * - MC-5
      - Protocol model: after two resets the L2 appends a new eviction's
        beats to an old partial line.
      - minor
-     - The L2 drops a partial eviction when it takes a fill request, which
-       is safe because the cache is empty after a core reset.
+     - The L2 drops a partial eviction when it sees the reset handshake's
+       request (DR-15).
      - ``line_protocol.m``; ``test=resets``, a core reset during a partial
        eviction.
+   * - DR-13
+     - Second review. Tag 5 is in the shader when ``rst_n`` pulses alone.
+       After the reset a new quad gets tag 5, the old completion arrives,
+       passes every check and is written; the new quad's completion is then
+       dropped as a duplicate.
+     - serious
+     - The completion port runs a reset handshake after every core reset.
+       ``alloc_ready`` stays low and every completion is dropped without
+       an error until the shader side owes nothing.
+     - ``test=resets`` and ``test=handshakes``: an old completion delivered after the reset and before the answer is dropped, the tag is given out again and its new quad retires correctly.
+   * - DR-14
+     - Second review. ``rst_n`` asserted just before an edge forced
+       ``alloc_ready`` and the L2 and color valids low in mid-cycle, and
+       the AXI slave's readys with them, while neighbours not in reset
+       sampled them.
+     - serious
+     - Both reset synchronizers sample assertion as well as release, so
+       every output changes only after a clock edge and every path from a
+       reset is timed. The AXI slave takes the core reset through a
+       register on ``axi_clk``.
+     - Every run checks that no output changes between clock edges, with resets asserted and released at random points in the cycle.
+   * - DR-15
+     - Second review. A core reset after the L2 took one beat of an
+       eviction leaves the L2 waiting for two more, so later evictions are
+       misaligned. Two resets during one fill bring the generation bit
+       back to its old value.
+     - serious
+     - The L2 port runs a reset handshake after every core reset in place
+       of the generation bit: no fill request or eviction beat until the
+       L2 has dropped its partial line and delivered what it owed.
+     - ``line_protocol.m``; ``test=resets``, resets after one, two and three eviction beats and twice within one fill's round trip, with the L2 model's memory checked after a flush.
+   * - DR-16
+     - Second review. ``color_ready`` falls while two quads a cycle are
+       dispatched, and notices and results keep coming for up to 9 cycles.
+       A color stage that treats it as a handshake loses them.
+     - minor
+     - None in the design. The interface specification already asked for
+       room for 18 results. It now calls ``color_ready`` an early stop and
+       also gives the 14 notices.
+     - Every run checks that notices stop within 7 and results within 9 cycles of ``color_ready`` falling; ``test=backpressure`` reaches both bounds (14 notices and 18 results).
+   * - DR-17
+     - Second review. A draw that touches every line once misses on every
+       line. Each miss holds dispatch for a whole line operation, so the
+       slice runs far below two quads a cycle, while the L2 port could
+       deliver a line every three cycles.
+     - serious
+     - Open. Line operations ahead of dispatch, several at a time, need an
+       architecture change with its own review and model. The
+       specification gives the rate for resident lines only.
+     - ``make check-miss-rate`` (``test=miss_stream``): 0.37 samples a cycle with write-backs and 0.51 without, against 5.33; listed as a miss.

@@ -57,6 +57,13 @@ such a region stays resident. Two quads of one line always share a bank, so
 a raster order that sends the quads of one line back to back is served at
 one quad a cycle.
 
+The rate of two quads a cycle holds while the lines are resident. A quad
+that misses holds dispatch until its line operation has ended, so every
+miss stops the whole slice for an eviction, if the line is dirty, and a
+fill, with no other line operation in flight. In a stream in which every
+line is new and the L2 answers at once, a line of 16 samples takes about
+31 cycles without a write-back and 43 with one (``make check-miss-rate``).
+
 Clock, reset and test ports
 ---------------------------
 
@@ -576,8 +583,10 @@ test state. Software flushes before a core reset to keep the tile cache's
 contents. It does not stop ``axi_clk`` or change the AXI slave's state,
 except that an access the slave has accepted and not yet answered is
 answered with SLVERR and has no effect, and that ``axi_awready``,
-``axi_wready`` and ``axi_arready`` stay low while the core domain is in
-reset.
+``axi_wready`` and ``axi_arready`` stay low while the AXI slave sees the
+core domain in reset. The slave sees it from the first rising edge of
+``axi_clk`` at or after edge ``n+2`` of the core reset until the first at
+or after edge ``m+2``.
 
 An AXI reset alone ends any open access without a response and leaves the
 registers and the pipeline as they are. Whether an access that was open at

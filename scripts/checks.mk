@@ -29,7 +29,7 @@ SKEW_CORNERS := SS FF
 SKEW_PERIODS := 909 869
 SLVT_LIMIT_PCT := 25
 
-CHECKS := check-scan check-xprop check-vt check-utilization check-port-skew check-reserved-tracks
+CHECKS := check-scan check-xprop check-vt check-utilization check-port-skew check-reserved-tracks check-miss-rate
 
 .PHONY: check-all $(CHECKS) check-bad-inputs
 
@@ -41,7 +41,7 @@ check-all:
 	-$(MAKE) -k $(CHECKS)
 	@echo "checks:"
 	@failed=0; \
-	for name in scan xprop vt_share utilization port_skew_SS port_skew_FF reserved_tracks; do \
+	for name in scan xprop vt_share utilization port_skew_SS port_skew_FF reserved_tracks miss_rate miss_rate_clean; do \
 	  if [ -f $(CHECK_RESULTS)/$$name.result ]; then cat $(CHECK_RESULTS)/$$name.result; \
 	  else echo "$$name FAIL: no result"; failed=1; fi; \
 	  grep -q "^$$name PASS" $(CHECK_RESULTS)/$$name.result 2>/dev/null || failed=1; \
