@@ -46,10 +46,14 @@ ci:
 equiv-place: $(LAYOUT_DIR)/place/$(TOP).v
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/place/$(TOP).v EQUIV_NAME=place
 
-# Rebuild every stage to GDS, then run the whole sign-off and the own checks
+# Rebuild every stage to GDS, then run the whole sign-off and the own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-all || status=1; \
 	exit $$status
 

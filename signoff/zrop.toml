@@ -91,7 +91,7 @@ reason = "no register has a writable bit above bit 27"
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released by a two-register synchronizer in each clock domain that they reset"
+reason = "asynchronous inputs, sampled on assertion and release by a two-register synchronizer in the clock domain that each resets"
 
 [[crossing]]
 scheme = "reset"
