@@ -634,9 +634,15 @@ logic are placed.
 Signals route on M2 to M7 (M1 carries the cell pins and rails). Every
 third M7 track is blocked over the whole block for the chip's L2 crossbar
 above it, and no pin sits on such a track. The power grid has M1 and M2
-rails, M5 straps at a 3.456 um pitch, M6 straps at 5.4 um, and an M8 and M9
-mesh of 1.6 um straps at 21.6 um that carries the supply pins. The stacks
-from M5 to M8 stand on free M7 tracks.
+rails, M5 straps at a 3.456 um pitch, and an M8 and M9 mesh that carries
+the supply pins: 2.0 um M8 straps at a 6.0 um pitch, and 2.0 um M9 straps
+3.6 um apart, three VSS to one VDD, because the VSS bumps lie between the
+macro rows. Each register file has a grid of its own, with M5 straps at a
+0.768 um pitch over its M4 supply pins, stacked straight up to M8. Every
+stack from M5 to M8 stands on a free M7 track. The first grid had M6
+straps and a mesh of 1.6 um straps at 21.6 um, and its register files
+reached the mesh only through M6. It dropped 22% at a tag macro (Power,
+below).
 
 The long buses cross the band east-west on M4 and M6, and M6 also runs
 over the macro rows, which block only M1 to M4. At placement the global
@@ -652,6 +658,12 @@ routing), the die is 194.40 by 123.12 um (23,935 um2) and the core 190.08 by
 118.80 um, a 1.60:1 outline at 50.4% utilization of the synthesized cells
 and 54.3% after routing. From here on an RTL change needs a reason from a
 report, a review or a failing test, given in its commit message.
+
+The second review of the plan (design review, DR-13 to DR-15) changed the
+RTL after the freeze, in commit ``b8e0417``: the reset synchronizers
+sample assertion as well as release, and the completion and L2 ports run
+a reset handshake in place of the reset generation bit. Synthesis then
+gave 36,552 cells, and the outline stands unchanged.
 
 Power
 -----

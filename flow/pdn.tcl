@@ -22,33 +22,57 @@ if {abs($m5_pair - $m7_period) > 1e-6 || abs(fmod([dict get $strap_m5 pitch] + 1
 set m5_offset [m5_strap_offset]
 puts [format "pdn: M5 straps from %.3f um, pitch %.3f um" $m5_offset [dict get $strap_m5 pitch]]
 
-# Core grid: rails, M5 and M6 straps, and the M8 and M9 mesh that carries the pins
+# Core grid: rails, M5 straps, and the M8 and M9 mesh that carries the pins.
+# The mesh is as dense as the wide-metal rules allow, and M5 reaches it
+# through via stacks, so no M6 straps are needed.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] \
   -spacing [dict get $strap_m5 spacing] -pitch [dict get $strap_m5 pitch] -offset $m5_offset
-foreach {layer strap} [list M6 $strap_m6 M8 $mesh_m8 M9 $mesh_m9] {
-  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
-    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
-}
+add_pdn_stripe -grid core -layer M8 -width [dict get $mesh_m8 width] \
+  -spacing [dict get $mesh_m8 spacing] -pitch [dict get $mesh_m8 pitch] -offset [dict get $mesh_m8 offset]
+add_pdn_stripe -grid core -layer M9 -nets [dict get $mesh_m9 nets] -width [dict get $mesh_m9 width] \
+  -spacing [dict get $mesh_m9 spacing] -pitch [dict get $mesh_m9 pitch] -offset [dict get $mesh_m9 offset]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 4 -fixed_vias {VIA56 VIA67 VIA78} \
-  -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows [dict get $stack_rows core] \
+  -fixed_vias {VIA56 VIA67 VIA78} -cut_pitch $cut_pitch_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# Macro grid: M5 straps over each register file join its M4 supply pins to
-# the M6 straps. They take no via stack to M8, which would keep pdngen from
-# joining them to M6.
-define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE \
-  -halo $macro_halo
-add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
-  -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
-  -offset [dict get $macro_strap_m5 offset]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# Macro grids: M5 straps over each register file join its M4 supply pins
+# straight to M8. Each macro gets its own grid, so that its straps stand on
+# free M7 tracks wherever the macro lies. pdngen reads the instance name as
+# a regular expression, so it is escaped and anchored.
+set macro_pair [expr {[dict get $macro_strap_m5 width] + [dict get $macro_strap_m5 spacing]}]
+if {abs($macro_pair - $m7_period) > 1e-6 || abs(fmod([dict get $macro_strap_m5 pitch] + 1e-9, $m7_period)) > 1e-6} {
+  error "pdn: macro M5 straps are out of step with the reserved $reserved_layer tracks"
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set macro_x [um [[$inst getBBox] xMin]]
+  set index 0
+  foreach track $m7_tracks {
+    if {$index % $reserved_period != $reserved_phase && [um $track] >= $macro_x + [dict get $macro_strap_m5 margin]} {
+      break
+    }
+    incr index
+  }
+  set grid macro_$macro_count
+  set pattern "^[regsub -all {[][\\.]} [$inst getName] {\\&}]\$"
+  define_pdn_grid -name $grid -macro -instances [list $pattern] -voltage_domains CORE -halo $macro_halo
+  add_pdn_stripe -grid $grid -layer M5 -width [dict get $macro_strap_m5 width] \
+    -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
+    -offset [expr {[um $track] - $macro_x}]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -max_columns 1 -max_rows [dict get $stack_rows macro] \
+    -fixed_vias {VIA56 VIA67 VIA78} -cut_pitch $cut_pitch_m5_m8
+  incr macro_count
+}
+puts "pdn: $macro_count macro grids"
 
 pdngen
 

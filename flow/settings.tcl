@@ -54,14 +54,18 @@ set reserved_phase 0
 set tap_distance 25
 
 # Power grid, in um. M5 straps repeat at a whole number of reserved-track
-# periods, so that each via stack through M7 lands on a free track.
+# periods, so that each via stack through M7 lands on a free track. M8 and
+# M9 straps are as wide and as close as the wide-metal rule allows. Three in
+# four M9 straps are VSS, because the VSS bumps lie between the register-file
+# rows and their current has farther to go. Each bump keeps a strap of its
+# net under it.
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 3.456}
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set mesh_m8 {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
-set mesh_m9 {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+set mesh_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 4.0}
+set mesh_m9 {nets {VSS VSS VSS VDD} width 2.0 spacing 1.6 pitch 14.4 offset 4.0}
 set strap_clearance 0.25
-set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.688 offset 1.344}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 0.768 margin 0.6}
+set stack_rows {core 4 macro 16}
 set cut_pitch_m5_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}

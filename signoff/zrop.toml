@@ -36,10 +36,10 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["tb/models/fakeregfile_32x46.v"]
 
 # Supply bumps for the IR-drop check. The chip's bumps are taken to stand
-# 43.2 um apart on each rail (two M9 strap pitches), VDD and VSS in a
-# checkerboard, each a 16 um pad over one M9 strap of its net. Each pad
-# feeds its strap at five points under it. The block's own M9 pins would
-# otherwise feed every strap along its whole length.
+# 43.2 um apart on each rail, VDD and VSS in a checkerboard, each a 16 um
+# pad over one M9 strap of its net. Each pad feeds its strap at five points
+# under it. The block's own M9 pins would otherwise feed every strap along
+# its whole length.
 [power]
 sources.VDD = [
   ["M9", 31.36, 13.6], ["M9", 31.36, 16.8], ["M9", 31.36, 20.0], ["M9", 31.36, 23.2], ["M9", 31.36, 26.4],
