@@ -12,3 +12,8 @@ signoff-1,2026-12-20,e7a4336,final,0.909,0.0515,0.0,0.0130,0,0,23934.5,45048,"wh
 ir-pins,2026-12-20,e7a4336,final,0.909,,,,,,,,"power and ir alone on the signoff-1 layout fed over every M9 pin: 12.5% on VDD and 12.7% on VSS at the bank 0 tag macro; 212.3 mW"
 ir-macro-power,2026-12-20,e7a4336,final,0.909,,,,,,,,"power and ir alone on the signoff-1 layout with its bumps and each register file at 3 mW or 1 mW alone (Liberty internal power left out of a run-time copy): 7.4% on VDD and 7.2% on VSS; 82.0 mW"
 signoff-2,2026-12-20,f8f72b5,final,0.909,0.0515,0.0,0.0130,0,0,23934.5,45048,"whole sign-off with --record on the signoff-1 layout; same results; figures in runs/signoff.csv"
+synth-2,2026-12-20,b8e0417,synth,0.869,0.0019,,,,,10554.9,36552,"RTL with synchronized resets and reset handshakes; 8649 flip-flops; slack is the layout estimate of synthesis; unbuffered timing -0.054 ns at 0.869"
+layout-3,2026-12-20,b8e0417,final,0.909,0.0663,0.0,0.0129,0,0,,51739,"flow's own report, first grid, 4 threads; WNS +0.0287 ns at 0.869; 0 router and antenna violations"
+pre-signoff-3,2026-12-20,b8e0417,final,0.909,0.0688,0.0,0.0127,0,,,,"signoff --only structure,crossings,equiv,rtl,gatesim,slack,clocks,electrical on layout-3: all passed; port skew 9.5 ps, clock slew 35.5 ps"
+ir-grid-1,2026-12-20,55df7ab,final,0.909,,,,0,,,,"grid edits before commit 6637c19; power and ir on a layout with per-macro grids stacked to M8 and a dense M8/M9 mesh split evenly: 2.23% on VDD, 3.11% on VSS at the bank 2 tag macro; 0 router violations, DRC deck not run"
+ir-grid-2,2026-12-20,55df7ab,final,0.909,,,,0,,,,"grid of commit 6637c19; as ir-grid-1 with three VSS M9 straps to one VDD: 2.37% on VDD, 2.67% on VSS at the bank 2 tag macro; 212.3 mW; flow WNS +0.045 ns at 0.909 and +0.005 at 0.869"
