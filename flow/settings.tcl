@@ -65,7 +65,10 @@ set mesh_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 4.0}
 set mesh_m9 {nets {VSS VSS VSS VDD} width 2.0 spacing 1.6 pitch 14.4 offset 4.0}
 set strap_clearance 0.25
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 0.768 margin 0.6}
-set stack_rows {core 4 macro 16}
+# Stacks to M8 have at most eight rows of cuts, because the M6 landing of a
+# taller stack breaks the deck's 0.64 um limit on M6 width across its
+# direction.
+set stack_rows {core 4 macro 8}
 set cut_pitch_m5_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
