@@ -671,4 +671,7 @@ Power
 The static IR-drop limit is 3% of the supply on each rail. The
 specification counts each 128x64 macro at 3 mW and each 32x46 at 1 mW, so
 the 22 macros take 58 mW. The logic's power comes from the sustained
-workload's activity at 909 ps.
+workload's activity at 909 ps. The sign-off command adds those figures to
+each macro's Liberty power, 191.6 mW for the 22 at TT, so the grid is
+sized for 212 mW in all, more than three times what the requirements
+count. The run record of the grid repair gives the drop before and after.

@@ -17,3 +17,6 @@ layout-3,2026-12-20,b8e0417,final,0.909,0.0663,0.0,0.0129,0,0,,51739,"flow's own
 pre-signoff-3,2026-12-20,b8e0417,final,0.909,0.0688,0.0,0.0127,0,,,,"signoff --only structure,crossings,equiv,rtl,gatesim,slack,clocks,electrical on layout-3: all passed; port skew 9.5 ps, clock slew 35.5 ps"
 ir-grid-1,2026-12-20,55df7ab,final,0.909,,,,0,,,,"grid edits before commit 6637c19; power and ir on a layout with per-macro grids stacked to M8 and a dense M8/M9 mesh split evenly: 2.23% on VDD, 3.11% on VSS at the bank 2 tag macro; 0 router violations, DRC deck not run"
 ir-grid-2,2026-12-20,55df7ab,final,0.909,,,,0,,,,"grid of commit 6637c19; as ir-grid-1 with three VSS M9 straps to one VDD: 2.37% on VDD, 2.67% on VSS at the bank 2 tag macro; 212.3 mW; flow WNS +0.045 ns at 0.909 and +0.005 at 0.869"
+signoff-3,2026-12-20,5305051,final,0.909,0.0630,0.0,0.0127,0,163,23934.5,44780,"make signoff in one call from a clean clone, 48.5 min: FAIL on drc (163 M6.W.2 at 16-row via stacks over the register files, in 52 of 260 windows); ir 2.67%; 212.4 mW at TT; own checks pass but the listed miss rate"
+drc-rows8,2026-12-20,de236e6,final,0.909,,,,0,0,,,"power, ir and drc alone on the layout of de236e6 built in the working tree: 2.87% on VSS, 0 DRC markers; drc alone with --seed 2 and --seed 3 on the same layout: 0 markers"
+signoff-4,2026-12-20,de236e6,final,0.909,0.0497,0.0,0.0128,0,0,23934.5,44894,"make signoff in one call from a clean clone with --record, 43 min: SIGNOFF PASS; ir 2.68% VDD, 2.87% VSS; 212.4 mW at TT; own checks pass but the listed miss rate (0.368 and 0.508 samples a cycle); flow WNS +0.0273 ns at 0.869"

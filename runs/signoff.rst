@@ -89,3 +89,100 @@ before ``signoff/pending`` was committed, so its verdict reads FAIL rather
 than OPEN.
 
 Not checked in either run: the 869 ps revision, which is the ECO's.
+
+Third sign-off run
+------------------
+
+``signoff-3`` was the first run of ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` in one call, from a clean clone of commit ``5305051``. That
+commit has the RTL with synchronized resets and reset handshakes (changed
+after the freeze, see the plan) and the repaired power grid
+(``runs/power_grid.rst``). It rebuilt every stage from synthesis to GDS,
+ran the whole sign-off and then the project's own checks, in 48.5
+minutes.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1519 s
+   FAIL  drc          3 of 4 items passed, 1684 s
+           fail rule/M6.W.2: 163 of 'Max. vertical width of M6 : 640nm' at (58.32, 90.16) in zrop, (7.82, 87.76) in zrop, (8.59, 87.76) in zrop and 160 more; stock blocks have none
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+   SIGNOFF FAIL zrop (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static IR drop passed at 2.67% (18.7 mV, VSS). Every other check
+passed as before: setup +63.0 ps at SS, hold +12.7 ps at FF, port skew
+8.7 ps, clock-pin slew 35.3 ps, 212.4 mW at TT. The own checks passed
+except the streaming-miss rate, which is listed.
+
+The DRC markers lie at the M6 landings of the new via stacks over the
+register files. A stack of 16 rows of cuts at a 0.078 um pitch gives an M6
+shape 1.2 um tall across M6's direction, where the deck allows 0.64 um.
+The fix limits those stacks to eight rows (0.58 um). Note that the DRC
+check runs the deck on a sample of windows, so earlier runs' counts of
+zero hold for their windows only.
+
+Fourth sign-off run
+-------------------
+
+``signoff-4`` repeated ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+in one call from a clean clone of commit ``de236e6``, whose only change is
+the eight-row limit on the register files' via stacks. It took 43
+minutes, and its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1476 s
+   PASS  drc          3 of 3 items passed, 1505 s
+           note: the deck ran on 52 of the die's 260 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1568 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   miss_rate FAIL, exit 1, 1 s: check_miss_rate: FAIL, 0.368 samples a cycle with every line new, below 16/3
+   miss_rate_clean FAIL, exit 1, 1 s: check_miss_rate: FAIL, 0.508 samples a cycle with every line new, below 16/3
+
+Every other own check passed (scan shift through 16 chains, four-state
+reset, SLVT share, utilization, port-register skew at 909 and 869 ps, the
+reserved M7 tracks). The DRC check was also run alone with ``--seed 2``
+and ``--seed 3`` on the same layout (the same DEF, built by the same
+commit at 8 threads), which draws other windows. Both passed with no marker beyond the stock rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-1`` (``e7a4336``)
+     - ``signoff-4`` (``de236e6``)
+   * - setup slack, func, SS / TT / FF
+     - +51.5 / +150.1 / +204.0 ps
+     - +49.7 / +153.2 / +205.5 ps
+   * - hold slack, func, SS / TT / FF
+     - +34.5 / +22.0 / +13.0 ps
+     - +34.5 / +20.4 / +12.8 ps
+   * - clock latency, skew, port-register skew
+     - 226 ps, 14.5 ps, 7.8 ps
+     - 185 ps, 13.5 ps, 7.9 ps
+   * - clock-pin slew at TT
+     - 36.4 ps
+     - 34.8 ps
+   * - placed cells, utilization
+     - 45,048, 54.3%
+     - 44,894, 54.4%
+   * - power at TT on the workload
+     - 212.3 mW
+     - 212.4 mW
+   * - static IR drop, VDD / VSS
+     - 22.4% / 22.7%
+     - 2.68% / 2.87% (18.8 and 20.1 mV)
+   * - DRC markers in the sampled windows
+     - 0
+     - 0
+   * - line and branch coverage
+     - 99.5%, 99.1%
+     - 99.5%, 99.4%
+
+The drop is at the tag register file of bank 2 on both rails. Eight rows
+of cuts in place of 16 cost 0.2 points of VSS drop (2.67% in
+``signoff-3``), which leaves 0.9 mV of margin on VSS. Power and drop are
+estimates, because the register files' only power view is typical.
+
+Not checked in this run: the 869 ps revision, which is the ECO's.
