@@ -20,3 +20,4 @@ ir-grid-2,2026-12-20,55df7ab,final,0.909,,,,0,,,,"grid of commit 6637c19; as ir-
 signoff-3,2026-12-20,5305051,final,0.909,0.0630,0.0,0.0127,0,163,23934.5,44780,"make signoff in one call from a clean clone, 48.5 min: FAIL on drc (163 M6.W.2 at 16-row via stacks over the register files, in 52 of 260 windows); ir 2.67%; 212.4 mW at TT; own checks pass but the listed miss rate"
 drc-rows8,2026-12-20,de236e6,final,0.909,,,,0,0,,,"power, ir and drc alone on the layout of de236e6 built in the working tree: 2.87% on VSS, 0 DRC markers; drc alone with --seed 2 and --seed 3 on the same layout: 0 markers"
 signoff-4,2026-12-20,de236e6,final,0.909,0.0497,0.0,0.0128,0,0,23934.5,44894,"make signoff in one call from a clean clone with --record, 43 min: SIGNOFF PASS; ir 2.68% VDD, 2.87% VSS; 212.4 mW at TT; own checks pass but the listed miss rate (0.368 and 0.508 samples a cycle); flow WNS +0.0273 ns at 0.869"
+timing-869,2026-12-20,de236e6,final,0.869,0.0317,0.0,0.0128,,,,,"signoff --only slack,electrical with ZROP_CLK_PERIOD_PS=869 on the signoff-4 layout, unchanged: both passed; no ECO, no [frozen] configuration, not a sign-off of the 869 ps revision"
