@@ -26,16 +26,12 @@ foreach inst [$block getInsts] {
   incr cell_count
 }
 
-# Size the core for the target utilization and aspect ratio, its height in
-# whole steps of the row pair and M4 pitch
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $core_height_step) * $core_height_step}]
-set core_width [expr {ceil($core_aspect * $core_height / $core_width_step - 1e-6) * $core_width_step}]
+# Report the starting utilization of this netlist in the fixed outline
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: %d cells of %.0f um2 with %d scan flops, macros %.0f um2" \
   $cell_count $cell_area $flop_count $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.0f um2), %.1f%% utilization, die %.3f x %.3f um" \
+puts [format "floorplan: core %.3f x %.3f um (%.0f um2), %.1f%% starting utilization, die %.3f x %.3f um" \
   $core_width $core_height [expr {$core_width * $core_height}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 

@@ -12,12 +12,17 @@ set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 # the SLVT share stays what synthesis chose
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
-# Floorplan: outline
-set core_utilization 0.50
-set core_aspect 1.6
+# Floorplan: outline, fixed at RTL freeze, in um. The core is 1.6:1 and
+# was sized for 50% utilization of cells and macros at that freeze; its
+# height is 55 row pairs and its width a whole number of M4 pitches.
+set core_width 190.08
+set core_height 118.80
 set core_margin 2.16
-set core_height_step 2.16
-set core_width_step 0.216
+set core_aspect 1.6
+
+# Floorplan: the highest utilization of cells, taps and macros that placement
+# may reach in that outline
+set max_utilization 0.70
 
 # Floorplan: macro rows, in um. Each macro has its pin channel on its
 # west side. The free length of a row is divided between the gap from

@@ -5,9 +5,8 @@ set def_file $::env(CHECK_DEF)
 set top_layer M7
 set aspect_tolerance 0.02
 
-# Allow the placed design the sized utilization less rounding, and up to
-# twelve points more for taps, ties, port buffers and repair
-set utilization_limits [list [expr {$core_utilization - 0.02}] [expr {$core_utilization + 0.12}]]
+# Allow the placed design up to the highest utilization of the plan
+set utilization_limits [list 0.0 $max_utilization]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour $vt_flavours {
@@ -47,6 +46,8 @@ proc done {check before} {
   }
 }
 
+set plan_width $core_width
+set plan_height $core_height
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
@@ -55,6 +56,9 @@ puts "check: $def_file, core $core_width x $core_height um"
 
 # Outline and utilization
 set before $failures
+if {abs($core_width - $plan_width) > 0.001 || abs($core_height - $plan_height) > 0.001} {
+  fail "core $core_width x $core_height um, not the fixed $plan_width x $plan_height um"
+}
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $core_aspect) > $aspect_tolerance * $core_aspect} {
   fail "core aspect [format %.3f $aspect], not $core_aspect with the long side east-west"

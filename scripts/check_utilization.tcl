@@ -2,11 +2,10 @@
 
 source flow/settings.tcl
 
-# Hold each stage to the sized utilization less rounding, and up to twelve
-# points more for taps, ties, port buffers and repair, as the floorplan
-# check does on the placed design
-set low [expr {$core_utilization - 0.02}]
-set high [expr {$core_utilization + 0.12}]
+# Report each stage's utilization in the fixed outline and hold it to the
+# highest that placement may reach. The floorplan stage gives the starting
+# utilization of the netlist.
+set high $max_utilization
 
 set db [odb::dbDatabase_create]
 odb::read_lef $db $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -65,18 +64,18 @@ foreach entry $::env(UTIL_STAGES) {
   set utilization [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]
   puts [format "%-8s %8.0f %8.0f %8.0f %8.0f %8.1f%% %8.1f%%  %s" $stage $core_area $area(cells) $area(taps) \
     $area(macros) [expr {100 * $with_macros}] [expr {100 * $utilization}] $def_file]
-  if {$utilization < $low || $utilization > $high} {
-    puts [format "utilization: FAIL: %s at %.1f%%, outside %.0f%% to %.0f%%" $stage [expr {100 * $utilization}] \
-      [expr {100 * $low}] [expr {100 * $high}]]
+  if {$utilization > $high} {
+    puts [format "utilization: FAIL: %s at %.1f%%, above %.0f%%" $stage [expr {100 * $utilization}] \
+      [expr {100 * $high}]]
     incr failures
   }
   lappend summary [format "%s %.1f%%" $stage [expr {100 * $utilization}]]
   odb::dbChip_destroy $chip
 }
 
-set range [format "%.0f%% to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]]
+set range [format "%.0f%%" [expr {100 * $high}]]
 if {$failures || ![llength $summary]} {
-  puts "check_utilization: FAIL, $failures stages outside $range or unread ([join $summary {, }])"
+  puts "check_utilization: FAIL, $failures stages above $range or unread ([join $summary {, }])"
   exit 1
 }
-puts "check_utilization: PASS, cells, taps and macros over the core within $range ([join $summary {, }])"
+puts "check_utilization: PASS, cells, taps and macros over the core at most $range ([join $summary {, }])"

@@ -108,3 +108,15 @@ min = 8.8
 [[goal]]
 figure = "bench_retire_latency_max"
 max = 10
+
+# Outline at RTL freeze: 1.6:1, long side east-west, sized for 50% starting
+# utilization of cells and macros (die 194.40 x 123.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 23935
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.59
+max = 1.61
