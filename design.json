@@ -14,6 +14,7 @@
     "rtl/zrop_zstest.sv",
     "rtl/zrop_bank.sv",
     "rtl/zrop_commit.sv",
+    "rtl/zrop_claim.sv",
     "rtl/zrop_l2if.sv",
     "rtl/zrop_colorif.sv",
     "rtl/zrop_regs.sv",

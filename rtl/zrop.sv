@@ -20,6 +20,7 @@ module zrop
   output logic           alloc_ready,
   output logic [1:0]     alloc_tag_valid,
   output logic [15:0]    alloc_tag,
+  input  logic [43:0]    alloc_line,
 
   // shader completion, lane k for tags with bit 0 equal to k
   input  logic [1:0]     cmpl_valid,
@@ -102,13 +103,28 @@ module zrop
   logic [8:0] inflight_count;
   logic [1:0] release_count;
 
+  logic [1:0] alloc_take;
+  logic claim_queue_hold;
+
+  // claims and line operations
+  logic [8:0] dispatch_limit;
+  logic claim_wait;
+  logic claims_retired;
+  logic [1:0] op_start;
+  logic [3:0] op_bank;
+  logic [9:0] op_set;
+  logic [2*LINE_W-1:0] op_line;
+  logic [1:0] op_replace;
+  logic op_pop;
+  logic [1:0] clear_valid;
+  logic [13:0] clear_slot;
+  logic flush_stop;
+  logic invalidate_all;
+
   // reorder buffer and dispatch
   logic [8:0] commit_ptr;
   logic [1:0] done_clear_valid;
   logic [15:0] done_clear_tag;
-  logic rewind;
-  logic [7:0] rewind_tag;
-  logic dispatch_hold;
   logic color_ready_q;
   logic [1:0] disp_valid;
   logic [15:0] disp_tag;
@@ -133,41 +149,29 @@ module zrop
 
   // hit check to commit
   logic [NB-1:0] hc_valid;
-  logic [NB*8-1:0] hc_tag;
   logic [NB-1:0] hc_hit;
-  logic [NB*LINE_W-1:0] hc_line;
-  logic [NB*LINE_W-1:0] hc_old_line;
-  logic [NB*3-1:0] hc_old_state;
-  logic [NB-1:0] commit_bank;
+  logic err_line;
 
   // commit to color stage
   logic [1:0] retire_valid;
   logic [15:0] retire_tag;
 
-  // line operations
-  logic miss_req;
-  logic [1:0] miss_bank;
-  logic [LINE_W-1:0] miss_line;
-  logic [LINE_W-1:0] miss_old_line;
-  logic [2:0] miss_old_state;
-  logic line_op_done;
-  logic flush_hold;
+  // bank ports of the line operations
   logic flush_busy;
   logic line_busy;
+  logic [NB-1:0] read_busy;
+  logic [NB-1:0] write_busy;
   logic [NB-1:0] lop_rd_en;
-  logic [NB-1:0] lop_wr_en;
-  logic [6:0] lop_addr;
-  logic [ENTRY_W-1:0] lop_wdata;
-  logic [1:0] lop_wpart;
-  logic [NB-1:0] lop_tag_wr_en;
-  logic [4:0] lop_set;
-  logic [LINE_W-1:0] lop_tag_wdata;
-  logic [NB-1:0] lop_state_wr_en;
-  logic [2:0] lop_state;
-  logic [NB-1:0] lop_invalidate_all;
+  logic [NB*7-1:0] lop_rd_addr;
   logic [NB*ENTRY_W-1:0] lop_rdata;
-  logic [NB*LINE_W-1:0] lop_tag_rdata;
-  logic [NB*3-1:0] lop_state_rd;
+  logic [NB*LINE_W-1:0] lop_rtag;
+  logic [NB-1:0] lop_rdirty;
+  logic [NB-1:0] lop_wr_en;
+  logic [NB-1:0] lop_wr_sel;
+  logic [13:0] fill_addr;
+  logic [2*ENTRY_W-1:0] fill_data;
+  logic [1:0] fill_last;
+  logic [2*LINE_W-1:0] fill_line;
   logic err_fill;
   logic err_ack;
   logic event_evict;
@@ -176,7 +180,6 @@ module zrop
   logic [CFG_W-1:0] cfg;
   logic flush_start;
   logic [1:0] event_retired;
-  logic event_miss;
   logic [3:0] event_samples;
   logic axi_req;
   logic axi_req_write;
@@ -237,9 +240,35 @@ module zrop
     .alloc_tag_valid (alloc_tag_valid),
     .alloc_tag       (alloc_tag),
     .release_count   (release_count),
-    .hold            (cmpl_reset_busy),
+    .hold            (cmpl_reset_busy | claim_queue_hold),
+    .take            (alloc_take),
     .alloc_ptr       (alloc_ptr),
     .inflight_count  (inflight_count)
+  );
+
+  // line claims and hazard tracker
+  zrop_claim #(.NUM_BANKS(NB)) u_claim (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .alloc_valid     (alloc_valid),
+    .alloc_ready     (alloc_ready),
+    .alloc_line      (alloc_line),
+    .take            (alloc_take),
+    .queue_hold      (claim_queue_hold),
+    .commit_ptr      (commit_ptr),
+    .op_start        (op_start),
+    .op_bank         (op_bank),
+    .op_set          (op_set),
+    .op_line         (op_line),
+    .op_replace      (op_replace),
+    .op_pop          (op_pop),
+    .clear_valid     (clear_valid),
+    .clear_slot      (clear_slot),
+    .flush_stop      (flush_stop),
+    .invalidate_all  (invalidate_all),
+    .claims_retired  (claims_retired),
+    .dispatch_limit  (dispatch_limit),
+    .claim_wait      (claim_wait)
   );
 
   // reorder buffer
@@ -260,9 +289,7 @@ module zrop
     .commit_ptr       (commit_ptr),
     .done_clear_valid (done_clear_valid),
     .done_clear_tag   (done_clear_tag),
-    .rewind           (rewind),
-    .rewind_tag       (rewind_tag),
-    .dispatch_hold    (dispatch_hold),
+    .dispatch_limit   (dispatch_limit),
     .color_ready_q    (color_ready_q),
     .disp_valid       (disp_valid),
     .disp_tag         (disp_tag),
@@ -284,6 +311,7 @@ module zrop
     .bin_valid     (bin_valid),
     .bin_tag       (bin_tag),
     .bin_payload   (bin_payload),
+    .read_busy     (read_busy),
     .res_valid     (res_valid),
     .res_tag       (res_tag),
     .res_mask      (res_mask),
@@ -304,30 +332,24 @@ module zrop
       .bin_tag        (bin_tag[b*8 +: 8]),
       .bin_payload    (bin_payload[b*QUAD_W +: QUAD_W]),
       .hc_valid       (hc_valid[b]),
-      .hc_tag         (hc_tag[b*8 +: 8]),
       .hc_hit         (hc_hit[b]),
-      .hc_line        (hc_line[b*LINE_W +: LINE_W]),
-      .hc_old_line    (hc_old_line[b*LINE_W +: LINE_W]),
-      .hc_old_state   (hc_old_state[b*3 +: 3]),
-      .commit         (commit_bank[b]),
       .res_valid      (res_valid[b]),
       .res_tag        (res_tag[b*8 +: 8]),
       .res_mask       (res_mask[b*4 +: 4]),
       .res_entry      (res_entry[b*ENTRY_W +: ENTRY_W]),
       .lop_rd_en      (lop_rd_en[b]),
-      .lop_wr_en      (lop_wr_en[b]),
-      .lop_addr       (lop_addr),
-      .lop_wdata      (lop_wdata),
-      .lop_wpart      (lop_wpart),
-      .lop_tag_wr_en  (lop_tag_wr_en[b]),
-      .lop_set        (lop_set),
-      .lop_tag_wdata  (lop_tag_wdata),
-      .lop_state_wr_en(lop_state_wr_en[b]),
-      .lop_state      (lop_state),
-      .lop_invalidate_all(lop_invalidate_all[b]),
+      .lop_rd_addr    (lop_rd_addr[b*7 +: 7]),
       .lop_rdata      (lop_rdata[b*ENTRY_W +: ENTRY_W]),
-      .lop_tag_rdata  (lop_tag_rdata[b*LINE_W +: LINE_W]),
-      .lop_state_rd   (lop_state_rd[b*3 +: 3])
+      .lop_rtag       (lop_rtag[b*LINE_W +: LINE_W]),
+      .lop_rdirty     (lop_rdirty[b]),
+      .write_busy     (write_busy[b]),
+      .lop_wr_en      (lop_wr_en[b]),
+      .lop_wr_sel     (lop_wr_sel[b]),
+      .fill_addr      (fill_addr),
+      .fill_data      (fill_data),
+      .fill_last      (fill_last),
+      .fill_line      (fill_line),
+      .invalidate_all (invalidate_all)
     );
   end
 
@@ -336,29 +358,14 @@ module zrop
     .clk              (clk),
     .rst_n            (core_rst_n),
     .hc_valid         (hc_valid),
-    .hc_tag           (hc_tag),
     .hc_hit           (hc_hit),
-    .hc_line          (hc_line),
-    .hc_old_line      (hc_old_line),
-    .hc_old_state     (hc_old_state),
-    .commit_bank      (commit_bank),
     .retire_valid     (retire_valid),
     .retire_tag       (retire_tag),
     .commit_ptr       (commit_ptr),
     .done_clear_valid (done_clear_valid),
     .done_clear_tag   (done_clear_tag),
-    .rewind           (rewind),
-    .rewind_tag       (rewind_tag),
-    .dispatch_hold    (dispatch_hold),
-    .miss_req         (miss_req),
-    .miss_bank        (miss_bank),
-    .miss_line        (miss_line),
-    .miss_old_line    (miss_old_line),
-    .miss_old_state   (miss_old_state),
-    .line_op_done     (line_op_done),
-    .flush_hold       (flush_hold),
-    .event_retired    (event_retired),
-    .event_miss       (event_miss)
+    .err_line         (err_line),
+    .event_retired    (event_retired)
   );
 
   // L2 interface and line operations
@@ -378,30 +385,33 @@ module zrop
     .l2_evict_data    (l2_evict_data),
     .l2_ack_valid     (l2_ack_valid),
     .l2_ack_ready     (l2_ack_ready),
-    .miss_req         (miss_req),
-    .miss_bank        (miss_bank),
-    .miss_line        (miss_line),
-    .miss_old_line    (miss_old_line),
-    .miss_old_state   (miss_old_state),
-    .line_op_done     (line_op_done),
+    .op_start         (op_start),
+    .op_bank          (op_bank),
+    .op_set           (op_set),
+    .op_line          (op_line),
+    .op_replace       (op_replace),
+    .op_pop           (op_pop),
+    .clear_valid      (clear_valid),
+    .clear_slot       (clear_slot),
     .flush_start      (flush_start),
-    .flush_hold       (flush_hold),
+    .claims_retired   (claims_retired),
+    .flush_stop       (flush_stop),
+    .invalidate_all   (invalidate_all),
     .flush_busy       (flush_busy),
     .line_busy        (line_busy),
+    .read_busy        (read_busy),
+    .write_busy       (write_busy),
     .lop_rd_en        (lop_rd_en),
-    .lop_wr_en        (lop_wr_en),
-    .lop_addr         (lop_addr),
-    .lop_wdata        (lop_wdata),
-    .lop_wpart        (lop_wpart),
-    .lop_tag_wr_en    (lop_tag_wr_en),
-    .lop_set          (lop_set),
-    .lop_tag_wdata    (lop_tag_wdata),
-    .lop_state_wr_en  (lop_state_wr_en),
-    .lop_state        (lop_state),
-    .lop_invalidate_all(lop_invalidate_all),
+    .lop_rd_addr      (lop_rd_addr),
     .lop_rdata        (lop_rdata),
-    .lop_tag_rdata    (lop_tag_rdata),
-    .lop_state_rd     (lop_state_rd),
+    .lop_rtag         (lop_rtag),
+    .lop_rdirty       (lop_rdirty),
+    .lop_wr_en        (lop_wr_en),
+    .lop_wr_sel       (lop_wr_sel),
+    .fill_addr        (fill_addr),
+    .fill_data        (fill_data),
+    .fill_last        (fill_last),
+    .fill_line        (fill_line),
     .err_fill         (err_fill),
     .err_ack          (err_ack),
     .event_evict      (event_evict)
@@ -446,16 +456,17 @@ module zrop
     .flush_start      (flush_start),
     .flush_busy       (flush_busy),
     .line_busy        (line_busy),
-    .dispatch_hold    (dispatch_hold),
+    .dispatch_hold    (claim_wait | flush_stop),
     .inflight_count   (inflight_count),
     .err_cmpl_tag     (err_cmpl_tag),
     .err_cmpl_dup     (err_cmpl_dup),
     .err_cmpl_lane    (err_cmpl_lane),
     .err_fill         (err_fill),
     .err_ack          (err_ack),
+    .err_line         (err_line),
     .event_retired    (event_retired),
     .event_samples    (event_samples),
-    .event_miss       (event_miss),
+    .event_miss       (op_start),
     .event_evict      (event_evict)
   );
 

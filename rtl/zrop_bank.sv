@@ -16,14 +16,7 @@ module zrop_bank
 
   // hit check to the commit unit, cycle 5
   output logic               hc_valid,
-  output logic [7:0]         hc_tag,
   output logic               hc_hit,
-  output logic [LINE_W-1:0]  hc_line,
-  output logic [LINE_W-1:0]  hc_old_line,
-  output logic [2:0]         hc_old_state,
-
-  // commit of the quad in write-back, cycle 6
-  input  logic               commit,
 
   // return register, cycle 7
   output logic               res_valid,
@@ -31,21 +24,22 @@ module zrop_bank
   output logic [3:0]         res_mask,
   output logic [ENTRY_W-1:0] res_entry,
 
-  // line operations
+  // line reads for evictions
   input  logic               lop_rd_en,
-  input  logic               lop_wr_en,
-  input  logic [6:0]         lop_addr,
-  input  logic [ENTRY_W-1:0] lop_wdata,
-  input  logic [1:0]         lop_wpart,
-  input  logic               lop_tag_wr_en,
-  input  logic [4:0]         lop_set,
-  input  logic [LINE_W-1:0]  lop_tag_wdata,
-  input  logic               lop_state_wr_en,
-  input  logic [2:0]         lop_state,
-  input  logic               lop_invalidate_all,
+  input  logic [6:0]         lop_rd_addr,
   output logic [ENTRY_W-1:0] lop_rdata,
-  output logic [LINE_W-1:0]  lop_tag_rdata,
-  output logic [2:0]         lop_state_rd
+  output logic [LINE_W-1:0]  lop_rtag,
+  output logic               lop_rdirty,
+
+  // line writes from the two fill buses
+  output logic               write_busy,
+  input  logic               lop_wr_en,
+  input  logic               lop_wr_sel,
+  input  logic [13:0]        fill_addr,
+  input  logic [2*ENTRY_W-1:0] fill_data,
+  input  logic [1:0]         fill_last,
+  input  logic [2*LINE_W-1:0] fill_line,
+  input  logic               invalidate_all
 );
 
   localparam int DATA_W = 192;
@@ -79,12 +73,12 @@ module zrop_bank
   assign in_set = set_of(in_line, NUM_BANKS);
   assign in_addr = {in_set, bin_payload[Q_QY_LSB], bin_payload[Q_QX_LSB]};
 
-  // Line operations use the ports only while dispatch is held and the
-  // pipeline is empty, so their enables select the macro addresses.
+  // Line reads take only cycles in which no quad enters, so their enable
+  // selects the macro addresses.
   assign tag_ren = bin_valid | lop_rd_en;
-  assign tag_raddr = lop_rd_en ? lop_addr[6:2] : in_set;
+  assign tag_raddr = lop_rd_en ? lop_rd_addr[6:2] : in_set;
   assign data_ren = bin_valid | lop_rd_en;
-  assign data_raddr = lop_rd_en ? lop_addr : in_addr;
+  assign data_raddr = lop_rd_en ? lop_rd_addr : in_addr;
 
   logic              s4_valid;
   logic [7:0]        s4_tag;
@@ -120,6 +114,7 @@ module zrop_bank
   assign s4_hit = ((s4_state == LINE_VALID) | (s4_state == LINE_DIRTY)) & (tag_rdata[LINE_W-1:0] == s4_line);
 
   logic               s5_valid;
+  logic               s5_hit;
   logic [7:0]         s5_tag;
   logic [Q_QX_LSB-1:0] s5_quad;
   logic [6:0]         s5_addr;
@@ -129,6 +124,7 @@ module zrop_bank
   logic [CFG_FRONT_LSB-1:0] s5_ctrl;
 
   logic               s6_valid;
+  logic               s6_hit;
   logic [7:0]         s6_tag;
   logic [6:0]         s6_addr;
   logic [3:0]         s6_mask;
@@ -137,10 +133,11 @@ module zrop_bank
   logic               r7_forward;
   logic [6:0]         r7_addr;
 
-  // Forward from the youngest older quad. Distance 1 is only flagged here
-  // because its result is not ready until the end of this quad's cycle 5.
-  assign s4_match1 = s5_valid & (s5_addr == s4_addr);
-  assign s4_match2 = s6_valid & (s6_addr == s4_addr);
+  // Forward from the youngest older quad that writes its entry. Distance 1
+  // is only flagged here because its result is not ready until the end of
+  // this quad's cycle 5.
+  assign s4_match1 = s5_valid & s5_hit & (s5_addr == s4_addr);
+  assign s4_match2 = s6_valid & s6_hit & (s6_addr == s4_addr);
   assign s4_match3 = r7_forward & (r7_addr == s4_addr);
   assign s4_old = s4_match2 ? s6_entry : (s4_match3 ? res_entry : data_rdata[ENTRY_W-1:0]);
 
@@ -159,14 +156,11 @@ module zrop_bank
     s5_old <= s4_old;
     s5_face <= s4_quad[Q_BACK_BIT] ? cfg[CFG_BACK_LSB +: 28] : cfg[CFG_FRONT_LSB +: 28];
     s5_ctrl <= cfg[CFG_FRONT_LSB-1:0];
-    hc_hit <= s4_hit;
-    hc_line <= s4_line;
-    hc_old_line <= tag_rdata[LINE_W-1:0];
-    hc_old_state <= s4_state;
+    s5_hit <= s4_hit;
   end
 
   assign hc_valid = s5_valid;
-  assign hc_tag = s5_tag;
+  assign hc_hit = s5_hit;
 
   // stage 5: bypass and test
   logic [ENTRY_W-1:0] s5_entry;
@@ -197,84 +191,78 @@ module zrop_bank
   end
 
   always_ff @(posedge clk) begin
+    s6_hit <= s5_hit;
     s6_tag <= s5_tag;
     s6_addr <= s5_addr;
     s6_mask <= s5_mask;
     s6_entry <= s5_result;
   end
 
-  // stage 6: write-back and return register
+  // stage 6: write-back and return register. A quad outside the resident
+  // line returns an empty pass mask and writes nothing.
   logic write_back;
 
-  assign write_back = s6_valid & commit;
+  assign write_back = s6_valid & s6_hit;
+  assign write_busy = s5_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       r7_forward <= 1'b0;
     end else begin
-      res_valid <= write_back;
-      r7_forward <= s6_valid;
+      res_valid <= s6_valid;
+      r7_forward <= write_back;
     end
   end
 
   always_ff @(posedge clk) begin
     res_tag <= s6_tag;
-    res_mask <= s6_mask;
+    res_mask <= s6_mask & {4{s6_hit}};
     res_entry <= s6_entry;
     r7_addr <= s6_addr;
   end
 
-  // data macro write port
+  // select the fill bus
+  logic [6:0]         fill_waddr;
+  logic [ENTRY_W-1:0] fill_wdata;
+  logic               fill_wlast;
+  logic [LINE_W-1:0]  fill_wline;
+
+  assign fill_waddr = lop_wr_sel ? fill_addr[13:7] : fill_addr[6:0];
+  assign fill_wdata = lop_wr_sel ? fill_data[2*ENTRY_W-1:ENTRY_W] : fill_data[ENTRY_W-1:0];
+  assign fill_wlast = lop_wr_sel ? fill_last[1] : fill_last[0];
+  assign fill_wline = lop_wr_sel ? fill_line[2*LINE_W-1:LINE_W] : fill_line[LINE_W-1:0];
+
+  // data macro write port, free for a fill whenever stage 6 is empty
   assign data_wen = write_back | lop_wr_en;
-  assign data_waddr = lop_wr_en ? lop_addr : s6_addr;
-  assign data_wdata = {{(DATA_W-ENTRY_W){1'b0}}, (lop_wr_en ? lop_wdata : s6_entry)};
-  assign data_wmask[E_STENCIL_LSB-1:0] = {E_STENCIL_LSB{~lop_wr_en | lop_wpart[0]}};
-  assign data_wmask[ENTRY_W-1:E_STENCIL_LSB] = {(ENTRY_W-E_STENCIL_LSB){~lop_wr_en | lop_wpart[1]}};
-  assign data_wmask[DATA_W-1:ENTRY_W] = {(DATA_W-ENTRY_W){1'b1}};
+  assign data_waddr = lop_wr_en ? fill_waddr : s6_addr;
+  assign data_wdata = {{(DATA_W-ENTRY_W){1'b0}}, (lop_wr_en ? fill_wdata : s6_entry)};
+  assign data_wmask = {DATA_W{1'b1}};
 
-  // tag macro write port
-  assign tag_wen = lop_tag_wr_en;
-  assign tag_wdata = {{(TAG_W-LINE_W){1'b0}}, lop_tag_wdata};
-
-  // Register the line-state controls of the L2 interface before decoding
-  // them, because one lop_set register drives every bank.
-  logic       state_wr_q;
-  logic       invalidate_q;
-  logic [4:0] state_set_q;
-  logic [2:0] state_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state_wr_q <= 1'b0;
-      invalidate_q <= 1'b0;
-    end else begin
-      state_wr_q <= lop_state_wr_en;
-      invalidate_q <= lop_invalidate_all;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    state_set_q <= lop_set;
-    state_q <= lop_state;
-  end
+  // tag macro write port, with the last entry of a fill
+  assign tag_wen = lop_wr_en & fill_wlast;
+  assign tag_wdata = {{(TAG_W-LINE_W){1'b0}}, fill_wline};
 
   // line state updates
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
-      if (!rst_n || invalidate_q)
+      if (!rst_n || invalidate_all)
         line_state[s] <= LINE_INVALID;
-      else if (state_wr_q && (state_set_q == 5'(s)))
-        line_state[s] <= state_q;
+      else if (tag_wen && (fill_waddr[6:2] == 5'(s)))
+        line_state[s] <= LINE_VALID;
       else if (write_back && (s6_addr[6:2] == 5'(s)))
         line_state[s] <= LINE_DIRTY;
     end
   end
 
-  // line operation read back
+  // line read back, the state registered to meet the macro data
+  always_ff @(posedge clk) begin
+    if (lop_rd_en)
+      lop_rdirty <= line_state[lop_rd_addr[6:2]] == LINE_DIRTY;
+  end
+
   assign lop_rdata = data_rdata[ENTRY_W-1:0];
-  assign lop_tag_rdata = tag_rdata[LINE_W-1:0];
-  assign lop_state_rd = line_state[state_set_q];
+  assign lop_rtag = tag_rdata[LINE_W-1:0];
 
   // macros
   zrop_sram_32x46 u_tag (
@@ -283,7 +271,7 @@ module zrop_bank
     .raddr (tag_raddr),
     .rdata (tag_rdata),
     .wen   (tag_wen),
-    .waddr (lop_set),
+    .waddr (fill_waddr[6:2]),
     .wdata (tag_wdata),
     .wmask ({TAG_W{1'b1}})
   );

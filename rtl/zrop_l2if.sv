@@ -5,100 +5,81 @@ module zrop_l2if
 #(
   parameter int NUM_BANKS = 4
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       reset_busy,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        reset_busy,
 
   // L2 fill request
-  output logic                       l2_req_valid,
-  input  logic                       l2_req_ready,
-  output logic [LINE_W-1:0]          l2_req_addr,
+  output logic                        l2_req_valid,
+  input  logic                        l2_req_ready,
+  output logic [LINE_W-1:0]           l2_req_addr,
 
   // L2 fill data
-  input  logic                       l2_fill_valid,
-  output logic                       l2_fill_ready,
-  input  logic [255:0]               l2_fill_data,
+  input  logic                        l2_fill_valid,
+  output logic                        l2_fill_ready,
+  input  logic [255:0]                l2_fill_data,
 
   // L2 eviction data
-  output logic                       l2_evict_valid,
-  input  logic                       l2_evict_ready,
-  output logic [LINE_W-1:0]          l2_evict_addr,
-  output logic [255:0]               l2_evict_data,
+  output logic                        l2_evict_valid,
+  input  logic                        l2_evict_ready,
+  output logic [LINE_W-1:0]           l2_evict_addr,
+  output logic [255:0]                l2_evict_data,
 
   // L2 eviction acknowledge
-  input  logic                       l2_ack_valid,
-  output logic                       l2_ack_ready,
+  input  logic                        l2_ack_valid,
+  output logic                        l2_ack_ready,
 
-  // miss from the commit unit
-  input  logic                       miss_req,
-  input  logic [1:0]                 miss_bank,
-  input  logic [LINE_W-1:0]          miss_line,
-  input  logic [LINE_W-1:0]          miss_old_line,
-  // the live line state is read again before the operation
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [2:0]                 miss_old_state,
-  // verilator lint_on UNUSEDSIGNAL
-  output logic                       line_op_done,
+  // operations started by the claims
+  input  logic [1:0]                  op_start,
+  input  logic [3:0]                  op_bank,
+  input  logic [9:0]                  op_set,
+  input  logic [2*LINE_W-1:0]         op_line,
+  input  logic [1:0]                  op_replace,
+  output logic                        op_pop,
+  output logic [1:0]                  clear_valid,
+  output logic [13:0]                 clear_slot,
 
   // flush and status
-  input  logic                       flush_start,
-  output logic                       flush_hold,
-  output logic                       flush_busy,
-  output logic                       line_busy,
+  input  logic                        flush_start,
+  input  logic                        claims_retired,
+  output logic                        flush_stop,
+  output logic                        invalidate_all,
+  output logic                        flush_busy,
+  output logic                        line_busy,
 
-  // line operations on the banks
-  output logic [NUM_BANKS-1:0]       lop_rd_en,
-  output logic [NUM_BANKS-1:0]       lop_wr_en,
-  output logic [6:0]                 lop_addr,
-  output logic [ENTRY_W-1:0]         lop_wdata,
-  output logic [1:0]                 lop_wpart,
-  output logic [NUM_BANKS-1:0]       lop_tag_wr_en,
-  output logic [4:0]                 lop_set,
-  output logic [LINE_W-1:0]          lop_tag_wdata,
-  output logic [NUM_BANKS-1:0]       lop_state_wr_en,
-  output logic [2:0]                 lop_state,
-  output logic [NUM_BANKS-1:0]       lop_invalidate_all,
+  // bank ports
+  input  logic [NUM_BANKS-1:0]        read_busy,
+  input  logic [NUM_BANKS-1:0]        write_busy,
+  output logic [NUM_BANKS-1:0]        lop_rd_en,
+  output logic [NUM_BANKS*7-1:0]      lop_rd_addr,
   input  logic [NUM_BANKS*ENTRY_W-1:0] lop_rdata,
-  input  logic [NUM_BANKS*LINE_W-1:0]  lop_tag_rdata,
-  input  logic [NUM_BANKS*3-1:0]     lop_state_rd,
+  input  logic [NUM_BANKS*LINE_W-1:0] lop_rtag,
+  input  logic [NUM_BANKS-1:0]        lop_rdirty,
+  output logic [NUM_BANKS-1:0]        lop_wr_en,
+  output logic [NUM_BANKS-1:0]        lop_wr_sel,
+  output logic [13:0]                 fill_addr,
+  output logic [2*ENTRY_W-1:0]        fill_data,
+  output logic [1:0]                  fill_last,
+  output logic [2*LINE_W-1:0]         fill_line,
 
   // errors and events
-  output logic                       err_fill,
-  output logic                       err_ack,
-  output logic                       event_evict
+  output logic                        err_fill,
+  output logic                        err_ack,
+  output logic                        event_evict
 );
 
-  localparam int MISS_WAIT = 8;
-  localparam int FLUSH_WAIT = 16;
-
-  typedef enum logic [3:0] {
-    OP_IDLE,
-    OP_STATE_SET,
-    OP_STATE_READ,
-    OP_STATE_SAMPLE,
-    OP_STATE_CHECK,
-    OP_EVICT_READ,
-    OP_EVICT_SEND,
-    OP_EVICT_ACK,
-    OP_FILL_REQ,
-    OP_FILL_DATA,
-    OP_FILL_WRITE,
-    OP_FILL_DONE,
-    OP_INVALIDATE
-  } op_state_t;
+  localparam int NB = NUM_BANKS;
+  localparam int OPS = 32;
+  localparam int ACKS = 32;
 
   // input port registers
-  logic         req_taken;
-  logic         evict_taken;
   logic         fill_taken;
   logic [255:0] fill_data_q;
   logic         ack_taken;
-
-  // output port registers
-  logic         req_valid_q;
-  logic         evict_valid_q;
   logic         fill_ready_q;
   logic         ack_ready_q;
+  logic         req_valid_q;
+  logic         evict_valid_q;
 
   assign l2_req_valid = req_valid_q & rst_n;
   assign l2_evict_valid = evict_valid_q & rst_n;
@@ -107,18 +88,12 @@ module zrop_l2if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_taken <= 1'b0;
-      evict_taken <= 1'b0;
       fill_taken <= 1'b0;
       ack_taken <= 1'b0;
-      fill_ready_q <= 1'b0;
       ack_ready_q <= 1'b0;
     end else begin
-      req_taken <= l2_req_valid & l2_req_ready;
-      evict_taken <= l2_evict_valid & l2_evict_ready;
       fill_taken <= l2_fill_valid & l2_fill_ready;
       ack_taken <= l2_ack_valid & l2_ack_ready;
-      fill_ready_q <= 1'b1;
       ack_ready_q <= 1'b1;
     end
   end
@@ -128,383 +103,634 @@ module zrop_l2if
       fill_data_q <= l2_fill_data;
   end
 
+  // operation table, in claim order
+  logic [1:0]        table_bank [OPS];
+  logic [4:0]        table_set [OPS];
+  logic [LINE_W-1:0] table_line [OPS];
+  logic [OPS-1:0]    table_replace;
+  logic [OPS-1:0]    table_evicted;
+  logic [OPS-1:0]    table_filled;
+  logic [5:0]        head_ptr;
+  logic [5:0]        tail_ptr;
+  logic [5:0]        evict_ptr;
+  logic [5:0]        req_ptr;
+  logic [5:0]        req_taken_ptr;
+  logic [5:0]        fill_ptr;
+  logic              table_empty;
+
+  assign table_empty = head_ptr == tail_ptr;
+
+  // append the started operations
+  logic [4:0] second_index;
+
+  assign second_index = tail_ptr[4:0] + {4'd0, op_start[0]};
+
+  always_ff @(posedge clk) begin
+    if (op_start[0]) begin
+      table_bank[tail_ptr[4:0]] <= op_bank[1:0];
+      table_set[tail_ptr[4:0]] <= op_set[4:0];
+      table_line[tail_ptr[4:0]] <= op_line[LINE_W-1:0];
+    end
+    if (op_start[1]) begin
+      table_bank[second_index] <= op_bank[3:2];
+      table_set[second_index] <= op_set[9:5];
+      table_line[second_index] <= op_line[2*LINE_W-1:LINE_W];
+    end
+  end
+
+  // fill buffers
+  typedef enum logic [1:0] {
+    FILL_EMPTY,
+    FILL_RECEIVE,
+    FILL_FULL,
+    FILL_WRITE
+  } fill_state_t;
+
+  fill_state_t fill_state [2];
+  logic [1:0]  fill_beat [2];
+  logic [4:0]  fill_op [2];
+  logic [1:0]  fill_entry [2];
+  logic [127:0] fill_depth [2][4];
+  logic [31:0]  fill_stencil [2][4];
+  logic        fill_slot;
+  logic [1:0]  fill_issue;
+  logic [1:0]  fill_done;
+
+  // eviction buffers
+  typedef enum logic [2:0] {
+    EVICT_IDLE,
+    EVICT_READ,
+    EVICT_WAIT,
+    EVICT_SEND,
+    EVICT_CLEAN
+  } evict_state_t;
+
+  evict_state_t evict_state [2];
+  logic [1:0]   evict_bank [2];
+  logic [4:0]   evict_set [2];
+  logic         evict_for_op [2];
+  logic [4:0]   evict_op [2];
+  logic [2:0]   evict_issued [2];
+  logic [2:0]   evict_received [2];
+  logic         evict_dirty [2];
+  logic [LINE_W-1:0] evict_line [2];
+  logic [127:0] evict_depth [2][4];
+  logic [31:0]  evict_stencil [2][4];
+  logic [1:0]   evict_pipe1 [2];
+  logic [1:0]   evict_pipe2 [2];
+  logic [1:0]   evict_pipe1_valid;
+  logic [1:0]   evict_pipe2_valid;
+  logic         evict_assign_slot;
+  logic         evict_send_slot;
+  logic [1:0]   evict_beat;
+  logic [1:0]   evict_issue;
+  logic [1:0]   evict_read_done;
+
+  // flush sequence
+  typedef enum logic [2:0] {
+    FLUSH_IDLE,
+    FLUSH_DRAIN,
+    FLUSH_WALK,
+    FLUSH_ACKS,
+    FLUSH_CLEAR
+  } flush_state_t;
+
+  flush_state_t flush_state;
+  logic [6:0]   flush_slot;
+
+  // acknowledge queue
+  logic [6:0] ack_slot [ACKS];
+  logic [5:0] ack_head;
+  logic [5:0] ack_tail;
+  logic       ack_empty;
+  logic       ack_full;
+  logic       ack_push;
+  logic [6:0] ack_push_slot;
+  logic       ack_beat;
+  logic       acked_valid;
+  logic [6:0] acked_slot;
+
+  assign ack_empty = ack_head == ack_tail;
+  assign ack_full = (ack_head[4:0] == ack_tail[4:0]) & (ack_head[5] != ack_tail[5]);
+
   // Drop beats and acknowledges during the reset handshake, because they
   // answer requests from before the core reset
-  op_state_t op_state;
-  logic      fill_beat;
-  logic      ack_beat;
+  logic fill_beat_in;
+  logic fill_expected;
 
-  assign fill_beat = fill_taken & ~reset_busy;
-  assign ack_beat = ack_taken & ~reset_busy;
+  assign fill_expected = fill_ptr != req_taken_ptr;
+  assign fill_beat_in = fill_taken & ~reset_busy & fill_expected;
+  assign ack_beat = ack_taken & ~reset_busy & ~ack_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_fill <= 1'b0;
       err_ack <= 1'b0;
     end else begin
-      err_fill <= fill_beat & (op_state != OP_FILL_DATA);
-      err_ack <= ack_beat & (op_state != OP_EVICT_ACK);
+      err_fill <= fill_taken & ~reset_busy & ~fill_expected;
+      err_ack <= ack_taken & ~reset_busy & ack_empty;
     end
   end
 
-  // pending miss
-  logic              miss_pending;
-  logic [1:0]        miss_bank_q;
-  logic [LINE_W-1:0] miss_line_q;
-  logic [LINE_W-1:0] miss_old_line_q;
-  logic [3:0]        miss_wait;
-  logic              miss_finish;
+  // send fill requests in claim order
+  logic req_load;
+
+  assign req_load = (!req_valid_q || l2_req_ready) && (req_ptr != tail_ptr) && !reset_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_pending <= 1'b0;
-      miss_wait <= 4'd0;
-      miss_line_q <= '0;
-    end else if (miss_req) begin
-      miss_pending <= 1'b1;
-      miss_wait <= 4'(MISS_WAIT);
-      miss_line_q <= miss_line;
-    end else begin
-      if (miss_finish)
-        miss_pending <= 1'b0;
-      if (miss_wait != 4'd0)
-        miss_wait <= miss_wait - 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (miss_req) begin
-      miss_bank_q <= miss_bank;
-      miss_old_line_q <= miss_old_line;
-    end
-  end
-
-  // flush request and its drain wait
-  logic       flush_q;
-  logic [4:0] flush_wait;
-  logic       flush_finish;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_q <= 1'b0;
-      flush_wait <= 5'd0;
-    end else if (flush_start && !flush_q) begin
-      flush_q <= 1'b1;
-      flush_wait <= 5'(FLUSH_WAIT);
-    end else begin
-      if (flush_finish)
-        flush_q <= 1'b0;
-      if (flush_wait != 5'd0)
-        flush_wait <= flush_wait - 5'd1;
-    end
-  end
-
-  assign flush_hold = flush_q;
-  assign flush_busy = flush_q;
-
-  // Take the line states of lop_set in a register first. The banks
-  // register lop_set before their state mux, so the states of a new set
-  // arrive two cycles after it is loaded.
-  logic [NUM_BANKS*3-1:0] state_rd_q;
-
-  always_ff @(posedge clk) begin
-    state_rd_q <= lop_state_rd;
-  end
-
-  // dirty banks of the set being checked
-  logic [NUM_BANKS-1:0] dirty_now;
-  logic [NUM_BANKS-1:0] bank_onehot;
-  logic [NUM_BANKS-1:0] first_dirty;
-  logic [1:0]           first_dirty_index;
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      dirty_now[b] = state_rd_q[3*b +: 3] == LINE_DIRTY;
-      bank_onehot[b] = miss_bank_q == 2'(b);
-    end
-  end
-
-  logic [NUM_BANKS-1:0] dirty_q;
-
-  always_comb begin
-    first_dirty = '0;
-    first_dirty_index = 2'd0;
-    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
-      if (dirty_q[b]) begin
-        first_dirty = '0;
-        first_dirty[b] = 1'b1;
-        first_dirty_index = 2'(b);
-      end
-    end
-  end
-
-  // read data of the bank in operation
-  logic [1:0]         op_bank;
-  logic [ENTRY_W-1:0] bank_rdata;
-  logic [LINE_W-1:0]  bank_tag_rdata;
-
-  always_comb begin
-    bank_rdata = lop_rdata[0 +: ENTRY_W];
-    bank_tag_rdata = lop_tag_rdata[0 +: LINE_W];
-    for (int b = 1; b < NUM_BANKS; b++) begin
-      if (op_bank == 2'(b)) begin
-        bank_rdata = lop_rdata[ENTRY_W*b +: ENTRY_W];
-        bank_tag_rdata = lop_tag_rdata[LINE_W*b +: LINE_W];
-      end
-    end
-  end
-
-  // line buffer
-  logic [127:0] line_depth [4];
-  logic [31:0]  line_stencil [4];
-  logic [1:0]   write_quad;
-
-  assign write_quad = lop_addr[1:0];
-  assign lop_wdata = {line_stencil[write_quad], line_depth[write_quad]};
-  assign lop_wpart = 2'b11;
-
-  // eviction beats
-  logic [1:0]   beat;
-  logic [1:0]   next_beat;
-  logic [255:0] evict_beat;
-
-  assign next_beat = (op_state == OP_EVICT_SEND) ? beat + 2'd1 : 2'd0;
-
-  always_comb begin
-    case (next_beat)
-      2'd0: evict_beat = {line_depth[1], line_depth[0]};
-      2'd1: evict_beat = {line_depth[3], line_depth[2]};
-      default: evict_beat = {128'd0, line_stencil[3], line_stencil[2], line_stencil[1], line_stencil[0]};
-    endcase
-  end
-
-  // operation sequencer
-  logic       op_flush;
-  logic [2:0] step;
-  logic       start_miss;
-  logic       start_flush;
-
-  assign start_miss = miss_pending & (miss_wait == 4'd0) & ~reset_busy;
-  assign start_flush = flush_q & (flush_wait == 5'd0) & ~miss_pending & ~reset_busy;
-  assign miss_finish = (op_state == OP_FILL_WRITE) & (write_quad == 2'd3);
-  assign flush_finish = op_state == OP_INVALIDATE;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      op_state <= OP_IDLE;
-      op_flush <= 1'b0;
-      op_bank <= 2'd0;
-      step <= 3'd0;
-      beat <= 2'd0;
-      dirty_q <= '0;
-      lop_rd_en <= '0;
-      lop_wr_en <= '0;
-      lop_addr <= 7'd0;
-      lop_tag_wr_en <= '0;
-      lop_set <= 5'd0;
-      lop_state_wr_en <= '0;
-      lop_state <= LINE_INVALID;
-      lop_invalidate_all <= '0;
       req_valid_q <= 1'b0;
-      evict_valid_q <= 1'b0;
-      l2_evict_addr <= '0;
-      line_op_done <= 1'b0;
-      event_evict <= 1'b0;
-      line_busy <= 1'b0;
+      req_ptr <= 6'd0;
+      req_taken_ptr <= 6'd0;
     end else begin
-      lop_tag_wr_en <= '0;
-      lop_state_wr_en <= '0;
-      lop_invalidate_all <= '0;
-      line_op_done <= 1'b0;
-      event_evict <= 1'b0;
-      line_busy <= miss_req | miss_pending | (op_state != OP_IDLE);
-
-      // output valids clear on their pin's ready
-      if (l2_req_valid && l2_req_ready)
+      if (req_load) begin
+        req_valid_q <= 1'b1;
+        req_ptr <= req_ptr + 6'd1;
+      end else if (l2_req_ready) begin
         req_valid_q <= 1'b0;
-      if (l2_evict_valid && l2_evict_ready)
-        evict_valid_q <= 1'b0;
-
-      case (op_state)
-        OP_IDLE: begin
-          if (start_miss) begin
-            op_flush <= 1'b0;
-            op_bank <= miss_bank_q;
-            lop_set <= set_of(miss_line_q, NUM_BANKS);
-            op_state <= OP_STATE_SET;
-          end else if (start_flush) begin
-            op_flush <= 1'b1;
-            lop_set <= 5'd0;
-            op_state <= OP_STATE_SET;
-          end
-        end
-
-        // wait for the live line states of the set
-        OP_STATE_SET: begin
-          op_state <= OP_STATE_READ;
-        end
-
-        OP_STATE_READ: begin
-          op_state <= OP_STATE_SAMPLE;
-        end
-
-        OP_STATE_SAMPLE: begin
-          dirty_q <= dirty_now & (op_flush ? {NUM_BANKS{1'b1}} : bank_onehot);
-          op_state <= OP_STATE_CHECK;
-        end
-
-        // evict the next dirty line, or fill, or move on
-        OP_STATE_CHECK: begin
-          if (|dirty_q) begin
-            op_bank <= first_dirty_index;
-            dirty_q <= dirty_q & ~first_dirty;
-            lop_state_wr_en <= first_dirty;
-            lop_state <= LINE_EVICTING;
-            lop_rd_en <= first_dirty;
-            lop_addr <= {lop_set, 2'd0};
-            step <= 3'd0;
-            op_state <= OP_EVICT_READ;
-          end else if (!op_flush) begin
-            lop_state_wr_en <= bank_onehot;
-            lop_state <= LINE_FILLING;
-            req_valid_q <= 1'b1;
-            op_state <= OP_FILL_REQ;
-          end else if (lop_set == 5'd31) begin
-            lop_invalidate_all <= '1;
-            op_state <= OP_INVALIDATE;
-          end else begin
-            lop_set <= lop_set + 5'd1;
-            op_state <= OP_STATE_SET;
-          end
-        end
-
-        // read the four quads and the line address, one cycle behind
-        OP_EVICT_READ: begin
-          if (step == 3'd3)
-            lop_rd_en <= '0;
-          else
-            lop_addr[1:0] <= lop_addr[1:0] + 2'd1;
-          if (step == 3'd1)
-            l2_evict_addr <= op_flush ? bank_tag_rdata : miss_old_line_q;
-          step <= step + 3'd1;
-          if (step == 3'd4) begin
-            beat <= 2'd0;
-            evict_valid_q <= 1'b1;
-            op_state <= OP_EVICT_SEND;
-          end
-        end
-
-        // send the next beat once the last one was taken
-        OP_EVICT_SEND: begin
-          if (evict_taken) begin
-            if (beat == 2'd2) begin
-              op_state <= OP_EVICT_ACK;
-            end else begin
-              beat <= beat + 2'd1;
-              evict_valid_q <= 1'b1;
-            end
-          end
-        end
-
-        OP_EVICT_ACK: begin
-          if (ack_beat) begin
-            event_evict <= 1'b1;
-            if (op_flush) begin
-              op_state <= OP_STATE_CHECK;
-            end else begin
-              lop_state_wr_en <= bank_onehot;
-              lop_state <= LINE_FILLING;
-              req_valid_q <= 1'b1;
-              op_state <= OP_FILL_REQ;
-            end
-          end
-        end
-
-        OP_FILL_REQ: begin
-          if (req_taken) begin
-            beat <= 2'd0;
-            op_state <= OP_FILL_DATA;
-          end
-        end
-
-        OP_FILL_DATA: begin
-          if (fill_beat) begin
-            beat <= beat + 2'd1;
-            if (beat == 2'd2) begin
-              lop_wr_en <= bank_onehot;
-              lop_addr <= {lop_set, 2'd0};
-              lop_tag_wr_en <= bank_onehot;
-              op_state <= OP_FILL_WRITE;
-            end
-          end
-        end
-
-        // write the quads, then mark the line valid
-        OP_FILL_WRITE: begin
-          if (write_quad == 2'd3) begin
-            lop_wr_en <= '0;
-            lop_state_wr_en <= bank_onehot;
-            lop_state <= LINE_VALID;
-            line_op_done <= 1'b1;
-            op_state <= OP_FILL_DONE;
-          end else begin
-            lop_addr[1:0] <= write_quad + 2'd1;
-          end
-        end
-
-        OP_FILL_DONE: begin
-          op_state <= OP_IDLE;
-        end
-
-        OP_INVALIDATE: begin
-          op_state <= OP_IDLE;
-        end
-
-        default: begin
-          op_state <= OP_IDLE;
-        end
-      endcase
+      end
+      if (l2_req_valid && l2_req_ready)
+        req_taken_ptr <= req_taken_ptr + 6'd1;
     end
   end
 
-  // load the line buffer from the bank or the fill beats
   always_ff @(posedge clk) begin
-    if (op_state == OP_EVICT_READ && step != 3'd0) begin
-      line_depth[2'(step - 3'd1)] <= bank_rdata[127:0];
-      line_stencil[2'(step - 3'd1)] <= bank_rdata[159:128];
+    if (req_load)
+      l2_req_addr <= table_line[req_ptr[4:0]];
+  end
+
+  // Take beats only while the buffers have room for every beat that may
+  // already be on its way.
+  logic [2:0] fill_room;
+  logic [2:0] room_now;
+  logic [2:0] room_other;
+
+  always_comb begin
+    case (fill_state[fill_slot])
+      FILL_EMPTY: room_now = 3'd3;
+      FILL_RECEIVE: room_now = 3'd3 - {1'b0, fill_beat[fill_slot]};
+      default: room_now = 3'd0;
+    endcase
+    room_other = ((room_now != 3'd0) && (fill_state[~fill_slot] == FILL_EMPTY)) ? 3'd3 : 3'd0;
+    fill_room = room_now + room_other;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_ready_q <= 1'b0;
+    else
+      fill_ready_q <= fill_room > ({2'd0, fill_taken} + {2'd0, fill_ready_q});
+  end
+
+  // store fill beats, then write the line into its bank once its old line
+  // has been read out
+  logic [NB-1:0] bank_claimed;
+
+  always_comb begin
+    bank_claimed = '0;
+    fill_issue = 2'b00;
+    for (int i = 0; i < 2; i++) begin
+      if (fill_state[i] == FILL_WRITE && !write_busy[table_bank[fill_op[i]]] &&
+          !bank_claimed[table_bank[fill_op[i]]]) begin
+        fill_issue[i] = 1'b1;
+        bank_claimed[table_bank[fill_op[i]]] = 1'b1;
+      end
     end
-    if (op_state == OP_FILL_DATA && fill_taken) begin
-      case (beat)
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_slot <= 1'b0;
+      fill_ptr <= 6'd0;
+      fill_done <= 2'b00;
+      for (int i = 0; i < 2; i++) begin
+        fill_state[i] <= FILL_EMPTY;
+        fill_beat[i] <= 2'd0;
+        fill_entry[i] <= 2'd0;
+      end
+    end else begin
+      fill_done <= 2'b00;
+
+      // receive
+      if (fill_beat_in) begin
+        fill_state[fill_slot] <= FILL_RECEIVE;
+        if (fill_beat[fill_slot] == 2'd0)
+          fill_op[fill_slot] <= fill_ptr[4:0];
+        if (fill_beat[fill_slot] == 2'd2) begin
+          fill_state[fill_slot] <= FILL_FULL;
+          fill_beat[fill_slot] <= 2'd0;
+          fill_slot <= ~fill_slot;
+          fill_ptr <= fill_ptr + 6'd1;
+        end else begin
+          fill_beat[fill_slot] <= fill_beat[fill_slot] + 2'd1;
+        end
+      end
+
+      // write
+      for (int i = 0; i < 2; i++) begin
+        if (fill_state[i] == FILL_FULL && table_evicted[fill_op[i]]) begin
+          fill_state[i] <= FILL_WRITE;
+          fill_entry[i] <= 2'd0;
+        end
+        if (fill_issue[i]) begin
+          fill_entry[i] <= fill_entry[i] + 2'd1;
+          if (fill_entry[i] == 2'd3) begin
+            fill_state[i] <= FILL_EMPTY;
+            fill_done[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_beat_in) begin
+      case (fill_beat[fill_slot])
         2'd0: begin
-          line_depth[0] <= fill_data_q[127:0];
-          line_depth[1] <= fill_data_q[255:128];
+          fill_depth[fill_slot][0] <= fill_data_q[127:0];
+          fill_depth[fill_slot][1] <= fill_data_q[255:128];
         end
         2'd1: begin
-          line_depth[2] <= fill_data_q[127:0];
-          line_depth[3] <= fill_data_q[255:128];
+          fill_depth[fill_slot][2] <= fill_data_q[127:0];
+          fill_depth[fill_slot][3] <= fill_data_q[255:128];
         end
         default: begin
           for (int q = 0; q < 4; q++)
-            line_stencil[q] <= fill_data_q[32*q +: 32];
+            fill_stencil[fill_slot][q] <= fill_data_q[32*q +: 32];
         end
       endcase
     end
   end
 
-  // Load the request address while valid is low. The miss line holds
-  // during an operation, so the register is ready when valid rises.
+  // Drive each buffer's write bus for the entry that its bank writes in the
+  // next cycle, and select the bus at the bank
+  logic [1:0] bus_entry [2];
+  logic [4:0] bus_op [2];
+
   always_ff @(posedge clk) begin
-    if (!req_valid_q)
-      l2_req_addr <= miss_line_q;
+    if (!rst_n) begin
+      lop_wr_en <= '0;
+    end else begin
+      for (int b = 0; b < NB; b++)
+        lop_wr_en[b] <= (fill_issue[0] && table_bank[fill_op[0]] == 2'(b)) ||
+                        (fill_issue[1] && table_bank[fill_op[1]] == 2'(b));
+    end
   end
 
-  assign lop_tag_wdata = miss_line_q;
-
-  // Load the eviction data while valid is low, so the next beat is in
-  // place on the edge that raises valid.
   always_ff @(posedge clk) begin
-    if (!evict_valid_q)
-      l2_evict_data <= evict_beat;
+    for (int b = 0; b < NB; b++)
+      lop_wr_sel[b] <= fill_issue[1] && table_bank[fill_op[1]] == 2'(b);
+    for (int i = 0; i < 2; i++) begin
+      if (fill_issue[i]) begin
+        bus_entry[i] <= fill_entry[i];
+        bus_op[i] <= fill_op[i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : gen_bus
+    assign fill_addr[7*i +: 7] = {table_set[bus_op[i]], bus_entry[i]};
+    assign fill_data[ENTRY_W*i +: ENTRY_W] = {fill_stencil[i][bus_entry[i]], fill_depth[i][bus_entry[i]]};
+    assign fill_last[i] = bus_entry[i] == 2'd3;
+    assign fill_line[LINE_W*i +: LINE_W] = table_line[bus_op[i]];
+  end
+
+  // mark operations and retire the oldest once its line is written
+  logic       evict_skip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ptr <= 6'd0;
+      tail_ptr <= 6'd0;
+      op_pop <= 1'b0;
+      table_evicted <= '0;
+      table_filled <= '0;
+      table_replace <= '0;
+    end else begin
+      op_pop <= 1'b0;
+      tail_ptr <= tail_ptr + {5'd0, op_start[0]} + {5'd0, op_start[1]};
+      if (op_start[0]) begin
+        table_replace[tail_ptr[4:0]] <= op_replace[0];
+        table_evicted[tail_ptr[4:0]] <= ~op_replace[0];
+        table_filled[tail_ptr[4:0]] <= 1'b0;
+      end
+      if (op_start[1]) begin
+        table_replace[second_index] <= op_replace[1];
+        table_evicted[second_index] <= ~op_replace[1];
+        table_filled[second_index] <= 1'b0;
+      end
+      for (int j = 0; j < 2; j++) begin
+        if (evict_read_done[j] && evict_for_op[j])
+          table_evicted[evict_op[j]] <= 1'b1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (fill_done[i])
+          table_filled[fill_op[i]] <= 1'b1;
+      end
+      if (!table_empty && table_filled[head_ptr[4:0]]) begin
+        table_filled[head_ptr[4:0]] <= 1'b0;
+        head_ptr <= head_ptr + 6'd1;
+        op_pop <= 1'b1;
+      end
+    end
+  end
+
+  // hand the next operation or flushed slot to an eviction buffer
+  logic evict_take_op;
+  logic evict_take_flush;
+  logic evict_free;
+
+  assign evict_free = evict_state[evict_assign_slot] == EVICT_IDLE;
+  assign evict_skip = (evict_ptr != tail_ptr) && !table_replace[evict_ptr[4:0]];
+  assign evict_take_op = (evict_ptr != tail_ptr) && table_replace[evict_ptr[4:0]] && evict_free;
+  assign evict_take_flush = (flush_state == FLUSH_WALK) && evict_free;
+
+  // issue line reads where the pipeline leaves the read port free
+  logic [NB-1:0] read_claimed;
+
+  always_comb begin
+    read_claimed = '0;
+    evict_issue = 2'b00;
+    for (int j = 0; j < 2; j++) begin
+      if (evict_state[j] == EVICT_READ && !read_busy[evict_bank[j]] && !read_claimed[evict_bank[j]]) begin
+        evict_issue[j] = 1'b1;
+        read_claimed[evict_bank[j]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lop_rd_en <= '0;
+    end else begin
+      for (int b = 0; b < NB; b++)
+        lop_rd_en[b] <= (evict_issue[0] && evict_bank[0] == 2'(b)) || (evict_issue[1] && evict_bank[1] == 2'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NB; b++) begin
+      if (evict_issue[1] && evict_bank[1] == 2'(b))
+        lop_rd_addr[7*b +: 7] <= {evict_set[1], evict_issued[1][1:0]};
+      else if (evict_issue[0] && evict_bank[0] == 2'(b))
+        lop_rd_addr[7*b +: 7] <= {evict_set[0], evict_issued[0][1:0]};
+    end
+  end
+
+  // read data returns two cycles after the issue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_pipe1_valid <= 2'b00;
+      evict_pipe2_valid <= 2'b00;
+    end else begin
+      evict_pipe1_valid <= evict_issue;
+      evict_pipe2_valid <= evict_pipe1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      evict_pipe1[j] <= evict_issued[j][1:0];
+      evict_pipe2[j] <= evict_pipe1[j];
+    end
+  end
+
+  // buffer sequence
+  logic       beat_load;
+  logic       send_last;
+
+  assign beat_load = (!evict_valid_q || l2_evict_ready) && !reset_busy &&
+                     (evict_state[evict_send_slot] == EVICT_SEND) && !(evict_beat == 2'd0 && ack_full);
+  assign send_last = beat_load && evict_beat == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_ptr <= 6'd0;
+      evict_assign_slot <= 1'b0;
+      evict_send_slot <= 1'b0;
+      evict_beat <= 2'd0;
+      evict_read_done <= 2'b00;
+      for (int j = 0; j < 2; j++) begin
+        evict_state[j] <= EVICT_IDLE;
+        evict_issued[j] <= 3'd0;
+        evict_received[j] <= 3'd0;
+      end
+    end else begin
+      evict_read_done <= 2'b00;
+
+      if (evict_skip)
+        evict_ptr <= evict_ptr + 6'd1;
+
+      if (evict_take_op || evict_take_flush) begin
+        evict_state[evict_assign_slot] <= EVICT_READ;
+        evict_issued[evict_assign_slot] <= 3'd0;
+        evict_received[evict_assign_slot] <= 3'd0;
+        evict_assign_slot <= ~evict_assign_slot;
+        if (evict_take_op)
+          evict_ptr <= evict_ptr + 6'd1;
+      end
+
+      for (int j = 0; j < 2; j++) begin
+        if (evict_issue[j]) begin
+          evict_issued[j] <= evict_issued[j] + 3'd1;
+          if (evict_issued[j] == 3'd3) begin
+            evict_state[j] <= EVICT_WAIT;
+            evict_read_done[j] <= 1'b1;
+          end
+        end
+        if (evict_pipe2_valid[j])
+          evict_received[j] <= evict_received[j] + 3'd1;
+        if (evict_state[j] == EVICT_WAIT && evict_received[j] == 3'd4)
+          evict_state[j] <= evict_dirty[j] ? EVICT_SEND : EVICT_CLEAN;
+      end
+
+      // Release a clean line's buffer at its turn, so that buffers keep
+      // the order in which they were handed out
+      if (evict_state[evict_send_slot] == EVICT_CLEAN) begin
+        evict_state[evict_send_slot] <= EVICT_IDLE;
+        evict_send_slot <= ~evict_send_slot;
+      end
+
+      // send the three beats of the line whose turn it is
+      if (beat_load) begin
+        evict_beat <= (evict_beat == 2'd2) ? 2'd0 : evict_beat + 2'd1;
+        if (send_last) begin
+          evict_state[evict_send_slot] <= EVICT_IDLE;
+          evict_send_slot <= ~evict_send_slot;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_take_op || evict_take_flush) begin
+      evict_for_op[evict_assign_slot] <= evict_take_op;
+      evict_op[evict_assign_slot] <= evict_ptr[4:0];
+      evict_bank[evict_assign_slot] <= evict_take_op ? table_bank[evict_ptr[4:0]] : flush_slot[6:5];
+      evict_set[evict_assign_slot] <= evict_take_op ? table_set[evict_ptr[4:0]] : flush_slot[4:0];
+    end
+  end
+
+  // collect the read data, the old line and its dirty state
+  for (genvar j = 0; j < 2; j++) begin : gen_collect
+    logic [ENTRY_W-1:0] rdata;
+    logic [LINE_W-1:0]  rtag;
+    logic               rdirty;
+
+    always_comb begin
+      rdata = lop_rdata[0 +: ENTRY_W];
+      rtag = lop_rtag[0 +: LINE_W];
+      rdirty = lop_rdirty[0];
+      for (int b = 1; b < NB; b++) begin
+        if (evict_bank[j] == 2'(b)) begin
+          rdata = lop_rdata[ENTRY_W*b +: ENTRY_W];
+          rtag = lop_rtag[LINE_W*b +: LINE_W];
+          rdirty = lop_rdirty[b];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (evict_pipe2_valid[j]) begin
+        evict_depth[j][evict_pipe2[j]] <= rdata[127:0];
+        evict_stencil[j][evict_pipe2[j]] <= rdata[159:128];
+        if (evict_pipe2[j] == 2'd0) begin
+          evict_line[j] <= rtag;
+          evict_dirty[j] <= rdirty;
+        end
+      end
+    end
+  end
+
+  // clear the wait of a slot whose old line was clean
+  logic       clean_valid;
+  logic [6:0] clean_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clean_valid <= 1'b0;
+    else
+      clean_valid <= evict_state[evict_send_slot] == EVICT_CLEAN;
+  end
+
+  always_ff @(posedge clk) begin
+    clean_slot <= {evict_bank[evict_send_slot], evict_set[evict_send_slot]};
+  end
+
+  // eviction beat register
+  logic [255:0] beat_data;
+
+  always_comb begin
+    case (evict_beat)
+      2'd0: beat_data = {evict_depth[evict_send_slot][1], evict_depth[evict_send_slot][0]};
+      2'd1: beat_data = {evict_depth[evict_send_slot][3], evict_depth[evict_send_slot][2]};
+      default: beat_data = {128'd0, evict_stencil[evict_send_slot][3], evict_stencil[evict_send_slot][2],
+                            evict_stencil[evict_send_slot][1], evict_stencil[evict_send_slot][0]};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      evict_valid_q <= 1'b0;
+    else if (beat_load)
+      evict_valid_q <= 1'b1;
+    else if (l2_evict_ready)
+      evict_valid_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      l2_evict_data <= beat_data;
+      l2_evict_addr <= evict_line[evict_send_slot];
+    end
+  end
+
+  // queue the slot of each eviction sent until its acknowledge
+  assign ack_push = send_last;
+  assign ack_push_slot = {evict_bank[evict_send_slot], evict_set[evict_send_slot]};
+
+  always_ff @(posedge clk) begin
+    if (ack_push)
+      ack_slot[ack_tail[4:0]] <= ack_push_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_head <= 6'd0;
+      ack_tail <= 6'd0;
+      acked_valid <= 1'b0;
+      event_evict <= 1'b0;
+    end else begin
+      acked_valid <= ack_beat;
+      event_evict <= ack_beat;
+      if (ack_push)
+        ack_tail <= ack_tail + 6'd1;
+      if (ack_beat)
+        ack_head <= ack_head + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_beat)
+      acked_slot <= ack_slot[ack_head[4:0]];
+  end
+
+  assign clear_valid = {acked_valid, clean_valid};
+  assign clear_slot = {acked_slot, clean_slot};
+
+  // flush: stop claims, drain, write back every dirty line, invalidate
+  logic evict_idle;
+
+  assign evict_idle = (evict_state[0] == EVICT_IDLE) && (evict_state[1] == EVICT_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_state <= FLUSH_IDLE;
+      flush_slot <= 7'd0;
+      invalidate_all <= 1'b0;
+    end else begin
+      invalidate_all <= 1'b0;
+      case (flush_state)
+        FLUSH_IDLE: begin
+          if (flush_start)
+            flush_state <= FLUSH_DRAIN;
+        end
+
+        FLUSH_DRAIN: begin
+          flush_slot <= 7'd0;
+          if (claims_retired && table_empty && op_start == 2'b00 && evict_idle && ack_empty)
+            flush_state <= FLUSH_WALK;
+        end
+
+        FLUSH_WALK: begin
+          if (evict_take_flush) begin
+            flush_slot <= flush_slot + 7'd1;
+            if (flush_slot == 7'(NB * 32 - 1))
+              flush_state <= FLUSH_ACKS;
+          end
+        end
+
+        FLUSH_ACKS: begin
+          if (evict_idle && ack_empty && !ack_push)
+            flush_state <= FLUSH_CLEAR;
+        end
+
+        default: begin
+          invalidate_all <= 1'b1;
+          flush_state <= FLUSH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign flush_stop = flush_state != FLUSH_IDLE;
+  assign flush_busy = flush_state != FLUSH_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      line_busy <= 1'b0;
+    else
+      line_busy <= (op_start != 2'b00) | ~table_empty | ~evict_idle | ~ack_empty;
   end
 
 endmodule

@@ -71,4 +71,25 @@ package zrop_pkg;
       set_of = {line[12:11], line[4:2]};
   endfunction
 
+  // width of the line tag kept for each slot
+  function automatic int tag_width(input int num_banks);
+    if (num_banks == 4)
+      tag_width = 15;
+    else if (num_banks == 2)
+      tag_width = 16;
+    else
+      tag_width = 17;
+  endfunction
+
+  // Line tag of a slot, right-aligned. It leaves out the bits that the set
+  // index and the bank already give.
+  function automatic logic [16:0] tag_of(input logic [LINE_W-1:0] line, input int num_banks);
+    if (num_banks == 4)
+      tag_of = {2'b00, line[21:13], line[10:5]};
+    else if (num_banks == 2)
+      tag_of = {1'b0, line[21:13], line[10:5], line[4]};
+    else
+      tag_of = {line[21:13], line[10:5], line[1:0]};
+  endfunction
+
 endpackage

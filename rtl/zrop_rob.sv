@@ -27,9 +27,7 @@ module zrop_rob
   // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]         done_clear_tag,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic                rewind,
-  input  logic [7:0]          rewind_tag,
-  input  logic                dispatch_hold,
+  input  logic [8:0]          dispatch_limit,
   input  logic                color_ready_q,
 
   // dispatch
@@ -63,7 +61,7 @@ module zrop_rob
   logic [1:0]   bank_q [2][128];
 
   // dispatch pointer and candidates
-  logic [7:0] ptr_q;
+  logic [8:0] ptr_q;
   logic [6:0] even_index_q [2];
   logic [6:0] odd_index_q [2];
   logic [1:0] candidate_done_q;
@@ -78,7 +76,8 @@ module zrop_rob
   logic       send_pair;
   logic       send_single;
   logic [7:0] ptr_plus_one;
-  logic [7:0] ptr_next;
+  logic [8:0] ptr_next;
+  logic [8:0] room;
   logic [6:0] even_index_next;
   logic [1:0] lane_send;
 
@@ -193,20 +192,22 @@ module zrop_rob
   end
 
   // choose a pair of different banks, else the oldest alone
-  assign dispatch_enable = ~dispatch_hold & color_ready_q & ~rewind;
-  assign send_pair = dispatch_enable & candidate_done_q[0] & candidate_done_q[1] & (candidate_bank_q[0] != candidate_bank_q[1]);
+  // Dispatch only up to the limit of the hazard tracker, below which
+  // every quad's line is resident
+  assign room = dispatch_limit - ptr_q;
+  assign dispatch_enable = color_ready_q & (room != 9'd0);
+  assign send_pair = dispatch_enable & (room != 9'd1) & candidate_done_q[0] & candidate_done_q[1] &
+                     (candidate_bank_q[0] != candidate_bank_q[1]);
   assign send_single = dispatch_enable & candidate_done_q[0] & ~send_pair;
 
   // move the pointer
-  assign ptr_plus_one = ptr_q + 8'd1;
+  assign ptr_plus_one = ptr_q[7:0] + 8'd1;
 
   always_comb begin
-    if (rewind)
-      ptr_next = rewind_tag;
-    else if (send_pair)
-      ptr_next = ptr_q + 8'd2;
+    if (send_pair)
+      ptr_next = ptr_q + 9'd2;
     else if (send_single)
-      ptr_next = ptr_plus_one;
+      ptr_next = ptr_q + 9'd1;
     else
       ptr_next = ptr_q;
   end
@@ -215,7 +216,7 @@ module zrop_rob
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ptr_q <= 8'd0;
+      ptr_q <= 9'd0;
       even_index_q[0] <= 7'd0;
       even_index_q[1] <= 7'd1;
       odd_index_q[0] <= 7'd0;
@@ -232,9 +233,9 @@ module zrop_rob
   // Keep the bits of tags d and d+1 in registers, loaded from the array
   // reads shifted by the advance, so the choice starts from flip-flops.
   // The registers lag the arrays by one cycle, which only delays a new
-  // completion. They are emptied at a rewind and refilled the next cycle.
+  // completion.
   always_ff @(posedge clk) begin
-    if (!rst_n || rewind) begin
+    if (!rst_n) begin
       candidate_done_q <= 2'b00;
     end else if (send_pair) begin
       candidate_done_q <= read_done[3:2];
@@ -271,10 +272,10 @@ module zrop_rob
 
   always_ff @(posedge clk) begin
     if (ptr_q[0]) begin
-      disp_tag_q <= {ptr_q, ptr_plus_one};
+      disp_tag_q <= {ptr_q[7:0], ptr_plus_one};
       disp_bank_q <= {candidate_bank_q[0], candidate_bank_q[1]};
     end else begin
-      disp_tag_q <= {ptr_plus_one, ptr_q};
+      disp_tag_q <= {ptr_plus_one, ptr_q[7:0]};
       disp_bank_q <= {candidate_bank_q[1], candidate_bank_q[0]};
     end
   end

@@ -9,6 +9,7 @@ module zrop_tagger (
   output logic [15:0] alloc_tag,
   input  logic [1:0]  release_count,
   input  logic        hold,
+  output logic [1:0]  take,
   output logic [8:0]  alloc_ptr,
   output logic [8:0]  inflight_count
 );
@@ -81,6 +82,7 @@ module zrop_tagger (
   assign alloc_ready = ready_q & rst_n;
   assign alloc_tag_valid = tag_valid_q & {2{rst_n}};
   assign alloc_tag = tag_q;
+  assign take = take_q;
   assign alloc_ptr = alloc_ptr_q;
   assign inflight_count = inflight_q;
 

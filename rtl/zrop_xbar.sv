@@ -18,6 +18,7 @@ module zrop_xbar
   output logic [NUM_BANKS-1:0]         bin_valid,
   output logic [NUM_BANKS*8-1:0]       bin_tag,
   output logic [NUM_BANKS*QUAD_W-1:0]  bin_payload,
+  output logic [NUM_BANKS-1:0]         read_busy,
 
   // bank results
   input  logic [NUM_BANKS-1:0]         res_valid,
@@ -70,6 +71,7 @@ module zrop_xbar
 
     assign from_lane0 = stage_valid_q[0] & (stage_bank_q[0] == 2'(b));
     assign from_lane1 = stage_valid_q[1] & (stage_bank_q[1] == 2'(b));
+    assign read_busy[b] = from_lane0 | from_lane1;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
