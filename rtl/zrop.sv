@@ -149,8 +149,6 @@ module zrop
 
   // hit check to commit
   logic [NB-1:0] hc_valid;
-  logic [NB-1:0] hc_hit;
-  logic err_line;
 
   // commit to color stage
   logic [1:0] retire_valid;
@@ -164,14 +162,24 @@ module zrop
   logic [NB-1:0] lop_rd_en;
   logic [NB*7-1:0] lop_rd_addr;
   logic [NB*ENTRY_W-1:0] lop_rdata;
-  logic [NB*LINE_W-1:0] lop_rtag;
   logic [NB-1:0] lop_rdirty;
   logic [NB-1:0] lop_wr_en;
   logic [NB-1:0] lop_wr_sel;
   logic [13:0] fill_addr;
   logic [2*ENTRY_W-1:0] fill_data;
   logic [1:0] fill_last;
-  logic [2*LINE_W-1:0] fill_line;
+  logic [NB-1:0] tag_ren;
+  logic [NB*5-1:0] tag_raddr;
+  logic [NB*ENTRY_TAG_W-1:0] tag_rdata;
+  logic [NB-1:0] tag_wen;
+  logic [NB*5-1:0] tag_waddr;
+  logic [NB*ENTRY_TAG_W-1:0] tag_wdata;
+  logic [2*TAG_MAX_W-1:0] op_old_tag;
+  logic request_pop;
+  logic flush_read;
+  logic [6:0] flush_read_slot;
+  logic flush_tag_valid;
+  logic [TAG_MAX_W-1:0] flush_tag;
   logic err_fill;
   logic err_ack;
   logic event_evict;
@@ -256,15 +264,27 @@ module zrop
     .take            (alloc_take),
     .queue_hold      (claim_queue_hold),
     .commit_ptr      (commit_ptr),
+    .tag_ren         (tag_ren),
+    .tag_raddr       (tag_raddr),
+    .tag_rdata       (tag_rdata),
+    .tag_wen         (tag_wen),
+    .tag_waddr       (tag_waddr),
+    .tag_wdata       (tag_wdata),
     .op_start        (op_start),
     .op_bank         (op_bank),
     .op_set          (op_set),
     .op_line         (op_line),
     .op_replace      (op_replace),
+    .op_old_tag      (op_old_tag),
     .op_pop          (op_pop),
+    .request_pop     (request_pop),
     .clear_valid     (clear_valid),
     .clear_slot      (clear_slot),
     .flush_stop      (flush_stop),
+    .flush_read      (flush_read),
+    .flush_read_slot (flush_read_slot),
+    .flush_tag_valid (flush_tag_valid),
+    .flush_tag       (flush_tag),
     .invalidate_all  (invalidate_all),
     .claims_retired  (claims_retired),
     .dispatch_limit  (dispatch_limit),
@@ -332,7 +352,6 @@ module zrop
       .bin_tag        (bin_tag[b*8 +: 8]),
       .bin_payload    (bin_payload[b*QUAD_W +: QUAD_W]),
       .hc_valid       (hc_valid[b]),
-      .hc_hit         (hc_hit[b]),
       .res_valid      (res_valid[b]),
       .res_tag        (res_tag[b*8 +: 8]),
       .res_mask       (res_mask[b*4 +: 4]),
@@ -340,7 +359,6 @@ module zrop
       .lop_rd_en      (lop_rd_en[b]),
       .lop_rd_addr    (lop_rd_addr[b*7 +: 7]),
       .lop_rdata      (lop_rdata[b*ENTRY_W +: ENTRY_W]),
-      .lop_rtag       (lop_rtag[b*LINE_W +: LINE_W]),
       .lop_rdirty     (lop_rdirty[b]),
       .write_busy     (write_busy[b]),
       .lop_wr_en      (lop_wr_en[b]),
@@ -348,8 +366,13 @@ module zrop
       .fill_addr      (fill_addr),
       .fill_data      (fill_data),
       .fill_last      (fill_last),
-      .fill_line      (fill_line),
-      .invalidate_all (invalidate_all)
+      .invalidate_all (invalidate_all),
+      .tag_ren        (tag_ren[b]),
+      .tag_raddr      (tag_raddr[b*5 +: 5]),
+      .tag_rdata      (tag_rdata[b*ENTRY_TAG_W +: ENTRY_TAG_W]),
+      .tag_wen        (tag_wen[b]),
+      .tag_waddr      (tag_waddr[b*5 +: 5]),
+      .tag_wdata      (tag_wdata[b*ENTRY_TAG_W +: ENTRY_TAG_W])
     );
   end
 
@@ -358,13 +381,11 @@ module zrop
     .clk              (clk),
     .rst_n            (core_rst_n),
     .hc_valid         (hc_valid),
-    .hc_hit           (hc_hit),
     .retire_valid     (retire_valid),
     .retire_tag       (retire_tag),
     .commit_ptr       (commit_ptr),
     .done_clear_valid (done_clear_valid),
     .done_clear_tag   (done_clear_tag),
-    .err_line         (err_line),
     .event_retired    (event_retired)
   );
 
@@ -390,11 +411,17 @@ module zrop
     .op_set           (op_set),
     .op_line          (op_line),
     .op_replace       (op_replace),
+    .op_old_tag       (op_old_tag),
     .op_pop           (op_pop),
+    .request_pop      (request_pop),
     .clear_valid      (clear_valid),
     .clear_slot       (clear_slot),
     .flush_start      (flush_start),
     .claims_retired   (claims_retired),
+    .flush_read       (flush_read),
+    .flush_read_slot  (flush_read_slot),
+    .flush_tag_valid  (flush_tag_valid),
+    .flush_tag        (flush_tag),
     .flush_stop       (flush_stop),
     .invalidate_all   (invalidate_all),
     .flush_busy       (flush_busy),
@@ -404,14 +431,12 @@ module zrop
     .lop_rd_en        (lop_rd_en),
     .lop_rd_addr      (lop_rd_addr),
     .lop_rdata        (lop_rdata),
-    .lop_rtag         (lop_rtag),
     .lop_rdirty       (lop_rdirty),
     .lop_wr_en        (lop_wr_en),
     .lop_wr_sel       (lop_wr_sel),
     .fill_addr        (fill_addr),
     .fill_data        (fill_data),
     .fill_last        (fill_last),
-    .fill_line        (fill_line),
     .err_fill         (err_fill),
     .err_ack          (err_ack),
     .event_evict      (event_evict)
@@ -463,7 +488,6 @@ module zrop
     .err_cmpl_lane    (err_cmpl_lane),
     .err_fill         (err_fill),
     .err_ack          (err_ack),
-    .err_line         (err_line),
     .event_retired    (event_retired),
     .event_samples    (event_samples),
     .event_miss       (op_start),

@@ -14,9 +14,8 @@ module zrop_bank
   input  logic [7:0]         bin_tag,
   input  logic [QUAD_W-1:0]  bin_payload,
 
-  // hit check to the commit unit, cycle 5
+  // quad in the commit stage, cycle 5
   output logic               hc_valid,
-  output logic               hc_hit,
 
   // return register, cycle 7
   output logic               res_valid,
@@ -28,7 +27,6 @@ module zrop_bank
   input  logic               lop_rd_en,
   input  logic [6:0]         lop_rd_addr,
   output logic [ENTRY_W-1:0] lop_rdata,
-  output logic [LINE_W-1:0]  lop_rtag,
   output logic               lop_rdirty,
 
   // line writes from the two fill buses
@@ -38,25 +36,28 @@ module zrop_bank
   input  logic [13:0]        fill_addr,
   input  logic [2*ENTRY_W-1:0] fill_data,
   input  logic [1:0]         fill_last,
-  input  logic [2*LINE_W-1:0] fill_line,
-  input  logic               invalidate_all
+  input  logic               invalidate_all,
+
+  // tag macro, kept by the claims
+  input  logic               tag_ren,
+  input  logic [4:0]         tag_raddr,
+  output logic [ENTRY_TAG_W-1:0] tag_rdata,
+  input  logic               tag_wen,
+  input  logic [4:0]         tag_waddr,
+  input  logic [ENTRY_TAG_W-1:0] tag_wdata
 );
 
   localparam int DATA_W = 192;
   localparam int TAG_W = 46;
 
-  // line states
-  logic [2:0] line_state [32];
+  // dirty lines
+  logic [31:0] dirty;
 
   // macro ports
-  logic              tag_ren;
-  logic [4:0]        tag_raddr;
   // verilator lint_off UNUSEDSIGNAL
-  logic [TAG_W-1:0]  tag_rdata;
+  logic [TAG_W-1:0]  tag_word;
   logic [DATA_W-1:0] data_rdata;
   // verilator lint_on UNUSEDSIGNAL
-  logic              tag_wen;
-  logic [TAG_W-1:0]  tag_wdata;
   logic              data_ren;
   logic [6:0]        data_raddr;
   logic              data_wen;
@@ -74,9 +75,7 @@ module zrop_bank
   assign in_addr = {in_set, bin_payload[Q_QY_LSB], bin_payload[Q_QX_LSB]};
 
   // Line reads take only cycles in which no quad enters, so their enable
-  // selects the macro addresses.
-  assign tag_ren = bin_valid | lop_rd_en;
-  assign tag_raddr = lop_rd_en ? lop_rd_addr[6:2] : in_set;
+  // selects the macro address.
   assign data_ren = bin_valid | lop_rd_en;
   assign data_raddr = lop_rd_en ? lop_rd_addr : in_addr;
 
@@ -96,12 +95,10 @@ module zrop_bank
     s4_quad <= bin_payload;
   end
 
-  // stage 4: hit check and forwarding
+  // stage 4: forwarding
   logic [LINE_W-1:0] s4_line;
   logic [4:0]        s4_set;
   logic [6:0]        s4_addr;
-  logic [2:0]        s4_state;
-  logic              s4_hit;
   logic              s4_match1;
   logic              s4_match2;
   logic              s4_match3;
@@ -110,11 +107,8 @@ module zrop_bank
   assign s4_line = line_of(s4_quad[Q_QX_LSB +: 12], s4_quad[Q_QY_LSB +: 12]);
   assign s4_set = set_of(s4_line, NUM_BANKS);
   assign s4_addr = {s4_set, s4_quad[Q_QY_LSB], s4_quad[Q_QX_LSB]};
-  assign s4_state = line_state[s4_set];
-  assign s4_hit = ((s4_state == LINE_VALID) | (s4_state == LINE_DIRTY)) & (tag_rdata[LINE_W-1:0] == s4_line);
 
   logic               s5_valid;
-  logic               s5_hit;
   logic [7:0]         s5_tag;
   logic [Q_QX_LSB-1:0] s5_quad;
   logic [6:0]         s5_addr;
@@ -124,7 +118,6 @@ module zrop_bank
   logic [CFG_FRONT_LSB-1:0] s5_ctrl;
 
   logic               s6_valid;
-  logic               s6_hit;
   logic [7:0]         s6_tag;
   logic [6:0]         s6_addr;
   logic [3:0]         s6_mask;
@@ -133,11 +126,10 @@ module zrop_bank
   logic               r7_forward;
   logic [6:0]         r7_addr;
 
-  // Forward from the youngest older quad that writes its entry. Distance 1
-  // is only flagged here because its result is not ready until the end of
-  // this quad's cycle 5.
-  assign s4_match1 = s5_valid & s5_hit & (s5_addr == s4_addr);
-  assign s4_match2 = s6_valid & s6_hit & (s6_addr == s4_addr);
+  // Forward from the youngest older quad. Distance 1 is only flagged here
+  // because its result is not ready until the end of this quad's cycle 5.
+  assign s4_match1 = s5_valid & (s5_addr == s4_addr);
+  assign s4_match2 = s6_valid & (s6_addr == s4_addr);
   assign s4_match3 = r7_forward & (r7_addr == s4_addr);
   assign s4_old = s4_match2 ? s6_entry : (s4_match3 ? res_entry : data_rdata[ENTRY_W-1:0]);
 
@@ -156,11 +148,9 @@ module zrop_bank
     s5_old <= s4_old;
     s5_face <= s4_quad[Q_BACK_BIT] ? cfg[CFG_BACK_LSB +: 28] : cfg[CFG_FRONT_LSB +: 28];
     s5_ctrl <= cfg[CFG_FRONT_LSB-1:0];
-    s5_hit <= s4_hit;
   end
 
   assign hc_valid = s5_valid;
-  assign hc_hit = s5_hit;
 
   // stage 5: bypass and test
   logic [ENTRY_W-1:0] s5_entry;
@@ -191,18 +181,16 @@ module zrop_bank
   end
 
   always_ff @(posedge clk) begin
-    s6_hit <= s5_hit;
     s6_tag <= s5_tag;
     s6_addr <= s5_addr;
     s6_mask <= s5_mask;
     s6_entry <= s5_result;
   end
 
-  // stage 6: write-back and return register. A quad outside the resident
-  // line returns an empty pass mask and writes nothing.
+  // stage 6: write-back and return register
   logic write_back;
 
-  assign write_back = s6_valid & s6_hit;
+  assign write_back = s6_valid;
   assign write_busy = s5_valid;
 
   always_ff @(posedge clk) begin
@@ -217,7 +205,7 @@ module zrop_bank
 
   always_ff @(posedge clk) begin
     res_tag <= s6_tag;
-    res_mask <= s6_mask & {4{s6_hit}};
+    res_mask <= s6_mask;
     res_entry <= s6_entry;
     r7_addr <= s6_addr;
   end
@@ -226,12 +214,10 @@ module zrop_bank
   logic [6:0]         fill_waddr;
   logic [ENTRY_W-1:0] fill_wdata;
   logic               fill_wlast;
-  logic [LINE_W-1:0]  fill_wline;
 
   assign fill_waddr = lop_wr_sel ? fill_addr[13:7] : fill_addr[6:0];
   assign fill_wdata = lop_wr_sel ? fill_data[2*ENTRY_W-1:ENTRY_W] : fill_data[ENTRY_W-1:0];
   assign fill_wlast = lop_wr_sel ? fill_last[1] : fill_last[0];
-  assign fill_wline = lop_wr_sel ? fill_line[2*LINE_W-1:LINE_W] : fill_line[LINE_W-1:0];
 
   // data macro write port, free for a fill whenever stage 6 is empty
   assign data_wen = write_back | lop_wr_en;
@@ -239,40 +225,38 @@ module zrop_bank
   assign data_wdata = {{(DATA_W-ENTRY_W){1'b0}}, (lop_wr_en ? fill_wdata : s6_entry)};
   assign data_wmask = {DATA_W{1'b1}};
 
-  // tag macro write port, with the last entry of a fill
-  assign tag_wen = lop_wr_en & fill_wlast;
-  assign tag_wdata = {{(TAG_W-LINE_W){1'b0}}, fill_wline};
 
-  // line state updates
+  // A write-back makes its line dirty, and the last entry of a fill makes
+  // the new line clean
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
       if (!rst_n || invalidate_all)
-        line_state[s] <= LINE_INVALID;
-      else if (tag_wen && (fill_waddr[6:2] == 5'(s)))
-        line_state[s] <= LINE_VALID;
+        dirty[s] <= 1'b0;
+      else if (lop_wr_en && fill_wlast && (fill_waddr[6:2] == 5'(s)))
+        dirty[s] <= 1'b0;
       else if (write_back && (s6_addr[6:2] == 5'(s)))
-        line_state[s] <= LINE_DIRTY;
+        dirty[s] <= 1'b1;
     end
   end
 
-  // line read back, the state registered to meet the macro data
+  // line read back, the dirty bit registered to meet the macro data
   always_ff @(posedge clk) begin
     if (lop_rd_en)
-      lop_rdirty <= line_state[lop_rd_addr[6:2]] == LINE_DIRTY;
+      lop_rdirty <= dirty[lop_rd_addr[6:2]];
   end
 
   assign lop_rdata = data_rdata[ENTRY_W-1:0];
-  assign lop_rtag = tag_rdata[LINE_W-1:0];
+  assign tag_rdata = tag_word[ENTRY_TAG_W-1:0];
 
   // macros
   zrop_sram_32x46 u_tag (
     .clk   (clk),
     .ren   (tag_ren),
     .raddr (tag_raddr),
-    .rdata (tag_rdata),
+    .rdata (tag_word),
     .wen   (tag_wen),
-    .waddr (fill_waddr[6:2]),
-    .wdata (tag_wdata),
+    .waddr (tag_waddr),
+    .wdata ({{(TAG_W-ENTRY_TAG_W){1'b0}}, tag_wdata}),
     .wmask ({TAG_W{1'b1}})
   );
 

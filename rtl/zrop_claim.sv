@@ -5,56 +5,77 @@ module zrop_claim
 #(
   parameter int NUM_BANKS = 4
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                      clk,
+  input  logic                      rst_n,
 
   // allocation port and the tagger's accepted allocations
-  input  logic [1:0]             alloc_valid,
-  input  logic                   alloc_ready,
-  input  logic [2*LINE_W-1:0]    alloc_line,
-  input  logic [1:0]             take,
-  output logic                   queue_hold,
+  input  logic [1:0]                alloc_valid,
+  input  logic                      alloc_ready,
+  input  logic [2*LINE_W-1:0]       alloc_line,
+  input  logic [1:0]                take,
+  output logic                      queue_hold,
 
   // retirement
-  input  logic [8:0]             commit_ptr,
+  input  logic [8:0]                commit_ptr,
+
+  // tag macros of the banks
+  output logic [NUM_BANKS-1:0]      tag_ren,
+  output logic [NUM_BANKS*5-1:0]    tag_raddr,
+  input  logic [NUM_BANKS*ENTRY_TAG_W-1:0] tag_rdata,
+  output logic [NUM_BANKS-1:0]      tag_wen,
+  output logic [NUM_BANKS*5-1:0]    tag_waddr,
+  output logic [NUM_BANKS*ENTRY_TAG_W-1:0] tag_wdata,
 
   // line operations started, by lane
-  output logic [1:0]             op_start,
-  output logic [3:0]             op_bank,
-  output logic [9:0]             op_set,
-  output logic [2*LINE_W-1:0]    op_line,
-  output logic [1:0]             op_replace,
-  input  logic                   op_pop,
+  output logic [1:0]                op_start,
+  output logic [3:0]                op_bank,
+  output logic [9:0]                op_set,
+  output logic [2*LINE_W-1:0]       op_line,
+  output logic [1:0]                op_replace,
+  output logic [2*TAG_MAX_W-1:0]    op_old_tag,
+  input  logic                      op_pop,
+  input  logic                      request_pop,
 
   // slots whose eviction was acknowledged or found clean
-  input  logic [1:0]             clear_valid,
-  input  logic [13:0]            clear_slot,
+  input  logic [1:0]                clear_valid,
+  input  logic [13:0]               clear_slot,
 
-  // flush
-  input  logic                   flush_stop,
-  input  logic                   invalidate_all,
-  output logic                   claims_retired,
+  // flush, with the tag reads of its walk
+  input  logic                      flush_stop,
+  input  logic                      flush_read,
+  input  logic [6:0]                flush_read_slot,
+  output logic                      flush_tag_valid,
+  output logic [TAG_MAX_W-1:0]      flush_tag,
+  input  logic                      invalidate_all,
+  output logic                      claims_retired,
 
   // dispatch limit and status
-  output logic [8:0]             dispatch_limit,
-  output logic                   claim_wait
+  output logic [8:0]                dispatch_limit,
+  output logic                      claim_wait
 );
 
   localparam int NB = NUM_BANKS;
   localparam int SLOTS = NB * 32;
   localparam int TW = tag_width(NUM_BANKS);
-  localparam int QUEUE_DEPTH = 8;
+  localparam int DEPTH = 8;
   localparam int OPS = 32;
+  localparam int REQUESTS = 8;
 
+  // A slot's tag macro word holds its line tag and youngest claimant; its
+  // valid and eviction-wait bits are flip-flops, because acknowledges,
+  // flushes and resets change them outside the claims.
   typedef struct packed {
-    logic          valid;
     logic [TW-1:0] tag;
     logic [7:0]    youngest;
-    logic          evict_wait;
-  } entry_t;
+  } word_t;
 
-  // tracker
-  entry_t tracker [SLOTS];
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_wait;
+
+  // slot of a line
+  function automatic logic [6:0] slot_of(input logic [LINE_W-1:0] line);
+    slot_of = {bank_of(line, NB), set_of(line, NB)};
+  endfunction
 
   // line address registers at the allocation port
   logic [LINE_W-1:0] port_line [2];
@@ -66,9 +87,15 @@ module zrop_claim
     end
   end
 
-  // claim queue, shifting toward entry 0
-  logic [LINE_W-1:0] queue_line [QUEUE_DEPTH];
-  logic [3:0]        queue_count;
+  // Claim queue, shifting toward entry 0. Each entry reads its slot's word
+  // while it waits, and every claim decided ahead of it overrides that word.
+  logic [LINE_W-1:0] entry_line [DEPTH];
+  logic [6:0]        entry_slot [DEPTH];
+  logic [DEPTH-1:0]  entry_read;
+  logic [DEPTH-1:0]  entry_known;
+  word_t             entry_word [DEPTH];
+  logic [3:0]        count;
+  logic [8:0]        claim_ptr;
   logic [1:0]        push_count;
   logic [1:0]        consume;
 
@@ -76,45 +103,31 @@ module zrop_claim
 
   // Hold allocation while the queue could overflow. Two allocations may
   // already be accepted on the coming edge and two more on the edge after.
-  assign queue_hold = ({1'b0, queue_count} + {3'd0, push_count}) > 5'd4;
+  assign queue_hold = ({1'b0, count} + {3'd0, push_count}) > 5'd4;
 
-  // claim stage registers
-  logic              d_valid [2];
-  logic [LINE_W-1:0] d_line [2];
-  entry_t            d_entry [2];
-  logic [8:0]        claim_ptr;
-
-  // queue head as the next two claims
-  logic [LINE_W-1:0] head_line [2];
-
-  assign head_line[0] = queue_line[0];
-  assign head_line[1] = queue_line[1];
-
-  // slot of a line
-  function automatic logic [6:0] slot_of(input logic [LINE_W-1:0] line);
-    slot_of = {bank_of(line, NB), set_of(line, NB)};
-  endfunction
-
-  // decide the two claims in tag order
-  logic [8:0]    tag0;
-  logic [8:0]    tag1;
-  logic [5:0]    op_count;
-  logic          hit [2];
-  logic          busy [2];
-  logic          go [2];
-  logic          start [2];
-  entry_t        seen1;
-  entry_t        written [2];
-  logic          same01;
-  logic [6:0]    d_slot [2];
-  logic [5:0]    op_room;
+  // Decide the two oldest claims in tag order. A pair in two sets of one
+  // bank goes over two cycles, since each tag macro takes one write a cycle.
+  logic [8:0]  tag0;
+  logic [8:0]  tag1;
+  logic [5:0]  op_count;
+  logic [3:0]  request_count;
+  logic        hit [2];
+  logic        busy [2];
+  logic        go [2];
+  logic        start [2];
+  logic        valid_now [2];
+  logic        wait_now [2];
+  word_t       word_now [2];
+  word_t       written [2];
+  logic        same01;
+  logic        room0;
+  logic        room1;
 
   assign tag0 = claim_ptr;
   assign tag1 = claim_ptr + 9'd1;
-  assign d_slot[0] = slot_of(d_line[0]);
-  assign d_slot[1] = slot_of(d_line[1]);
-  assign same01 = d_slot[0] == d_slot[1];
-  assign op_room = 6'(OPS) - op_count;
+  assign same01 = entry_slot[0] == entry_slot[1];
+  assign room0 = (op_count != 6'(OPS)) & (request_count != 4'(REQUESTS));
+  assign room1 = (op_count < 6'(OPS - 1)) & (request_count < 4'(REQUESTS - 1));
 
   // A claimant is unretired while its tag lies between the commit pointer
   // and the claim.
@@ -134,172 +147,254 @@ module zrop_claim
   end
 
   always_comb begin
-    hit[0] = d_entry[0].valid & (d_entry[0].tag == TW'(tag_of(d_line[0], NB)));
-    busy[0] = d_entry[0].valid & unretired(d_entry[0].youngest, tag0, commit_q);
-    go[0] = d_valid[0] & ~flush_stop & (hit[0] | (~busy[0] & ~d_entry[0].evict_wait & (op_room != 6'd0)));
+    valid_now[0] = slot_valid[entry_slot[0]];
+    wait_now[0] = slot_wait[entry_slot[0]];
+    word_now[0] = entry_word[0];
+    hit[0] = valid_now[0] & (word_now[0].tag == TW'(tag_of(entry_line[0], NB)));
+    busy[0] = valid_now[0] & unretired(word_now[0].youngest, tag0, commit_q);
+    go[0] = (count != 4'd0) & entry_known[0] & ~flush_stop &
+            (hit[0] | (~busy[0] & ~wait_now[0] & room0));
     start[0] = go[0] & ~hit[0];
 
-    written[0].valid = 1'b1;
-    written[0].tag = TW'(tag_of(d_line[0], NB));
+    written[0].tag = TW'(tag_of(entry_line[0], NB));
     written[0].youngest = tag0[7:0];
-    written[0].evict_wait = hit[0] ? d_entry[0].evict_wait : d_entry[0].valid;
 
-    seen1 = (go[0] && same01) ? written[0] : d_entry[1];
-    hit[1] = seen1.valid & (seen1.tag == TW'(tag_of(d_line[1], NB)));
-    busy[1] = seen1.valid & unretired(seen1.youngest, tag1, commit_q);
-    go[1] = go[0] & d_valid[1] & (hit[1] | (~busy[1] & ~seen1.evict_wait & (op_room > {5'd0, start[0]})));
+    // the second claim sees the first one's update of a shared slot
+    if (go[0] && same01) begin
+      valid_now[1] = 1'b1;
+      wait_now[1] = start[0] ? valid_now[0] : wait_now[0];
+      word_now[1] = written[0];
+    end else begin
+      valid_now[1] = slot_valid[entry_slot[1]];
+      wait_now[1] = slot_wait[entry_slot[1]];
+      word_now[1] = entry_word[1];
+    end
+    hit[1] = valid_now[1] & (word_now[1].tag == TW'(tag_of(entry_line[1], NB)));
+    busy[1] = valid_now[1] & unretired(word_now[1].youngest, tag1, commit_q);
+    go[1] = go[0] & (count >= 4'd2) & entry_known[1] & (same01 | (entry_slot[1][6:5] != entry_slot[0][6:5])) &
+            (hit[1] | (~busy[1] & ~wait_now[1] & (start[0] ? room1 : room0)));
     start[1] = go[1] & ~hit[1];
 
-    written[1].valid = 1'b1;
-    written[1].tag = TW'(tag_of(d_line[1], NB));
+    written[1].tag = TW'(tag_of(entry_line[1], NB));
     written[1].youngest = tag1[7:0];
-    written[1].evict_wait = hit[1] ? seen1.evict_wait : seen1.valid;
   end
 
   assign consume = {1'b0, go[0]} + {1'b0, go[1]};
-  assign claim_wait = d_valid[0] & ~go[0];
+  assign claim_wait = (count != 4'd0) & entry_known[0] & ~go[0];
 
-  // Read a slot for the stage registers as it will be after this cycle's
-  // claims and clears.
-  function automatic entry_t next_entry(input logic [6:0] slot, input entry_t stored);
-    entry_t value;
-    value = stored;
-    if (go[0] && slot == d_slot[0])
-      value = written[0];
-    if (go[1] && slot == d_slot[1])
-      value = written[1];
-    for (int c = 0; c < 2; c++) begin
-      if (clear_valid[c] && slot == clear_slot[7*c +: 7])
-        value.evict_wait = 1'b0;
-    end
-    if (invalidate_all) begin
-      value.valid = 1'b0;
-      value.evict_wait = 1'b0;
-    end
-    return value;
-  endfunction
-
-  entry_t head_entry [2];
-  entry_t keep_entry [2];
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      head_entry[k] = next_entry(slot_of(head_line[k]), tracker[slot_of(head_line[k])]);
-      keep_entry[k] = next_entry(d_slot[k], d_entry[k]);
-    end
-  end
-
-  // number of queue entries moved into the stage
-  logic [1:0] d_count;
-  logic [1:0] d_left;
-  logic [1:0] move_count;
-  logic [1:0] head_count;
-
-  assign d_count = {1'b0, d_valid[0]} + {1'b0, d_valid[1]};
-  assign d_left = d_count - consume;
-  assign head_count = (queue_count >= 4'd2) ? 2'd2 : queue_count[1:0];
-  assign move_count = ((2'd2 - d_left) < head_count) ? (2'd2 - d_left) : head_count;
-
-  // load the stage from what is left in it and the queue head
-  logic [1:0] d_count_next;
-
-  assign d_count_next = d_left + move_count;
-
+  // write the decided words into the tag macros
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d_valid[0] <= 1'b0;
-      d_valid[1] <= 1'b0;
+      tag_wen <= '0;
     end else begin
-      d_valid[0] <= d_count_next != 2'd0;
-      d_valid[1] <= d_count_next == 2'd2;
+      for (int b = 0; b < NB; b++)
+        tag_wen[b] <= (go[0] && entry_slot[0][6:5] == 2'(b)) || (go[1] && entry_slot[1][6:5] == 2'(b));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_left == 2'd2) begin
-      d_line[0] <= d_line[0];
-      d_line[1] <= d_line[1];
-      d_entry[0] <= keep_entry[0];
-      d_entry[1] <= keep_entry[1];
-    end else if (d_left == 2'd1) begin
-      // the one left is in entry 1 if entry 0 was consumed
-      if (consume == 2'd1) begin
-        d_line[0] <= d_line[1];
-        d_entry[0] <= keep_entry[1];
+    for (int b = 0; b < NB; b++) begin
+      if (go[1] && entry_slot[1][6:5] == 2'(b)) begin
+        tag_waddr[5*b +: 5] <= entry_slot[1][4:0];
+        tag_wdata[ENTRY_TAG_W*b +: ENTRY_TAG_W] <= ENTRY_TAG_W'(written[1]);
       end else begin
-        d_entry[0] <= keep_entry[0];
+        tag_waddr[5*b +: 5] <= entry_slot[0][4:0];
+        tag_wdata[ENTRY_TAG_W*b +: ENTRY_TAG_W] <= ENTRY_TAG_W'(written[0]);
       end
-      d_line[1] <= head_line[0];
-      d_entry[1] <= head_entry[0];
-    end else begin
-      d_line[0] <= head_line[0];
-      d_entry[0] <= head_entry[0];
-      d_line[1] <= head_line[1];
-      d_entry[1] <= head_entry[1];
     end
   end
 
-  // shift the queue and append the accepted allocations
-  logic [LINE_W-1:0] queue_next [QUEUE_DEPTH];
-  logic [3:0]        queue_left;
+  // update the valid and eviction-wait bits
+  always_ff @(posedge clk) begin
+    if (!rst_n || invalidate_all) begin
+      slot_valid <= '0;
+      slot_wait <= '0;
+    end else begin
+      if (start[0]) begin
+        slot_valid[entry_slot[0]] <= 1'b1;
+        slot_wait[entry_slot[0]] <= valid_now[0];
+      end
+      if (start[1]) begin
+        slot_valid[entry_slot[1]] <= 1'b1;
+        slot_wait[entry_slot[1]] <= valid_now[1];
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (clear_valid[c])
+          slot_wait[clear_slot[7*c +: 7]] <= 1'b0;
+      end
+    end
+  end
 
-  assign queue_left = queue_count - {2'd0, move_count};
+  // A flush reads the tags of its walk while claims are stopped, ahead of
+  // the entries' reads
+  logic [NB-1:0] flush_bank;
 
   always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (move_count == 2'd2)
-        queue_next[i] = (i + 2 < QUEUE_DEPTH) ? queue_line[i + 2] : queue_line[i];
-      else if (move_count == 2'd1)
-        queue_next[i] = (i + 1 < QUEUE_DEPTH) ? queue_line[i + 1] : queue_line[i];
-      else
-        queue_next[i] = queue_line[i];
-    end
-    if (take[0]) begin
-      queue_next[queue_left[2:0]] = port_line[0];
-      if (take[1])
-        queue_next[3'(queue_left[2:0] + 3'd1)] = port_line[1];
-    end
+    for (int b = 0; b < NB; b++)
+      flush_bank[b] = flush_read && flush_read_slot[6:5] == 2'(b);
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++)
-      queue_line[i] <= queue_next[i];
+  // read each entry's word, one read a bank a cycle, oldest entry first
+  logic [NB-1:0] read_issue;
+  logic [2:0]    read_index [NB];
+  logic [8:0]    read_tag [NB];
+
+  always_comb begin
+    for (int b = 0; b < NB; b++) begin
+      read_issue[b] = 1'b0;
+      read_index[b] = 3'd0;
+      for (int i = DEPTH - 1; i >= 0; i--) begin
+        if (4'(i) < count && !entry_read[i] && !entry_known[i] && entry_slot[i][6:5] == 2'(b) && !flush_bank[b]) begin
+          read_issue[b] = 1'b1;
+          read_index[b] = 3'(i);
+        end
+      end
+      read_tag[b] = claim_ptr + {6'd0, read_index[b]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      queue_count <= 4'd0;
+      tag_ren <= '0;
     else
-      queue_count <= queue_left + {2'd0, push_count};
+      tag_ren <= read_issue | flush_bank;
   end
 
-  // write the tracker
-  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
-    always_ff @(posedge clk) begin
-      if (!rst_n || invalidate_all) begin
-        tracker[s].valid <= 1'b0;
-        tracker[s].evict_wait <= 1'b0;
-      end else begin
-        if (go[1] && d_slot[1] == 7'(s)) begin
-          tracker[s].valid <= 1'b1;
-          tracker[s].evict_wait <= written[1].evict_wait;
-        end else if (go[0] && d_slot[0] == 7'(s)) begin
-          tracker[s].valid <= 1'b1;
-          tracker[s].evict_wait <= written[0].evict_wait;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NB; b++)
+      tag_raddr[5*b +: 5] <= flush_bank[b] ? flush_read_slot[4:0] : entry_slot[read_index[b]][4:0];
+  end
+
+  logic [1:0] flush_pipe;
+  logic [1:0] flush_pipe_bank [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pipe <= 2'b00;
+    end else begin
+      flush_pipe <= {flush_pipe[0], flush_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_pipe_bank[0] <= flush_read_slot[6:5];
+    flush_pipe_bank[1] <= flush_pipe_bank[0];
+  end
+
+  always_comb begin
+    word_t word;
+    word = word_t'(tag_rdata[ENTRY_TAG_W*0 +: ENTRY_TAG_W]);
+    for (int b = 1; b < NB; b++) begin
+      if (flush_pipe_bank[1] == 2'(b))
+        word = word_t'(tag_rdata[ENTRY_TAG_W*b +: ENTRY_TAG_W]);
+    end
+    flush_tag = TAG_MAX_W'(word.tag);
+    flush_tag_valid = flush_pipe[1];
+  end
+
+  // The word arrives two cycles after the issue. Find its entry by tag,
+  // since the queue shifts meanwhile.
+  logic [NB-1:0] arrive_pipe [2];
+  logic [8:0]    arrive_tag [2][NB];
+  logic [NB-1:0] arrive;
+  logic [2:0]    arrive_index [NB];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_pipe[0] <= '0;
+      arrive_pipe[1] <= '0;
+    end else begin
+      arrive_pipe[0] <= read_issue;
+      arrive_pipe[1] <= arrive_pipe[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NB; b++) begin
+      arrive_tag[0][b] <= read_tag[b];
+      arrive_tag[1][b] <= arrive_tag[0][b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NB; b++) begin
+      arrive[b] = arrive_pipe[1][b];
+      arrive_index[b] = 3'(arrive_tag[1][b] - claim_ptr);
+    end
+  end
+
+  // next state of each entry before the shift
+  logic [DEPTH-1:0] read_next;
+  logic [DEPTH-1:0] known_next;
+  word_t            word_next [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      read_next[i] = entry_read[i];
+      known_next[i] = entry_known[i];
+      word_next[i] = entry_word[i];
+      for (int b = 0; b < NB; b++) begin
+        if (read_issue[b] && read_index[b] == 3'(i))
+          read_next[i] = 1'b1;
+
+        if (arrive[b] && !entry_known[i] && arrive_index[b] == 3'(i)) begin
+          known_next[i] = 1'b1;
+          word_next[i] = word_t'(tag_rdata[ENTRY_TAG_W*b +: ENTRY_TAG_W]);
         end
-        if ((clear_valid[0] && clear_slot[6:0] == 7'(s)) || (clear_valid[1] && clear_slot[13:7] == 7'(s)))
-          tracker[s].evict_wait <= 1'b0;
+      end
+
+      // Words decided now override what the macro gave or will give, and
+      // a read still on its way is then ignored
+      if (go[0] && entry_slot[i] == entry_slot[0]) begin
+        known_next[i] = 1'b1;
+        word_next[i] = written[0];
+      end
+      if (go[1] && entry_slot[i] == entry_slot[1]) begin
+        known_next[i] = 1'b1;
+        word_next[i] = written[1];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (go[1] && d_slot[1] == 7'(s)) begin
-        tracker[s].tag <= written[1].tag;
-        tracker[s].youngest <= written[1].youngest;
-      end else if (go[0] && d_slot[0] == 7'(s)) begin
-        tracker[s].tag <= written[0].tag;
-        tracker[s].youngest <= written[0].youngest;
+  // shift out the decided claims and append the accepted allocations
+  logic [3:0] left;
+
+  assign left = count - {2'd0, consume};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i + 32'(consume) < DEPTH) begin
+        entry_line[i] <= entry_line[i + 32'(consume)];
+        entry_slot[i] <= entry_slot[i + 32'(consume)];
+        entry_word[i] <= word_next[i + 32'(consume)];
       end
+    end
+    if (take[0]) begin
+      entry_line[left[2:0]] <= port_line[0];
+      entry_slot[left[2:0]] <= slot_of(port_line[0]);
+    end
+    if (take[1]) begin
+      entry_line[3'(left[2:0] + 3'd1)] <= port_line[1];
+      entry_slot[3'(left[2:0] + 3'd1)] <= slot_of(port_line[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_read <= '0;
+      entry_known <= '0;
+      count <= 4'd0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (4'(i) + {2'd0, consume} < count) begin
+          entry_read[i] <= read_next[i + 32'(consume)];
+          entry_known[i] <= known_next[i + 32'(consume)];
+        end else begin
+          entry_read[i] <= 1'b0;
+          entry_known[i] <= 1'b0;
+        end
+      end
+      count <= left + {2'd0, push_count};
     end
   end
 
@@ -333,15 +428,17 @@ module zrop_claim
       start_head <= 5'd0;
       start_tail <= 5'd0;
       op_count <= 6'd0;
+      request_count <= 4'd0;
     end else begin
       start_tail <= start_tail + {3'd0, start_count};
       start_head <= start_head + {4'd0, op_pop};
       op_count <= op_count + {4'd0, start_count} - {5'd0, op_pop};
+      request_count <= request_count + {2'd0, start_count} - {3'd0, request_pop};
     end
   end
 
   // Dispatch up to the oldest incomplete operation's tag, else up to the
-  // claim pointer. An operation is counted from the edge that claims its tag.
+  // claim pointer. An operation counts from the edge that claims its tag.
   logic [8:0] limit_next;
 
   always_comb begin
@@ -372,10 +469,11 @@ module zrop_claim
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      op_bank[2*k +: 2] <= d_slot[k][6:5];
-      op_set[5*k +: 5] <= d_slot[k][4:0];
-      op_line[LINE_W*k +: LINE_W] <= d_line[k];
-      op_replace[k] <= (k == 0) ? d_entry[0].valid : seen1.valid;
+      op_bank[2*k +: 2] <= entry_slot[k][6:5];
+      op_set[5*k +: 5] <= entry_slot[k][4:0];
+      op_line[LINE_W*k +: LINE_W] <= entry_line[k];
+      op_replace[k] <= valid_now[k];
+      op_old_tag[TAG_MAX_W*k +: TAG_MAX_W] <= TAG_MAX_W'(word_now[k].tag);
     end
   end
 

@@ -8,9 +8,8 @@ module zrop_commit
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // hit check results
+  // quads in the commit stage
   input  logic [NUM_BANKS-1:0]        hc_valid,
-  input  logic [NUM_BANKS-1:0]        hc_hit,
 
   // retire
   output logic [1:0]                  retire_valid,
@@ -19,8 +18,7 @@ module zrop_commit
   output logic [1:0]                  done_clear_valid,
   output logic [15:0]                 done_clear_tag,
 
-  // errors and events
-  output logic                        err_line,
+  // events
   output logic [1:0]                  event_retired
 );
 
@@ -38,7 +36,6 @@ module zrop_commit
   logic [1:0] done_clear_valid_q;
   logic [15:0] done_clear_tag_q;
   logic [1:0] event_retired_q;
-  logic       err_line_q;
 
   // Quads reach hit check in tag order, at most two a cycle, because
   // dispatch is in order and never squashed. Commit them as they come.
@@ -85,11 +82,9 @@ module zrop_commit
     if (!rst_n) begin
       done_clear_valid_q <= 2'b00;
       event_retired_q <= 2'd0;
-      err_line_q <= 1'b0;
     end else begin
       done_clear_valid_q <= retire_valid_next;
       event_retired_q <= count;
-      err_line_q <= |(hc_valid & ~hc_hit);
     end
   end
 
@@ -101,7 +96,6 @@ module zrop_commit
   assign commit_ptr = head_q;
   assign done_clear_valid = done_clear_valid_q;
   assign done_clear_tag = done_clear_tag_q;
-  assign err_line = err_line_q;
   assign event_retired = event_retired_q;
 
 endmodule

@@ -35,13 +35,19 @@ module zrop_l2if
   input  logic [9:0]                  op_set,
   input  logic [2*LINE_W-1:0]         op_line,
   input  logic [1:0]                  op_replace,
+  input  logic [2*TAG_MAX_W-1:0]      op_old_tag,
   output logic                        op_pop,
+  output logic                        request_pop,
   output logic [1:0]                  clear_valid,
   output logic [13:0]                 clear_slot,
 
   // flush and status
   input  logic                        flush_start,
   input  logic                        claims_retired,
+  output logic                        flush_read,
+  output logic [6:0]                  flush_read_slot,
+  input  logic                        flush_tag_valid,
+  input  logic [TAG_MAX_W-1:0]        flush_tag,
   output logic                        flush_stop,
   output logic                        invalidate_all,
   output logic                        flush_busy,
@@ -53,14 +59,12 @@ module zrop_l2if
   output logic [NUM_BANKS-1:0]        lop_rd_en,
   output logic [NUM_BANKS*7-1:0]      lop_rd_addr,
   input  logic [NUM_BANKS*ENTRY_W-1:0] lop_rdata,
-  input  logic [NUM_BANKS*LINE_W-1:0] lop_rtag,
   input  logic [NUM_BANKS-1:0]        lop_rdirty,
   output logic [NUM_BANKS-1:0]        lop_wr_en,
   output logic [NUM_BANKS-1:0]        lop_wr_sel,
   output logic [13:0]                 fill_addr,
   output logic [2*ENTRY_W-1:0]        fill_data,
   output logic [1:0]                  fill_last,
-  output logic [2*LINE_W-1:0]         fill_line,
 
   // errors and events
   output logic                        err_fill,
@@ -71,6 +75,7 @@ module zrop_l2if
   localparam int NB = NUM_BANKS;
   localparam int OPS = 32;
   localparam int ACKS = 32;
+  localparam int REQUESTS = 8;
 
   // input port registers
   logic         fill_taken;
@@ -106,14 +111,13 @@ module zrop_l2if
   // operation table, in claim order
   logic [1:0]        table_bank [OPS];
   logic [4:0]        table_set [OPS];
-  logic [LINE_W-1:0] table_line [OPS];
+  logic [LINE_W-1:0] table_old_line [OPS];
   logic [OPS-1:0]    table_replace;
   logic [OPS-1:0]    table_evicted;
   logic [OPS-1:0]    table_filled;
   logic [5:0]        head_ptr;
   logic [5:0]        tail_ptr;
   logic [5:0]        evict_ptr;
-  logic [5:0]        req_ptr;
   logic [5:0]        req_taken_ptr;
   logic [5:0]        fill_ptr;
   logic              table_empty;
@@ -129,12 +133,12 @@ module zrop_l2if
     if (op_start[0]) begin
       table_bank[tail_ptr[4:0]] <= op_bank[1:0];
       table_set[tail_ptr[4:0]] <= op_set[4:0];
-      table_line[tail_ptr[4:0]] <= op_line[LINE_W-1:0];
+      table_old_line[tail_ptr[4:0]] <= line_of_slot(op_old_tag[TAG_MAX_W-1:0], op_bank[1:0], op_set[4:0], NB);
     end
     if (op_start[1]) begin
       table_bank[second_index] <= op_bank[3:2];
       table_set[second_index] <= op_set[9:5];
-      table_line[second_index] <= op_line[2*LINE_W-1:LINE_W];
+      table_old_line[second_index] <= line_of_slot(op_old_tag[2*TAG_MAX_W-1:TAG_MAX_W], op_bank[3:2], op_set[9:5], NB);
     end
   end
 
@@ -191,6 +195,7 @@ module zrop_l2if
     FLUSH_IDLE,
     FLUSH_DRAIN,
     FLUSH_WALK,
+    FLUSH_TAG,
     FLUSH_ACKS,
     FLUSH_CLEAR
   } flush_state_t;
@@ -211,7 +216,7 @@ module zrop_l2if
   logic [6:0] acked_slot;
 
   assign ack_empty = ack_head == ack_tail;
-  assign ack_full = (ack_head[4:0] == ack_tail[4:0]) & (ack_head[5] != ack_tail[5]);
+  assign ack_full = (6'(ack_tail - ack_head)) >= 6'(ACKS - 1);
 
   // Drop beats and acknowledges during the reset handshake, because they
   // answer requests from before the core reset
@@ -232,20 +237,38 @@ module zrop_l2if
     end
   end
 
-  // send fill requests in claim order
-  logic req_load;
+  // queue the fill requests in claim order
+  logic [LINE_W-1:0] request_line [REQUESTS];
+  logic [3:0]        request_head;
+  logic [3:0]        request_tail;
+  logic [2:0]        second_request;
+  logic              req_load;
 
-  assign req_load = (!req_valid_q || l2_req_ready) && (req_ptr != tail_ptr) && !reset_busy;
+  assign second_request = request_tail[2:0] + {2'd0, op_start[0]};
+
+  always_ff @(posedge clk) begin
+    if (op_start[0])
+      request_line[request_tail[2:0]] <= op_line[LINE_W-1:0];
+    if (op_start[1])
+      request_line[second_request] <= op_line[2*LINE_W-1:LINE_W];
+  end
+
+  // send them back to back while the L2 takes them
+  assign req_load = (!req_valid_q || l2_req_ready) && (request_head != request_tail) && !reset_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
-      req_ptr <= 6'd0;
+      request_head <= 4'd0;
+      request_tail <= 4'd0;
+      request_pop <= 1'b0;
       req_taken_ptr <= 6'd0;
     end else begin
+      request_tail <= request_tail + {3'd0, op_start[0]} + {3'd0, op_start[1]};
+      request_pop <= req_load;
       if (req_load) begin
         req_valid_q <= 1'b1;
-        req_ptr <= req_ptr + 6'd1;
+        request_head <= request_head + 4'd1;
       end else if (l2_req_ready) begin
         req_valid_q <= 1'b0;
       end
@@ -256,7 +279,7 @@ module zrop_l2if
 
   always_ff @(posedge clk) begin
     if (req_load)
-      l2_req_addr <= table_line[req_ptr[4:0]];
+      l2_req_addr <= request_line[request_head[2:0]];
   end
 
   // Take beats only while the buffers have room for every beat that may
@@ -392,7 +415,6 @@ module zrop_l2if
     assign fill_addr[7*i +: 7] = {table_set[bus_op[i]], bus_entry[i]};
     assign fill_data[ENTRY_W*i +: ENTRY_W] = {fill_stencil[i][bus_entry[i]], fill_depth[i][bus_entry[i]]};
     assign fill_last[i] = bus_entry[i] == 2'd3;
-    assign fill_line[LINE_W*i +: LINE_W] = table_line[bus_op[i]];
   end
 
   // mark operations and retire the oldest once its line is written
@@ -443,7 +465,7 @@ module zrop_l2if
   assign evict_free = evict_state[evict_assign_slot] == EVICT_IDLE;
   assign evict_skip = (evict_ptr != tail_ptr) && !table_replace[evict_ptr[4:0]];
   assign evict_take_op = (evict_ptr != tail_ptr) && table_replace[evict_ptr[4:0]] && evict_free;
-  assign evict_take_flush = (flush_state == FLUSH_WALK) && evict_free;
+  assign evict_take_flush = (flush_state == FLUSH_TAG) && flush_tag_valid;
 
   // issue line reads where the pipeline leaves the read port free
   logic [NB-1:0] read_claimed;
@@ -501,6 +523,17 @@ module zrop_l2if
 
   assign beat_load = (!evict_valid_q || l2_evict_ready) && !reset_busy &&
                      (evict_state[evict_send_slot] == EVICT_SEND) && !(evict_beat == 2'd0 && ack_full);
+
+  // mark the beat on the port that ends a line
+  logic       out_last;
+  logic [6:0] out_slot;
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      out_last <= evict_beat == 2'd2;
+      out_slot <= {evict_bank[evict_send_slot], evict_set[evict_send_slot]};
+    end
+  end
   assign send_last = beat_load && evict_beat == 2'd2;
 
   always_ff @(posedge clk) begin
@@ -568,23 +601,22 @@ module zrop_l2if
       evict_op[evict_assign_slot] <= evict_ptr[4:0];
       evict_bank[evict_assign_slot] <= evict_take_op ? table_bank[evict_ptr[4:0]] : flush_slot[6:5];
       evict_set[evict_assign_slot] <= evict_take_op ? table_set[evict_ptr[4:0]] : flush_slot[4:0];
+      evict_line[evict_assign_slot] <= evict_take_op ? table_old_line[evict_ptr[4:0]] :
+                                       line_of_slot(flush_tag, flush_slot[6:5], flush_slot[4:0], NB);
     end
   end
 
-  // collect the read data, the old line and its dirty state
+  // collect the read data and the line's dirty bit
   for (genvar j = 0; j < 2; j++) begin : gen_collect
     logic [ENTRY_W-1:0] rdata;
-    logic [LINE_W-1:0]  rtag;
     logic               rdirty;
 
     always_comb begin
       rdata = lop_rdata[0 +: ENTRY_W];
-      rtag = lop_rtag[0 +: LINE_W];
       rdirty = lop_rdirty[0];
       for (int b = 1; b < NB; b++) begin
         if (evict_bank[j] == 2'(b)) begin
           rdata = lop_rdata[ENTRY_W*b +: ENTRY_W];
-          rtag = lop_rtag[LINE_W*b +: LINE_W];
           rdirty = lop_rdirty[b];
         end
       end
@@ -594,10 +626,8 @@ module zrop_l2if
       if (evict_pipe2_valid[j]) begin
         evict_depth[j][evict_pipe2[j]] <= rdata[127:0];
         evict_stencil[j][evict_pipe2[j]] <= rdata[159:128];
-        if (evict_pipe2[j] == 2'd0) begin
-          evict_line[j] <= rtag;
+        if (evict_pipe2[j] == 2'd0)
           evict_dirty[j] <= rdirty;
-        end
       end
     end
   end
@@ -645,9 +675,9 @@ module zrop_l2if
     end
   end
 
-  // queue the slot of each eviction sent until its acknowledge
-  assign ack_push = send_last;
-  assign ack_push_slot = {evict_bank[evict_send_slot], evict_set[evict_send_slot]};
+  // queue the slot of each eviction taken until its acknowledge
+  assign ack_push = l2_evict_valid & l2_evict_ready & out_last;
+  assign ack_push_slot = out_slot;
 
   always_ff @(posedge clk) begin
     if (ack_push)
@@ -698,20 +728,25 @@ module zrop_l2if
 
         FLUSH_DRAIN: begin
           flush_slot <= 7'd0;
-          if (claims_retired && table_empty && op_start == 2'b00 && evict_idle && ack_empty)
+          if (claims_retired && table_empty && op_start == 2'b00 && evict_idle && ack_empty && !evict_valid_q)
             flush_state <= FLUSH_WALK;
         end
 
+        // read the slot's tag, then hand the slot to an eviction buffer
         FLUSH_WALK: begin
-          if (evict_take_flush) begin
+          if (evict_free)
+            flush_state <= FLUSH_TAG;
+        end
+
+        FLUSH_TAG: begin
+          if (flush_tag_valid) begin
             flush_slot <= flush_slot + 7'd1;
-            if (flush_slot == 7'(NB * 32 - 1))
-              flush_state <= FLUSH_ACKS;
+            flush_state <= (flush_slot == 7'(NB * 32 - 1)) ? FLUSH_ACKS : FLUSH_WALK;
           end
         end
 
         FLUSH_ACKS: begin
-          if (evict_idle && ack_empty && !ack_push)
+          if (evict_idle && ack_empty && !evict_valid_q)
             flush_state <= FLUSH_CLEAR;
         end
 
@@ -723,6 +758,8 @@ module zrop_l2if
     end
   end
 
+  assign flush_read = (flush_state == FLUSH_WALK) && evict_free;
+  assign flush_read_slot = flush_slot;
   assign flush_stop = flush_state != FLUSH_IDLE;
   assign flush_busy = flush_state != FLUSH_IDLE;
 
@@ -730,7 +767,7 @@ module zrop_l2if
     if (!rst_n)
       line_busy <= 1'b0;
     else
-      line_busy <= (op_start != 2'b00) | ~table_empty | ~evict_idle | ~ack_empty;
+      line_busy <= (op_start != 2'b00) | ~table_empty | ~evict_idle | ~ack_empty | evict_valid_q;
   end
 
 endmodule

@@ -71,6 +71,10 @@ package zrop_pkg;
       set_of = {line[12:11], line[4:2]};
   endfunction
 
+  // widest line tag, and a tag macro word of a tag and a claimant
+  localparam int TAG_MAX_W = 17;
+  localparam int ENTRY_TAG_W = TAG_MAX_W + 8;
+
   // width of the line tag kept for each slot
   function automatic int tag_width(input int num_banks);
     if (num_banks == 4)
@@ -90,6 +94,17 @@ package zrop_pkg;
       tag_of = {1'b0, line[21:13], line[10:5], line[4]};
     else
       tag_of = {line[21:13], line[10:5], line[1:0]};
+  endfunction
+
+  // line address of a slot's tag
+  function automatic logic [LINE_W-1:0] line_of_slot(input logic [16:0] tag, input logic [1:0] bank,
+                                                     input logic [4:0] set, input int num_banks);
+    if (num_banks == 4)
+      line_of_slot = {tag[14:6], set[4:3], tag[5:0], set[2:0], bank ^ set[4:3]};
+    else if (num_banks == 2)
+      line_of_slot = {tag[15:7], set[4:3], tag[6:1], tag[0], set[2:0], bank[0] ^ set[3]};
+    else
+      line_of_slot = {tag[16:8], set[4:3], tag[7:2], set[2:0], tag[1:0]};
   endfunction
 
 endpackage

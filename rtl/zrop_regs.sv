@@ -34,7 +34,6 @@ module zrop_regs
   input  logic             err_cmpl_lane,
   input  logic             err_fill,
   input  logic             err_ack,
-  input  logic             err_line,
   input  logic [1:0]       event_retired,
   input  logic [3:0]       event_samples,
   input  logic [1:0]       event_miss,
@@ -56,7 +55,7 @@ module zrop_regs
   logic [5:0]  ctrl_q;
   logic [27:0] front_q;
   logic [27:0] back_q;
-  logic [5:0]  error_q;
+  logic [4:0]  error_q;
   logic [31:0] quads_q;
   logic [31:0] samples_q;
   logic [31:0] misses_q;
@@ -68,7 +67,7 @@ module zrop_regs
   logic        ack_err_q;
 
   // event input registers
-  logic [5:0]  error_set_q;
+  logic [4:0]  error_set_q;
   logic [1:0]  retired_q;
   logic [3:0]  samples_add_q;
   logic [1:0]  miss_q;
@@ -123,7 +122,7 @@ module zrop_regs
       ADDR_STATUS:
         read_data = {29'd0, status};
       ADDR_ERROR:
-        read_data = {26'd0, error_q};
+        read_data = {27'd0, error_q};
       ADDR_QUADS:
         read_data = quads_q;
       ADDR_SAMPLES:
@@ -195,7 +194,7 @@ module zrop_regs
       miss_q <= 2'd0;
       evict_q <= 1'b0;
     end else begin
-      error_set_q <= {err_line, err_ack, err_fill, err_cmpl_lane, err_cmpl_dup, err_cmpl_tag};
+      error_set_q <= {err_ack, err_fill, err_cmpl_lane, err_cmpl_dup, err_cmpl_tag};
       retired_q <= event_retired;
       samples_add_q <= event_samples;
       miss_q <= event_miss;
@@ -208,7 +207,7 @@ module zrop_regs
     if (!rst_n) begin
       error_q <= '0;
     end else if (write && word == ADDR_ERROR) begin
-      error_q <= (error_q & ~(req_wdata[5:0] & byte_mask[5:0])) | error_set_q;
+      error_q <= (error_q & ~(req_wdata[4:0] & byte_mask[4:0])) | error_set_q;
     end else begin
       error_q <= error_q | error_set_q;
     end
