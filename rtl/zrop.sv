@@ -481,7 +481,7 @@ module zrop
     .flush_start      (flush_start),
     .flush_busy       (flush_busy),
     .line_busy        (line_busy),
-    .dispatch_hold    (claim_wait | flush_stop),
+    .dispatch_hold    (claim_wait | flush_stop | line_busy),
     .inflight_count   (inflight_count),
     .err_cmpl_tag     (err_cmpl_tag),
     .err_cmpl_dup     (err_cmpl_dup),
@@ -490,7 +490,7 @@ module zrop
     .err_ack          (err_ack),
     .event_retired    (event_retired),
     .event_samples    (event_samples),
-    .event_miss       (op_start),
+    .event_miss       ({1'b0, op_start[0]} + {1'b0, op_start[1]}),
     .event_evict      (event_evict)
   );
 

@@ -57,7 +57,7 @@ module zrop_claim
   localparam int NB = NUM_BANKS;
   localparam int SLOTS = NB * 32;
   localparam int TW = tag_width(NUM_BANKS);
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 12;
   localparam int OPS = 32;
   localparam int REQUESTS = 8;
 
@@ -94,6 +94,8 @@ module zrop_claim
   logic [DEPTH-1:0]  entry_read;
   logic [DEPTH-1:0]  entry_known;
   word_t             entry_word [DEPTH];
+  logic [DEPTH-1:0]  entry_valid;
+  logic [DEPTH-1:0]  entry_wait;
   logic [3:0]        count;
   logic [8:0]        claim_ptr;
   logic [1:0]        push_count;
@@ -103,7 +105,7 @@ module zrop_claim
 
   // Hold allocation while the queue could overflow. Two allocations may
   // already be accepted on the coming edge and two more on the edge after.
-  assign queue_hold = ({1'b0, count} + {3'd0, push_count}) > 5'd4;
+  assign queue_hold = ({1'b0, count} + {3'd0, push_count}) > 5'(DEPTH - 4);
 
   // Decide the two oldest claims in tag order. A pair in two sets of one
   // bank goes over two cycles, since each tag macro takes one write a cycle.
@@ -139,16 +141,11 @@ module zrop_claim
 
   logic [8:0] commit_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      commit_q <= 9'd0;
-    else
-      commit_q <= commit_ptr;
-  end
+  assign commit_q = commit_ptr;
 
   always_comb begin
-    valid_now[0] = slot_valid[entry_slot[0]];
-    wait_now[0] = slot_wait[entry_slot[0]];
+    valid_now[0] = entry_valid[0];
+    wait_now[0] = entry_wait[0];
     word_now[0] = entry_word[0];
     hit[0] = valid_now[0] & (word_now[0].tag == TW'(tag_of(entry_line[0], NB)));
     busy[0] = valid_now[0] & unretired(word_now[0].youngest, tag0, commit_q);
@@ -165,8 +162,8 @@ module zrop_claim
       wait_now[1] = start[0] ? valid_now[0] : wait_now[0];
       word_now[1] = written[0];
     end else begin
-      valid_now[1] = slot_valid[entry_slot[1]];
-      wait_now[1] = slot_wait[entry_slot[1]];
+      valid_now[1] = entry_valid[1];
+      wait_now[1] = entry_wait[1];
       word_now[1] = entry_word[1];
     end
     hit[1] = valid_now[1] & (word_now[1].tag == TW'(tag_of(entry_line[1], NB)));
@@ -234,22 +231,45 @@ module zrop_claim
       flush_bank[b] = flush_read && flush_read_slot[6:5] == 2'(b);
   end
 
-  // read each entry's word, one read a bank a cycle, oldest entry first
+  // Read each entry's word, one read a bank a cycle, oldest entry first.
+  // A claim arriving from the port reads in its first cycle if its bank's
+  // port is free.
+  logic [NB-1:0] queue_issue;
+  logic [3:0]    read_index [NB];
+  logic [6:0]    push_slot [2];
+  logic [1:0]    push_issue;
   logic [NB-1:0] read_issue;
-  logic [2:0]    read_index [NB];
   logic [8:0]    read_tag [NB];
+  logic [4:0]    read_set [NB];
+
+  assign push_slot[0] = slot_of(port_line[0]);
+  assign push_slot[1] = slot_of(port_line[1]);
 
   always_comb begin
     for (int b = 0; b < NB; b++) begin
-      read_issue[b] = 1'b0;
-      read_index[b] = 3'd0;
+      queue_issue[b] = 1'b0;
+      read_index[b] = 4'd0;
       for (int i = DEPTH - 1; i >= 0; i--) begin
         if (4'(i) < count && !entry_read[i] && !entry_known[i] && entry_slot[i][6:5] == 2'(b) && !flush_bank[b]) begin
-          read_issue[b] = 1'b1;
-          read_index[b] = 3'(i);
+          queue_issue[b] = 1'b1;
+          read_index[b] = 4'(i);
         end
       end
-      read_tag[b] = claim_ptr + {6'd0, read_index[b]};
+    end
+    push_issue[0] = take[0] && !queue_issue[push_slot[0][6:5]] && !flush_bank[push_slot[0][6:5]];
+    push_issue[1] = take[1] && !queue_issue[push_slot[1][6:5]] && !flush_bank[push_slot[1][6:5]] &&
+                    !(push_issue[0] && push_slot[0][6:5] == push_slot[1][6:5]);
+    for (int b = 0; b < NB; b++) begin
+      read_issue[b] = queue_issue[b];
+      read_tag[b] = claim_ptr + {5'd0, read_index[b]};
+      read_set[b] = entry_slot[read_index[b]][4:0];
+      for (int k = 0; k < 2; k++) begin
+        if (push_issue[k] && push_slot[k][6:5] == 2'(b)) begin
+          read_issue[b] = 1'b1;
+          read_tag[b] = claim_ptr + {5'd0, count} + 9'(k);
+          read_set[b] = push_slot[k][4:0];
+        end
+      end
     end
   end
 
@@ -262,7 +282,7 @@ module zrop_claim
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NB; b++)
-      tag_raddr[5*b +: 5] <= flush_bank[b] ? flush_read_slot[4:0] : entry_slot[read_index[b]][4:0];
+      tag_raddr[5*b +: 5] <= flush_bank[b] ? flush_read_slot[4:0] : read_set[b];
   end
 
   logic [1:0] flush_pipe;
@@ -297,7 +317,7 @@ module zrop_claim
   logic [NB-1:0] arrive_pipe [2];
   logic [8:0]    arrive_tag [2][NB];
   logic [NB-1:0] arrive;
-  logic [2:0]    arrive_index [NB];
+  logic [3:0]    arrive_index [NB];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,25 +339,52 @@ module zrop_claim
   always_comb begin
     for (int b = 0; b < NB; b++) begin
       arrive[b] = arrive_pipe[1][b];
-      arrive_index[b] = 3'(arrive_tag[1][b] - claim_ptr);
+      arrive_index[b] = 4'(arrive_tag[1][b] - claim_ptr);
     end
   end
 
+  // Keep each queued claim's copy of its slot's valid and eviction-wait
+  // bits current, so that the decision reads no slot array
+  function automatic logic [1:0] snoop(input logic [6:0] slot, input logic valid, input logic waiting);
+    logic v;
+    logic w;
+    v = valid;
+    w = waiting;
+    for (int k = 0; k < 2; k++) begin
+      if (go[k] && slot == entry_slot[k]) begin
+        v = 1'b1;
+        w = start[k] ? valid_now[k] : wait_now[k];
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (clear_valid[c] && slot == clear_slot[7*c +: 7])
+        w = 1'b0;
+    end
+    if (invalidate_all) begin
+      v = 1'b0;
+      w = 1'b0;
+    end
+    snoop = {v, w};
+  endfunction
+
   // next state of each entry before the shift
+  logic [DEPTH-1:0] valid_next;
+  logic [DEPTH-1:0] wait_next;
   logic [DEPTH-1:0] read_next;
   logic [DEPTH-1:0] known_next;
   word_t            word_next [DEPTH];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      {valid_next[i], wait_next[i]} = snoop(entry_slot[i], entry_valid[i], entry_wait[i]);
       read_next[i] = entry_read[i];
       known_next[i] = entry_known[i];
       word_next[i] = entry_word[i];
       for (int b = 0; b < NB; b++) begin
-        if (read_issue[b] && read_index[b] == 3'(i))
+        if (queue_issue[b] && read_index[b] == 4'(i))
           read_next[i] = 1'b1;
 
-        if (arrive[b] && !entry_known[i] && arrive_index[b] == 3'(i)) begin
+        if (arrive[b] && !entry_known[i] && arrive_index[b] == 4'(i)) begin
           known_next[i] = 1'b1;
           word_next[i] = word_t'(tag_rdata[ENTRY_TAG_W*b +: ENTRY_TAG_W]);
         end
@@ -356,10 +403,32 @@ module zrop_claim
     end
   end
 
+  // state of the claims arriving from the port, overridden like the rest
+  logic  push_known [2];
+  word_t push_word [2];
+  logic  push_valid [2];
+  logic  push_wait [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      {push_valid[k], push_wait[k]} = snoop(push_slot[k], slot_valid[push_slot[k]], slot_wait[push_slot[k]]);
+      push_known[k] = 1'b0;
+      push_word[k] = written[0];
+      if (go[0] && push_slot[k] == entry_slot[0])
+        push_known[k] = 1'b1;
+      if (go[1] && push_slot[k] == entry_slot[1]) begin
+        push_known[k] = 1'b1;
+        push_word[k] = written[1];
+      end
+    end
+  end
+
   // shift out the decided claims and append the accepted allocations
   logic [3:0] left;
+  logic [3:0] second;
 
   assign left = count - {2'd0, consume};
+  assign second = left + {3'd0, take[0]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -370,12 +439,29 @@ module zrop_claim
       end
     end
     if (take[0]) begin
-      entry_line[left[2:0]] <= port_line[0];
-      entry_slot[left[2:0]] <= slot_of(port_line[0]);
+      entry_line[left] <= port_line[0];
+      entry_slot[left] <= push_slot[0];
+      entry_word[left] <= push_word[0];
     end
     if (take[1]) begin
-      entry_line[3'(left[2:0] + 3'd1)] <= port_line[1];
-      entry_slot[3'(left[2:0] + 3'd1)] <= slot_of(port_line[1]);
+      entry_line[second] <= port_line[1];
+      entry_slot[second] <= push_slot[1];
+      entry_word[second] <= push_word[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i + 32'(consume) < DEPTH) begin
+        entry_valid[i] <= valid_next[i + 32'(consume)];
+        entry_wait[i] <= wait_next[i + 32'(consume)];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (take[k]) begin
+        entry_valid[k == 0 ? left : second] <= push_valid[k];
+        entry_wait[k == 0 ? left : second] <= push_wait[k];
+      end
     end
   end
 
@@ -389,6 +475,12 @@ module zrop_claim
         if (4'(i) + {2'd0, consume} < count) begin
           entry_read[i] <= read_next[i + 32'(consume)];
           entry_known[i] <= known_next[i + 32'(consume)];
+        end else if (take[0] && 4'(i) == left) begin
+          entry_read[i] <= push_issue[0];
+          entry_known[i] <= push_known[0];
+        end else if (take[1] && 4'(i) == second) begin
+          entry_read[i] <= push_issue[1];
+          entry_known[i] <= push_known[1];
         end else begin
           entry_read[i] <= 1'b0;
           entry_known[i] <= 1'b0;
@@ -438,12 +530,19 @@ module zrop_claim
   end
 
   // Dispatch up to the oldest incomplete operation's tag, else up to the
-  // claim pointer. An operation counts from the edge that claims its tag.
+  // claim pointer. An operation counts from the edge that claims its tag,
+  // and stops counting on the edge that removes it.
   logic [8:0] limit_next;
 
+  logic [5:0] count_left;
+  logic [4:0] head_left;
+
+  assign count_left = op_count - {5'd0, op_pop};
+  assign head_left = start_head + {4'd0, op_pop};
+
   always_comb begin
-    if (op_count != 6'd0)
-      limit_next = start_tag[start_head];
+    if (count_left != 6'd0)
+      limit_next = start_tag[head_left];
     else if (start[0])
       limit_next = tag0;
     else if (start[1])

@@ -76,6 +76,9 @@ module zrop_l2if
   localparam int OPS = 32;
   localparam int ACKS = 32;
   localparam int REQUESTS = 8;
+  localparam int FILLS = 5;
+  localparam int EVICTS = 3;
+  localparam int TW = tag_width(NUM_BANKS);
 
   // input port registers
   logic         fill_taken;
@@ -111,7 +114,7 @@ module zrop_l2if
   // operation table, in claim order
   logic [1:0]        table_bank [OPS];
   logic [4:0]        table_set [OPS];
-  logic [LINE_W-1:0] table_old_line [OPS];
+  logic [TW-1:0]     table_old_tag [OPS];
   logic [OPS-1:0]    table_replace;
   logic [OPS-1:0]    table_evicted;
   logic [OPS-1:0]    table_filled;
@@ -133,12 +136,12 @@ module zrop_l2if
     if (op_start[0]) begin
       table_bank[tail_ptr[4:0]] <= op_bank[1:0];
       table_set[tail_ptr[4:0]] <= op_set[4:0];
-      table_old_line[tail_ptr[4:0]] <= line_of_slot(op_old_tag[TAG_MAX_W-1:0], op_bank[1:0], op_set[4:0], NB);
+      table_old_tag[tail_ptr[4:0]] <= op_old_tag[TW-1:0];
     end
     if (op_start[1]) begin
       table_bank[second_index] <= op_bank[3:2];
       table_set[second_index] <= op_set[9:5];
-      table_old_line[second_index] <= line_of_slot(op_old_tag[2*TAG_MAX_W-1:TAG_MAX_W], op_bank[3:2], op_set[9:5], NB);
+      table_old_tag[second_index] <= op_old_tag[TAG_MAX_W +: TW];
     end
   end
 
@@ -146,49 +149,44 @@ module zrop_l2if
   typedef enum logic [1:0] {
     FILL_EMPTY,
     FILL_RECEIVE,
-    FILL_FULL,
     FILL_WRITE
   } fill_state_t;
 
-  fill_state_t fill_state [2];
-  logic [1:0]  fill_beat [2];
-  logic [4:0]  fill_op [2];
-  logic [1:0]  fill_entry [2];
-  logic [127:0] fill_depth [2][4];
-  logic [31:0]  fill_stencil [2][4];
-  logic        fill_slot;
-  logic [1:0]  fill_issue;
-  logic [1:0]  fill_done;
+  fill_state_t  fill_state [FILLS];
+  logic [1:0]   fill_beat [FILLS];
+  logic [4:0]   fill_op [FILLS];
+  logic [2:0]   fill_entry [FILLS];
+  logic [127:0] fill_depth [FILLS][4];
+  logic [31:0]  fill_stencil [FILLS][4];
+  logic [2:0]   fill_slot;
+  logic         receiving;
+  logic [2:0]   free_fill;
+  logic [3:0]   free_fills;
+  logic [FILLS-1:0] fill_issue;
+  logic [FILLS-1:0] fill_bus;
 
   // eviction buffers
-  typedef enum logic [2:0] {
-    EVICT_IDLE,
-    EVICT_READ,
-    EVICT_WAIT,
-    EVICT_SEND,
-    EVICT_CLEAN
-  } evict_state_t;
-
-  evict_state_t evict_state [2];
-  logic [1:0]   evict_bank [2];
-  logic [4:0]   evict_set [2];
-  logic         evict_for_op [2];
-  logic [4:0]   evict_op [2];
-  logic [2:0]   evict_issued [2];
-  logic [2:0]   evict_received [2];
-  logic         evict_dirty [2];
-  logic [LINE_W-1:0] evict_line [2];
-  logic [127:0] evict_depth [2][4];
-  logic [31:0]  evict_stencil [2][4];
-  logic [1:0]   evict_pipe1 [2];
-  logic [1:0]   evict_pipe2 [2];
-  logic [1:0]   evict_pipe1_valid;
-  logic [1:0]   evict_pipe2_valid;
-  logic         evict_assign_slot;
-  logic         evict_send_slot;
+  logic [EVICTS-1:0] evict_active;
+  logic [1:0]   evict_bank [EVICTS];
+  logic [4:0]   evict_set [EVICTS];
+  logic         evict_for_op [EVICTS];
+  logic [4:0]   evict_op [EVICTS];
+  logic [2:0]   evict_issued [EVICTS];
+  logic [2:0]   evict_received [EVICTS];
+  logic         evict_dirty [EVICTS];
+  logic [LINE_W-1:0] evict_line [EVICTS];
+  logic [127:0] evict_depth [EVICTS][4];
+  logic [31:0]  evict_stencil [EVICTS][4];
+  logic [1:0]   evict_pipe1 [EVICTS];
+  logic [1:0]   evict_pipe2 [EVICTS];
+  logic [EVICTS-1:0] evict_pipe1_valid;
+  logic [EVICTS-1:0] evict_pipe2_valid;
+  logic [2:0]   evict_assign;
+  logic [2:0]   evict_turn;
+  logic         sending;
   logic [1:0]   evict_beat;
-  logic [1:0]   evict_issue;
-  logic [1:0]   evict_read_done;
+  logic [EVICTS-1:0] evict_issue;
+  logic [EVICTS-1:0] evict_read_done;
 
   // flush sequence
   typedef enum logic [2:0] {
@@ -283,20 +281,35 @@ module zrop_l2if
   end
 
   // Take beats only while the buffers have room for every beat that may
-  // already be on its way.
+  // already be on its way
   logic [2:0] fill_room;
   logic [2:0] room_now;
-  logic [2:0] room_other;
+  logic [2:0] room_next;
 
+  // A line goes to the first empty buffer, since buffers empty in any order
   always_comb begin
-    case (fill_state[fill_slot])
-      FILL_EMPTY: room_now = 3'd3;
-      FILL_RECEIVE: room_now = 3'd3 - {1'b0, fill_beat[fill_slot]};
-      default: room_now = 3'd0;
-    endcase
-    room_other = ((room_now != 3'd0) && (fill_state[~fill_slot] == FILL_EMPTY)) ? 3'd3 : 3'd0;
-    fill_room = room_now + room_other;
+    free_fill = 3'd0;
+    free_fills = 4'd0;
+    for (int i = FILLS - 1; i >= 0; i--) begin
+      if (fill_state[i] == FILL_EMPTY) begin
+        free_fill = 3'(i);
+        free_fills = free_fills + 4'd1;
+      end
+    end
+    if (receiving) begin
+      room_now = 3'd3 - {1'b0, fill_beat[fill_slot]};
+      room_next = (free_fills != 4'd0) ? 3'd3 : 3'd0;
+    end else begin
+      room_now = (free_fills != 4'd0) ? 3'd3 : 3'd0;
+      room_next = (free_fills > 4'd1) ? 3'd3 : 3'd0;
+    end
+    fill_room = room_now + room_next;
   end
+
+  // buffer that takes the next beat
+  logic [2:0] beat_buffer;
+
+  assign beat_buffer = receiving ? fill_slot : free_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -305,62 +318,77 @@ module zrop_l2if
       fill_ready_q <= fill_room > ({2'd0, fill_taken} + {2'd0, fill_ready_q});
   end
 
-  // store fill beats, then write the line into its bank once its old line
-  // has been read out
+  // Write a buffer's line into its bank once the old line has been read
+  // out, on one of the two write buses, one entry a cycle, where the
+  // pipeline leaves the bank's write port free
   logic [NB-1:0] bank_claimed;
+  logic [1:0]    bus_count;
+
+  // An entry may be written once the eviction of its operation has read
+  // that entry in an earlier cycle, so the two overlap
+  logic [FILLS-1:0] entry_free;
+
+  always_comb begin
+    for (int i = 0; i < FILLS; i++) begin
+      entry_free[i] = table_evicted[fill_op[i]];
+      for (int j = 0; j < EVICTS; j++)
+        if (evict_active[j] && evict_for_op[j] && evict_op[j] == fill_op[i] && evict_issued[j] > fill_entry[i])
+          entry_free[i] = 1'b1;
+    end
+  end
 
   always_comb begin
     bank_claimed = '0;
-    fill_issue = 2'b00;
-    for (int i = 0; i < 2; i++) begin
-      if (fill_state[i] == FILL_WRITE && !write_busy[table_bank[fill_op[i]]] &&
-          !bank_claimed[table_bank[fill_op[i]]]) begin
+    bus_count = 2'd0;
+    fill_issue = '0;
+    fill_bus = '0;
+    for (int i = 0; i < FILLS; i++) begin
+      if (fill_state[i] == FILL_WRITE && entry_free[i] && !write_busy[table_bank[fill_op[i]]] &&
+          !bank_claimed[table_bank[fill_op[i]]] && bus_count != 2'd2) begin
         fill_issue[i] = 1'b1;
+        fill_bus[i] = bus_count[0];
         bank_claimed[table_bank[fill_op[i]]] = 1'b1;
+        bus_count = bus_count + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_slot <= 1'b0;
+      fill_slot <= 3'd0;
+      receiving <= 1'b0;
       fill_ptr <= 6'd0;
-      fill_done <= 2'b00;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < FILLS; i++) begin
         fill_state[i] <= FILL_EMPTY;
         fill_beat[i] <= 2'd0;
-        fill_entry[i] <= 2'd0;
+        fill_entry[i] <= 3'd0;
       end
     end else begin
-      fill_done <= 2'b00;
-
       // receive
       if (fill_beat_in) begin
-        fill_state[fill_slot] <= FILL_RECEIVE;
-        if (fill_beat[fill_slot] == 2'd0)
-          fill_op[fill_slot] <= fill_ptr[4:0];
-        if (fill_beat[fill_slot] == 2'd2) begin
-          fill_state[fill_slot] <= FILL_FULL;
-          fill_beat[fill_slot] <= 2'd0;
-          fill_slot <= ~fill_slot;
+        fill_state[beat_buffer] <= FILL_RECEIVE;
+        if (!receiving) begin
+          fill_op[beat_buffer] <= fill_ptr[4:0];
+          fill_slot <= beat_buffer;
+        end
+        if (fill_beat[beat_buffer] == 2'd2) begin
+          fill_state[beat_buffer] <= FILL_WRITE;
+          fill_entry[beat_buffer] <= 3'd0;
+          fill_beat[beat_buffer] <= 2'd0;
+          receiving <= 1'b0;
           fill_ptr <= fill_ptr + 6'd1;
         end else begin
-          fill_beat[fill_slot] <= fill_beat[fill_slot] + 2'd1;
+          fill_beat[beat_buffer] <= fill_beat[beat_buffer] + 2'd1;
+          receiving <= 1'b1;
         end
       end
 
       // write
-      for (int i = 0; i < 2; i++) begin
-        if (fill_state[i] == FILL_FULL && table_evicted[fill_op[i]]) begin
-          fill_state[i] <= FILL_WRITE;
-          fill_entry[i] <= 2'd0;
-        end
+      for (int i = 0; i < FILLS; i++) begin
         if (fill_issue[i]) begin
-          fill_entry[i] <= fill_entry[i] + 2'd1;
-          if (fill_entry[i] == 2'd3) begin
+          fill_entry[i] <= fill_entry[i] + 3'd1;
+          if (fill_entry[i] == 3'd3)
             fill_state[i] <= FILL_EMPTY;
-            fill_done[i] <= 1'b1;
-          end
         end
       end
     end
@@ -368,25 +396,26 @@ module zrop_l2if
 
   always_ff @(posedge clk) begin
     if (fill_beat_in) begin
-      case (fill_beat[fill_slot])
+      case (fill_beat[beat_buffer])
         2'd0: begin
-          fill_depth[fill_slot][0] <= fill_data_q[127:0];
-          fill_depth[fill_slot][1] <= fill_data_q[255:128];
+          fill_depth[beat_buffer][0] <= fill_data_q[127:0];
+          fill_depth[beat_buffer][1] <= fill_data_q[255:128];
         end
         2'd1: begin
-          fill_depth[fill_slot][2] <= fill_data_q[127:0];
-          fill_depth[fill_slot][3] <= fill_data_q[255:128];
+          fill_depth[beat_buffer][2] <= fill_data_q[127:0];
+          fill_depth[beat_buffer][3] <= fill_data_q[255:128];
         end
         default: begin
           for (int q = 0; q < 4; q++)
-            fill_stencil[fill_slot][q] <= fill_data_q[32*q +: 32];
+            fill_stencil[beat_buffer][q] <= fill_data_q[32*q +: 32];
         end
       endcase
     end
   end
 
-  // Drive each buffer's write bus for the entry that its bank writes in the
-  // next cycle, and select the bus at the bank
+  // Drive each write bus for the entry that its bank writes in the next
+  // cycle, and select the bus at the bank
+  logic [2:0] bus_buffer [2];
   logic [1:0] bus_entry [2];
   logic [4:0] bus_op [2];
 
@@ -394,31 +423,38 @@ module zrop_l2if
     if (!rst_n) begin
       lop_wr_en <= '0;
     end else begin
-      for (int b = 0; b < NB; b++)
-        lop_wr_en[b] <= (fill_issue[0] && table_bank[fill_op[0]] == 2'(b)) ||
-                        (fill_issue[1] && table_bank[fill_op[1]] == 2'(b));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NB; b++)
-      lop_wr_sel[b] <= fill_issue[1] && table_bank[fill_op[1]] == 2'(b);
-    for (int i = 0; i < 2; i++) begin
-      if (fill_issue[i]) begin
-        bus_entry[i] <= fill_entry[i];
-        bus_op[i] <= fill_op[i];
+      for (int b = 0; b < NB; b++) begin
+        lop_wr_en[b] <= 1'b0;
+        for (int i = 0; i < FILLS; i++)
+          if (fill_issue[i] && table_bank[fill_op[i]] == 2'(b))
+            lop_wr_en[b] <= 1'b1;
       end
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : gen_bus
-    assign fill_addr[7*i +: 7] = {table_set[bus_op[i]], bus_entry[i]};
-    assign fill_data[ENTRY_W*i +: ENTRY_W] = {fill_stencil[i][bus_entry[i]], fill_depth[i][bus_entry[i]]};
-    assign fill_last[i] = bus_entry[i] == 2'd3;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NB; b++) begin
+      for (int i = 0; i < FILLS; i++)
+        if (fill_issue[i] && table_bank[fill_op[i]] == 2'(b))
+          lop_wr_sel[b] <= fill_bus[i];
+    end
+    for (int i = 0; i < FILLS; i++) begin
+      if (fill_issue[i]) begin
+        bus_buffer[fill_bus[i]] <= 3'(i);
+        bus_entry[fill_bus[i]] <= fill_entry[i][1:0];
+        bus_op[fill_bus[i]] <= fill_op[i];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : gen_bus
+    assign fill_addr[7*k +: 7] = {table_set[bus_op[k]], bus_entry[k]};
+    assign fill_data[ENTRY_W*k +: ENTRY_W] = {fill_stencil[bus_buffer[k]][bus_entry[k]], fill_depth[bus_buffer[k]][bus_entry[k]]};
+    assign fill_last[k] = bus_entry[k] == 2'd3;
   end
 
   // mark operations and retire the oldest once its line is written
-  logic       evict_skip;
+  logic evict_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -441,12 +477,12 @@ module zrop_l2if
         table_evicted[second_index] <= ~op_replace[1];
         table_filled[second_index] <= 1'b0;
       end
-      for (int j = 0; j < 2; j++) begin
+      for (int j = 0; j < EVICTS; j++) begin
         if (evict_read_done[j] && evict_for_op[j])
           table_evicted[evict_op[j]] <= 1'b1;
       end
-      for (int i = 0; i < 2; i++) begin
-        if (fill_done[i])
+      for (int i = 0; i < FILLS; i++) begin
+        if (fill_issue[i] && fill_entry[i] == 3'd3)
           table_filled[fill_op[i]] <= 1'b1;
       end
       if (!table_empty && table_filled[head_ptr[4:0]]) begin
@@ -462,7 +498,17 @@ module zrop_l2if
   logic evict_take_flush;
   logic evict_free;
 
-  assign evict_free = evict_state[evict_assign_slot] == EVICT_IDLE;
+  // hand out the first free buffer
+  always_comb begin
+    evict_assign = 3'd0;
+    evict_free = 1'b0;
+    for (int j = EVICTS - 1; j >= 0; j--) begin
+      if (!evict_active[j]) begin
+        evict_assign = 3'(j);
+        evict_free = 1'b1;
+      end
+    end
+  end
   assign evict_skip = (evict_ptr != tail_ptr) && !table_replace[evict_ptr[4:0]];
   assign evict_take_op = (evict_ptr != tail_ptr) && table_replace[evict_ptr[4:0]] && evict_free;
   assign evict_take_flush = (flush_state == FLUSH_TAG) && flush_tag_valid;
@@ -472,9 +518,9 @@ module zrop_l2if
 
   always_comb begin
     read_claimed = '0;
-    evict_issue = 2'b00;
-    for (int j = 0; j < 2; j++) begin
-      if (evict_state[j] == EVICT_READ && !read_busy[evict_bank[j]] && !read_claimed[evict_bank[j]]) begin
+    evict_issue = '0;
+    for (int j = 0; j < EVICTS; j++) begin
+      if (evict_active[j] && evict_issued[j] != 3'd4 && !read_busy[evict_bank[j]] && !read_claimed[evict_bank[j]]) begin
         evict_issue[j] = 1'b1;
         read_claimed[evict_bank[j]] = 1'b1;
       end
@@ -485,25 +531,28 @@ module zrop_l2if
     if (!rst_n) begin
       lop_rd_en <= '0;
     end else begin
-      for (int b = 0; b < NB; b++)
-        lop_rd_en[b] <= (evict_issue[0] && evict_bank[0] == 2'(b)) || (evict_issue[1] && evict_bank[1] == 2'(b));
+      for (int b = 0; b < NB; b++) begin
+        lop_rd_en[b] <= 1'b0;
+        for (int j = 0; j < EVICTS; j++)
+          if (evict_issue[j] && evict_bank[j] == 2'(b))
+            lop_rd_en[b] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NB; b++) begin
-      if (evict_issue[1] && evict_bank[1] == 2'(b))
-        lop_rd_addr[7*b +: 7] <= {evict_set[1], evict_issued[1][1:0]};
-      else if (evict_issue[0] && evict_bank[0] == 2'(b))
-        lop_rd_addr[7*b +: 7] <= {evict_set[0], evict_issued[0][1:0]};
+      for (int j = 0; j < EVICTS; j++)
+        if (evict_issue[j] && evict_bank[j] == 2'(b))
+          lop_rd_addr[7*b +: 7] <= {evict_set[j], evict_issued[j][1:0]};
     end
   end
 
   // read data returns two cycles after the issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evict_pipe1_valid <= 2'b00;
-      evict_pipe2_valid <= 2'b00;
+      evict_pipe1_valid <= '0;
+      evict_pipe2_valid <= '0;
     end else begin
       evict_pipe1_valid <= evict_issue;
       evict_pipe2_valid <= evict_pipe1_valid;
@@ -511,103 +560,124 @@ module zrop_l2if
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
+    for (int j = 0; j < EVICTS; j++) begin
       evict_pipe1[j] <= evict_issued[j][1:0];
       evict_pipe2[j] <= evict_pipe1[j];
     end
   end
 
-  // buffer sequence
-  logic       beat_load;
-  logic       send_last;
+  // Send a dirty line's beats as soon as their data is in, one line at a
+  // time, taking the first buffer that is ready; a clean line only frees
+  // its buffer
+  logic [EVICTS-1:0] line_ready;
+  logic [EVICTS-1:0] line_clean;
+  logic [2:0]        ready_buffer;
+  logic              ready_any;
+  logic [2:0]        clean_buffer;
+  logic              clean_any;
+  logic              beat_ready;
+  logic              beat_load;
+  logic              send_last;
 
-  assign beat_load = (!evict_valid_q || l2_evict_ready) && !reset_busy &&
-                     (evict_state[evict_send_slot] == EVICT_SEND) && !(evict_beat == 2'd0 && ack_full);
-
-  // mark the beat on the port that ends a line
-  logic       out_last;
-  logic [6:0] out_slot;
-
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      out_last <= evict_beat == 2'd2;
-      out_slot <= {evict_bank[evict_send_slot], evict_set[evict_send_slot]};
+  always_comb begin
+    ready_buffer = 3'd0;
+    ready_any = 1'b0;
+    clean_buffer = 3'd0;
+    clean_any = 1'b0;
+    for (int j = EVICTS - 1; j >= 0; j--) begin
+      line_ready[j] = evict_active[j] && evict_received[j] >= 3'd2 && evict_dirty[j];
+      line_clean[j] = evict_active[j] && evict_received[j] == 3'd4 && !evict_dirty[j];
+      if (line_ready[j]) begin
+        ready_buffer = 3'(j);
+        ready_any = 1'b1;
+      end
+      if (line_clean[j]) begin
+        clean_buffer = 3'(j);
+        clean_any = 1'b1;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+    end else if (beat_load) begin
+      sending <= evict_beat != 2'd2;
+    end
+  end
+
+  logic [2:0] send_buffer_q;
+
+  always_ff @(posedge clk) begin
+    if (beat_load && !sending)
+      send_buffer_q <= ready_buffer;
+  end
+
+  assign evict_turn = sending ? send_buffer_q : ready_buffer;
+
+  assign beat_ready = sending ? (evict_received[send_buffer_q] == 3'd4) : (ready_any && !ack_full);
+  assign beat_load = (!evict_valid_q || l2_evict_ready) && !reset_busy && beat_ready;
   assign send_last = beat_load && evict_beat == 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evict_ptr <= 6'd0;
-      evict_assign_slot <= 1'b0;
-      evict_send_slot <= 1'b0;
       evict_beat <= 2'd0;
-      evict_read_done <= 2'b00;
-      for (int j = 0; j < 2; j++) begin
-        evict_state[j] <= EVICT_IDLE;
+      evict_read_done <= '0;
+      evict_active <= '0;
+      for (int j = 0; j < EVICTS; j++) begin
         evict_issued[j] <= 3'd0;
         evict_received[j] <= 3'd0;
       end
     end else begin
-      evict_read_done <= 2'b00;
+      evict_read_done <= '0;
 
       if (evict_skip)
         evict_ptr <= evict_ptr + 6'd1;
 
       if (evict_take_op || evict_take_flush) begin
-        evict_state[evict_assign_slot] <= EVICT_READ;
-        evict_issued[evict_assign_slot] <= 3'd0;
-        evict_received[evict_assign_slot] <= 3'd0;
-        evict_assign_slot <= ~evict_assign_slot;
+        evict_active[evict_assign] <= 1'b1;
+        evict_issued[evict_assign] <= 3'd0;
+        evict_received[evict_assign] <= 3'd0;
         if (evict_take_op)
           evict_ptr <= evict_ptr + 6'd1;
       end
 
-      for (int j = 0; j < 2; j++) begin
+      for (int j = 0; j < EVICTS; j++) begin
         if (evict_issue[j]) begin
           evict_issued[j] <= evict_issued[j] + 3'd1;
-          if (evict_issued[j] == 3'd3) begin
-            evict_state[j] <= EVICT_WAIT;
+          if (evict_issued[j] == 3'd3)
             evict_read_done[j] <= 1'b1;
-          end
         end
         if (evict_pipe2_valid[j])
           evict_received[j] <= evict_received[j] + 3'd1;
-        if (evict_state[j] == EVICT_WAIT && evict_received[j] == 3'd4)
-          evict_state[j] <= evict_dirty[j] ? EVICT_SEND : EVICT_CLEAN;
       end
 
-      // Release a clean line's buffer at its turn, so that buffers keep
-      // the order in which they were handed out
-      if (evict_state[evict_send_slot] == EVICT_CLEAN) begin
-        evict_state[evict_send_slot] <= EVICT_IDLE;
-        evict_send_slot <= ~evict_send_slot;
-      end
+      if (clean_any)
+        evict_active[clean_buffer] <= 1'b0;
 
-      // send the three beats of the line whose turn it is
       if (beat_load) begin
         evict_beat <= (evict_beat == 2'd2) ? 2'd0 : evict_beat + 2'd1;
-        if (send_last) begin
-          evict_state[evict_send_slot] <= EVICT_IDLE;
-          evict_send_slot <= ~evict_send_slot;
-        end
+        if (send_last)
+          evict_active[evict_turn] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (evict_take_op || evict_take_flush) begin
-      evict_for_op[evict_assign_slot] <= evict_take_op;
-      evict_op[evict_assign_slot] <= evict_ptr[4:0];
-      evict_bank[evict_assign_slot] <= evict_take_op ? table_bank[evict_ptr[4:0]] : flush_slot[6:5];
-      evict_set[evict_assign_slot] <= evict_take_op ? table_set[evict_ptr[4:0]] : flush_slot[4:0];
-      evict_line[evict_assign_slot] <= evict_take_op ? table_old_line[evict_ptr[4:0]] :
-                                       line_of_slot(flush_tag, flush_slot[6:5], flush_slot[4:0], NB);
+      evict_for_op[evict_assign] <= evict_take_op;
+      evict_op[evict_assign] <= evict_ptr[4:0];
+      evict_bank[evict_assign] <= evict_take_op ? table_bank[evict_ptr[4:0]] : flush_slot[6:5];
+      evict_set[evict_assign] <= evict_take_op ? table_set[evict_ptr[4:0]] : flush_slot[4:0];
+      evict_line[evict_assign] <= evict_take_op ?
+        line_of_slot(TAG_MAX_W'(table_old_tag[evict_ptr[4:0]]), table_bank[evict_ptr[4:0]], table_set[evict_ptr[4:0]], NB) :
+        line_of_slot(flush_tag, flush_slot[6:5], flush_slot[4:0], NB);
     end
   end
 
   // collect the read data and the line's dirty bit
-  for (genvar j = 0; j < 2; j++) begin : gen_collect
+  for (genvar j = 0; j < EVICTS; j++) begin : gen_collect
     logic [ENTRY_W-1:0] rdata;
     logic               rdirty;
 
@@ -640,11 +710,11 @@ module zrop_l2if
     if (!rst_n)
       clean_valid <= 1'b0;
     else
-      clean_valid <= evict_state[evict_send_slot] == EVICT_CLEAN;
+      clean_valid <= clean_any;
   end
 
   always_ff @(posedge clk) begin
-    clean_slot <= {evict_bank[evict_send_slot], evict_set[evict_send_slot]};
+    clean_slot <= {evict_bank[clean_buffer], evict_set[clean_buffer]};
   end
 
   // eviction beat register
@@ -652,10 +722,10 @@ module zrop_l2if
 
   always_comb begin
     case (evict_beat)
-      2'd0: beat_data = {evict_depth[evict_send_slot][1], evict_depth[evict_send_slot][0]};
-      2'd1: beat_data = {evict_depth[evict_send_slot][3], evict_depth[evict_send_slot][2]};
-      default: beat_data = {128'd0, evict_stencil[evict_send_slot][3], evict_stencil[evict_send_slot][2],
-                            evict_stencil[evict_send_slot][1], evict_stencil[evict_send_slot][0]};
+      2'd0: beat_data = {evict_depth[evict_turn][1], evict_depth[evict_turn][0]};
+      2'd1: beat_data = {evict_depth[evict_turn][3], evict_depth[evict_turn][2]};
+      default: beat_data = {128'd0, evict_stencil[evict_turn][3], evict_stencil[evict_turn][2],
+                            evict_stencil[evict_turn][1], evict_stencil[evict_turn][0]};
     endcase
   end
 
@@ -668,10 +738,16 @@ module zrop_l2if
       evict_valid_q <= 1'b0;
   end
 
+  // mark the beat on the port that ends a line
+  logic       out_last;
+  logic [6:0] out_slot;
+
   always_ff @(posedge clk) begin
     if (beat_load) begin
       l2_evict_data <= beat_data;
-      l2_evict_addr <= evict_line[evict_send_slot];
+      l2_evict_addr <= evict_line[evict_turn];
+      out_last <= evict_beat == 2'd2;
+      out_slot <= {evict_bank[evict_turn], evict_set[evict_turn]};
     end
   end
 
@@ -711,7 +787,7 @@ module zrop_l2if
   // flush: stop claims, drain, write back every dirty line, invalidate
   logic evict_idle;
 
-  assign evict_idle = (evict_state[0] == EVICT_IDLE) && (evict_state[1] == EVICT_IDLE);
+  assign evict_idle = evict_active == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -760,7 +836,8 @@ module zrop_l2if
 
   assign flush_read = (flush_state == FLUSH_WALK) && evict_free;
   assign flush_read_slot = flush_slot;
-  assign flush_stop = flush_state != FLUSH_IDLE;
+  // Keep the claims stopped through the cycle of the invalidation itself
+  assign flush_stop = (flush_state != FLUSH_IDLE) | invalidate_all;
   assign flush_busy = flush_state != FLUSH_IDLE;
 
   always_ff @(posedge clk) begin
