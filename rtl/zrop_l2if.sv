@@ -181,8 +181,8 @@ module zrop_l2if
   logic [1:0]   evict_pipe2 [EVICTS];
   logic [EVICTS-1:0] evict_pipe1_valid;
   logic [EVICTS-1:0] evict_pipe2_valid;
-  logic [2:0]   evict_assign;
-  logic [2:0]   evict_turn;
+  logic [1:0]   evict_assign;
+  logic [1:0]   evict_turn;
   logic         sending;
   logic [1:0]   evict_beat;
   logic [EVICTS-1:0] evict_issue;
@@ -500,11 +500,11 @@ module zrop_l2if
 
   // hand out the first free buffer
   always_comb begin
-    evict_assign = 3'd0;
+    evict_assign = 2'd0;
     evict_free = 1'b0;
     for (int j = EVICTS - 1; j >= 0; j--) begin
       if (!evict_active[j]) begin
-        evict_assign = 3'(j);
+        evict_assign = 2'(j);
         evict_free = 1'b1;
       end
     end
@@ -571,28 +571,28 @@ module zrop_l2if
   // its buffer
   logic [EVICTS-1:0] line_ready;
   logic [EVICTS-1:0] line_clean;
-  logic [2:0]        ready_buffer;
+  logic [1:0]        ready_buffer;
   logic              ready_any;
-  logic [2:0]        clean_buffer;
+  logic [1:0]        clean_buffer;
   logic              clean_any;
   logic              beat_ready;
   logic              beat_load;
   logic              send_last;
 
   always_comb begin
-    ready_buffer = 3'd0;
+    ready_buffer = 2'd0;
     ready_any = 1'b0;
-    clean_buffer = 3'd0;
+    clean_buffer = 2'd0;
     clean_any = 1'b0;
     for (int j = EVICTS - 1; j >= 0; j--) begin
       line_ready[j] = evict_active[j] && evict_received[j] >= 3'd2 && evict_dirty[j];
       line_clean[j] = evict_active[j] && evict_received[j] == 3'd4 && !evict_dirty[j];
       if (line_ready[j]) begin
-        ready_buffer = 3'(j);
+        ready_buffer = 2'(j);
         ready_any = 1'b1;
       end
       if (line_clean[j]) begin
-        clean_buffer = 3'(j);
+        clean_buffer = 2'(j);
         clean_any = 1'b1;
       end
     end
@@ -606,7 +606,7 @@ module zrop_l2if
     end
   end
 
-  logic [2:0] send_buffer_q;
+  logic [1:0] send_buffer_q;
 
   always_ff @(posedge clk) begin
     if (beat_load && !sending)
