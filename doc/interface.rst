@@ -57,12 +57,18 @@ such a region stays resident. Two quads of one line always share a bank, so
 a raster order that sends the quads of one line back to back is served at
 one quad a cycle.
 
-The rate of two quads a cycle holds while the lines are resident. A quad
-that misses holds dispatch until its line operation has ended, so every
-miss stops the whole slice for an eviction, if the line is dirty, and a
-fill, with no other line operation in flight. In a stream in which every
-line is new and the L2 answers at once, a line of 16 samples takes about
-31 cycles without a write-back and 43 with one (``make check-miss-rate``).
+The rate of two quads a cycle holds while the lines are resident. Lines
+are claimed ahead of dispatch and up to 32 line operations are outstanding,
+so a stream of new lines is limited by the L2 fill port. That port delivers
+one line of 16 samples in three beats, at most one beat a cycle, so 16/3
+samples a cycle is its bound, which no design reaches once any cycle of the
+port goes to arbitration. In a stream in which every line is new and the
+two quads of each pair lie in different banks, zrop runs at 4.8 samples
+a cycle or more (90% of 16/3). This holds with write-backs and without, and
+both with an L2 that answers at once and with an L2 round trip of 64 cycles
+(from fill request to first beat, and from last eviction beat to
+acknowledge). The design covers round trips up to 64 cycles
+(``make check-miss-rate``).
 
 Clock, reset and test ports
 ---------------------------
@@ -129,6 +135,11 @@ Raster allocation (west)
      - in
      - 2
      - Allocation requests. Bit 1 may be high only with bit 0.
+   * - ``alloc_line``
+     - in
+     - 44
+     - Line address of each request, ``[21:0]`` for request 0 and
+       ``[43:22]`` for request 1.
    * - ``alloc_ready``
      - out
      - 1
@@ -149,6 +160,13 @@ that was taken. ``alloc_ready`` is high only when two more tags can be given
 without exceeding 256 tags in flight, and never during the completion
 port's reset handshake. A tag is in flight from its allocation until its
 result leaves on the color port.
+
+Request ``k`` of ``alloc_line`` is the line address ``{qy[11:1],
+qx[11:1]}`` of the quad allocated on ``alloc_valid[k]``, sampled on the same
+edge. zrop claims each quad's line in tag order as soon as it is allocated,
+and starts any fill then, so that the fill overlaps the shader's work. The
+claims wait in a queue of 8 quads, and ``alloc_ready`` also falls when that
+queue might overflow within two edges.
 
 Shader completion (west)
 ------------------------
@@ -206,14 +224,26 @@ Shader completion (west)
      - The shader side owes no completion of a tag given out earlier.
 
 Lane ``k`` carries only tags whose bit 0 equals ``k``. Each tag must be
-completed exactly once. ``cmpl_ready`` is high whenever the core domain is
-out of reset, so both lanes take one completion each cycle. During the reset
-handshake (see Resets) every completion is taken and dropped without
-setting ``ERROR``. Otherwise a completion is
-dropped, and sets one bit of ``ERROR``, when it is on the wrong lane
-(``LANE``), when its tag is not allocated or has already been committed
-(``TAG``), or when its tag has already been completed (``DUP``). The checks
-are made in that order and only the first that fails is recorded.
+completed exactly once, and its position (``cmpl_qx``, ``cmpl_qy``) must
+lie in the line given for it on ``alloc_line``. ``cmpl_ready`` is high
+whenever the core domain is out of reset, so both lanes take one
+completion each cycle. During the reset handshake (see Resets) every
+completion is taken and dropped without setting ``ERROR``. Otherwise a
+completion is dropped, and sets one bit of ``ERROR``, when it is on the
+wrong lane (``LANE``), when its tag is not allocated or has already been
+committed (``TAG``), or when its tag has already been completed (``DUP``).
+The checks are made in that order and only the first that fails is
+recorded.
+
+A completion outside its allocated line is a sender error that these
+checks do not see. The quad is dispatched and retires in order like any
+other. When it reaches its bank, the line of its position is checked
+against the line resident in that set. If they differ, the quad writes
+nothing, its result carries pass mask 0 with undefined depth and stencil,
+and ``ERROR.LINE`` is set. If they match, the quad is tested against that
+line as if it had been allocated there, and no error is recorded. If the
+set's line is being replaced by a line operation at that time, the values
+of that set, and the line written back from it, are undefined.
 
 Color stage (east)
 ------------------
@@ -272,7 +302,9 @@ after it lowers ``color_ready``. ``color_depth`` and
 samples once its write is done, for all four samples, covered or not.
 
 The time from a quad's retire notice to its result is at most 10 cycles for
-every quad, including quads of same-bank pairs and quads that missed.
+every quad, including quads of same-bank pairs and quads whose line was
+filled. The counts of 14 notices and 18 results do not depend on line
+operations, which hold quads only before dispatch.
 
 L2 slice (north)
 ----------------
@@ -344,22 +376,41 @@ A line moves in three beats, in this order. Quad ``q`` is quad index
      - ``[32*q+31:32*q]``, q = 0 to 3
      - stencil of the four quads, bits ``[255:128]`` zero
 
-A line becomes dirty when a quad commits to it, whether or not the quad
-changed a value, and is written back when it is replaced or flushed.
-zrop runs one line operation at a time. For a miss it first evicts the
-set's line if that line is dirty: it sends the three eviction beats and
-waits for one acknowledge. It then sends one fill request and takes three
-fill beats. Beats of one line are never interleaved with another line's.
-The L2 answers each fill request with exactly three beats and each
-eviction with exactly one acknowledge. The
-acknowledge comes after the eviction's third beat has been taken, on a
-later edge.
-``l2_fill_ready`` and ``l2_ack_ready`` are high whenever the core domain is
-out of reset. A beat or acknowledge that no operation waits for is dropped
-and sets ``ERROR.FILL`` or ``ERROR.ACK``, except during the L2 port's reset
-handshake, when every beat and acknowledge is taken and dropped without
-setting ``ERROR``. A beat that arrives before its request has been taken
-counts as unexpected.
+A line becomes dirty when a quad that hit commits to it, whether or not
+the quad changed a value, and is written back when it is replaced or
+flushed. A clean line is replaced without an eviction.
+
+Up to 32 line operations are outstanding at a time, at most one for each
+line slot (a set of a bank). An operation sends one fill request for its
+new line and, if the slot's old line is dirty, one eviction of that line.
+zrop sends fill requests in the order the operations started, which is tag
+order, and evictions in the same order. Each eviction is three beats of one
+line with ``l2_evict_addr`` unchanged, and evictions never interleave. A
+fill request for a line is never sent while an eviction of that line waits
+for its acknowledge. The order between an eviction of one line and a fill
+request of another is free.
+
+zrop relies on these rules of the L2:
+
+* It answers each fill request with exactly three beats, and answers the
+  requests in the order it took them.
+* It answers each eviction with exactly one acknowledge, on an edge after
+  the one on which the eviction's third beat was taken, and acknowledges
+  evictions in the order it took them.
+* It accepts eviction beats independently of fills, and never needs a
+  fill beat to be taken before it accepts an eviction beat. zrop holds
+  fill beats back while both of its fill buffers wait, and a fill buffer
+  can wait for the eviction of the line it replaces.
+
+``l2_fill_ready`` is low while both fill buffers hold lines that are not
+yet written into their banks, and otherwise high whenever the core domain
+is out of reset. ``l2_ack_ready`` is high whenever the core domain is out
+of reset. A fill beat is unexpected when every fill request taken so far
+has had its three beats, and an acknowledge is unexpected when every
+eviction whose third beat has been taken is already acknowledged. An
+unexpected beat or acknowledge is dropped and sets ``ERROR.FILL`` or
+``ERROR.ACK``, except during the L2 port's reset handshake, when every beat
+and acknowledge is taken and dropped without setting ``ERROR``.
 
 AXI4-Lite (south)
 -----------------
@@ -436,7 +487,8 @@ Registers
      - ``ERROR``
      - R, W1C
      - 0
-     - ``[0]`` TAG, ``[1]`` DUP, ``[2]`` LANE, ``[3]`` FILL, ``[4]`` ACK
+     - ``[0]`` TAG, ``[1]`` DUP, ``[2]`` LANE, ``[3]`` FILL, ``[4]`` ACK,
+       ``[5]`` LINE
    * - 0x20
      - ``QUADS``
      - R
@@ -451,19 +503,19 @@ Registers
      - ``MISSES``
      - R
      - 0
-     - Line operations started for a miss
+     - Line operations started by claims
    * - 0x2C
      - ``EVICTIONS``
      - R
      - 0
-     - Lines written back, by misses and flushes
+     - Dirty lines written back, by line operations and flushes
 
 Unused bits read 0. A write to a read-only register or field is answered
 OKAY and changes nothing. The counters are 32 bits and wrap.
-``STATUS.dispatch_held`` is high while dispatch is held for a miss or a
-flush. ``STATUS.idle`` is
-high when no tag is in flight and no line operation or flush is running.
-A write to ``CTRL``, ``STENCIL_FRONT`` or ``STENCIL_BACK`` applies to every
+``STATUS.dispatch_held`` is high while a line operation is outstanding or
+a flush is running. ``STATUS.idle`` is high when no tag is in flight, no
+line operation or acknowledge is outstanding and no flush is running. A
+write to ``CTRL``, ``STENCIL_FRONT`` or ``STENCIL_BACK`` applies to every
 quad dispatched after the write's response. Its order against quads already
 dispatched is free, so software changes test state only while
 ``STATUS.idle`` is high.
@@ -544,20 +596,53 @@ Order and hazards
 -----------------
 
 The outcome is always that of testing every quad in tag order against the
-values left by all older quads. This holds in every one of the following
-cases, whatever the timing:
+values left by all older quads, except for a completion outside its
+allocated line (Shader completion). Where requests meet, the table gives
+the outcome or says that the order is free.
 
-* Two quads to the same samples, at any distance in the pipeline, including
-  back to back in one bank and across a line fill. The younger quad sees
-  the older quad's writes.
-* A quad whose line is missing, or being filled or evicted. The quad and
-  every younger quad wait. No younger quad retires before it.
-* A completion that arrives while older quads are being dispatched or held.
-  Dispatch waits for the oldest quad that is not completed.
-* A flush. Dispatch stops, every dispatched quad retires, every dirty line
-  is written back, every line is invalidated, and dispatch resumes.
-  ``STATUS.flush_busy`` is high from the write's response until then.
-* A state write while quads are in flight. The order is free, as above.
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Two quads to the same samples, at any distance, including back to
+       back in one bank
+     - The younger quad sees the older quad's writes.
+   * - A quad whose line is being filled, or whose set's old line is being
+       evicted
+     - The quad is not dispatched until the fill is written. Every younger
+       quad waits behind it, and none retires before it.
+   * - Several quads to one line behind its fill
+     - All wait for the fill, then go in tag order, and each sees the
+       writes of the older ones.
+   * - A new line for a set whose line is still used by older quads
+     - The claim, and every younger claim, waits until those quads have
+       retired. Allocation goes on until the claim queue is full.
+   * - A new line for a set whose old line's eviction is not yet
+       acknowledged
+     - The claim waits for the acknowledge, so the new line's fill request
+       follows it.
+   * - Fills of two lines in different banks
+     - They may finish in either order. A quad is dispatched only once
+       every line operation started by it or by an older quad has
+       finished, and quads retire in tag order.
+   * - An eviction of one line and a fill request of another
+     - The order is free.
+   * - A completion that arrives while older quads wait
+     - Dispatch waits for the oldest quad that is not completed.
+   * - A flush while quads have claimed their lines
+     - Claiming stops at the write. Every quad that has claimed its line
+       retires once its completion has arrived, every line operation and
+       acknowledge ends, every dirty line is written back, every line is
+       invalidated, and claiming resumes. ``STATUS.flush_busy`` is high
+       from the write's response until then.
+   * - A flush and quads allocated before it that have not yet claimed
+       their lines
+     - Whether their results are in the lines that the flush writes back
+       is free. Write ``FLUSH`` while ``STATUS.idle`` is high to have every
+       result written back.
+   * - A state write while quads are in flight
+     - The order is free, as given under Registers.
 
 Resets
 ------
@@ -578,15 +663,15 @@ already waiting is taken within eight cycles of the domain's clock, except
 that allocations and L2 traffic first wait for the reset handshakes below.
 
 A core reset alone empties the tile cache without writing it back, forgets
-every tag in flight, clears the error bits and counters, and resets the
-test state. Software flushes before a core reset to keep the tile cache's
-contents. It does not stop ``axi_clk`` or change the AXI slave's state,
-except that an access the slave has accepted and not yet answered is
-answered with SLVERR and has no effect, and that ``axi_awready``,
-``axi_wready`` and ``axi_arready`` stay low while the AXI slave sees the
-core domain in reset. The slave sees it from the first rising edge of
-``axi_clk`` at or after edge ``n+2`` of the core reset until the first at
-or after edge ``m+2``.
+every tag in flight and every line operation outstanding, clears the error
+bits and counters, and resets the test state. Software flushes before a
+core reset to keep the tile cache's contents. It does not stop ``axi_clk``
+or change the AXI slave's state, except that an access the slave has
+accepted and not yet answered is answered with SLVERR and has no effect,
+and that ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while
+the AXI slave sees the core domain in reset. The slave sees it from the
+first rising edge of ``axi_clk`` at or after edge ``n+2`` of the core reset
+until the first at or after edge ``m+2``.
 
 An AXI reset alone ends any open access without a response and leaves the
 registers and the pipeline as they are. Whether an access that was open at
@@ -629,6 +714,7 @@ it samples the request low, and then lowers it.
      - sends no fill request and no eviction beat, and takes every fill
        beat and acknowledge and drops it without setting ``ERROR``
 
-A miss that occurs during the L2 handshake waits for its end. A neighbour
-that owes nothing can answer by raising the acknowledge a few cycles after
-it samples the request high.
+Claims go on during the L2 handshake once allocation is open, and the
+fill requests of the line operations they start wait for its end. A
+neighbour that owes nothing can answer by raising the acknowledge a few
+cycles after it samples the request high.

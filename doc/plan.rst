@@ -27,14 +27,20 @@ Units
      - ``zrop_tagger``
      - Hands out tags two a cycle, counts tags in flight, releases a tag
        when its result leaves.
+   * - Line claims
+     - ``zrop_claim``
+     - Claims each quad's line in tag order from its allocation, keeps
+       the hazard tracker, starts line operations and gives the ROB its
+       dispatch limit.
    * - Reorder buffer
      - ``zrop_rob``
      - Checks and writes completions, keeps a done bit and a bank for each
-       of the 256 tags, dispatches the oldest pair in tag order.
+       of the 256 tags, dispatches the oldest pair in tag order below the
+       dispatch limit.
    * - Commit unit
      - ``zrop_commit``
-     - Retires quads in tag order once their line hits, squashes and
-       rewinds dispatch at a miss.
+     - Retires dispatched quads in tag order and issues the retire
+       notices.
    * - Quad crossbar
      - ``zrop_xbar``
      - Two dispatch lanes to the banks, the banks' results back to two
@@ -48,7 +54,8 @@ Units
      - Four samples of one quad, inside each bank.
    * - L2 interface
      - ``zrop_l2if``
-     - Runs line operations (fill, eviction, flush) and the L2 ports.
+     - Runs up to 32 line operations (fill and eviction) at a time, the
+       flush and the L2 ports.
    * - Color interface
      - ``zrop_colorif``
      - Retire notices and results to the color stage, its ready to
@@ -96,14 +103,17 @@ Memories
 Each macro's read and write clocks are both ``clk``. A read returns the
 word at the rising edge on which ``ren`` is high, 218 ps after that edge
 (typical view). A read and a write of one address on the same edge return
-undefined data, so every such case is covered by forwarding or by the
-dispatch hold, as given below. Line states are kept in flip-flops.
+undefined data, so every such case is covered by forwarding, by the
+dispatch limit or by the port rule of line operations, as given below.
+Line states are kept in flip-flops.
 
 Pipeline
 --------
 
-A quad is dispatched in cycle 0. Every stage register below is loaded at the
-end of the cycle named.
+A quad's line is claimed soon after its allocation, and the quad is
+dispatched once it is completed and its line is resident. Dispatch is in
+cycle 0, and every stage register below is loaded at the end of the cycle
+named.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +125,8 @@ end of the cycle named.
    * - 0
      - dispatch
      - ROB
-     - Choose one or two quads, drive the payload macros' read addresses,
-       register tag and bank.
+     - Choose one or two quads below the dispatch limit, drive the payload
+       macros' read addresses, register tag and bank.
    * - 1
      - ROB read
      - crossbar
@@ -142,7 +152,7 @@ end of the cycle named.
    * - 6
      - write-back
      - bank
-     - Data macro write for a committed quad, line marked dirty, result
+     - Data macro write for a quad that hit, line marked dirty, result
        into the return register.
    * - 7
      - return
@@ -153,8 +163,24 @@ end of the cycle named.
      - color
      - Result at the port.
 
-The notice is at the port in cycle 6 and the result in cycle 8, so every
-quad's result is 2 cycles after its notice, within the 10-cycle bound.
+The pipeline is nine stages deep (cycles 0 to 8). Every dispatched quad
+commits, because the dispatch limit (below) lets a quad go only once its
+line is resident. The notice is at the port in cycle 6 and the result in
+cycle 8, so every quad's result is 2 cycles after its notice, within the
+10-cycle bound.
+
+Dispatch sees ``color_ready`` through its pin register, so the last quads
+go in the cycle after the last cycle in which ``color_ready`` is high. Their
+notices follow up to 7 cycles after that cycle and their results up to 9,
+two a cycle, which gives the 14 notices and 18 results of the early stop.
+The dispatch limit only holds quads back, and nothing stops or replays a
+quad after dispatch, so line operations do not change these counts.
+
+A quad hits when the tag macro holds its line and the line state is valid
+or dirty. A correct quad always hits. A quad whose completion lies outside
+the line given at its allocation (a sender error) can fail the check. It
+still commits and retires in order, but writes nothing, and its result
+carries pass mask 0 and sets ``ERROR.LINE``.
 
 Forwarding
 ~~~~~~~~~~
@@ -184,59 +210,213 @@ ends its cycle 6.
      - the data macro
 
 When several older quads match, the youngest wins. Addresses compare as the
-7-bit data macro address ``{set, quad index}``: if B hits, its line is the
-line in that set, so it is A's line whenever A hit. Forwarding does not look
-at commit. A quad that is not committed is a missed quad or younger than
-one, and every quad younger than it is squashed too, so its forwarded
-values are never used.
+7-bit data macro address ``{set, quad index}``. If B hits, its line is the
+line in that set, so it is A's line whenever A hit. A quad that failed the
+hit check wrote nothing, so it must not be a forwarding source.
 
-Commit, squash and rewind
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Line claims
+~~~~~~~~~~~
+
+The raster engine knows each quad's position when it allocates, so it
+sends the quad's line address on ``alloc_line`` with the allocation. The
+claim, and any line operation it starts, then begins a whole shader time
+before the completion. Taking the address from completed ROB entries
+instead would take the ROB's read port from dispatch, and would leave only
+the time between completion and dispatch to hide the L2 round trip.
+
+Each allocated quad's tag and line go into the claim queue (8 entries) of
+the claim unit, which sits in the band next to the tagger. ``alloc_ready``
+also falls when the claim queue might overflow, with the same two-edge
+lookahead as the count of tags in flight. Claims are made in tag order, up
+to two a cycle. The hazard tracker is read one stage ahead of the decision,
+and the decision's writes are bypassed to that read, so a claim takes 2
+cycles from the head of the queue at a rate of two a cycle.
+
+The hazard tracker has one entry for each line slot, that is for each set
+of each bank (``NUM_BANKS`` times 32 entries).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``valid``
+     - A line is resident in the slot or being filled.
+   * - ``tag``
+     - The tag of that line.
+   * - ``youngest``
+     - The 8-bit tag of the youngest quad that has claimed that line.
+   * - ``evict_wait``
+     - An eviction from the slot waits for its acknowledge, or the slot's
+       old line has not yet been read to see whether it is dirty.
+
+A claim of tag ``t`` for line ``L`` looks up the slot of ``L`` (its bank and
+set) and takes the first of these rules that applies:
+
+1. Hit. ``valid`` is set and ``tag`` is that of ``L``. ``youngest``
+   becomes ``t`` and nothing else changes.
+2. Miss while the slot's line has a claimant that has not retired
+   (``valid`` is set and ``youngest`` lies from ``commit_ptr`` up to, but
+   not including, ``t``). The claim waits.
+3. Miss while ``evict_wait`` is set. The claim waits.
+4. Miss while the op FIFO or the request queue is full. The claim waits.
+5. Otherwise the claim starts a line operation. It pushes bank, set, start
+   tag ``t`` and ``replace`` (the old ``valid``) onto the op FIFO and ``L``
+   onto the request queue. The slot becomes valid with the tag of ``L``,
+   ``youngest`` becomes ``t`` and ``evict_wait`` takes the old ``valid``.
+
+A waiting claim stops claiming, so every younger claim waits behind it in
+order. When the two claims of a pair fall in one slot, the second sees the
+first's update. A pair on one new line therefore starts one operation, and
+the second claim hits.
+
+Claiming cannot deadlock. Claims are made in tag order, so the oldest
+quad's line is never taken by a younger quad. A waiting claim waits only
+for older tags to retire, or for an operation or acknowledge that completes
+on its own.
+
+A line's state is spread over the tracker, the op FIFO and the bank's line
+state flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - tracker entry
+     - op FIFO and acknowledge FIFO
+     - bank line state
+   * - invalid
+     - ``valid`` clear
+     - no operation on the slot
+     - invalid
+   * - valid
+     - ``valid`` set, ``tag`` of the line
+     - no fill outstanding for the line
+     - valid
+   * - dirty
+     - ``valid`` set, ``tag`` of the line
+     - no fill outstanding for the line
+     - dirty, set by the write-back of a quad that hit
+   * - filling
+     - ``valid`` set, ``tag`` of the new line
+     - an operation on the slot with ``fill_done`` clear
+     - the old line's state, until the last fill write sets it valid
+   * - evicting
+     - ``evict_wait`` set, ``tag`` already that of the new line
+     - an operation with ``replace`` set and ``evict_done`` clear, then
+       the slot's entry in the acknowledge FIFO until the acknowledge
+     - the old line's state, which the eviction reads
+
+A slot that is replacing a dirty line is evicting its old line and filling
+its new one at the same time. The old line's address is then held only in
+the bank's tag macro and, once read, in the eviction buffer.
+
+Dispatch limit
+~~~~~~~~~~~~~~
+
+The claim unit gives the ROB a registered limit, which is the smaller,
+counted from ``commit_ptr``, of the claim pointer (the oldest tag not yet
+claimed) and the start tag of the oldest line operation not yet complete.
+It is a 9-bit count aligned with ``commit_ptr``. The ROB dispatches tag
+``d`` only if ``d`` is below the limit, and the pair only if ``d+1`` is
+below it too. Dispatch is in order and every line operation is started by
+the claim of a quad that needs it, so the limit holds exactly the quads
+whose line is still filling or evicting, and the younger quads behind them.
+``color_ready`` still stops dispatch as before.
+
+Commit
+~~~~~~
 
 The commit unit keeps ``commit_ptr``, the oldest tag not yet committed. In
-cycle 5 it takes the hit results of the banks (at most two valid). The quad
-with tag ``commit_ptr`` commits if it hit; then the quad with tag
-``commit_ptr + 1`` commits if it is present and hit. Every other quad is
-squashed by not committing: it writes nothing and gives no notice.
-
-The oldest quad that misses is held: the quad with tag ``commit_ptr``, or
-the quad with tag ``commit_ptr + 1`` when ``commit_ptr`` commits beside
-it. Squashing the younger quad of that pair instead would deadlock, as the
-pipeline model showed: the held tag would never come round again. At the end of
-cycle 5 the commit unit raises ``dispatch_hold`` and ``rewind`` with the
-held tag, and sends a miss request to the L2 interface. The ROB sets its
-dispatch pointer to the held tag in cycle 6. The L2 interface waits until
-the pipeline has drained, runs the line operation and pulses
-``line_op_done``, and the commit unit then lowers ``dispatch_hold`` (unless
-a flush holds it). The held quad is dispatched again and hits. ROB entries
-are released at commit, tags when the result leaves, so a tag is never in
-flight twice.
+cycle 5 it takes the banks' results (at most two valid) and commits them in
+tag order. A quad that failed the hit check commits too, but its bank does
+not write it. ROB entries are released at commit and tags when the result
+leaves, so a tag is never in flight twice.
 
 Line operations
 ~~~~~~~~~~~~~~~
 
-The L2 interface runs one operation at a time and touches the macros only
-while dispatch is held and at least 8 cycles after the hold began, so line
-operations never meet the pipeline. The pipeline model needs 7: with 6, the
-quad dispatched in the held quad's cycle 5 is still in its bank's return
-register. Every register added between dispatch and the return register
-adds one cycle to that minimum. For a miss it reads the set's line
-state at that time (an older quad may have dirtied it after the hit check),
-and if it is dirty it marks the line evicting, reads the four quads, sends
-three beats with the old line address and waits for the acknowledge. It
-then marks the line filling, sends the fill request, takes three beats,
-writes the four quads and the tag, marks the line valid and pulses
-``line_op_done``. A flush raises ``flush_hold``, waits 16 cycles for the
-dispatched quads to commit, serves a pending miss first, evicts every
-dirty line of every bank, invalidates every line and lowers
-``flush_hold``.
+The L2 interface keeps the line operations in the op FIFO (32 entries) in
+the order they started, which is tag order. An entry holds bank, set, start
+tag, ``replace``, ``evict_done`` and ``fill_done``. At most 32 operations
+are outstanding in all. Per bank the only bound is the same 32, and a slot
+has at most one operation at a time. Its next operation waits for the
+claimants of the line before, and the first of them is dispatched only
+after that line's fill.
+
+Fill requests go out in op order from the request queue (8 line
+addresses), one for each ``l2_req`` transfer, and none during the L2 reset
+handshake. Fill data returns in request order, and its beats go to one of
+two fill buffers (640 bits each) in op order. A fill buffer writes its four
+entries into its bank, one a cycle, once the operation's eviction read is
+done. Each fill buffer has its own write bus to the banks. The last entry's
+write also writes the tag macro and sets the bank's line state to valid,
+and that sets the operation's ``fill_done``. The head of the op FIFO is
+removed once its ``fill_done`` is set. Operations in different banks may
+finish out of order, and the limit follows the oldest incomplete one.
+
+Evictions go in op order. For an operation with ``replace`` set, one of
+two eviction buffers (640 bits each) reads the four entries, the tag macro
+word (the old line address) and the line state from the bank. A dirty line
+is sent in three beats with ``l2_evict_addr`` set to the old line, and its
+bank and set go into the acknowledge FIFO (32 entries). The acknowledge
+pops that FIFO and clears the slot's ``evict_wait``. A clean line's data is
+dropped and ``evict_wait`` clears at once. Either way ``evict_done`` is set
+once the reads are done.
+
+Fill writes and eviction reads share each bank's data and tag macros with
+the pipeline, which has priority. The read ports are free for a line
+operation in cycle ``n+1`` when the crossbar will not load the bank's input
+register at the end of cycle ``n``, which is known in cycle ``n``. The write
+ports are free in cycle ``n+1`` when the bank's stage-5 register is empty in
+cycle ``n``, because a quad in stage 5 writes back in the next cycle. Line
+operations use free cycles only. They cannot be starved for long, because
+the quads that wait on an operation are held by the limit, so the bank
+empties once the older quads have passed. Each bank registers a line
+operation's set and state write before use, because one set register
+fanning out to every bank's decoder was the worst path of the first
+layout.
+
+An operation starts only after every claimant of the slot's old line has
+retired, which is a commit in cycle 5. Its eviction read comes at least 3
+cycles after that commit, so after the last write-back in cycle 6. Quads of
+the new line are dispatched only after ``fill_done``. No forwarding
+distance (1 to 3) therefore spans the two lines of one slot, and no read
+and write of one macro address meet in a cycle. At the L2, a fill request
+for line ``L`` never overtakes an eviction of ``L`` that is not yet
+acknowledged, because ``L`` maps to one slot and a new operation on that
+slot waits for ``evict_wait`` to clear.
+
+The queues are sized for an L2 round trip of 64 cycles (fill request to
+first beat, and last eviction beat to acknowledge) at the port's rate of
+one line every three cycles. An operation is outstanding from its claim to
+its last fill write, about 72 cycles, so about 24 are in flight against the
+op FIFO's 32. An eviction waits about 67 cycles for its acknowledge, so
+about 23 are in the acknowledge FIFO's 32. About 100 quads, four a line,
+are then claimed ahead of dispatch, well within the 256 tags. The interface
+specification gives the rate this reaches on streaming misses.
+
+Flush and reset
+~~~~~~~~~~~~~~~
+
+A flush stops claiming at once, so the limit stays at the claim pointer.
+When every claimed tag has retired and the op FIFO and acknowledge FIFO are
+empty, the L2 interface walks every slot, evicts each dirty line through
+the eviction buffers and waits for every acknowledge. It then invalidates
+every line state and tracker entry, and claiming resumes.
+
+A core reset clears the tracker, the claim queue, the request queue, the op
+FIFO, the buffers and the acknowledge FIFO like every other register. The
+L2 reset handshake then runs before any new fill request.
 
 Model checking
 --------------
 
 The line protocol and the bank pipeline were model-checked in Murphi
 (``model/``, run by ``make model``, outside CI) before the bank and commit
-RTL was written.
+RTL was first written. The models are of the first scheme, in which a quad
+that missed held dispatch for one line operation at a time and was then
+dispatched again.
 
 .. list-table::
    :header-rows: 1
@@ -269,17 +449,16 @@ RTL was written.
        payload macros, the tagger's latency and the L2 round trip. One set a
        bank with 2 lines of 2 entries, 4 tags, data followed in one cell.
 
-The models settled these points, which the documents now state: the oldest
-missing quad is held even when it is ``commit_ptr + 1``; the drain before a
-line operation is at least 7 cycles; the line state is read again when the
-operation starts, because an older write-back can dirty the line after the
-hit check; forwarding ignores commit, so the commit decision stays out of
-the distance-1 bypass. The protocol model was rerun when the reset
-generation bit gave way to the L2 reset handshake. It showed that a reset
-during a handshake must keep the record of a low acknowledge (clearing it
-deadlocks when the L2 has already answered), and that the L2 must sample
-the request on every edge, since the request may be low for one cycle
-only. It fails, as it should, on an L2 that answers before it has
+Line claims replace that hold and replay. Claims, the dispatch limit and
+several outstanding line operations are in neither model, so the pipeline
+model's results on the hold, the replay and the drain before a line
+operation do not carry over. Two points that the models settled still
+hold. The eviction decides from the line state that it reads itself,
+because a write-back can dirty a line after any earlier look. A core reset
+during a handshake keeps the record of a low acknowledge (clearing it
+deadlocks when the L2 has already answered), and the L2 samples the request
+on every edge, since the request may be low for one cycle only. The
+protocol model fails, as it should, on an L2 that answers before it has
 delivered what it owes and on a zrop that takes an acknowledge it has not
 seen low.
 
@@ -322,7 +501,7 @@ the signal comes straight from a flip-flop in the driving unit.
      - tagger, registers
      - Tags in flight, 0 to 256.
    * - ``commit_ptr[8:0]``
-     - commit, ROB
+     - commit, ROB and claim unit
      - Registered. Oldest tag not committed, modulo 512. A completion's tag
        is allocated and not committed when
        ``(tag - commit_ptr[7:0]) mod 256 < alloc_ptr - commit_ptr``.
@@ -330,13 +509,10 @@ the signal comes straight from a flip-flop in the driving unit.
      - commit, ROB
      - Registered, cycle 6. Tags committed in cycle 5; the ROB clears
        their done bits.
-   * - ``rewind``, ``rewind_tag[7:0]``
-     - commit, ROB
-     - Registered, cycle 6 of the held quad. The dispatch pointer becomes
-       ``rewind_tag``; nothing is dispatched in that cycle.
-   * - ``dispatch_hold``
-     - commit, ROB and registers
-     - Registered. No dispatch while high.
+   * - ``limit[8:0]``
+     - claim unit, ROB
+     - Registered. The dispatch limit, aligned with ``commit_ptr``. Tag
+       ``d`` is dispatched only if it lies below the limit.
    * - ``color_ready_q``
      - color interface, ROB
      - ``color_ready`` registered at its pin. No dispatch while low.
@@ -351,11 +527,10 @@ the signal comes straight from a flip-flop in the driving unit.
      - crossbar, bank
      - Registered at the end of cycle 2, valid in cycle 3. At most one
        quad a bank.
-   * - ``hc_valid``, ``hc_tag``, ``hc_hit``, ``hc_line``,
-       ``hc_old_line``, ``hc_old_state``
+   * - ``hc_valid``, ``hc_tag``, ``hc_hit``
      - bank, commit
-     - Registered at the end of cycle 4. Hit, the quad's line, the line
-       address and state found in its set.
+     - Registered at the end of cycle 4. ``hc_hit`` is high when the tag
+       macro holds the quad's line and its state is valid or dirty.
    * - ``commit_bank[NB-1:0]``
      - commit, bank
      - Registered, cycle 6. The quad in the bank's write-back stage is
@@ -364,52 +539,18 @@ the signal comes straight from a flip-flop in the driving unit.
      - commit, color interface
      - Combinational in cycle 5. Lane is tag bit 0. Loaded into the retire
        notice port registers.
-   * - ``miss_req``, ``miss_bank``, ``miss_line``, ``miss_old_line``,
-       ``miss_old_state``
-     - commit, L2 interface
-     - Registered, one-cycle pulse in cycle 6 of the held quad.
-   * - ``line_op_done``
-     - L2 interface, commit
-     - Registered pulse when a miss's line is valid.
    * - ``flush_start``
      - registers, L2 interface
      - Pulse when 1 is written to ``FLUSH[0]``.
    * - ``flush_hold``, ``flush_busy``, ``line_busy``
-     - L2 interface, commit and registers
-     - Registered. ``flush_hold`` stops dispatch during a flush;
-       ``flush_busy`` is the status bit; ``line_busy`` is high during any
-       line operation.
-   * - ``lop_rd_en[b]``, ``lop_addr[6:0]``
-     - L2 interface, bank
-     - Data macro read; ``lop_rdata[b]`` holds the entry in the next
-       cycle.
-   * - ``lop_tag_rdata[b]``
-     - bank, L2 interface
-     - Tag macro word at ``lop_addr[6:2]``, valid the cycle after
-       ``lop_rd_en``. It gives a flush the address of each line it
-       evicts.
-   * - ``lop_wr_en[b]``, ``lop_addr``, ``lop_wdata[159:0]``,
-       ``lop_wpart[1:0]``
-     - L2 interface, bank
-     - Data macro write. ``lop_wpart[0]`` writes the depth bits
-       ``[127:0]``, ``lop_wpart[1]`` the stencil bits ``[159:128]``.
-   * - ``lop_tag_wr_en[b]``, ``lop_set[4:0]``, ``lop_tag_wdata[21:0]``
-     - L2 interface, bank
-     - Tag macro write.
-   * - ``lop_state_wr_en[b]``, ``lop_set``, ``lop_state[2:0]``
-     - L2 interface, bank
-     - Line state write. Each bank registers ``lop_set``, the state write
-       and ``lop_invalidate_all`` before use, so a write lands one cycle
-       later and ``lop_state_rd[b]`` is the state of the previous cycle's
-       ``lop_set``. One ``lop_set`` register fanning out to every bank's
-       decoder was the block's worst path.
-   * - ``lop_invalidate_all[b]``
-     - L2 interface, bank
-     - Every line of the bank becomes invalid.
+     - L2 interface, claim unit and registers
+     - Registered. ``flush_hold`` stops claiming during a flush, and
+       ``flush_busy`` is the status bit. ``line_busy`` is high while any
+       line operation or acknowledge is outstanding.
    * - ``res_valid``, ``res_tag``, ``res_mask``, ``res_entry``
      - bank, crossbar
      - Registered at the end of cycle 6 (return register), valid in cycle
-       7. ``res_valid`` only for a committed quad.
+       7. ``res_valid`` for every committed quad.
    * - ``lane_valid``, ``lane_tag``, ``lane_mask``, ``lane_entry``
      - crossbar, color interface
      - Combinational in cycle 7, loaded into the result port registers.
@@ -529,7 +670,7 @@ its wire.
      - inside at 909 ps
      - outside at 869 ps
      - inside at 869 ps
-   * - ``alloc_``, ``cmpl_`` (west)
+   * - ``alloc_`` (with ``alloc_line``), ``cmpl_`` (west)
      - 40%
      - 364 ps
      - 545 ps
@@ -616,8 +757,8 @@ logic are placed.
      - ports
      - layers
    * - west
-     - ``cmpl_`` lane 0 to the north half, ``alloc_`` in the middle,
-       ``cmpl_`` lane 1 to the south half
+     - ``cmpl_`` lane 0 to the north half, ``alloc_`` (with
+       ``alloc_line``) in the middle, ``cmpl_`` lane 1 to the south half
      - M4, M6
    * - east
      - ``color_`` by lane
