@@ -729,15 +729,24 @@ clock-to-output and setup, and the 5% derate. The critical paths are:
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle, long side east-west, sized for 50%
-utilization of cells and macros. The cell area is taken from the
-synthesized netlist with every flip-flop counted as its scan twin. For
-commit ``72918bd`` that is 5,919 um2 of cells (8,644 scan flip-flops) and
-5,465 um2 of macros, which gives a core of 190.08 by 118.80 um (22,582 um2,
-50.4%) inside a die of 194.40 by 123.12 um. Four banks were kept because
-their 36,600 synthesized cells come nearest the planned 48,000 once layout
-adds buffers, taps and the tree (48,612 after placement); three banks gave
-30,900 and two 24,900 (synthesis run record, Tile-cache sizing).
+The outline is fixed at RTL freeze as numbers in the floorplan settings: a
+die of 194.40 by 123.12 um, and inside a margin of 2.16 um a core of 190.08
+by 118.80 um (22,582 um2). The core is a 1.6:1 rectangle, long side
+east-west, sized for 50% starting utilization of cells and macros, with
+every flip-flop counted as its scan twin. Its height is 55 row pairs of
+2.16 um, and its width, 1.6 times the height, is a whole number of M4
+pitches (3,960 of 0.048 um). For the RTL signed off in the fourth run, the
+floorplan stage counts 5,902 um2 of cells (36,530 cells with 8,645 scan
+flip-flops), which with 5,465 um2 of macros gives 50.3%.
+
+The floorplan stage reports the starting utilization of each netlist in
+this outline, and the utilization check fails any stage at which cells,
+taps and macros take more than 70% of the core.
+
+Four banks were kept because their 36,600 synthesized cells come nearest
+the planned 48,000 once layout adds buffers, taps and the tree (48,612
+after placement); three banks gave 30,900 and two 24,900 (synthesis run
+record, Tile-cache sizing).
 
 The macros stand in two rows, flush with the north and south core edges,
 upright and unmirrored, so that their M4 pins face a pin channel on their
@@ -806,13 +815,23 @@ sample assertion as well as release, and the completion and L2 ports run
 a reset handshake in place of the reset generation bit. Synthesis then
 gave 36,552 cells, and the outline stands unchanged.
 
+The line claims that answer DR-17 (design review) change the RTL again.
+They add the claim unit with its hazard tracker, the op FIFO, the fill and
+eviction buffers and the acknowledge FIFO, and the outline stays as it is.
+The starting utilization that this netlist reaches in the fixed outline is
+given in the synthesis run record.
+
 Power
 -----
 
-The static IR-drop limit is 3% of the supply on each rail. The
-specification counts each 128x64 macro at 3 mW and each 32x46 at 1 mW, so
-the 22 macros take 58 mW. The logic's power comes from the sustained
-workload's activity at 909 ps. The sign-off command adds those figures to
-each macro's Liberty power, 191.6 mW for the 22 at TT, so the grid is
-sized for 212 mW in all, more than three times what the requirements
-count. The run record of the grid repair gives the drop before and after.
+The static IR-drop limit is 3% of the supply on each rail. The requirements
+count 3 mW for each 128x64 register file and 1 mW for each 32x46, which is
+18 x 3 + 4 x 1 = 58 mW for the 22 macros. The sign-off check counts more.
+It adds the locked ``macro_mw`` of the ``[power]`` table to each instance's
+own Liberty power on the sustained workload at TT. That gave 191.6 mW for
+the 22 macros in the first sign-off run and in the grid repair runs, and
+212.4 mW in all, with the logic, in the fourth sign-off run. The grid
+passes 3% with the larger figure (2.68% on VDD and 2.87% on VSS in the
+fourth sign-off run). These figures rest on the typical-only view of the
+register files, so they are estimates. The run records of the grid repair
+and of the sign-off runs give the drop before and after.
