@@ -76,9 +76,11 @@ module zrop_l2if
   localparam int OPS = 32;
   localparam int ACKS = 32;
   localparam int REQUESTS = 8;
-  localparam int FILLS = 5;
-  localparam int EVICTS = 3;
+  localparam int FILLS = 2;
+  localparam int EVICTS = 2;
   localparam int TW = tag_width(NUM_BANKS);
+  localparam int FB = $clog2(FILLS);
+  localparam int EB = $clog2(EVICTS);
 
   // input port registers
   logic         fill_taken;
@@ -158,9 +160,9 @@ module zrop_l2if
   logic [2:0]   fill_entry [FILLS];
   logic [127:0] fill_depth [FILLS][4];
   logic [31:0]  fill_stencil [FILLS][4];
-  logic [2:0]   fill_slot;
+  logic [FB-1:0] fill_slot;
   logic         receiving;
-  logic [2:0]   free_fill;
+  logic [FB-1:0] free_fill;
   logic [3:0]   free_fills;
   logic [FILLS-1:0] fill_issue;
   logic [FILLS-1:0] fill_bus;
@@ -181,8 +183,8 @@ module zrop_l2if
   logic [1:0]   evict_pipe2 [EVICTS];
   logic [EVICTS-1:0] evict_pipe1_valid;
   logic [EVICTS-1:0] evict_pipe2_valid;
-  logic [1:0]   evict_assign;
-  logic [1:0]   evict_turn;
+  logic [EB-1:0] evict_assign;
+  logic [EB-1:0] evict_turn;
   logic         sending;
   logic [1:0]   evict_beat;
   logic [EVICTS-1:0] evict_issue;
@@ -288,11 +290,11 @@ module zrop_l2if
 
   // A line goes to the first empty buffer, since buffers empty in any order
   always_comb begin
-    free_fill = 3'd0;
+    free_fill = '0;
     free_fills = 4'd0;
     for (int i = FILLS - 1; i >= 0; i--) begin
       if (fill_state[i] == FILL_EMPTY) begin
-        free_fill = 3'(i);
+        free_fill = FB'(i);
         free_fills = free_fills + 4'd1;
       end
     end
@@ -307,7 +309,7 @@ module zrop_l2if
   end
 
   // buffer that takes the next beat
-  logic [2:0] beat_buffer;
+  logic [FB-1:0] beat_buffer;
 
   assign beat_buffer = receiving ? fill_slot : free_fill;
 
@@ -355,7 +357,7 @@ module zrop_l2if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_slot <= 3'd0;
+      fill_slot <= '0;
       receiving <= 1'b0;
       fill_ptr <= 6'd0;
       for (int i = 0; i < FILLS; i++) begin
@@ -415,7 +417,7 @@ module zrop_l2if
 
   // Drive each write bus for the entry that its bank writes in the next
   // cycle, and select the bus at the bank
-  logic [2:0] bus_buffer [2];
+  logic [FB-1:0] bus_buffer [2];
   logic [1:0] bus_entry [2];
   logic [4:0] bus_op [2];
 
@@ -440,7 +442,7 @@ module zrop_l2if
     end
     for (int i = 0; i < FILLS; i++) begin
       if (fill_issue[i]) begin
-        bus_buffer[fill_bus[i]] <= 3'(i);
+        bus_buffer[fill_bus[i]] <= FB'(i);
         bus_entry[fill_bus[i]] <= fill_entry[i][1:0];
         bus_op[fill_bus[i]] <= fill_op[i];
       end
@@ -500,11 +502,11 @@ module zrop_l2if
 
   // hand out the first free buffer
   always_comb begin
-    evict_assign = 2'd0;
+    evict_assign = '0;
     evict_free = 1'b0;
     for (int j = EVICTS - 1; j >= 0; j--) begin
       if (!evict_active[j]) begin
-        evict_assign = 2'(j);
+        evict_assign = EB'(j);
         evict_free = 1'b1;
       end
     end
@@ -571,28 +573,28 @@ module zrop_l2if
   // its buffer
   logic [EVICTS-1:0] line_ready;
   logic [EVICTS-1:0] line_clean;
-  logic [1:0]        ready_buffer;
+  logic [EB-1:0]     ready_buffer;
   logic              ready_any;
-  logic [1:0]        clean_buffer;
+  logic [EB-1:0]     clean_buffer;
   logic              clean_any;
   logic              beat_ready;
   logic              beat_load;
   logic              send_last;
 
   always_comb begin
-    ready_buffer = 2'd0;
+    ready_buffer = '0;
     ready_any = 1'b0;
-    clean_buffer = 2'd0;
+    clean_buffer = '0;
     clean_any = 1'b0;
     for (int j = EVICTS - 1; j >= 0; j--) begin
       line_ready[j] = evict_active[j] && evict_received[j] >= 3'd2 && evict_dirty[j];
       line_clean[j] = evict_active[j] && evict_received[j] == 3'd4 && !evict_dirty[j];
       if (line_ready[j]) begin
-        ready_buffer = 2'(j);
+        ready_buffer = EB'(j);
         ready_any = 1'b1;
       end
       if (line_clean[j]) begin
-        clean_buffer = 2'(j);
+        clean_buffer = EB'(j);
         clean_any = 1'b1;
       end
     end
@@ -606,7 +608,7 @@ module zrop_l2if
     end
   end
 
-  logic [1:0] send_buffer_q;
+  logic [EB-1:0] send_buffer_q;
 
   always_ff @(posedge clk) begin
     if (beat_load && !sending)
