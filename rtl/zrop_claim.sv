@@ -139,9 +139,15 @@ module zrop_claim
     unretired = {1'b0, age} < (tag - commit);
   endfunction
 
+  // Register the commit pointer here, off the claim decision's path
   logic [8:0] commit_q;
 
-  assign commit_q = commit_ptr;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      commit_q <= 9'd0;
+    else
+      commit_q <= commit_ptr;
+  end
 
   always_comb begin
     valid_now[0] = entry_valid[0];
