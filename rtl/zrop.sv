@@ -147,7 +147,7 @@ module zrop
   logic [7:0] lane_mask;
   logic [2*ENTRY_W-1:0] lane_entry;
 
-  // hit check to commit
+  // quads in the commit stage
   logic [NB-1:0] hc_valid;
 
   // commit to color stage

@@ -37,7 +37,7 @@ module zrop_commit
   logic [15:0] done_clear_tag_q;
   logic [1:0] event_retired_q;
 
-  // Quads reach hit check in tag order, at most two a cycle, because
+  // Quads reach the commit stage in tag order, at most two a cycle, because
   // dispatch is in order and never squashed. Commit them as they come.
   always_comb begin
     count = 2'd0;

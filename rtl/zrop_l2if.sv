@@ -327,14 +327,17 @@ module zrop_l2if
   logic [1:0]    bus_count;
 
   // An entry may be written once the eviction of its operation has read
-  // that entry in an earlier cycle, so the two overlap
+  // that entry in an earlier cycle, so the two overlap. Only a buffer still
+  // reading counts, because one that waits to send may hold an index that
+  // the table has since given to a newer operation.
   logic [FILLS-1:0] entry_free;
 
   always_comb begin
     for (int i = 0; i < FILLS; i++) begin
       entry_free[i] = table_evicted[fill_op[i]];
       for (int j = 0; j < EVICTS; j++)
-        if (evict_active[j] && evict_for_op[j] && evict_op[j] == fill_op[i] && evict_issued[j] > fill_entry[i])
+        if (evict_active[j] && evict_for_op[j] && evict_issued[j] != 3'd4 && evict_op[j] == fill_op[i] &&
+            evict_issued[j] > fill_entry[i])
           entry_free[i] = 1'b1;
     end
   end
