@@ -165,7 +165,7 @@ Request ``k`` of ``alloc_line`` is the line address ``{qy[11:1],
 qx[11:1]}`` of the quad allocated on ``alloc_valid[k]``, sampled on the same
 edge. zrop claims each quad's line in tag order as soon as it is allocated,
 and starts any fill then, so that the fill overlaps the shader's work. The
-claims wait in a queue of 8 quads, and ``alloc_ready`` also falls when that
+claims wait in a queue of 12 quads, and ``alloc_ready`` also falls when that
 queue might overflow within two edges.
 
 Shader completion (west)
@@ -235,15 +235,11 @@ committed (``TAG``), or when its tag has already been completed (``DUP``).
 The checks are made in that order and only the first that fails is
 recorded.
 
-A completion outside its allocated line is a sender error that these
-checks do not see. The quad is dispatched and retires in order like any
-other. When it reaches its bank, the line of its position is checked
-against the line resident in that set. If they differ, the quad writes
-nothing, its result carries pass mask 0 with undefined depth and stencil,
-and ``ERROR.LINE`` is set. If they match, the quad is tested against that
-line as if it had been allocated there, and no error is recorded. If the
-set's line is being replaced by a line operation at that time, the values
-of that set, and the line written back from it, are undefined.
+A completion outside its allocated line is a sender error that zrop does
+not detect. The quad goes to the bank and set of its position and is
+tested against, and written into, whatever line that set holds. The tile
+cache's contents are then undefined, and so are the results and the lines
+written back that depend on them.
 
 Color stage (east)
 ------------------
@@ -376,19 +372,23 @@ A line moves in three beats, in this order. Quad ``q`` is quad index
      - ``[32*q+31:32*q]``, q = 0 to 3
      - stencil of the four quads, bits ``[255:128]`` zero
 
-A line becomes dirty when a quad that hit commits to it, whether or not
-the quad changed a value, and is written back when it is replaced or
-flushed. A clean line is replaced without an eviction.
+A line becomes dirty when a quad is tested against it, whether or not the
+quad changed a value, and is written back when it is replaced or flushed.
+A clean line is replaced without an eviction.
 
 Up to 32 line operations are outstanding at a time, at most one for each
 line slot (a set of a bank). An operation sends one fill request for its
 new line and, if the slot's old line is dirty, one eviction of that line.
 zrop sends fill requests in the order the operations started, which is tag
-order, and evictions in the same order. Each eviction is three beats of one
-line with ``l2_evict_addr`` unchanged, and evictions never interleave. A
-fill request for a line is never sent while an eviction of that line waits
-for its acknowledge. The order between an eviction of one line and a fill
-request of another is free.
+order, so up to 32 requests can wait for their fills. Evictions go out as
+their lines are read from the banks, so evictions of different lines may
+leave in any order. ``l2_req_valid`` and ``l2_evict_valid`` move one
+transfer on every edge at which their ready is high, so requests and beats
+can go back to back. Each eviction is three beats of one line with
+``l2_evict_addr`` unchanged, and no beat of another line comes between
+them. A fill request for a line is never sent while an eviction of that
+line is pending or waits for its acknowledge. The order between an eviction
+of one line and a fill request of another is free.
 
 zrop relies on these rules of the L2:
 
@@ -399,18 +399,27 @@ zrop relies on these rules of the L2:
   evictions in the order it took them.
 * It accepts eviction beats independently of fills, and never needs a
   fill beat to be taken before it accepts an eviction beat. zrop holds
-  fill beats back while both of its fill buffers wait, and a fill buffer
-  can wait for the eviction of the line it replaces.
+  fill beats back while its fill buffers are full, and a fill buffer can
+  wait for the eviction of the line it replaces.
 
-``l2_fill_ready`` is low while both fill buffers hold lines that are not
-yet written into their banks, and otherwise high whenever the core domain
-is out of reset. ``l2_ack_ready`` is high whenever the core domain is out
-of reset. A fill beat is unexpected when every fill request taken so far
-has had its three beats, and an acknowledge is unexpected when every
-eviction whose third beat has been taken is already acknowledged. An
-unexpected beat or acknowledge is dropped and sets ``ERROR.FILL`` or
-``ERROR.ACK``, except during the L2 port's reset handshake, when every beat
-and acknowledge is taken and dropped without setting ``ERROR``.
+``l2_fill_ready`` is back-pressure, and the L2 keeps a beat on the port
+while it is low. zrop has five fill buffers of one line each. A line's
+three beats go into one buffer, which empties once its four entries are
+written into the bank, and that may wait for the bank's write port and for
+the eviction of the line being replaced. ``l2_fill_ready`` is registered,
+so zrop lowers it when the buffers could not take one more beat besides
+those that may already be on their way (the beat taken on the last edge and
+the beat that the present ``l2_fill_ready`` can take). It is therefore
+high, once the core domain is out of reset, in every cycle after one in
+which a buffer other than the one receiving a line was empty.
+
+``l2_ack_ready`` is high whenever the core domain is out of reset. A fill
+beat is unexpected when every fill request taken so far has had its three
+beats, and an acknowledge is unexpected when every eviction whose third
+beat has been taken is already acknowledged. An unexpected beat or
+acknowledge is dropped and sets ``ERROR.FILL`` or ``ERROR.ACK``, except
+during the L2 port's reset handshake, when every beat and acknowledge is
+taken and dropped without setting ``ERROR``.
 
 AXI4-Lite (south)
 -----------------
@@ -487,8 +496,7 @@ Registers
      - ``ERROR``
      - R, W1C
      - 0
-     - ``[0]`` TAG, ``[1]`` DUP, ``[2]`` LANE, ``[3]`` FILL, ``[4]`` ACK,
-       ``[5]`` LINE
+     - ``[0]`` TAG, ``[1]`` DUP, ``[2]`` LANE, ``[3]`` FILL, ``[4]`` ACK
    * - 0x20
      - ``QUADS``
      - R
@@ -503,18 +511,21 @@ Registers
      - ``MISSES``
      - R
      - 0
-     - Line operations started by claims
+     - Line operations started by claims, up to two a cycle
    * - 0x2C
      - ``EVICTIONS``
      - R
      - 0
-     - Dirty lines written back, by line operations and flushes
+     - Dirty lines written back, by line operations and flushes, counted
+       at their acknowledge
 
 Unused bits read 0. A write to a read-only register or field is answered
 OKAY and changes nothing. The counters are 32 bits and wrap.
-``STATUS.dispatch_held`` is high while a line operation is outstanding or
-a flush is running. ``STATUS.idle`` is high when no tag is in flight, no
-line operation or acknowledge is outstanding and no flush is running. A
+``STATUS.dispatch_held`` is high while the oldest unclaimed quad's claim
+waits, while a flush holds the claims, and while a line operation has not
+yet written its fill or an eviction is being read, sent or acknowledged.
+``STATUS.idle`` is high when no tag is in flight, no line operation,
+eviction or acknowledge is outstanding and no flush is running. A
 write to ``CTRL``, ``STENCIL_FRONT`` or ``STENCIL_BACK`` applies to every
 quad dispatched after the write's response. Its order against quads already
 dispatched is free, so software changes test state only while
@@ -624,9 +635,10 @@ the outcome or says that the order is free.
        follows it.
    * - Fills of two lines in different banks
      - They may finish in either order. A quad is dispatched only once
-       every line operation started by it or by an older quad has
-       finished, and quads retire in tag order.
-   * - An eviction of one line and a fill request of another
+       every line operation started by it or by an older quad has written
+       its fill, and quads retire in tag order.
+   * - An eviction of one line and a fill request of another, or
+       evictions of two lines
      - The order is free.
    * - A completion that arrives while older quads wait
      - Dispatch waits for the oldest quad that is not completed.
@@ -634,8 +646,9 @@ the outcome or says that the order is free.
      - Claiming stops at the write. Every quad that has claimed its line
        retires once its completion has arrived, every line operation and
        acknowledge ends, every dirty line is written back, every line is
-       invalidated, and claiming resumes. ``STATUS.flush_busy`` is high
-       from the write's response until then.
+       invalidated, and claiming resumes in the next cycle.
+       ``STATUS.flush_busy`` is high from the write's response until the
+       invalidation.
    * - A flush and quads allocated before it that have not yet claimed
        their lines
      - Whether their results are in the lines that the flush writes back

@@ -47,15 +47,16 @@ Units
        output lanes.
    * - Tile-cache bank
      - ``zrop_bank``
-     - Tag and data read, hit check, forwarding, test, write-back, line
-       states.
+     - Data read, forwarding, test, write-back and dirty bits. Its tag
+       macro is read and written by the line claims.
    * - Depth and stencil test
      - ``zrop_zstest``
      - Four samples of one quad, inside each bank.
    * - L2 interface
      - ``zrop_l2if``
-     - Runs up to 32 line operations (fill and eviction) at a time, the
-       flush and the L2 ports.
+     - Runs up to 32 line operations (fill and eviction) at a time
+       through its request queue, fill and eviction buffers and
+       acknowledge FIFO, and runs the flush and the L2 ports.
    * - Color interface
      - ``zrop_colorif``
      - Retire notices and results to the color stage, its ready to
@@ -98,14 +99,19 @@ Memories
    * - Tile-cache tags
      - ``fakeregfile_32x46``
      - 4
-     - One a bank, 32 lines, the 22-bit line address in bits ``[21:0]``.
+     - One a bank, one word a set, address ``set``. The line tag in bits
+       ``[22:8]`` and the youngest claimant in bits ``[7:0]`` (23 of 46
+       bits used). Read and written by the claim unit only.
 
 Each macro's read and write clocks are both ``clk``. A read returns the
 word at the rising edge on which ``ren`` is high, 218 ps after that edge
 (typical view). A read and a write of one address on the same edge return
-undefined data, so every such case is covered by forwarding, by the
-dispatch limit or by the port rule of line operations, as given below.
-Line states are kept in flip-flops.
+undefined data. In the data macros every such case is excluded by
+forwarding, by the dispatch limit or by the port rules of line operations,
+as given below. In the tag macros the claim that issued such a read
+discards it (Line claims). The valid and eviction-wait bits of each line
+slot are flip-flops in the claim unit, and each bank keeps a dirty bit for
+each of its sets in flip-flops.
 
 Pipeline
 --------
@@ -138,12 +144,11 @@ named.
    * - 3
      - bank read
      - bank
-     - Tag and data macro reads at ``set`` and ``{set, quad index}``.
+     - Data macro read at ``{set, quad index}``.
    * - 4
-     - hit check
+     - forwarding
      - bank
-     - Tag compare and line state, forwarded old values for distances 2
-       and 3, distance-1 match; hit result registered for the commit unit.
+     - Forwarded old values for distances 2 and 3, distance-1 match.
    * - 5
      - commit and test
      - commit, bank
@@ -152,8 +157,8 @@ named.
    * - 6
      - write-back
      - bank
-     - Data macro write for a quad that hit, line marked dirty, result
-       into the return register.
+     - Data macro write, set marked dirty, result into the return
+       register.
    * - 7
      - return
      - crossbar
@@ -163,11 +168,11 @@ named.
      - color
      - Result at the port.
 
-The pipeline is nine stages deep (cycles 0 to 8). Every dispatched quad
-commits, because the dispatch limit (below) lets a quad go only once its
-line is resident. The notice is at the port in cycle 6 and the result in
-cycle 8, so every quad's result is 2 cycles after its notice, within the
-10-cycle bound.
+The pipeline is nine stages deep (cycles 0 to 8). The bank makes no check
+of its own, and every dispatched quad commits and writes back, because the
+dispatch limit (below) lets a quad go only once its line is resident. The
+notice is at the port in cycle 6 and the result in cycle 8, so every
+quad's result is 2 cycles after its notice, within the 10-cycle bound.
 
 Dispatch sees ``color_ready`` through its pin register, so the last quads
 go in the cycle after the last cycle in which ``color_ready`` is high. Their
@@ -176,11 +181,11 @@ two a cycle, which gives the 14 notices and 18 results of the early stop.
 The dispatch limit only holds quads back, and nothing stops or replays a
 quad after dispatch, so line operations do not change these counts.
 
-A quad hits when the tag macro holds its line and the line state is valid
-or dirty. A correct quad always hits. A quad whose completion lies outside
-the line given at its allocation (a sender error) can fail the check. It
-still commits and retires in order, but writes nothing, and its result
-carries pass mask 0 and sets ``ERROR.LINE``.
+The bank takes the set and the quad index from the completion's position
+and does not compare the line with a tag. A completion whose position lies
+outside the line given at its allocation therefore writes into whatever
+line its set holds. The tile cache's contents are then undefined, and the
+block does not detect the error.
 
 Forwarding
 ~~~~~~~~~~
@@ -210,9 +215,11 @@ ends its cycle 6.
      - the data macro
 
 When several older quads match, the youngest wins. Addresses compare as the
-7-bit data macro address ``{set, quad index}``. If B hits, its line is the
-line in that set, so it is A's line whenever A hit. A quad that failed the
-hit check wrote nothing, so it must not be a forwarding source.
+7-bit data macro address ``{set, quad index}``. Two quads that share this
+address within three cycles of each other are always in the same line,
+because a slot takes a new line only after every quad of the old line has
+retired, and the first quad of the new line is dispatched only after the
+line's fill (Line operations).
 
 Line claims
 ~~~~~~~~~~~
@@ -224,13 +231,9 @@ before the completion. Taking the address from completed ROB entries
 instead would take the ROB's read port from dispatch, and would leave only
 the time between completion and dispatch to hide the L2 round trip.
 
-Each allocated quad's tag and line go into the claim queue (8 entries) of
-the claim unit, which sits in the band next to the tagger. ``alloc_ready``
-also falls when the claim queue might overflow, with the same two-edge
-lookahead as the count of tags in flight. Claims are made in tag order, up
-to two a cycle. The hazard tracker is read one stage ahead of the decision,
-and the decision's writes are bypassed to that read, so a claim takes 2
-cycles from the head of the queue at a rate of two a cycle.
+Each allocated quad's tag and line go into the claim queue (12 entries) of
+the claim unit, which sits in the band next to the tagger. Claims are
+decided in tag order at the head of the queue, up to two a cycle.
 
 The hazard tracker has one entry for each line slot, that is for each set
 of each bank (``NUM_BANKS`` times 32 entries).
@@ -239,18 +242,49 @@ of each bank (``NUM_BANKS`` times 32 entries).
    :header-rows: 1
 
    * - field
+     - kept in
      - meaning
    * - ``valid``
+     - claim unit, flip-flop
      - A line is resident in the slot or being filled.
-   * - ``tag``
-     - The tag of that line.
-   * - ``youngest``
-     - The 8-bit tag of the youngest quad that has claimed that line.
    * - ``evict_wait``
+     - claim unit, flip-flop
      - An eviction from the slot waits for its acknowledge, or the slot's
        old line has not yet been read to see whether it is dirty.
+   * - ``tag``
+     - tag macro word, bits ``[22:8]``
+     - The line tag, which is the line address without the bits that the
+       bank and the set give (15 bits with four banks).
+   * - ``youngest``
+     - tag macro word, bits ``[7:0]``
+     - The 8-bit tag of the youngest quad that has claimed the line.
 
-A claim of tag ``t`` for line ``L`` looks up the slot of ``L`` (its bank and
+The valid and eviction-wait bits are flip-flops, because acknowledges,
+flushes and resets change them outside the claims. The first claim unit
+kept the tags and claimants in flip-flops as well (about 3,200), which took
+the starting utilization of the fixed outline to 74%.
+
+A claim reads its slot's word while it waits in the queue. Each bank's tag
+macro gives one read a cycle, to the oldest queued claim of that bank that
+has not read yet. A claim arriving from the port reads in its first cycle
+when no queued claim needs its bank's port. The word arrives two cycles
+after the read is issued and is registered in the claim's entry. Every
+claim decided ahead of a queued claim of the same slot overrides the
+queued copy (word, ``valid`` and ``evict_wait``), and the queued claim then
+ignores a read still on its way. This also covers a read that meets a
+decided claim's write of the same word on one edge. The queued copies of
+``valid`` and ``evict_wait`` are taken from the flip-flops when the claim
+enters the queue and follow every later change, so the decision reads no
+slot array. A claim whose word is read in its first cycle is decided in the
+third cycle after that at the earliest.
+
+The head claim is decided once its word is known. The second claim is
+decided in the same cycle if it lies in the same slot or in another bank.
+A pair in two sets of one bank is decided over two cycles, because each tag
+macro takes one write a cycle. Every decided claim writes its slot's word
+into the tag macro in the next cycle.
+
+A claim of tag ``t`` for line ``L`` uses the slot of ``L`` (its bank and
 set) and takes the first of these rules that applies:
 
 1. Hit. ``valid`` is set and ``tag`` is that of ``L``. ``youngest``
@@ -259,155 +293,254 @@ set) and takes the first of these rules that applies:
    (``valid`` is set and ``youngest`` lies from ``commit_ptr`` up to, but
    not including, ``t``). The claim waits.
 3. Miss while ``evict_wait`` is set. The claim waits.
-4. Miss while the op FIFO or the request queue is full. The claim waits.
-5. Otherwise the claim starts a line operation. It pushes bank, set, start
-   tag ``t`` and ``replace`` (the old ``valid``) onto the op FIFO and ``L``
-   onto the request queue. The slot becomes valid with the tag of ``L``,
-   ``youngest`` becomes ``t`` and ``evict_wait`` takes the old ``valid``.
+4. Miss while the operation table or the request queue is full. The claim
+   waits.
+5. Otherwise the claim starts a line operation. It keeps ``t`` as the
+   operation's start tag for the dispatch limit, and passes bank, set,
+   ``replace`` (the old ``valid``) and the old line tag to the operation
+   table and ``L`` to the request queue. The slot's word becomes the tag of
+   ``L`` with ``youngest`` equal to ``t``, ``valid`` is set and
+   ``evict_wait`` takes the old ``valid``.
 
 A waiting claim stops claiming, so every younger claim waits behind it in
-order. When the two claims of a pair fall in one slot, the second sees the
-first's update. A pair on one new line therefore starts one operation, and
-the second claim hits.
+order. A flush stops claiming as well. When the two claims of a pair fall
+in one slot, the second sees the first's update. A pair on one new line
+therefore starts one operation, and the second claim hits.
+
+``alloc_ready`` also falls when the claim queue could overflow. The tagger
+lowers it when the queued claims and the claims arriving in this cycle
+exceed 8, which leaves 4 entries for the allocations on the two edges that
+``alloc_ready`` can no longer stop.
 
 Claiming cannot deadlock. Claims are made in tag order, so the oldest
 quad's line is never taken by a younger quad. A waiting claim waits only
 for older tags to retire, or for an operation or acknowledge that completes
 on its own.
 
-A line's state is spread over the tracker, the op FIFO and the bank's line
-state flip-flops.
+A line's state is spread over the tracker, the L2 interface and the bank's
+dirty bit.
 
 .. list-table::
    :header-rows: 1
 
    * - state
      - tracker entry
-     - op FIFO and acknowledge FIFO
-     - bank line state
+     - L2 interface
+     - bank dirty bit
    * - invalid
      - ``valid`` clear
      - no operation on the slot
-     - invalid
+     - clear
    * - valid
      - ``valid`` set, ``tag`` of the line
      - no fill outstanding for the line
-     - valid
+     - clear
    * - dirty
      - ``valid`` set, ``tag`` of the line
      - no fill outstanding for the line
-     - dirty, set by the write-back of a quad that hit
+     - set by a write-back
    * - filling
      - ``valid`` set, ``tag`` of the new line
-     - an operation on the slot with ``fill_done`` clear
-     - the old line's state, until the last fill write sets it valid
+     - an operation on the slot whose fill is not yet written
+     - the old line's, until the last fill write clears it
    * - evicting
      - ``evict_wait`` set, ``tag`` already that of the new line
-     - an operation with ``replace`` set and ``evict_done`` clear, then
-       the slot's entry in the acknowledge FIFO until the acknowledge
-     - the old line's state, which the eviction reads
+     - an operation with ``replace`` set, then an eviction buffer until
+       the line is sent or found clean, then the slot's entry in the
+       acknowledge FIFO until the acknowledge
+     - the old line's, which the eviction reads with entry 0
 
-A slot that is replacing a dirty line is evicting its old line and filling
-its new one at the same time. The old line's address is then held only in
-the bank's tag macro and, once read, in the eviction buffer.
+A slot that replaces a dirty line evicts its old line and fills its new one
+at the same time. From the claim on, the tag macro holds the new line's
+tag, and the old line's tag travels with the operation in the operation
+table, from which the eviction forms ``l2_evict_addr``.
 
 Dispatch limit
 ~~~~~~~~~~~~~~
 
-The claim unit gives the ROB a registered limit, which is the smaller,
-counted from ``commit_ptr``, of the claim pointer (the oldest tag not yet
-claimed) and the start tag of the oldest line operation not yet complete.
-It is a 9-bit count aligned with ``commit_ptr``. The ROB dispatches tag
-``d`` only if ``d`` is below the limit, and the pair only if ``d+1`` is
-below it too. Dispatch is in order and every line operation is started by
-the claim of a quad that needs it, so the limit holds exactly the quads
-whose line is still filling or evicting, and the younger quads behind them.
-``color_ready`` still stops dispatch as before.
+The claim unit gives the ROB a registered limit. It is the start tag of the
+oldest line operation not yet complete, or the claim pointer (the oldest
+tag not yet claimed) when no operation is outstanding. An operation counts
+from the cycle in which its claim is decided until it leaves the operation
+table. The limit is a 9-bit count aligned with ``commit_ptr``. The ROB
+dispatches tag ``d`` only if ``d`` is below the limit, and the pair only if
+``d+1`` is below it too. Dispatch is in order and every line operation is
+started by the claim of a quad that needs it, so the limit holds exactly
+the quads whose line has not yet been written by its fill, and the younger
+quads behind them. ``color_ready`` still stops dispatch as before.
 
 Commit
 ~~~~~~
 
 The commit unit keeps ``commit_ptr``, the oldest tag not yet committed. In
-cycle 5 it takes the banks' results (at most two valid) and commits them in
-tag order. A quad that failed the hit check commits too, but its bank does
-not write it. ROB entries are released at commit and tags when the result
-leaves, so a tag is never in flight twice.
+cycle 5 it counts the quads in the banks' stage 5, at most two, and commits
+them in tag order. Dispatch is in order and nothing is squashed, so they
+are always the next tags. ROB entries are released at commit and tags when
+the result leaves, so a tag is never in flight twice.
 
 Line operations
 ~~~~~~~~~~~~~~~
 
-The L2 interface keeps the line operations in the op FIFO (32 entries) in
-the order they started, which is tag order. An entry holds bank, set, start
-tag, ``replace``, ``evict_done`` and ``fill_done``. At most 32 operations
-are outstanding in all. Per bank the only bound is the same 32, and a slot
-has at most one operation at a time. Its next operation waits for the
-claimants of the line before, and the first of them is dispatched only
-after that line's fill.
+The L2 interface keeps the line operations in the operation table (32
+entries) in claim order, which is tag order. An entry holds bank, set, the
+old line tag, ``replace``, and whether the eviction has read the line and
+whether the fill is written. At most 32 operations are outstanding in all.
+Per bank the only bound is the same 32, and a slot has at most one
+operation at a time. Its next operation waits for the claimants of the line
+before, and the first of them is dispatched only after that line's fill.
+The head of the table is removed once its fill is written, so fills in
+different banks may finish out of order while the limit follows the oldest
+operation not yet removed.
 
-Fill requests go out in op order from the request queue (8 line
-addresses), one for each ``l2_req`` transfer, and none during the L2 reset
-handshake. Fill data returns in request order, and its beats go to one of
-two fill buffers (640 bits each) in op order. A fill buffer writes its four
-entries into its bank, one a cycle, once the operation's eviction read is
-done. Each fill buffer has its own write bus to the banks. The last entry's
-write also writes the tag macro and sets the bank's line state to valid,
-and that sets the operation's ``fill_done``. The head of the op FIFO is
-removed once its ``fill_done`` is set. Operations in different banks may
-finish out of order, and the limit follows the oldest incomplete one.
+The fill requests wait in the request queue (8 line addresses) in claim
+order. They go out back to back, one on each edge at which
+``l2_req_ready`` is high, and none during the L2 reset handshake. Fill
+data returns in request order, so each line is matched with its operation
+by count. A line's three beats go to the first empty one of five fill
+buffers (640 bits each), and ``l2_fill_ready`` falls when the buffers could
+not take every beat that may already be on its way (interface
+specification, L2 slice).
 
-Evictions go in op order. For an operation with ``replace`` set, one of
-two eviction buffers (640 bits each) reads the four entries, the tag macro
-word (the old line address) and the line state from the bank. A dirty line
-is sent in three beats with ``l2_evict_addr`` set to the old line, and its
-bank and set go into the acknowledge FIFO (32 entries). The acknowledge
-pops that FIFO and clears the slot's ``evict_wait``. A clean line's data is
-dropped and ``evict_wait`` clears at once. Either way ``evict_done`` is set
-once the reads are done.
+A full fill buffer writes its four entries into its bank, one a cycle, on
+one of two write buses shared by the banks. An entry is written only once
+the eviction of its operation has read that entry in an earlier cycle, so
+a fill overlaps the eviction ahead of it. The last entry's write clears the
+set's dirty bit and marks the operation's fill as written. The fill does
+not write the tag macro, since the claim has already written the new line's
+tag.
 
-Fill writes and eviction reads share each bank's data and tag macros with
-the pipeline, which has priority. The read ports are free for a line
-operation in cycle ``n+1`` when the crossbar will not load the bank's input
-register at the end of cycle ``n``, which is known in cycle ``n``. The write
-ports are free in cycle ``n+1`` when the bank's stage-5 register is empty in
-cycle ``n``, because a quad in stage 5 writes back in the next cycle. Line
-operations use free cycles only. They cannot be starved for long, because
-the quads that wait on an operation are held by the limit, so the bank
-empties once the older quads have passed. Each bank registers a line
-operation's set and state write before use, because one set register
-fanning out to every bank's decoder was the worst path of the first
-layout.
+Evictions are handed out in claim order, one a cycle, to the first free one
+of three eviction buffers (640 bits each). Operations without ``replace``
+are passed over. A buffer reads the four entries of its set and, with entry
+0, the set's dirty bit. A dirty line is sent as soon as its data is in.
+Beat 0 goes once two entries have been read, and beats 1 and 2 once all
+four have. When several buffers have a line ready, the lowest-numbered one
+sends. A line's three beats are never separated by a beat of another line,
+and they go on consecutive edges once all four entries are in and
+``l2_evict_ready`` is high. ``l2_evict_addr`` is formed from the old line
+tag that the claim read. When the L2 takes the third beat, the slot goes
+into the acknowledge FIFO (32 entries), and a line's first beat waits while
+that FIFO holds 31 slots or more. The acknowledge pops the FIFO and clears
+the slot's ``evict_wait``. A clean line's data is dropped once all four
+entries are read, and ``evict_wait`` clears then.
 
-An operation starts only after every claimant of the slot's old line has
-retired, which is a commit in cycle 5. Its eviction read comes at least 3
-cycles after that commit, so after the last write-back in cycle 6. Quads of
-the new line are dispatched only after ``fill_done``. No forwarding
-distance (1 to 3) therefore spans the two lines of one slot, and no read
-and write of one macro address meet in a cycle. At the L2, a fill request
-for line ``L`` never overtakes an eviction of ``L`` that is not yet
-acknowledged, because ``L`` maps to one slot and a new operation on that
-slot waits for ``evict_wait`` to clear.
+Fill writes and eviction reads share each bank's data macros with the
+pipeline, which has priority. An eviction read takes cycle ``n+1`` when the
+crossbar will not load the bank's input register at the end of cycle
+``n``, which is known in cycle ``n``. A fill write takes cycle ``n+1`` when
+the bank's stage-5 register is empty in cycle ``n``, because a quad in
+stage 5 writes back in the next cycle. A bank takes at most one line read
+and one fill write a cycle. Line operations cannot be starved for long,
+because the quads that wait on an operation are held by the limit, so the
+bank empties once the older quads have passed. Each bank's line read
+address comes from a register of its own, because one set register fanning
+out to every bank's decoder was the worst path of the first layout. Each
+bank picks its write bus with a registered select.
+
+The same-address margins follow from the RTL timing. The claim unit
+compares with ``commit_ptr`` directly. When the last claimant of a slot's
+old line commits in cycle ``T`` (its cycle 5), the waiting claim can start
+the operation in cycle ``T+1``. The operation enters the table at the end
+of ``T+2``, takes an eviction buffer at the end of ``T+3`` and issues its
+first read in ``T+4``, and the data macro reads on the edge that ends
+``T+5``. The claimant's write-back was on the edge that ends ``T+1``, four
+edges earlier, and had set the dirty bit by then. On the fill side, a
+buffer issues its last write in cycle ``F`` and the macro writes on the
+edge that ends ``F+1``. The operation leaves the table at the end of
+``F+1`` at the earliest and the limit moves at the end of ``F+2``, so the
+first quad of the new line is dispatched in ``F+3`` and reads the data
+macro on the edge that ends ``F+6``, five edges after the last fill write.
+No forwarding distance (1 to 3) therefore spans the two lines of one slot,
+and no read and write of one data macro address meet on an edge.
+
+At the L2, a fill request for line ``L`` never overtakes an eviction of
+``L`` that is not yet acknowledged, because ``L`` maps to one slot and a
+new operation on that slot waits for ``evict_wait`` to clear. Evictions of
+different lines leave as their data is read, which may differ from claim
+order.
 
 The queues are sized for an L2 round trip of 64 cycles (fill request to
-first beat, and last eviction beat to acknowledge) at the port's rate of
-one line every three cycles. An operation is outstanding from its claim to
-its last fill write, about 72 cycles, so about 24 are in flight against the
-op FIFO's 32. An eviction waits about 67 cycles for its acknowledge, so
-about 23 are in the acknowledge FIFO's 32. About 100 quads, four a line,
-are then claimed ahead of dispatch, well within the 256 tags. The interface
-specification gives the rate this reaches on streaming misses.
+first beat, and last eviction beat to acknowledge) at the fill port's rate
+of one line every three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - entries
+     - reason
+   * - operation table
+     - 32
+     - An operation is outstanding from its claim to its last fill write,
+       about 75 cycles with a 64-cycle round trip and no other wait, so
+       about 25 are in flight at the port's rate.
+   * - acknowledge FIFO
+     - 32
+     - An eviction waits about 65 cycles for its acknowledge, so about 22
+       are in the FIFO at the port's rate.
+   * - request queue
+     - 8
+     - Claims can start two operations a cycle and requests leave one a
+       cycle, so the queue takes bursts of starts and cycles in which
+       ``l2_req_ready`` is low. A full queue only makes a claim wait.
+   * - fill buffers
+     - 5
+     - A buffer is held from its first beat to its fourth write, at least
+       six cycles, so two are busy at the port's rate when no write waits.
+       The others cover the cycles in which fill writes wait for a bank's
+       write port, which the pipeline takes whenever a quad is in stage 5,
+       or for the eviction read of the same entry.
+   * - write buses
+     - 2
+     - A line brings four entries every three cycles, more than one bus
+       carries.
+   * - eviction buffers
+     - 3
+     - A dirty line holds its buffer from hand-out to its third beat,
+       about nine cycles when no read waits for the pipeline (four reads,
+       two cycles to the data, three beats), so three buffers keep up with
+       one line every three cycles. A clean line frees its buffer after
+       the reads.
+   * - claim queue
+     - 12
+     - A claim is decided in the third cycle after it enters at the
+       earliest, so at two claims a cycle six entries are taken and two
+       more claims arrive. The last four entries take the allocations of
+       the two edges that ``alloc_ready`` can no longer stop.
+
+About 100 quads, four a line, are then claimed ahead of dispatch, well
+within the 256 tags. The interface specification gives the rate that
+streaming misses must reach, and the run records give the rates measured.
 
 Flush and reset
 ~~~~~~~~~~~~~~~
 
-A flush stops claiming at once, so the limit stays at the claim pointer.
-When every claimed tag has retired and the op FIFO and acknowledge FIFO are
-empty, the L2 interface walks every slot, evicts each dirty line through
-the eviction buffers and waits for every acknowledge. It then invalidates
-every line state and tracker entry, and claiming resumes.
+A flush runs in these steps:
 
-A core reset clears the tracker, the claim queue, the request queue, the op
-FIFO, the buffers and the acknowledge FIFO like every other register. The
-L2 reset handshake then runs before any new fill request.
+1. Claiming stops, so the limit stays at the claim pointer.
+2. The flush waits until every claimed tag has retired (``commit_ptr``
+   equals the claim pointer), the operation table is empty, and no
+   eviction buffer, eviction beat or acknowledge is outstanding.
+3. It walks the 128 slots. For each slot, once an eviction buffer is free,
+   it reads the slot's tag macro word through the claim unit and hands the
+   slot to that buffer, which reads the four entries and the dirty bit and
+   sends the line if it is dirty. A slot takes at least three cycles.
+4. It waits until every eviction buffer is free and every acknowledge has
+   arrived.
+5. It clears every ``valid`` and ``evict_wait`` bit in the claim unit and
+   every dirty bit in the banks on one edge. Claiming resumes in the cycle
+   after that edge.
+
+``STATUS.flush_busy`` falls in the cycle that ends with the invalidation.
+The claims stay stopped through that cycle, because a claim decided on the
+invalidating edge would lose its slot's ``valid`` bit and fill its line
+twice.
+
+A core reset clears the claim queue and the tracker's flip-flops, the
+request queue, the operation table, the buffers and the acknowledge FIFO
+like every other register. The tag macros keep their words, which is
+harmless because a slot's word is used only while its ``valid`` bit is
+set. The L2 reset handshake then runs before any new fill request.
 
 Model checking
 --------------
@@ -453,7 +586,7 @@ Line claims replace that hold and replay. Claims, the dispatch limit and
 several outstanding line operations are in neither model, so the pipeline
 model's results on the hold, the replay and the drain before a line
 operation do not carry over. Two points that the models settled still
-hold. The eviction decides from the line state that it reads itself,
+hold. The eviction decides from the dirty bit that it reads itself,
 because a write-back can dirty a line after any earlier look. A core reset
 during a handshake keeps the record of a low acknowledge (clearing it
 deadlocks when the L2 has already answered), and the L2 samples the request
@@ -488,8 +621,16 @@ the signal comes straight from a flip-flop in the driving unit.
    * - ``l2_reset_busy``
      - L2 handshake, L2 interface
      - Registered. High from the core reset until the L2 has answered. No
-       line operation starts, and fill beats and acknowledges are dropped,
-       while it is high.
+       fill request or eviction beat goes out, and fill beats and
+       acknowledges are dropped, while it is high.
+   * - ``alloc_take[1:0]``
+     - tagger, claim unit
+     - Registered. Allocations taken on the last edge. Their lines are in
+       the claim unit's port registers.
+   * - ``claim_queue_hold``
+     - claim unit, tagger
+     - The claim queue could overflow. The tagger lowers ``alloc_ready``
+       on the next edge.
    * - ``alloc_ptr[8:0]``
      - tagger, ROB
      - Registered. Next tag to allocate, counting modulo 512; the tag is
@@ -504,12 +645,13 @@ the signal comes straight from a flip-flop in the driving unit.
      - commit, ROB and claim unit
      - Registered. Oldest tag not committed, modulo 512. A completion's tag
        is allocated and not committed when
-       ``(tag - commit_ptr[7:0]) mod 256 < alloc_ptr - commit_ptr``.
+       ``(tag - commit_ptr[7:0]) mod 256 < alloc_ptr - commit_ptr``. The
+       claim unit compares with it directly.
    * - ``done_clear_valid[1:0]``, ``done_clear_tag[15:0]``
      - commit, ROB
      - Registered, cycle 6. Tags committed in cycle 5; the ROB clears
        their done bits.
-   * - ``limit[8:0]``
+   * - ``dispatch_limit[8:0]``
      - claim unit, ROB
      - Registered. The dispatch limit, aligned with ``commit_ptr``. Tag
        ``d`` is dispatched only if it lies below the limit.
@@ -527,26 +669,13 @@ the signal comes straight from a flip-flop in the driving unit.
      - crossbar, bank
      - Registered at the end of cycle 2, valid in cycle 3. At most one
        quad a bank.
-   * - ``hc_valid``, ``hc_tag``, ``hc_hit``
+   * - ``hc_valid[NB-1:0]``
      - bank, commit
-     - Registered at the end of cycle 4. ``hc_hit`` is high when the tag
-       macro holds the quad's line and its state is valid or dirty.
-   * - ``commit_bank[NB-1:0]``
-     - commit, bank
-     - Registered, cycle 6. The quad in the bank's write-back stage is
-       committed.
+     - Registered at the end of cycle 4. The bank's stage 5 holds a quad.
    * - ``retire_valid[1:0]``, ``retire_tag[15:0]``
      - commit, color interface
      - Combinational in cycle 5. Lane is tag bit 0. Loaded into the retire
        notice port registers.
-   * - ``flush_start``
-     - registers, L2 interface
-     - Pulse when 1 is written to ``FLUSH[0]``.
-   * - ``flush_hold``, ``flush_busy``, ``line_busy``
-     - L2 interface, claim unit and registers
-     - Registered. ``flush_hold`` stops claiming during a flush, and
-       ``flush_busy`` is the status bit. ``line_busy`` is high while any
-       line operation or acknowledge is outstanding.
    * - ``res_valid``, ``res_tag``, ``res_mask``, ``res_entry``
      - bank, crossbar
      - Registered at the end of cycle 6 (return register), valid in cycle
@@ -554,6 +683,71 @@ the signal comes straight from a flip-flop in the driving unit.
    * - ``lane_valid``, ``lane_tag``, ``lane_mask``, ``lane_entry``
      - crossbar, color interface
      - Combinational in cycle 7, loaded into the result port registers.
+   * - ``tag_ren``, ``tag_raddr``, ``tag_rdata``
+     - claim unit, banks
+     - Registered read enable and address of each tag macro. The word of
+       a read issued in cycle ``n`` is at ``tag_rdata`` in cycle ``n+2``.
+   * - ``tag_wen``, ``tag_waddr``, ``tag_wdata``
+     - claim unit, banks
+     - Registered. The words of the claims decided in the cycle before,
+       one a bank.
+   * - ``op_start[1:0]``, ``op_bank``, ``op_set``, ``op_line``,
+       ``op_replace``, ``op_old_tag``
+     - claim unit, L2 interface
+     - Registered. Line operations started by the claims decided in the
+       cycle before, in tag order, with the new line and the old line tag.
+   * - ``op_pop``, ``request_pop``
+     - L2 interface, claim unit
+     - Registered. The head operation has left the table, and a request
+       has left the request queue. The claim unit counts room and moves the
+       limit with them.
+   * - ``clear_valid[1:0]``, ``clear_slot[13:0]``
+     - L2 interface, claim unit
+     - Registered. Slots whose old line was acknowledged or found clean.
+       Their ``evict_wait`` clears.
+   * - ``claims_retired``
+     - claim unit, L2 interface
+     - ``commit_ptr`` equals the claim pointer.
+   * - ``flush_read``, ``flush_read_slot[6:0]``
+     - L2 interface, claim unit
+     - Combinational. The flush reads the slot's tag macro word.
+   * - ``flush_tag_valid``, ``flush_tag``
+     - claim unit, L2 interface
+     - The line tag of that slot, two cycles after ``flush_read``.
+   * - ``flush_start``
+     - registers, L2 interface
+     - Pulse when 1 is written to ``FLUSH[0]``.
+   * - ``flush_stop``
+     - L2 interface, claim unit and registers
+     - Stops claiming from the flush's start through the cycle that ends
+       with the invalidation. The OR of two registers.
+   * - ``invalidate_all``
+     - L2 interface, claim unit and banks
+     - Registered. Clears every ``valid``, ``evict_wait`` and dirty bit on
+       the edge that ends its cycle.
+   * - ``flush_busy``, ``line_busy``
+     - L2 interface, registers
+     - Registered. ``flush_busy`` is the status bit. ``line_busy`` is high
+       in the cycle after one in which an operation was started or held in
+       the operation table, an eviction buffer was in use, an acknowledge
+       was awaited or an eviction beat was on the port.
+   * - ``read_busy[NB-1:0]``
+     - crossbar, L2 interface
+     - Combinational in cycle ``n``. The crossbar loads the bank's input
+       register at the end of cycle ``n``.
+   * - ``write_busy[NB-1:0]``
+     - bank, L2 interface
+     - Registered. The bank's stage 5 holds a quad.
+   * - ``lop_rd_en``, ``lop_rd_addr``, ``lop_rdata``, ``lop_rdirty``
+     - L2 interface, banks
+     - Registered enable and address of a line read in the cycle of the
+       read. The entry and the set's dirty bit follow in the next cycle.
+   * - ``lop_wr_en``, ``lop_wr_sel``, ``fill_addr``, ``fill_data``,
+       ``fill_last``
+     - L2 interface, banks
+     - Registered enable and bus select for each bank in the cycle of the
+       write. Two write buses of address, entry and last-entry flag,
+       shared by the banks.
    * - ``cfg[61:0]``
      - registers, banks
      - Registered test state ``{STENCIL_BACK[27:0], STENCIL_FRONT[27:0],
@@ -716,12 +910,12 @@ clock-to-output and setup, and the 5% derate. The critical paths are:
        back into the stage-6 register.
    * - Macro reads
      - 218 ps clock-to-output, 240 ps with the 10% derate on the
-       typical-only view, then a 22-bit tag compare (hit check) or a
-       three-way forwarding mux (data), into the stage-4 registers.
+       typical-only view, then a three-way forwarding mux into the stage-4
+       registers (data), or the claim queue's match by tag and shift into
+       the entry registers (tags).
    * - Commit
-     - Hit registers of four banks, tag compare with ``commit_ptr``, commit
-       decision, about 100 um to the color port registers and back to the
-       banks' write enables.
+     - Stage-5 valid bits of four banks, count, commit decision, about
+       100 um to the color port registers.
    * - Return crossbar
      - A bank's return register, four-way lane mux, up to 200 um to the
        east-edge color port registers.
@@ -816,10 +1010,10 @@ a reset handshake in place of the reset generation bit. Synthesis then
 gave 36,552 cells, and the outline stands unchanged.
 
 The line claims that answer DR-17 (design review) change the RTL again.
-They add the claim unit with its hazard tracker, the op FIFO, the fill and
-eviction buffers and the acknowledge FIFO, and the outline stays as it is.
-The starting utilization that this netlist reaches in the fixed outline is
-given in the synthesis run record.
+They add the claim unit with its claim queue and hazard tracker, the
+operation table, the request queue, the fill and eviction buffers and the
+acknowledge FIFO, and they remove the bank's hit check, since the tag
+macros now serve the claims. The outline stays as it is.
 
 Power
 -----
