@@ -96,6 +96,8 @@ module zrop_claim
   word_t             entry_word [DEPTH];
   logic [DEPTH-1:0]  entry_valid;
   logic [DEPTH-1:0]  entry_wait;
+  logic [DEPTH-1:0]  entry_match;
+  logic [7:0]        entry_dist [DEPTH];
   logic [3:0]        count;
   logic [8:0]        claim_ptr;
   logic [1:0]        push_count;
@@ -131,14 +133,6 @@ module zrop_claim
   assign room0 = (op_count != 6'(OPS)) & (request_count != 4'(REQUESTS));
   assign room1 = (op_count < 6'(OPS - 1)) & (request_count < 4'(REQUESTS - 1));
 
-  // A claimant is unretired while its tag lies between the commit pointer
-  // and the claim.
-  function automatic logic unretired(input logic [7:0] youngest, input logic [8:0] tag, input logic [8:0] commit);
-    logic [7:0] age;
-    age = youngest - commit[7:0];
-    unretired = {1'b0, age} < (tag - commit);
-  endfunction
-
   // Register the commit pointer here, off the claim decision's path
   logic [8:0] commit_q;
 
@@ -149,12 +143,28 @@ module zrop_claim
       commit_q <= commit_ptr;
   end
 
+  // Each queued claim keeps whether its slot's word names its own line and
+  // how many tags back the slot's youngest claimant is. A claimant is
+  // unretired while that distance lies between one and the number of
+  // claimed tags since the commit pointer.
+  logic [8:0] window0;
+  logic [8:0] window1;
+  logic       match_now [2];
+  logic [7:0] dist_now [2];
+  logic       same_line01;
+
+  assign window0 = claim_ptr - commit_q;
+  assign window1 = window0 + 9'd1;
+  assign same_line01 = TW'(tag_of(entry_line[0], NB)) == TW'(tag_of(entry_line[1], NB));
+
   always_comb begin
     valid_now[0] = entry_valid[0];
     wait_now[0] = entry_wait[0];
     word_now[0] = entry_word[0];
-    hit[0] = valid_now[0] & (word_now[0].tag == TW'(tag_of(entry_line[0], NB)));
-    busy[0] = valid_now[0] & unretired(word_now[0].youngest, tag0, commit_q);
+    match_now[0] = entry_match[0];
+    dist_now[0] = entry_dist[0];
+    hit[0] = valid_now[0] & match_now[0];
+    busy[0] = valid_now[0] & (dist_now[0] != 8'd0) & ({1'b0, dist_now[0]} <= window0);
     go[0] = (count != 4'd0) & entry_known[0] & ~flush_stop &
             (hit[0] | (~busy[0] & ~wait_now[0] & room0));
     start[0] = go[0] & ~hit[0];
@@ -167,13 +177,17 @@ module zrop_claim
       valid_now[1] = 1'b1;
       wait_now[1] = start[0] ? valid_now[0] : wait_now[0];
       word_now[1] = written[0];
+      match_now[1] = same_line01;
+      dist_now[1] = 8'd1;
     end else begin
       valid_now[1] = entry_valid[1];
       wait_now[1] = entry_wait[1];
       word_now[1] = entry_word[1];
+      match_now[1] = entry_match[1];
+      dist_now[1] = entry_dist[1];
     end
-    hit[1] = valid_now[1] & (word_now[1].tag == TW'(tag_of(entry_line[1], NB)));
-    busy[1] = valid_now[1] & unretired(word_now[1].youngest, tag1, commit_q);
+    hit[1] = valid_now[1] & match_now[1];
+    busy[1] = valid_now[1] & (dist_now[1] != 8'd0) & ({1'b0, dist_now[1]} <= window1);
     go[1] = go[0] & (count >= 4'd2) & entry_known[1] & (same01 | (entry_slot[1][6:5] != entry_slot[0][6:5])) &
             (hit[1] | (~busy[1] & ~wait_now[1] & (start[0] ? room1 : room0)));
     start[1] = go[1] & ~hit[1];
@@ -379,6 +393,8 @@ module zrop_claim
   logic [DEPTH-1:0] read_next;
   logic [DEPTH-1:0] known_next;
   word_t            word_next [DEPTH];
+  logic [DEPTH-1:0] match_next;
+  logic [7:0]       dist_next [DEPTH];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -386,6 +402,8 @@ module zrop_claim
       read_next[i] = entry_read[i];
       known_next[i] = entry_known[i];
       word_next[i] = entry_word[i];
+      match_next[i] = entry_match[i];
+      dist_next[i] = entry_dist[i];
       for (int b = 0; b < NB; b++) begin
         if (queue_issue[b] && read_index[b] == 4'(i))
           read_next[i] = 1'b1;
@@ -393,6 +411,8 @@ module zrop_claim
         if (arrive[b] && !entry_known[i] && arrive_index[b] == 4'(i)) begin
           known_next[i] = 1'b1;
           word_next[i] = word_t'(tag_rdata[ENTRY_TAG_W*b +: ENTRY_TAG_W]);
+          match_next[i] = word_next[i].tag == TW'(tag_of(entry_line[i], NB));
+          dist_next[i] = claim_ptr[7:0] + 8'(i) - word_next[i].youngest;
         end
       end
 
@@ -401,10 +421,14 @@ module zrop_claim
       if (go[0] && entry_slot[i] == entry_slot[0]) begin
         known_next[i] = 1'b1;
         word_next[i] = written[0];
+        match_next[i] = TW'(tag_of(entry_line[i], NB)) == written[0].tag;
+        dist_next[i] = 8'(i);
       end
       if (go[1] && entry_slot[i] == entry_slot[1]) begin
         known_next[i] = 1'b1;
         word_next[i] = written[1];
+        match_next[i] = TW'(tag_of(entry_line[i], NB)) == written[1].tag;
+        dist_next[i] = 8'(i) - 8'd1;
       end
     end
   end
@@ -412,6 +436,8 @@ module zrop_claim
   // state of the claims arriving from the port, overridden like the rest
   logic  push_known [2];
   word_t push_word [2];
+  logic  push_match [2];
+  logic [7:0] push_dist [2];
   logic  push_valid [2];
   logic  push_wait [2];
 
@@ -420,11 +446,15 @@ module zrop_claim
       {push_valid[k], push_wait[k]} = snoop(push_slot[k], slot_valid[push_slot[k]], slot_wait[push_slot[k]]);
       push_known[k] = 1'b0;
       push_word[k] = written[0];
+      push_match[k] = TW'(tag_of(port_line[k], NB)) == written[0].tag;
+      push_dist[k] = 8'(count) + 8'(k);
       if (go[0] && push_slot[k] == entry_slot[0])
         push_known[k] = 1'b1;
       if (go[1] && push_slot[k] == entry_slot[1]) begin
         push_known[k] = 1'b1;
         push_word[k] = written[1];
+        push_match[k] = TW'(tag_of(port_line[k], NB)) == written[1].tag;
+        push_dist[k] = 8'(count) + 8'(k) - 8'd1;
       end
     end
   end
@@ -442,17 +472,23 @@ module zrop_claim
         entry_line[i] <= entry_line[i + 32'(consume)];
         entry_slot[i] <= entry_slot[i + 32'(consume)];
         entry_word[i] <= word_next[i + 32'(consume)];
+        entry_match[i] <= match_next[i + 32'(consume)];
+        entry_dist[i] <= dist_next[i + 32'(consume)];
       end
     end
     if (take[0]) begin
       entry_line[left] <= port_line[0];
       entry_slot[left] <= push_slot[0];
       entry_word[left] <= push_word[0];
+      entry_match[left] <= push_match[0];
+      entry_dist[left] <= push_dist[0];
     end
     if (take[1]) begin
       entry_line[second] <= port_line[1];
       entry_slot[second] <= push_slot[1];
       entry_word[second] <= push_word[1];
+      entry_match[second] <= push_match[1];
+      entry_dist[second] <= push_dist[1];
     end
   end
 
