@@ -66,7 +66,7 @@ module zrop_claim
   // flushes and resets change them outside the claims.
   typedef struct packed {
     logic [TW-1:0] tag;
-    logic [7:0]    youngest;
+    logic [8:0]    youngest;
   } word_t;
 
   logic [SLOTS-1:0] slot_valid;
@@ -93,11 +93,11 @@ module zrop_claim
   logic [6:0]        entry_slot [DEPTH];
   logic [DEPTH-1:0]  entry_read;
   logic [DEPTH-1:0]  entry_known;
-  word_t             entry_word [DEPTH];
+  logic [TW-1:0]     entry_tag [DEPTH];
   logic [DEPTH-1:0]  entry_valid;
   logic [DEPTH-1:0]  entry_wait;
   logic [DEPTH-1:0]  entry_match;
-  logic [7:0]        entry_dist [DEPTH];
+  logic [8:0]        entry_dist [DEPTH];
   logic [3:0]        count;
   logic [8:0]        claim_ptr;
   logic [1:0]        push_count;
@@ -121,7 +121,7 @@ module zrop_claim
   logic        start [2];
   logic        valid_now [2];
   logic        wait_now [2];
-  word_t       word_now [2];
+  logic [TW-1:0] tag_now [2];
   word_t       written [2];
   logic        same01;
   logic        room0;
@@ -144,13 +144,15 @@ module zrop_claim
   end
 
   // Each queued claim keeps whether its slot's word names its own line and
-  // how many tags back the slot's youngest claimant is. A claimant is
-  // unretired while that distance lies between one and the number of
-  // claimed tags since the commit pointer.
+  // how many claims back the slot's youngest claimant is, counted modulo
+  // 512. A claimant is unretired while that distance lies between one and
+  // the number of claimed tags since the commit pointer; at most 256 are in
+  // flight, so one from 512 claims back can be taken for a recent one and
+  // only make a claim wait.
   logic [8:0] window0;
   logic [8:0] window1;
   logic       match_now [2];
-  logic [7:0] dist_now [2];
+  logic [8:0] dist_now [2];
   logic       same_line01;
 
   assign window0 = claim_ptr - commit_q;
@@ -160,40 +162,40 @@ module zrop_claim
   always_comb begin
     valid_now[0] = entry_valid[0];
     wait_now[0] = entry_wait[0];
-    word_now[0] = entry_word[0];
+    tag_now[0] = entry_tag[0];
     match_now[0] = entry_match[0];
     dist_now[0] = entry_dist[0];
     hit[0] = valid_now[0] & match_now[0];
-    busy[0] = valid_now[0] & (dist_now[0] != 8'd0) & ({1'b0, dist_now[0]} <= window0);
+    busy[0] = valid_now[0] & (dist_now[0] != 9'd0) & (dist_now[0] <= window0);
     go[0] = (count != 4'd0) & entry_known[0] & ~flush_stop &
             (hit[0] | (~busy[0] & ~wait_now[0] & room0));
     start[0] = go[0] & ~hit[0];
 
     written[0].tag = TW'(tag_of(entry_line[0], NB));
-    written[0].youngest = tag0[7:0];
+    written[0].youngest = tag0;
 
     // the second claim sees the first one's update of a shared slot
     if (go[0] && same01) begin
       valid_now[1] = 1'b1;
       wait_now[1] = start[0] ? valid_now[0] : wait_now[0];
-      word_now[1] = written[0];
+      tag_now[1] = written[0].tag;
       match_now[1] = same_line01;
-      dist_now[1] = 8'd1;
+      dist_now[1] = 9'd1;
     end else begin
       valid_now[1] = entry_valid[1];
       wait_now[1] = entry_wait[1];
-      word_now[1] = entry_word[1];
+      tag_now[1] = entry_tag[1];
       match_now[1] = entry_match[1];
       dist_now[1] = entry_dist[1];
     end
     hit[1] = valid_now[1] & match_now[1];
-    busy[1] = valid_now[1] & (dist_now[1] != 8'd0) & ({1'b0, dist_now[1]} <= window1);
+    busy[1] = valid_now[1] & (dist_now[1] != 9'd0) & (dist_now[1] <= window1);
     go[1] = go[0] & (count >= 4'd2) & entry_known[1] & (same01 | (entry_slot[1][6:5] != entry_slot[0][6:5])) &
             (hit[1] | (~busy[1] & ~wait_now[1] & (start[0] ? room1 : room0)));
     start[1] = go[1] & ~hit[1];
 
     written[1].tag = TW'(tag_of(entry_line[1], NB));
-    written[1].youngest = tag1[7:0];
+    written[1].youngest = tag1;
   end
 
   assign consume = {1'b0, go[0]} + {1'b0, go[1]};
@@ -392,16 +394,18 @@ module zrop_claim
   logic [DEPTH-1:0] wait_next;
   logic [DEPTH-1:0] read_next;
   logic [DEPTH-1:0] known_next;
-  word_t            word_next [DEPTH];
+  logic [TW-1:0]    tag_next [DEPTH];
   logic [DEPTH-1:0] match_next;
-  logic [7:0]       dist_next [DEPTH];
+  logic [8:0]       dist_next [DEPTH];
 
   always_comb begin
+    word_t arrived;
+    arrived = '0;
     for (int i = 0; i < DEPTH; i++) begin
       {valid_next[i], wait_next[i]} = snoop(entry_slot[i], entry_valid[i], entry_wait[i]);
       read_next[i] = entry_read[i];
       known_next[i] = entry_known[i];
-      word_next[i] = entry_word[i];
+      tag_next[i] = entry_tag[i];
       match_next[i] = entry_match[i];
       dist_next[i] = entry_dist[i];
       for (int b = 0; b < NB; b++) begin
@@ -410,9 +414,10 @@ module zrop_claim
 
         if (arrive[b] && !entry_known[i] && arrive_index[b] == 4'(i)) begin
           known_next[i] = 1'b1;
-          word_next[i] = word_t'(tag_rdata[ENTRY_TAG_W*b +: ENTRY_TAG_W]);
-          match_next[i] = word_next[i].tag == TW'(tag_of(entry_line[i], NB));
-          dist_next[i] = claim_ptr[7:0] + 8'(i) - word_next[i].youngest;
+          arrived = word_t'(tag_rdata[ENTRY_TAG_W*b +: ENTRY_TAG_W]);
+          tag_next[i] = arrived.tag;
+          match_next[i] = arrived.tag == TW'(tag_of(entry_line[i], NB));
+          dist_next[i] = claim_ptr + 9'(i) - arrived.youngest;
         end
       end
 
@@ -420,24 +425,24 @@ module zrop_claim
       // a read still on its way is then ignored
       if (go[0] && entry_slot[i] == entry_slot[0]) begin
         known_next[i] = 1'b1;
-        word_next[i] = written[0];
+        tag_next[i] = written[0].tag;
         match_next[i] = TW'(tag_of(entry_line[i], NB)) == written[0].tag;
-        dist_next[i] = 8'(i);
+        dist_next[i] = 9'(i);
       end
       if (go[1] && entry_slot[i] == entry_slot[1]) begin
         known_next[i] = 1'b1;
-        word_next[i] = written[1];
+        tag_next[i] = written[1].tag;
         match_next[i] = TW'(tag_of(entry_line[i], NB)) == written[1].tag;
-        dist_next[i] = 8'(i) - 8'd1;
+        dist_next[i] = 9'(i) - 9'd1;
       end
     end
   end
 
   // state of the claims arriving from the port, overridden like the rest
   logic  push_known [2];
-  word_t push_word [2];
+  logic [TW-1:0] push_tag [2];
   logic  push_match [2];
-  logic [7:0] push_dist [2];
+  logic [8:0] push_dist [2];
   logic  push_valid [2];
   logic  push_wait [2];
 
@@ -445,16 +450,16 @@ module zrop_claim
     for (int k = 0; k < 2; k++) begin
       {push_valid[k], push_wait[k]} = snoop(push_slot[k], slot_valid[push_slot[k]], slot_wait[push_slot[k]]);
       push_known[k] = 1'b0;
-      push_word[k] = written[0];
+      push_tag[k] = written[0].tag;
       push_match[k] = TW'(tag_of(port_line[k], NB)) == written[0].tag;
-      push_dist[k] = 8'(count) + 8'(k);
+      push_dist[k] = 9'(count) + 9'(k);
       if (go[0] && push_slot[k] == entry_slot[0])
         push_known[k] = 1'b1;
       if (go[1] && push_slot[k] == entry_slot[1]) begin
         push_known[k] = 1'b1;
-        push_word[k] = written[1];
+        push_tag[k] = written[1].tag;
         push_match[k] = TW'(tag_of(port_line[k], NB)) == written[1].tag;
-        push_dist[k] = 8'(count) + 8'(k) - 8'd1;
+        push_dist[k] = 9'(count) + 9'(k) - 9'd1;
       end
     end
   end
@@ -471,7 +476,7 @@ module zrop_claim
       if (i + 32'(consume) < DEPTH) begin
         entry_line[i] <= entry_line[i + 32'(consume)];
         entry_slot[i] <= entry_slot[i + 32'(consume)];
-        entry_word[i] <= word_next[i + 32'(consume)];
+        entry_tag[i] <= tag_next[i + 32'(consume)];
         entry_match[i] <= match_next[i + 32'(consume)];
         entry_dist[i] <= dist_next[i + 32'(consume)];
       end
@@ -479,14 +484,14 @@ module zrop_claim
     if (take[0]) begin
       entry_line[left] <= port_line[0];
       entry_slot[left] <= push_slot[0];
-      entry_word[left] <= push_word[0];
+      entry_tag[left] <= push_tag[0];
       entry_match[left] <= push_match[0];
       entry_dist[left] <= push_dist[0];
     end
     if (take[1]) begin
       entry_line[second] <= port_line[1];
       entry_slot[second] <= push_slot[1];
-      entry_word[second] <= push_word[1];
+      entry_tag[second] <= push_tag[1];
       entry_match[second] <= push_match[1];
       entry_dist[second] <= push_dist[1];
     end
@@ -614,7 +619,7 @@ module zrop_claim
       op_set[5*k +: 5] <= entry_slot[k][4:0];
       op_line[LINE_W*k +: LINE_W] <= entry_line[k];
       op_replace[k] <= valid_now[k];
-      op_old_tag[TAG_MAX_W*k +: TAG_MAX_W] <= TAG_MAX_W'(word_now[k].tag);
+      op_old_tag[TAG_MAX_W*k +: TAG_MAX_W] <= TAG_MAX_W'(tag_now[k]);
     end
   end
 

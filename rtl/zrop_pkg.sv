@@ -71,9 +71,9 @@ package zrop_pkg;
       set_of = {line[12:11], line[4:2]};
   endfunction
 
-  // widest line tag, and a tag macro word of a tag and a claimant
+  // widest line tag, and a tag macro word of a tag and a claim count
   localparam int TAG_MAX_W = 17;
-  localparam int ENTRY_TAG_W = TAG_MAX_W + 8;
+  localparam int ENTRY_TAG_W = TAG_MAX_W + 9;
 
   // width of the line tag kept for each slot
   function automatic int tag_width(input int num_banks);
