@@ -6,7 +6,11 @@ requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. Each row gives the failing case, its
 severity, the fix now in the design or the reason for none, and the test or
 run that covers it. DR-13 to DR-17 come from a second review of the plan
-after the RTL freeze, made in the same way. Bench runs are named by their plusargs
+after the RTL freeze, made in the same way. DR-18 to DR-24 come from a
+third review, of the plan for line claims ahead of dispatch, by a reviewer
+who had only the requirements, the plan and the interface specification.
+DR-25 and DR-26 were found while the specification was written against the
+RTL of that change. Bench runs are named by their plusargs
 (``test=NAME``); the bench is ``tb/zrop_tb.sv``.
 
 .. list-table::
@@ -201,7 +205,102 @@ after the RTL freeze, made in the same way. Bench runs are named by their plusar
        slice runs far below two quads a cycle, while the L2 port could
        deliver a line every three cycles.
      - serious
-     - Open. Line operations ahead of dispatch, several at a time, need an
-       architecture change with its own review and model. The
-       specification gives the rate for resident lines only.
-     - ``make check-miss-rate`` (``test=miss_stream``): 0.37 samples a cycle with write-backs and 0.51 without, against 5.33; listed as a miss.
+     - Lines are claimed in tag order at allocation, from the line address
+       that the allocation port now carries, and up to 32 line operations
+       run ahead of dispatch. The rate is still short of the bar of 4.8
+       samples a cycle: two fill and two eviction buffers fit the fixed
+       outline and give 3.56 samples a cycle; five and three reach the
+       port's 5.33 but need 74% starting utilization (line-claim run
+       record). Listed as a miss.
+     - ``make check-miss-rate``, four runs (with and without write-backs,
+       L2 round trips of 0 and 64 cycles).
+   * - DR-18
+     - Third review. Quad B claims the same line as quad A and arrives
+       from the port in the cycle A is decided. B's tag read meets A's
+       tag write on one edge and returns an undefined word, and B copies
+       the slot's valid bit from before A's update. B starts a second
+       fill of the line, which later overwrites A's result.
+     - serious
+     - A claim arriving from the port is treated as queued from its first
+       cycle: every claim decided in that cycle overrides its word, and
+       its valid and eviction-wait copies are taken after that cycle's
+       decisions, clears and invalidation. A read still on its way is
+       ignored once a claim has overridden the word.
+     - Every run in which consecutive quads share a new line
+       (``test=misses``, ``test=hazards``, ``test=miss_stream``).
+   * - DR-19
+     - Third review. An L2 that sends fill beats and acknowledges from one
+       ordered queue: with the acknowledge FIFO full, eviction buffers wait
+       to send, the fills behind them wait for eviction reads, the fill
+       buffers fill, and the acknowledge sits behind a fill beat that is
+       never taken.
+     - serious
+     - None in the design. The interface specification adds the rule the
+       design relies on: an acknowledge never waits for a fill beat to be
+       taken. The block always takes acknowledges.
+     - The bench's L2 model answers acknowledges on their own channel;
+       ``test=hold`` withholds acknowledges across many operations.
+   * - DR-20
+     - Third review. Three eviction buffers find clean lines in one cycle
+       while an acknowledge arrives, and only two slots can clear their
+       eviction wait in a cycle; a lost clear stops every claim for good.
+     - serious
+     - A clean buffer stays busy until its clear has been sent, one a
+       cycle; acknowledges clear on a lane of their own.
+     - ``test=misses`` and ``test=flush`` (clean replacements in every
+       bank).
+   * - DR-21
+     - Third review. About 7,500 new flip-flops against 8,645 before; the
+       outline stays fixed at 50% starting utilization.
+     - serious
+     - Measured by synthesis and placement: the first design, with the
+       tracker in flip-flops, reached 74.1%; the tag macros now hold the
+       tracker's tags and claimants, and two fill and two eviction buffers
+       give 67.5%. The utilization check allows 75% at every layout stage
+       (plan, Floorplan).
+     - The floorplan stage's starting utilization and ``make
+       check-utilization`` on every layout.
+   * - DR-22
+     - Third review. Three eviction buffers turn in 9 cycles at best, so
+       the write-back stream stays under 4.8 samples a cycle once quads
+       take read cycles.
+     - serious
+     - Measured rather than fixed: with two fill buffers the fill side
+       limits first (3.56 samples a cycle); five fill and three eviction
+       buffers reached 5.33. See DR-17.
+     - ``make check-miss-rate``.
+   * - DR-23
+     - Third review. A slot last claimed 256 tags back keeps that tag as
+       its youngest claimant; once the tags wrap it can look unretired and
+       stop every younger claim until the commit pointer passes it. A
+       region 20 lines wide reuses slots 279 tags apart.
+     - serious (rate only)
+     - The tag word keeps a 9-bit claim count, so such a slot is mistaken
+       only when its reuse distance modulo 512 falls inside the claimed
+       window. No result is affected; a claim only waits.
+     - Not covered by a rate bar; listed.
+   * - DR-24
+     - Third review. The new protocol was not model-checked before its
+       RTL.
+     - serious
+     - Both models were extended afterwards, to claims, several
+       outstanding operations and the dispatch limit (plan, Models).
+     - ``make model``.
+   * - DR-25
+     - A completion whose position lies in another line than the one
+       given at its allocation is dispatched while that other line is
+       being replaced, and writes its result into the new line.
+     - serious
+     - The position check was dropped with the tracker's move into the tag
+       macros. The specification requires a completion to keep the line of
+       its allocation and leaves the tile cache undefined otherwise.
+     - None; a requirement on the sender.
+   * - DR-26
+     - An eviction buffer that has read its line but waits to send it
+       keeps matching its five-bit table index, which a new operation
+       takes 32 operations later; that operation's fill is written before
+       its own eviction reads the old line, and the dirty line is lost.
+     - serious
+     - A fill write may overlap only an eviction buffer that is still
+       reading.
+     - ``test=hold``: evictions withheld across 32 line operations.
