@@ -20,9 +20,9 @@ set core_height 118.80
 set core_margin 2.16
 set core_aspect 1.6
 
-# Floorplan: the highest utilization of cells, taps and macros that placement
-# may reach in that outline
-set max_utilization 0.70
+# Floorplan: the highest utilization of cells, taps and macros that any
+# layout stage may reach in that outline
+set max_utilization 0.75
 
 # Floorplan: macro rows, in um. Each macro has its pin channel on its
 # west side. The free length of a row is divided between the gap from
