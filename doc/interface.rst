@@ -62,13 +62,21 @@ are claimed ahead of dispatch and up to 32 line operations are outstanding,
 so a stream of new lines is limited by the L2 fill port. That port delivers
 one line of 16 samples in three beats, at most one beat a cycle, so 16/3
 samples a cycle is its bound, which no design reaches once any cycle of the
-port goes to arbitration. In a stream in which every line is new and the
-two quads of each pair lie in different banks, zrop runs at 4.8 samples
-a cycle or more (90% of 16/3). This holds with write-backs and without, and
+port goes to arbitration. The bar for a stream in which every line is new
+is 4.8 samples a cycle (90% of 16/3), with write-backs and without, and
 both with an L2 that answers at once and with an L2 round trip of 64 cycles
 (from fill request to first beat, and from last eviction beat to
 acknowledge). The design covers round trips up to 64 cycles
 (``make check-miss-rate``).
+
+The stream of that bar (``test=miss_stream``) allocates the four quads of
+two horizontally neighbouring lines as four pairs, quad index 0 to 3 in
+turn, each pair holding one quad of each line, so that the two quads of a
+pair lie in different banks. It then moves two lines east. With
+write-backs it runs along one row of lines, so that after its first 32
+lines every claim replaces a dirty line. Without them it fills an empty
+region of 32 by 4 lines, in which every line has a set of its own. The
+present design falls short of the bar (plan, Line operations).
 
 Clock, reset and test ports
 ---------------------------
@@ -401,22 +409,35 @@ zrop relies on these rules of the L2:
   fill beat to be taken before it accepts an eviction beat. zrop holds
   fill beats back while its fill buffers are full, and a fill buffer can
   wait for the eviction of the line it replaces.
+* It never holds an acknowledge back until a fill beat has been taken.
+  Acknowledges and fill beats travel on channels of their own. A fill beat
+  can wait for an eviction, and an eviction waits while the acknowledge
+  FIFO is full, so an acknowledge queued behind a fill beat would never
+  be delivered.
 
 ``l2_fill_ready`` is back-pressure, and the L2 keeps a beat on the port
-while it is low. zrop has five fill buffers of one line each. A line's
+while it is low. zrop has two fill buffers of one line each. A line's
 three beats go into one buffer, which empties once its four entries are
 written into the bank, and that may wait for the bank's write port and for
 the eviction of the line being replaced. ``l2_fill_ready`` is registered,
-so zrop lowers it when the buffers could not take one more beat besides
-those that may already be on their way (the beat taken on the last edge and
-the beat that the present ``l2_fill_ready`` can take). It is therefore
-high, once the core domain is out of reset, in every cycle after one in
-which a buffer other than the one receiving a line was empty.
+so zrop compares the room in the buffers with the beats that may already
+be on their way. The room is three beats for each empty buffer, plus the
+beats still missing from a line of which a buffer holds one or two beats.
+The beats on their way are the beat taken on the last edge and, while
+``l2_fill_ready`` is high, the beat that it can take on the coming edge.
+``l2_fill_ready`` is high in the next cycle when the room exceeds them.
+When no buffer holds part of a line, it is therefore high in every cycle
+after one in which a buffer was empty, and low otherwise. While one buffer
+receives a line, it is high in every cycle after one in which the other
+buffer was empty.
 
-``l2_ack_ready`` is high whenever the core domain is out of reset. A fill
-beat is unexpected when every fill request taken so far has had its three
-beats, and an acknowledge is unexpected when every eviction whose third
-beat has been taken is already acknowledged. An unexpected beat or
+``l2_ack_ready`` is high whenever the core domain is out of reset, during
+the L2 reset handshake as well, so zrop takes every acknowledge on the edge
+at which it is offered.
+
+A fill beat is unexpected when every fill request taken so far has had its
+three beats, and an acknowledge is unexpected when every eviction whose
+third beat has been taken is already acknowledged. An unexpected beat or
 acknowledge is dropped and sets ``ERROR.FILL`` or ``ERROR.ACK``, except
 during the L2 port's reset handshake, when every beat and acknowledge is
 taken and dropped without setting ``ERROR``.
@@ -486,7 +507,9 @@ Registers
      - ``FLUSH``
      - W
      - 0
-     - Writing 1 to ``[0]`` starts a flush. Reads 0.
+     - Writing 1 to ``[0]`` starts a flush. A write while a flush runs
+       (``STATUS.flush_busy`` high) is ignored, and whether one in the
+       flush's last cycle starts a new flush is free. Reads 0.
    * - 0x10
      - ``STATUS``
      - R

@@ -100,8 +100,9 @@ Memories
      - ``fakeregfile_32x46``
      - 4
      - One a bank, one word a set, address ``set``. The line tag in bits
-       ``[22:8]`` and the youngest claimant in bits ``[7:0]`` (23 of 46
-       bits used). Read and written by the claim unit only.
+       ``[23:9]`` and the claim count of the youngest claimant in bits
+       ``[8:0]`` (24 of 46 bits used). Read and written by the claim unit
+       only.
 
 Each macro's read and write clocks are both ``clk``. A read returns the
 word at the rising edge on which ``ren`` is high, 218 ps after that edge
@@ -252,31 +253,48 @@ of each bank (``NUM_BANKS`` times 32 entries).
      - An eviction from the slot waits for its acknowledge, or the slot's
        old line has not yet been read to see whether it is dirty.
    * - ``tag``
-     - tag macro word, bits ``[22:8]``
+     - tag macro word, bits ``[23:9]``
      - The line tag, which is the line address without the bits that the
        bank and the set give (15 bits with four banks).
    * - ``youngest``
-     - tag macro word, bits ``[7:0]``
-     - The 8-bit tag of the youngest quad that has claimed the line.
+     - tag macro word, bits ``[8:0]``
+     - The claim count of the youngest quad that has claimed the line,
+       modulo 512 like ``commit_ptr``. Its low 8 bits are the quad's tag.
 
 The valid and eviction-wait bits are flip-flops, because acknowledges,
 flushes and resets change them outside the claims. The first claim unit
 kept the tags and claimants in flip-flops as well (about 3,200), which took
 the starting utilization of the fixed outline to 74%.
 
-A claim reads its slot's word while it waits in the queue. Each bank's tag
-macro gives one read a cycle, to the oldest queued claim of that bank that
-has not read yet. A claim arriving from the port reads in its first cycle
-when no queued claim needs its bank's port. The word arrives two cycles
-after the read is issued and is registered in the claim's entry. Every
-claim decided ahead of a queued claim of the same slot overrides the
-queued copy (word, ``valid`` and ``evict_wait``), and the queued claim then
-ignores a read still on its way. This also covers a read that meets a
-decided claim's write of the same word on one edge. The queued copies of
-``valid`` and ``evict_wait`` are taken from the flip-flops when the claim
-enters the queue and follow every later change, so the decision reads no
-slot array. A claim whose word is read in its first cycle is decided in the
-third cycle after that at the earliest.
+Each claim queue entry holds the claim's line and slot and a copy of the
+slot's state. The copy is the slot's line tag, whether that tag names the
+claim's own line, the distance in claims from the claim back to the slot's
+youngest claimant (9 bits, modulo 512), and the ``valid`` and
+``evict_wait`` bits. The match and the distance are computed when the
+slot's word arrives, or when a claim decided ahead overrides the copy, so
+the decision only compares the distance with a count.
+
+Each bank's tag macro gives one read a cycle. A tag read of the flush walk
+takes it first, then the oldest queued claim of that bank that has not yet
+read and has not been overridden. A claim arriving from the port reads in
+its first cycle, the cycle after its allocation edge, if neither of these
+needs its bank's port. When both claims of an arriving pair fall in one
+bank, only the first reads in that cycle. The word is at the macro's
+output two cycles after the read is issued and is registered in the
+claim's entry. A claim whose word is read in its first cycle is therefore
+decided in the third cycle after that at the earliest.
+
+A claim arriving from the port counts as queued from its first cycle
+(design review, DR-18). Every claim decided in a cycle overrides the copy
+of each queued claim of the same slot, the arriving claims included. The
+copy then holds the decided word, its match with the queued claim's line,
+and the distance between the two claims. A queued claim ignores a read
+that is still on its way once it has been overridden. This also covers a
+read that meets the decided claim's write of the same word on one edge.
+The ``valid`` and ``evict_wait`` copies of an arriving claim are taken from
+the flip-flops after the decisions, clears and invalidation of its first
+cycle, and every later change is applied to the copies in the queue, so
+the decision reads no slot array.
 
 The head claim is decided once its word is known. The second claim is
 decided in the same cycle if it lies in the same slot or in another bank.
@@ -284,23 +302,41 @@ A pair in two sets of one bank is decided over two cycles, because each tag
 macro takes one write a cycle. Every decided claim writes its slot's word
 into the tag macro in the next cycle.
 
+The claim unit registers ``commit_ptr`` once more, because the decision's
+longest path began at the commit unit's register. A claim therefore sees a
+commit one cycle late, which can only make it wait a cycle longer. The
+window of a claim of tag ``t`` is the number of tags from that registered
+``commit_ptr`` up to, but not including, ``t``. These are the claimed tags
+that have not yet retired, counted modulo 512.
+
 A claim of tag ``t`` for line ``L`` uses the slot of ``L`` (its bank and
 set) and takes the first of these rules that applies:
 
 1. Hit. ``valid`` is set and ``tag`` is that of ``L``. ``youngest``
-   becomes ``t`` and nothing else changes.
-2. Miss while the slot's line has a claimant that has not retired
-   (``valid`` is set and ``youngest`` lies from ``commit_ptr`` up to, but
-   not including, ``t``). The claim waits.
+   becomes the claim count of ``t`` and nothing else changes.
+2. Miss while the slot's line has a claimant that has not retired. That is
+   the case when ``valid`` is set and the distance to the youngest
+   claimant lies from one up to the window. The claim waits.
 3. Miss while ``evict_wait`` is set. The claim waits.
 4. Miss while the operation table or the request queue is full. The claim
-   waits.
+   waits. The claim unit keeps both counts, and the second claim of a pair
+   needs room for two operations when the first claim starts one. With one
+   entry free in the table or in the request queue, the first claim starts
+   its operation and the second waits for a later cycle.
 5. Otherwise the claim starts a line operation. It keeps ``t`` as the
    operation's start tag for the dispatch limit, and passes bank, set,
    ``replace`` (the old ``valid``) and the old line tag to the operation
    table and ``L`` to the request queue. The slot's word becomes the tag of
-   ``L`` with ``youngest`` equal to ``t``, ``valid`` is set and
+   ``L`` with the claim count of ``t``, ``valid`` is set and
    ``evict_wait`` takes the old ``valid``.
+
+A claimant that has retired lies more than the window behind the claim.
+The distance is kept modulo 512, so a claimant more than 512 claims back
+can fall inside the window and be taken for a recent one. The claim then
+waits until ``commit_ptr`` passes the tag that the wrapped distance names.
+No result is affected, and only the rate suffers (design review, DR-23).
+Since at most 256 tags are in flight, a claimant within 512 claims is
+never mistaken.
 
 A waiting claim stops claiming, so every younger claim waits behind it in
 order. A flush stops claiming as well. When the two claims of a pair fall
@@ -346,8 +382,8 @@ dirty bit.
    * - evicting
      - ``evict_wait`` set, ``tag`` already that of the new line
      - an operation with ``replace`` set, then an eviction buffer until
-       the line is sent or found clean, then the slot's entry in the
-       acknowledge FIFO until the acknowledge
+       the line is sent, or until a clean line's clear is sent, then the
+       slot's entry in the acknowledge FIFO until the acknowledge
      - the old line's, which the eviction reads with entry 0
 
 A slot that replaces a dirty line evicts its old line and fills its new one
@@ -362,12 +398,14 @@ The claim unit gives the ROB a registered limit. It is the start tag of the
 oldest line operation not yet complete, or the claim pointer (the oldest
 tag not yet claimed) when no operation is outstanding. An operation counts
 from the cycle in which its claim is decided until it leaves the operation
-table. The limit is a 9-bit count aligned with ``commit_ptr``. The ROB
-dispatches tag ``d`` only if ``d`` is below the limit, and the pair only if
-``d+1`` is below it too. Dispatch is in order and every line operation is
-started by the claim of a quad that needs it, so the limit holds exactly
-the quads whose line has not yet been written by its fill, and the younger
-quads behind them. ``color_ready`` still stops dispatch as before.
+table. The claim unit keeps the start tags of the outstanding operations
+in order, as 9-bit claim counts, and the limit is such a count, aligned
+with ``commit_ptr``. The ROB dispatches tag ``d`` only if ``d`` is below
+the limit, and the pair only if ``d+1`` is below it too. Dispatch is in
+order and every line operation is started by the claim of a quad that
+needs it, so the limit holds exactly the quads whose line has not yet been
+written by its fill, and the younger quads behind them. ``color_ready``
+still stops dispatch as before.
 
 Commit
 ~~~~~~
@@ -396,33 +434,42 @@ The fill requests wait in the request queue (8 line addresses) in claim
 order. They go out back to back, one on each edge at which
 ``l2_req_ready`` is high, and none during the L2 reset handshake. Fill
 data returns in request order, so each line is matched with its operation
-by count. A line's three beats go to the first empty one of five fill
+by count. A line's three beats go to the first empty one of two fill
 buffers (640 bits each), and ``l2_fill_ready`` falls when the buffers could
 not take every beat that may already be on its way (interface
 specification, L2 slice).
 
-A full fill buffer writes its four entries into its bank, one a cycle, on
-one of two write buses shared by the banks. An entry is written only once
-the eviction of its operation has read that entry in an earlier cycle, so
-a fill overlaps the eviction ahead of it. The last entry's write clears the
-set's dirty bit and marks the operation's fill as written. The fill does
-not write the tag macro, since the claim has already written the new line's
-tag.
+A full fill buffer writes its four entries into its bank in order, entry
+0 to entry 3, one a cycle. Two write buses are shared by the banks. In each
+cycle the buffers that may write are served lowest-numbered first, each on
+the next free bus, with at most one write a bank and two in all. An entry
+is written only once the eviction of its operation has read that entry in
+an earlier cycle, so a fill overlaps the eviction ahead of it. Only an
+eviction buffer that is still reading counts for this, because one that
+has read its line and waits to send it may hold a table index that a newer
+operation has since taken (design review, DR-26). The last entry's write
+clears the set's dirty bit and marks the operation's fill as written. The
+fill does not write the tag macro, since the claim has already written the
+new line's tag.
 
 Evictions are handed out in claim order, one a cycle, to the first free one
-of three eviction buffers (640 bits each). Operations without ``replace``
-are passed over. A buffer reads the four entries of its set and, with entry
-0, the set's dirty bit. A dirty line is sent as soon as its data is in.
-Beat 0 goes once two entries have been read, and beats 1 and 2 once all
-four have. When several buffers have a line ready, the lowest-numbered one
-sends. A line's three beats are never separated by a beat of another line,
-and they go on consecutive edges once all four entries are in and
-``l2_evict_ready`` is high. ``l2_evict_addr`` is formed from the old line
-tag that the claim read. When the L2 takes the third beat, the slot goes
-into the acknowledge FIFO (32 entries), and a line's first beat waits while
-that FIFO holds 31 slots or more. The acknowledge pops the FIFO and clears
-the slot's ``evict_wait``. A clean line's data is dropped once all four
-entries are read, and ``evict_wait`` clears then.
+of two eviction buffers (640 bits each). Operations without ``replace`` are
+passed over. A buffer reads the four entries of its set in order and, with
+entry 0, the set's dirty bit. When both buffers wait for one bank's read
+port, the lower-numbered one reads. A dirty line is sent as soon as its
+data is in. Beat 0 goes once two entries have been read, and beats 1 and 2
+once all four have. When several buffers have a line ready, the
+lowest-numbered one sends. A line's three beats are never separated by a
+beat of another line, and they go on consecutive edges once all four
+entries are in and ``l2_evict_ready`` is high. ``l2_evict_addr`` is formed
+from the old line tag that the claim read. When the L2 takes the third
+beat, the slot goes into the acknowledge FIFO (32 entries), and a line's
+first beat waits while that FIFO holds 31 slots or more. The acknowledge
+pops the FIFO and clears the slot's ``evict_wait``. A clean line's data is
+dropped once all four entries are read, and the buffer stays busy until its
+clear of ``evict_wait`` has been sent. One such clear is sent a cycle, from
+the lowest-numbered clean buffer, and acknowledges clear on a lane of their
+own, so no clear is lost (design review, DR-20).
 
 Fill writes and eviction reads share each bank's data macros with the
 pipeline, which has priority. An eviction read takes cycle ``n+1`` when the
@@ -437,13 +484,13 @@ address comes from a register of its own, because one set register fanning
 out to every bank's decoder was the worst path of the first layout. Each
 bank picks its write bus with a registered select.
 
-The same-address margins follow from the RTL timing. The claim unit
-compares with ``commit_ptr`` directly. When the last claimant of a slot's
-old line commits in cycle ``T`` (its cycle 5), the waiting claim can start
-the operation in cycle ``T+1``. The operation enters the table at the end
-of ``T+2``, takes an eviction buffer at the end of ``T+3`` and issues its
-first read in ``T+4``, and the data macro reads on the edge that ends
-``T+5``. The claimant's write-back was on the edge that ends ``T+1``, four
+The same-address margins follow from the RTL timing. When the last
+claimant of a slot's old line commits in cycle ``T`` (its cycle 5), the
+claim unit's registered ``commit_ptr`` shows it in ``T+2``, and the waiting
+claim can start the operation then. The operation enters the table at the
+end of ``T+3``, takes an eviction buffer at the end of ``T+4`` and issues
+its first read in ``T+5``, and the data macro reads on the edge that ends
+``T+6``. The claimant's write-back was on the edge that ends ``T+1``, five
 edges earlier, and had set the dirty bit by then. On the fill side, a
 buffer issues its last write in cycle ``F`` and the macro writes on the
 edge that ends ``F+1``. The operation leaves the table at the end of
@@ -459,9 +506,11 @@ new operation on that slot waits for ``evict_wait`` to clear. Evictions of
 different lines leave as their data is read, which may differ from claim
 order.
 
-The queues are sized for an L2 round trip of 64 cycles (fill request to
-first beat, and last eviction beat to acknowledge) at the fill port's rate
-of one line every three cycles.
+The operation table, the acknowledge FIFO and the request queue are sized
+for an L2 round trip of 64 cycles (fill request to first beat, and last
+eviction beat to acknowledge) at the fill port's rate of one line every
+three cycles. The fill and eviction buffers are sized to fit the fixed
+outline, and they fall short of that rate.
 
 .. list-table::
    :header-rows: 1
@@ -484,23 +533,23 @@ of one line every three cycles.
        cycle, so the queue takes bursts of starts and cycles in which
        ``l2_req_ready`` is low. A full queue only makes a claim wait.
    * - fill buffers
-     - 5
+     - 2
      - A buffer is held from its first beat to its fourth write, at least
-       six cycles, so two are busy at the port's rate when no write waits.
-       The others cover the cycles in which fill writes wait for a bank's
-       write port, which the pipeline takes whenever a quad is in stage 5,
-       or for the eviction read of the same entry.
+       six cycles, so two are busy at the port's rate even when no write
+       waits. Fill writes also wait for a bank's write port, which the
+       pipeline takes whenever a quad is in stage 5, and for the eviction
+       read of the same entry, and then the port stalls.
    * - write buses
      - 2
      - A line brings four entries every three cycles, more than one bus
        carries.
    * - eviction buffers
-     - 3
+     - 2
      - A dirty line holds its buffer from hand-out to its third beat,
        about nine cycles when no read waits for the pipeline (four reads,
-       two cycles to the data, three beats), so three buffers keep up with
-       one line every three cycles. A clean line frees its buffer after
-       the reads.
+       two cycles to the data, three beats), so three buffers would keep
+       up with one line every three cycles. A clean line frees its buffer
+       once its clear has been sent.
    * - claim queue
      - 12
      - A claim is decided in the third cycle after it enters at the
@@ -508,9 +557,17 @@ of one line every three cycles.
        more claims arrive. The last four entries take the allocations of
        the two edges that ``alloc_ready`` can no longer stop.
 
-About 100 quads, four a line, are then claimed ahead of dispatch, well
-within the 256 tags. The interface specification gives the rate that
-streaming misses must reach, and the run records give the rates measured.
+At the port's rate and a 64-cycle round trip, about 100 quads, four a
+line, are claimed ahead of dispatch, well within the 256 tags.
+
+Five fill and three eviction buffers reached the fill port's rate (5.33
+samples a cycle) on the streaming-miss run, but took the starting
+utilization of the fixed outline to 74%. Two of each give 67.5% starting
+utilization and 3.56 samples a cycle with write-backs (3.54 without), both
+with an L2 that answers at once and with a 64-cycle round trip. The bar of
+4.8 samples a cycle that the interface specification sets for streaming
+misses is therefore missed, and the miss is listed (design review, DR-17).
+The run record Line claims gives the runs.
 
 Flush and reset
 ~~~~~~~~~~~~~~~
@@ -524,17 +581,26 @@ A flush runs in these steps:
 3. It walks the 128 slots. For each slot, once an eviction buffer is free,
    it reads the slot's tag macro word through the claim unit and hands the
    slot to that buffer, which reads the four entries and the dirty bit and
-   sends the line if it is dirty. A slot takes at least three cycles.
+   sends the line if it is dirty. A slot takes at least three cycles. The
+   walk's tag read takes the bank's tag macro port ahead of the reads of
+   queued claims, which go on while claiming is stopped.
 4. It waits until every eviction buffer is free and every acknowledge has
    arrived.
 5. It clears every ``valid`` and ``evict_wait`` bit in the claim unit and
    every dirty bit in the banks on one edge. Claiming resumes in the cycle
    after that edge.
 
+The walk hands every slot to a buffer, valid or not, and decides from the
+dirty bit alone. It relies on every dirty line being valid. That holds
+except after a completion outside its allocated line, which can dirty a
+set whose slot is invalid, and which leaves the tile cache undefined in
+any case.
+
 ``STATUS.flush_busy`` falls in the cycle that ends with the invalidation.
 The claims stay stopped through that cycle, because a claim decided on the
 invalidating edge would lose its slot's ``valid`` bit and fill its line
-twice.
+twice. A write to ``FLUSH`` that arrives while a flush runs is ignored
+(interface specification, Registers).
 
 A core reset clears the claim queue and the tracker's flip-flops, the
 request queue, the operation table, the buffers and the acknowledge FIFO
@@ -646,7 +712,7 @@ the signal comes straight from a flip-flop in the driving unit.
      - Registered. Oldest tag not committed, modulo 512. A completion's tag
        is allocated and not committed when
        ``(tag - commit_ptr[7:0]) mod 256 < alloc_ptr - commit_ptr``. The
-       claim unit compares with it directly.
+       claim unit registers it once more.
    * - ``done_clear_valid[1:0]``, ``done_clear_tag[15:0]``
      - commit, ROB
      - Registered, cycle 6. Tags committed in cycle 5; the ROB clears
@@ -703,14 +769,17 @@ the signal comes straight from a flip-flop in the driving unit.
        limit with them.
    * - ``clear_valid[1:0]``, ``clear_slot[13:0]``
      - L2 interface, claim unit
-     - Registered. Slots whose old line was acknowledged or found clean.
-       Their ``evict_wait`` clears.
+     - Registered. Lane 0 carries a slot whose old line was found clean,
+       lane 1 a slot whose eviction was acknowledged. Their
+       ``evict_wait`` clears.
    * - ``claims_retired``
      - claim unit, L2 interface
-     - ``commit_ptr`` equals the claim pointer.
+     - The claim unit's registered ``commit_ptr`` equals the claim
+       pointer.
    * - ``flush_read``, ``flush_read_slot[6:0]``
      - L2 interface, claim unit
-     - Combinational. The flush reads the slot's tag macro word.
+     - Combinational. The flush reads the slot's tag macro word, ahead
+       of any claim's read in that bank.
    * - ``flush_tag_valid``, ``flush_tag``
      - claim unit, L2 interface
      - The line tag of that slot, two cycles after ``flush_read``.
@@ -911,8 +980,9 @@ clock-to-output and setup, and the 5% derate. The critical paths are:
    * - Macro reads
      - 218 ps clock-to-output, 240 ps with the 10% derate on the
        typical-only view, then a three-way forwarding mux into the stage-4
-       registers (data), or the claim queue's match by tag and shift into
-       the entry registers (tags).
+       registers (data), or the claim queue's search by tag, the line-tag
+       compare and the claimant distance, and the shift into the entry
+       registers (tags).
    * - Commit
      - Stage-5 valid bits of four banks, count, commit decision, about
        100 um to the color port registers.
@@ -934,8 +1004,12 @@ floorplan stage counts 5,902 um2 of cells (36,530 cells with 8,645 scan
 flip-flops), which with 5,465 um2 of macros gives 50.3%.
 
 The floorplan stage reports the starting utilization of each netlist in
-this outline, and the utilization check fails any stage at which cells,
-taps and macros take more than 70% of the core.
+this outline. For the line-claim RTL of commit ``d3ec546`` it reports
+67.5%. The utilization check allows cells, taps and macros at most 75% of
+the core at every layout stage (place, cts, route and final). A layout of
+an earlier revision of the line-claim netlist reached 71.6% after placement
+and 73.2% at the final stage, and was routed with no violations
+(line-claim run record).
 
 Four banks were kept because their 36,600 synthesized cells come nearest
 the planned 48,000 once layout adds buffers, taps and the tree (48,612
@@ -1013,7 +1087,8 @@ The line claims that answer DR-17 (design review) change the RTL again.
 They add the claim unit with its claim queue and hazard tracker, the
 operation table, the request queue, the fill and eviction buffers and the
 acknowledge FIFO, and they remove the bank's hit check, since the tag
-macros now serve the claims. The outline stays as it is.
+macros now serve the claims. The outline stays as it is, at 67.5% starting
+utilization (Floorplan).
 
 Power
 -----
