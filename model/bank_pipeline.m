@@ -1,22 +1,32 @@
--- zrop dispatch, bank pipeline and commit
+-- zrop claims, line operations and the bank pipeline
 
--- One set a bank with two lines of two entries, four tags, and the fastest
--- line operation (one cycle to evict, one to fill). Flush, color_ready and
--- the test state are left out.
+-- Slots 0 and 1 are the two sets of bank 0 and slot 2 the one set of bank
+-- 1. A set takes two lines of two entries and three tags are in flight.
+-- The L2 takes requests and evictions at once, and sends fill data and
+-- acknowledges in order after any delay. Fill data waits while both fill
+-- buffers are held. Flush, resets, color_ready, the test state, completion
+-- errors and the payload macros are left out.
 const
   NUM_BANKS: 2;
-  NUM_TAGS: 4;
+  NUM_SLOTS: 3;
   NUM_LINES: 2;
   NUM_ENTRIES: 2;
+  NUM_TAGS: 3;
+  OP_DEPTH: 3;
+  REQUEST_DEPTH: 1;
+  NUM_FILL_BUFFERS: 2;
+  NUM_EVICT_BUFFERS: 2;
 
-  -- cycles from the first cycle of dispatch_hold to the first macro access
-  DRAIN: 8;
+  -- 0 for the design; 1 a claim ignores an unretired claimant, 2 the limit
+  -- ignores incomplete operations, 3 fill data arrives whether or not a
+  -- fill buffer is free, 4 an acknowledge leaves evict_wait set
+  FAULT: 0;
 
   NO_LINE: NUM_LINES;
   X_LINE: NUM_LINES + 1;
 
   -- Control never looks at data, so only one cell's data is followed.
-  WATCH_BANK: 0;
+  WATCH_SLOT: 0;
   WATCH_LINE: 0;
   WATCH_ENTRY: 0;
 
@@ -26,6 +36,7 @@ const
 
 type
   Bank: 0..NUM_BANKS-1;
+  Slot: 0..NUM_SLOTS-1;
   Tag: 0..NUM_TAGS-1;
   Ptr: 0..2*NUM_TAGS-1;
   Lane: 0..1;
@@ -35,36 +46,27 @@ type
   Bit: 0..1;
   Word: 0..3;
   Hit: enum { MISS, HIT, UNKNOWN };
-  LineState: enum { INVALID, VALID, DIRTY, FILLING, EVICTING };
-  LinePhase: enum { LOP_IDLE, LOP_DRAIN, LOP_FILL, LOP_DONE };
+  LineState: enum { INVALID, VALID, DIRTY };
+  EvictPhase: enum { READING, SENDING };
 
   Payload: record
-    bank: Bank;
+    slot: Slot;
     line: Line;
     entry: Entry;
   end;
 
-  -- cycles 1 and 2
+  -- cycles 1 to 3
   LaneReg: record
     valid: boolean;
     tag: Tag;
     pay: Payload;
   end;
 
-  -- cycle 3
-  ReadReg: record
-    valid: boolean;
-    tag: Tag;
-    line: Line;
-    entry: Entry;
-  end;
-
   -- cycle 4
   CheckReg: record
     valid: boolean;
     tag: Tag;
-    line: Line;
-    entry: Entry;
+    pay: Payload;
     data: Word;
     tagword: TagWord;
   end;
@@ -73,8 +75,7 @@ type
   TestReg: record
     valid: boolean;
     tag: Tag;
-    line: Line;
-    entry: Entry;
+    pay: Payload;
     hit: Hit;
     old: Word;
     bypass: boolean;
@@ -83,8 +84,8 @@ type
   -- cycles 6 and 7
   ResultReg: record
     valid: boolean;
-    commit: boolean;
     tag: Tag;
+    slot: Slot;
     entry: Entry;
     value: Word;
   end;
@@ -96,48 +97,106 @@ type
 
   Ports: array [Lane] of PortReg;
 
+  -- claimant: the youngest claimant's tag is still in flight
+  Tracker: record
+    valid: boolean;
+    line: Line;
+    claimant: boolean;
+    youngest: Tag;
+    evict_wait: boolean;
+  end;
+
+  Operation: record
+    slot: Slot;
+    line: Line;
+    start: Ptr;
+    replace: boolean;
+    filled: boolean;
+    evict_done: boolean;
+    fill_done: boolean;
+  end;
+
+  Request: record
+    slot: Slot;
+    line: Line;
+    data: Word;
+  end;
+
+  -- go: the buffer owns its bank's port in the coming cycle
+  FillBuffer: record
+    slot: Slot;
+    line: Line;
+    data: Word;
+    next: Entry;
+    go: boolean;
+  end;
+
+  EvictBuffer: record
+    phase: EvictPhase;
+    slot: Slot;
+    line: TagWord;
+    dirty: boolean;
+    data: Word;
+    next: Entry;
+    go: boolean;
+  end;
+
 var
-  -- ROB and tagger
-  done: array [Tag] of boolean;
+  -- tagger, claim queue and ROB
+  allocated: array [Tag] of boolean;
   payload: array [Tag] of Payload;
+  claim_ptr: Ptr;
   disp_ptr: Ptr;
   release_ptr: Ptr;
-  done_clear: Ports;
+  limit: Ptr;
+
+  -- hazard tracker
+  tracker: array [Slot] of Tracker;
+
+  -- L2 interface
+  ops: array [0..OP_DEPTH-1] of Operation;
+  op_count: 0..OP_DEPTH;
+  requests: array [0..REQUEST_DEPTH-1] of Request;
+  request_count: 0..REQUEST_DEPTH;
+  fills: array [0..NUM_FILL_BUFFERS-1] of FillBuffer;
+  fill_count: 0..NUM_FILL_BUFFERS;
+  evicts: array [0..NUM_EVICT_BUFFERS-1] of EvictBuffer;
+  evict_count: 0..NUM_EVICT_BUFFERS;
+  acks: array [0..NUM_SLOTS-1] of Slot;
+  ack_count: 0..NUM_SLOTS;
 
   -- pipeline
   s1: array [Lane] of LaneReg;
   s2: array [Lane] of LaneReg;
-  s3: array [Bank] of ReadReg;
+  s3: array [Bank] of LaneReg;
   s4: array [Bank] of CheckReg;
   s5: array [Bank] of TestReg;
   s6: array [Bank] of ResultReg;
   s7: array [Bank] of ResultReg;
   notice: Ports;
   result: Ports;
+  commit_ptr: Ptr;
 
   -- banks
-  resident: array [Bank] of TagWord;
-  state: array [Bank] of LineState;
+  resident: array [Slot] of TagWord;
+  state: array [Slot] of LineState;
   macro: Word;
 
-  -- commit unit and line operation
-  commit_ptr: Ptr;
-  hold: boolean;
-  rewind: boolean;
-  rewind_ptr: Ptr;
-  lop_phase: LinePhase;
-  lop_count: 0..DRAIN;
-  lop_bank: Bank;
-  lop_line: Line;
+  -- L2, with the fill data it owes in request order
+  owed: array [0..OP_DEPTH-1] of Request;
+  owed_count: 0..OP_DEPTH;
+  l2: Bit;
 
   -- checker
   ref: Bit;
-  l2: Bit;
-  disp_max: Ptr;
-  retry: boolean;
   notice_ptr: Ptr;
   notice_1: Ports;
   notice_2: Ports;
+
+function bank_of(s: Slot): Bank;
+begin
+  return s = NUM_SLOTS - 1 ? 1 : 0;
+end;
 
 function tag_of(p: Ptr): Tag;
 begin
@@ -154,25 +213,26 @@ begin
   return (a + 2 * NUM_TAGS - b) % (2 * NUM_TAGS);
 end;
 
--- Every tag is allocated again as soon as its result leaves.
-function ptr_of(t: Tag): Ptr;
+function in_flight(p: Ptr): boolean;
 begin
-  return ptr_add(release_ptr, (t + NUM_TAGS - tag_of(release_ptr)) % NUM_TAGS);
+  return ptr_diff(p, release_ptr) < NUM_TAGS;
 end;
 
-function committed(t: Tag): boolean;
+-- Tag y lies in [commit_ptr, t), as the tracker compares tags that wrap
+function unretired(y: Tag; t: Tag): boolean;
 begin
-  return ptr_diff(ptr_of(t), release_ptr) < ptr_diff(commit_ptr, release_ptr);
+  return (y + NUM_TAGS - tag_of(commit_ptr)) % NUM_TAGS
+         < (t + NUM_TAGS - tag_of(commit_ptr)) % NUM_TAGS;
 end;
 
-function watched(b: Bank; n: Line; e: Entry): boolean;
+function watched(s: Slot; n: Line; e: Entry): boolean;
 begin
-  return b = WATCH_BANK & n = WATCH_LINE & e = WATCH_ENTRY;
+  return s = WATCH_SLOT & n = WATCH_LINE & e = WATCH_ENTRY;
 end;
 
-function watched_entry(b: Bank; e: Entry): boolean;
+function watched_cell(s: Slot; e: Entry): boolean;
 begin
-  return b = WATCH_BANK & e = WATCH_ENTRY;
+  return s = WATCH_SLOT & e = WATCH_ENTRY;
 end;
 
 -- The compare passes on every other value, so each write inverts the cell.
@@ -199,10 +259,25 @@ begin
   end;
 end;
 
-function bank_empty(k: Bank): boolean;
+function op_of(s: Slot): 0..OP_DEPTH;
+var
+  found: 0..OP_DEPTH;
 begin
-  return !s3[k].valid & !s4[k].valid & !s5[k].valid & !s6[k].valid & !s7[k].valid
-         & !s1[0].valid & !s1[1].valid & !s2[0].valid & !s2[1].valid;
+  found := OP_DEPTH;
+  for i: 0..OP_DEPTH-1 do
+    if i < op_count & ops[i].slot = s then
+      found := i;
+    end;
+  end;
+  return found;
+end;
+
+function line_data(s: Slot; n: TagWord): Word;
+begin
+  if s = WATCH_SLOT & n = WATCH_LINE then
+    return macro;
+  end;
+  return OTHER;
 end;
 
 -- Renumber tags and pointers so that the oldest tag in flight is 0. Lanes
@@ -230,34 +305,40 @@ begin
   end;
 end;
 
+procedure shift_lanes(var p: array [Lane] of LaneReg; r: Ptr);
+var
+  o: array [Lane] of LaneReg;
+begin
+  o := p;
+  for l: Lane do
+    p[(l + r) % 2] := o[l];
+    if o[l].valid then
+      p[(l + r) % 2].tag := shift_tag(o[l].tag, r);
+    end;
+  end;
+end;
+
+procedure shift_tracker(var e: Tracker; r: Ptr);
+begin
+  if e.valid & e.claimant then
+    e.youngest := shift_tag(e.youngest, r);
+  end;
+end;
+
 procedure renumber(r: Ptr);
 var
-  o_done: array [Tag] of boolean;
+  o_allocated: array [Tag] of boolean;
   o_payload: array [Tag] of Payload;
-  o_lane: array [Lane] of LaneReg;
 begin
-  o_done := done;
+  o_allocated := allocated;
   o_payload := payload;
   for t: Tag do
-    done[shift_tag(t, r)] := o_done[t];
+    allocated[shift_tag(t, r)] := o_allocated[t];
     payload[shift_tag(t, r)] := o_payload[t];
   end;
 
-  o_lane := s1;
-  for l: Lane do
-    s1[(l + r) % 2] := o_lane[l];
-    if o_lane[l].valid then
-      s1[(l + r) % 2].tag := shift_tag(o_lane[l].tag, r);
-    end;
-  end;
-  o_lane := s2;
-  for l: Lane do
-    s2[(l + r) % 2] := o_lane[l];
-    if o_lane[l].valid then
-      s2[(l + r) % 2].tag := shift_tag(o_lane[l].tag, r);
-    end;
-  end;
-
+  shift_lanes(s1, r);
+  shift_lanes(s2, r);
   for b: Bank do
     if s3[b].valid then
       s3[b].tag := shift_tag(s3[b].tag, r);
@@ -268,48 +349,75 @@ begin
     if s5[b].valid then
       s5[b].tag := shift_tag(s5[b].tag, r);
     end;
-    if s6[b].valid & s6[b].commit then
+    if s6[b].valid then
       s6[b].tag := shift_tag(s6[b].tag, r);
     end;
-    if s7[b].valid & s7[b].commit then
+    if s7[b].valid then
       s7[b].tag := shift_tag(s7[b].tag, r);
     end;
   end;
+  for s: Slot do
+    shift_tracker(tracker[s], r);
+  end;
+  for i: 0..OP_DEPTH-1 do
+    if i < op_count then
+      ops[i].start := shift_ptr(ops[i].start, r);
+    end;
+  end;
 
-  shift_ports(done_clear, r);
   shift_ports(notice, r);
   shift_ports(notice_1, r);
   shift_ports(notice_2, r);
   shift_ports(result, r);
 
+  claim_ptr := shift_ptr(claim_ptr, r);
   disp_ptr := shift_ptr(disp_ptr, r);
   release_ptr := shift_ptr(release_ptr, r);
+  limit := shift_ptr(limit, r);
   commit_ptr := shift_ptr(commit_ptr, r);
-  disp_max := shift_ptr(disp_max, r);
   notice_ptr := shift_ptr(notice_ptr, r);
-  if rewind then
-    rewind_ptr := shift_ptr(rewind_ptr, r);
-  end;
+end;
+
+procedure clear_lane(var r: LaneReg);
+begin
+  undefine r;
+  r.valid := false;
 end;
 
 startstate "out of reset"
 begin
   for t: Tag do
-    done[t] := false;
+    allocated[t] := false;
     undefine payload[t];
   end;
+  claim_ptr := 0;
   disp_ptr := 0;
   release_ptr := 0;
-  clear_ports(done_clear);
+  limit := 0;
+  for s: Slot do
+    undefine tracker[s];
+    tracker[s].valid := false;
+    tracker[s].claimant := false;
+    tracker[s].evict_wait := false;
+    resident[s] := NO_LINE;
+    state[s] := INVALID;
+  end;
+  undefine ops;
+  op_count := 0;
+  undefine requests;
+  request_count := 0;
+  undefine fills;
+  fill_count := 0;
+  undefine evicts;
+  evict_count := 0;
+  undefine acks;
+  ack_count := 0;
   for l: Lane do
-    undefine s1[l];
-    s1[l].valid := false;
-    undefine s2[l];
-    s2[l].valid := false;
+    clear_lane(s1[l]);
+    clear_lane(s2[l]);
   end;
   for k: Bank do
-    undefine s3[k];
-    s3[k].valid := false;
+    clear_lane(s3[k]);
     undefine s4[k];
     s4[k].valid := false;
     undefine s5[k];
@@ -318,134 +426,261 @@ begin
     s6[k].valid := false;
     undefine s7[k];
     s7[k].valid := false;
-    resident[k] := NO_LINE;
-    state[k] := INVALID;
   end;
-  macro := X;
   clear_ports(notice);
   clear_ports(result);
   commit_ptr := 0;
-  hold := false;
-  rewind := false;
-  undefine rewind_ptr;
-  lop_phase := LOP_IDLE;
-  undefine lop_count;
-  undefine lop_bank;
-  undefine lop_line;
-  ref := 0;
+  macro := X;
+  undefine owed;
+  owed_count := 0;
   l2 := 0;
-  disp_max := 0;
-  retry := false;
+  ref := 0;
   notice_ptr := 0;
   clear_ports(notice_1);
   clear_ports(notice_2);
 end;
 
--- Shader completions
+-- Allocation
 
--- Bank 1 follows no data and line 1 only the watched entry, so their other
--- entries add nothing.
-function useful(b: Bank; n: Line; e: Entry): boolean;
+-- Only slot 0 follows data, so only its quads use both entries. The quads
+-- of slot 1 use one line, which is filled once.
+function useful(s: Slot; n: Line; e: Entry): boolean;
 begin
-  return e = WATCH_ENTRY | (b = WATCH_BANK & n = WATCH_LINE);
+  return (e = 0 | s = WATCH_SLOT) & (s != 1 | n = 0);
 end;
 
--- A completion matters only once dispatch looks at its tag, so it is decided
--- there. Every tag is taken to have been allocated long enough before.
-ruleset i: 0..1; b: Bank; n: Line; e: Entry do
-  rule "completion"
-    useful(b, n, e) & !hold & !rewind
-    & ptr_diff(ptr_add(disp_ptr, i), release_ptr) < NUM_TAGS
-    & !done[tag_of(ptr_add(disp_ptr, i))]
-    & ptr_diff(ptr_add(disp_ptr, i), release_ptr) >= ptr_diff(disp_max, release_ptr)
-    & (i = 0 | done[tag_of(disp_ptr)])
-  ==>
-  var
-    t: Tag;
-  begin
-    t := tag_of(ptr_add(disp_ptr, i));
-    done[t] := true;
-    payload[t].bank := b;
-    payload[t].line := n;
-    payload[t].entry := e;
+-- A tag's line matters only once the claim queue's head reaches it, so it
+-- is chosen there, one tag a cycle.
+function to_allocate(): 0..2;
+begin
+  for i: 0..1 do
+    if in_flight(ptr_add(claim_ptr, i)) & !allocated[tag_of(ptr_add(claim_ptr, i))] then
+      return i;
+    end;
   end;
+  return 2;
 end;
 
+-- Quads that dispatch may send in this cycle, in tag order below the limit
+-- and to two banks
+function ready(): 0..2;
+var
+  p: Ptr;
+begin
+  p := disp_ptr;
+  if ptr_diff(p, release_ptr) >= ptr_diff(limit, release_ptr) then
+    return 0;
+  end;
+  p := ptr_add(p, 1);
+  if ptr_diff(p, release_ptr) >= ptr_diff(limit, release_ptr)
+     | bank_of(payload[tag_of(p)].slot) = bank_of(payload[tag_of(disp_ptr)].slot) then
+    return 1;
+  end;
+  return 2;
+end;
+
+-- L2
+
+procedure take_request();
+begin
+  owed[owed_count] := requests[0];
+  if requests[0].slot = WATCH_SLOT & requests[0].line = WATCH_LINE then
+    owed[owed_count].data := l2;
+  else
+    owed[owed_count].data := OTHER;
+  end;
+  owed_count := owed_count + 1;
+  for i: 0..REQUEST_DEPTH-1 do
+    if i < REQUEST_DEPTH - 1 then
+      requests[i] := requests[i + 1];
+    end;
+  end;
+  undefine requests[REQUEST_DEPTH - 1];
+  request_count := request_count - 1;
+end;
+
+-- Fill data goes to a fill buffer in operation order. The beats of a line
+-- are taken as one step, and the buffer fills the bank only once the
+-- operation's eviction read is done.
+procedure take_fill();
+var
+  k: 0..OP_DEPTH;
+begin
+  assert fill_count < NUM_FILL_BUFFERS "fill data with both fill buffers held";
+  k := OP_DEPTH;
+  for i: 0..OP_DEPTH-1 do
+    if k = OP_DEPTH & i < op_count & !ops[i].filled then
+      k := i;
+    end;
+  end;
+  assert k < OP_DEPTH & ops[k].slot = owed[0].slot & ops[k].line = owed[0].line
+    "fill data for another operation";
+  ops[k].filled := true;
+  fills[fill_count].slot := owed[0].slot;
+  fills[fill_count].line := owed[0].line;
+  fills[fill_count].data := owed[0].data;
+  fills[fill_count].next := 0;
+  fills[fill_count].go := false;
+  fill_count := fill_count + 1;
+  for i: 0..OP_DEPTH-2 do
+    owed[i] := owed[i + 1];
+  end;
+  undefine owed[OP_DEPTH - 1];
+  owed_count := owed_count - 1;
+end;
+
+-- The three beats of an eviction are taken as one step.
+procedure take_eviction();
+begin
+  if evicts[0].slot = WATCH_SLOT & evicts[0].line = WATCH_LINE then
+    assert evicts[0].data != X & evicts[0].data != OTHER "eviction of undefined data";
+    l2 := evicts[0].data;
+  end;
+  acks[ack_count] := evicts[0].slot;
+  ack_count := ack_count + 1;
+  for i: 0..NUM_EVICT_BUFFERS-2 do
+    evicts[i] := evicts[i + 1];
+  end;
+  undefine evicts[NUM_EVICT_BUFFERS - 1];
+  evict_count := evict_count - 1;
+end;
+
+procedure take_ack();
+begin
+  assert tracker[acks[0]].evict_wait "acknowledge of a slot that waits for none";
+  tracker[acks[0]].evict_wait := FAULT = 4;
+  for i: 0..NUM_SLOTS-2 do
+    if i + 1 < ack_count then
+      acks[i] := acks[i + 1];
+    else
+      undefine acks[i];
+    end;
+  end;
+  undefine acks[NUM_SLOTS - 1];
+  ack_count := ack_count - 1;
+end;
+
+-- The L2's answers land at the clock edge, in any combination. A tag may
+-- be allocated, and the quads whose completions have arrived are
+-- dispatched.
+ruleset fill: boolean; ack: boolean; a_slot: Slot; a_line: Line; a_entry: Entry;
+        dispatch: 0..2 do
 rule "clock"
-  true
+  (!fill | (owed_count > 0 & (FAULT = 3 | fill_count < NUM_FILL_BUFFERS)))
+  & (!ack | ack_count > 0)
+  & (to_allocate() < 2 ? useful(a_slot, a_line, a_entry)
+                       : a_slot = 0 & a_line = 0 & a_entry = 0)
+  & dispatch <= ready()
 ==>
 var
-  n_done: array [Tag] of boolean;
+  n_allocated: array [Tag] of boolean;
   n_payload: array [Tag] of Payload;
+  n_claim_ptr: Ptr;
   n_disp_ptr: Ptr;
   n_release_ptr: Ptr;
-  n_done_clear: Ports;
+  n_tracker: array [Slot] of Tracker;
+  n_ops: array [0..OP_DEPTH-1] of Operation;
+  n_op_count: 0..OP_DEPTH;
+  n_requests: array [0..REQUEST_DEPTH-1] of Request;
+  n_request_count: 0..REQUEST_DEPTH;
+  n_fills: array [0..NUM_FILL_BUFFERS-1] of FillBuffer;
+  n_fill_count: 0..NUM_FILL_BUFFERS;
+  kept: array [0..NUM_FILL_BUFFERS-1] of FillBuffer;
+  n_evicts: array [0..NUM_EVICT_BUFFERS-1] of EvictBuffer;
+  n_evict_count: 0..NUM_EVICT_BUFFERS;
   n_s1: array [Lane] of LaneReg;
-  n_s3: array [Bank] of ReadReg;
+  n_s3: array [Bank] of LaneReg;
   n_s4: array [Bank] of CheckReg;
   n_s5: array [Bank] of TestReg;
   n_s6: array [Bank] of ResultReg;
   n_notice: Ports;
   n_result: Ports;
-  n_resident: array [Bank] of TagWord;
-  n_state: array [Bank] of LineState;
-  n_macro: Word;
   n_commit_ptr: Ptr;
-  n_hold: boolean;
-  n_rewind: boolean;
-  n_lop_phase: LinePhase;
-  n_lop_count: 0..DRAIN;
-  n_lop_bank: Bank;
-  n_lop_line: Line;
+  n_resident: array [Slot] of TagWord;
+  n_state: array [Slot] of LineState;
+  n_macro: Word;
   n_ref: Bit;
+  n_limit: Ptr;
 
   wb_valid: array [Bank] of boolean;
+  wb_slot: array [Bank] of Slot;
   wb_entry: array [Bank] of Entry;
-  lop_write: array [Bank] of boolean;
+  line_write: array [Bank] of boolean;
+  line_write_slot: array [Bank] of Slot;
+  line_write_entry: array [Bank] of Entry;
+  tag_write: array [Slot] of boolean;
+  port_taken: array [Bank] of boolean;
+  reading: array [Bank] of boolean;
+  view: Tracker;
   old: Word;
   merged: Word;
-  cp_bank: 0..NUM_BANKS;
-  next_bank: 0..NUM_BANKS;
-  held: 0..NUM_BANKS;
-  commits: 0..2;
+  value: Word;
   count: 0..2;
+  commits: 0..2;
+  waiting: boolean;
   take: boolean;
+  first: boolean;
+  fill_ready: boolean;
   t: Tag;
   p: Ptr;
   l: Lane;
   k: Bank;
-  first_bank: Bank;
+  s: Slot;
+  i: 0..OP_DEPTH;
 begin
-  n_done := done;
+  if ack then
+    take_ack();
+  end;
+  if evict_count > 0 & evicts[0].phase = SENDING then
+    take_eviction();
+  end;
+  if fill then
+    take_fill();
+  end;
+  if request_count > 0 & owed_count < OP_DEPTH then
+    take_request();
+  end;
+  if to_allocate() < 2 then
+    t := tag_of(ptr_add(claim_ptr, to_allocate()));
+    allocated[t] := true;
+    payload[t].slot := a_slot;
+    payload[t].line := a_line;
+    payload[t].entry := a_entry;
+  end;
+
+  n_allocated := allocated;
   n_payload := payload;
+  n_claim_ptr := claim_ptr;
   n_disp_ptr := disp_ptr;
+  n_tracker := tracker;
+  n_ops := ops;
+  n_op_count := op_count;
+  n_requests := requests;
+  n_request_count := request_count;
+  n_fills := fills;
+  n_fill_count := fill_count;
+  n_evicts := evicts;
+  n_evict_count := evict_count;
   n_resident := resident;
   n_state := state;
   n_macro := macro;
-  n_hold := hold;
-  n_rewind := false;
-  n_lop_phase := lop_phase;
-  if lop_phase != LOP_IDLE then
-    n_lop_bank := lop_bank;
-    n_lop_line := lop_line;
-  end;
-  if lop_phase = LOP_DRAIN then
-    n_lop_count := lop_count;
-  end;
   n_ref := ref;
-  clear_ports(n_done_clear);
   clear_ports(n_notice);
   clear_ports(n_result);
   for b: Bank do
     wb_valid[b] := false;
-    lop_write[b] := false;
+    line_write[b] := false;
+    port_taken[b] := false;
+  end;
+  for x: Slot do
+    tag_write[x] := false;
   end;
 
   -- Check the notices at the port
   count := 0;
-  for i: 0..1 do
-    p := ptr_add(notice_ptr, i);
-    if notice[p % 2].valid & notice[p % 2].tag = tag_of(p) & count = i then
+  for j: 0..1 do
+    p := ptr_add(notice_ptr, j);
+    if notice[p % 2].valid & notice[p % 2].tag = tag_of(p) & count = j then
       count := count + 1;
     end;
   end;
@@ -456,11 +691,10 @@ begin
   -- Check the results at the port and release their tags
   assert ports_equal(result, notice_2) "result not 2 cycles after its notice";
   count := 0;
-  for i: 0..1 do
-    p := ptr_add(release_ptr, i);
-    if result[p % 2].valid & result[p % 2].tag = tag_of(p) & count = i then
+  for j: 0..1 do
+    p := ptr_add(release_ptr, j);
+    if result[p % 2].valid & result[p % 2].tag = tag_of(p) & count = j then
       count := count + 1;
-      assert !done[tag_of(p)] "tag released with its done bit set";
     end;
   end;
   assert (result[0].valid ? 1 : 0) + (result[1].valid ? 1 : 0) = count
@@ -469,7 +703,7 @@ begin
 
   -- Route results: cycle 7
   for b: Bank do
-    if s7[b].valid & s7[b].commit then
+    if s7[b].valid then
       l := s7[b].tag % 2;
       assert !n_result[l].valid "two results on one lane";
       n_result[l].valid := true;
@@ -479,134 +713,136 @@ begin
 
   -- Write back: cycle 6
   for b: Bank do
-    if s6[b].valid & s6[b].commit then
-      assert state[b] = VALID | state[b] = DIRTY "write-back to a line under operation";
+    if s6[b].valid then
+      s := s6[b].slot;
+      assert state[s] = VALID | state[s] = DIRTY "write-back to a line that is not resident";
       wb_valid[b] := true;
+      wb_slot[b] := s;
       wb_entry[b] := s6[b].entry;
-      if watched_entry(b, s6[b].entry) then
+      if watched_cell(s, s6[b].entry) then
         n_macro := s6[b].value;
       end;
-      n_state[b] := DIRTY;
+      n_state[s] := DIRTY;
     end;
   end;
 
-  -- Clear the done bits committed in the last cycle
-  for i: Lane do
-    if done_clear[i].valid then
-      n_done[done_clear[i].tag] := false;
-    end;
-  end;
-
-  -- Run the line operation
-  if lop_phase = LOP_DRAIN then
-    if lop_count < DRAIN then
-      n_lop_count := lop_count + 1;
-    else
-      k := lop_bank;
-      assert hold "line operation without dispatch hold";
-      assert bank_empty(k) "line operation meets the pipeline";
-      assert !wb_valid[k] "line state written twice on one edge";
-      if state[k] = DIRTY then
-        if k = WATCH_BANK & resident[k] = WATCH_LINE then
-          old := macro;
-          if wb_valid[k] & wb_entry[k] = WATCH_ENTRY then
-            old := X;
-          end;
-          assert old = ref "eviction reads stale data";
-          l2 := ref;
+  -- Read an evicted entry in a cycle the pipeline leaves free
+  for j: 0..NUM_EVICT_BUFFERS-1 do
+    if j < evict_count & evicts[j].go then
+      s := evicts[j].slot;
+      k := bank_of(s);
+      assert evicts[j].phase = READING "eviction read after the last entry";
+      assert !s3[k].valid "eviction read meets a read of the bank";
+      assert !(wb_valid[k] & wb_slot[k] = s & wb_entry[k] = evicts[j].next)
+        "eviction read meets a write-back to its address";
+      n_evicts[j].go := false;
+      assert !(wb_valid[k] & wb_slot[k] = s) "eviction read beside a write-back to its line";
+      if evicts[j].next = 0 then
+        assert state[s] != INVALID "eviction of an invalid line";
+        n_evicts[j].line := resident[s];
+        n_evicts[j].dirty := state[s] = DIRTY;
+      end;
+      if watched_cell(s, evicts[j].next) then
+        value := line_data(s, n_evicts[j].line);
+        if wb_valid[k] & wb_slot[k] = s & wb_entry[k] = evicts[j].next then
+          value := X;
         end;
-        n_state[k] := EVICTING;
-      else
-        n_state[k] := FILLING;
+        n_evicts[j].data := value;
       end;
-      n_lop_phase := LOP_FILL;
-      undefine n_lop_count;
-    end;
-  elsif lop_phase = LOP_FILL then
-    k := lop_bank;
-    assert state[k] = FILLING | state[k] = EVICTING "dirty line filled over";
-    assert bank_empty(k) "line operation meets the pipeline";
-    assert !wb_valid[k] "data written twice on one edge";
-    if k = WATCH_BANK then
-      if lop_line = WATCH_LINE then
-        n_macro := l2;
+      if evicts[j].next < NUM_ENTRIES - 1 then
+        n_evicts[j].next := evicts[j].next + 1;
       else
-        n_macro := OTHER;
+        i := op_of(s);
+        assert i < OP_DEPTH "eviction read without its operation";
+        n_ops[i].evict_done := true;
+        n_evicts[j].phase := SENDING;
+        undefine n_evicts[j].next;
       end;
     end;
-    lop_write[k] := true;
-    n_resident[k] := lop_line;
-    n_state[k] := VALID;
-    n_lop_phase := LOP_DONE;
-  elsif lop_phase = LOP_DONE then
-    n_hold := false;
-    retry := true;
-    n_lop_phase := LOP_IDLE;
+  end;
+
+  -- Drop the clean lines at once and free their slots
+  if evict_count > 0 & n_evicts[evict_count - 1].phase = SENDING
+     & !n_evicts[evict_count - 1].dirty then
+    n_tracker[n_evicts[evict_count - 1].slot].evict_wait := false;
+    undefine n_evicts[evict_count - 1];
+    n_evict_count := evict_count - 1;
+  end;
+
+  -- Write a filled entry in a cycle the pipeline leaves free
+  for j: 0..NUM_FILL_BUFFERS-1 do
+    if j < fill_count & fills[j].go then
+      s := fills[j].slot;
+      k := bank_of(s);
+      assert !wb_valid[k] "fill write meets a write-back";
+      assert !line_write[k] "two fill writes to one bank";
+      assert !(s3[k].valid & s3[k].pay.slot = s & s3[k].pay.entry = fills[j].next)
+        "fill write meets a read of its address";
+      line_write[k] := true;
+      line_write_slot[k] := s;
+      line_write_entry[k] := fills[j].next;
+      n_fills[j].go := false;
+      if watched_cell(s, fills[j].next) then
+        n_macro := fills[j].line = WATCH_LINE ? fills[j].data : OTHER;
+      end;
+      if fills[j].next < NUM_ENTRIES - 1 then
+        n_fills[j].next := fills[j].next + 1;
+      else
+        tag_write[s] := true;
+        n_resident[s] := fills[j].line;
+        n_state[s] := VALID;
+        i := op_of(s);
+        assert i < OP_DEPTH "fill write without its operation";
+        n_ops[i].fill_done := true;
+        undefine n_fills[j].next;
+      end;
+    end;
+  end;
+
+  -- Free the fill buffers that wrote their last entry
+  kept := n_fills;
+  undefine n_fills;
+  n_fill_count := 0;
+  for j: 0..NUM_FILL_BUFFERS-1 do
+    if j < fill_count & !(fills[j].go & fills[j].next = NUM_ENTRIES - 1) then
+      n_fills[n_fill_count] := kept[j];
+      n_fill_count := n_fill_count + 1;
+    end;
   end;
 
   -- Commit and test: cycle 5
-  cp_bank := NUM_BANKS;
-  next_bank := NUM_BANKS;
-  for b: Bank do
-    if s5[b].valid & s5[b].tag = tag_of(commit_ptr) then
-      assert cp_bank = NUM_BANKS "two quads with the oldest tag";
-      cp_bank := b;
-    end;
-    if s5[b].valid & s5[b].tag = tag_of(ptr_add(commit_ptr, 1)) then
-      next_bank := b;
-    end;
-  end;
   commits := 0;
-  held := NUM_BANKS;
-  if cp_bank < NUM_BANKS then
-    assert s5[cp_bank].hit != UNKNOWN "commit on an undefined tag read";
-    assert s5[cp_bank].hit = HIT | !retry "held quad misses again";
-    if s5[cp_bank].hit = HIT then
-      commits := 1;
-      if next_bank < NUM_BANKS then
-        assert s5[next_bank].hit != UNKNOWN "commit on an undefined tag read";
-        if s5[next_bank].hit = HIT then
-          commits := 2;
-        else
-          held := next_bank;
-        end;
+  for j: 0..1 do
+    p := ptr_add(commit_ptr, j);
+    for b: Bank do
+      if s5[b].valid & s5[b].tag = tag_of(p) & commits = j then
+        commits := commits + 1;
       end;
-    else
-      held := cp_bank;
     end;
   end;
+  assert (s5[0].valid ? 1 : 0) + (s5[1].valid ? 1 : 0) = commits
+    "quads reach commit out of tag order";
 
   for b: Bank do
     if s5[b].valid then
+      assert s5[b].hit = HIT "quad misses at hit check";
       old := s5[b].old;
       if s5[b].bypass then
         old := s6[b].value;
       end;
       merged := OTHER;
-      if watched(b, s5[b].line, s5[b].entry) then
+      if watched(s5[b].pay.slot, s5[b].pay.line, s5[b].pay.entry) then
+        assert old = ref "committed quad saw a wrong value";
         merged := test(old);
+        n_ref := merged;
       end;
-      take := (b = cp_bank & commits >= 1) | (b = next_bank & commits = 2);
-      if take then
-        if watched(b, s5[b].line, s5[b].entry) then
-          assert old = ref "committed quad saw a wrong value";
-          n_ref := merged;
-        end;
-        l := s5[b].tag % 2;
-        n_notice[l].valid := true;
-        n_notice[l].tag := s5[b].tag;
-        n_done_clear[l].valid := true;
-        n_done_clear[l].tag := s5[b].tag;
-        undefine n_payload[s5[b].tag];
-      end;
+      l := s5[b].tag % 2;
+      n_notice[l].valid := true;
+      n_notice[l].tag := s5[b].tag;
       n_s6[b].valid := true;
-      n_s6[b].commit := take;
-      if take then
-        n_s6[b].tag := s5[b].tag;
-      else
-        undefine n_s6[b].tag;
-      end;
-      n_s6[b].entry := s5[b].entry;
+      n_s6[b].tag := s5[b].tag;
+      n_s6[b].slot := s5[b].pay.slot;
+      n_s6[b].entry := s5[b].pay.entry;
       n_s6[b].value := merged;
     else
       undefine n_s6[b];
@@ -614,45 +850,30 @@ begin
     end;
   end;
   n_commit_ptr := ptr_add(commit_ptr, commits);
-  if cp_bank < NUM_BANKS then
-    retry := false;
-  end;
 
-  -- Hold and rewind at the oldest miss, which is commit_ptr + 1 when
-  -- commit_ptr commits beside it
-  if held < NUM_BANKS then
-    assert !hold & lop_phase = LOP_IDLE "miss while a line operation runs";
-    n_hold := true;
-    n_rewind := true;
-    n_lop_phase := LOP_DRAIN;
-    n_lop_count := 0;
-    n_lop_bank := held;
-    n_lop_line := s5[held].line;
-  end;
-
-  -- Hit check and forwarding: cycle 4
+  -- Hit check and forwarding: cycle 4, by set and quad index only
   for b: Bank do
     if s4[b].valid then
+      s := s4[b].pay.slot;
       n_s5[b].valid := true;
       n_s5[b].tag := s4[b].tag;
-      n_s5[b].line := s4[b].line;
-      n_s5[b].entry := s4[b].entry;
+      n_s5[b].pay := s4[b].pay;
       if s4[b].tagword = X_LINE then
         n_s5[b].hit := UNKNOWN;
-      elsif (state[b] = VALID | state[b] = DIRTY) & s4[b].tagword = s4[b].line then
+      elsif (state[s] = VALID | state[s] = DIRTY) & s4[b].tagword = s4[b].pay.line then
         n_s5[b].hit := HIT;
       else
         n_s5[b].hit := MISS;
       end;
       n_s5[b].bypass := false;
-      if !watched(b, s4[b].line, s4[b].entry) then
+      if !watched(s, s4[b].pay.line, s4[b].pay.entry) then
         n_s5[b].old := OTHER;
-      elsif s5[b].valid & s5[b].entry = s4[b].entry then
+      elsif s5[b].valid & s5[b].pay.slot = s & s5[b].pay.entry = s4[b].pay.entry then
         n_s5[b].bypass := true;
         n_s5[b].old := X;
-      elsif s6[b].valid & s6[b].entry = s4[b].entry then
+      elsif s6[b].valid & s6[b].slot = s & s6[b].entry = s4[b].pay.entry then
         n_s5[b].old := s6[b].value;
-      elsif s7[b].valid & s7[b].entry = s4[b].entry then
+      elsif s7[b].valid & s7[b].slot = s & s7[b].entry = s4[b].pay.entry then
         n_s5[b].old := s7[b].value;
       else
         n_s5[b].old := s4[b].data;
@@ -666,19 +887,21 @@ begin
   -- Read the bank: cycle 3, where a write on the same edge leaves the data undefined
   for b: Bank do
     if s3[b].valid then
+      s := s3[b].pay.slot;
       n_s4[b].valid := true;
       n_s4[b].tag := s3[b].tag;
-      n_s4[b].line := s3[b].line;
-      n_s4[b].entry := s3[b].entry;
+      n_s4[b].pay := s3[b].pay;
       n_s4[b].data := OTHER;
-      if watched_entry(b, s3[b].entry) then
+      if watched_cell(s, s3[b].pay.entry) then
         n_s4[b].data := macro;
       end;
-      if lop_write[b] | (wb_valid[b] & wb_entry[b] = s3[b].entry) then
+      if (wb_valid[b] & wb_slot[b] = s & wb_entry[b] = s3[b].pay.entry)
+         | (line_write[b] & line_write_slot[b] = s
+            & line_write_entry[b] = s3[b].pay.entry) then
         n_s4[b].data := X;
       end;
-      n_s4[b].tagword := resident[b];
-      if lop_write[b] then
+      n_s4[b].tagword := resident[s];
+      if tag_write[s] then
         n_s4[b].tagword := X_LINE;
       end;
     else
@@ -689,58 +912,183 @@ begin
 
   -- Route to the banks: cycle 2
   for b: Bank do
-    undefine n_s3[b];
-    n_s3[b].valid := false;
+    clear_lane(n_s3[b]);
   end;
-  for i: Lane do
-    if s2[i].valid then
-      k := s2[i].pay.bank;
+  for j: Lane do
+    if s2[j].valid then
+      k := bank_of(s2[j].pay.slot);
       assert !n_s3[k].valid "two quads to one bank";
-      n_s3[k].valid := true;
-      n_s3[k].tag := s2[i].tag;
-      n_s3[k].line := s2[i].pay.line;
-      n_s3[k].entry := s2[i].pay.entry;
+      n_s3[k] := s2[j];
     end;
   end;
 
-  -- Dispatch: cycle 0
-  for i: Lane do
-    undefine n_s1[i];
-    n_s1[i].valid := false;
+  -- Dispatch below the limit: cycle 0
+  for j: Lane do
+    clear_lane(n_s1[j]);
   end;
-  if rewind then
-    n_disp_ptr := rewind_ptr;
-  elsif !hold then
-    p := disp_ptr;
-    if ptr_diff(p, release_ptr) < NUM_TAGS & done[tag_of(p)] then
-      t := tag_of(p);
-      first_bank := payload[t].bank;
+  for j: 0..1 do
+    if j < dispatch then
+      t := tag_of(ptr_add(disp_ptr, j));
       n_s1[t % 2].valid := true;
       n_s1[t % 2].tag := t;
       n_s1[t % 2].pay := payload[t];
-      n_disp_ptr := ptr_add(p, 1);
-      p := ptr_add(p, 1);
-      if ptr_diff(p, release_ptr) < NUM_TAGS & done[tag_of(p)] then
-        t := tag_of(p);
-        if payload[t].bank != first_bank then
-          n_s1[t % 2].valid := true;
-          n_s1[t % 2].tag := t;
-          n_s1[t % 2].pay := payload[t];
-          n_disp_ptr := ptr_add(p, 1);
+      undefine n_payload[t];
+    end;
+  end;
+  n_disp_ptr := ptr_add(disp_ptr, dispatch);
+
+  -- Claim up to two lines in tag order
+  waiting := false;
+  for j: 0..1 do
+    p := ptr_add(claim_ptr, j);
+    if !waiting & in_flight(p) & allocated[tag_of(p)] then
+      t := tag_of(p);
+      s := payload[t].slot;
+      view := n_tracker[s];
+      if view.valid & view.line = payload[t].line then
+        n_tracker[s].claimant := true;
+        n_tracker[s].youngest := t;
+      elsif view.valid & view.claimant & unretired(view.youngest, t) & FAULT != 1 then
+        waiting := true;
+      elsif view.evict_wait then
+        waiting := true;
+      elsif n_op_count = OP_DEPTH | n_request_count = REQUEST_DEPTH then
+        waiting := true;
+      else
+        assert op_of(s) = OP_DEPTH & !(exists m: 0..OP_DEPTH-1 do
+                 m < n_op_count & n_ops[m].slot = s end)
+          "second operation on one slot";
+        n_ops[n_op_count].slot := s;
+        n_ops[n_op_count].line := payload[t].line;
+        n_ops[n_op_count].start := p;
+        n_ops[n_op_count].replace := view.valid;
+        n_ops[n_op_count].filled := false;
+        n_ops[n_op_count].evict_done := !view.valid;
+        n_ops[n_op_count].fill_done := false;
+        n_op_count := n_op_count + 1;
+        n_requests[n_request_count].slot := s;
+        n_requests[n_request_count].line := payload[t].line;
+        undefine n_requests[n_request_count].data;
+        n_request_count := n_request_count + 1;
+        n_tracker[s].valid := true;
+        n_tracker[s].line := payload[t].line;
+        n_tracker[s].claimant := true;
+        n_tracker[s].youngest := t;
+        n_tracker[s].evict_wait := view.valid;
+      end;
+      if !waiting then
+        n_allocated[t] := false;
+        n_claim_ptr := ptr_add(p, 1);
+      end;
+    else
+      waiting := true;
+    end;
+  end;
+
+  -- Remove a finished operation from the head
+  if n_op_count > 0 & n_ops[0].fill_done then
+    for m: 0..OP_DEPTH-2 do
+      n_ops[m] := n_ops[m + 1];
+    end;
+    undefine n_ops[OP_DEPTH - 1];
+    n_op_count := n_op_count - 1;
+  end;
+
+  -- Start the next eviction read in operation order
+  if !(exists j: 0..NUM_EVICT_BUFFERS-1 do
+         j < n_evict_count & n_evicts[j].phase = READING end)
+     & n_evict_count < NUM_EVICT_BUFFERS then
+    first := true;
+    for m: 0..OP_DEPTH-1 do
+      if first & m < n_op_count & n_ops[m].replace & !n_ops[m].evict_done
+         & !(exists j: 0..NUM_EVICT_BUFFERS-1 do
+               j < n_evict_count & n_evicts[j].slot = n_ops[m].slot end) then
+        first := false;
+        n_evicts[n_evict_count].phase := READING;
+        n_evicts[n_evict_count].slot := n_ops[m].slot;
+        undefine n_evicts[n_evict_count].line;
+        undefine n_evicts[n_evict_count].dirty;
+        n_evicts[n_evict_count].data := OTHER;
+        n_evicts[n_evict_count].next := 0;
+        n_evicts[n_evict_count].go := false;
+        n_evict_count := n_evict_count + 1;
+      elsif m < n_op_count & n_ops[m].replace & !n_ops[m].evict_done then
+        first := false;
+      end;
+    end;
+  end;
+
+  -- Give the read ports whose bank input register stays empty to the
+  -- eviction read
+  for b: Bank do
+    reading[b] := false;
+    for j: Lane do
+      if s2[j].valid & bank_of(s2[j].pay.slot) = b then
+        reading[b] := true;
+      end;
+    end;
+  end;
+  for j: 0..NUM_EVICT_BUFFERS-1 do
+    if j < n_evict_count & n_evicts[j].phase = READING then
+      n_evicts[j].go := !reading[bank_of(n_evicts[j].slot)];
+    end;
+  end;
+
+  -- Give the write ports whose stage-5 register is empty to the fill
+  -- buffers, the older operation first
+  for m: 0..OP_DEPTH-1 do
+    if m < n_op_count & n_ops[m].filled & n_ops[m].evict_done & !n_ops[m].fill_done then
+      k := bank_of(n_ops[m].slot);
+      for j: 0..NUM_FILL_BUFFERS-1 do
+        if j < n_fill_count & n_fills[j].slot = n_ops[m].slot then
+          n_fills[j].go := !s5[k].valid & !port_taken[k];
+          if !s5[k].valid then
+            port_taken[k] := true;
+          end;
         end;
       end;
     end;
   end;
 
-  -- Clock edge
-  done := n_done;
-  payload := n_payload;
-  disp_ptr := n_disp_ptr;
-  if ptr_diff(n_disp_ptr, release_ptr) > ptr_diff(disp_max, release_ptr) then
-    disp_max := n_disp_ptr;
+  -- Register the dispatch limit
+  n_limit := n_claim_ptr;
+  if FAULT != 2 then
+    for m: 0..OP_DEPTH-1 do
+      if m < n_op_count & !n_ops[m].fill_done
+         & ptr_diff(n_ops[m].start, release_ptr) < ptr_diff(n_limit, release_ptr) then
+        n_limit := n_ops[m].start;
+      end;
+    end;
   end;
+
+  -- Forget a youngest claimant once its tag leaves. The tracker keeps the
+  -- tag, and a stale tag that comes round again only makes a claim wait
+  -- for older tags to retire.
+  for x: Slot do
+    if n_tracker[x].valid & n_tracker[x].claimant
+       & (n_tracker[x].youngest + NUM_TAGS - tag_of(release_ptr)) % NUM_TAGS
+         < ptr_diff(n_release_ptr, release_ptr) then
+      n_tracker[x].claimant := false;
+      undefine n_tracker[x].youngest;
+    end;
+  end;
+
+  -- Clock edge
+  allocated := n_allocated;
+  payload := n_payload;
+  claim_ptr := n_claim_ptr;
+  disp_ptr := n_disp_ptr;
   release_ptr := n_release_ptr;
-  done_clear := n_done_clear;
+  limit := n_limit;
+  tracker := n_tracker;
+  ops := n_ops;
+  op_count := n_op_count;
+  requests := n_requests;
+  request_count := n_request_count;
+  fills := n_fills;
+  fill_count := n_fill_count;
+  evicts := n_evicts;
+  evict_count := n_evict_count;
   s7 := s6;
   s6 := n_s6;
   s5 := n_s5;
@@ -752,53 +1100,45 @@ begin
   notice_1 := notice;
   notice := n_notice;
   result := n_result;
+  commit_ptr := n_commit_ptr;
   resident := n_resident;
   state := n_state;
   macro := n_macro;
-  commit_ptr := n_commit_ptr;
-  hold := n_hold;
-  rewind := n_rewind;
-  if n_rewind then
-    rewind_ptr := n_commit_ptr;
-  else
-    undefine rewind_ptr;
-  end;
-  lop_phase := n_lop_phase;
-  if n_lop_phase = LOP_DRAIN then
-    lop_count := n_lop_count;
-  else
-    undefine lop_count;
-  end;
-  if n_lop_phase = LOP_IDLE then
-    undefine lop_bank;
-    undefine lop_line;
-  else
-    lop_bank := n_lop_bank;
-    lop_line := n_lop_line;
-  end;
   ref := n_ref;
   if release_ptr != 0 then
     renumber(release_ptr);
   end;
 end;
+end;
 
 invariant "commit pointer within the tags in flight"
   ptr_diff(commit_ptr, release_ptr) <= NUM_TAGS;
 
-invariant "dispatch pointer within the uncommitted tags"
-  ptr_diff(disp_ptr, commit_ptr) <= NUM_TAGS - ptr_diff(commit_ptr, release_ptr);
+invariant "dispatch pointer below the claim pointer"
+  ptr_diff(disp_ptr, commit_ptr) <= ptr_diff(claim_ptr, commit_ptr)
+  & ptr_diff(claim_ptr, release_ptr) <= NUM_TAGS;
 
--- The cache owns the watched line while it is dirty or a write-back to it is
--- on its way, and the L2 owns it otherwise.
+-- A slot with no operation holds its tracker's line.
+invariant "tracker and bank agree"
+  forall s: Slot do
+    (tracker[s].valid & op_of(s) = OP_DEPTH)
+      -> (resident[s] = tracker[s].line & state[s] != INVALID)
+  end;
+
+-- The cache owns the watched line while it is dirty, a write-back to it is
+-- on its way or an eviction buffer holds it dirty, and the L2 owns it
+-- otherwise.
 function cache_owns(): boolean;
 begin
-  return resident[WATCH_BANK] = WATCH_LINE
-         & (state[WATCH_BANK] = DIRTY | state[WATCH_BANK] = EVICTING
-            | (s6[WATCH_BANK].valid & s6[WATCH_BANK].commit));
+  return (resident[WATCH_SLOT] = WATCH_LINE & state[WATCH_SLOT] = DIRTY)
+         | (s6[bank_of(WATCH_SLOT)].valid & s6[bank_of(WATCH_SLOT)].slot = WATCH_SLOT)
+         | (exists j: 0..NUM_EVICT_BUFFERS-1 do
+              j < evict_count & evicts[j].slot = WATCH_SLOT
+              & evicts[j].phase = SENDING & evicts[j].line = WATCH_LINE
+              & evicts[j].dirty
+            end);
 end;
 
 invariant "ownership"
   cache_owns() | l2 = ref;
 
-liveness "quads keep retiring"
-  notice[0].valid | notice[1].valid;

@@ -1,27 +1,72 @@
 -- zrop line protocol
 
--- One bank and one set with two lines, whose three words travel one a beat.
--- Quads act at once, except that one write-back may still be on its way when
--- a younger quad misses. Flushes are left out.
+-- Two banks of one set each, two lines to a set and two tags. Quads act
+-- at once when they retire, eviction reads and fill writes take the bank
+-- at any time, and a line is three one-bit words, followed for one line.
+-- Flushes are left out.
 const
-  MAX_RESETS: 4;
+  NUM_SLOTS: 2;
+  LINES_PER_SET: 2;
+  NUM_LINES: NUM_SLOTS * LINES_PER_SET;
+  NUM_TAGS: 2;
+  OP_DEPTH: 2;
+  REQUEST_DEPTH: 1;
+  NUM_FILL_BUFFERS: 2;
+  NUM_EVICT_BUFFERS: 2;
+  MAX_RESETS: 2;
   STRAYS: 1;
+  WATCH_LINE: 0;
+
+  -- 0 for the design; 1 a claim ignores an unretired claimant, 2 a claim
+  -- ignores evict_wait, 3 the L2 answers the reset request while it owes
+  -- an acknowledge, 4 an acknowledge leaves evict_wait set
+  FAULT: 0;
 
 type
-  Line: enum { LINE_A, LINE_B };
+  Slot: 0..NUM_SLOTS-1;
+  Line: 0..NUM_LINES-1;
   Word: 0..2;
   Count: 0..3;
   Value: 0..1;
   Data: array [Word] of Value;
-  State: enum { INVALID, VALID, DIRTY, FILLING, EVICTING };
-  Op: enum { OP_IDLE, OP_DRAIN, OP_EVICT, OP_WAIT_ACK, OP_FILL };
-  Slot: 0..1;
+  State: enum { INVALID, VALID, DIRTY };
   Epoch: 0..MAX_RESETS;
+  Position: 0..NUM_TAGS;
+
+  Tracker: record
+    valid: boolean;
+    line: Line;
+    claimants: Position;
+    evict_wait: boolean;
+  end;
+
+  -- beats: fill beats taken into the operation's fill buffer
+  Operation: record
+    slot: Slot;
+    line: Line;
+    start: Position;
+    replace: boolean;
+    requested: boolean;
+    beats: Count;
+    data: Data;
+    evict_done: boolean;
+    fill_done: boolean;
+  end;
+
+  EvictBuffer: record
+    line: Line;
+    data: Data;
+    sent: Count;
+  end;
+
+  AckEntry: record
+    slot: Slot;
+    line: Line;
+  end;
 
   -- The epoch is the number of core resets before the request was taken. It
   -- is kept for the checks only and never travels on the port.
   FillJob: record
-    valid: boolean;
     line: Line;
     epoch: Epoch;
     beat: Word;
@@ -29,35 +74,41 @@ type
 
   -- line and epoch of the eviction answered
   Ack: record
-    valid: boolean;
     line: Line;
     epoch: Epoch;
   end;
 
 var
+  -- claim queue head and the claimed quads, oldest first
+  head_valid: boolean;
+  head_line: Line;
+  quads: array [0..NUM_TAGS-1] of Line;
+  claimed: Position;
+
   -- zrop side
-  tag: Line;
-  state: State;
+  tracker: array [Slot] of Tracker;
+  resident: array [Slot] of Line;
+  state: array [Slot] of State;
   cache: Data;
-  op: Op;
-  op_line: Line;
-  beats: Count;
-  held: boolean;
-  held_line: Line;
-  pending: boolean;
-  pending_word: Word;
-  pending_value: Value;
-  req_valid: boolean;
-  req_line: Line;
+  ops: array [0..OP_DEPTH-1] of Operation;
+  op_count: 0..OP_DEPTH;
+  requests: array [0..REQUEST_DEPTH-1] of Line;
+  request_count: 0..REQUEST_DEPTH;
+  evicts: array [0..NUM_EVICT_BUFFERS-1] of EvictBuffer;
+  evict_count: 0..NUM_EVICT_BUFFERS;
+  pending: array [0..NUM_SLOTS-1] of AckEntry;
+  pending_count: 0..NUM_SLOTS;
   reset_req: boolean;
   ack_low_seen: boolean;
   err_fill: boolean;
   err_ack: boolean;
 
   -- L2 side
-  mem: array [Line] of Data;
-  jobs: array [Slot] of FillJob;
-  acks: array [Slot] of Ack;
+  mem: Data;
+  jobs: array [0..OP_DEPTH-1] of FillJob;
+  job_count: 0..OP_DEPTH;
+  acks: array [0..NUM_SLOTS-1] of Ack;
+  ack_count: 0..NUM_SLOTS;
   part_count: Count;
   part_line: Line;
   part_data: Data;
@@ -66,16 +117,61 @@ var
   ack_release: boolean;
 
   -- checker
-  ref: array [Line] of Data;
+  ref: Data;
   resets: Epoch;
   part_epoch: Epoch;
   part_mixed: boolean;
   stray_fill: 0..STRAYS;
   stray_ack: 0..STRAYS;
 
-function owned_by_cache(x: Line): boolean;
+function slot_of(x: Line): Slot;
 begin
-  return (state = DIRTY | state = EVICTING) & tag = x;
+  return x / LINES_PER_SET;
+end;
+
+function fill_buffers_held(): 0..OP_DEPTH;
+var
+  n: 0..OP_DEPTH;
+begin
+  n := 0;
+  for i: 0..OP_DEPTH-1 do
+    if i < op_count & ops[i].beats > 0 & !ops[i].fill_done then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Oldest claimed quad that may retire: the claim pointer or the start of
+-- the oldest incomplete operation
+function limit(): Position;
+var
+  n: Position;
+begin
+  n := claimed;
+  for i: 0..OP_DEPTH-1 do
+    if i < op_count & !ops[i].fill_done & ops[i].start < n then
+      n := ops[i].start;
+    end;
+  end;
+  return n;
+end;
+
+-- An eviction of the line is unacknowledged from its read until its
+-- acknowledge is taken.
+function unacknowledged(x: Line): boolean;
+begin
+  return (exists i: 0..NUM_EVICT_BUFFERS-1 do i < evict_count & evicts[i].line = x end)
+         | (exists i: 0..NUM_SLOTS-1 do i < pending_count & pending[i].line = x end);
+end;
+
+-- The cache owns the watched line while it is resident and dirty or an
+-- eviction buffer holds it.
+function owned_by_cache(): boolean;
+begin
+  return (state[slot_of(WATCH_LINE)] = DIRTY & resident[slot_of(WATCH_LINE)] = WATCH_LINE)
+         | (exists i: 0..NUM_EVICT_BUFFERS-1 do
+              i < evict_count & evicts[i].line = WATCH_LINE end);
 end;
 
 -- Note a low acknowledge while the request is high. The L2 needs an edge to
@@ -109,24 +205,37 @@ begin
   end;
 end;
 
+procedure clear_core();
+begin
+  head_valid := false;
+  undefine head_line;
+  undefine quads;
+  claimed := 0;
+  for s: Slot do
+    undefine tracker[s];
+    tracker[s].valid := false;
+    tracker[s].claimants := 0;
+    tracker[s].evict_wait := false;
+    undefine resident[s];
+    state[s] := INVALID;
+  end;
+  undefine cache;
+  undefine ops;
+  op_count := 0;
+  undefine requests;
+  request_count := 0;
+  undefine evicts;
+  evict_count := 0;
+  undefine pending;
+  pending_count := 0;
+  err_fill := false;
+  err_ack := false;
+end;
+
 -- Drop every line and operation, lose what was dirty, and raise the request
 procedure core_reset();
 begin
-  state := INVALID;
-  undefine tag;
-  undefine cache;
-  op := OP_IDLE;
-  undefine op_line;
-  undefine beats;
-  held := false;
-  undefine held_line;
-  pending := false;
-  undefine pending_word;
-  undefine pending_value;
-  req_valid := false;
-  undefine req_line;
-  err_fill := false;
-  err_ack := false;
+  clear_core();
   ref := mem;
   resets := resets + 1;
 
@@ -142,53 +251,31 @@ begin
   sample_ack();
 end;
 
--- Keep the L2's queues packed
-procedure shift_jobs();
+procedure pop_ops();
 begin
-  if !jobs[0].valid & jobs[1].valid then
-    jobs[0] := jobs[1];
-    undefine jobs[1];
-    jobs[1].valid := false;
-  end;
-end;
-
-procedure shift_acks();
-begin
-  if !acks[0].valid & acks[1].valid then
-    acks[0] := acks[1];
-    undefine acks[1];
-    acks[1].valid := false;
+  while op_count > 0 & ops[0].fill_done do
+    for i: 0..OP_DEPTH-2 do
+      if i + 1 < op_count then
+        ops[i] := ops[i + 1];
+      else
+        undefine ops[i];
+      end;
+    end;
+    undefine ops[OP_DEPTH - 1];
+    op_count := op_count - 1;
   end;
 end;
 
 startstate "core domain leaves its first reset"
 begin
-  undefine tag;
-  state := INVALID;
-  undefine cache;
-  op := OP_IDLE;
-  undefine op_line;
-  undefine beats;
-  held := false;
-  undefine held_line;
-  pending := false;
-  undefine pending_word;
-  undefine pending_value;
-  req_valid := false;
-  undefine req_line;
-  err_fill := false;
-  err_ack := false;
-  for x: Line do
-    for w: Word do
-      mem[x][w] := 0;
-    end;
+  clear_core();
+  for w: Word do
+    mem[w] := 0;
   end;
-  for s: Slot do
-    undefine jobs[s];
-    jobs[s].valid := false;
-    undefine acks[s];
-    acks[s].valid := false;
-  end;
+  undefine jobs;
+  job_count := 0;
+  undefine acks;
+  ack_count := 0;
   drop_partial();
   reset_ack := false;
   req_sample := false;
@@ -204,213 +291,332 @@ end;
 
 -- Quads
 
-function hits(x: Line): boolean;
-begin
-  return (state = VALID | state = DIRTY) & tag = x;
-end;
-
-ruleset x: Line; w: Word; v: Value do
-  rule "quad"
-    op = OP_IDLE & (!held | held_line = x) & !(pending & hits(x))
+ruleset x: Line do
+  rule "allocation"
+    !head_valid & claimed < NUM_TAGS
   ==>
   begin
-    assert state = INVALID | state = VALID | state = DIRTY "line busy while idle";
-    if hits(x) then
-      assert cache = ref[x] "quad reads stale data";
-      cache[w] := v;
-      ref[x][w] := v;
-      state := DIRTY;
-      held := false;
-      undefine held_line;
-    else
-      assert !held "held quad misses after its fill";
-      held := true;
-      held_line := x;
-      op := OP_DRAIN;
-      op_line := x;
-    end;
-  end;
-
-  -- A hit whose write-back is still in the pipeline when a younger quad misses.
-  rule "quad with write-back in flight"
-    op = OP_IDLE & (!held | held_line = x) & !pending & hits(x)
-  ==>
-  begin
-    assert cache = ref[x] "quad reads stale data";
-    pending := true;
-    pending_word := w;
-    pending_value := v;
-    held := false;
-    undefine held_line;
+    head_valid := true;
+    head_line := x;
   end;
 end;
 
-rule "write-back lands"
-  pending
-==>
+-- A claim that misses waits for the slot's unretired claimants, for its
+-- acknowledge, or for room in the queues.
+function claim_waits(x: Line): boolean;
 begin
-  assert state = VALID | state = DIRTY "write-back to a line under operation";
-  cache[pending_word] := pending_value;
-  ref[tag][pending_word] := pending_value;
-  state := DIRTY;
-  pending := false;
-  undefine pending_word;
-  undefine pending_value;
-end;
-
--- Line operation
-
--- A miss during the reset handshake waits for its end.
-rule "start line operation"
-  op = OP_DRAIN & !pending & !reset_req
-==>
-begin
-  if state = DIRTY then
-    state := EVICTING;
-    op := OP_EVICT;
-    beats := 0;
-  else
-    state := FILLING;
-    op := OP_FILL;
-    beats := 0;
-    req_valid := true;
-    req_line := op_line;
+  if tracker[slot_of(x)].valid & tracker[slot_of(x)].line = x then
+    return false;
   end;
+  return (tracker[slot_of(x)].valid & tracker[slot_of(x)].claimants > 0 & FAULT != 1)
+         | (tracker[slot_of(x)].evict_wait & FAULT != 2)
+         | op_count = OP_DEPTH | request_count = REQUEST_DEPTH;
 end;
 
-rule "eviction beat"
-  op = OP_EVICT
+-- Claims in tag order: a hit, a wait for the slot's unretired claimants or
+-- for its acknowledge, or a new line operation
+rule "claim"
+  head_valid & !claim_waits(head_line)
 ==>
 var
   s: Slot;
 begin
-  assert !reset_req "eviction beat during the reset handshake";
+  s := slot_of(head_line);
+  if !(tracker[s].valid & tracker[s].line = head_line) then
+    assert !(exists i: 0..OP_DEPTH-1 do i < op_count & ops[i].slot = s end)
+      "second operation on one slot";
+    undefine ops[op_count];
+    ops[op_count].slot := s;
+    ops[op_count].line := head_line;
+    ops[op_count].start := claimed;
+    ops[op_count].replace := tracker[s].valid;
+    ops[op_count].requested := false;
+    ops[op_count].beats := 0;
+    ops[op_count].evict_done := !tracker[s].valid;
+    ops[op_count].fill_done := false;
+    op_count := op_count + 1;
+    requests[request_count] := head_line;
+    request_count := request_count + 1;
+    tracker[s].evict_wait := tracker[s].valid;
+    tracker[s].valid := true;
+    tracker[s].line := head_line;
+    tracker[s].claimants := 0;
+  end;
+  tracker[s].claimants := tracker[s].claimants + 1;
+  quads[claimed] := head_line;
+  claimed := claimed + 1;
+  head_valid := false;
+  undefine head_line;
+end;
+
+-- The oldest quad retires below the limit and changes one word of its line.
+ruleset w: Word do
+  rule "retire"
+    claimed > 0 & limit() > 0 & (quads[0] = WATCH_LINE | w = 0)
+  ==>
+  var
+    x: Line;
+    s: Slot;
+  begin
+    x := quads[0];
+    s := slot_of(x);
+    assert (state[s] = VALID | state[s] = DIRTY) & resident[s] = x "quad misses its line";
+    if x = WATCH_LINE then
+      assert cache = ref "quad reads stale data";
+      cache[w] := 1 - cache[w];
+      ref[w] := cache[w];
+    end;
+    state[s] := DIRTY;
+    if tracker[s].valid & tracker[s].line = x & tracker[s].claimants > 0 then
+      tracker[s].claimants := tracker[s].claimants - 1;
+    end;
+    for i: 0..NUM_TAGS-2 do
+      if i + 1 < claimed then
+        quads[i] := quads[i + 1];
+      else
+        undefine quads[i];
+      end;
+    end;
+    undefine quads[NUM_TAGS - 1];
+    claimed := claimed - 1;
+    for i: 0..OP_DEPTH-1 do
+      if i < op_count & !ops[i].fill_done then
+        ops[i].start := ops[i].start - 1;
+      end;
+    end;
+  end;
+end;
+
+-- Line operations
+
+-- The oldest operation that replaces a line reads it into a free eviction
+-- buffer. A clean line is dropped there and frees its slot at once.
+rule "eviction read"
+  evict_count < NUM_EVICT_BUFFERS
+  & exists i: 0..OP_DEPTH-1 do i < op_count & ops[i].replace & !ops[i].evict_done end
+==>
+var
+  k: 0..OP_DEPTH;
+  s: Slot;
+begin
+  k := OP_DEPTH;
+  for i: 0..OP_DEPTH-1 do
+    if k = OP_DEPTH & i < op_count & ops[i].replace & !ops[i].evict_done then
+      k := i;
+    end;
+  end;
+  s := ops[k].slot;
+  assert state[s] != INVALID "eviction of an invalid line";
+  if state[s] = DIRTY then
+    evicts[evict_count].line := resident[s];
+    if resident[s] = WATCH_LINE then
+      evicts[evict_count].data := cache;
+    else
+      undefine evicts[evict_count].data;
+    end;
+    evicts[evict_count].sent := 0;
+    evict_count := evict_count + 1;
+    pending[pending_count].slot := s;
+    pending[pending_count].line := resident[s];
+    pending_count := pending_count + 1;
+  else
+    tracker[s].evict_wait := false;
+  end;
+  ops[k].evict_done := true;
+end;
+
+rule "eviction beat"
+  evict_count > 0 & !reset_req
+==>
+begin
 
   -- Take the beat at the L2
   if part_count = 0 then
-    part_line := tag;
+    part_line := evicts[0].line;
     part_epoch := resets;
     part_mixed := false;
-  elsif part_line != tag | part_epoch != resets then
+  elsif part_line != evicts[0].line | part_epoch != resets then
     part_mixed := true;
   end;
-  part_data[part_count] := cache[beats];
+  if evicts[0].line = WATCH_LINE then
+    part_data[part_count] := evicts[0].data[evicts[0].sent];
+  end;
   part_count := part_count + 1;
 
   -- Commit the line and queue its acknowledge
   if part_count = 3 then
     assert !part_mixed "L2 commits an eviction of two lines or two resets";
-    assert beats = 2 "eviction beats out of step";
-    assert !acks[1].valid "acknowledge queue full";
-    mem[part_line] := part_data;
-    if acks[0].valid then
-      s := 1;
-    else
-      s := 0;
+    assert evicts[0].sent = 2 "eviction beats out of step";
+    assert ack_count < NUM_SLOTS "acknowledge queue full";
+    if part_line = WATCH_LINE then
+      mem := part_data;
     end;
-    acks[s].valid := true;
-    acks[s].line := part_line;
-    acks[s].epoch := part_epoch;
+    acks[ack_count].line := part_line;
+    acks[ack_count].epoch := part_epoch;
+    ack_count := ack_count + 1;
     drop_partial();
   end;
 
-  beats := beats + 1;
-  if beats = 3 then
-    op := OP_WAIT_ACK;
-    undefine beats;
+  if evicts[0].sent = 2 then
+    for i: 0..NUM_EVICT_BUFFERS-2 do
+      if i + 1 < evict_count then
+        evicts[i] := evicts[i + 1];
+      else
+        undefine evicts[i];
+      end;
+    end;
+    undefine evicts[NUM_EVICT_BUFFERS - 1];
+    evict_count := evict_count - 1;
+  else
+    evicts[0].sent := evicts[0].sent + 1;
   end;
 end;
 
+-- Fill requests go out in operation order, never during the handshake.
 rule "L2 takes fill request"
-  req_valid & !jobs[1].valid
+  request_count > 0 & !reset_req & job_count < OP_DEPTH
 ==>
 var
-  s: Slot;
+  k: 0..OP_DEPTH;
 begin
-  assert !reset_req "fill request during the reset handshake";
-  assert !exists t: Slot do jobs[t].valid & jobs[t].epoch = resets end
-    "fill request while one is open";
-  if jobs[0].valid then
-    s := 1;
-  else
-    s := 0;
+  assert !unacknowledged(requests[0])
+    "fill request overtakes an unacknowledged eviction of its line";
+  k := OP_DEPTH;
+  for i: 0..OP_DEPTH-1 do
+    if k = OP_DEPTH & i < op_count & !ops[i].requested then
+      k := i;
+    end;
   end;
-  jobs[s].valid := true;
-  jobs[s].line := req_line;
-  jobs[s].epoch := resets;
-  jobs[s].beat := 0;
-  req_valid := false;
-  undefine req_line;
+  assert k < OP_DEPTH & ops[k].line = requests[0] "fill request out of operation order";
+  ops[k].requested := true;
+  jobs[job_count].line := requests[0];
+  jobs[job_count].epoch := resets;
+  jobs[job_count].beat := 0;
+  job_count := job_count + 1;
+  for i: 0..REQUEST_DEPTH-1 do
+    if i + 1 < request_count then
+      requests[i] := requests[i + 1];
+    else
+      undefine requests[i];
+    end;
+  end;
+  request_count := request_count - 1;
 end;
 
-ruleset s: Slot do
-  rule "fill beat"
-    jobs[s].valid
+-- The L2 answers fill requests in order, reading its copy beat by beat.
+rule "fill beat"
+  job_count > 0
+==>
+var
+  b: Word;
+  k: 0..OP_DEPTH;
+begin
+  b := jobs[0].beat;
+
+  -- Take the beat into the oldest operation that awaits data, and drop it
+  -- during the reset handshake
+  if !reset_req then
+    k := OP_DEPTH;
+    for i: 0..OP_DEPTH-1 do
+      if k = OP_DEPTH & i < op_count & ops[i].requested & ops[i].beats < 3 then
+        k := i;
+      end;
+    end;
+    if k < OP_DEPTH then
+      assert jobs[0].epoch = resets "fill data from before a reset";
+      assert ops[k].line = jobs[0].line "fill data for another line";
+      assert ops[k].beats = b "fill beat out of order";
+      assert ops[k].beats > 0 | fill_buffers_held() < NUM_FILL_BUFFERS
+        "fill data with both fill buffers held";
+      if jobs[0].line = WATCH_LINE then
+        ops[k].data[b] := mem[b];
+      end;
+      ops[k].beats := ops[k].beats + 1;
+    else
+      err_fill := true;
+    end;
+  end;
+
+  if b = 2 then
+    for i: 0..OP_DEPTH-2 do
+      if i + 1 < job_count then
+        jobs[i] := jobs[i + 1];
+      else
+        undefine jobs[i];
+      end;
+    end;
+    undefine jobs[OP_DEPTH - 1];
+    job_count := job_count - 1;
+  else
+    jobs[0].beat := b + 1;
+  end;
+end;
+
+-- A full fill buffer writes the bank once its operation's eviction read is
+-- done, and the operation leaves the queue from its head.
+ruleset i: 0..OP_DEPTH-1 do
+  rule "fill write"
+    i < op_count & ops[i].beats = 3 & ops[i].evict_done & !ops[i].fill_done
   ==>
   var
-    b: Word;
-    d: Value;
+    s: Slot;
   begin
-    b := jobs[s].beat;
-    d := mem[jobs[s].line][b];
+    s := ops[i].slot;
+    if ops[i].line = WATCH_LINE then
+      assert ops[i].data = ref "fill returns stale data";
+      cache := ops[i].data;
+    elsif s = slot_of(WATCH_LINE) then
+      undefine cache;
+    end;
+    resident[s] := ops[i].line;
+    state[s] := VALID;
+    ops[i].fill_done := true;
+    undefine ops[i].data;
+    undefine ops[i].start;
+    pop_ops();
+  end;
+end;
 
-    -- Take the beat at zrop, and drop it during the reset handshake
-    if !reset_req then
-      if op = OP_FILL & !req_valid then
-        assert jobs[s].epoch = resets "fill data from before a reset";
-        assert beats = b "fill beat out of order";
-        cache[beats] := d;
-        beats := beats + 1;
-        if beats = 3 then
-          assert cache = ref[op_line] "fill returns stale data";
-          tag := op_line;
-          state := VALID;
-          op := OP_IDLE;
-          undefine op_line;
-          undefine beats;
+rule "acknowledge"
+  ack_count > 0
+==>
+begin
+  if !reset_req then
+    if pending_count > 0 then
+      assert acks[0].epoch = resets & acks[0].line = pending[0].line
+        "acknowledge of another eviction";
+      assert tracker[pending[0].slot].evict_wait "acknowledge of a slot that waits for none";
+      tracker[pending[0].slot].evict_wait := FAULT = 4;
+      for i: 0..NUM_SLOTS-2 do
+        if i + 1 < pending_count then
+          pending[i] := pending[i + 1];
+        else
+          undefine pending[i];
         end;
-      else
-        err_fill := true;
       end;
-    end;
-
-    if b = 2 then
-      undefine jobs[s];
-      jobs[s].valid := false;
-      shift_jobs();
+      undefine pending[NUM_SLOTS - 1];
+      pending_count := pending_count - 1;
     else
-      jobs[s].beat := b + 1;
+      err_ack := true;
     end;
   end;
-
-  rule "acknowledge"
-    acks[s].valid
-  ==>
-  begin
-    if !reset_req then
-      if op = OP_WAIT_ACK then
-        assert acks[s].epoch = resets & acks[s].line = tag
-          "acknowledge of another eviction";
-        state := FILLING;
-        op := OP_FILL;
-        beats := 0;
-        req_valid := true;
-        req_line := op_line;
-      else
-        err_ack := true;
-      end;
+  for i: 0..NUM_SLOTS-2 do
+    if i + 1 < ack_count then
+      acks[i] := acks[i + 1];
+    else
+      undefine acks[i];
     end;
-    undefine acks[s];
-    acks[s].valid := false;
-    shift_acks();
   end;
+  undefine acks[NUM_SLOTS - 1];
+  ack_count := ack_count - 1;
 end;
 
 -- Strays from the L2, sent while no operation waits for them. During the
 -- reset handshake a stray is dropped like any owed beat and changes nothing.
 
 rule "stray fill beat"
-  stray_fill < STRAYS & !reset_req & !(op = OP_FILL & !req_valid)
+  stray_fill < STRAYS & !reset_req
+  & !(exists i: 0..OP_DEPTH-1 do i < op_count & ops[i].requested & ops[i].beats < 3 end)
 ==>
 begin
   err_fill := true;
@@ -418,7 +624,7 @@ begin
 end;
 
 rule "stray acknowledge"
-  stray_ack < STRAYS & !reset_req & op != OP_WAIT_ACK
+  stray_ack < STRAYS & !reset_req & pending_count = 0
 ==>
 begin
   err_ack := true;
@@ -448,7 +654,7 @@ begin
 end;
 
 rule "L2 raises reset acknowledge"
-  req_sample & !reset_ack & part_count = 0 & !jobs[0].valid & !acks[0].valid
+  req_sample & !reset_ack & part_count = 0 & job_count = 0 & (ack_count = 0 | FAULT = 3)
 ==>
 begin
   reset_ack := true;
@@ -476,17 +682,25 @@ end;
 -- Checks
 
 invariant "ownership"
-  forall x: Line do
-    owned_by_cache(x) -> cache = ref[x]
-  end;
+  owned_by_cache() | mem = ref;
 
-invariant "L2 owns the lines the cache does not"
-  forall x: Line do
-    !owned_by_cache(x) -> mem[x] = ref[x]
-  end;
+invariant "the owner holds the data"
+  (state[slot_of(WATCH_LINE)] = DIRTY & resident[slot_of(WATCH_LINE)] = WATCH_LINE
+   -> cache = ref)
+  & forall i: 0..NUM_EVICT_BUFFERS-1 do
+      (i < evict_count & evicts[i].line = WATCH_LINE) -> evicts[i].data = ref
+    end;
 
 invariant "clean copy matches L2"
-  state = VALID -> cache = mem[tag];
+  (state[slot_of(WATCH_LINE)] = VALID & resident[slot_of(WATCH_LINE)] = WATCH_LINE)
+  -> cache = mem;
+
+invariant "tracker and bank agree"
+  forall s: Slot do
+    (tracker[s].valid
+     & !(exists i: 0..OP_DEPTH-1 do i < op_count & ops[i].slot = s end))
+    -> (state[s] != INVALID & resident[s] = tracker[s].line)
+  end;
 
 invariant "fill error only from a stray"
   err_fill -> stray_fill > 0;
@@ -494,11 +708,3 @@ invariant "fill error only from a stray"
 invariant "acknowledge error only from a stray"
   err_ack -> stray_ack > 0;
 
-invariant "held quad has an operation or a valid line"
-  held -> (op != OP_IDLE | ((state = VALID | state = DIRTY) & tag = held_line));
-
-liveness "line operations finish"
-  op = OP_IDLE & !held;
-
-liveness "reset handshakes end"
-  !reset_req;
