@@ -19,7 +19,7 @@ const
 
   -- 0 for the design; 1 a claim ignores an unretired claimant, 2 the limit
   -- ignores incomplete operations, 3 fill data arrives whether or not a
-  -- fill buffer is free, 4 an acknowledge leaves evict_wait set
+  -- fill buffer is free, 4 a fill into an empty set waits for an eviction
   FAULT: 0;
 
   NO_LINE: NUM_LINES;
@@ -548,7 +548,7 @@ end;
 procedure take_ack();
 begin
   assert tracker[acks[0]].evict_wait "acknowledge of a slot that waits for none";
-  tracker[acks[0]].evict_wait := FAULT = 4;
+  tracker[acks[0]].evict_wait := false;
   for i: 0..NUM_SLOTS-2 do
     if i + 1 < ack_count then
       acks[i] := acks[i + 1];
@@ -618,9 +618,7 @@ var
   count: 0..2;
   commits: 0..2;
   waiting: boolean;
-  take: boolean;
   first: boolean;
-  fill_ready: boolean;
   t: Tag;
   p: Ptr;
   l: Lane;
@@ -963,7 +961,7 @@ begin
         n_ops[n_op_count].start := p;
         n_ops[n_op_count].replace := view.valid;
         n_ops[n_op_count].filled := false;
-        n_ops[n_op_count].evict_done := !view.valid;
+        n_ops[n_op_count].evict_done := !view.valid & FAULT != 4;
         n_ops[n_op_count].fill_done := false;
         n_op_count := n_op_count + 1;
         n_requests[n_request_count].slot := s;

@@ -350,9 +350,11 @@ begin
 end;
 
 -- The oldest quad retires below the limit and changes one word of its line.
-ruleset w: Word do
+-- A quad that fails the line check as a sender error writes nothing and
+-- leaves its line clean.
+ruleset w: Word; write: boolean do
   rule "retire"
-    claimed > 0 & limit() > 0 & (quads[0] = WATCH_LINE | w = 0)
+    claimed > 0 & limit() > 0 & (quads[0] = WATCH_LINE | w = 0) & (write | w = 0)
   ==>
   var
     x: Line;
@@ -363,10 +365,14 @@ ruleset w: Word do
     assert (state[s] = VALID | state[s] = DIRTY) & resident[s] = x "quad misses its line";
     if x = WATCH_LINE then
       assert cache = ref "quad reads stale data";
-      cache[w] := 1 - cache[w];
-      ref[w] := cache[w];
     end;
-    state[s] := DIRTY;
+    if write then
+      if x = WATCH_LINE then
+        cache[w] := 1 - cache[w];
+        ref[w] := cache[w];
+      end;
+      state[s] := DIRTY;
+    end;
     if tracker[s].valid & tracker[s].line = x & tracker[s].claimants > 0 then
       tracker[s].claimants := tracker[s].claimants - 1;
     end;
