@@ -72,15 +72,15 @@ $(GDS_FILE): $(LAYOUT_DIR)/final/$(TOP).def flow/gds.py
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
 	  -rd gds_files="$(GDS_CELLS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
 
-# Picture of the routed design for the README
+# Overview of the routed design for the README: macros, the density of the
+# standard cells and the pins of each interface on their edges
 ROUTED_PICTURE := doc/images/$(TOP)_routed.png
 
 routed-picture: $(ROUTED_PICTURE)
 
-$(ROUTED_PICTURE): $(LAYOUT_DIR)/final/$(TOP).def flow/picture_routed.tcl
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final/$(TOP).def flow/picture_overview.py
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=640 \
-	  openroad -exit -no_splash flow/picture_routed.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/picture_overview.py $< $@ 640
 
 # Picture of the placed design for the README, and its congestion map
 picture: $(LAYOUT_PICTURE)
