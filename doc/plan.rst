@@ -611,11 +611,14 @@ set. The L2 reset handshake then runs before any new fill request.
 Model checking
 --------------
 
-The line protocol and the bank pipeline were model-checked in Murphi
-(``model/``, run by ``make model``, outside CI) before the bank and commit
-RTL was first written. The models are of the first scheme, in which a quad
-that missed held dispatch for one line operation at a time and was then
-dispatched again.
+The line protocol and the bank pipeline are model-checked in Murphi
+(``model/``, run by ``make model``, outside CI). The first models, of the
+scheme in which a quad that missed held dispatch for one line operation at
+a time, were written before the bank and commit RTL. Both were then
+extended to line claims, several outstanding line operations and the
+dispatch limit, after the RTL of that change (DR-24). Each model runs in
+under five minutes with 4 threads, and ``make -C model faults`` runs a
+copy of each with one of four faults planted, which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -625,41 +628,53 @@ dispatched again.
      - checks
      - leaves out
    * - ``line_protocol.m``
-     - 1.3 million, 17 s
+     - 35.0 million, 180 s
      - Ownership (the cache while dirty or evicting, else the L2), fill
-       data equal to what quads last wrote, beat order, no interleaving, the
-       error flags, deadlock, progress of every line operation and of every
-       reset handshake; core resets at any time, also during a handshake
-       and right after one ends. No eviction that the L2 keeps mixes two
-       lines or two resets, no fill data from before a reset is written,
-       and no acknowledge is taken for another eviction.
-     - The pipeline (quads act at once, with one write-back in flight at a
-       miss), flush and other banks. A line is three one-bit words, at most
-       4 resets and one stray beat and acknowledge each. Messages are
-       whole steps, so the exact sampling edges around a reset are not
-       modelled.
+       data equal to what quads last wrote, no second operation on a slot,
+       no fill request for a line whose eviction is unacknowledged, beat
+       order and no interleaving, the error flags, deadlock and progress of
+       every line operation and reset handshake. Claims in tag order with
+       their waits for an unretired claimant and for the eviction wait,
+       two fills and two unacknowledged evictions at the L2, fills
+       answered in request order and acknowledges in eviction order, core
+       resets at any time, also during a handshake.
+     - The pipeline: a quad acts at once when it retires, with no
+       write-back in flight, and eviction reads and fill writes take the
+       bank at any time. Flush, the claim lookup stage and pairs of claims.
+       Two banks of one set, two lines to a set, two tags; an operation
+       FIFO of 2, a request queue of 1, two fill and two eviction buffers.
+       A line is three one-bit words; at most two resets, one stray beat
+       and one stray acknowledge; messages are whole steps.
    * - ``bank_pipeline.m``
-     - 3.3 million, 113 s
+     - 3.2 million, 134 s
      - Every committed old value against a tag-order reference, notices in
-       tag order, results 2 cycles after notices, no tag twice in flight, the
-       held quad hits on replay, done bits clear at release, line operations
-       off the pipeline, deadlock and progress.
-     - Flush, ``color_ready``, the test state, completion errors, the ROB
-       payload macros, the tagger's latency and the L2 round trip. One set a
-       bank with 2 lines of 2 entries, 4 tags, data followed in one cell.
+       tag order, results 2 cycles after notices, no tag twice in flight,
+       no dispatch of a quad whose line is filling, no fill write meeting a
+       read of its address, fill data held while both fill buffers are
+       taken, eviction reads and fill writes deferred by the pipeline,
+       operations finishing out of order, pair dispatch, deadlock and
+       progress.
+     - Flush, resets and the reset handshakes, ``color_ready``, the test
+       state, completion errors, the ROB's done bits and payload macros and
+       the tagger's latency. The claim lookup stage (the decision sees the
+       tracker already updated) and stale claimant tags after the tags
+       wrap, which only make a claim wait. The L2 takes requests and
+       evictions at once, every quad dirties its line, and there are no
+       clean evictions. Bank 0 has two sets and bank 1 one, two lines to a
+       set, three tags, an operation FIFO of 3, a request queue of 1, two
+       fill and two eviction buffers; data followed in one cell.
 
-Line claims replace that hold and replay. Claims, the dispatch limit and
-several outstanding line operations are in neither model, so the pipeline
-model's results on the hold, the replay and the drain before a line
-operation do not carry over. Two points that the models settled still
-hold. The eviction decides from the dirty bit that it reads itself,
-because a write-back can dirty a line after any earlier look. A core reset
-during a handshake keeps the record of a low acknowledge (clearing it
-deadlocks when the L2 has already answered), and the L2 samples the request
-on every edge, since the request may be low for one cycle only. The
-protocol model fails, as it should, on an L2 that answers before it has
-delivered what it owes and on a zrop that takes an acknowledge it has not
-seen low.
+The planted faults are a claim that ignores an unretired claimant, a claim
+that ignores the eviction wait, an L2 that answers the reset request while
+it owes an acknowledge and an acknowledge that leaves the eviction wait set
+(protocol model), and a claim that ignores an unretired claimant, a
+dispatch limit that ignores incomplete operations, fill data with no flow
+control and a fill into an empty set that waits for an eviction (pipeline
+model). The third pipeline fault is the design note's first rule for fill
+data; the RTL's ``l2_fill_ready`` back-pressure is what the model
+assumes. The model also showed that an eviction read two cycles after the
+last claimant's commit, one after its write-back, keeps every check; the
+design's margin is larger.
 
 Unit interfaces
 ---------------
