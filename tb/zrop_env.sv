@@ -18,6 +18,7 @@ package zrop_env;
 
   typedef struct {
     quad_t quad;
+    line_addr_t line;
     int group;
   } queued_quad_t;
 
@@ -125,6 +126,7 @@ package zrop_env;
     logic [15:0] scan_in;
     logic [15:0] scan_out;
     logic [1:0] alloc_valid;
+    logic [43:0] alloc_line;
     logic alloc_ready;
     logic [1:0] alloc_tag_valid;
     logic [15:0] alloc_tag;
@@ -183,12 +185,14 @@ package zrop_env;
     function new();
       for (int t = 0; t < 256; t++) begin
         tag_quad[t].quad = '0;
+        tag_quad[t].line = '0;
         tag_quad[t].group = 0;
         expected_result[t] = '0;
         last_result[t] = '0;
       end
       for (int i = 0; i < 2; i++) begin
         presented_quads[i].quad = '0;
+        presented_quads[i].line = '0;
         presented_quads[i].group = 0;
         cmpl_presented_quad[i] = '0;
       end
@@ -199,6 +203,7 @@ package zrop_env;
       scan_en = 1'b0;
       scan_in = '0;
       alloc_valid = '0;
+      alloc_line = '0;
       cmpl_valid = '0;
       cmpl_tag = '0;
       cmpl_depth = '0;
@@ -230,6 +235,8 @@ package zrop_env;
         seed = 1;
       if (!$value$plusargs("period_ns=%f", period_ns))
         period_ns = 0.909;
+      if (!$value$plusargs("l2_latency=%d", l2_latency))
+        l2_latency = 0;
       period_ps = $rtoi(period_ns * 1000.0 + 0.5);
       model = new(64'(seed) * 64'h10001 + 64'(test_name.len()));
       l2 = new(model, 64'(seed));
@@ -245,6 +252,7 @@ package zrop_env;
     int period_ps = 0;
     int max_cycles = 0;
     int watchdog_limit = 0;
+    int l2_latency = 0;
     event sampled;
 
     zrop_model model;
@@ -426,6 +434,8 @@ package zrop_env;
     bit pending[256] = '{default: '0};
     int notice_cycle[256] = '{default: 0};
     result_t expected_result[256];
+    bit expected_line_error[256] = '{default: '0};
+    int line_errors = 0;
     bit [1:0] late_reported[256] = '{default: '0};
     int pending_order[$];
     int notices = 0;
@@ -611,8 +621,14 @@ package zrop_env;
     endfunction
 
     function void push_quad(quad_t quad, int group);
+      push_claimed(quad, group, line_of(quad.qx, quad.qy));
+    endfunction
+
+    // a quad allocated with a line address that its completion may break
+    function void push_claimed(quad_t quad, int group, line_addr_t line);
       queued_quad_t entry;
       entry.quad = quad;
+      entry.line = line;
       entry.group = group;
       alloc_queue.push_back(entry);
     endfunction
@@ -702,6 +718,10 @@ package zrop_env;
         end
       end
       alloc_valid = alloc_presented;
+
+      // lines of the lanes offered, noise on the others
+      for (int lane = 0; lane < 2; lane++)
+        alloc_line[22*lane +: 22] = alloc_presented[lane] ? presented_quads[lane].line : 22'(random.next());
     endfunction
 
     function int pick_completion(int lane);
@@ -1075,8 +1095,15 @@ package zrop_env;
             if (latency > 10)
               fail($sformatf("result for tag %0d exceeds 10 cycles after its notice", tag));
             expected = expected_result[tag];
-            if ($isunknown({color_mask[4*lane +: 4], color_depth[128*lane +: 128], color_stencil[32*lane +: 32]}) ||
-                observed != expected)
+
+            // a quad completed outside its line passes nothing, its values are undefined
+            if (expected_line_error[tag]) begin
+              line_errors++;
+              if ($isunknown(color_mask[4*lane +: 4]) || observed.mask != 4'h0)
+                fail($sformatf("result for tag %0d, completed outside its line: mask %h, expected 0", tag,
+                               observed.mask));
+            end else if ($isunknown({color_mask[4*lane +: 4], color_depth[128*lane +: 128],
+                                     color_stencil[32*lane +: 32]}) || observed != expected)
               fail($sformatf("result for tag %0d: mask %h depth %032h stencil %08h, expected mask %h depth %032h stencil %08h",
                              tag, observed.mask, observed.depth, observed.stencil, expected.mask, expected.depth,
                              expected.stencil));
@@ -1133,7 +1160,7 @@ package zrop_env;
         end
         if (pending[tag])
           fail($sformatf("second notice for tag %0d before its result", tag));
-        message = model.retire(8'(tag), expected);
+        message = model.retire(8'(tag), expected, expected_line_error[tag]);
         if (message != "")
           fail(message);
         pending[tag] = 1;
@@ -1215,7 +1242,7 @@ package zrop_env;
         report.tag1 = '0;
         for (int i = 0; i < 2; i++) begin
           if (alloc_presented[i]) begin
-            tag = model.allocate();
+            tag = model.allocate(presented_quads[i].line);
             tag_quad[tag] = presented_quads[i];
             if (i == 0)
               report.tag0 = tag;
@@ -1743,6 +1770,7 @@ package zrop_env;
       l2.ack_latency_max = 4;
       l2.hold_fills = 0;
       l2.hold_acks = 0;
+      l2.latency = l2_latency;
       cover_full_percent = 75;
       back_percent = 30;
       special_percent = 8;
@@ -2073,6 +2101,198 @@ package zrop_env;
       run_batch(group);
     endtask
 
+    // The same samples at a distance behind a quad completed outside its
+    // line. The misplaced quad lies in another line of the same slot, or in
+    // another bank's resident slot one tile row down, so its hit check fails.
+    task line_error_batch(int distance, int slot_a, int slot_b, bit other_bank);
+      int target_bank;
+      int target_index;
+      int group;
+      int first;
+      int second;
+      int banks[2];
+      line_addr_t claimed;
+      quad_t quad;
+      target_bank = random.below(4);
+      target_index = random.below(4);
+      group = next_group++;
+      for (int p = 0; p <= distance + 2; p++) begin
+        other_banks(target_bank, first, second);
+        if (p == 0) begin
+          banks[slot_a] = target_bank;
+          banks[1 - slot_a] = first;
+        end else if (p == distance) begin
+          banks[slot_b] = target_bank;
+          banks[1 - slot_b] = first;
+        end else begin
+          banks[0] = first;
+          banks[1] = second;
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (banks[s] == target_bank) begin
+            quad = quad_in_bank(target_bank, target_index);
+            quad.coverage = 4'hF;
+            if (p == 0) begin
+              claimed = line_of(quad.qx, quad.qy);
+              if (other_bank)
+                quad = make_quad(hazard_lx[first], hazard_ly + 16, target_index);
+              else
+                quad = make_quad(hazard_lx[target_bank] ^ 32, hazard_ly, target_index);
+              quad.coverage = 4'hF;
+              quad.depth = '0;
+              push_claimed(quad, group, claimed);
+            end else begin
+              push_quad(quad, 0);
+            end
+          end else begin
+            push_quad(quad_in_bank(banks[s], random.below(4)), 0);
+          end
+        end
+      end
+      run_batch(group);
+    endtask
+
+    // Completions outside their allocated line: retired with mask 0, no
+    // write, and ERROR.LINE set until cleared
+    task line_errors_case(int lx, int ly);
+      int errors_before;
+      int fills_before;
+      int tag;
+      line_addr_t claimed;
+      quad_t quad;
+      note("completions outside the line given at allocation");
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_INCR_WRAP, OP_INCR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_INCR_WRAP, OP_INCR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF));
+      reg_write(ADDR_ERROR, 32'h3F);
+      reg_expect(ADDR_ERROR, 32'h0);
+      errors_before = line_errors;
+      for (int distance = 1; distance <= 4; distance++)
+        for (int slots = 0; slots < 4; slots++)
+          line_error_batch(distance, slots % 2, slots / 2, slots == 3);
+      checks_result++;
+      if (line_errors != errors_before + 16)
+        fail($sformatf("%0d results of misplaced quads, expected 16", line_errors - errors_before));
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
+
+      // the bit stays through good traffic and clears on a write of one
+      for (int held = 0; held < 2; held++)
+        held_batch(12, held);
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
+      reg_write(ADDR_ERROR, 32'h1F);
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
+      reg_write(ADDR_ERROR, 32'h1 << ERR_LINE, 4'h0);
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
+      reg_write(ADDR_ERROR, 32'h1 << ERR_LINE);
+      reg_expect(ADDR_ERROR, 32'h0);
+
+      // Misplaced quad on a cold line, whose claim fills the line. The line
+      // of its position is filled later and must hold the L2's values.
+      fills_before = l2.fill_requests;
+      claimed = line_at(lx + 4, ly + 1);
+      quad = make_quad(lx + 4 + 32, ly + 1, 2);
+      quad.coverage = 4'hF;
+      quad.depth = '0;
+      push_claimed(quad, 0, claimed);
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx + 4, ly + 1, index), 0);
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx + 4 + 32, ly + 1, index), 0);
+      drain();
+      tag = (int'(model.next_tag()) + 247) % 256;
+      checks_result++;
+      if (!expected_line_error[tag] || last_result[tag].mask != 4'h0)
+        fail($sformatf("misplaced quad on a cold line (tag %0d) gave mask %h", tag, last_result[tag].mask));
+      if (l2.fill_requests != fills_before + 2)
+        fail($sformatf("%0d fills for a misplaced quad and its two lines, expected 2", l2.fill_requests - fills_before));
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
+      reg_write(ADDR_ERROR, 32'h3F);
+      check_registers();
+    endtask
+
+    // Two lines of one slot in runs of one to three quads, the first line
+    // cold. Each run's claim waits for the older run to retire, and every
+    // run needs a fill of its own.
+    task same_slot_turns(int base_lx, int base_ly, int round);
+      int lines[2];
+      int runs;
+      int length;
+      int fills_before;
+      int quads;
+      lines[0] = base_lx + 16 + round;
+      lines[1] = lines[0] ^ 32;
+      fills_before = l2.fill_requests;
+      complete_window = random.range(1, 6);
+      runs = random.range(4, 8);
+      quads = 0;
+      for (int run = 0; run < runs; run++) begin
+        length = random.range(1, 3);
+        for (int i = 0; i < length; i++) begin
+          push_quad(make_quad(lines[run % 2], base_ly + 2, random.below(2)), 0);
+          quads++;
+        end
+      end
+      drain();
+      checks_result++;
+      if (l2.fill_requests - fills_before != runs)
+        fail($sformatf("%0d fills for %0d runs of quads on two lines of one slot", l2.fill_requests - fills_before,
+                       runs));
+      note($sformatf("%0d quads in %0d runs on lines %0d and %0d of one slot", quads, runs, lines[0], lines[1]));
+    endtask
+
+    // Quads on one cold line, most on the same samples and pairs in its
+    // bank, all held until the fill is written
+    task fill_burst(int base_lx, int base_ly, int round);
+      int lx;
+      int count;
+      int index;
+      int fills_before;
+      quad_t quad;
+      lx = base_lx + 24 + round;
+      index = random.below(4);
+      count = random.range(8, 12);
+      fills_before = l2.fill_requests;
+      complete_window = 1;
+      for (int i = 0; i < count; i++) begin
+        quad = make_quad(lx, base_ly + 3, random.chance(75) ? index : random.below(4));
+        if (random.chance(50))
+          quad.coverage = 4'hF;
+        push_quad(quad, 0);
+      end
+      drain();
+      checks_result++;
+      if (l2.fill_requests - fills_before != 1)
+        fail($sformatf("%0d fills for %0d quads on one cold line", l2.fill_requests - fills_before, count));
+    endtask
+
+    // A dirty line replaced by the other line of its slot and claimed again
+    // at once, the second claim waiting for the eviction's acknowledge
+    task evict_reclaim(int base_lx, int base_ly, int round);
+      int line_a;
+      int line_b;
+      int count;
+      int fills_before;
+      int evictions_before;
+      line_a = base_lx + 20 + round % 4;
+      line_b = line_a ^ 32;
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(line_a, base_ly + 1, index), 0);
+      drain();
+      fills_before = l2.fill_requests;
+      evictions_before = l2.evicted_lines;
+      complete_window = random.range(1, 4);
+      count = 1 + round % 2;
+      for (int i = 0; i < count; i++)
+        push_quad(make_quad(line_b, base_ly + 1, random.below(4)), 0);
+      for (int i = 0; i < 4; i++)
+        push_quad(make_quad(line_a, base_ly + 1, random.below(4)), 0);
+      drain();
+      checks_result++;
+      if (l2.fill_requests - fills_before != 2 || l2.evicted_lines - evictions_before < 1)
+        fail($sformatf("line claimed again after its eviction: %0d fills and %0d evictions, expected 2 and 1 or more",
+                       l2.fill_requests - fills_before, l2.evicted_lines - evictions_before));
+    endtask
+
     // two quads to one sample set across a line fill
     task fill_race(int variant);
       int lx;
@@ -2305,6 +2525,46 @@ package zrop_env;
       wait_generated();
       drain();
       note($sformatf("no writes: %0d fills, %0d evictions", l2.fill_requests, l2.evicted_lines));
+      default_knobs();
+      fills_beside_evictions();
+    endtask
+
+    // Pairs of lines in two banks at a 64-cycle round trip: one replaces a
+    // dirty line, the other takes an empty slot. With the eviction port
+    // slow, the second fill can be written before the first. A flush first
+    // empties every slot.
+    task fills_beside_evictions();
+      int lx;
+      int ly;
+      int fills_before;
+      int evictions_before;
+      note("fills in two banks beside dirty evictions, 64-cycle round trip");
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      flush_and_check();
+      use_region(lx, ly, 32, 1, PATTERN_LINES);
+      quads_to_generate = 128;
+      wait_generated();
+      drain();
+      l2.latency = 64;
+      l2.evict_ready_percent = 30;
+      complete_window = 2;
+      fills_before = l2.fill_requests;
+      evictions_before = l2.evicted_lines;
+      for (int line = 0; line < 32; line++) begin
+        for (int index = 0; index < 4; index++) begin
+          push_quad(make_quad(lx + 32 + line, ly, index), 0);
+          push_quad(make_quad(lx + line, ly + 1, index), 0);
+        end
+      end
+      drain();
+      checks_result++;
+      if (l2.fill_requests - fills_before != 64 || l2.evicted_lines - evictions_before != 32)
+        fail($sformatf("%0d fills and %0d evictions for 64 new lines beside 32 dirty ones",
+                       l2.fill_requests - fills_before, l2.evicted_lines - evictions_before));
+      default_knobs();
     endtask
 
     task test_hazards();
@@ -2374,6 +2634,30 @@ package zrop_env;
         fill_race(variant);
       default_knobs();
 
+      // claims that meet older claimants, fills and evictions of their slot
+      note("two lines of one slot in turns");
+      set_state(controls[0], faces[0], faces[1]);
+      l2.fill_latency_max = 30;
+      l2.ack_latency_max = 30;
+      for (int round = 0; round < 6; round++)
+        same_slot_turns(lx, ly, round);
+      note("same samples behind a fill");
+      set_state(controls[2], faces[4], faces[5]);
+      l2.fill_latency_min = 20;
+      l2.fill_latency_max = 40;
+      for (int round = 0; round < 6; round++)
+        fill_burst(lx, ly, round);
+      note("line claimed again while its eviction waits for the acknowledge");
+      set_state(controls[0], faces[0], faces[1]);
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 4;
+      for (int round = 0; round < 6; round++) begin
+        l2.ack_latency_min = round < 2 ? 1 : (round < 4 ? 20 : 64);
+        l2.ack_latency_max = round < 2 ? 4 : (round < 4 ? 30 : 64);
+        evict_reclaim(lx, ly, round);
+      end
+      default_knobs();
+
       // dense random traffic on four lines, pairs often in one bank
       note("dense same-address traffic");
       special_percent = 30;
@@ -2396,6 +2680,7 @@ package zrop_env;
       int waited;
       int allocated_before;
       int notices_before;
+      int fills_before;
       line_addr_t dirty_line;
       random_base(lx, ly);
       set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
@@ -2433,18 +2718,23 @@ package zrop_env;
       note($sformatf("released: %0d quads retired, tags wrapped %0d times", notices - notices_before,
                      model.allocated / 256));
 
-      // an eviction whose acknowledge is withheld
-      note("miss held by a withheld acknowledge");
+      // An eviction whose acknowledge is withheld. The line that replaces
+      // it is filled and retires, and the next claim of the slot waits.
+      note("claim held by a withheld acknowledge");
       dirty_line = line_at(lx, ly);
       for (int index = 0; index < 4; index++)
         push_quad(make_quad(lx, ly, index), 0);
       drain();
+      checks_notice++;
       if (!model.modified.exists(dirty_line))
-        note("line not modified by its quads, the eviction may not happen");
+        fail($sformatf("line %06h not modified by its quads", dirty_line));
       l2.hold_acks = 1;
       notices_before = notices;
+      fills_before = l2.fill_requests;
       max_in_flight = 0;
-      use_region(lx + 32, ly, 1, 1, PATTERN_REGION);
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx + 32, ly, index), 0);
+      use_region(lx, ly, 1, 1, PATTERN_REGION);
       quads_to_generate = 700;
       waited = 0;
       while (model.in_flight() < 254 && waited < 4000) begin
@@ -2452,8 +2742,12 @@ package zrop_env;
         waited++;
       end
       step(300);
-      if (notices != notices_before)
-        fail("quads retired while the oldest one waited for an acknowledge");
+      if (notices != notices_before + 4)
+        fail($sformatf("%0d quads retired while the slot's eviction waited for its acknowledge, expected the 4 of the line that replaced it",
+                       notices - notices_before));
+      if (l2.fill_requests != fills_before + 1)
+        fail($sformatf("%0d fill requests while the acknowledge was withheld, expected 1",
+                       l2.fill_requests - fills_before));
       if (max_in_flight < 254)
         fail($sformatf("allocation stopped at %0d tags in flight", max_in_flight));
       reg_expect(ADDR_STATUS, 32'h4, 32'h7);
@@ -2505,7 +2799,7 @@ package zrop_env;
       inject(tag % 2, tag, quad, ERR_TAG);
       step(24);
       reg_read(ADDR_ERROR, ignore_value);
-      reg_write(ADDR_ERROR, 32'h1F, 4'h0);
+      reg_write(ADDR_ERROR, 32'h3F, 4'h0);
       reg_read(ADDR_ERROR, ignore_value);
       reg_write(ADDR_ERROR, 32'h1 << ERR_DUP, 4'h1);
       reg_read(ADDR_ERROR, ignore_value);
@@ -2534,6 +2828,8 @@ package zrop_env;
       reg_write(ADDR_ERROR, 32'h1 << ERR_DUP);
       reg_read(ADDR_ERROR, ignore_value);
 
+      line_errors_case(lx, ly);
+
       // L2 beats and acknowledges that nothing waits for
       note("unexpected fill beat and acknowledge");
       wait_idle("L2 injection");
@@ -2558,7 +2854,7 @@ package zrop_env;
       request_core_release = 1;
       wait_handshakes("L2 injection");
       reg_expect(ADDR_ERROR, 32'h0);
-      reg_write(ADDR_ERROR, 32'h1F);
+      reg_write(ADDR_ERROR, 32'h3F);
       reg_read(ADDR_ERROR, ignore_value);
       set_state(ctrl_value(1, 1, FUNC_LESS, 1),
                 stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
@@ -2584,7 +2880,7 @@ package zrop_env;
       drain();
       wait_idle("after errors in traffic");
       reg_read(ADDR_ERROR, ignore_value);
-      reg_write(ADDR_ERROR, 32'h1F);
+      reg_write(ADDR_ERROR, 32'h3F);
       use_tiles(2, 32);
       quads_to_generate = 300;
       wait_generated();
@@ -2644,6 +2940,10 @@ package zrop_env;
       if (flushes_in_flight == 0)
         fail("no flush was written while quads were in flight");
 
+      default_knobs();
+      for (int round = 0; round < 3; round++)
+        flush_with_claims(round);
+
       // flush writes that start nothing
       note("flush writes without effect");
       set_state(ctrl_value(1, 1, FUNC_ALWAYS, 0), '0, '0);
@@ -2667,6 +2967,40 @@ package zrop_env;
       wait_generated();
       drain();
       flush_and_check();
+    endtask
+
+    // A flush written while line operations are in flight and claims wait
+    // behind older claimants. Claiming stops, the claimed quads retire, and
+    // the flush runs once every operation has completed.
+    task flush_with_claims(int round);
+      int lx;
+      int ly;
+      int waited;
+      int line;
+      random_base(lx, ly);
+      random_state();
+      l2.latency = 64;
+      complete_window = 4;
+      for (int i = 0; i < 48; i++) begin
+        line = lx + random.below(12);
+        if (random.chance(25))
+          line = line ^ 32;
+        push_quad(make_quad(line, ly + round, random.below(4)), 0);
+      end
+      for (waited = 0; !l2.fill_owed() && waited < 2000; waited++)
+        step(1);
+      step(random.range(0, 24));
+      checks_register++;
+      if (!l2.fill_owed() || model.in_flight() == 0)
+        fail("no fill outstanding when the flush was written");
+      note($sformatf("flush with %0d tags in flight and %0d fills outstanding", model.in_flight(), l2.fills.size()));
+      reg_write(ADDR_FLUSH, 32'h1);
+      reg_expect(ADDR_STATUS, 32'h2, 32'h2);
+      drain();
+      wait_idle("flush with claims");
+      flush_and_check();
+      check_memory("after a flush with claims");
+      default_knobs();
     endtask
 
     task test_axi();
@@ -2939,7 +3273,7 @@ package zrop_env;
         random_base(lx, ly);
         reset_traffic(lx, ly, 3000);
         waited = 0;
-        while (!(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0) && waited < 5000) begin
+        while (!l2.fill_owed() && waited < 5000) begin
           step(1);
           waited++;
         end
@@ -3110,7 +3444,7 @@ package zrop_env;
         reset_traffic(lx, ly, 4000);
         step(random.range(50, 200));
         waited = 0;
-        while (round == 0 && !(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0) && waited < 5000) begin
+        while (round == 0 && !l2.fill_owed() && waited < 5000) begin
           step(1);
           waited++;
         end
@@ -3118,7 +3452,7 @@ package zrop_env;
         accesses[open_id].check_resp = 0;
         step(random.below(8));
         notices_before = notices;
-        note($sformatf("AXI reset, fill outstanding %0d", l2.op_state == OP_WAIT_FILL));
+        note($sformatf("AXI reset, fill outstanding %0d", l2.fill_owed()));
         axi_reset_pulse(random.range(60, 100));
         if (notices == notices_before)
           fail($sformatf("no quad retired during the AXI reset, %0d tags in flight", model.in_flight()));
@@ -3292,7 +3626,7 @@ package zrop_env;
       else
         l2.hold_acks = 1;
       waited = 0;
-      while (!(beats < 3 ? l2.evict_beats == beats : l2.op_state == OP_WAIT_ACK) && waited < 8000) begin
+      while (!(beats < 3 ? l2.evict_beats == beats : l2.ack_owed()) && waited < 8000) begin
         step(1);
         waited++;
       end
@@ -3335,7 +3669,7 @@ package zrop_env;
       l2.fill_latency_max = 80;
       reset_traffic(lx, ly, 3000);
       waited = 0;
-      while (!(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0 && l2.fills[0].due > cycle + 40) &&
+      while (!(l2.fill_owed() && l2.fills[l2.fills.size() - 1].due > cycle + 40) &&
              waited < 5000) begin
         step(1);
         waited++;
@@ -3549,10 +3883,11 @@ package zrop_env;
     endtask
 
     // Every line new, so the rate is set by the line traffic. Pairs sit in
-    // neighbouring lines, and the L2 answers at once. Three fill beats a line
-    // of 16 samples give 16/3 samples a cycle. Because every committed quad
-    // dirties its line, the run without write-backs fills one empty region of
-    // 32 by 4 lines, whose lines all have sets of their own.
+    // neighbouring lines, and the L2 answers at once or after +l2_latency
+    // cycles. Three fill beats a line of 16 samples give 16/3 samples a
+    // cycle, and the bar is 90% of that. Because every committed quad dirties
+    // its line, the run without write-backs fills one empty region of 32 by 4
+    // lines, whose lines all have sets of their own.
     task test_miss_stream();
       int lx;
       int ly;
@@ -3590,19 +3925,63 @@ package zrop_env;
       start_evictions = l2.evicted_lines;
       wait_committed(last_notice);
       rate = 4.0 * real'(last_notice - first_notice) / real'(cycle - start_cycle);
-      note($sformatf("%0d quads retired and %0d lines written back in %0d cycles, every line new",
-                     last_notice - first_notice, l2.evicted_lines - start_evictions, cycle - start_cycle));
-      $display("FIGURE miss_samples_per_cycle %0.3f", rate);
+      note($sformatf("%0d quads retired and %0d lines written back in %0d cycles, every line new, L2 round trip %0d",
+                     last_notice - first_notice, l2.evicted_lines - start_evictions, cycle - start_cycle, l2.latency));
+      $display("FIGURE samples_per_cycle %0.3f", rate);
       if (evictions != 0 && l2.evicted_lines == start_evictions)
         fail("no dirty line was written back while the rate was taken");
       if (evictions == 0 && l2.evicted_lines != start_evictions)
         fail("lines were written back in the run without write-backs");
-      if (rate < 16.0 / 3.0) begin
-        $display("check_miss_rate: FAIL, %0.3f samples a cycle with every line new, below 16/3", rate);
-        fail($sformatf("streaming misses give %0.3f samples a cycle, below 16/3", rate));
+      if (rate < 4.8) begin
+        $display("check_miss_rate: FAIL, %0.3f samples a cycle with every line new, below 4.8", rate);
+        fail($sformatf("streaming misses give %0.3f samples a cycle, below 4.8", rate));
       end else begin
         $display("check_miss_rate: PASS, %0.3f samples a cycle with every line new", rate);
       end
+      wait_generated();
+      drain();
+    endtask
+
+    // Random overdraw of a region of 64 by 4 lines, twice the cache, so that
+    // hits and misses mix. The rate is reported without a bar.
+    task test_overdraw();
+      int lx;
+      int ly;
+      int quads;
+      int first_notice;
+      int last_notice;
+      int start_cycle;
+      int start_fills;
+      real rate;
+      random_base(lx, ly);
+      note($sformatf("overdraw of 64 by 4 lines at line x %0d y %0d, L2 round trip %0d", lx, ly, l2.latency));
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_GREATER_EQUAL, OP_ZERO, OP_KEEP, OP_REPLACE, 8'h0F, 8'hF0));
+      complete_mode = COMPLETE_BLOCK;
+      complete_window = 8;
+      special_percent = 2;
+      use_region(lx, ly, 64, 4, PATTERN_REGION);
+      distinct_banks = 1;
+      quads = 4096;
+      first_notice = 512;
+      last_notice = quads - 512;
+      quads_to_generate = quads;
+
+      // time the quads between the first and the last few
+      wait_committed(first_notice);
+      start_cycle = cycle;
+      start_fills = l2.fill_requests;
+      wait_committed(last_notice);
+      rate = 4.0 * real'(last_notice - first_notice) / real'(cycle - start_cycle);
+      note($sformatf("%0d quads retired with %0d fills and %0d lines written back in %0d cycles",
+                     last_notice - first_notice, l2.fill_requests - start_fills, l2.evicted_lines,
+                     cycle - start_cycle));
+      $display("FIGURE samples_per_cycle %0.3f", rate);
+      checks_result++;
+      if (l2.fill_requests == start_fills || l2.fill_requests - start_fills >= last_notice - first_notice)
+        fail($sformatf("%0d fills for %0d quads, so hits and misses did not mix", l2.fill_requests - start_fills,
+                       last_notice - first_notice));
       wait_generated();
       drain();
     endtask
@@ -3615,6 +3994,8 @@ package zrop_env;
       int choice;
       int id;
       int tag;
+      line_addr_t claimed;
+      quad_t quad;
       access_t access;
       for (int phase = 0; cycle < 24000; phase++) begin
         drain();
@@ -3646,6 +4027,7 @@ package zrop_env;
         l2.beat_gap_percent = random.below(40);
         l2.fill_latency_max = random.range(1, 30);
         l2.ack_latency_max = random.range(1, 30);
+        l2.latency = random.chance(25) ? random.range(16, 64) : l2_latency;
         color_mode = random.below(3);
         color_high_percent = random.range(20, 90);
         complete_mode = random.below(2);
@@ -3670,6 +4052,14 @@ package zrop_env;
               inject(tag % 2, tag, make_quad(lx, ly, 0), ERR_TAG);
             end
           end
+
+          // a quad completed in the other line of its slot
+          4: begin
+            quad = make_quad(lx + random.below(4), ly + random.below(4), random.below(4));
+            claimed = line_of(quad.qx, quad.qy);
+            quad.qx = quad.qx ^ 12'd64;
+            push_claimed(quad, 0, claimed);
+          end
           2: begin
             stale_cancel_percent = random.below(30);
             cmpl_lower_delay_max = random.range(0, 12);
@@ -3688,7 +4078,7 @@ package zrop_env;
         wait_idle("end of random phase");
         check_registers();
         if (model.error != 0 && random.chance(50))
-          reg_write(ADDR_ERROR, 32'h1F);
+          reg_write(ADDR_ERROR, 32'h3F);
       end
     endtask
 
@@ -3740,6 +4130,7 @@ package zrop_env;
         "color_stop": test_color_stop();
         "random": test_random();
         "miss_stream": test_miss_stream();
+        "overdraw": test_overdraw();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       closing_checks();

@@ -4,11 +4,6 @@ package zrop_l2;
 
   import zrop_ref::*;
 
-  localparam int OP_IDLE = 0;
-  localparam int OP_EVICT = 1;
-  localparam int OP_WAIT_ACK = 2;
-  localparam int OP_WAIT_FILL = 3;
-
   localparam int HANDSHAKE_IDLE = 0;
   localparam int HANDSHAKE_OWING = 1;
   localparam int HANDSHAKE_ACKED = 2;
@@ -35,6 +30,7 @@ package zrop_l2;
     int beat_gap_percent;
     int ack_latency_min;
     int ack_latency_max;
+    int latency;
     bit hold_fills;
     bit hold_acks;
     int evict_stop_beats;
@@ -60,9 +56,7 @@ package zrop_l2;
     line_addr_t evict_addr;
     line_t evict_data;
 
-    // line operation since the last handshake
-    int op_state;
-    int fill_beats_left;
+    // latest fill request
     bit [21:0] last_fill_addr;
 
     // reset handshake
@@ -102,6 +96,7 @@ package zrop_l2;
       beat_gap_percent = 0;
       ack_latency_min = 1;
       ack_latency_max = 4;
+      latency = 0;
       hold_fills = 0;
       hold_acks = 0;
       evict_stop_beats = 0;
@@ -118,8 +113,6 @@ package zrop_l2;
       evict_beats = 0;
       evict_addr = '0;
       evict_data = '0;
-      op_state = OP_IDLE;
-      fill_beats_left = 0;
       last_fill_addr = '0;
       handshake_state = HANDSHAKE_IDLE;
       handshake_timer = -1;
@@ -169,16 +162,40 @@ package zrop_l2;
       return 0;
     endfunction
 
-    function bit busy();
-      if (op_state != OP_IDLE || evict_beats != 0)
-        return 1;
+    // fill beats and acknowledges owed for traffic since the last core reset
+    function bit fill_owed();
       foreach (fills[i])
-        if (!fills[i].stale)
-          return 1;
-      foreach (acks[i])
-        if (!acks[i].stale)
+        if (!fills[i].stale && !fills[i].injected)
           return 1;
       return 0;
+    endfunction
+
+    function bit ack_owed();
+      foreach (acks[i])
+        if (!acks[i].stale && !acks[i].injected)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit busy();
+      return evict_beats != 0 || fill_owed() || ack_owed();
+    endfunction
+
+    // an eviction of the line whose acknowledge has not been sent
+    function bit eviction_open(line_addr_t addr);
+      if (evict_beats != 0 && evict_addr == addr)
+        return 1;
+      foreach (acks[i])
+        if (!acks[i].injected && acks[i].addr == addr)
+          return 1;
+      return 0;
+    endfunction
+
+    // delay of a response, at least the round trip
+    function int response_delay(int low, int high);
+      int delay;
+      delay = random.range(low, high);
+      return delay < latency ? latency : delay;
     endfunction
 
     // lines whose memory differs from the expected image
@@ -218,10 +235,6 @@ package zrop_l2;
         if (reset_req === 1'b1)
           fail($sformatf("eviction beat of line %06h during the L2 reset handshake", evict_addr_in));
         if (evict_beats == 0) begin
-          if (op_state != OP_IDLE)
-            fail($sformatf("eviction of line %06h while a line operation is open (state %0d)", evict_addr_in,
-                           op_state));
-          op_state = OP_EVICT;
           evict_addr = evict_addr_in;
         end else if (evict_addr_in != evict_addr) begin
           fail($sformatf("eviction beat %0d with line %06h, first beat had %06h", evict_beats, evict_addr_in,
@@ -244,11 +257,10 @@ package zrop_l2;
           response.addr = evict_addr;
           response.data = '0;
           response.beats = 1;
-          response.due = cycle + random.range(ack_latency_min, ack_latency_max);
+          response.due = cycle + response_delay(ack_latency_min, ack_latency_max);
           acks.push_back(response);
           evict_beats = 0;
           evicted_lines++;
-          op_state = OP_WAIT_ACK;
         end
       end
 
@@ -257,9 +269,10 @@ package zrop_l2;
         checks++;
         if (reset_req === 1'b1)
           fail($sformatf("fill request for line %06h during the L2 reset handshake", req_addr));
-        if (op_state != OP_IDLE)
-          fail($sformatf("fill request for line %06h while a line operation is open (state %0d)", req_addr,
-                         op_state));
+        if (eviction_open(req_addr))
+          fail($sformatf("fill request for line %06h while its eviction is not acknowledged", req_addr));
+        if (line(req_addr) != model.l2_line(req_addr))
+          fail($sformatf("fill request for line %06h, whose L2 data differs from its last eviction", req_addr));
         message = model.fill_request(req_addr);
         if (message != "")
           fail(message);
@@ -268,12 +281,10 @@ package zrop_l2;
         response.addr = req_addr;
         response.data = line(req_addr);
         response.beats = 3;
-        response.due = cycle + random.range(fill_latency_min, fill_latency_max);
+        response.due = cycle + response_delay(fill_latency_min, fill_latency_max);
         fills.push_back(response);
         fill_requests++;
         last_fill_addr = req_addr;
-        op_state = OP_WAIT_FILL;
-        fill_beats_left = 3;
       end
 
       // fill beat
@@ -289,11 +300,10 @@ package zrop_l2;
         end else if (response.injected) begin
           model.error[ERR_FILL] = 1'b1;
         end else begin
-          if (op_state != OP_WAIT_FILL)
-            fail("fill beat sent while no fill was requested");
-          fill_beats_left--;
-          if (fill_beats_left == 0)
-            op_state = OP_IDLE;
+          checks++;
+          if (response.data[256*fill_beat +: 256] != line(response.addr)[256*fill_beat +: 256])
+            fail($sformatf("fill beat %0d of line %06h is not the line's last evicted data", fill_beat,
+                           response.addr));
         end
         fill_beat++;
         if (fill_beat == response.beats) begin
@@ -314,10 +324,6 @@ package zrop_l2;
                            response.addr));
         end else if (response.injected) begin
           model.error[ERR_ACK] = 1'b1;
-        end else begin
-          if (op_state != OP_WAIT_ACK)
-            fail("acknowledge sent while no eviction waited");
-          op_state = OP_IDLE;
         end
       end
 
@@ -334,8 +340,6 @@ package zrop_l2;
         if (evict_beats != 0)
           partial_evictions++;
         evict_beats = 0;
-        op_state = OP_IDLE;
-        fill_beats_left = 0;
         if (reset_ack) begin
           stale_ack_handshakes++;
           handshake_again = 1;

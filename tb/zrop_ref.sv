@@ -30,6 +30,7 @@ package zrop_ref;
   localparam int ERR_LANE = 2;
   localparam int ERR_FILL = 3;
   localparam int ERR_ACK = 4;
+  localparam int ERR_LINE = 5;
 
   // register map
   localparam bit [7:0] ADDR_CTRL = 8'h00;
@@ -310,7 +311,7 @@ package zrop_ref;
     bit [5:0] ctrl;
     bit [27:0] front;
     bit [27:0] back;
-    bit [4:0] error;
+    bit [5:0] error;
     bit [31:0] quads;
     bit [31:0] samples;
     bit [31:0] misses;
@@ -322,15 +323,21 @@ package zrop_ref;
     int unsigned released;
     bit [1:0] tag_state[256];
     quad_t payload[256];
+    line_addr_t claimed_line[256];
 
     // L2 contents and lines whose cached data differs from them
     line_t l2_lines[line_addr_t];
     line_t modified[line_addr_t];
 
-    // lines held by the tile cache, as far as the traffic shows
+    // Lines held by the tile cache, as far as the traffic shows. A fill
+    // request may leave before the eviction of the line it replaces, so the
+    // replaced lines of a slot stay listed until their eviction is seen.
+    bit flush_open;
     bit resident_known[NUM_BANKS][NUM_SETS];
     bit resident_valid[NUM_BANKS][NUM_SETS];
+    bit resident_evicted[NUM_BANKS][NUM_SETS];
     line_addr_t resident_line[NUM_BANKS][NUM_SETS];
+    line_addr_t outgoing[NUM_BANKS][NUM_SETS][$];
 
     function new(bit [63:0] run_seed);
       seed = run_seed;
@@ -354,13 +361,17 @@ package zrop_ref;
       for (int t = 0; t < 256; t++) begin
         tag_state[t] = TAG_FREE;
         payload[t] = '0;
+        claimed_line[t] = '0;
       end
       modified.delete();
+      flush_open = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int s = 0; s < NUM_SETS; s++) begin
           resident_known[b][s] = 1'b1;
           resident_valid[b][s] = 1'b0;
+          resident_evicted[b][s] = 1'b0;
           resident_line[b][s] = '0;
+          outgoing[b][s].delete();
         end
       end
     endfunction
@@ -406,10 +417,11 @@ package zrop_ref;
       return committed[7:0];
     endfunction
 
-    function bit [7:0] allocate();
+    function bit [7:0] allocate(line_addr_t line);
       bit [7:0] tag;
       tag = allocated[7:0];
       tag_state[tag] = TAG_ALLOCATED;
+      claimed_line[tag] = line;
       allocated++;
       return tag;
     endfunction
@@ -433,8 +445,10 @@ package zrop_ref;
       return -1;
     endfunction
 
-    // test a retired quad against the current view
-    function string retire(bit [7:0] tag, output result_t result);
+    // Test a retired quad against the current view. A quad completed
+    // outside the line given at its allocation writes nothing and passes no
+    // sample, and its depth and stencil are undefined (line_error).
+    function string retire(bit [7:0] tag, output result_t result, output bit line_error);
       line_addr_t addr;
       line_t line;
       quad_t quad;
@@ -445,30 +459,55 @@ package zrop_ref;
       bit [127:0] new_depth;
       bit [31:0] new_stencil;
       result = '0;
+      line_error = 1'b0;
       if (tag != committed[7:0])
         return $sformatf("notice for tag %0d, expected tag %0d", tag, committed[7:0]);
       if (tag_state[tag] != TAG_COMPLETED)
         return $sformatf("notice for tag %0d, which is not completed (state %0d)", tag, tag_state[tag]);
       quad = payload[tag];
       addr = line_of(quad.qx, quad.qy);
-      q = quad_index(quad.qx, quad.qy);
-      line = view(addr);
-      test_quad(ctrl, front, back, quad, line[128*q +: 128], line[512 + 32*q +: 32], mask, new_depth, new_stencil);
-      line[128*q +: 128] = new_depth;
-      line[512 + 32*q +: 32] = new_stencil;
-      set_view(addr, line);
       tag_state[tag] = TAG_COMMITTED;
       committed++;
       result.tag = tag;
-      result.mask = mask;
-      result.depth = new_depth;
-      result.stencil = new_stencil;
+      if (addr != claimed_line[tag]) begin
+        line_error = 1'b1;
+        error[ERR_LINE] = 1'b1;
+      end else begin
+        q = quad_index(quad.qx, quad.qy);
+        line = view(addr);
+        test_quad(ctrl, front, back, quad, line[128*q +: 128], line[512 + 32*q +: 32], mask, new_depth, new_stencil);
+        line[128*q +: 128] = new_depth;
+        line[512 + 32*q +: 32] = new_stencil;
+        set_view(addr, line);
+        result.mask = mask;
+        result.depth = new_depth;
+        result.stencil = new_stencil;
+      end
+
+      // the claimed line must be the one in its slot
+      addr = claimed_line[tag];
       bank = bank_of(addr);
       set = set_of(addr);
       if (resident_known[bank][set] && (!resident_valid[bank][set] || resident_line[bank][set] != addr))
         return $sformatf("tag %0d retired on line %06h, which was never filled (set holds %s)", tag, addr,
                          resident_valid[bank][set] ? $sformatf("%06h", resident_line[bank][set]) : "nothing");
       return "";
+    endfunction
+
+    // the slot of a line holds it now, or held it and has not yet evicted it
+    function bit held_or_outgoing(line_addr_t addr);
+      int bank;
+      int set;
+      bank = bank_of(addr);
+      set = set_of(addr);
+      if (!resident_known[bank][set])
+        return 1'b1;
+      if (resident_valid[bank][set] && resident_line[bank][set] == addr && !resident_evicted[bank][set])
+        return 1'b1;
+      foreach (outgoing[bank][set][i])
+        if (outgoing[bank][set][i] == addr)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void result_left(bit [7:0] tag, bit [3:0] mask);
@@ -492,8 +531,18 @@ package zrop_ref;
       if (beat == 0) begin
         bank = bank_of(addr);
         set = set_of(addr);
-        if (resident_known[bank][set] && (!resident_valid[bank][set] || resident_line[bank][set] != addr))
+        if (!held_or_outgoing(addr))
           message = {message, $sformatf(" eviction of line %06h, which the tile cache does not hold", addr)};
+
+        // each line that a slot held is written back once at most
+        foreach (outgoing[bank][set][i]) begin
+          if (outgoing[bank][set][i] == addr) begin
+            outgoing[bank][set].delete(i);
+            break;
+          end
+        end
+        if (resident_valid[bank][set] && resident_line[bank][set] == addr)
+          resident_evicted[bank][set] = 1'b1;
       end
       return message;
     endfunction
@@ -508,7 +557,8 @@ package zrop_ref;
       evictions++;
     endfunction
 
-    // check that a fill loses no written data
+    // Check that a fill loses no written data. The line that the slot held
+    // may still be written back after this request.
     function string fill_request(line_addr_t addr);
       string message;
       int bank;
@@ -518,19 +568,40 @@ package zrop_ref;
       set = set_of(addr);
       if (modified.exists(addr))
         message = $sformatf("fill of line %06h, whose written data never reached the L2", addr);
-      foreach (modified[other]) begin
-        if (other != addr && bank_of(other) == bank && set_of(other) == set)
-          message = {message, $sformatf(" line %06h replaced by %06h without write-back", other, addr)};
+      if (resident_known[bank][set] && resident_valid[bank][set] && resident_line[bank][set] == addr &&
+          !resident_evicted[bank][set])
+        message = {message, $sformatf(" fill of line %06h, which its slot already holds", addr)};
+      foreach (outgoing[bank][set][i]) begin
+        if (outgoing[bank][set][i] == addr) begin
+          outgoing[bank][set].delete(i);
+          break;
+        end
       end
-      resident_known[bank][set] = 1'b1;
+      if (resident_known[bank][set] && resident_valid[bank][set] && !resident_evicted[bank][set] &&
+          resident_line[bank][set] != addr)
+        outgoing[bank][set].push_back(resident_line[bank][set]);
+      resident_known[bank][set] = !flush_open;
       resident_valid[bank][set] = 1'b1;
+      resident_evicted[bank][set] = 1'b0;
       resident_line[bank][set] = addr;
       misses++;
       return message;
     endfunction
 
-    // flush bookkeeping
+    // lines replaced and still not written back
+    function string lost_lines();
+      string message;
+      message = "";
+      foreach (modified[addr])
+        if (!held_or_outgoing(addr))
+          message = {message, $sformatf(" %06h", addr)};
+      return message;
+    endfunction
+
+    // Flush bookkeeping. The slots stay unknown until the bench has seen
+    // the flush end, since fills of earlier claims may come during it.
     function void flush_started();
+      flush_open = 1'b1;
       for (int b = 0; b < NUM_BANKS; b++)
         for (int s = 0; s < NUM_SETS; s++)
           resident_known[b][s] = 1'b0;
@@ -541,10 +612,13 @@ package zrop_ref;
       message = "";
       foreach (modified[addr])
         message = {message, $sformatf(" %06h", addr)};
+      flush_open = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int s = 0; s < NUM_SETS; s++) begin
           resident_known[b][s] = 1'b1;
           resident_valid[b][s] = 1'b0;
+          resident_evicted[b][s] = 1'b0;
+          outgoing[b][s].delete();
         end
       end
       if (message != "")
@@ -572,7 +646,7 @@ package zrop_ref;
         ADDR_CTRL: ctrl = 6'(({26'd0, ctrl} & ~bytes) | (data & bytes));
         ADDR_STENCIL_FRONT: front = 28'(({4'd0, front} & ~bytes) | (data & bytes));
         ADDR_STENCIL_BACK: back = 28'(({4'd0, back} & ~bytes) | (data & bytes));
-        ADDR_ERROR: error = error & ~5'(data & bytes);
+        ADDR_ERROR: error = error & ~6'(data & bytes);
         ADDR_FLUSH: return data[0] & strobe[0];
         default: ;
       endcase
@@ -587,7 +661,7 @@ package zrop_ref;
         ADDR_STENCIL_FRONT: value = {4'd0, front};
         ADDR_STENCIL_BACK: value = {4'd0, back};
         ADDR_FLUSH: value = '0;
-        ADDR_ERROR: value = {27'd0, error};
+        ADDR_ERROR: value = {26'd0, error};
         ADDR_QUADS: value = quads;
         ADDR_SAMPLES: value = samples;
         ADDR_MISSES: value = misses;

@@ -17,6 +17,7 @@ module zrop_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
   logic [1:0] alloc_valid;
+  logic [43:0] alloc_line;
   logic alloc_ready;
   logic [1:0] alloc_tag_valid;
   logic [15:0] alloc_tag;
@@ -81,6 +82,7 @@ module zrop_tb;
     .scan_in(scan_in),
     .scan_out(scan_out),
     .alloc_valid(alloc_valid),
+    .alloc_line(alloc_line),
     .alloc_ready(alloc_ready),
     .alloc_tag_valid(alloc_tag_valid),
     .alloc_tag(alloc_tag),
@@ -145,6 +147,7 @@ module zrop_tb;
     scan_en = env.scan_en;
     scan_in = env.scan_in;
     alloc_valid = env.alloc_valid;
+    alloc_line = env.alloc_line;
     cmpl_valid = env.cmpl_valid;
     cmpl_tag = env.cmpl_tag;
     cmpl_depth = env.cmpl_depth;
