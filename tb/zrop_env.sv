@@ -2719,7 +2719,8 @@ package zrop_env;
                      model.allocated / 256));
 
       // An eviction whose acknowledge is withheld. The line that replaces
-      // it is filled and retires, and the next claim of the slot waits.
+      // it is filled and retires. The next claim of the slot waits, claims
+      // stop behind it, and allocation stops once the claim queue is full.
       note("claim held by a withheld acknowledge");
       dirty_line = line_at(lx, ly);
       for (int index = 0; index < 4; index++)
@@ -2731,25 +2732,21 @@ package zrop_env;
       l2.hold_acks = 1;
       notices_before = notices;
       fills_before = l2.fill_requests;
-      max_in_flight = 0;
       for (int index = 0; index < 4; index++)
         push_quad(make_quad(lx + 32, ly, index), 0);
       use_region(lx, ly, 1, 1, PATTERN_REGION);
       quads_to_generate = 700;
-      waited = 0;
-      while (model.in_flight() < 254 && waited < 4000) begin
-        step(1);
-        waited++;
-      end
-      step(300);
+      step(400);
+      note($sformatf("acknowledge withheld: %0d in flight, last allocation %0d cycles ago", model.in_flight(),
+                     cycle - last_alloc_cycle));
       if (notices != notices_before + 4)
         fail($sformatf("%0d quads retired while the slot's eviction waited for its acknowledge, expected the 4 of the line that replaced it",
                        notices - notices_before));
       if (l2.fill_requests != fills_before + 1)
         fail($sformatf("%0d fill requests while the acknowledge was withheld, expected 1",
                        l2.fill_requests - fills_before));
-      if (max_in_flight < 254)
-        fail($sformatf("allocation stopped at %0d tags in flight", max_in_flight));
+      if (cycle - last_alloc_cycle < 250 || alloc_presented == 2'b00)
+        fail("allocation did not stop while a claim waited for the acknowledge");
       reg_expect(ADDR_STATUS, 32'h4, 32'h7);
       l2.hold_acks = 0;
       wait_generated();
@@ -3997,7 +3994,7 @@ package zrop_env;
       line_addr_t claimed;
       quad_t quad;
       access_t access;
-      for (int phase = 0; cycle < 24000; phase++) begin
+      for (int phase = 0; cycle < 48000; phase++) begin
         drain();
         wait_idle("random phase");
         random_state();
