@@ -64,7 +64,7 @@
       "+test=resets",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=overdraw"
     ],
     "timescale": "1ns/1ps"
   },
