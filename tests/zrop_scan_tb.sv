@@ -19,6 +19,7 @@ module zrop_scan_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
   logic [1:0] alloc_valid;
+  logic [43:0] alloc_line;
   logic alloc_ready;
   logic [1:0] alloc_tag_valid;
   logic [15:0] alloc_tag;
@@ -116,7 +117,7 @@ module zrop_scan_tb;
     seen = new[cycles];
 
     // Hold the shift mode, the resets released and every other input low
-    {alloc_valid, cmpl_valid, cmpl_tag, cmpl_depth, cmpl_stencil_ref, cmpl_coverage, cmpl_back_facing} = '0;
+    {alloc_valid, alloc_line, cmpl_valid, cmpl_tag, cmpl_depth, cmpl_stencil_ref, cmpl_coverage, cmpl_back_facing} = '0;
     {cmpl_qx, cmpl_qy, color_ready, l2_req_ready, l2_fill_valid, l2_fill_data} = '0;
     {l2_evict_ready, l2_ack_valid, axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb} = '0;
     {axi_bready, axi_arvalid, axi_araddr, axi_rready, axi_clk_phase, cmpl_reset_ack, l2_reset_ack} = '0;

@@ -20,6 +20,7 @@ module zrop_xcheck_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
   logic [1:0] alloc_valid;
+  logic [43:0] alloc_line;
   logic alloc_ready;
   logic [1:0] alloc_tag_valid;
   logic [15:0] alloc_tag;
@@ -238,8 +239,8 @@ module zrop_xcheck_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     {test_mode, scan_en, scan_in} = '0;
-    {alloc_valid, cmpl_valid, cmpl_tag, cmpl_depth, cmpl_stencil_ref, cmpl_coverage, cmpl_back_facing} = '0;
-    {cmpl_qx, cmpl_qy} = '0;
+    {alloc_valid, alloc_line, cmpl_valid, cmpl_tag, cmpl_depth, cmpl_stencil_ref, cmpl_coverage} = '0;
+    {cmpl_back_facing, cmpl_qx, cmpl_qy} = '0;
     {cmpl_reset_ack, l2_reset_ack} = '0;
     color_ready = 1'b1;
     {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_arvalid, axi_araddr} = '0;
@@ -272,10 +273,11 @@ module zrop_xcheck_tb;
     axi_read(8'h10);
     next_cycle();
 
-    // Allocate the quads in pairs
+    // Allocate the quads in pairs, both of a pair in the line of quad x allocated / 2
     stage = "traffic";
     while (allocated < QUADS) begin
       alloc_valid = 2'b11;
+      alloc_line = {2{11'd0, 11'(allocated / 2)}};
       @(posedge clk);
       if (alloc_ready === 1'b1)
         allocated += 2;
