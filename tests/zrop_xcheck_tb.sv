@@ -88,7 +88,7 @@ module zrop_xcheck_tb;
   int evict_beats;
   bit axi_edge;
   bit phase_sampled;
-  bit fill_pending;
+  int fill_owed;
   int fill_wait;
   string stage;
 
@@ -160,7 +160,7 @@ module zrop_xcheck_tb;
     l2_reset_ack <= l2_reset_req === 1'b1;
   end
 
-  // Answer each fill request with three beats
+  // Answer each fill request with three beats, in request order
   initial begin : l2_process
     l2_req_ready = 1'b1;
     l2_evict_ready = 1'b1;
@@ -171,11 +171,14 @@ module zrop_xcheck_tb;
       @(posedge clk);
       if (l2_req_valid === 1'b1 && l2_req_ready) begin
         fill_requests++;
-        fill_pending = 1'b1;
-        fill_wait = 3;
+        if (fill_owed == 0)
+          fill_wait = 3;
+        fill_owed += 3;
       end
-      if (l2_fill_valid && l2_fill_ready === 1'b1)
+      if (l2_fill_valid && l2_fill_ready === 1'b1) begin
         fill_beats++;
+        fill_owed--;
+      end
       if (l2_evict_valid === 1'b1 && l2_evict_ready)
         evict_beats++;
       #(PERIOD / 4);
@@ -185,14 +188,12 @@ module zrop_xcheck_tb;
         evict_beats = 0;
       end
       l2_fill_valid = 1'b0;
-      if (fill_pending) begin
+      if (fill_owed > 0) begin
         if (fill_wait > 0) begin
           fill_wait--;
         end else begin
           l2_fill_valid = 1'b1;
           l2_fill_data = {8{32'h3F000000}};
-          if (fill_beats % 3 == 2)
-            fill_pending = 1'b0;
         end
       end
     end
