@@ -160,10 +160,12 @@ module zrop_xcheck_tb;
     l2_reset_ack <= l2_reset_req === 1'b1;
   end
 
-  // Answer each fill request with three beats, in request order
+  // Answer each fill request with three beats, in request order. The readies
+  // stay low until the core reset pin is released, so that a request valid
+  // left unknown by the reset is not cleared by a transfer.
   initial begin : l2_process
-    l2_req_ready = 1'b1;
-    l2_evict_ready = 1'b1;
+    l2_req_ready = 1'b0;
+    l2_evict_ready = 1'b0;
     l2_fill_valid = 1'b0;
     l2_fill_data = '0;
     l2_ack_valid = 1'b0;
@@ -182,6 +184,8 @@ module zrop_xcheck_tb;
       if (l2_evict_valid === 1'b1 && l2_evict_ready)
         evict_beats++;
       #(PERIOD / 4);
+      l2_req_ready = rst_n === 1'b1;
+      l2_evict_ready = rst_n === 1'b1;
       l2_ack_valid = 1'b0;
       if (evict_beats == 3) begin
         l2_ack_valid = 1'b1;
