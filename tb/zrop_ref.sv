@@ -504,7 +504,7 @@ package zrop_ref;
         return 1'b1;
       if (resident_valid[bank][set] && resident_line[bank][set] == addr && !resident_evicted[bank][set])
         return 1'b1;
-      foreach (outgoing[bank][set][i])
+      for (int i = 0; i < outgoing[bank][set].size(); i++)
         if (outgoing[bank][set][i] == addr)
           return 1'b1;
       return 1'b0;
@@ -535,7 +535,7 @@ package zrop_ref;
           message = {message, $sformatf(" eviction of line %06h, which the tile cache does not hold", addr)};
 
         // each line that a slot held is written back once at most
-        foreach (outgoing[bank][set][i]) begin
+        for (int i = 0; i < outgoing[bank][set].size(); i++) begin
           if (outgoing[bank][set][i] == addr) begin
             outgoing[bank][set].delete(i);
             break;
@@ -571,7 +571,7 @@ package zrop_ref;
       if (resident_known[bank][set] && resident_valid[bank][set] && resident_line[bank][set] == addr &&
           !resident_evicted[bank][set])
         message = {message, $sformatf(" fill of line %06h, which its slot already holds", addr)};
-      foreach (outgoing[bank][set][i]) begin
+      for (int i = 0; i < outgoing[bank][set].size(); i++) begin
         if (outgoing[bank][set][i] == addr) begin
           outgoing[bank][set].delete(i);
           break;
@@ -585,16 +585,6 @@ package zrop_ref;
       resident_evicted[bank][set] = 1'b0;
       resident_line[bank][set] = addr;
       misses++;
-      return message;
-    endfunction
-
-    // lines replaced and still not written back
-    function string lost_lines();
-      string message;
-      message = "";
-      foreach (modified[addr])
-        if (!held_or_outgoing(addr))
-          message = {message, $sformatf(" %06h", addr)};
       return message;
     endfunction
 
