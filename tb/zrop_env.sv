@@ -352,6 +352,7 @@ package zrop_env;
     queued_quad_t tag_quad[256];
     int alloc_transfers = 0;
     int last_alloc_cycle = 0;
+    int alloc_offer_cycle = 0;
     int max_in_flight = 0;
     int first_alloc_after_reset = -1;
 
@@ -712,6 +713,7 @@ package zrop_env;
           !(alloc_after_handshake && completion_handshake_open())) begin
         presented_quads[0] = alloc_queue.pop_front();
         alloc_presented = 2'b01;
+        alloc_offer_cycle = cycle;
         if (alloc_queue.size() != 0 && !random.chance(single_percent)) begin
           presented_quads[1] = alloc_queue.pop_front();
           alloc_presented = 2'b11;
@@ -1913,8 +1915,8 @@ package zrop_env;
 
     function int waiting_completions();
       int count;
-      count = injections.size() + alloc_queue.size() + tag_reports.size() + block[0].size() + block[1].size();
-      if (alloc_presented != 2'b00 || cmpl_presented != 2'b00)
+      count = injections.size() + tag_reports.size() + block[0].size() + block[1].size();
+      if (cmpl_presented != 2'b00)
         count++;
       for (int lane = 0; lane < 2; lane++)
         for (int i = 0; i < pool[lane].size(); i++)
@@ -1923,10 +1925,19 @@ package zrop_env;
       return count;
     endfunction
 
+    // A claim that waits for the held quad to retire stops claims behind it,
+    // and allocation stops once the claim queue is full. The batch is then
+    // complete without the quads still to allocate.
+    function bit allocation_waiting();
+      if (alloc_presented != 2'b00)
+        return cycle - alloc_offer_cycle < 64;
+      return alloc_queue.size() != 0;
+    endfunction
+
     task wait_all_but_held(int limit = 6000);
       int waited;
       waited = 0;
-      while (waiting_completions() != 0) begin
+      while (waiting_completions() != 0 || allocation_waiting()) begin
         step(1);
         waited++;
         if (waited > limit) begin

@@ -272,7 +272,7 @@ package zrop_l2;
         if (eviction_open(req_addr))
           fail($sformatf("fill request for line %06h while its eviction is not acknowledged", req_addr));
         if (line(req_addr) != model.l2_line(req_addr))
-          fail($sformatf("fill request for line %06h, whose L2 data differs from its last eviction", req_addr));
+          fail($sformatf("fill request for line %06h, whose L2 copy differs from the data written back", req_addr));
         message = model.fill_request(req_addr);
         if (message != "")
           fail(message);
