@@ -2538,6 +2538,35 @@ package zrop_env;
       note($sformatf("no writes: %0d fills, %0d evictions", l2.fill_requests, l2.evicted_lines));
       default_knobs();
       fills_beside_evictions();
+      evictions_in_one_bank();
+    endtask
+
+    // Every set of one bank holds a dirty line, and the other line of each
+    // slot follows back to back. The eviction buffers then read one bank in
+    // turns while the fills wait to be written.
+    task evictions_in_one_bank();
+      int lx;
+      int ly;
+      int bank;
+      int evictions_before;
+      note("dirty lines of one bank replaced back to back");
+      random_base(lx, ly);
+      bank = random.below(4);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      complete_window = 1;
+      for (int round = 0; round < 3; round++) begin
+        for (int row = 0; row < 4; row++)
+          for (int set = 0; set < 8; set++)
+            for (int index = 0; index < 4; index++)
+              push_quad(make_quad(lx + 32 * (round % 2) + 4 * set + (bank ^ row), ly + row, index), 0);
+        evictions_before = l2.evicted_lines;
+        drain();
+        if (round > 0 && l2.evicted_lines - evictions_before != 32)
+          fail($sformatf("%0d evictions for 32 dirty lines of bank %0d", l2.evicted_lines - evictions_before, bank));
+      end
+      default_knobs();
     endtask
 
     // Pairs of lines in two banks at a 64-cycle round trip: one replaces a
@@ -2934,9 +2963,9 @@ package zrop_env;
           flushes_in_flight++;
         note($sformatf("flush %0d written with %0d tags in flight", round, model.in_flight()));
         if (hold) begin
-          reg_expect(ADDR_STATUS, 32'h2, 32'h3);
+          reg_expect(ADDR_STATUS, 32'h6, 32'h7);
           step(40);
-          reg_expect(ADDR_STATUS, 32'h2, 32'h3);
+          reg_expect(ADDR_STATUS, 32'h6, 32'h7);
           l2.hold_acks = 0;
         end
         wait_generated();
@@ -2974,7 +3003,18 @@ package zrop_env;
       quads_to_generate = 300;
       wait_generated();
       drain();
-      flush_and_check();
+
+      // an idle flush holds dispatch until its last acknowledge
+      wait_idle("before an idle flush");
+      l2.hold_acks = 1;
+      reg_write(ADDR_FLUSH, 32'h1);
+      step(20);
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+      l2.hold_acks = 0;
+      wait_idle("idle flush");
+      if (model.flush_finished() != "")
+        fail("lines not written back by an idle flush");
+      check_memory("after an idle flush");
     endtask
 
     // A flush written while line operations are in flight and claims wait
@@ -3003,7 +3043,7 @@ package zrop_env;
         fail("no fill outstanding when the flush was written");
       note($sformatf("flush with %0d tags in flight and %0d fills outstanding", model.in_flight(), l2.fills.size()));
       reg_write(ADDR_FLUSH, 32'h1);
-      reg_expect(ADDR_STATUS, 32'h2, 32'h2);
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
       drain();
       wait_idle("flush with claims");
       flush_and_check();
