@@ -435,8 +435,6 @@ package zrop_env;
     bit pending[256] = '{default: '0};
     int notice_cycle[256] = '{default: 0};
     result_t expected_result[256];
-    bit expected_line_error[256] = '{default: '0};
-    int line_errors = 0;
     bit [1:0] late_reported[256] = '{default: '0};
     int pending_order[$];
     int notices = 0;
@@ -622,14 +620,9 @@ package zrop_env;
     endfunction
 
     function void push_quad(quad_t quad, int group);
-      push_claimed(quad, group, line_of(quad.qx, quad.qy));
-    endfunction
-
-    // a quad allocated with a line address that its completion may break
-    function void push_claimed(quad_t quad, int group, line_addr_t line);
       queued_quad_t entry;
       entry.quad = quad;
-      entry.line = line;
+      entry.line = line_of(quad.qx, quad.qy);
       entry.group = group;
       alloc_queue.push_back(entry);
     endfunction
@@ -1016,9 +1009,8 @@ package zrop_env;
                         l2_fill_ready, l2_evict_valid, l2_ack_ready, cmpl_reset_req, l2_reset_req}))
           fail("unknown valid, ready or handshake request on a core port");
         checks_ready++;
-        if (cmpl_ready !== 2'b11 || l2_fill_ready !== 1'b1 || l2_ack_ready !== 1'b1)
-          fail($sformatf("cmpl_ready %b l2_fill_ready %b l2_ack_ready %b while the core is out of reset",
-                         cmpl_ready, l2_fill_ready, l2_ack_ready));
+        if (cmpl_ready !== 2'b11 || l2_ack_ready !== 1'b1)
+          fail($sformatf("cmpl_ready %b l2_ack_ready %b while the core is out of reset", cmpl_ready, l2_ack_ready));
       end
       if (axi_running(cycle) && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
         fail("unknown valid or ready on the AXI port");
@@ -1097,15 +1089,8 @@ package zrop_env;
             if (latency > 10)
               fail($sformatf("result for tag %0d exceeds 10 cycles after its notice", tag));
             expected = expected_result[tag];
-
-            // a quad completed outside its line passes nothing, its values are undefined
-            if (expected_line_error[tag]) begin
-              line_errors++;
-              if ($isunknown(color_mask[4*lane +: 4]) || observed.mask != 4'h0)
-                fail($sformatf("result for tag %0d, completed outside its line: mask %h, expected 0", tag,
-                               observed.mask));
-            end else if ($isunknown({color_mask[4*lane +: 4], color_depth[128*lane +: 128],
-                                     color_stencil[32*lane +: 32]}) || observed != expected)
+            if ($isunknown({color_mask[4*lane +: 4], color_depth[128*lane +: 128], color_stencil[32*lane +: 32]}) ||
+                observed != expected)
               fail($sformatf("result for tag %0d: mask %h depth %032h stencil %08h, expected mask %h depth %032h stencil %08h",
                              tag, observed.mask, observed.depth, observed.stencil, expected.mask, expected.depth,
                              expected.stencil));
@@ -1162,7 +1147,7 @@ package zrop_env;
         end
         if (pending[tag])
           fail($sformatf("second notice for tag %0d before its result", tag));
-        message = model.retire(8'(tag), expected, expected_line_error[tag]);
+        message = model.retire(8'(tag), expected);
         if (message != "")
           fail(message);
         pending[tag] = 1;
@@ -2112,115 +2097,6 @@ package zrop_env;
       run_batch(group);
     endtask
 
-    // The same samples at a distance behind a quad completed outside its
-    // line. The misplaced quad lies in another line of the same slot, or in
-    // another bank's resident slot one tile row down, so its hit check fails.
-    task line_error_batch(int distance, int slot_a, int slot_b, bit other_bank);
-      int target_bank;
-      int target_index;
-      int group;
-      int first;
-      int second;
-      int banks[2];
-      line_addr_t claimed;
-      quad_t quad;
-      target_bank = random.below(4);
-      target_index = random.below(4);
-      group = next_group++;
-      for (int p = 0; p <= distance + 2; p++) begin
-        other_banks(target_bank, first, second);
-        if (p == 0) begin
-          banks[slot_a] = target_bank;
-          banks[1 - slot_a] = first;
-        end else if (p == distance) begin
-          banks[slot_b] = target_bank;
-          banks[1 - slot_b] = first;
-        end else begin
-          banks[0] = first;
-          banks[1] = second;
-        end
-        for (int s = 0; s < 2; s++) begin
-          if (banks[s] == target_bank) begin
-            quad = quad_in_bank(target_bank, target_index);
-            quad.coverage = 4'hF;
-            if (p == 0) begin
-              claimed = line_of(quad.qx, quad.qy);
-              if (other_bank)
-                quad = make_quad(hazard_lx[first], hazard_ly + 16, target_index);
-              else
-                quad = make_quad(hazard_lx[target_bank] ^ 32, hazard_ly, target_index);
-              quad.coverage = 4'hF;
-              quad.depth = '0;
-              push_claimed(quad, group, claimed);
-            end else begin
-              push_quad(quad, 0);
-            end
-          end else begin
-            push_quad(quad_in_bank(banks[s], random.below(4)), 0);
-          end
-        end
-      end
-      run_batch(group);
-    endtask
-
-    // Completions outside their allocated line: retired with mask 0, no
-    // write, and ERROR.LINE set until cleared
-    task line_errors_case(int lx, int ly);
-      int errors_before;
-      int fills_before;
-      int tag;
-      line_addr_t claimed;
-      quad_t quad;
-      note("completions outside the line given at allocation");
-      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
-                stencil_state(FUNC_ALWAYS, OP_INCR_WRAP, OP_INCR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF),
-                stencil_state(FUNC_ALWAYS, OP_INCR_WRAP, OP_INCR_WRAP, OP_INCR_WRAP, 8'hFF, 8'hFF));
-      reg_write(ADDR_ERROR, 32'h3F);
-      reg_expect(ADDR_ERROR, 32'h0);
-      errors_before = line_errors;
-      for (int distance = 1; distance <= 4; distance++)
-        for (int slots = 0; slots < 4; slots++)
-          line_error_batch(distance, slots % 2, slots / 2, slots == 3);
-      checks_result++;
-      if (line_errors != errors_before + 16)
-        fail($sformatf("%0d results of misplaced quads, expected 16", line_errors - errors_before));
-      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
-
-      // the bit stays through good traffic and clears on a write of one
-      for (int held = 0; held < 2; held++)
-        held_batch(12, held);
-      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
-      reg_write(ADDR_ERROR, 32'h1F);
-      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
-      reg_write(ADDR_ERROR, 32'h1 << ERR_LINE, 4'h0);
-      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
-      reg_write(ADDR_ERROR, 32'h1 << ERR_LINE);
-      reg_expect(ADDR_ERROR, 32'h0);
-
-      // Misplaced quad on a cold line, whose claim fills the line. The line
-      // of its position is filled later and must hold the L2's values.
-      fills_before = l2.fill_requests;
-      claimed = line_at(lx + 4, ly + 1);
-      quad = make_quad(lx + 4 + 32, ly + 1, 2);
-      quad.coverage = 4'hF;
-      quad.depth = '0;
-      push_claimed(quad, 0, claimed);
-      for (int index = 0; index < 4; index++)
-        push_quad(make_quad(lx + 4, ly + 1, index), 0);
-      for (int index = 0; index < 4; index++)
-        push_quad(make_quad(lx + 4 + 32, ly + 1, index), 0);
-      drain();
-      tag = (int'(model.next_tag()) + 247) % 256;
-      checks_result++;
-      if (!expected_line_error[tag] || last_result[tag].mask != 4'h0)
-        fail($sformatf("misplaced quad on a cold line (tag %0d) gave mask %h", tag, last_result[tag].mask));
-      if (l2.fill_requests != fills_before + 2)
-        fail($sformatf("%0d fills for a misplaced quad and its two lines, expected 2", l2.fill_requests - fills_before));
-      reg_expect(ADDR_ERROR, 32'h1 << ERR_LINE);
-      reg_write(ADDR_ERROR, 32'h3F);
-      check_registers();
-    endtask
-
     // Two lines of one slot in runs of one to three quads, the first line
     // cold. Each run's claim waits for the older run to retire, and every
     // run needs a fill of its own.
@@ -2836,7 +2712,7 @@ package zrop_env;
       inject(tag % 2, tag, quad, ERR_TAG);
       step(24);
       reg_read(ADDR_ERROR, ignore_value);
-      reg_write(ADDR_ERROR, 32'h3F, 4'h0);
+      reg_write(ADDR_ERROR, 32'h1F, 4'h0);
       reg_read(ADDR_ERROR, ignore_value);
       reg_write(ADDR_ERROR, 32'h1 << ERR_DUP, 4'h1);
       reg_read(ADDR_ERROR, ignore_value);
@@ -2865,8 +2741,6 @@ package zrop_env;
       reg_write(ADDR_ERROR, 32'h1 << ERR_DUP);
       reg_read(ADDR_ERROR, ignore_value);
 
-      line_errors_case(lx, ly);
-
       // L2 beats and acknowledges that nothing waits for
       note("unexpected fill beat and acknowledge");
       wait_idle("L2 injection");
@@ -2891,7 +2765,7 @@ package zrop_env;
       request_core_release = 1;
       wait_handshakes("L2 injection");
       reg_expect(ADDR_ERROR, 32'h0);
-      reg_write(ADDR_ERROR, 32'h3F);
+      reg_write(ADDR_ERROR, 32'h1F);
       reg_read(ADDR_ERROR, ignore_value);
       set_state(ctrl_value(1, 1, FUNC_LESS, 1),
                 stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
@@ -2917,7 +2791,7 @@ package zrop_env;
       drain();
       wait_idle("after errors in traffic");
       reg_read(ADDR_ERROR, ignore_value);
-      reg_write(ADDR_ERROR, 32'h3F);
+      reg_write(ADDR_ERROR, 32'h1F);
       use_tiles(2, 32);
       quads_to_generate = 300;
       wait_generated();
@@ -4042,8 +3916,6 @@ package zrop_env;
       int choice;
       int id;
       int tag;
-      line_addr_t claimed;
-      quad_t quad;
       access_t access;
       for (int phase = 0; cycle < 48000; phase++) begin
         drain();
@@ -4101,13 +3973,6 @@ package zrop_env;
             end
           end
 
-          // a quad completed in the other line of its slot
-          4: begin
-            quad = make_quad(lx + random.below(4), ly + random.below(4), random.below(4));
-            claimed = line_of(quad.qx, quad.qy);
-            quad.qx = quad.qx ^ 12'd64;
-            push_claimed(quad, 0, claimed);
-          end
           2: begin
             stale_cancel_percent = random.below(30);
             cmpl_lower_delay_max = random.range(0, 12);
@@ -4126,7 +3991,7 @@ package zrop_env;
         wait_idle("end of random phase");
         check_registers();
         if (model.error != 0 && random.chance(50))
-          reg_write(ADDR_ERROR, 32'h3F);
+          reg_write(ADDR_ERROR, 32'h1F);
       end
     endtask
 

@@ -30,7 +30,6 @@ package zrop_ref;
   localparam int ERR_LANE = 2;
   localparam int ERR_FILL = 3;
   localparam int ERR_ACK = 4;
-  localparam int ERR_LINE = 5;
 
   // register map
   localparam bit [7:0] ADDR_CTRL = 8'h00;
@@ -311,7 +310,7 @@ package zrop_ref;
     bit [5:0] ctrl;
     bit [27:0] front;
     bit [27:0] back;
-    bit [5:0] error;
+    bit [4:0] error;
     bit [31:0] quads;
     bit [31:0] samples;
     bit [31:0] misses;
@@ -445,10 +444,8 @@ package zrop_ref;
       return -1;
     endfunction
 
-    // Test a retired quad against the current view. A quad completed
-    // outside the line given at its allocation writes nothing and passes no
-    // sample, and its depth and stencil are undefined (line_error).
-    function string retire(bit [7:0] tag, output result_t result, output bit line_error);
+    // test a retired quad against the current view
+    function string retire(bit [7:0] tag, output result_t result);
       line_addr_t addr;
       line_t line;
       quad_t quad;
@@ -459,33 +456,26 @@ package zrop_ref;
       bit [127:0] new_depth;
       bit [31:0] new_stencil;
       result = '0;
-      line_error = 1'b0;
       if (tag != committed[7:0])
         return $sformatf("notice for tag %0d, expected tag %0d", tag, committed[7:0]);
       if (tag_state[tag] != TAG_COMPLETED)
         return $sformatf("notice for tag %0d, which is not completed (state %0d)", tag, tag_state[tag]);
       quad = payload[tag];
       addr = line_of(quad.qx, quad.qy);
+      if (addr != claimed_line[tag])
+        return $sformatf("tag %0d completed in line %06h, allocated with line %06h", tag, addr, claimed_line[tag]);
+      q = quad_index(quad.qx, quad.qy);
+      line = view(addr);
+      test_quad(ctrl, front, back, quad, line[128*q +: 128], line[512 + 32*q +: 32], mask, new_depth, new_stencil);
+      line[128*q +: 128] = new_depth;
+      line[512 + 32*q +: 32] = new_stencil;
+      set_view(addr, line);
       tag_state[tag] = TAG_COMMITTED;
       committed++;
       result.tag = tag;
-      if (addr != claimed_line[tag]) begin
-        line_error = 1'b1;
-        error[ERR_LINE] = 1'b1;
-      end else begin
-        q = quad_index(quad.qx, quad.qy);
-        line = view(addr);
-        test_quad(ctrl, front, back, quad, line[128*q +: 128], line[512 + 32*q +: 32], mask, new_depth, new_stencil);
-        line[128*q +: 128] = new_depth;
-        line[512 + 32*q +: 32] = new_stencil;
-        set_view(addr, line);
-        result.mask = mask;
-        result.depth = new_depth;
-        result.stencil = new_stencil;
-      end
-
-      // the claimed line must be the one in its slot
-      addr = claimed_line[tag];
+      result.mask = mask;
+      result.depth = new_depth;
+      result.stencil = new_stencil;
       bank = bank_of(addr);
       set = set_of(addr);
       if (resident_known[bank][set] && (!resident_valid[bank][set] || resident_line[bank][set] != addr))
@@ -636,7 +626,7 @@ package zrop_ref;
         ADDR_CTRL: ctrl = 6'(({26'd0, ctrl} & ~bytes) | (data & bytes));
         ADDR_STENCIL_FRONT: front = 28'(({4'd0, front} & ~bytes) | (data & bytes));
         ADDR_STENCIL_BACK: back = 28'(({4'd0, back} & ~bytes) | (data & bytes));
-        ADDR_ERROR: error = error & ~6'(data & bytes);
+        ADDR_ERROR: error = error & ~5'(data & bytes);
         ADDR_FLUSH: return data[0] & strobe[0];
         default: ;
       endcase
@@ -651,7 +641,7 @@ package zrop_ref;
         ADDR_STENCIL_FRONT: value = {4'd0, front};
         ADDR_STENCIL_BACK: value = {4'd0, back};
         ADDR_FLUSH: value = '0;
-        ADDR_ERROR: value = {26'd0, error};
+        ADDR_ERROR: value = {27'd0, error};
         ADDR_QUADS: value = quads;
         ADDR_SAMPLES: value = samples;
         ADDR_MISSES: value = misses;
