@@ -2415,6 +2415,48 @@ package zrop_env;
       default_knobs();
       fills_beside_evictions();
       evictions_in_one_bank();
+      evictions_withheld();
+    endtask
+
+    // Two dirty replacements whose evictions the L2 does not take, then 30
+    // lines into empty slots, so that the next dirty replacement reuses the
+    // first one's operation index while that eviction still waits to be
+    // sent. Its fill must wait for its own eviction read. The replaced line
+    // is then claimed again, so its written-back data comes back.
+    task evictions_withheld();
+      int lx;
+      int ly;
+      int evictions_before;
+      note("evictions withheld across 32 line operations");
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      flush_and_check();
+      for (int line = 0; line < 3; line++)
+        for (int index = 0; index < 4; index++)
+          push_quad(make_quad(lx + line, ly, index), 0);
+      drain();
+      evictions_before = l2.evicted_lines;
+      l2.evict_ready_percent = 0;
+      complete_window = 1;
+      push_quad(make_quad(lx + 32, ly, random.below(4)), 0);
+      push_quad(make_quad(lx + 33, ly, random.below(4)), 0);
+      for (int line = 0; line < 30; line++)
+        push_quad(make_quad(lx + line, ly + 1, random.below(4)), 0);
+      push_quad(make_quad(lx + 34, ly, random.below(4)), 0);
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx + 2, ly, index), 0);
+      step(400);
+      checks_result++;
+      if (l2.evicted_lines != evictions_before || model.committed == model.allocated)
+        fail($sformatf("%0d evictions and %0d quads waiting while the L2 took no eviction beat",
+                       l2.evicted_lines - evictions_before, model.allocated - model.committed));
+      l2.evict_ready_percent = 100;
+      drain();
+      if (l2.evicted_lines - evictions_before != 4)
+        fail($sformatf("%0d evictions for 4 dirty lines replaced", l2.evicted_lines - evictions_before));
+      default_knobs();
     endtask
 
     // Every set of one bank holds a dirty line, and the other line of each
@@ -2889,6 +2931,39 @@ package zrop_env;
       if (model.flush_finished() != "")
         fail("lines not written back by an idle flush");
       check_memory("after an idle flush");
+      flush_behind_claimed_quads();
+    endtask
+
+    // A flush written while claimed quads on resident lines wait for their
+    // completions. No line operation is open, and the flush alone holds
+    // dispatch until they retire.
+    task flush_behind_claimed_quads();
+      int lx;
+      int ly;
+      int group;
+      note("flush behind claimed quads whose completions are withheld");
+      random_base(lx, ly);
+      warm_hazard_lines(lx, ly);
+      wait_idle("before a flush behind claimed quads");
+      group = next_group++;
+      group_held[group] = 1;
+      for (int i = 0; i < 8; i++)
+        push_quad(quad_in_bank(i % 4, random.below(4)), group);
+      for (int waited = 0; (alloc_queue.size() != 0 || alloc_presented != 2'b00) && waited < 200; waited++)
+        step(1);
+      step(20);
+      reg_write(ADDR_FLUSH, 32'h1);
+      step(10);
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+      checks_notice++;
+      if (model.committed != model.allocated - 8)
+        fail($sformatf("%0d quads retired before their completions", 8 - (model.allocated - model.committed)));
+      group_held.delete(group);
+      drain();
+      wait_idle("flush behind claimed quads");
+      if (model.flush_finished() != "")
+        fail("lines not written back by a flush behind claimed quads");
+      check_memory("after a flush behind claimed quads");
     endtask
 
     // A flush written while line operations are in flight and claims wait
