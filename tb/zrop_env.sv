@@ -2415,38 +2415,47 @@ package zrop_env;
       default_knobs();
       fills_beside_evictions();
       evictions_in_one_bank();
-      evictions_withheld();
+      evictions_withheld(2, 30);
+      evictions_withheld(2, 31);
+      evictions_withheld(3, 29);
+      evictions_withheld(3, 30);
     endtask
 
-    // Two dirty replacements whose evictions the L2 does not take, then 30
-    // lines into empty slots, so that the next dirty replacement reuses the
-    // first one's operation index while that eviction still waits to be
-    // sent. Its fill must wait for its own eviction read. The replaced line
+    // Dirty replacements whose evictions the L2 does not take, then lines
+    // into empty slots, so that a last dirty replacement reuses the index of
+    // an operation whose eviction still waits to be sent. Its fill must wait
+    // for its own eviction read. With two replacements ahead, both eviction
+    // buffers wait, and the last fill comes once the others are written, so
+    // it takes the first fill buffer. A third replacement leaves its fill in
+    // the first buffer, so the last fill takes the second. The replaced line
     // is then claimed again, so its written-back data comes back.
-    task evictions_withheld();
+    task evictions_withheld(int dirty, int empty);
       int lx;
       int ly;
       int evictions_before;
-      note("evictions withheld across 32 line operations");
+      note($sformatf("evictions withheld: %0d dirty replacements, %0d lines into empty slots", dirty, empty));
       random_base(lx, ly);
       set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
                 stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
                 stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
       flush_and_check();
-      for (int line = 0; line < 3; line++)
+      for (int line = 0; line <= dirty; line++)
         for (int index = 0; index < 4; index++)
           push_quad(make_quad(lx + line, ly, index), 0);
       drain();
       evictions_before = l2.evicted_lines;
       l2.evict_ready_percent = 0;
       complete_window = 1;
-      push_quad(make_quad(lx + 32, ly, random.below(4)), 0);
-      push_quad(make_quad(lx + 33, ly, random.below(4)), 0);
-      for (int line = 0; line < 30; line++)
+      for (int line = 0; line < dirty; line++)
+        push_quad(make_quad(lx + 32 + line, ly, random.below(4)), 0);
+      for (int line = 0; line < empty; line++)
         push_quad(make_quad(lx + line, ly + 1, random.below(4)), 0);
-      push_quad(make_quad(lx + 34, ly, random.below(4)), 0);
+      for (int waited = 0; (alloc_queue.size() != 0 || l2.fill_owed()) && waited < 2000; waited++)
+        step(1);
+      step(20);
+      push_quad(make_quad(lx + 32 + dirty, ly, random.below(4)), 0);
       for (int index = 0; index < 4; index++)
-        push_quad(make_quad(lx + 2, ly, index), 0);
+        push_quad(make_quad(lx + dirty, ly, index), 0);
       step(400);
       checks_result++;
       if (l2.evicted_lines != evictions_before || model.committed == model.allocated)
@@ -2454,8 +2463,8 @@ package zrop_env;
                        l2.evicted_lines - evictions_before, model.allocated - model.committed));
       l2.evict_ready_percent = 100;
       drain();
-      if (l2.evicted_lines - evictions_before != 4)
-        fail($sformatf("%0d evictions for 4 dirty lines replaced", l2.evicted_lines - evictions_before));
+      if (l2.evicted_lines - evictions_before != dirty + 2)
+        fail($sformatf("%0d evictions for %0d dirty lines replaced", l2.evicted_lines - evictions_before, dirty + 2));
       default_knobs();
     endtask
 
