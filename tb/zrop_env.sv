@@ -2165,6 +2165,7 @@ package zrop_env;
       for (int index = 0; index < 4; index++)
         push_quad(make_quad(line_a, base_ly + 1, index), 0);
       drain();
+      wait_idle("before a line claimed again");
       fills_before = l2.fill_requests;
       evictions_before = l2.evicted_lines;
       complete_window = random.range(1, 4);
@@ -2174,6 +2175,7 @@ package zrop_env;
       for (int i = 0; i < 4; i++)
         push_quad(make_quad(line_a, base_ly + 1, random.below(4)), 0);
       drain();
+      wait_idle("line claimed again");
       checks_result++;
       if (l2.fill_requests - fills_before != 2 || l2.evicted_lines - evictions_before < 1)
         fail($sformatf("line claimed again after its eviction: %0d fills and %0d evictions, expected 2 and 1 or more",
@@ -2443,6 +2445,7 @@ package zrop_env;
         for (int index = 0; index < 4; index++)
           push_quad(make_quad(lx + line, ly, index), 0);
       drain();
+      wait_idle("before evictions withheld");
       evictions_before = l2.evicted_lines;
       l2.evict_ready_percent = 0;
       complete_window = 1;
@@ -2463,6 +2466,7 @@ package zrop_env;
                        l2.evicted_lines - evictions_before, model.allocated - model.committed));
       l2.evict_ready_percent = 100;
       drain();
+      wait_idle("evictions withheld");
       if (l2.evicted_lines - evictions_before != dirty + 2)
         fail($sformatf("%0d evictions for %0d dirty lines replaced", l2.evicted_lines - evictions_before, dirty + 2));
       default_knobs();
@@ -2484,12 +2488,14 @@ package zrop_env;
                 stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
       complete_window = 1;
       for (int round = 0; round < 3; round++) begin
+        wait_idle("before dirty lines of one bank");
+        evictions_before = l2.evicted_lines;
         for (int row = 0; row < 4; row++)
           for (int set = 0; set < 8; set++)
             for (int index = 0; index < 4; index++)
               push_quad(make_quad(lx + 32 * (round % 2) + 4 * set + (bank ^ row), ly + row, index), 0);
-        evictions_before = l2.evicted_lines;
         drain();
+        wait_idle("dirty lines of one bank");
         if (round > 0 && l2.evicted_lines - evictions_before != 32)
           fail($sformatf("%0d evictions for 32 dirty lines of bank %0d", l2.evicted_lines - evictions_before, bank));
       end
@@ -2527,6 +2533,7 @@ package zrop_env;
         end
       end
       drain();
+      wait_idle("fills beside evictions");
       checks_result++;
       if (l2.fill_requests - fills_before != 64 || l2.evicted_lines - evictions_before != 32)
         fail($sformatf("%0d fills and %0d evictions for 64 new lines beside 32 dirty ones",
