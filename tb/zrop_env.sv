@@ -2417,10 +2417,6 @@ package zrop_env;
       default_knobs();
       fills_beside_evictions();
       evictions_in_one_bank();
-      evictions_withheld(2, 30);
-      evictions_withheld(2, 31);
-      evictions_withheld(3, 29);
-      evictions_withheld(3, 30);
     endtask
 
     // Dirty replacements whose evictions the L2 does not take, then lines
@@ -2726,6 +2722,58 @@ package zrop_env;
       wait_generated();
       drain();
       $display("FIGURE hold_max_in_flight %0d", max_in_flight);
+      default_knobs();
+      acks_withheld();
+      evictions_withheld(2, 30);
+      evictions_withheld(2, 31);
+      evictions_withheld(3, 29);
+      evictions_withheld(3, 30);
+    endtask
+
+    // Acknowledges withheld while more dirty lines are replaced than the
+    // acknowledge FIFO holds. Evictions stop once it is full, the fills
+    // behind them wait and the fill port fills up, and everything moves
+    // again when the acknowledges come.
+    task acks_withheld();
+      int lx;
+      int ly;
+      int evictions_before;
+      int evictions_held;
+      note("acknowledges withheld across 48 dirty replacements");
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      flush_and_check();
+      for (int row = 0; row < 2; row++)
+        for (int line = 0; line < 24; line++)
+          push_quad(make_quad(lx + line, ly + row, random.below(4)), 0);
+      drain();
+      wait_idle("before acknowledges withheld");
+      evictions_before = l2.evicted_lines;
+      l2.hold_acks = 1;
+      complete_window = 1;
+      for (int row = 0; row < 2; row++)
+        for (int line = 0; line < 24; line++)
+          push_quad(make_quad(lx + 32 + line, ly + row, random.below(4)), 0);
+      step(400);
+      evictions_held = l2.evicted_lines - evictions_before;
+      step(200);
+      note($sformatf("%0d evictions taken, %0d quads waiting, with the acknowledges withheld", evictions_held,
+                     model.allocated - model.committed));
+      checks_result++;
+      if (evictions_held == 0 || evictions_held >= 48 || l2.evicted_lines - evictions_before != evictions_held)
+        fail($sformatf("%0d and then %0d evictions taken of 48 with the acknowledges withheld", evictions_held,
+                       l2.evicted_lines - evictions_before));
+      if (model.committed == model.allocated)
+        fail("every quad retired while 48 evictions waited for their acknowledges");
+      l2.hold_acks = 0;
+      drain();
+      wait_idle("acknowledges withheld");
+      if (l2.evicted_lines - evictions_before != 48)
+        fail($sformatf("%0d evictions for 48 dirty lines replaced", l2.evicted_lines - evictions_before));
+      check_registers();
+      default_knobs();
     endtask
 
     task test_errors();
