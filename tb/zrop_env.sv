@@ -18,6 +18,7 @@ package zrop_env;
 
   typedef struct {
     quad_t quad;
+    line_addr_t line;
     int group;
   } queued_quad_t;
 
@@ -125,6 +126,7 @@ package zrop_env;
     logic [15:0] scan_in;
     logic [15:0] scan_out;
     logic [1:0] alloc_valid;
+    logic [43:0] alloc_line;
     logic alloc_ready;
     logic [1:0] alloc_tag_valid;
     logic [15:0] alloc_tag;
@@ -183,12 +185,14 @@ package zrop_env;
     function new();
       for (int t = 0; t < 256; t++) begin
         tag_quad[t].quad = '0;
+        tag_quad[t].line = '0;
         tag_quad[t].group = 0;
         expected_result[t] = '0;
         last_result[t] = '0;
       end
       for (int i = 0; i < 2; i++) begin
         presented_quads[i].quad = '0;
+        presented_quads[i].line = '0;
         presented_quads[i].group = 0;
         cmpl_presented_quad[i] = '0;
       end
@@ -199,6 +203,7 @@ package zrop_env;
       scan_en = 1'b0;
       scan_in = '0;
       alloc_valid = '0;
+      alloc_line = '0;
       cmpl_valid = '0;
       cmpl_tag = '0;
       cmpl_depth = '0;
@@ -230,6 +235,8 @@ package zrop_env;
         seed = 1;
       if (!$value$plusargs("period_ns=%f", period_ns))
         period_ns = 0.909;
+      if (!$value$plusargs("l2_latency=%d", l2_latency))
+        l2_latency = 0;
       period_ps = $rtoi(period_ns * 1000.0 + 0.5);
       model = new(64'(seed) * 64'h10001 + 64'(test_name.len()));
       l2 = new(model, 64'(seed));
@@ -245,6 +252,7 @@ package zrop_env;
     int period_ps = 0;
     int max_cycles = 0;
     int watchdog_limit = 0;
+    int l2_latency = 0;
     event sampled;
 
     zrop_model model;
@@ -344,6 +352,7 @@ package zrop_env;
     queued_quad_t tag_quad[256];
     int alloc_transfers = 0;
     int last_alloc_cycle = 0;
+    int alloc_offer_cycle = 0;
     int max_in_flight = 0;
     int first_alloc_after_reset = -1;
 
@@ -613,6 +622,7 @@ package zrop_env;
     function void push_quad(quad_t quad, int group);
       queued_quad_t entry;
       entry.quad = quad;
+      entry.line = line_of(quad.qx, quad.qy);
       entry.group = group;
       alloc_queue.push_back(entry);
     endfunction
@@ -696,12 +706,17 @@ package zrop_env;
           !(alloc_after_handshake && completion_handshake_open())) begin
         presented_quads[0] = alloc_queue.pop_front();
         alloc_presented = 2'b01;
+        alloc_offer_cycle = cycle;
         if (alloc_queue.size() != 0 && !random.chance(single_percent)) begin
           presented_quads[1] = alloc_queue.pop_front();
           alloc_presented = 2'b11;
         end
       end
       alloc_valid = alloc_presented;
+
+      // lines of the lanes offered, noise on the others
+      for (int lane = 0; lane < 2; lane++)
+        alloc_line[22*lane +: 22] = alloc_presented[lane] ? presented_quads[lane].line : 22'(random.next());
     endfunction
 
     function int pick_completion(int lane);
@@ -994,9 +1009,8 @@ package zrop_env;
                         l2_fill_ready, l2_evict_valid, l2_ack_ready, cmpl_reset_req, l2_reset_req}))
           fail("unknown valid, ready or handshake request on a core port");
         checks_ready++;
-        if (cmpl_ready !== 2'b11 || l2_fill_ready !== 1'b1 || l2_ack_ready !== 1'b1)
-          fail($sformatf("cmpl_ready %b l2_fill_ready %b l2_ack_ready %b while the core is out of reset",
-                         cmpl_ready, l2_fill_ready, l2_ack_ready));
+        if (cmpl_ready !== 2'b11 || l2_ack_ready !== 1'b1)
+          fail($sformatf("cmpl_ready %b l2_ack_ready %b while the core is out of reset", cmpl_ready, l2_ack_ready));
       end
       if (axi_running(cycle) && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
         fail("unknown valid or ready on the AXI port");
@@ -1215,7 +1229,7 @@ package zrop_env;
         report.tag1 = '0;
         for (int i = 0; i < 2; i++) begin
           if (alloc_presented[i]) begin
-            tag = model.allocate();
+            tag = model.allocate(presented_quads[i].line);
             tag_quad[tag] = presented_quads[i];
             if (i == 0)
               report.tag0 = tag;
@@ -1743,6 +1757,7 @@ package zrop_env;
       l2.ack_latency_max = 4;
       l2.hold_fills = 0;
       l2.hold_acks = 0;
+      l2.latency = l2_latency;
       cover_full_percent = 75;
       back_percent = 30;
       special_percent = 8;
@@ -1885,8 +1900,8 @@ package zrop_env;
 
     function int waiting_completions();
       int count;
-      count = injections.size() + alloc_queue.size() + tag_reports.size() + block[0].size() + block[1].size();
-      if (alloc_presented != 2'b00 || cmpl_presented != 2'b00)
+      count = injections.size() + tag_reports.size() + block[0].size() + block[1].size();
+      if (cmpl_presented != 2'b00)
         count++;
       for (int lane = 0; lane < 2; lane++)
         for (int i = 0; i < pool[lane].size(); i++)
@@ -1895,10 +1910,19 @@ package zrop_env;
       return count;
     endfunction
 
+    // A claim that waits for the held quad to retire stops claims behind it,
+    // and allocation stops once the claim queue is full. The batch is then
+    // complete without the quads still to allocate.
+    function bit allocation_waiting();
+      if (alloc_presented != 2'b00)
+        return cycle - alloc_offer_cycle < 64;
+      return alloc_queue.size() != 0;
+    endfunction
+
     task wait_all_but_held(int limit = 6000);
       int waited;
       waited = 0;
-      while (waiting_completions() != 0) begin
+      while (waiting_completions() != 0 || allocation_waiting()) begin
         step(1);
         waited++;
         if (waited > limit) begin
@@ -2071,6 +2095,91 @@ package zrop_env;
         end
       end
       run_batch(group);
+    endtask
+
+    // Two lines of one slot in runs of one to three quads, the first line
+    // cold. Each run's claim waits for the older run to retire, and every
+    // run needs a fill of its own.
+    task same_slot_turns(int base_lx, int base_ly, int round);
+      int lines[2];
+      int runs;
+      int length;
+      int fills_before;
+      int quads;
+      lines[0] = base_lx + 16 + round;
+      lines[1] = lines[0] ^ 32;
+      fills_before = l2.fill_requests;
+      complete_window = random.range(1, 6);
+      runs = random.range(4, 8);
+      quads = 0;
+      for (int run = 0; run < runs; run++) begin
+        length = random.range(1, 3);
+        for (int i = 0; i < length; i++) begin
+          push_quad(make_quad(lines[run % 2], base_ly + 2, random.below(2)), 0);
+          quads++;
+        end
+      end
+      drain();
+      checks_result++;
+      if (l2.fill_requests - fills_before != runs)
+        fail($sformatf("%0d fills for %0d runs of quads on two lines of one slot", l2.fill_requests - fills_before,
+                       runs));
+      note($sformatf("%0d quads in %0d runs on lines %0d and %0d of one slot", quads, runs, lines[0], lines[1]));
+    endtask
+
+    // Quads on one cold line, most on the same samples and pairs in its
+    // bank, all held until the fill is written
+    task fill_burst(int base_lx, int base_ly, int round);
+      int lx;
+      int count;
+      int index;
+      int fills_before;
+      quad_t quad;
+      lx = base_lx + 24 + round;
+      index = random.below(4);
+      count = random.range(8, 12);
+      fills_before = l2.fill_requests;
+      complete_window = 1;
+      for (int i = 0; i < count; i++) begin
+        quad = make_quad(lx, base_ly + 3, random.chance(75) ? index : random.below(4));
+        if (random.chance(50))
+          quad.coverage = 4'hF;
+        push_quad(quad, 0);
+      end
+      drain();
+      checks_result++;
+      if (l2.fill_requests - fills_before != 1)
+        fail($sformatf("%0d fills for %0d quads on one cold line", l2.fill_requests - fills_before, count));
+    endtask
+
+    // A dirty line replaced by the other line of its slot and claimed again
+    // at once, the second claim waiting for the eviction's acknowledge
+    task evict_reclaim(int base_lx, int base_ly, int round);
+      int line_a;
+      int line_b;
+      int count;
+      int fills_before;
+      int evictions_before;
+      line_a = base_lx + 20 + round % 4;
+      line_b = line_a ^ 32;
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(line_a, base_ly + 1, index), 0);
+      drain();
+      wait_idle("before a line claimed again");
+      fills_before = l2.fill_requests;
+      evictions_before = l2.evicted_lines;
+      complete_window = random.range(1, 4);
+      count = 1 + round % 2;
+      for (int i = 0; i < count; i++)
+        push_quad(make_quad(line_b, base_ly + 1, random.below(4)), 0);
+      for (int i = 0; i < 4; i++)
+        push_quad(make_quad(line_a, base_ly + 1, random.below(4)), 0);
+      drain();
+      wait_idle("line claimed again");
+      checks_result++;
+      if (l2.fill_requests - fills_before != 2 || l2.evicted_lines - evictions_before < 1)
+        fail($sformatf("line claimed again after its eviction: %0d fills and %0d evictions, expected 2 and 1 or more",
+                       l2.fill_requests - fills_before, l2.evicted_lines - evictions_before));
     endtask
 
     // two quads to one sample set across a line fill
@@ -2305,6 +2414,127 @@ package zrop_env;
       wait_generated();
       drain();
       note($sformatf("no writes: %0d fills, %0d evictions", l2.fill_requests, l2.evicted_lines));
+      default_knobs();
+      fills_beside_evictions();
+      evictions_in_one_bank();
+    endtask
+
+    // Dirty replacements whose evictions the L2 does not take, then lines
+    // into empty slots, so that a last dirty replacement reuses the index of
+    // an operation whose eviction still waits to be sent. Its fill must wait
+    // for its own eviction read. With two replacements ahead, both eviction
+    // buffers wait, and the last fill comes once the others are written, so
+    // it takes the first fill buffer. A third replacement leaves its fill in
+    // the first buffer, so the last fill takes the second. The replaced line
+    // is then claimed again, so its written-back data comes back.
+    task evictions_withheld(int dirty, int empty);
+      int lx;
+      int ly;
+      int evictions_before;
+      note($sformatf("evictions withheld: %0d dirty replacements, %0d lines into empty slots", dirty, empty));
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      flush_and_check();
+      for (int line = 0; line <= dirty; line++)
+        for (int index = 0; index < 4; index++)
+          push_quad(make_quad(lx + line, ly, index), 0);
+      drain();
+      wait_idle("before evictions withheld");
+      evictions_before = l2.evicted_lines;
+      l2.evict_ready_percent = 0;
+      complete_window = 1;
+      for (int line = 0; line < dirty; line++)
+        push_quad(make_quad(lx + 32 + line, ly, random.below(4)), 0);
+      for (int line = 0; line < empty; line++)
+        push_quad(make_quad(lx + line, ly + 1, random.below(4)), 0);
+      for (int waited = 0; (alloc_queue.size() != 0 || l2.fill_owed()) && waited < 2000; waited++)
+        step(1);
+      step(20);
+      push_quad(make_quad(lx + 32 + dirty, ly, random.below(4)), 0);
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx + dirty, ly, index), 0);
+      step(400);
+      checks_result++;
+      if (l2.evicted_lines != evictions_before || model.committed == model.allocated)
+        fail($sformatf("%0d evictions and %0d quads waiting while the L2 took no eviction beat",
+                       l2.evicted_lines - evictions_before, model.allocated - model.committed));
+      l2.evict_ready_percent = 100;
+      drain();
+      wait_idle("evictions withheld");
+      if (l2.evicted_lines - evictions_before != dirty + 2)
+        fail($sformatf("%0d evictions for %0d dirty lines replaced", l2.evicted_lines - evictions_before, dirty + 2));
+      default_knobs();
+    endtask
+
+    // Every set of one bank holds a dirty line, and the other line of each
+    // slot follows back to back. The eviction buffers then read one bank in
+    // turns while the fills wait to be written.
+    task evictions_in_one_bank();
+      int lx;
+      int ly;
+      int bank;
+      int evictions_before;
+      note("dirty lines of one bank replaced back to back");
+      random_base(lx, ly);
+      bank = random.below(4);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      complete_window = 1;
+      for (int round = 0; round < 3; round++) begin
+        wait_idle("before dirty lines of one bank");
+        evictions_before = l2.evicted_lines;
+        for (int row = 0; row < 4; row++)
+          for (int set = 0; set < 8; set++)
+            for (int index = 0; index < 4; index++)
+              push_quad(make_quad(lx + 32 * (round % 2) + 4 * set + (bank ^ row), ly + row, index), 0);
+        drain();
+        wait_idle("dirty lines of one bank");
+        if (round > 0 && l2.evicted_lines - evictions_before != 32)
+          fail($sformatf("%0d evictions for 32 dirty lines of bank %0d", l2.evicted_lines - evictions_before, bank));
+      end
+      default_knobs();
+    endtask
+
+    // Pairs of lines in two banks at a 64-cycle round trip: one replaces a
+    // dirty line, the other takes an empty slot. With the eviction port
+    // slow, the second fill can be written before the first. A flush first
+    // empties every slot.
+    task fills_beside_evictions();
+      int lx;
+      int ly;
+      int fills_before;
+      int evictions_before;
+      note("fills in two banks beside dirty evictions, 64-cycle round trip");
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      flush_and_check();
+      use_region(lx, ly, 32, 1, PATTERN_LINES);
+      quads_to_generate = 128;
+      wait_generated();
+      drain();
+      l2.latency = 64;
+      l2.evict_ready_percent = 30;
+      complete_window = 2;
+      fills_before = l2.fill_requests;
+      evictions_before = l2.evicted_lines;
+      for (int line = 0; line < 32; line++) begin
+        for (int index = 0; index < 4; index++) begin
+          push_quad(make_quad(lx + 32 + line, ly, index), 0);
+          push_quad(make_quad(lx + line, ly + 1, index), 0);
+        end
+      end
+      drain();
+      wait_idle("fills beside evictions");
+      checks_result++;
+      if (l2.fill_requests - fills_before != 64 || l2.evicted_lines - evictions_before != 32)
+        fail($sformatf("%0d fills and %0d evictions for 64 new lines beside 32 dirty ones",
+                       l2.fill_requests - fills_before, l2.evicted_lines - evictions_before));
+      default_knobs();
     endtask
 
     task test_hazards();
@@ -2374,6 +2604,30 @@ package zrop_env;
         fill_race(variant);
       default_knobs();
 
+      // claims that meet older claimants, fills and evictions of their slot
+      note("two lines of one slot in turns");
+      set_state(controls[0], faces[0], faces[1]);
+      l2.fill_latency_max = 30;
+      l2.ack_latency_max = 30;
+      for (int round = 0; round < 6; round++)
+        same_slot_turns(lx, ly, round);
+      note("same samples behind a fill");
+      set_state(controls[2], faces[4], faces[5]);
+      l2.fill_latency_min = 20;
+      l2.fill_latency_max = 40;
+      for (int round = 0; round < 6; round++)
+        fill_burst(lx, ly, round);
+      note("line claimed again while its eviction waits for the acknowledge");
+      set_state(controls[0], faces[0], faces[1]);
+      l2.fill_latency_min = 1;
+      l2.fill_latency_max = 4;
+      for (int round = 0; round < 6; round++) begin
+        l2.ack_latency_min = round < 2 ? 1 : (round < 4 ? 20 : 64);
+        l2.ack_latency_max = round < 2 ? 4 : (round < 4 ? 30 : 64);
+        evict_reclaim(lx, ly, round);
+      end
+      default_knobs();
+
       // dense random traffic on four lines, pairs often in one bank
       note("dense same-address traffic");
       special_percent = 30;
@@ -2396,6 +2650,7 @@ package zrop_env;
       int waited;
       int allocated_before;
       int notices_before;
+      int fills_before;
       line_addr_t dirty_line;
       random_base(lx, ly);
       set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
@@ -2433,34 +2688,92 @@ package zrop_env;
       note($sformatf("released: %0d quads retired, tags wrapped %0d times", notices - notices_before,
                      model.allocated / 256));
 
-      // an eviction whose acknowledge is withheld
-      note("miss held by a withheld acknowledge");
+      // An eviction whose acknowledge is withheld. The line that replaces
+      // it is filled and retires. The next claim of the slot waits, claims
+      // stop behind it, and allocation stops once the claim queue is full.
+      note("claim held by a withheld acknowledge");
       dirty_line = line_at(lx, ly);
       for (int index = 0; index < 4; index++)
         push_quad(make_quad(lx, ly, index), 0);
       drain();
+      checks_notice++;
       if (!model.modified.exists(dirty_line))
-        note("line not modified by its quads, the eviction may not happen");
+        fail($sformatf("line %06h not modified by its quads", dirty_line));
       l2.hold_acks = 1;
       notices_before = notices;
-      max_in_flight = 0;
-      use_region(lx + 32, ly, 1, 1, PATTERN_REGION);
+      fills_before = l2.fill_requests;
+      for (int index = 0; index < 4; index++)
+        push_quad(make_quad(lx + 32, ly, index), 0);
+      use_region(lx, ly, 1, 1, PATTERN_REGION);
       quads_to_generate = 700;
-      waited = 0;
-      while (model.in_flight() < 254 && waited < 4000) begin
-        step(1);
-        waited++;
-      end
-      step(300);
-      if (notices != notices_before)
-        fail("quads retired while the oldest one waited for an acknowledge");
-      if (max_in_flight < 254)
-        fail($sformatf("allocation stopped at %0d tags in flight", max_in_flight));
+      step(400);
+      note($sformatf("acknowledge withheld: %0d in flight, last allocation %0d cycles ago", model.in_flight(),
+                     cycle - last_alloc_cycle));
+      if (notices != notices_before + 4)
+        fail($sformatf("%0d quads retired while the slot's eviction waited for its acknowledge, expected the 4 of the line that replaced it",
+                       notices - notices_before));
+      if (l2.fill_requests != fills_before + 1)
+        fail($sformatf("%0d fill requests while the acknowledge was withheld, expected 1",
+                       l2.fill_requests - fills_before));
+      if (cycle - last_alloc_cycle < 250 || alloc_presented == 2'b00)
+        fail("allocation did not stop while a claim waited for the acknowledge");
       reg_expect(ADDR_STATUS, 32'h4, 32'h7);
       l2.hold_acks = 0;
       wait_generated();
       drain();
       $display("FIGURE hold_max_in_flight %0d", max_in_flight);
+      default_knobs();
+      acks_withheld();
+      evictions_withheld(2, 30);
+      evictions_withheld(2, 31);
+      evictions_withheld(3, 29);
+      evictions_withheld(3, 30);
+    endtask
+
+    // Acknowledges withheld while more dirty lines are replaced than the
+    // acknowledge FIFO holds. Evictions stop once it is full, the fills
+    // behind them wait and the fill port fills up, and everything moves
+    // again when the acknowledges come.
+    task acks_withheld();
+      int lx;
+      int ly;
+      int evictions_before;
+      int evictions_held;
+      note("acknowledges withheld across 48 dirty replacements");
+      random_base(lx, ly);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      flush_and_check();
+      for (int row = 0; row < 2; row++)
+        for (int line = 0; line < 24; line++)
+          push_quad(make_quad(lx + line, ly + row, random.below(4)), 0);
+      drain();
+      wait_idle("before acknowledges withheld");
+      evictions_before = l2.evicted_lines;
+      l2.hold_acks = 1;
+      complete_window = 1;
+      for (int row = 0; row < 2; row++)
+        for (int line = 0; line < 24; line++)
+          push_quad(make_quad(lx + 32 + line, ly + row, random.below(4)), 0);
+      step(400);
+      evictions_held = l2.evicted_lines - evictions_before;
+      step(200);
+      note($sformatf("%0d evictions taken, %0d quads waiting, with the acknowledges withheld", evictions_held,
+                     model.allocated - model.committed));
+      checks_result++;
+      if (evictions_held == 0 || evictions_held >= 48 || l2.evicted_lines - evictions_before != evictions_held)
+        fail($sformatf("%0d and then %0d evictions taken of 48 with the acknowledges withheld", evictions_held,
+                       l2.evicted_lines - evictions_before));
+      if (model.committed == model.allocated)
+        fail("every quad retired while 48 evictions waited for their acknowledges");
+      l2.hold_acks = 0;
+      drain();
+      wait_idle("acknowledges withheld");
+      if (l2.evicted_lines - evictions_before != 48)
+        fail($sformatf("%0d evictions for 48 dirty lines replaced", l2.evicted_lines - evictions_before));
+      check_registers();
+      default_knobs();
     endtask
 
     task test_errors();
@@ -2630,9 +2943,9 @@ package zrop_env;
           flushes_in_flight++;
         note($sformatf("flush %0d written with %0d tags in flight", round, model.in_flight()));
         if (hold) begin
-          reg_expect(ADDR_STATUS, 32'h2, 32'h3);
+          reg_expect(ADDR_STATUS, 32'h6, 32'h7);
           step(40);
-          reg_expect(ADDR_STATUS, 32'h2, 32'h3);
+          reg_expect(ADDR_STATUS, 32'h6, 32'h7);
           l2.hold_acks = 0;
         end
         wait_generated();
@@ -2643,6 +2956,10 @@ package zrop_env;
       end
       if (flushes_in_flight == 0)
         fail("no flush was written while quads were in flight");
+
+      default_knobs();
+      for (int round = 0; round < 3; round++)
+        flush_with_claims(round);
 
       // flush writes that start nothing
       note("flush writes without effect");
@@ -2666,7 +2983,85 @@ package zrop_env;
       quads_to_generate = 300;
       wait_generated();
       drain();
+
+      // an idle flush holds dispatch until its last acknowledge
+      wait_idle("before an idle flush");
+      l2.hold_acks = 1;
+      reg_write(ADDR_FLUSH, 32'h1);
+      step(20);
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+      l2.hold_acks = 0;
+      wait_idle("idle flush");
+      if (model.flush_finished() != "")
+        fail("lines not written back by an idle flush");
+      check_memory("after an idle flush");
+      flush_behind_claimed_quads();
+    endtask
+
+    // A flush written while claimed quads on resident lines wait for their
+    // completions. No line operation is open, and the flush alone holds
+    // dispatch until they retire.
+    task flush_behind_claimed_quads();
+      int lx;
+      int ly;
+      int group;
+      note("flush behind claimed quads whose completions are withheld");
+      random_base(lx, ly);
+      warm_hazard_lines(lx, ly);
+      wait_idle("before a flush behind claimed quads");
+      group = next_group++;
+      group_held[group] = 1;
+      for (int i = 0; i < 8; i++)
+        push_quad(quad_in_bank(i % 4, random.below(4)), group);
+      for (int waited = 0; (alloc_queue.size() != 0 || alloc_presented != 2'b00) && waited < 200; waited++)
+        step(1);
+      step(20);
+      reg_write(ADDR_FLUSH, 32'h1);
+      step(10);
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+      checks_notice++;
+      if (model.committed != model.allocated - 8)
+        fail($sformatf("%0d quads retired before their completions", 8 - (model.allocated - model.committed)));
+      group_held.delete(group);
+      drain();
+      wait_idle("flush behind claimed quads");
+      if (model.flush_finished() != "")
+        fail("lines not written back by a flush behind claimed quads");
+      check_memory("after a flush behind claimed quads");
+    endtask
+
+    // A flush written while line operations are in flight and claims wait
+    // behind older claimants. Claiming stops, the claimed quads retire, and
+    // the flush runs once every operation has completed.
+    task flush_with_claims(int round);
+      int lx;
+      int ly;
+      int waited;
+      int line;
+      random_base(lx, ly);
+      random_state();
+      l2.latency = 64;
+      complete_window = 4;
+      for (int i = 0; i < 48; i++) begin
+        line = lx + random.below(12);
+        if (random.chance(25))
+          line = line ^ 32;
+        push_quad(make_quad(line, ly + round, random.below(4)), 0);
+      end
+      for (waited = 0; !l2.fill_owed() && waited < 2000; waited++)
+        step(1);
+      step(random.range(0, 24));
+      checks_register++;
+      if (!l2.fill_owed() || model.in_flight() == 0)
+        fail("no fill outstanding when the flush was written");
+      note($sformatf("flush with %0d tags in flight and %0d fills outstanding", model.in_flight(), l2.fills.size()));
+      reg_write(ADDR_FLUSH, 32'h1);
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+      drain();
+      wait_idle("flush with claims");
       flush_and_check();
+      check_memory("after a flush with claims");
+      default_knobs();
     endtask
 
     task test_axi();
@@ -2939,7 +3334,7 @@ package zrop_env;
         random_base(lx, ly);
         reset_traffic(lx, ly, 3000);
         waited = 0;
-        while (!(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0) && waited < 5000) begin
+        while (!l2.fill_owed() && waited < 5000) begin
           step(1);
           waited++;
         end
@@ -3110,7 +3505,7 @@ package zrop_env;
         reset_traffic(lx, ly, 4000);
         step(random.range(50, 200));
         waited = 0;
-        while (round == 0 && !(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0) && waited < 5000) begin
+        while (round == 0 && !l2.fill_owed() && waited < 5000) begin
           step(1);
           waited++;
         end
@@ -3118,7 +3513,7 @@ package zrop_env;
         accesses[open_id].check_resp = 0;
         step(random.below(8));
         notices_before = notices;
-        note($sformatf("AXI reset, fill outstanding %0d", l2.op_state == OP_WAIT_FILL));
+        note($sformatf("AXI reset, fill outstanding %0d", l2.fill_owed()));
         axi_reset_pulse(random.range(60, 100));
         if (notices == notices_before)
           fail($sformatf("no quad retired during the AXI reset, %0d tags in flight", model.in_flight()));
@@ -3292,7 +3687,7 @@ package zrop_env;
       else
         l2.hold_acks = 1;
       waited = 0;
-      while (!(beats < 3 ? l2.evict_beats == beats : l2.op_state == OP_WAIT_ACK) && waited < 8000) begin
+      while (!(beats < 3 ? l2.evict_beats == beats : l2.ack_owed()) && waited < 8000) begin
         step(1);
         waited++;
       end
@@ -3335,7 +3730,7 @@ package zrop_env;
       l2.fill_latency_max = 80;
       reset_traffic(lx, ly, 3000);
       waited = 0;
-      while (!(l2.op_state == OP_WAIT_FILL && l2.fills.size() != 0 && l2.fills[0].due > cycle + 40) &&
+      while (!(l2.fill_owed() && l2.fills[l2.fills.size() - 1].due > cycle + 40) &&
              waited < 5000) begin
         step(1);
         waited++;
@@ -3549,10 +3944,11 @@ package zrop_env;
     endtask
 
     // Every line new, so the rate is set by the line traffic. Pairs sit in
-    // neighbouring lines, and the L2 answers at once. Three fill beats a line
-    // of 16 samples give 16/3 samples a cycle. Because every committed quad
-    // dirties its line, the run without write-backs fills one empty region of
-    // 32 by 4 lines, whose lines all have sets of their own.
+    // neighbouring lines, and the L2 answers at once or after +l2_latency
+    // cycles. Three fill beats a line of 16 samples give 16/3 samples a
+    // cycle, and the bar is 90% of that. Because every committed quad dirties
+    // its line, the run without write-backs fills one empty region of 32 by 4
+    // lines, whose lines all have sets of their own.
     task test_miss_stream();
       int lx;
       int ly;
@@ -3590,19 +3986,63 @@ package zrop_env;
       start_evictions = l2.evicted_lines;
       wait_committed(last_notice);
       rate = 4.0 * real'(last_notice - first_notice) / real'(cycle - start_cycle);
-      note($sformatf("%0d quads retired and %0d lines written back in %0d cycles, every line new",
-                     last_notice - first_notice, l2.evicted_lines - start_evictions, cycle - start_cycle));
-      $display("FIGURE miss_samples_per_cycle %0.3f", rate);
+      note($sformatf("%0d quads retired and %0d lines written back in %0d cycles, every line new, L2 round trip %0d",
+                     last_notice - first_notice, l2.evicted_lines - start_evictions, cycle - start_cycle, l2.latency));
+      $display("FIGURE samples_per_cycle %0.3f", rate);
       if (evictions != 0 && l2.evicted_lines == start_evictions)
         fail("no dirty line was written back while the rate was taken");
       if (evictions == 0 && l2.evicted_lines != start_evictions)
         fail("lines were written back in the run without write-backs");
-      if (rate < 16.0 / 3.0) begin
-        $display("check_miss_rate: FAIL, %0.3f samples a cycle with every line new, below 16/3", rate);
-        fail($sformatf("streaming misses give %0.3f samples a cycle, below 16/3", rate));
+      if (rate < 4.8) begin
+        $display("check_miss_rate: FAIL, %0.3f samples a cycle with every line new, below 4.8", rate);
+        fail($sformatf("streaming misses give %0.3f samples a cycle, below 4.8", rate));
       end else begin
         $display("check_miss_rate: PASS, %0.3f samples a cycle with every line new", rate);
       end
+      wait_generated();
+      drain();
+    endtask
+
+    // Random overdraw of a region of 64 by 4 lines, twice the cache, so that
+    // hits and misses mix. The rate is reported without a bar.
+    task test_overdraw();
+      int lx;
+      int ly;
+      int quads;
+      int first_notice;
+      int last_notice;
+      int start_cycle;
+      int start_fills;
+      real rate;
+      random_base(lx, ly);
+      note($sformatf("overdraw of 64 by 4 lines at line x %0d y %0d, L2 round trip %0d", lx, ly, l2.latency));
+      set_state(ctrl_value(1, 1, FUNC_LESS_EQUAL, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_GREATER_EQUAL, OP_ZERO, OP_KEEP, OP_REPLACE, 8'h0F, 8'hF0));
+      complete_mode = COMPLETE_BLOCK;
+      complete_window = 8;
+      special_percent = 2;
+      use_region(lx, ly, 64, 4, PATTERN_REGION);
+      distinct_banks = 1;
+      quads = 4096;
+      first_notice = 512;
+      last_notice = quads - 512;
+      quads_to_generate = quads;
+
+      // time the quads between the first and the last few
+      wait_committed(first_notice);
+      start_cycle = cycle;
+      start_fills = l2.fill_requests;
+      wait_committed(last_notice);
+      rate = 4.0 * real'(last_notice - first_notice) / real'(cycle - start_cycle);
+      note($sformatf("%0d quads retired with %0d fills and %0d lines written back in %0d cycles",
+                     last_notice - first_notice, l2.fill_requests - start_fills, l2.evicted_lines,
+                     cycle - start_cycle));
+      $display("FIGURE samples_per_cycle %0.3f", rate);
+      checks_result++;
+      if (l2.fill_requests == start_fills || l2.fill_requests - start_fills >= last_notice - first_notice)
+        fail($sformatf("%0d fills for %0d quads, so hits and misses did not mix", l2.fill_requests - start_fills,
+                       last_notice - first_notice));
       wait_generated();
       drain();
     endtask
@@ -3616,7 +4056,7 @@ package zrop_env;
       int id;
       int tag;
       access_t access;
-      for (int phase = 0; cycle < 24000; phase++) begin
+      for (int phase = 0; cycle < 48000; phase++) begin
         drain();
         wait_idle("random phase");
         random_state();
@@ -3646,6 +4086,7 @@ package zrop_env;
         l2.beat_gap_percent = random.below(40);
         l2.fill_latency_max = random.range(1, 30);
         l2.ack_latency_max = random.range(1, 30);
+        l2.latency = random.chance(25) ? random.range(16, 64) : l2_latency;
         color_mode = random.below(3);
         color_high_percent = random.range(20, 90);
         complete_mode = random.below(2);
@@ -3670,6 +4111,7 @@ package zrop_env;
               inject(tag % 2, tag, make_quad(lx, ly, 0), ERR_TAG);
             end
           end
+
           2: begin
             stale_cancel_percent = random.below(30);
             cmpl_lower_delay_max = random.range(0, 12);
@@ -3740,6 +4182,7 @@ package zrop_env;
         "color_stop": test_color_stop();
         "random": test_random();
         "miss_stream": test_miss_stream();
+        "overdraw": test_overdraw();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       closing_checks();

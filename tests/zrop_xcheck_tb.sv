@@ -20,6 +20,7 @@ module zrop_xcheck_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
   logic [1:0] alloc_valid;
+  logic [43:0] alloc_line;
   logic alloc_ready;
   logic [1:0] alloc_tag_valid;
   logic [15:0] alloc_tag;
@@ -87,7 +88,7 @@ module zrop_xcheck_tb;
   int evict_beats;
   bit axi_edge;
   bit phase_sampled;
-  bit fill_pending;
+  int fill_owed;
   int fill_wait;
   string stage;
 
@@ -159,10 +160,12 @@ module zrop_xcheck_tb;
     l2_reset_ack <= l2_reset_req === 1'b1;
   end
 
-  // Answer each fill request with three beats
+  // Answer each fill request with three beats, in request order. The readies
+  // stay low until the core reset pin is released, so that a request valid
+  // left unknown by the reset is not cleared by a transfer.
   initial begin : l2_process
-    l2_req_ready = 1'b1;
-    l2_evict_ready = 1'b1;
+    l2_req_ready = 1'b0;
+    l2_evict_ready = 1'b0;
     l2_fill_valid = 1'b0;
     l2_fill_data = '0;
     l2_ack_valid = 1'b0;
@@ -170,28 +173,31 @@ module zrop_xcheck_tb;
       @(posedge clk);
       if (l2_req_valid === 1'b1 && l2_req_ready) begin
         fill_requests++;
-        fill_pending = 1'b1;
-        fill_wait = 3;
+        if (fill_owed == 0)
+          fill_wait = 3;
+        fill_owed += 3;
       end
-      if (l2_fill_valid && l2_fill_ready === 1'b1)
+      if (l2_fill_valid && l2_fill_ready === 1'b1) begin
         fill_beats++;
+        fill_owed--;
+      end
       if (l2_evict_valid === 1'b1 && l2_evict_ready)
         evict_beats++;
       #(PERIOD / 4);
+      l2_req_ready = rst_n === 1'b1;
+      l2_evict_ready = rst_n === 1'b1;
       l2_ack_valid = 1'b0;
       if (evict_beats == 3) begin
         l2_ack_valid = 1'b1;
         evict_beats = 0;
       end
       l2_fill_valid = 1'b0;
-      if (fill_pending) begin
+      if (fill_owed > 0) begin
         if (fill_wait > 0) begin
           fill_wait--;
         end else begin
           l2_fill_valid = 1'b1;
           l2_fill_data = {8{32'h3F000000}};
-          if (fill_beats % 3 == 2)
-            fill_pending = 1'b0;
         end
       end
     end
@@ -238,8 +244,8 @@ module zrop_xcheck_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     {test_mode, scan_en, scan_in} = '0;
-    {alloc_valid, cmpl_valid, cmpl_tag, cmpl_depth, cmpl_stencil_ref, cmpl_coverage, cmpl_back_facing} = '0;
-    {cmpl_qx, cmpl_qy} = '0;
+    {alloc_valid, alloc_line, cmpl_valid, cmpl_tag, cmpl_depth, cmpl_stencil_ref, cmpl_coverage} = '0;
+    {cmpl_back_facing, cmpl_qx, cmpl_qy} = '0;
     {cmpl_reset_ack, l2_reset_ack} = '0;
     color_ready = 1'b1;
     {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_arvalid, axi_araddr} = '0;
@@ -272,10 +278,11 @@ module zrop_xcheck_tb;
     axi_read(8'h10);
     next_cycle();
 
-    // Allocate the quads in pairs
+    // Allocate the quads in pairs, both of a pair in the line of quad x allocated / 2
     stage = "traffic";
     while (allocated < QUADS) begin
       alloc_valid = 2'b11;
+      alloc_line = {2{11'd0, 11'(allocated / 2)}};
       @(posedge clk);
       if (alloc_ready === 1'b1)
         allocated += 2;
