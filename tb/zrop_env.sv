@@ -2419,14 +2419,12 @@ package zrop_env;
       evictions_in_one_bank();
     endtask
 
-    // Dirty replacements whose evictions the L2 does not take, then lines
-    // into empty slots, so that a last dirty replacement reuses the index of
-    // an operation whose eviction still waits to be sent. Its fill must wait
-    // for its own eviction read. With two replacements ahead, both eviction
-    // buffers wait, and the last fill comes once the others are written, so
-    // it takes the first fill buffer. A third replacement leaves its fill in
-    // the first buffer, so the last fill takes the second. The replaced line
-    // is then claimed again, so its written-back data comes back.
+    // The last dirty replacement reuses the operation index of one whose
+    // eviction the L2 has not taken, and its fill must still wait for its
+    // own eviction read. Two or three replacements ahead put it in the first
+    // or second fill buffer, and the lines into empty slots between pick
+    // the eviction buffer it meets. Its line is then claimed again, so that
+    // the written-back data comes back.
     task evictions_withheld(int dirty, int empty);
       int lx;
       int ly;
