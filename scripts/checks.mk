@@ -41,7 +41,7 @@ check-all:
 	-$(MAKE) -k $(CHECKS)
 	@echo "checks:"
 	@failed=0; \
-	for name in scan xprop vt_share utilization port_skew_SS port_skew_FF reserved_tracks miss_rate miss_rate_clean; do \
+	for name in scan xprop vt_share utilization port_skew_SS port_skew_FF reserved_tracks miss_rate miss_rate_latency miss_rate_clean miss_rate_clean_latency; do \
 	  if [ -f $(CHECK_RESULTS)/$$name.result ]; then cat $(CHECK_RESULTS)/$$name.result; \
 	  else echo "$$name FAIL: no result"; failed=1; fi; \
 	  grep -q "^$$name PASS" $(CHECK_RESULTS)/$$name.result 2>/dev/null || failed=1; \
