@@ -53,12 +53,15 @@ RTL of that change. Bench runs are named by their plusargs
      - serious
      - A tag is freed when its result leaves the block; the retire notice is
        sent at commit.
-     - ``test=hold``: a fill and then an acknowledge withheld for more than 256 allocations; allocation must stop at 256 tags in flight.
+     - ``test=hold``: a fill and then an acknowledge withheld across many
+       allocations. With line claims, a withheld acknowledge holds the next
+       claim of its slot, and allocation stops once the claim queue is full;
+       no tag is given out twice.
    * - DR-5
      - Quad D, three behind A at one address, reads the data macro on the
        edge of A's write; by D's test stage A's result has left the bank.
      - serious
-     - Distances 2 and 3 are taken at hit check from the stage-6 and
+     - Distances 2 and 3 are taken in stage 4 from the stage-6 and
        stage-7 registers; at distance 3 every bit comes from the forward.
      - ``test=hazards``, same-address batches at distances 1 to 5 in one bank, then dense same-address traffic.
    * - DR-6
