@@ -1081,6 +1081,37 @@ The long buses cross the band east-west on M4 and M6, and M6 also runs
 over the macro rows, which block only M1 to M4. At placement the global
 route used 29% of M4 and 31.6% of M6 with no overflow.
 
+Verification
+------------
+
+The bench (``tb/``) is written from the interface specification with a
+transaction-level reference model, and the sign-off command runs its twelve
+runs (``design.json``) with coverage and mutants. Mutants that survive are
+listed here with the reason that no port sees them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``cmpl_qy[18]`` stuck
+     - The bank uses only the set and quad-index bits of a position; that
+       bit is stored in the payload and never read.
+   * - ROB ``odd_index_q[0]`` loses its reset
+     - The register is loaded with 0 again on the second reset edge, and a
+       core reset lasts at least four edges.
+   * - Fill write never overlaps the eviction read
+     - A fill then waits until the whole old line has been read, which only
+       changes timing that the interface leaves open (3.556 samples a cycle
+       on the stream either way).
+   * - Overlap checked against the other eviction buffer, or forced on
+     - Both take effect only for eviction buffers of a flush, which never
+       meet a fill.
+   * - Same-line test of a claim pair always false
+     - The second claim of a same-line pair then waits one cycle, which the
+       bank's one quad a cycle for such pairs already absorbs (the
+       sustained workload stays at 8.000 samples a cycle).
+
 RTL freeze
 ----------
 
