@@ -14,7 +14,7 @@ from verilog_netlist import Netlist, NetlistError  # noqa: E402
 
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER_CELLS = re.compile(r"^(BUF|HB)")
-INVERTER_CELLS = re.compile(r"^INV")
+INVERTER_CELLS = re.compile(r"^(INV|CKINV)")
 
 
 class CheckError(Exception):
