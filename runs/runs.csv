@@ -21,3 +21,11 @@ signoff-3,2026-12-20,5305051,final,0.909,0.0630,0.0,0.0127,0,163,23934.5,44780,"
 drc-rows8,2026-12-20,de236e6,final,0.909,,,,0,0,,,"power, ir and drc alone on the layout of de236e6 built in the working tree: 2.87% on VSS, 0 DRC markers; drc alone with --seed 2 and --seed 3 on the same layout: 0 markers"
 signoff-4,2026-12-20,de236e6,final,0.909,0.0497,0.0,0.0128,0,0,23934.5,44894,"make signoff in one call from a clean clone with --record, 43 min: SIGNOFF PASS; ir 2.68% VDD, 2.87% VSS; 212.4 mW at TT; own checks pass but the listed miss rate (0.368 and 0.508 samples a cycle); flow WNS +0.0273 ns at 0.869"
 timing-869,2026-12-20,de236e6,final,0.869,0.0317,0.0,0.0128,,,,,"signoff --only slack,electrical with ZROP_CLK_PERIOD_PS=869 on the signoff-4 layout, unchanged: both passed; no ECO, no [frozen] configuration, not a sign-off of the 869 ps revision"
+synth-claims-1,2026-12-20,dc5ba25,floorplan,0.869,,,,,,11275,69421,"line claims with the tracker's tags and claimants in flip-flops: 15,601 scan flops; 74.1% starting utilization in the fixed core; not taken further"
+place-claims-2,2026-12-20,d307bd1,place,0.909,0.0215,0.0,,,,8996,56381,"tracker in the tag macros, two fill and two eviction buffers: 64.0% starting, 67.3% placed; -18.5 ps at 0.869; streaming-miss rate 3.0 samples a cycle"
+synth-claims-3,2026-12-20,cd77efe,floorplan,0.869,,,,,,11327,72583,"five fill and three eviction buffers: 74.4% starting utilization; streaming-miss rate 5.333 with write-backs and 5.302 without, at L2 round trips of 0 and 64 cycles"
+place-claims-4,2026-12-20,61b9aad,place,0.909,-0.0487,-14.9,,,,9405,59933,"two and two buffers: 65.8% starting, 69.1% placed; claim decision from the commit pointer 48.7 ps short"
+place-claims-5,2026-12-20,d3ec546,place,0.909,0.0441,0.0,,,,9775,63327,"tag match and claimant distance kept per queued claim, 9-bit claim count: 67.5% starting, 70.8% placed; +4.1 ps at 0.869"
+layout-claims-1,2026-12-20,0f7a942,final,0.909,0.0242,0.0,0.0125,0,0,,79826,"working tree, 8 threads: 71.6% placed, 73.2% final; 0 router and antenna violations; flow report -12.7 ps at 0.869"
+slack-claims-2,2026-12-20,d3ec546,final,0.909,0.0254,0.0,0.0090,0,0,,,"signoff --only slack on the working tree's layout of d3ec546: passed; the flow's final report read -172.8 ps on L2 output ports after reading the constraints again in a session of several corners, which the sign-off command does not see"
+signoff-5,2026-12-20,0632f22,final,0.909,0.0254,0.0,0.0090,0,0,23934.5,73496,"make signoff in one call from a clean clone with --record, 52 min: SIGNOFF PASS; ir 2.72% VDD, 2.92% VSS at the bank 2 tag macro; 225.6 mW at TT; own checks: scan failed on a tracer that missed CKINVDC cells (fixed in the next commit, passes on this netlist), miss rates 3.556 and 3.535 listed, all others pass"

@@ -1,24 +1,25 @@
 name,figure,value
 zrop,bench_color_stop_notices_max,14
 zrop,bench_color_stop_results_max,18
-zrop,bench_cycles,7841
+zrop,bench_cycles,4195
 zrop,bench_hold_max_in_flight,256
-zrop,bench_max_in_flight,256
+zrop,bench_max_in_flight,147
 zrop,bench_raster_samples_per_cycle,8
 zrop,bench_retire_latency_max,2
 zrop,bench_same_bank_samples_per_cycle,4.944
 zrop,bench_samples_per_cycle,8
-zrop,cell_area_um2,6610.72
+zrop,cell_area_um2,10599
 zrop,core_area_um2,22581.5
+zrop,core_aspect,1.6
 zrop,die_area_um2,23934.5
 zrop,excepted_endpoints,12
 zrop,exceptions,8
 zrop,gsamples_per_s,8.80088
-zrop,hold_slack_ns,0.012791
+zrop,hold_slack_ns,0.008953
 zrop,max_delays_ns,5.4545
 zrop,period_ns,0.909
-zrop,power_mw,212.368
-zrop,setup_slack_ns,0.049732
-zrop,synth_cells,36530
-zrop,timed_endpoints,58303
-zrop,wire_length_um,464384
+zrop,power_mw,225.646
+zrop,setup_slack_ns,0.025357
+zrop,synth_cells,63327
+zrop,timed_endpoints,83485
+zrop,wire_length_um,660354

@@ -186,3 +186,75 @@ of cuts in place of 16 cost 0.2 points of VSS drop (2.67% in
 estimates, because the register files' only power view is typical.
 
 Not checked in this run: the 869 ps revision, which is the ECO's.
+
+Fifth sign-off run
+------------------
+
+``signoff-5`` ran ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in one
+call from a clean clone of commit ``0632f22``, the first whole run on the
+RTL with line claims (RTL of ``d3ec546``), the fixed outline and the
+bench that drives ``alloc_line``. It took 52 minutes, 39 of them to the
+sign-off verdict, and its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 743 s
+   PASS  ir           2 of 2 items passed, 1166 s
+   PASS  drc          3 of 3 items passed, 1246 s
+   PASS  mutants      2 of 2 items passed, 1400 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   scan FAIL, exit 1, 173 s: check_scan: FAIL, 2 problems in 12838 scan flops (172 s)
+   utilization PASS, exit 0, 23 s: check_utilization: PASS, cells, taps and macros over the core at most 75% (place 70.8%, cts 71.6%, route 72.0%, final 72.0%)
+   miss_rate FAIL, exit 1, 0 s: check_miss_rate: FAIL, 3.556 samples a cycle with every line new, below 4.8
+   miss_rate_clean FAIL, exit 1, 1 s: check_miss_rate: FAIL, 3.535 samples a cycle with every line new, below 4.8
+
+The scan check failed on its own chain tracer: timing repair had driven
+one link of chain 12 through a ``CKINVDCx20`` cell, which the tracer did
+not take for an inverter, so it stopped after 498 flops and left 304 in no
+chain. The next commit teaches it the kit's clock inverters; run on the
+netlist of this layout, the check then passed, and its shift simulation,
+which had already seen every chain shift, was the same. The streaming-miss
+rates are listed misses (DR-17, ``runs/line_claims.rst``); this clone's
+check-all judged the two streams without a round trip, and later commits
+also judge the two at 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-4`` (``de236e6``)
+     - ``signoff-5`` (``0632f22``)
+   * - setup slack, func, SS / TT / FF
+     - +49.7 / +153.2 / +205.5 ps
+     - +25.4 / +136.4 / +194.8 ps
+   * - hold slack, func, SS / TT / FF
+     - +34.5 / +20.4 / +12.8 ps
+     - +33.5 / +20.2 / +9.0 ps
+   * - clock latency, skew, port-register skew
+     - 185 ps, 13.5 ps, 7.9 ps
+     - 228 ps, 13.3 ps, 5.8 ps
+   * - clock-pin slew at TT
+     - 34.8 ps
+     - 34.7 ps
+   * - synthesized cells, placed cells, utilization
+     - 36,530, 44,894, 54.4%
+     - 63,327, 73,496, 72.0%
+   * - power at TT on the workload
+     - 212.4 mW
+     - 225.6 mW
+   * - static IR drop, VDD / VSS
+     - 2.68% / 2.87% (18.8 and 20.1 mV)
+     - 2.72% / 2.92% (19.0 and 20.5 mV)
+   * - DRC markers in the sampled windows
+     - 0
+     - 0
+   * - line and branch coverage, mutants caught (all, control)
+     - 99.5%, 99.4%
+     - 99.8%, 99.8%; 96.7%, 75.0%
+
+The drop is still at the tag register file of bank 2, and VSS now has 0.5
+mV of margin. Power and drop are estimates, because the register files'
+only power view is typical.
+
+Not checked in this run: the 869 ps revision, which is the ECO's.
