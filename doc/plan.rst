@@ -1134,7 +1134,9 @@ They add the claim unit with its claim queue and hazard tracker, the
 operation table, the request queue, the fill and eviction buffers and the
 acknowledge FIFO, and they remove the bank's hit check, since the tag
 macros now serve the claims. The outline stays as it is, at 67.5% starting
-utilization (Floorplan).
+utilization (Floorplan). The RTL is frozen again at commit ``d3ec546``;
+the fifth sign-off run (``signoff-5``, commit ``0632f22``) gave SIGNOFF
+PASS on it, and the clock raise starts from that database.
 
 Power
 -----
