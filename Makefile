@@ -46,6 +46,15 @@ ci:
 equiv-place: $(LAYOUT_DIR)/place/$(TOP).v
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/place/$(TOP).v EQUIV_NAME=place
 
+# Run the ECO rounds for the clock raise and prove each round's netlist
+# equal to the synthesized one
+.PHONY: eco
+
+eco: $(addprefix $(ECO_DIR)/,$(ECO_FILES))
+	for stage in $(ECO_STAGES); do \
+	  $(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/$$stage/$(TOP).v EQUIV_NAME=$$stage || exit 1; \
+	done
+
 # Rebuild every stage to GDS, then run the whole sign-off and the own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures.

@@ -95,3 +95,34 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/place/$(TOP).odb flow/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/place/$(TOP).odb
 	CHECK_DEF=$(LAYOUT_DIR)/place/$(TOP).def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Timing ECO for the clock raise on the frozen routed database. Each round
+# starts from the one before it, the first from the final database, and the
+# last one's files are gathered in the ECO folder that sign-off reads.
+ECO_PERIOD_PS := 869
+ECO_ROUNDS := 1
+ECO_STAGES := $(addprefix eco,$(ECO_ROUNDS))
+ECO_DIR := $(LAYOUT_DIR)/eco
+ECO_LAST := $(LAYOUT_DIR)/$(lastword $(ECO_STAGES))
+ECO_SCRIPTS := $(LAYOUT_SCRIPTS) eco/settings.tcl eco/setup.tcl flow/report.tcl
+ECO_FILES := $(TOP).odb $(TOP).def $(TOP).v $(TOP).spef $(TOP).gds
+
+define eco_round
+$(LAYOUT_DIR)/eco$(1)/$(TOP).odb: $(LAYOUT_DIR)/$(word $(1),final $(ECO_STAGES))/$(TOP).odb eco/round$(1).tcl $(ECO_SCRIPTS)
+	mkdir -p $$(@D)
+	ECO_PERIOD_PS=$(ECO_PERIOD_PS) $$(strip $$(call run_pnr,eco/round$(1).tcl,$$(@D)/round.log))
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+$(LAYOUT_DIR)/eco%/$(TOP).def $(LAYOUT_DIR)/eco%/$(TOP).v $(LAYOUT_DIR)/eco%/$(TOP).spef: $(LAYOUT_DIR)/eco%/$(TOP).odb ;
+
+$(LAYOUT_DIR)/eco%/$(TOP).gds: $(LAYOUT_DIR)/eco%/$(TOP).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)"
+
+# Gather the last round's files
+$(addprefix $(ECO_DIR)/,$(ECO_FILES)): $(ECO_DIR)/%: $(ECO_LAST)/%
+	mkdir -p $(@D)
+	cp $< $@
+
