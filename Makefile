@@ -55,16 +55,45 @@ eco: $(addprefix $(ECO_DIR)/,$(ECO_FILES))
 	  $(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/$$stage/$(TOP).v EQUIV_NAME=$$stage || exit 1; \
 	done
 
-# Rebuild every stage to GDS, then run the whole sign-off and the own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# Rebuild both revisions to GDS, the 909 ps layout and its ECO to 869 ps,
+# then run the whole sign-off and the own checks on each, every sign-off
+# run into a folder of its own. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-signoff: gds
+ECO_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(ECO_PERIOD_PS) / 1000 }')
+
+# Own checks of the ECO revision, on its layout and at its period
+ECO_CHECKS = CHECK_DIR=$(BUILD)/checks_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v \
+  VT_STAGES="synth=$(SYNTH_NETLIST) final=$(LAYOUT_DIR)/final/$(TOP).def eco=$(ECO_DIR)/$(TOP).def" \
+  UTIL_STAGES="final=$(LAYOUT_DIR)/final/$(TOP).def eco=$(ECO_DIR)/$(TOP).def" \
+  SKEW_DEF=$(ECO_DIR)/$(TOP).def SKEW_STAGE=eco SKEW_SPEF=$(ECO_DIR)/$(TOP).spef SKEW_PERIODS=$(ECO_PERIOD_PS) \
+  TRACKS_DEF=$(ECO_DIR)/$(TOP).def MISS_RATE_ARGS="+test=miss_stream +seed=1 +period_ns=$(ECO_PERIOD_NS)"
+
+.PHONY: signoff-base signoff-eco check-all-eco
+
+signoff: gds eco
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base:
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-all || status=1; \
 	exit $$status
+
+signoff-eco:
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-all-eco || status=1; \
+	exit $$status
+
+check-all-eco:
+	$(MAKE) check-all $(ECO_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff $(STAMPS)
