@@ -120,7 +120,7 @@ max = 0.869
 
 # Throughput, 8 samples a cycle at 869 ps
 [[goal]]
-figure = "gsamples_per_s"
+figure = "gsamples_per_s_raised"
 value = "bench_samples_per_cycle / period_ns"
 min = 9.2
 
