@@ -48,12 +48,15 @@ equiv-place: $(LAYOUT_DIR)/place/$(TOP).v
 
 # Run the ECO rounds for the clock raise and prove each round's netlist
 # equal to the synthesized one
-.PHONY: eco
+.PHONY: eco views
 
 eco: $(addprefix $(ECO_DIR)/,$(ECO_FILES))
 	for stage in $(ECO_STAGES); do \
 	  $(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/$$stage/$(TOP).v EQUIV_NAME=$$stage || exit 1; \
 	done
+
+# Write the hand-off views of both revisions
+views: $(VIEWS)
 
 # Rebuild both revisions to GDS, the 909 ps layout and its ECO to 869 ps,
 # then run the whole sign-off and the own checks on each, every sign-off

@@ -126,3 +126,45 @@ $(addprefix $(ECO_DIR)/,$(ECO_FILES)): $(ECO_DIR)/%: $(ECO_LAST)/%
 	mkdir -p $(@D)
 	cp $< $@
 
+# Hand-off views of each revision, named by its period: GDS, abstract,
+# netlist, parasitics and Liberty at SS and FF, and each mode's constraints.
+# The Liberty models come from copies of the constraints without the
+# driving cell lines.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_SDC_DIR := $(VIEWS_DIR)/sdc_undriven
+VIEWS_CORNERS := SS FF
+VIEWS_REVISIONS := 909:final 869:eco
+VIEWS_SDC := $(addprefix $(VIEWS_SDC_DIR)/,$(notdir $(SDC_FILES)))
+VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).spef $(TOP)_func_$(corner).lib) \
+  $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_capture.sdc
+
+$(VIEWS_SDC_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+# Rules of one revision: $(call views_revision,period,stage)
+define views_revision
+$(VIEWS_DIR)/$(TOP)_$(1)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_$(1)/$(TOP)_func_%.lib: $(LAYOUT_DIR)/$(2)/$(TOP).odb \
+  flow/views.tcl flow/settings.tcl $(VIEWS_SDC) $(SDC_FILES)
+	mkdir -p $$(@D)
+	VIEWS_DIR=$$(@D) VIEWS_DB=$$< VIEWS_SDC_DIR=$(VIEWS_SDC_DIR) VIEWS_PERIOD=$(1) VIEWS_KIND=timing VIEWS_CORNER=$$* \
+	  $$(strip $$(call run_pnr,flow/views.tcl,$$(@D)/timing_$$*.log))
+
+$(addprefix $(VIEWS_DIR)/$(TOP)_$(1)/,$(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_capture.sdc) &: \
+  $(LAYOUT_DIR)/$(2)/$(TOP).odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	mkdir -p $$(@D)
+	VIEWS_DIR=$$(@D) VIEWS_DB=$$< VIEWS_PERIOD=$(1) VIEWS_KIND=abstract VIEWS_CORNER=SS \
+	  $$(strip $$(call run_pnr,flow/views.tcl,$$(@D)/abstract.log))
+
+$(VIEWS_DIR)/$(TOP)_$(1)/$(TOP).gds: $(LAYOUT_DIR)/$(2)/$(TOP).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(TOP)_$(1)/$(TOP).v: $(LAYOUT_DIR)/$(2)/$(TOP).v
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call views_revision,$(word 1,$(subst :, ,$(revision))),$(word 2,$(subst :, ,$(revision))))))
+
+VIEWS := $(foreach revision,$(VIEWS_REVISIONS),$(addprefix $(VIEWS_DIR)/$(TOP)_$(word 1,$(subst :, ,$(revision)))/,$(VIEWS_FILES)))
