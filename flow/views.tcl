@@ -57,7 +57,49 @@ if {$kind eq "timing"} {
 } elseif {$kind eq "abstract"} {
   # Write the abstract, with every layer in use blocked over the die
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  puts "views: wrote $design.lef"
+
+  # Open the reserved M7 tracks in it for the L2 crossbar. Each keeps the
+  # layer's spacing clear on both sides of a wire of the layer's width.
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
+  set die [$block getDieArea]
+  set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set left [$die xMin]
+  set rects {}
+  set index 0
+  set open 0
+  foreach x [[$block findTrackGrid $layer] getGridX] {
+    if {$index % $reserved_period == $reserved_phase} {
+      if {$x - $reach > $left} {
+        lappend rects [list $left [expr {$x - $reach}]]
+      }
+      set left [expr {$x + $reach}]
+      incr open
+    }
+    incr index
+  }
+  if {$left < [$die xMax]} {
+    lappend rects [list $left [$die xMax]]
+  }
+  set obstruction ""
+  foreach span $rects {
+    append obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {double([lindex $span 0] - [$die xMin]) / $dbu}] 0.0 \
+      [expr {double([lindex $span 1] - [$die xMin]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  }
+  set file [open $views_dir/$design.lef]
+  set text [read $file]
+  close $file
+  set obs_start [string first "\n  OBS\n" $text]
+  set pattern "(\n    LAYER $reserved_layer ;\n)( *RECT +0 0 \[0-9.\]+ \[0-9.\]+ ;\n)"
+  if {$obs_start < 0 || ![regexp -start $obs_start -indices $pattern $text -> head whole]} {
+    error "views: the abstract has no single $reserved_layer obstruction over the die"
+  }
+  set text [string replace $text [lindex $whole 0] [lindex $whole 1] $obstruction]
+  set file [open $views_dir/$design.lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "views: wrote $design.lef, with $open $reserved_layer tracks open over the die"
 
   # Write each mode's constraints as read on this layout, one scene a mode
   set sdc_dir [file dirname $::env(SDC_FILE)]
