@@ -43,12 +43,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["tb/models/fakeregfile_32x46.v"]
 
-# Supply bumps for the IR-drop check. The chip's bumps are taken to stand
-# 43.2 um apart on each rail, VDD and VSS in a checkerboard, each a 16 um
-# pad over one M9 strap of its net. Each pad feeds its strap at five points
-# under it. The block's own M9 pins would otherwise feed every strap along
-# its whole length.
+# Power on the workload, run at 869 ps, and the supply bumps for the
+# IR-drop check. The chip's bumps are taken to stand 43.2 um apart on each
+# rail, VDD and VSS in a checkerboard, each a 16 um pad over one M9 strap
+# of its net. Each pad feeds its strap at five points under it. The
+# block's own M9 pins would otherwise feed every strap along its whole
+# length.
 [power]
+workload = "test=workload +period_ns=0.869"
 sources.VDD = [
   ["M9", 31.36, 13.6], ["M9", 31.36, 16.8], ["M9", 31.36, 20.0], ["M9", 31.36, 23.2], ["M9", 31.36, 26.4],
   ["M9", 31.36, 56.8], ["M9", 31.36, 60.0], ["M9", 31.36, 63.2], ["M9", 31.36, 66.4], ["M9", 31.36, 69.6],
