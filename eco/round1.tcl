@@ -53,7 +53,10 @@ if {$repair_setup || $repair_hold || $limits} {
   if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
-  if {$repair_hold || $repair_setup} {
+
+  # Repair hold only where it misses now, because the repair would also pad
+  # ends that meet it narrowly
+  if {[lindex [worst_slacks] 1] < $eco_hold_trigger} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 
