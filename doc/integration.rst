@@ -2,8 +2,11 @@ zrop integration notes
 ======================
 
 zrop is delivered as a hard block with its GDS, LEF, Liberty, netlist, SPEF
-and SDC. This page lists what the chip around it must provide. The ports
-and their behaviour are given in the interface specification.
+and SDC, in two revisions: the layout signed off at 909 ps (1.10 GHz) and
+the layout of the timing ECO for 869 ps (1.15 GHz), which the second
+stepping uses. Both have the same outline, pins, logic and clock tree.
+This page lists what the chip around it must provide. The ports and their
+behaviour are given in the interface specification.
 
 Clocks
 ------
@@ -70,3 +73,138 @@ the whole block, so the chip's L2 crossbar can route over it on those
 tracks. The supplies are brought in on an M9 mesh with M8 below it. Pins
 sit on their edges by interface: raster and completion west, color east,
 L2 north, AXI, clock, resets and test south.
+
+Port budgets
+------------
+
+Every input and output is registered at its pin, and the block's port
+delays are shares of the clock period, counted from the mean clock arrival
+at the block's registers. The chip must deliver inputs and take outputs
+within the outside share. The AXI4-Lite budget is a share of ``axi_clk``,
+whose period is twice that of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside share
+     - outside at 909 ps
+     - inside at 909 ps
+     - outside at 869 ps
+     - inside at 869 ps
+   * - ``alloc_``, ``cmpl_`` (west)
+     - 40%
+     - 364 ps
+     - 545 ps
+     - 348 ps
+     - 521 ps
+   * - ``color_`` (east)
+     - 35%
+     - 318 ps
+     - 591 ps
+     - 304 ps
+     - 565 ps
+   * - ``l2_`` (north)
+     - 55%
+     - 500 ps
+     - 409 ps
+     - 478 ps
+     - 391 ps
+   * - ``axi_`` (south)
+     - 50% of ``axi_clk``
+     - 909 ps
+     - 909 ps
+     - 869 ps
+     - 869 ps
+   * - ``axi_clk_phase``, ``test_mode``, ``scan_en``, scan ports
+     - 50%
+     - 455 ps
+     - 455 ps
+     - 435 ps
+     - 435 ps
+
+The resets ``rst_n`` and ``axi_rst_n`` have no budget of this kind. Each
+must reach its synchronizer within half a ``clk`` period, and has no hold
+requirement.
+
+Views
+-----
+
+``make views`` writes the views of both revisions into
+``build/views/zrop_909`` and ``build/views/zrop_869``. Take those of the
+revision that your chip's clock runs at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how to use it
+   * - Layout
+     - ``zrop.gds``
+     - Merge it into the chip's GDS. The register files
+       (``fakeregfile_128x64``, ``fakeregfile_32x46``) are empty cells of
+       those names, which the memory's own layout fills.
+   * - Abstract
+     - ``zrop.lef``
+     - Place the block and route the chip over it. M1 to M9 are blocked
+       over the whole die, except every third M7 track, which stays open
+       for the L2 crossbar. Connect the supplies to the M9 pins ``VDD``
+       and ``VSS``.
+   * - Timing
+     - ``zrop_func_SS.lib``, ``zrop_func_FF.lib``
+     - Time the chip's paths to and from the block in functional mode,
+       the slow model for setup and the fast one for hold. The models
+       include the block's clock insertion delay. They were written from
+       the block's constraints without the driving cells, so no delay of
+       an assumed driver is built into their arcs.
+   * - Netlist
+     - ``zrop.v``
+     - Run gate-level simulation and equivalence checks of the chip. The
+       register files are instances of their macros.
+   * - Parasitics
+     - ``zrop_SS.spef``, ``zrop_FF.spef``
+     - Time the chip flat with the block's netlist, one file a corner.
+       ASAP7 has one set of extraction rules, so the two files agree to
+       within rounding.
+   * - Constraints
+     - ``zrop_func.sdc``, ``zrop_shift.sdc``, ``zrop_capture.sdc``
+     - Time the block flat in each mode. They are the block's own
+       constraints as read on its layout, with the clock period of the
+       revision and the port budgets' reference pins resolved.
+
+Supply bumps
+------------
+
+The static IR-drop figures assume the chip's bumps over the block at a
+43.2 um pitch on each rail, VDD and VSS in a checkerboard, each a 16 um pad
+over one M9 strap of its own net. A pad is centred at each pair of the x
+and y given for its net, in the block's coordinates. On these bumps the worst static drop is 2.87%
+on VSS at 909 ps and 2.97% at 869 ps, against a budget of 3%, so bumps
+that lie farther apart will break it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 31.36, 74.56, 117.76, 160.96
+     - 20.0, 63.2, 106.4
+   * - VSS
+     - 6.16, 49.36, 92.56, 135.76, 178.96
+     - 41.6, 84.8
+
+Estimated figures
+-----------------
+
+The register files have a typical timing and power view only, so these
+figures are estimates:
+
+- The timing at SS and FF of every path into and out of a register file,
+  which is derated by 10% instead of 5%. This covers the macro read paths inside
+  the block and the arcs of the Liberty models that run through them.
+- The power of the block at TT (212.4 mW at 909 ps and 219.3 mW at
+  869 ps on the sustained workload), of which the register files take
+  about 90%, and the static IR drop computed from it.
