@@ -21,3 +21,10 @@ signoff-3,2026-12-20,5305051,final,0.909,0.0630,0.0,0.0127,0,163,23934.5,44780,"
 drc-rows8,2026-12-20,de236e6,final,0.909,,,,0,0,,,"power, ir and drc alone on the layout of de236e6 built in the working tree: 2.87% on VSS, 0 DRC markers; drc alone with --seed 2 and --seed 3 on the same layout: 0 markers"
 signoff-4,2026-12-20,de236e6,final,0.909,0.0497,0.0,0.0128,0,0,23934.5,44894,"make signoff in one call from a clean clone with --record, 43 min: SIGNOFF PASS; ir 2.68% VDD, 2.87% VSS; 212.4 mW at TT; own checks pass but the listed miss rate (0.368 and 0.508 samples a cycle); flow WNS +0.0273 ns at 0.869"
 timing-869,2026-12-20,de236e6,final,0.869,0.0317,0.0,0.0128,,,,,"signoff --only slack,electrical with ZROP_CLK_PERIOD_PS=869 on the signoff-4 layout, unchanged: both passed; no ECO, no [frozen] configuration, not a sign-off of the 869 ps revision"
+eco-trial-830a,2026-12-20,f03bbd5,eco,0.830,0.0101,0.0,0.0129,,,,44942,"trial of ECO round 1 at 830 ps in a scratch folder, not a revision: setup -11.7 to +10.1 ps at SS; 48 buffers added and 32 cells resized, 10 cells and the buffers by hold repair of ends that met hold; 186 nets rerouted, 0 routing violations; signoff --only frozen passed with the same counts"
+eco-trial-830b,2026-12-20,0c56696,eco,0.830,0.0101,0.0,0.0129,,,,44894,"second trial with hold repaired only where it misses: 22 cells resized (20 Vt swaps, 12 to SLVT, 2 smaller), none added or moved; 72 nets rerouted, 0 routing violations; signoff --only frozen passed, 22 resized"
+signoff-eco-1,2026-12-20,c9511de,eco,0.869,0.0317,0.0,0.0128,,0,23934.5,44894,"signoff run signoff/zrop_eco.toml -j 4 on the layout of ECO round 1 (0 instances changed), 40 min: FAIL on frozen (layout equal to its start), power (workload run at 909 ps), ir (no power), goals (no cells_added) and record (no zrop_eco row); 25 passed; port skew 7.9 ps"
+eco-power-1,2026-12-20,4b031cc,eco,0.869,,,,,,,,"power and ir alone on the same layout with the workload at 869 ps: 219.3 mW at TT; 2.78% on VDD, 2.97% on VSS (20.8 mV) at the bank 2 tag macro"
+eco1,2026-12-20,0c56696,eco,0.869,0.0273,0.0,0.0129,,0,,44894,"ECO round 1 in signoff-5, the round's own timing of every mode at SS and FF: nothing missed, 0 instances changed, SLVT 0.00%, 0 routing violations; netlist proved equal to the synthesized one; same figures on the database of baf4b2f"
+signoff-5,2026-12-20,0c56696,final,0.909,0.0497,0.0,0.0128,0,0,23934.5,44894,"make signoff THREADS=8 in one call after make clean, 97 min for both revisions; 909 ps: FAIL on record only (core_aspect not in runs/signoff.csv); ir 2.68% VDD, 2.87% VSS; 212.4 mW at TT; own checks pass but the listed miss rate"
+signoff-eco-2,2026-12-20,0c56696,eco,0.869,0.0317,0.0,0.0128,,0,23934.5,44894,"the 869 ps revision's run in signoff-5, 37 min: FAIL on frozen, goals and record, 27 passed; ir 2.78% VDD, 2.97% VSS; 219.3 mW at TT; 9.206 Gsample/s; own checks at 869 ps pass but the listed miss rate"
