@@ -113,7 +113,7 @@ set changes [instance_changes $before [placed_instances]]
 report_changes $changes
 set slvt_share [report_slvt_share]
 if {$slvt_share > $eco_slvt_cap} {
-  error [format "%s: SLVT share %.2f%% over the cap of %.0f%%" $stage $slvt_share $eco_slvt_cap]
+  error [format "%s: SLVT share %.2f%% over the cap of %g%%" $stage $slvt_share $eco_slvt_cap]
 }
 
 # Count what the router left

@@ -281,6 +281,10 @@ size, and rerouted 72 nets with no routing violation:
      - +10.1 ps
      - +12.9 ps
 
+The SLVT cap was seen to stop a round. The second trial, run again from a
+scratch copy of the scripts with the cap set to 0.01%, ended with exit 1
+after its 12 swaps to SLVT (``SLVT share 0.03% over the cap``).
+
 The sign-off command's frozen check alone (``--only frozen``) passed on
 both trial layouts, with logic, pins, pin order, outline and clock tree
 unchanged, and counted the same added and resized cells as the round.
