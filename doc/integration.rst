@@ -50,20 +50,27 @@ Neighbouring units
    * - unit
      - what it must do
    * - Raster engine
-     - Send allocation pairs whose two quads lie in horizontally
-       neighbouring 4 by 4 lines to reach two quads a cycle, and pass each
-       returned tag to the shader.
+     - Give each allocated quad's 4 by 4 line on ``alloc_line`` with its
+       request, send allocation pairs whose two quads lie in horizontally
+       neighbouring lines to reach two quads a cycle, and pass each
+       returned tag to the shader. Allocation may stall while line claims
+       wait (``alloc_ready`` low).
    * - Shader
-     - Complete each tag exactly once, on the lane given by its bit 0, and
-       answer the completion port's reset handshake.
+     - Complete each tag exactly once, on the lane given by its bit 0, with
+       a position inside the line given at its allocation (zrop does not
+       check it, and a completion outside that line leaves the tile cache
+       undefined), and answer the completion port's reset handshake.
    * - Color stage
      - Treat ``color_ready`` as an early stop: accept retire notices and
        results without back-pressure, and keep room for 14 notices and 18
        results beyond the cycle in which it lowers ``color_ready``.
    * - L2 slice
-     - Answer each fill request with three beats and each eviction with one
-       acknowledge after its third beat, and answer the L2 port's reset
-       handshake.
+     - Take up to 32 fill requests outstanding and answer them in request
+       order with three beats each, which zrop may slow with
+       ``l2_fill_ready``. Take eviction beats whatever the fills do, answer
+       each eviction with one acknowledge after its third beat, in eviction
+       order, and never hold an acknowledge behind a fill beat. Answer the
+       L2 port's reset handshake.
 
 Physical
 --------
