@@ -253,6 +253,19 @@ also judge the two at 64 cycles.
      - 99.5%, 99.4%
      - 99.8%, 99.8%; 96.7%, 75.0%
 
+The three worst setup paths at SS in functional mode start at L2 input
+pins, which keep only 45% of the period inside the block:
+
+.. code-block:: text
+
+   +25.4 ps  l2_fill_valid -> u_l2if.fill_data_q[154]   (enable of the 256-bit fill beat register)
+   +25.6 ps  l2_evict_ready -> u_l2if.ack_slot[17][0]   (push of the acknowledge FIFO on the third beat)
+   +26.6 ps  l2_fill_valid -> u_l2if.fill_data_q[157]
+
+Both are a pin's fan-out to many flip-flops, which the flow buffers as a
+tree. The claim decision, the longest internal path after placement, is
+no longer among them.
+
 The drop is still at the tag register file of bank 2, and VSS now has 0.5
 mV of margin. Power and drop are estimates, because the register files'
 only power view is typical.
