@@ -664,6 +664,32 @@ copy of each with one of four faults planted, which must fail.
        set, three tags, an operation FIFO of 3, a request queue of 1, two
        fill and two eviction buffers; data followed in one cell.
 
+Each planted fault's counterexample is a sequence that a bench run drives
+and checks at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - bench run and case
+   * - A claim starts an operation while the old line has an unretired
+       claimant
+     - ``test=hazards``, two lines of one slot in turns
+   * - A quad is dispatched while its line fills
+     - ``test=hazards``, same samples across a line fill and same samples
+       behind a fill
+   * - Fill data with both fill buffers held
+     - ``test=miss_stream`` with the L2 answering at once (every beat
+       checked), and ``test=misses``, fills in two banks beside dirty
+       evictions
+   * - A fill request overtakes an unacknowledged eviction of its line
+     - ``test=hazards``, line claimed again while its eviction waits for
+       the acknowledge, with the L2 model's check of that order
+   * - An acknowledge owed across a reset, an acknowledge that leaves the
+       slot waiting
+     - ``test=resets``, core resets during an eviction; ``test=hold``,
+       claim held by a withheld acknowledge
+
 The planted faults are a claim that ignores an unretired claimant, a claim
 that ignores the eviction wait, an L2 that answers the reset request while
 it owes an acknowledge and an acknowledge that leaves the eviction wait set
