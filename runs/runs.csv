@@ -38,3 +38,5 @@ slack-claims-2,2026-12-20,d3ec546,final,0.909,0.0254,0.0,0.0090,0,0,,,"signoff -
 signoff-5,2026-12-20,0632f22,final,0.909,0.0254,0.0,0.0090,0,0,23934.5,73496,"make signoff in one call from a clean clone with --record, 52 min: SIGNOFF PASS; ir 2.72% VDD, 2.92% VSS at the bank 2 tag macro; 225.6 mW at TT; own checks: scan failed on a tracer that missed CKINVDC cells (fixed in the next commit, passes on this netlist), miss rates 3.556 and 3.535 listed, all others pass"
 eco1-claims,2026-12-20,4ade0e9,eco,0.869,0.0091,0.0,0.0092,0,0,,73497,"ECO round 1 on the signoff-5 database, the round's own timing at 869 ps: setup -14.0 to +9.1 ps at SS (claim unit), hold +9.2 ps at FF; 1 added, 128 resized (115 Vt swaps), 1 moved; SLVT 0.07%; 439 nets routed again, 0 violations; netlist proved equal to the synthesized one"
 signoff-eco-3,2026-12-20,4ade0e9,eco,0.869,0.0139,0.0,0.0090,0,0,23934.5,73497,"make signoff-eco SIGNOFF_JOBS=8 on eco1-claims, 41 min to the verdict: SIGNOFF FAIL on ir only (VSS 3.027% against 3%, 21.2 mV at the bank 2 tag macro; VDD 2.82%); 233.2 mW at TT; 9.206 Gsample/s; 130 instances changed; own checks at 869 ps pass but the listed miss rates; port skew 6.5 ps"
+release-909,2026-12-20,7cb399a,final,0.909,0.0254,0.0,0.0090,0,0,23934.5,73496,"signoff run signoff/zrop.toml --release -j 4 on the signoff-5 database, 50 min: SIGNOFF PASS, 29 passed, the 26 recorded figures equal to runs/signoff.csv"
+record-869,2026-12-20,7cb399a,eco,0.869,0.0139,0.0,0.0090,0,0,23934.5,73497,"signoff run signoff/zrop_eco.toml --record -j 4 on the signoff-eco-3 database, 50 min: SIGNOFF OPEN on the listed ir; 26 figures written to runs/signoff.csv"

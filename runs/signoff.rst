@@ -271,3 +271,31 @@ mV of margin. Power and drop are estimates, because the register files'
 only power view is typical.
 
 Not checked in this run: the 869 ps revision, which is the ECO's.
+
+Release runs
+------------
+
+Release 1.0 ran the sign-off command's release mode on both revisions, on
+the databases of ``signoff-5`` and ``signoff-eco-3`` in the same clone,
+brought to commit ``7cb399a`` (no layout input changed since ``0632f22``).
+In release mode the command also compares every recorded figure with
+``runs/signoff.csv``, and nothing may be open.
+
+``release-909`` (``signoff run signoff/zrop.toml --release -j 4``, 50
+minutes):
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 869 ps revision had no recorded figures yet, so its figures were first
+written by ``signoff run signoff/zrop_eco.toml --record`` (``record-869``),
+which gave SIGNOFF OPEN on the listed VSS drop:
+
+.. code-block:: text
+
+   SIGNOFF OPEN zrop_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks are not part of release mode; the streaming-miss rates stay
+open for both revisions (``signoff/pending``).
