@@ -45,9 +45,11 @@ Release runs
 ------------
 
 The sign-off command's release mode (``signoff run --release``) holds each
-configuration to its release bars, under which nothing may be open. Both
-runs were made on the databases of ``signoff-5`` and ``signoff-eco-3``;
-their verdicts are in ``runs/signoff.rst`` (Release runs).
+configuration to its release bars, under which nothing may be open, and
+compares every recorded figure with ``runs/signoff.csv``. The 909 ps
+revision passed it (``release-909``, SIGNOFF PASS). The 869 ps revision's
+figures were recorded first (``record-869``, SIGNOFF OPEN on the listed
+VSS drop); its verdicts are in ``runs/signoff.rst`` (Release runs).
 
 What stays open
 ---------------
