@@ -73,7 +73,7 @@ ECO_CHECKS = CHECK_DIR=$(BUILD)/checks_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v \
   VT_STAGES="synth=$(SYNTH_NETLIST) final=$(LAYOUT_DIR)/final/$(TOP).def eco=$(ECO_DIR)/$(TOP).def" \
   UTIL_STAGES="final=$(LAYOUT_DIR)/final/$(TOP).def eco=$(ECO_DIR)/$(TOP).def" \
   SKEW_DEF=$(ECO_DIR)/$(TOP).def SKEW_STAGE=eco SKEW_SPEF=$(ECO_DIR)/$(TOP).spef SKEW_PERIODS=$(ECO_PERIOD_PS) \
-  TRACKS_DEF=$(ECO_DIR)/$(TOP).def MISS_RATE_ARGS="+test=miss_stream +seed=1 +period_ns=$(ECO_PERIOD_NS)"
+  TRACKS_DEF=$(ECO_DIR)/$(TOP).def BUMPS_DEF=$(ECO_DIR)/$(TOP).def BUMPS_TOML=signoff/$(TOP)_eco.toml MISS_RATE_ARGS="+test=miss_stream +seed=1 +period_ns=$(ECO_PERIOD_NS)"
 
 .PHONY: signoff-base signoff-eco check-all-eco
 

@@ -60,14 +60,16 @@ set tap_distance 25
 
 # Power grid, in um. M5 straps repeat at a whole number of reserved-track
 # periods, so that each via stack through M7 lands on a free track. M8 and
-# M9 straps are as wide and as close as the wide-metal rule allows. Three in
-# four M9 straps are VSS, because the VSS bumps lie between the register-file
-# rows and their current has farther to go. Each bump keeps a strap of its
-# net under it.
+# M9 straps are as wide and as close as the wide-metal rule allows. The M9
+# straps follow the chip's bumps, 43.2 um apart on each rail: the five
+# straps under each bump's 16 um pad are of the bump's net, so that the pad
+# joins all five, and the two straps between a VSS pad and the next VDD pad
+# are VSS, because the VSS bumps lie between the register-file rows and
+# their current has farther to go (seven VSS to five VDD).
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 3.456}
 set mesh_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 4.0}
-set mesh_m9 {nets {VSS VSS VSS VDD} width 2.0 spacing 1.6 pitch 14.4 offset 4.0}
+set mesh_m9 {nets {VSS VSS VSS VSS VSS VDD VDD VDD VDD VDD VSS VSS} width 2.0 spacing 1.6 pitch 43.2 offset 4.0}
 set strap_clearance 0.25
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 0.768 margin 0.6}
 # Stacks to M8 have at most eight rows of cuts, because the M6 landing of a

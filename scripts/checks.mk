@@ -21,6 +21,8 @@ SKEW_STAGE ?= $(CHECK_STAGE)
 SKEW_DEF ?= $(CHECK_LAYOUT)/$(SKEW_STAGE)/$(TOP).def
 SKEW_SPEF ?=
 TRACKS_DEF ?= $(CHECK_LAYOUT)/$(CHECK_STAGE)/$(TOP).def
+BUMPS_DEF ?= $(CHECK_LAYOUT)/$(CHECK_STAGE)/$(TOP).def
+BUMPS_TOML ?= signoff/$(TOP).toml
 
 # Limits of port register skew and SLVT share
 SKEW_LIMIT_PS := 30
@@ -29,7 +31,7 @@ SKEW_CORNERS := SS FF
 SKEW_PERIODS := 909 869
 SLVT_LIMIT_PCT := 25
 
-CHECKS := check-scan check-xprop check-vt check-utilization check-port-skew check-reserved-tracks check-miss-rate
+CHECKS := check-scan check-xprop check-vt check-utilization check-port-skew check-reserved-tracks check-bumps check-miss-rate
 
 .PHONY: check-all $(CHECKS) check-bad-inputs
 
@@ -41,7 +43,7 @@ check-all:
 	-$(MAKE) -k $(CHECKS)
 	@echo "checks:"
 	@failed=0; \
-	for name in scan xprop vt_share utilization port_skew_SS port_skew_FF reserved_tracks miss_rate miss_rate_latency miss_rate_clean miss_rate_clean_latency; do \
+	for name in scan xprop vt_share utilization port_skew_SS port_skew_FF reserved_tracks bumps miss_rate miss_rate_latency miss_rate_clean miss_rate_clean_latency; do \
 	  if [ -f $(CHECK_RESULTS)/$$name.result ]; then cat $(CHECK_RESULTS)/$$name.result; \
 	  else echo "$$name FAIL: no result"; failed=1; fi; \
 	  grep -q "^$$name PASS" $(CHECK_RESULTS)/$$name.result 2>/dev/null || failed=1; \
@@ -86,9 +88,14 @@ check-reserved-tracks:
 	$(CHECK_RUN) $(CHECK_RESULTS) reserved_tracks env TRACKS_DEF=$(TRACKS_DEF) \
 	  $(OPENROAD_CHECK) scripts/check_reserved_tracks.tcl
 
+# Supply feed points of the IR-drop check: every strap of a pad's net under
+# the pad, taken from the layout's M9 straps
+check-bumps:
+	$(CHECK_RUN) $(CHECK_RESULTS) bumps python3 scripts/bump_sources.py $(BUMPS_DEF) --check $(BUMPS_TOML)
+
 # Run each check on an input that it must reject: a broken scan chain, a
 # register without reset, too many SLVT cells, a sparse core, a late port
-# register and a wire on a reserved track
+# register, a wire on a reserved track and a feed point off its strap
 CHECK_CASES = $(CHECK_DIR)/cases
 
 check-bad-inputs: check-bad-xprop
@@ -107,4 +114,8 @@ check-bad-inputs: check-bad-xprop
 	  $(OPENROAD_CHECK) scripts/check_port_skew.tcl
 	$(CHECK_RUN) --expect-fail $(CHECK_BAD_RESULTS) reserved_tracks env TRACKS_DEF=tests/cases/m7_reserved_wire.def \
 	  $(OPENROAD_CHECK) scripts/check_reserved_tracks.tcl
+	sed '0,/\["M9", \([0-9.]*\),/s//["M9", 1\1,/' $(BUMPS_TOML) > $(CHECK_CASES)/bump_off_strap.toml
+	! cmp -s $(BUMPS_TOML) $(CHECK_CASES)/bump_off_strap.toml
+	$(CHECK_RUN) --expect-fail $(CHECK_BAD_RESULTS) bumps python3 scripts/bump_sources.py $(BUMPS_DEF) \
+	  --check $(CHECK_CASES)/bump_off_strap.toml
 	@cat $(CHECK_BAD_RESULTS)/*.result
