@@ -78,3 +78,71 @@ macro's Liberty power (its help for the ``[power]`` table says "added to
 each instance of this macro"). That is 191.6 mW for the 22 register files
 at TT, where the requirements count 58 mW. The grid meets 3% with the
 larger figure.
+
+Bump landing for the 869 ps revision
+------------------------------------
+
+The 869 ps revision failed the drop on VSS alone: 3.027% (21.2 mV) at the
+tag register file of bank 2 in ``signoff-eco-3``, with VDD at 2.82%. The
+workload draws 233.2 mW there against 225.6 mW at 909 ps, and an ECO may
+not add straps, so the fix went into the 909 ps grid.
+
+Cause. The bump model fed each 16 um pad into one M9 strap of its net. In
+the sign-off command's resistances M8 and M9 have 0.401 ohm a square, the
+same as M7, so a 2.0 um strap has 0.2 ohm a micron, and the current of
+the south macro row spread through the mesh towards one strap under each
+bump. A pad on the Pad layer joins through V9 every strap of its net that
+lies under it, which the model left out; and with three VSS straps to one
+VDD, a VDD pad had only one strap of its net under it in any case.
+
+Fix.
+
+- The M9 straps come in groups of twelve at the 43.2 um bump pitch. The
+  five straps whose centre lines lie under a pad are of the pad's net, and
+  the two between a VSS pad and the next VDD pad are VSS: seven VSS to
+  five VDD (``flow/settings.tcl``).
+- Each pad feeds every strap of its net under it, at five points on each.
+  ``scripts/bump_sources.py`` writes these points from the layout's M9
+  straps into both sign-off configurations, and ``make check-bumps``
+  compares them with the layout (it rejects a feed point moved off its
+  strap).
+- Nothing below M9 changes: the straps keep their width, pitch and M8
+  vias, and signals route on M2 to M7.
+
+Trials: the flow and round 1 of the ECO rebuilt in scratch clones at 4
+threads, then ``signoff run signoff/zrop_eco.toml --only power,ir`` at
+869 ps. The old-strap trial read the ``signoff-6`` ECO layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M9 straps, VSS to VDD
+     - feed
+     - VDD
+     - VSS
+   * - ``signoff-eco-3``
+     - 3 to 1
+     - one strap a pad
+     - 2.82%
+     - 3.03%, 21.2 mV
+   * - ``ir-bumps-1``
+     - 3 to 1
+     - every strap of the net under a pad
+     - 2.82%
+     - 2.34%
+   * - ``ir-bumps-3``
+     - 9 to 3, all three VDD under each VDD pad
+     - every strap of the net under a pad
+     - 2.54%
+     - 2.22%
+   * - ``ir-bumps-2``, taken
+     - 7 to 5, five under each pad
+     - every strap of the net under a pad
+     - 2.15%
+     - 2.46%, 17.2 mV
+
+Power on the workload was 233.2 to 233.4 mW in the trials. The taken grid
+leaves 3.8 mV of margin on VSS and 6.0 mV on VDD at 869 ps. What the integrator
+must provide for these figures (a V9 array from each pad onto every strap
+of its net under it) is in the integration notes, section Supply bumps.

@@ -40,3 +40,7 @@ eco1-claims,2026-12-20,4ade0e9,eco,0.869,0.0091,0.0,0.0092,0,0,,73497,"ECO round
 signoff-eco-3,2026-12-20,4ade0e9,eco,0.869,0.0139,0.0,0.0090,0,0,23934.5,73497,"make signoff-eco SIGNOFF_JOBS=8 on eco1-claims, 41 min to the verdict: SIGNOFF FAIL on ir only (VSS 3.027% against 3%, 21.2 mV at the bank 2 tag macro; VDD 2.82%); 233.2 mW at TT; 9.206 Gsample/s; 130 instances changed; own checks at 869 ps pass but the listed miss rates; port skew 6.5 ps"
 release-909,2026-12-20,7cb399a,final,0.909,0.0254,0.0,0.0090,0,0,23934.5,73496,"signoff run signoff/zrop.toml --release -j 4 on the signoff-5 database, 50 min: SIGNOFF PASS, 29 passed, the 26 recorded figures equal to runs/signoff.csv"
 record-869,2026-12-20,7cb399a,eco,0.869,0.0139,0.0,0.0090,0,0,23934.5,73497,"signoff run signoff/zrop_eco.toml --record -j 4 on the signoff-eco-3 database, 50 min: SIGNOFF OPEN on the listed ir; 26 figures written to runs/signoff.csv"
+signoff-6,2026-12-20,b8935a9,final,0.909,0.0254,0.0,0.0090,0,0,23934.5,73496,"make signoff THREADS=8 from a clean clone: 909 ps part SIGNOFF PASS, 29 passed; own checks pass but the listed miss rates; the ECO round repeated eco1-claims (129 changed, SLVT 0.07%); the 869 ps sign-off showed the listed VSS drop again (3.027%, OPEN) and every other group that had ended passed (slack, drc, mutants among them); it was stopped after 46 min, before the constraint audits and goals, once the grid change of 4a8d27f superseded it"
+ir-bumps-1,2026-12-20,03660da,eco,0.869,,,,0,,,,"feed points on every M9 strap of a pad's net under its 16 um pad, old straps (three VSS to one VDD), on the signoff-6 ECO layout; signoff --only power,ir: VDD 2.82%, VSS 2.34%; 233.2 mW"
+ir-bumps-2,2026-12-20,03660da,eco,0.869,,,,0,,,,"M9 straps in groups of twelve, five of the pad's net under each pad, seven VSS to five VDD; flow and ECO round 1 at 4 threads in a scratch clone; signoff --only power,ir: VDD 2.15%, VSS 2.46% (17.2 mV); 233.4 mW; taken in commit 4a8d27f"
+ir-bumps-3,2026-12-20,03660da,eco,0.869,,,,0,,,,"M9 straps in groups of twelve, the three VDD all under each VDD pad, nine VSS to three VDD; as ir-bumps-2: VDD 2.54%, VSS 2.22%; 233.4 mW"
