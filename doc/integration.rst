@@ -185,10 +185,20 @@ Supply bumps
 
 The static IR-drop figures assume the chip's bumps over the block at a
 43.2 um pitch on each rail, VDD and VSS in a checkerboard, each a 16 um pad
-over one M9 strap of its own net. A pad is centred at each pair of the x
-and y given for its net, in the block's coordinates. On these bumps the worst static drop is 2.87%
-on VSS at 909 ps and 2.97% at 869 ps, against a budget of 3%, so bumps
-that lie farther apart will break it.
+on the Pad layer, centred at each pair of the x and y given for its net in
+the block's coordinates. Each pad must join, through an array of V9 cuts,
+every M9 strap of its own net whose centre line lies under it: five straps
+under each pad (three under the VSS pads at x = 6.16, where the die ends).
+Straps of the other net that pass under a pad must not be joined to it.
+The M9 straps are 2.0 um wide, 3.6 um apart, in groups of twelve that
+repeat with the bumps, so a pad lands on five straps of its net wherever
+the bump pitch is kept.
+
+On these bumps the worst static drop is 2.37% (16.6 mV) on VSS at 909 ps
+and 2.46% (17.2 mV) at 869 ps, with VDD at 2.07% and 2.15%, against a
+budget of 3% (``signoff-7``). Bumps that lie farther apart, or pads that
+join fewer straps, leave less margin; with each pad joined to one strap
+the 869 ps revision reached 3.03% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +222,7 @@ figures are estimates:
 - The timing at SS and FF of every path into and out of a register file,
   which is derated by 10% instead of 5%. This covers the macro read paths inside
   the block and the arcs of the Liberty models that run through them.
-- The power of the block at TT (212.4 mW at 909 ps and 219.3 mW at
-  869 ps on the sustained workload), of which the register files take
-  about 90%, and the static IR drop computed from it.
+- The power of the block at TT (225.8 mW at 909 ps and 233.4 mW at
+  869 ps on the sustained workload, ``signoff-7``), of which the register
+  files take 85% as the sign-off command counts them, and the static IR
+  drop computed from it.

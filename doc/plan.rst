@@ -1095,8 +1095,11 @@ third M7 track is blocked over the whole block for the chip's L2 crossbar
 above it, and no pin sits on such a track. The power grid has M1 and M2
 rails, M5 straps at a 3.456 um pitch, and an M8 and M9 mesh that carries
 the supply pins: 2.0 um M8 straps at a 6.0 um pitch, and 2.0 um M9 straps
-3.6 um apart, three VSS to one VDD, because the VSS bumps lie between the
-macro rows. Each register file has a grid of its own, with M5 straps at a
+3.6 um apart in groups of twelve at the 43.2 um bump pitch. The five M9
+straps under each bump's pad are of the bump's net, so that the pad joins
+all five through V9, and the two between a VSS pad and the next VDD pad
+are VSS, because the VSS bumps lie between the macro rows (seven VSS to
+five VDD). Each register file has a grid of its own, with M5 straps at a
 0.768 um pitch over its M4 supply pins, stacked straight up to M8. Every
 stack from M5 to M8 stands on a free M7 track. The first grid had M6
 straps and a mesh of 1.6 um straps at 21.6 um, and its register files
@@ -1162,7 +1165,10 @@ acknowledge FIFO, and they remove the bank's hit check, since the tag
 macros now serve the claims. The outline stays as it is, at 67.5% starting
 utilization (Floorplan). The RTL is frozen again at commit ``d3ec546``;
 the fifth sign-off run (``signoff-5``, commit ``0632f22``) gave SIGNOFF
-PASS on it, and the clock raise starts from that database.
+PASS on it. The M9 straps were then grouped under the bumps (Power), which
+rebuilt the database without an RTL change; the seventh run
+(``signoff-7``, commit ``4a8d27f``) gave SIGNOFF PASS on both revisions,
+and its 909 ps database is the frozen start of the clock raise.
 
 Power
 -----
@@ -1178,3 +1184,10 @@ passes 3% with the larger figure (2.68% on VDD and 2.87% on VSS in the
 fourth sign-off run). These figures rest on the typical-only view of the
 register files, so they are estimates. The run records of the grid repair
 and of the sign-off runs give the drop before and after.
+
+At 869 ps the same workload draws about 233 mW, and with one feed strap a
+pad the VSS drop reached 3.03% (``signoff-eco-3``). Each pad on the Pad
+layer joins every strap of its net under it, and the M9 straps were
+grouped under the bumps for that (Floorplan, and the run record of the
+power grid): 2.07% on VDD and 2.37% on VSS at 909 ps, and 2.15% and 2.46% at 869 ps, in
+the seventh sign-off run (``signoff-7``).

@@ -7,13 +7,13 @@ may size cells, swap their threshold voltage within the 25% SLVT share,
 add buffers and move cells, and then routes the touched nets again. The
 constraints are the same files, read with ``ZROP_CLK_PERIOD_PS=869``.
 
-The round below ran on the database of ``signoff-5``, the line-claim RTL of
-``d3ec546`` built in a clean clone of ``0632f22`` and signed off at 909 ps,
-with ``make eco THREADS=8`` after that clone was brought to commit
-``4ade0e9``, which adds the ECO stage and changes no layout input. The
-sign-off run of the 869 ps revision is ``signoff-eco-3``
-(``make signoff-eco SIGNOFF_JOBS=8`` in the same clone, 41 minutes to its
-verdict).
+The release database is that of ``signoff-7``: a clean clone of commit
+``4a8d27f`` built both revisions with ``make signoff THREADS=8``, the
+ECO round included, and signed both off. The same round had first run on
+the database of ``signoff-5`` (``eco1-claims``, below), whose 869 ps
+sign-off failed only the static IR drop on VSS; the grid change that
+fixed it (``runs/power_grid.rst``, Bump landing) rebuilt the 909 ps
+database, so the round ran again on the new one.
 
 How a round works
 -----------------
@@ -32,8 +32,136 @@ and writes its database, DEF, netlist and SPEF under ``build/zrop/eco1``.
 for the sign-off configuration ``signoff/zrop_eco.toml``, and proves each
 round's netlist equal to the synthesized one.
 
-Round 1
--------
+Round 1 on the release database
+-------------------------------
+
+At 869 ps the ``signoff-7`` database missed setup by 13.2 ps at SS, in
+the test stage of bank 3 (``s6_entry`` to ``s6_entry``) and the claim
+decision. Hold met everywhere (+11.6 ps at FF). The round repaired 451
+endpoints:
+
+.. code-block:: text
+
+   eco1: worst setup -13.2 ps, worst hold 11.6 ps, 0 limit violations
+   eco1: 584 nets to route again
+   eco1: changed 166 instances in all
+   eco1: SLVT 69 of 74412 cells (0.09%)
+   eco1: 0 routing violations
+   eco1: 0 antenna violations
+   eco1: timing after at 869 ps
+   eco1: slow setup WNS 8.8 ps TNS 0.0 ps, hold WNS 27.0 ps TNS 0.0 ps
+   eco1: fast setup WNS 176.3 ps TNS 0.0 ps, hold WNS 10.2 ps TNS 0.0 ps
+
+The repair resized 165 cells and added one hold buffer; nothing moved.
+The equivalence checker proved the round's netlist equal to the
+synthesized one (exit 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - added
+     - removed
+     - resized
+     - moved
+     - in all
+     - SLVT share
+     - port-register skew at 869 ps
+     - sign-off verdict
+   * - ``eco1`` on ``signoff-7``
+     - 1
+     - 0
+     - 165
+     - 0
+     - 166
+     - 0.09%
+     - 6.5 ps (sign-off)
+     - SIGNOFF PASS (``signoff-7``)
+   * - ``eco1`` on ``signoff-5``
+     - 1
+     - 0
+     - 128
+     - 1
+     - 130
+     - 0.07%
+     - 5.8 ps (sign-off)
+     - FAIL on ir only (``signoff-eco-3``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - before (round)
+     - after (round)
+     - after (sign-off)
+   * - func setup, SS
+     - -13.2 ps
+     - +8.8 ps
+     - +14.5 ps
+   * - func setup, FF
+     - +175.2 ps
+     - +176.3 ps
+     - +178.7 ps
+   * - func hold, SS
+     - +36.0 ps
+     - +27.0 ps
+     - +26.6 ps
+   * - func hold, FF
+     - +11.6 ps
+     - +10.2 ps
+     - +9.9 ps
+
+The shift and capture modes have the same hold figures as func in the
+round's timing. The worst setup paths in functional mode at SS, from the
+round's timing:
+
+.. code-block:: text
+
+   before                                                               after
+   -13.2  gen_bank[3].u_bank.s6_entry[100] -> gen_bank[3].u_bank.s6_entry[159]   +8.8  u_l2if.flush_slot[6] -> u_claim.arrive_tag[0][2][3]
+   -13.1  u_claim.claim_ptr[0] -> u_claim.entry_line[10][19]                      +9.0  u_regs.evictions_q[0] -> u_regs.evictions_q[31]
+   -12.6  u_claim.claim_ptr[0] -> u_claim.entry_line[10][8]                       +9.1  u_l2if.bus_entry[1][0] -> bank 2 data macro wdata_in[41]
+
+Sign-off of the release database (``signoff-7``, 869 ps part):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 262 s
+   PASS  slack        54 of 54 items passed, 682 s
+   PASS  power        3 of 3 items passed, 1054 s
+   PASS  ir           2 of 2 items passed, 1202 s
+   PASS  drc          3 of 3 items passed, 1127 s
+   PASS  mutants      2 of 2 items passed, 1317 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals held: 0.869 ns, 9.206 Gsample/s (at least 9.2) and 166 changed
+instances (at most 1,500). The frozen check found no change to the logic,
+pins, pin order, outline or clock tree. Power on the workload is 233.4 mW
+and the drop 2.15% on VDD and 2.46% on VSS (17.2 mV), estimates because
+the register files' only power view is typical.
+
+The own checks of the 869 ps revision, in the same run, at 869 ps:
+
+.. code-block:: text
+
+   scan PASS: 12838 scan flops in 16 chains of 802 to 803, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 138 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.09% at eco
+   utilization PASS: at most 75% (final 72.4%, eco 72.4%)
+   port_skew_SS PASS: SS 869 ps -7.8 ps;  port_skew_FF PASS: FF 869 ps +5.4 ps
+   reserved_tracks PASS: 1013 reserved M7 tracks free of signal shapes
+   bumps PASS: signoff/zrop_eco.toml feeds 530 points, every zrop.def strap under each pad and no other
+   miss_rate FAIL: 3.556 samples a cycle with every line new, below 4.8 (listed; so are the other three)
+
+Round 1 on the ``signoff-5`` database
+-------------------------------------
+
+This round ran with ``make eco THREADS=8`` on the ``signoff-5`` database,
+in that clone brought to commit ``4ade0e9``, which adds the ECO stage and
+changes no layout input. The sign-off run of the 869 ps revision is
+``signoff-eco-3`` (``make signoff-eco SIGNOFF_JOBS=8`` in the same clone,
+41 minutes to its verdict).
 
 At 869 ps the 909 ps database missed setup by 14.0 ps at SS, all of it in
 the claim unit: the claim pointer through the claim decision into the
@@ -123,8 +251,8 @@ The worst setup paths in functional mode at SS, from the round's timing:
 After the round the forwarding loop of bank 1 limits, as the plan expects,
 with the claim decision close behind it.
 
-Sign-off of the 869 ps revision
--------------------------------
+Sign-off of that round (``signoff-eco-3``)
+------------------------------------------
 
 .. code-block:: text
 
@@ -148,8 +276,9 @@ bank 2, in the south macro row, rises from 2.92% to 3.03%; VDD is at
 2.82%. The south row's VSS current climbs about 25 um of M9 to the VSS
 bumps between the rows. An ECO may not add straps, and the cells it may
 touch draw about 15% of the power, most of it in flip-flops, so the fix
-belongs to the 909 ps grid: a denser VSS path from the south macro row to
-those bumps. It was not tried; the item is listed in ``signoff/pending``.
+belonged to the 909 ps grid. It was made by landing each bump's pad on
+every strap of its net under it (``runs/power_grid.rst``, Bump landing),
+and the round at the top of this record ran on the rebuilt database.
 Power and drop are estimates, because the register files' only power view
 is typical.
 
@@ -168,6 +297,6 @@ be limited to ends that miss (``eco/round1.tcl``). The power workload at
 Not checked
 -----------
 
-The ECO revision's own checks are in ``runs/runs.csv`` under
-``signoff-eco-3``. No second round ran, and the grid fix for the drop was
-not attempted.
+No second round ran on either database: one round met every limit. The
+register files' timing and power views are typical only, so paths through
+them, power and drop are estimates.

@@ -272,6 +272,119 @@ only power view is typical.
 
 Not checked in this run: the 869 ps revision, which is the ECO's.
 
+Sixth sign-off run
+------------------
+
+``signoff-6`` ran ``make signoff THREADS=8`` from a clean clone of commit
+``b8935a9``, the first whole run of both revisions in one call. The 909 ps
+part gave SIGNOFF PASS (29 passed) with the figures of ``signoff-5``, and
+its own checks passed but for the listed streaming-miss rates. The ECO
+round repeated ``eco1-claims``, and the 869 ps sign-off showed the listed
+VSS drop again (3.027%). That part was stopped after 46 minutes, before
+its constraint audits, once the grid change below superseded it.
+
+Seventh sign-off run
+--------------------
+
+``signoff-7`` ran ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in one call from a clean clone of commit
+``4a8d27f``, whose M9 straps follow the bumps (``runs/power_grid.rst``,
+Bump landing). It rebuilt both revisions, the ECO round included, in 8
+minutes, then took 30 minutes to the 909 ps verdict, 11 for that
+revision's own checks, 31 to the 869 ps verdict and 6 for its own
+checks. Its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  slack        54 of 54 items passed, 638 s
+   PASS  drc          3 of 3 items passed, 1268 s
+   PASS  ir           2 of 2 items passed, 1310 s
+   PASS  mutants      2 of 2 items passed, 1419 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   zrop_eco (869 ps)
+   PASS  frozen       5 of 5 items passed, 262 s
+   PASS  slack        54 of 54 items passed, 682 s
+   PASS  ir           2 of 2 items passed, 1202 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks of the 909 ps revision (the 869 ps revision's are in
+``runs/eco.rst``):
+
+.. code-block:: text
+
+   scan PASS: 12838 scan flops in 16 chains of 802 to 803, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 138 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.00% at synth
+   utilization PASS: at most 75% (place 70.8%, cts 71.6%, route 72.4%, final 72.4%)
+   port_skew_SS PASS: SS 909 ps -6.4 ps;  port_skew_FF PASS: FF 909 ps +5.2 ps
+   reserved_tracks PASS: 1013 reserved M7 tracks free of signal shapes
+   bumps PASS: signoff/zrop.toml feeds 530 points, every zrop.def strap under each pad and no other
+   miss_rate FAIL: 3.556 samples a cycle with every line new, below 4.8 (listed; so are the other three)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-5`` (``0632f22``)
+     - ``signoff-7`` (``4a8d27f``), 909 ps
+     - ``signoff-7``, 869 ps
+   * - setup slack, func, SS / FF
+     - +25.4 / +194.8 ps
+     - +26.2 / +195.3 ps
+     - +14.5 / +178.7 ps
+   * - hold slack, func, SS / FF
+     - +33.5 / +9.0 ps
+     - +35.6 / +11.0 ps
+     - +26.6 / +9.9 ps
+   * - clock latency, skew, port-register skew
+     - 228 ps, 13.3 ps, 5.8 ps
+     - 228 ps, 14.8 ps, 6.4 ps
+     - 228 ps, 14.8 ps, 6.5 ps
+   * - synthesized cells, placed cells, utilization
+     - 63,327, 73,496, 72.0%
+     - 63,327, 74,411, 72.4%
+     - 63,327, 74,412, 72.4%
+   * - power at TT on the workload
+     - 225.6 mW
+     - 225.8 mW
+     - 233.4 mW
+   * - static IR drop, VDD / VSS
+     - 2.72% / 2.92%
+     - 2.07% / 2.37% (14.5 and 16.6 mV)
+     - 2.15% / 2.46% (15.1 and 17.2 mV)
+   * - DRC markers in the sampled windows
+     - 0
+     - 0
+     - 0
+
+The three worst setup paths at SS in functional mode, 909 ps:
+
+.. code-block:: text
+
+   +26.2 ps  l2_fill_valid -> u_l2if.fill_data_q[189]        (enable of the 256-bit fill beat register)
+   +26.9 ps  l2_fill_valid -> u_l2if.fill_data_q[157]
+   +33.3 ps  l2_fill_valid -> u_l2if.fill_data_q[184]
+
+and 869 ps, after the ECO round:
+
+.. code-block:: text
+
+   +14.5 ps  u_regs.evictions_q[0] -> u_regs.evictions_q[31]       (the 32-bit eviction counter's carry)
+   +16.9 ps  bank 1 tag macro -> u_claim.entry_dist[0][6]          (claimant distance from the tag read)
+   +17.0 ps  bank 1 tag macro -> u_claim.entry_dist[4][8]
+
+At 909 ps the L2 fill-valid pin's fan-out to the beat register limits, as
+in ``signoff-5``: the L2 budget keeps 45% of the period inside the block.
+At 869 ps the round has brought the claim unit up, and a counter and the
+claimant distance from the tag macros' read are left within 17 ps. The
+grid change moved no cell on purpose, but the layout is a new one: the
+rebuilt flow placed 74,411 cells where ``signoff-5`` placed 73,496, so
+every figure above is this run's own. Power and drop are estimates,
+because the register files' only power view is typical.
+
 Release runs
 ------------
 
