@@ -3,15 +3,17 @@ zrop release 1.0
 
 Release 1.0 delivers both revisions of zrop: the first stepping at 909 ps
 (1.10 GHz) and the second at 869 ps (1.15 GHz), reached from the first by
-a timing ECO on its frozen database. The RTL is frozen at ``d3ec546``. The
-909 ps database was built in a clean clone of ``0632f22`` and the ECO round
-at ``4ade0e9``; the commits since then change no input of the layout, only
-checks, documents and run records.
+a timing ECO on its frozen database. The RTL is frozen at ``d3ec546``.
+Both databases were built in one ``make signoff`` call from a clean clone
+of ``4a8d27f`` (``signoff-7``); the commits since then change no input of
+the layout, only documents and run records.
 
-Neither revision is fully signed off. The 909 ps revision gave SIGNOFF
-PASS (``signoff-5``) but misses the streaming-miss rate, one of the
-project's own checks. The 869 ps revision misses the static IR drop on VSS
-by 0.19 mV (``signoff-eco-3``). Both items stand in ``signoff/pending``.
+Both revisions give SIGNOFF PASS (``signoff-7``), and both pass the sign-off
+command's release mode, which also compares every recorded figure
+(``release-1.0-909``, ``release-1.0-869``). Still, zrop is
+**not fully signed off**: one of the project's own checks,
+the rate on a stream of misses, fails on both revisions and stands in
+``signoff/pending``.
 
 Contents
 --------
@@ -31,25 +33,61 @@ Contents
        routing scripts
      - ``tools/``, ``flow/``
    * - ECO scripts and round
-     - ``eco/`` (one round, 130 instances changed, 0.07% SLVT)
+     - ``eco/`` (one round, 166 instances changed, 0.09% SLVT)
    * - Sign-off configurations
      - ``signoff/zrop.toml`` (909 ps), ``signoff/zrop_eco.toml`` (869 ps)
    * - Hand-off views of both revisions: GDS, abstract LEF, Liberty at SS
        and FF, netlist, SPEF at SS and FF, SDC for each mode
      - built by ``make views`` into ``build/views/`` (not in the
-       repository); their use is in the integration notes
+       repository; built from the ``signoff-7`` databases, each corner's
+       Liberty in a session of its own); their use is in the integration
+       notes
    * - Run records
      - ``runs/``
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 909 ps
+     - 869 ps
+   * - throughput on the sustained workload
+     - 8.80 Gsample/s
+     - 9.206 Gsample/s
+   * - setup at SS, hold at FF
+     - +26.2 ps, +11.0 ps
+     - +14.5 ps, +9.9 ps
+   * - static IR drop, VDD / VSS (estimates)
+     - 2.07% / 2.37%
+     - 2.15% / 2.46%
+   * - power at TT on the workload (estimate)
+     - 225.8 mW
+     - 233.4 mW
+   * - instances changed by the ECO, SLVT share
+     - (frozen start)
+     - 166, 0.09%
+
+All from ``signoff-7``.
 
 Release runs
 ------------
 
 The sign-off command's release mode (``signoff run --release``) holds each
 configuration to its release bars, under which nothing may be open, and
-compares every recorded figure with ``runs/signoff.csv``. The 909 ps
-revision passed it (``release-909``, SIGNOFF PASS). The 869 ps revision's
-figures were recorded first (``record-869``, SIGNOFF OPEN on the listed
-VSS drop); its verdicts are in ``runs/signoff.rst`` (Release runs).
+compares every recorded figure with ``runs/signoff.csv``. It ran on both
+databases of ``signoff-7``, in that clone brought to commit ``2258f73``:
+
+- ``release-1.0-909`` (``signoff run signoff/zrop.toml --release -j 8``,
+  31 minutes): SIGNOFF PASS, 29 passed, record 26 of 26.
+- ``release-1.0-869`` (``signoff run signoff/zrop_eco.toml --release -j 8``,
+  29 minutes): SIGNOFF PASS, 30 passed, goals 8 of 8, record 28 of 28.
+
+Their sign-off lines are in ``runs/signoff.rst`` (Release runs). The
+project's own checks are not part of release mode; they ran in
+``signoff-7``.
 
 What stays open
 ---------------
@@ -58,12 +96,12 @@ What stays open
   write-backs and 3.535 without, at L2 round trips of 0 and 64 cycles,
   against 4.8 (design review, DR-17). Five fill and three eviction buffers
   reach 5.33 but do not fit the fixed outline (``runs/line_claims.rst``).
-- The VSS drop of the 869 ps revision, 3.027% against 3%, at the tag
-  register file of bank 2. The fix belongs to the 909 ps grid and was not
-  tried (``runs/eco.rst``).
 - Claims can wait on a claimant from 512 claims back (DR-23); no run
   measures the rate of a stream that meets it.
 - Power and IR figures are estimates, because the register files' only
-  power view is typical.
-- ``make signoff`` was not repeated from a clean checkout of the release
-  commit; the records name the commit of each run.
+  power view is typical. The sign-off command adds the specification's
+  ``macro_mw`` to each register file's Liberty power (192 mW at 909 ps
+  for the 22 files), where the requirements count 58 mW; the grid passes
+  with the larger figure.
+- The IR figures assume that each bump's pad joins every M9 strap of its
+  net under it (integration notes, Supply bumps).

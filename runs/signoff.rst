@@ -388,8 +388,40 @@ because the register files' only power view is typical.
 Release runs
 ------------
 
-Release 1.0 ran the sign-off command's release mode on both revisions, on
-the databases of ``signoff-5`` and ``signoff-eco-3`` in the same clone,
+Release 1.0 ran the sign-off command's release mode on both databases of
+``signoff-7``, in that clone brought to commit ``2258f73`` (no layout
+input changed since ``4a8d27f``), with the figures that ``signoff-7``
+recorded in ``runs/signoff.csv``. One ran at a time, each with ``-j 8``.
+
+``release-1.0-909`` (``signoff run signoff/zrop.toml --release``, 31
+minutes):
+
+.. code-block:: text
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``release-1.0-869`` (``signoff run signoff/zrop_eco.toml --release``, 29
+minutes):
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first release run of this database was cut off unfinished by a restart of
+the machine, at the drc group with nothing failed or open so far; the run
+above started again from an emptied folder.
+
+The own checks are not part of release mode; the streaming-miss rates stay
+open for both revisions (``signoff/pending``).
+
+Earlier release runs, on the ``signoff-5`` databases
+----------------------------------------------------
+
+Before the grid change, release mode ran on the databases of
+``signoff-5`` and ``signoff-eco-3`` in the same clone,
 brought to commit ``7cb399a`` (no layout input changed since ``0632f22``).
 In release mode the command also compares every recorded figure with
 ``runs/signoff.csv``, and nothing may be open.
@@ -410,5 +442,5 @@ which gave SIGNOFF OPEN on the listed VSS drop:
 
    SIGNOFF OPEN zrop_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
 
-The own checks are not part of release mode; the streaming-miss rates stay
-open for both revisions (``signoff/pending``).
+A release run of that 869 ps database was started and stopped unfinished
+once the grid change superseded it.
