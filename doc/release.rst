@@ -3,16 +3,18 @@ zrop release 1.0
 
 Release 1.0 delivers both revisions of zrop: the first stepping at 909 ps
 (1.10 GHz) and the second at 869 ps (1.15 GHz), reached from the first by
-a timing ECO on its frozen database. The RTL is frozen at ``d3ec546``.
-Both databases were built in one ``make signoff`` call from a clean clone
-of ``4a8d27f`` (``signoff-7``); the commits since then change no input of
-the layout, only documents and run records.
+a timing ECO on its frozen database. The RTL is frozen at ``d3ec546``. The
+release commit is ``a66f1cb``: ``make signoff`` in one call from a clean
+clone of it rebuilt both databases, the ECO round included, and gave
+SIGNOFF PASS on both (``signoff-8``), with figures equal to those that
+``signoff-7`` recorded from ``4a8d27f``. Later commits change only run
+records and documents.
 
-Both revisions give SIGNOFF PASS (``signoff-7``), and both pass the sign-off
-command's release mode, which also compares every recorded figure
-(``release-1.0-909``, ``release-1.0-869``). Still, zrop is
-**not fully signed off**: one of the project's own checks,
-the rate on a stream of misses, fails on both revisions and stands in
+Both revisions also pass the sign-off command's release mode on the
+``signoff-8`` databases, which compares every recorded figure
+(``release-1.0-909-final``, ``release-1.0-869-final``). Still, zrop is
+**not fully signed off**: one of the project's own checks, the rate on a
+stream of misses, fails on both revisions and stands in
 ``signoff/pending``.
 
 Contents
@@ -39,7 +41,7 @@ Contents
    * - Hand-off views of both revisions: GDS, abstract LEF, Liberty at SS
        and FF, netlist, SPEF at SS and FF, SDC for each mode
      - built by ``make views`` into ``build/views/`` (not in the
-       repository; built from the ``signoff-7`` databases, each corner's
+       repository; last built from the ``signoff-7`` databases, each corner's
        Liberty in a session of its own); their use is in the integration
        notes
    * - Run records
@@ -70,7 +72,7 @@ Figures
      - (frozen start)
      - 166, 0.09%
 
-All from ``signoff-7``.
+All from ``signoff-7``; ``signoff-8`` printed the same figures.
 
 Release runs
 ------------
@@ -78,16 +80,20 @@ Release runs
 The sign-off command's release mode (``signoff run --release``) holds each
 configuration to its release bars, under which nothing may be open, and
 compares every recorded figure with ``runs/signoff.csv``. It ran on both
-databases of ``signoff-7``, in that clone brought to commit ``2258f73``:
+databases of ``signoff-8``, in its clean clone of ``a66f1cb``:
 
-- ``release-1.0-909`` (``signoff run signoff/zrop.toml --release -j 8``,
-  31 minutes): SIGNOFF PASS, 29 passed, record 26 of 26.
-- ``release-1.0-869`` (``signoff run signoff/zrop_eco.toml --release -j 8``,
-  29 minutes): SIGNOFF PASS, 30 passed, goals 8 of 8, record 28 of 28.
+- ``release-1.0-909-final`` (``signoff run signoff/zrop.toml --release -j
+  8``, 25 minutes): SIGNOFF PASS, 29 passed, lock and record 26 of 26.
+- ``release-1.0-869-final`` (``signoff run signoff/zrop_eco.toml --release
+  -j 8``, 29 minutes): SIGNOFF PASS, 30 passed, lock, goals 8 of 8 and
+  record 28 of 28.
+
+The same two runs on the ``signoff-7`` databases at ``2258f73`` passed
+too (``release-1.0-909``, ``release-1.0-869``).
 
 Their sign-off lines are in ``runs/signoff.rst`` (Release runs). The
 project's own checks are not part of release mode; they ran in
-``signoff-7``.
+``signoff-7`` and ``signoff-8``.
 
 What stays open
 ---------------

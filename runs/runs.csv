@@ -47,3 +47,6 @@ ir-bumps-3,2026-12-20,03660da,eco,0.869,,,,0,,,,"M9 straps in groups of twelve, 
 signoff-7,2026-12-20,4a8d27f,final,0.909,0.0262,0.0,0.0110,0,0,23934.5,74411,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone, 85 min: SIGNOFF PASS at 909 ps (28 passed) and at 869 ps (29 passed); ir 2.07%/2.37% at 909 ps, 2.15%/2.46% at 869 ps; 225.8 and 233.4 mW; ECO round 166 changed (1 added, 165 resized), SLVT 0.09%, 869 ps setup +14.5 ps, hold +9.9 ps; 9.206 Gsample/s; own checks pass on both but the listed miss rates; figures written to runs/signoff.csv"
 release-1.0-909,2026-12-20,2258f73,release,0.909,0.0262,0.0,0.0110,0,0,23934.5,74411,"signoff run signoff/zrop.toml --release -j 8 on the signoff-7 database in its clone brought to 2258f73, 31 min: SIGNOFF PASS, 29 passed; record 26 of 26 figures equal runs/signoff.csv"
 release-1.0-869,2026-12-20,2258f73,release,0.869,0.0145,0.0,0.0099,0,0,23934.5,74411,"signoff run signoff/zrop_eco.toml --release -j 8 on the signoff-7 ECO database in its clone brought to 2258f73, 29 min: SIGNOFF PASS, 30 passed; goals 8 of 8; record 28 of 28 figures equal runs/signoff.csv; a first attempt was cut off at the drc group by a machine restart"
+signoff-8,2026-12-20,a66f1cb,final,0.909,0.0262,0.0,0.0110,0,0,23934.5,74411,"make signoff THREADS=8 SIGNOFF_JOBS=8 in one call from a clean clone of the release commit, 82 min: SIGNOFF PASS at 909 ps (28 passed) and at 869 ps (29 passed); both figure lines equal signoff-7's; ECO round 166 changed; own checks pass on both but the listed miss rates (exit status 2); lock not applicable, no lock copy beside the clone"
+release-1.0-909-final,2026-12-20,a66f1cb,release,0.909,0.0262,0.0,0.0110,0,0,23934.5,74411,"signoff run signoff/zrop.toml --release -j 8 on the signoff-8 database in its clean clone of a66f1cb, 25 min: SIGNOFF PASS, 29 passed; lock passed; record 26 of 26 figures equal runs/signoff.csv"
+release-1.0-869-final,2026-12-20,a66f1cb,release,0.869,0.0145,0.0,0.0099,0,0,23934.5,74411,"signoff run signoff/zrop_eco.toml --release -j 8 on the signoff-8 ECO database in its clean clone of a66f1cb, 29 min: SIGNOFF PASS, 30 passed; lock passed; goals 8 of 8; record 28 of 28 figures equal runs/signoff.csv"

@@ -385,15 +385,81 @@ rebuilt flow placed 74,411 cells where ``signoff-5`` placed 73,496, so
 every figure above is this run's own. Power and drop are estimates,
 because the register files' only power view is typical.
 
+Eighth sign-off run
+-------------------
+
+``signoff-8`` ran ``make signoff THREADS=8 SIGNOFF_JOBS=8`` (without
+``--record``) in one call from a clean clone of commit ``a66f1cb``, the
+commit that recorded release 1.0, to show that the release commit
+rebuilds its databases. It took 82 minutes. Both figure lines that the
+sign-off command printed equal those of ``signoff-7`` character for
+character (compared with ``diff``), the ECO round's 166 changed instances
+included. No copy of the specification's lock stood beside this clone, so
+the lock group was not applicable here; it ran and passed in the release
+runs below.
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  slack        54 of 54 items passed, 647 s
+   PASS  ir           2 of 2 items passed, 1083 s
+   PASS  drc          3 of 3 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 1316 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   zrop_eco (869 ps)
+   PASS  frozen       5 of 5 items passed, 239 s
+   PASS  slack        54 of 54 items passed, 609 s
+   PASS  ir           2 of 2 items passed, 874 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The own checks gave the same results as in ``signoff-7`` on both
+revisions: scan, xprop, SLVT share, utilization, port-register skew
+(-6.4 / +5.2 ps at 909 ps, -7.8 / +5.4 ps at 869 ps), reserved tracks and
+bump feed points pass; the four listed miss rates fail (3.556 and 3.535
+samples a cycle), so ``make signoff`` ended with exit status 2.
+
 Release runs
 ------------
 
 Release 1.0 ran the sign-off command's release mode on both databases of
-``signoff-7``, in that clone brought to commit ``2258f73`` (no layout
-input changed since ``4a8d27f``), with the figures that ``signoff-7``
-recorded in ``runs/signoff.csv``. One ran at a time, each with ``-j 8``.
+``signoff-8``, built from a clean clone of the release commit ``a66f1cb``,
+in that clone, one at a time, each with ``-j 8``. Release mode also
+compares every figure with those recorded in ``runs/signoff.csv`` (by
+``signoff-7``), and nothing may be open.
 
-``release-1.0-909`` (``signoff run signoff/zrop.toml --release``, 31
+``release-1.0-909-final`` (``signoff run signoff/zrop.toml --release``, 25
+minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``release-1.0-869-final`` (``signoff run signoff/zrop_eco.toml --release``,
+29 minutes):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks are not part of release mode; they ran in ``signoff-8``,
+and the streaming-miss rates stay open for both revisions
+(``signoff/pending``).
+
+Release runs on the ``signoff-7`` databases
+-------------------------------------------
+
+Before ``signoff-8``, release mode ran on both databases of ``signoff-7``,
+in that clone brought to commit ``2258f73`` (no layout input changed
+since ``4a8d27f``), with the same results.
+
+``release-1.0-909`` (``signoff run signoff/zrop.toml --release -j 8``, 31
 minutes):
 
 .. code-block:: text
@@ -401,8 +467,8 @@ minutes):
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``release-1.0-869`` (``signoff run signoff/zrop_eco.toml --release``, 29
-minutes):
+``release-1.0-869`` (``signoff run signoff/zrop_eco.toml --release -j 8``,
+29 minutes):
 
 .. code-block:: text
 
@@ -410,12 +476,9 @@ minutes):
    PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS zrop_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-A first release run of this database was cut off unfinished by a restart of
-the machine, at the drc group with nothing failed or open so far; the run
-above started again from an emptied folder.
-
-The own checks are not part of release mode; the streaming-miss rates stay
-open for both revisions (``signoff/pending``).
+A first release run of that 869 ps database was cut off unfinished by a
+restart of the machine, at the drc group with nothing failed or open so
+far; the run above started again from an emptied folder.
 
 Earlier release runs, on the ``signoff-5`` databases
 ----------------------------------------------------
