@@ -76,8 +76,8 @@ module zrop_l2if
   localparam int OPS = 32;
   localparam int ACKS = 32;
   localparam int REQUESTS = 8;
-  localparam int FILLS = 2;
-  localparam int EVICTS = 2;
+  localparam int FILLS = 5;
+  localparam int EVICTS = 3;
   localparam int TW = tag_width(NUM_BANKS);
   localparam int FB = $clog2(FILLS);
   localparam int EB = $clog2(EVICTS);
@@ -108,9 +108,11 @@ module zrop_l2if
     end
   end
 
+  // Every beat is captured at the port, taken or not, so that the fill
+  // valid pin drives one register and not the enable of 256; the beat is
+  // used only in the cycle after fill_taken
   always_ff @(posedge clk) begin
-    if (l2_fill_valid && l2_fill_ready)
-      fill_data_q <= l2_fill_data;
+    fill_data_q <= l2_fill_data;
   end
 
   // operation table, in claim order

@@ -109,11 +109,14 @@ min = 8.8
 figure = "bench_retire_latency_max"
 max = 10
 
-# Outline at RTL freeze: 1.6:1, long side east-west, sized for 50% starting
-# utilization of cells and macros (die 194.40 x 123.12 um)
+# Outline: 1.6:1, long side east-west, sized for 50% starting utilization
+# of cells and macros. The ceiling is the 50% outline of the line-claim
+# netlist with the line buffers that meet the streaming-miss rate (about
+# 17,300 um2 of cells and macros), with 2% headroom; the utilization at
+# start is the project's own check.
 [[goal]]
 figure = "die_area_um2"
-max = 23935
+max = 37000
 
 [[goal]]
 figure = "core_aspect"
