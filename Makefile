@@ -10,6 +10,7 @@ STAMPS := $(BUILD)/stamps
 include tools/synth.mk
 include flow/flow.mk
 include tools/sim.mk
+include tools/sweep.mk
 include scripts/checks.mk
 
 .PHONY: all bench verify model early ci signoff clean
@@ -71,7 +72,7 @@ ECO_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(ECO_PERIOD_PS) / 1000 }')
 # Own checks of the ECO revision, on its layout and at its period
 ECO_CHECKS = CHECK_DIR=$(BUILD)/checks_eco SCAN_NETLIST=$(ECO_DIR)/$(TOP).v \
   VT_STAGES="synth=$(SYNTH_NETLIST) final=$(LAYOUT_DIR)/final/$(TOP).def eco=$(ECO_DIR)/$(TOP).def" \
-  UTIL_STAGES="final=$(LAYOUT_DIR)/final/$(TOP).def eco=$(ECO_DIR)/$(TOP).def" \
+  UTIL_STAGES="start=$(LAYOUT_DIR)/floorplan/$(TOP).def final=$(LAYOUT_DIR)/final/$(TOP).def eco=$(ECO_DIR)/$(TOP).def" \
   SKEW_DEF=$(ECO_DIR)/$(TOP).def SKEW_STAGE=eco SKEW_SPEF=$(ECO_DIR)/$(TOP).spef SKEW_PERIODS=$(ECO_PERIOD_PS) \
   TRACKS_DEF=$(ECO_DIR)/$(TOP).def BUMPS_DEF=$(ECO_DIR)/$(TOP).def BUMPS_TOML=signoff/$(TOP)_eco.toml MISS_RATE_ARGS="+test=miss_stream +seed=1 +period_ns=$(ECO_PERIOD_NS)"
 

@@ -13,16 +13,21 @@ set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # Floorplan: outline, fixed at RTL freeze, in um. The core is 1.6:1 and
-# was sized for 50% utilization of cells and macros at that freeze; its
-# height is 55 row pairs and its width a whole number of M4 pitches.
-set core_width 190.08
-set core_height 118.80
+# sized for 50% starting utilization of cells and macros; its height is a
+# whole number of 2.16 um tap and strap periods (68) and its width a whole
+# number of M4 pitches (1,088).
+set core_width 235.008
+set core_height 146.88
 set core_margin 2.16
 set core_aspect 1.6
 
 # Floorplan: the highest utilization of cells, taps and macros that any
 # layout stage may reach in that outline
 set max_utilization 0.75
+
+# Floorplan: the range of starting utilization of cells and macros, each
+# flop counted as its scan twin, that the outline is sized for
+set start_utilization {0.49 0.51}
 
 # Floorplan: macro rows, in um. Each macro has its pin channel on its
 # west side. The free length of a row is divided between the gap from

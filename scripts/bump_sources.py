@@ -19,10 +19,11 @@ import sys
 PAD_UM = 16.0
 POINT_STEP_UM = 3.2
 POINTS = 5
-# Bump centres: first column x, column pitch, and the rows' y, in um
+# Bump centres: first column x, first row y and the pitch of both, in um.
+# Rows continue up the die while a whole pad lies inside it.
 BUMPS = {
-    "VDD": (31.36, 43.2, (20.0, 63.2, 106.4)),
-    "VSS": (6.16, 43.2, (41.6, 84.8)),
+    "VDD": (31.36, 20.0, 43.2),
+    "VSS": (6.16, 41.6, 43.2),
 }
 
 
@@ -32,6 +33,7 @@ def straps(def_path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     die_width = int(die.group(3)) / units
+    die_height = int(die.group(4)) / units
     section = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
     found = {"VDD": set(), "VSS": set()}
     for block in re.split(r"\n\s*- ", section)[1:]:
@@ -44,12 +46,17 @@ def straps(def_path):
                 found[name].add(x0 / units)
     if not found["VDD"] or not found["VSS"]:
         sys.exit("bump_sources: no vertical M9 straps of VDD or VSS in " + def_path)
-    return found, die_width
+    return found, die_width, die_height
 
 
-def sources(found, die_width):
+def sources(found, die_width, die_height):
     out = {}
-    for net, (x0, pitch, rows) in BUMPS.items():
+    for net, (x0, y0, pitch) in BUMPS.items():
+        rows = []
+        y = y0
+        while y + PAD_UM / 2 <= die_height + 1e-6:
+            rows.append(y)
+            y = round(y + pitch, 6)
         points = []
         x = x0
         while x < die_width:
@@ -81,8 +88,8 @@ def render(out):
 def main():
     if len(sys.argv) not in (2, 4) or (len(sys.argv) == 4 and sys.argv[2] != "--check"):
         sys.exit(__doc__)
-    found, die_width = straps(sys.argv[1])
-    text = render(sources(found, die_width))
+    found, die_width, die_height = straps(sys.argv[1])
+    text = render(sources(found, die_width, die_height))
     if len(sys.argv) == 2:
         sys.stdout.write(text)
         return

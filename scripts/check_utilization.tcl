@@ -3,9 +3,11 @@
 source flow/settings.tcl
 
 # Report each stage's utilization in the fixed outline and hold it to the
-# highest that placement may reach. The floorplan stage gives the starting
-# utilization of the netlist.
+# highest that placement may reach. The stage named start, the floorplan
+# after the scan swap, gives the starting utilization of cells and macros,
+# which must lie in the outline's range.
 set high $max_utilization
+lassign $start_utilization start_low start_high
 
 set db [odb::dbDatabase_create]
 odb::read_lef $db $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -64,18 +66,27 @@ foreach entry $::env(UTIL_STAGES) {
   set utilization [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]
   puts [format "%-8s %8.0f %8.0f %8.0f %8.0f %8.1f%% %8.1f%%  %s" $stage $core_area $area(cells) $area(taps) \
     $area(macros) [expr {100 * $with_macros}] [expr {100 * $utilization}] $def_file]
+  if {$stage eq "start" && ($with_macros < $start_low || $with_macros > $start_high)} {
+    puts [format "utilization: FAIL: cells and macros start at %.1f%%, outside %.1f%% to %.1f%%" \
+      [expr {100 * $with_macros}] [expr {100 * $start_low}] [expr {100 * $start_high}]]
+    incr failures
+  }
   if {$utilization > $high} {
     puts [format "utilization: FAIL: %s at %.1f%%, above %.0f%%" $stage [expr {100 * $utilization}] \
       [expr {100 * $high}]]
     incr failures
   }
-  lappend summary [format "%s %.1f%%" $stage [expr {100 * $utilization}]]
+  if {$stage eq "start"} {
+    lappend summary [format "start %.1f%% of cells and macros" [expr {100 * $with_macros}]]
+  } else {
+    lappend summary [format "%s %.1f%%" $stage [expr {100 * $utilization}]]
+  }
   odb::dbChip_destroy $chip
 }
 
 set range [format "%.0f%%" [expr {100 * $high}]]
 if {$failures || ![llength $summary]} {
-  puts "check_utilization: FAIL, $failures stages above $range or unread ([join $summary {, }])"
+  puts "check_utilization: FAIL, $failures stages above $range, outside the starting range or unread ([join $summary {, }])"
   exit 1
 }
 puts "check_utilization: PASS, cells, taps and macros over the core at most $range ([join $summary {, }])"

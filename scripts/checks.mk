@@ -16,7 +16,7 @@ OPENROAD_CHECK = PLATFORM_DIR=$(CHECK_PLATFORM) openroad -exit -no_splash -threa
 # Netlists and layouts under check
 SCAN_NETLIST ?= $(CHECK_LAYOUT)/$(CHECK_STAGE)/$(TOP).v
 VT_STAGES ?= synth=$(CHECK_LAYOUT)/synth/$(TOP).v $(foreach stage,place cts route final,$(stage)=$(CHECK_LAYOUT)/$(stage)/$(TOP).def)
-UTIL_STAGES ?= $(foreach stage,place cts route final,$(stage)=$(CHECK_LAYOUT)/$(stage)/$(TOP).def)
+UTIL_STAGES ?= start=$(CHECK_LAYOUT)/floorplan/$(TOP).def $(foreach stage,place cts route final,$(stage)=$(CHECK_LAYOUT)/$(stage)/$(TOP).def)
 SKEW_STAGE ?= $(CHECK_STAGE)
 SKEW_DEF ?= $(CHECK_LAYOUT)/$(SKEW_STAGE)/$(TOP).def
 SKEW_SPEF ?=
@@ -106,6 +106,8 @@ check-bad-inputs: check-bad-xprop
 	$(CHECK_RUN) --expect-fail $(CHECK_BAD_RESULTS) vt_share python3 scripts/check_vt_share.py \
 	  --limit $(SLVT_LIMIT_PCT) case=tests/cases/slvt_heavy.v
 	$(CHECK_RUN) --expect-fail $(CHECK_BAD_RESULTS) utilization env UTIL_STAGES=case=tests/cases/sparse_core.def \
+	  $(OPENROAD_CHECK) scripts/check_utilization.tcl
+	$(CHECK_RUN) --expect-fail $(CHECK_BAD_RESULTS) utilization env UTIL_STAGES=start=tests/cases/sparse_core.def \
 	  $(OPENROAD_CHECK) scripts/check_utilization.tcl
 	env CASE_PORT=color_tag[0] CASE_SOURCE_DEF=$(SKEW_DEF) CASE_DEF=$(CHECK_CASES)/late_port_register.def \
 	  $(OPENROAD_CHECK) tests/cases/delay_port_register_clock.tcl
