@@ -1035,38 +1035,72 @@ Floorplan
 ---------
 
 The outline is fixed at RTL freeze as numbers in the floorplan settings: a
-die of 194.40 by 123.12 um, and inside a margin of 2.16 um a core of 190.08
-by 118.80 um (22,582 um2). The core is a 1.6:1 rectangle, long side
-east-west, sized for 50% starting utilization of cells and macros, with
-every flip-flop counted as its scan twin. Its height is 55 row pairs of
-2.16 um, and its width, 1.6 times the height, is a whole number of M4
-pitches (3,960 of 0.048 um). For the RTL signed off in the fourth run, the
-floorplan stage counts 5,902 um2 of cells (36,530 cells with 8,645 scan
-flip-flops), which with 5,465 um2 of macros gives 50.3%.
+die of 239.328 by 151.2 um (36,186 um2), and inside a margin of 2.16 um a
+core of 235.008 by 146.88 um (34,518 um2). The core is a 1.6:1 rectangle,
+long side east-west, sized for 50% starting utilization of cells and
+macros, with every flip-flop counted as its scan twin. For the RTL frozen
+at commit ``951aef2`` the floorplan stage counts 75,892 cells of
+11,721 um2 (15,491 flip-flops as scan twins) and 5,465 um2 of macros,
+17,186 um2 in all. At 50% that needs 34,372 um2. The height is 544
+rows of 0.27 um (68 steps of 2.16 um, as the earlier outline had 55), and
+the width, 1.6 times the height, is a whole number of M4 pitches (4,896 of
+0.048 um), so the core comes to 34,518 um2 and a starting utilization of
+49.8%.
 
-The floorplan stage reports the starting utilization of each netlist in
-this outline. For the line-claim RTL of commit ``d3ec546`` it reports
-67.5%. The utilization check allows cells, taps and macros at most 75% of
-the core at every layout stage (place, cts, route and final). A layout of
-an earlier revision of the line-claim netlist reached 71.6% after placement
-and 73.2% at the final stage, and was routed with no violations
-(line-claim run record).
+The utilization check reads the floorplan stage's layout and fails a
+starting utilization of cells and macros outside 49.0% to 51.0%. At every
+later layout stage (place, cts, route, final and each ECO round) it allows
+cells, taps and macros at most 75% of the core.
 
-Four banks were kept because their 36,600 synthesized cells come nearest
-the planned 48,000 once layout adds buffers, taps and the tree (48,612
-after placement); three banks gave 30,900 and two 24,900 (synthesis run
-record, Tile-cache sizing).
+The planned 48,000 cells did not hold. The first estimate counted about
+10,000 flip-flops, from the first synthesis, and the plan's units before
+line claims. The line claims that answer DR-17 (design review) added the
+claim queue and hazard tracker, the operation table, the request queue,
+the acknowledge FIFO and the fill and eviction buffers, and the buffers
+that meet the streaming-miss rate (five fill and three eviction buffers of
+640 bits each) add 5,120 flip-flops on their own. Synthesis now gives
+75,892 cells with 15,495 flip-flops, and layout brings about 96,400 cells
+with taps, the clock tree and repair buffers. Four banks stay, because the
+sustained rate of 8 samples a cycle needs two quads a cycle in two banks
+with the bank hash that keeps neighbouring lines apart, and the cell count
+of each bank (about 6,000 cells and 1,730 um2 with its four macros) is not
+where the growth came from (synthesis run record, Tile-cache sizing).
 
 The macros stand in two rows, flush with the north and south core edges,
 upright and unmirrored, so that their M4 pins face a pin channel on their
-west side. The north row holds, from west to east, the three even-lane ROB
-macros, bank 0 and bank 1; the south row holds the odd-lane ROB macros,
-bank 2 and bank 3. Each bank's tag macro stands west of its three data
-macros. Every pin channel is 4.9 um or more, sized so that about five hold
+west side. The rows follow the data flow:
+
+* The ROB macros stand at the west end of both rows, the three even-lane
+  macros north and the three odd-lane macros south, because the
+  completions arrive on the west edge, lane 0 over its north half and lane
+  1 over its south half. Each lane's payload then runs about 40 um from
+  its pins to its macros' write ports.
+* Bank 0 (north) and bank 2 (south) follow the ROB macros without a gap,
+  so the crossbar's 192-bit dispatch lanes run from the ROB's read ports
+  into the band and out to the nearest banks over the shortest distance
+  the rows allow.
+* Each bank's tag macro stands directly west of its three data macros, in
+  the same pin channel order, because the claim unit, which reads the tag
+  macros, lies between the ROB and the banks, and the tag and data reads
+  of one bank share its line-read address register.
+* The rest of each row, 89.8 um, is split equally between a gap in the
+  middle and a gap at the east end. The middle gap of the north row
+  (92.6 to 143.0 um) lies under the L2 pins, and the L2 interface with its
+  line buffers is placed there, so its 256-bit fill and eviction buses run
+  at most half the width to the four banks' write ports. Banks 1 and 3
+  stand east of the middle gap. The east gap holds the color output
+  registers and the return crossbar near the east pins.
+
+A trial with the middle gap halved (22.4 um, banks 1 and 3 moved 22 um
+west) changed the placed design's total wire length by 1.5% and its slack
+by 0.2 ps, and it lengthened the ROB's nets while shortening the L2
+interface's. The equal split keeps the middle gap under the L2 pins, so it
+stays.
+
+Every pin channel is 4.9 um or more, sized so that about five hold
 buffers fit beside each macro input, and channels between macros carry
-soft blockages. The rows leave a 20.7 um gap in the middle, under the L2
-pins, and another at the east end, where cells of the line-state and L2
-logic are placed.
+soft blockages. The band between the rows is 79.7 um high and free of
+macro obstructions on M1 to M4.
 
 .. list-table::
    :header-rows: 1
@@ -1082,7 +1116,7 @@ logic are placed.
      - ``color_`` by lane
      - M4, M6
    * - north
-     - ``l2_``, over the middle half
+     - ``l2_``, over the middle half, above the middle gap
      - M5, M7
    * - south
      - ``clk``, ``axi_clk_phase``, resets, ``test_mode``, ``scan_en`` in
@@ -1098,17 +1132,18 @@ the supply pins: 2.0 um M8 straps at a 6.0 um pitch, and 2.0 um M9 straps
 3.6 um apart in groups of twelve at the 43.2 um bump pitch. The five M9
 straps under each bump's pad are of the bump's net, so that the pad joins
 all five through V9, and the two between a VSS pad and the next VDD pad
-are VSS, because the VSS bumps lie between the macro rows (seven VSS to
-five VDD). Each register file has a grid of its own, with M5 straps at a
-0.768 um pitch over its M4 supply pins, stacked straight up to M8. Every
-stack from M5 to M8 stands on a free M7 track. The first grid had M6
-straps and a mesh of 1.6 um straps at 21.6 um, and its register files
-reached the mesh only through M6. It dropped 22% at a tag macro (Power,
-below).
+are VSS (seven VSS to five VDD). The bump feed points of the IR-drop check
+are written from the layout's straps by ``scripts/bump_sources.py``, with
+each rail's bump rows continued up the die at 43.2 um while a whole pad
+lies on it (three VDD and three VSS rows on this die). Each register file
+has a grid of its own, with M5 straps at a 0.768 um pitch over its M4
+supply pins, stacked straight up to M8. Every stack from M5 to M8 stands
+on a free M7 track. The first grid had M6 straps and a mesh of 1.6 um
+straps at 21.6 um, and its register files reached the mesh only through
+M6. It dropped 22% at a tag macro (Power, below).
 
 The long buses cross the band east-west on M4 and M6, and M6 also runs
-over the macro rows, which block only M1 to M4. At placement the global
-route used 29% of M4 and 31.6% of M6 with no overflow.
+over the macro rows, which block only M1 to M4.
 
 Verification
 ------------
@@ -1169,6 +1204,17 @@ PASS on it. The M9 straps were then grouped under the bumps (Power), which
 rebuilt the database without an RTL change; the seventh run
 (``signoff-7``, commit ``4a8d27f``) gave SIGNOFF PASS on both revisions,
 and its 909 ps database is the frozen start of the clock raise.
+
+Release 1.0 kept the outline of the netlist before line claims, so its
+core started at 67.5%, and it kept two fill and two eviction buffers,
+which missed the streaming-miss bar (3.556 samples a cycle against 4.8).
+Release 1.1 changes the RTL once more, in commit ``951aef2``, for two
+reasons given in its message: five fill and three eviction buffers, the
+least storage that meets the bar in all four streams (line-claim run
+record), and a fill data register at the L2 pins that loads every beat,
+because the fill valid pin's fan-out to the enable of the 256-bit register
+gave the worst 909 ps paths of ``signoff-7``. The RTL is frozen again at
+commit ``951aef2``, and the outline is sized for its netlist (Floorplan).
 
 Power
 -----

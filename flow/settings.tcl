@@ -13,9 +13,9 @@ set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # Floorplan: outline, fixed at RTL freeze, in um. The core is 1.6:1 and
-# sized for 50% starting utilization of cells and macros; its height is a
-# whole number of 2.16 um tap and strap periods (68) and its width a whole
-# number of M4 pitches (1,088).
+# sized for 50% starting utilization of cells and macros; its height is
+# 544 rows (68 steps of 2.16 um) and its width a whole number of M4
+# pitches (4,896).
 set core_width 235.008
 set core_height 146.88
 set core_margin 2.16
