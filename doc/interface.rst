@@ -76,7 +76,8 @@ pair lie in different banks. It then moves two lines east. With
 write-backs it runs along one row of lines, so that after its first 32
 lines every claim replaces a dirty line. Without them it fills an empty
 region of 32 by 4 lines, in which every line has a set of its own. The
-present design falls short of the bar (plan, Line operations).
+design meets the bar with and without write-backs, at both round trips
+(plan, Line operations).
 
 Clock, reset and test ports
 ---------------------------
@@ -416,7 +417,7 @@ zrop relies on these rules of the L2:
   be delivered.
 
 ``l2_fill_ready`` is back-pressure, and the L2 keeps a beat on the port
-while it is low. zrop has two fill buffers of one line each. A line's
+while it is low. zrop has five fill buffers of one line each. A line's
 three beats go into one buffer, which empties once its four entries are
 written into the bank, and that may wait for the bank's write port and for
 the eviction of the line being replaced. ``l2_fill_ready`` is registered,
@@ -428,7 +429,7 @@ The beats on their way are the beat taken on the last edge and, while
 ``l2_fill_ready`` is high in the next cycle when the room exceeds them.
 When no buffer holds part of a line, it is therefore high in every cycle
 after one in which a buffer was empty, and low otherwise. While one buffer
-receives a line, it is high in every cycle after one in which the other
+receives a line, it is high in every cycle after one in which another
 buffer was empty.
 
 ``l2_ack_ready`` is high whenever the core domain is out of reset, during

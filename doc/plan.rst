@@ -434,10 +434,10 @@ The fill requests wait in the request queue (8 line addresses) in claim
 order. They go out back to back, one on each edge at which
 ``l2_req_ready`` is high, and none during the L2 reset handshake. Fill
 data returns in request order, so each line is matched with its operation
-by count. A line's three beats go to the first empty one of two fill
-buffers (640 bits each), and ``l2_fill_ready`` falls when the buffers could
-not take every beat that may already be on its way (interface
-specification, L2 slice).
+by count. A line's three beats go to the lowest-numbered empty one of five
+fill buffers (640 bits each), since buffers empty in any order, and
+``l2_fill_ready`` falls when the buffers could not take every beat that may
+already be on its way (interface specification, L2 slice).
 
 A full fill buffer writes its four entries into its bank in order, entry
 0 to entry 3, one a cycle. Two write buses are shared by the banks. In each
@@ -452,11 +452,12 @@ clears the set's dirty bit and marks the operation's fill as written. The
 fill does not write the tag macro, since the claim has already written the
 new line's tag.
 
-Evictions are handed out in claim order, one a cycle, to the first free one
-of two eviction buffers (640 bits each). Operations without ``replace`` are
-passed over. A buffer reads the four entries of its set in order and, with
-entry 0, the set's dirty bit. When both buffers wait for one bank's read
-port, the lower-numbered one reads. A dirty line is sent as soon as its
+Evictions are handed out in claim order, one a cycle, to the lowest-numbered
+free one of three eviction buffers (640 bits each). Operations without
+``replace`` are passed over. A buffer reads the four entries of its set in
+order and, with entry 0, the set's dirty bit. When several buffers wait for
+one bank's read port, the lowest-numbered one reads, and buffers of
+different banks read in the same cycle. A dirty line is sent as soon as its
 data is in. Beat 0 goes once two entries have been read, and beats 1 and 2
 once all four have. When several buffers have a line ready, the
 lowest-numbered one sends. A line's three beats are never separated by a
@@ -509,8 +510,8 @@ order.
 The operation table, the acknowledge FIFO and the request queue are sized
 for an L2 round trip of 64 cycles (fill request to first beat, and last
 eviction beat to acknowledge) at the fill port's rate of one line every
-three cycles. The fill and eviction buffers are sized to fit the fixed
-outline, and they fall short of that rate.
+three cycles. The fill and eviction buffers are sized for the same rate,
+and their counts were measured.
 
 .. list-table::
    :header-rows: 1
@@ -533,23 +534,24 @@ outline, and they fall short of that rate.
        cycle, so the queue takes bursts of starts and cycles in which
        ``l2_req_ready`` is low. A full queue only makes a claim wait.
    * - fill buffers
-     - 2
+     - 5
      - A buffer is held from its first beat to its fourth write, at least
-       six cycles, so two are busy at the port's rate even when no write
-       waits. Fill writes also wait for a bank's write port, which the
-       pipeline takes whenever a quad is in stage 5, and for the eviction
-       read of the same entry, and then the port stalls.
+       six cycles. Its writes also wait for the bank's write port, which
+       the pipeline takes whenever a quad is in stage 5, and for the
+       eviction read of the same entry. At one line every three cycles,
+       five buffers keep the port streaming through these waits, and four
+       do not (measured, below).
    * - write buses
      - 2
      - A line brings four entries every three cycles, more than one bus
        carries.
    * - eviction buffers
-     - 2
+     - 3
      - A dirty line holds its buffer from hand-out to its third beat,
        about nine cycles when no read waits for the pipeline (four reads,
-       two cycles to the data, three beats), so three buffers would keep
-       up with one line every three cycles. A clean line frees its buffer
-       once its clear has been sent.
+       two cycles to the data, three beats), so three buffers keep up with
+       one line every three cycles (measured, below). A clean line frees
+       its buffer once its clear has been sent.
    * - claim queue
      - 12
      - A claim is decided in the third cycle after it enters at the
@@ -560,14 +562,31 @@ outline, and they fall short of that rate.
 At the port's rate and a 64-cycle round trip, about 100 quads, four a
 line, are claimed ahead of dispatch, well within the 256 tags.
 
-Five fill and three eviction buffers reached the fill port's rate (5.33
-samples a cycle) on the streaming-miss run, but took the starting
-utilization of the fixed outline to 74%. Two of each give 67.5% starting
-utilization and 3.56 samples a cycle with write-backs (3.54 without), both
-with an L2 that answers at once and with a 64-cycle round trip. The bar of
-4.8 samples a cycle that the interface specification sets for streaming
-misses is therefore missed, and the miss is listed (design review, DR-17).
-The run record Line claims gives the runs.
+The buffer counts were measured with the four streams of
+``make check-miss-rate``, which runs the stream of new lines
+(``test=miss_stream``) with and without write-backs, each with an L2 that
+answers at once and with a 64-cycle round trip. ``make sweep-line-buffers``
+at commit ``951aef2`` tried two to six fill and two to four eviction
+buffers. Five fill and three eviction buffers are the least storage that
+meets the interface specification's bar of 4.8 samples a cycle in all four
+streams, so the check passes (design review, DR-17). Four fill and three
+eviction buffers give 4.566 with write-backs and 4.679 without. A fourth
+eviction buffer changes none of these rates, with four fill buffers or
+with five. The run record Line claims gives every count (section Line
+buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream, five fill and three eviction buffers
+     - samples a cycle, L2 at once
+     - samples a cycle, 64-cycle round trip
+   * - with write-backs
+     - 5.333
+     - 5.333
+   * - new region, no write-backs
+     - 5.302
+     - 5.302
 
 Flush and reset
 ~~~~~~~~~~~~~~~
@@ -883,6 +902,14 @@ domain's synchronized reset after its register. A port register may take a
 load enable or clear from the other pin of its handshake (the data register
 of an input loads on ``valid & ready``, an output's valid register clears
 on its pin's ready). Nothing else lies between a pin and its register.
+
+The L2 fill data register has no load enable. It loads ``l2_fill_data`` on
+every edge, taken or not, and the L2 interface uses a beat only in the
+cycle after the edge that took it, when the registered ``fill_taken``
+(``l2_fill_valid & l2_fill_ready``) is high. With the enable,
+``l2_fill_valid`` drove the enable of all 256 flip-flops, which was the
+worst path at 909 ps in the seventh sign-off run (``signoff-7``). The pin
+now drives one flip-flop.
 
 Clocks, resets and modes
 ------------------------

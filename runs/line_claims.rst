@@ -34,9 +34,10 @@ bar in all four ways, but start at 74.4%. Fewer of either fall back to the
 two-buffer figure on the stream that needs them (write-backs need three
 eviction buffers, new lines four or five fill buffers).
 
-The design keeps two of each, which start at 67.5% after the timing and
-review changes that followed, and meet none of the four bars. The check stays listed
-as a miss in ``signoff/pending``.
+Release 1.0 kept two of each, which started at 67.5% of the fixed outline
+after the timing and review changes that followed, and met none of the four
+bars. The check was listed as a miss in ``signoff/pending`` until the
+sizing below.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +117,154 @@ without a violation and reached 73.2% after the tree and hold repair, with
 a slow-corner setup slack of +24.2 ps at 909 ps. That run is the basis of
 the 75% that the utilization check allows.
 
+Line buffers
+------------
+
+After release 1.0 the buffers are sized for the streaming-miss rate, and
+the outline is sized again for 50% starting utilization of the resulting
+netlist (core 235.008 by 146.88 um). ``make sweep-line-buffers`` took the
+RTL of commit ``951aef2``, set the number of fill and eviction buffers in a
+scratch copy of it, ran the four streams of ``make check-miss-rate``,
+synthesized with 8 threads and ran the floorplan stage in the new outline.
+Each buffer holds one line of 640 bits. Rates are in samples a cycle, and
+cells and starting utilization are those that the floorplan stage reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffers (fill, eviction)
+     - write-backs, L2 at once
+     - write-backs, 64-cycle round trip
+     - new region, L2 at once
+     - new region, 64-cycle round trip
+     - cells
+     - starting utilization
+   * - 2, 2
+     - 3.556
+     - 3.556
+     - 3.535
+     - 3.535
+     - 65,279
+     - 44.7%
+   * - 2, 3
+     - 3.556
+     - 3.556
+     - 3.535
+     - 3.535
+     - 68,852
+     - 46.2%
+   * - 2, 4
+     - 3.556
+     - 3.556
+     - 3.535
+     - 3.535
+     - 70,420
+     - 47.3%
+   * - 3, 2
+     - 3.587
+     - 3.651
+     - 4.207
+     - 4.207
+     - 63,241
+     - 44.7%
+   * - 3, 3
+     - 4.267
+     - 4.267
+     - 4.207
+     - 4.207
+     - 69,962
+     - 47.0%
+   * - 3, 4
+     - 4.129
+     - 4.267
+     - 4.207
+     - 4.207
+     - 73,549
+     - 48.6%
+   * - 4, 2
+     - 3.562
+     - 3.622
+     - 4.679
+     - 4.679
+     - 66,650
+     - 46.2%
+   * - 4, 3
+     - 4.566
+     - 4.566
+     - 4.679
+     - 4.679
+     - 74,468
+     - 48.7%
+   * - 4, 4
+     - 4.566
+     - 4.566
+     - 4.679
+     - 4.679
+     - 75,497
+     - 49.7%
+   * - 5, 2
+     - 3.556
+     - 3.565
+     - 5.302
+     - 5.302
+     - 69,460
+     - 47.5%
+   * - 5, 3
+     - 5.333
+     - 5.333
+     - 5.302
+     - 5.302
+     - 75,892
+     - 49.8%
+   * - 5, 4
+     - 5.333
+     - 5.333
+     - 5.302
+     - 5.302
+     - 80,074
+     - 51.5%
+   * - 6, 2
+     - 3.556
+     - 3.559
+     - 5.349
+     - 5.349
+     - 71,002
+     - 48.7%
+   * - 6, 3
+     - 4.047
+     - 4.339
+     - 5.349
+     - 5.349
+     - 75,998
+     - 50.5%
+   * - 6, 4
+     - 4.395
+     - 3.868
+     - 5.349
+     - 5.349
+     - 81,400
+     - 52.4%
+
+Five fill and three eviction buffers are the least storage that meets 4.8
+in all four streams, and commit ``951aef2`` uses them. They take 75,892
+cells and start at 49.8% in the new outline. Four and three reach 4.566
+with write-backs and 4.679 without. The stream without write-backs depends
+on the fill buffers alone and rises with each one (3.535, 4.207, 4.679,
+5.302 and 5.349 for two to six). With two eviction buffers the write-back
+stream stays between 3.556 and 3.651 whatever the number of fill buffers.
+
+More buffers do not always help the write-back stream. Six fill and three
+eviction buffers give 4.047 with the L2 answering at once and 4.339 after a
+64-cycle round trip, below the 5.333 of five and three, and six and four
+give 4.395 and 3.868. Three and four give 4.129 at once, below the 4.267 of
+three and three. The sweep shows these drops, but no run has diagnosed
+them, and they were not investigated.
+
+``make check-miss-rate`` on the RTL of ``951aef2`` now passes at 5.333 /
+5.333 with write-backs and 5.302 / 5.302 without (L2 round trips of 0 and
+64 cycles), the sweep's figures for five and three, so the four
+streaming-miss rows leave ``signoff/pending``.
+
 Not checked
 -----------
 
@@ -123,3 +272,6 @@ The rates are those of the bench's one stream. A region 20 lines wide, or
 any stream whose slot reuse distance falls inside the claimed window modulo
 512, makes claims wait on claimants long retired (DR-23); no run measures
 it.
+
+The line-buffer sweep stops at the floorplan stage. None of its netlists
+was placed, routed or timed, and its rates come from the simulator alone.
