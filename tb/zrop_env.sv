@@ -16,6 +16,10 @@ package zrop_env;
   localparam int COLOR_RANDOM = 1;
   localparam int COLOR_BURSTS = 2;
 
+  // buffers of the L2 interface
+  localparam int FILL_BUFFERS = 5;
+  localparam int EVICTION_BUFFERS = 3;
+
   typedef struct {
     quad_t quad;
     line_addr_t line;
@@ -448,6 +452,10 @@ package zrop_env;
 
     int fills_per_bank[4] = '{default: 0};
     int evictions_per_bank[4] = '{default: 0};
+    int fill_beats_refused = 0;
+
+    // new lines in claim order, for cases that check the request order
+    line_addr_t expected_requests[$];
 
     //--------------------------------------------------------------------------
     // AXI master
@@ -1170,6 +1178,14 @@ package zrop_env;
       end
       if (l2_evict_valid === 1'b1 && l2.evict_ready && l2.evict_beats == 0)
         evictions_per_bank[bank_of(l2_evict_addr)]++;
+      if (l2.fill_valid && l2_fill_ready !== 1'b1)
+        fill_beats_refused++;
+      if (l2_req_valid === 1'b1 && l2.req_ready && expected_requests.size() != 0) begin
+        if (l2_req_addr != expected_requests[0])
+          fail($sformatf("fill request for line %06h, expected %06h next in claim order", l2_req_addr,
+                         expected_requests[0]));
+        void'(expected_requests.pop_front());
+      end
       if ((l2_evict_valid === 1'b1 && l2.evict_ready) || (l2.fill_valid && l2_fill_ready === 1'b1) ||
           (l2.ack_valid && l2_ack_ready === 1'b1))
         last_progress = cycle;
@@ -2726,6 +2742,8 @@ package zrop_env;
       evictions_withheld(2, 31);
       evictions_withheld(3, 29);
       evictions_withheld(3, 30);
+      test_fill_meets_evictions();
+      test_evictions_full();
     endtask
 
     // Acknowledges withheld while more dirty lines are replaced than the
@@ -2771,6 +2789,284 @@ package zrop_env;
       if (l2.evicted_lines - evictions_before != 48)
         fail($sformatf("%0d evictions for 48 dirty lines replaced", l2.evicted_lines - evictions_before));
       check_registers();
+      default_knobs();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // fill and eviction buffers
+
+    int hold_committed = 0;
+    int hold_beats = 0;
+    int hold_full_cycles = 0;
+
+    // empty every slot with a flush, then make a row of lines dirty
+    task dirty_lines(int lx, int ly, int count);
+      set_state(ctrl_value(1, 1, FUNC_ALWAYS, 1),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_INCR_WRAP, 8'hFF, 8'hFF),
+                stencil_state(FUNC_ALWAYS, OP_KEEP, OP_KEEP, OP_DECR_WRAP, 8'hFF, 8'hFF));
+      flush_and_check();
+      for (int line = 0; line < count; line++)
+        for (int index = 0; index < 4; index++)
+          push_quad(make_quad(lx + line, ly, index), 0);
+      drain();
+      wait_idle("dirty lines resident");
+    endtask
+
+    // one quad on a new line, whose fill request must follow in claim order
+    function void push_new_line(int lx, int ly);
+      push_quad(make_quad(lx, ly, random.below(4)), 0);
+      expected_requests.push_back(line_at(lx, ly));
+    endfunction
+
+    // hold the eviction port from here on
+    function void hold_evictions();
+      l2.evict_ready_percent = 0;
+      hold_committed = int'(model.committed);
+      hold_beats = l2.fill_beats_sent;
+      hold_full_cycles = 0;
+    endfunction
+
+    // quads retired and lines taken from the fill port but not retired
+    function int held_retired();
+      return int'(model.committed) - hold_committed;
+    endfunction
+
+    function int held_waiting();
+      return (l2.fill_beats_sent - hold_beats) / 3 - held_retired();
+    endfunction
+
+    // A replacement line is written only once its old line has been read.
+    // The first quads of each case are on dirty replacements, so once three
+    // have retired while the port takes nothing, every eviction buffer holds
+    // an old line.
+    task step_held(int cycles);
+      repeat (cycles) begin
+        step(1);
+        if (held_retired() >= EVICTION_BUFFERS)
+          hold_full_cycles++;
+      end
+    endtask
+
+    // Six dirty replacements with the eviction port held. The first three
+    // old lines are read and held, one in each eviction buffer, and their
+    // new lines are written beside them. The other three fills come in and
+    // wait, and once the port is released each is written behind the read
+    // of its own old line, in the buffer that a sent line has freed.
+    task fills_behind_reads();
+      int lx;
+      int ly;
+      int evictions_before;
+      note("fills waiting for the reads of their own old lines");
+      random_base(lx, ly);
+      dirty_lines(lx, ly, 6);
+      evictions_before = l2.evicted_lines;
+      complete_window = 1;
+      hold_evictions();
+      for (int line = 0; line < 6; line++)
+        push_new_line(lx + 32 + line, ly);
+      step_held(300);
+      note($sformatf("eviction port held: %0d lines written beside their held old lines, every eviction buffer full for %0d cycles, %0d fills waiting",
+                     held_retired(), hold_full_cycles, held_waiting()));
+      checks_result++;
+      if (held_retired() != EVICTION_BUFFERS || held_waiting() != 3 || hold_full_cycles == 0)
+        fail($sformatf("%0d lines retired and %0d fills waiting with the eviction port held, expected %0d and 3",
+                       held_retired(), held_waiting(), EVICTION_BUFFERS));
+      l2.evict_ready_percent = 100;
+      drain();
+      wait_idle("fills behind reads");
+      if (l2.evicted_lines - evictions_before != 6 || expected_requests.size() != 0)
+        fail($sformatf("%0d evictions for 6 dirty lines replaced, %0d fill requests missing",
+                       l2.evicted_lines - evictions_before, expected_requests.size()));
+      flush_and_check();
+      check_memory("after fills behind reads");
+      default_knobs();
+    endtask
+
+    // Three dirty replacements hold every eviction buffer, 29 lines go into
+    // empty slots, and three more dirty replacements then take the table
+    // indices of the held ones. A buffer that has read its line must not
+    // release the fill of a newer operation with its index, so the three
+    // new fills wait until their own old lines are read.
+    task fills_beside_held_indices();
+      int lx;
+      int ly;
+      int evictions_before;
+      note("fills beside held evictions of the same table indices");
+      random_base(lx, ly);
+      dirty_lines(lx, ly, 6);
+      evictions_before = l2.evicted_lines;
+      complete_window = 1;
+      hold_evictions();
+      for (int line = 0; line < 3; line++)
+        push_new_line(lx + 32 + line, ly);
+      for (int line = 0; line < 29; line++)
+        push_new_line(lx + line, ly + 1);
+      for (int waited = 0; held_retired() < 32 && waited < 2000; waited++)
+        step_held(1);
+      for (int line = 3; line < 6; line++)
+        push_new_line(lx + 32 + line, ly);
+      step_held(300);
+      note($sformatf("eviction port held: %0d lines retired, every eviction buffer full for %0d cycles, %0d fills waiting",
+                     held_retired(), hold_full_cycles, held_waiting()));
+      checks_result++;
+      if (held_retired() != 32 || held_waiting() != 3 || hold_full_cycles == 0)
+        fail($sformatf("%0d lines retired and %0d fills waiting with the eviction port held, expected 32 and 3",
+                       held_retired(), held_waiting()));
+      l2.evict_ready_percent = 100;
+      drain();
+      wait_idle("fills beside held indices");
+      if (l2.evicted_lines - evictions_before != 6 || expected_requests.size() != 0)
+        fail($sformatf("%0d evictions for 6 dirty lines replaced, %0d fill requests missing",
+                       l2.evicted_lines - evictions_before, expected_requests.size()));
+      flush_and_check();
+      check_memory("after fills beside held indices");
+      default_knobs();
+    endtask
+
+    task test_fill_meets_evictions();
+      fills_behind_reads();
+      fills_beside_held_indices();
+    endtask
+
+    // Eight dirty replacements and 40 lines into empty slots with the
+    // eviction port held. Three old lines fill the eviction buffers, the
+    // next five fills wait in the fill buffers, the ninth line's beats wait
+    // at the port, the operation table and the claim queue fill up, and
+    // allocation stops. Once the port is released, every quad retires, every
+    // new line is requested in claim order and every old line is written
+    // back once.
+    task test_evictions_full();
+      int lx;
+      int ly;
+      int evictions_before;
+      int fills_before;
+      int refused_before;
+      int released;
+      int waited;
+      note("every fill and eviction buffer full with the eviction port held");
+      random_base(lx, ly);
+      dirty_lines(lx, ly, 8);
+      evictions_before = l2.evicted_lines;
+      fills_before = l2.fill_requests;
+      refused_before = fill_beats_refused;
+      complete_window = 1;
+      hold_evictions();
+      for (int line = 0; line < 8; line++)
+        push_new_line(lx + 32 + line, ly);
+      for (int line = 0; line < 40; line++)
+        push_new_line(lx + line % 32, ly + 1 + line / 32);
+      step_held(400);
+      note($sformatf("eviction port held: every eviction buffer full for %0d cycles, %0d fills waiting, %0d fill beats refused, last allocation %0d cycles ago",
+                     hold_full_cycles, held_waiting(), fill_beats_refused - refused_before, cycle - last_alloc_cycle));
+      checks_result++;
+      if (held_retired() != EVICTION_BUFFERS || hold_full_cycles == 0)
+        fail($sformatf("%0d lines retired with the eviction port held, expected %0d", held_retired(),
+                       EVICTION_BUFFERS));
+      if (held_waiting() != FILL_BUFFERS || fill_beats_refused == refused_before)
+        fail($sformatf("%0d fills waiting and %0d fill beats refused with the eviction port held, expected %0d and some",
+                       held_waiting(), fill_beats_refused - refused_before, FILL_BUFFERS));
+      if (cycle - last_alloc_cycle < 200 || alloc_presented == 2'b00)
+        fail("allocation did not stop while every buffer was full");
+      reg_expect(ADDR_STATUS, 32'h4, 32'h7);
+
+      // release and time the first retirement
+      released = int'(model.committed);
+      l2.evict_ready_percent = 100;
+      for (waited = 0; int'(model.committed) == released && waited < 200; waited++)
+        step(1);
+      if (int'(model.committed) == released)
+        fail("no quad retired within 200 cycles of the eviction port's release");
+      else
+        note($sformatf("eviction port released: first quad retired after %0d cycles", waited));
+      drain();
+      wait_idle("every buffer full");
+      if (l2.evicted_lines - evictions_before != 8 || l2.fill_requests - fills_before != 48 ||
+          expected_requests.size() != 0)
+        fail($sformatf("%0d evictions and %0d fill requests for 8 dirty lines replaced and 48 new lines",
+                       l2.evicted_lines - evictions_before, l2.fill_requests - fills_before));
+      flush_and_check();
+      check_memory("after every buffer full");
+      default_knobs();
+    endtask
+
+    // A flush written while every buffer holds a line: eight dirty
+    // replacements and four lines into empty slots with the eviction port
+    // held, so three old lines wait to be sent, five fills wait for their
+    // old lines and the next line's beats wait at the port. The flush holds
+    // dispatch until the port is released, then every claimed quad retires,
+    // every dirty line is written back and every slot is invalidated, so
+    // the same lines are filled again.
+    task test_flush_buffers_busy();
+      int lx;
+      int ly;
+      int evictions_before;
+      int fills_before;
+      int retired_at_flush;
+      int refused_at_flush;
+      int flush_cycles;
+      string message;
+      note("flush with every fill and eviction buffer busy");
+      random_base(lx, ly);
+      dirty_lines(lx, ly, 8);
+      evictions_before = l2.evicted_lines;
+      complete_window = 1;
+      hold_evictions();
+      for (int line = 0; line < 8; line++)
+        push_new_line(lx + 32 + line, ly);
+      for (int line = 0; line < 4; line++)
+        push_new_line(lx + line, ly + 1);
+      step_held(300);
+      note($sformatf("eviction port held: every eviction buffer full for %0d cycles, %0d fills waiting, fill beat %0s",
+                     hold_full_cycles, held_waiting(), !l2.fill_valid ? "not offered" :
+                     (l2_fill_ready === 1'b0 ? "refused" : "taken")));
+      checks_result++;
+      if (held_retired() != EVICTION_BUFFERS || held_waiting() != FILL_BUFFERS || !l2.fill_valid ||
+          l2_fill_ready !== 1'b0)
+        fail($sformatf("buffers not all busy before the flush: %0d lines retired and %0d fills waiting, expected %0d and %0d, with a fill beat refused",
+                       held_retired(), held_waiting(), EVICTION_BUFFERS, FILL_BUFFERS));
+
+      // nothing may move while the port stays held
+      retired_at_flush = held_retired();
+      refused_at_flush = fill_beats_refused;
+      reg_write(ADDR_FLUSH, 32'h1);
+      flush_cycles = cycle;
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+      step_held(100);
+      reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+      flush_cycles = cycle - flush_cycles;
+      note($sformatf("flush running for %0d cycles with the eviction port held: %0d lines held for eviction, %0d fills waiting, %0d fill beats refused",
+                     flush_cycles, held_retired(), held_waiting(), fill_beats_refused - refused_at_flush));
+      if (held_retired() != retired_at_flush || held_waiting() != FILL_BUFFERS ||
+          fill_beats_refused - refused_at_flush < flush_cycles)
+        fail($sformatf("buffers moved during the flush with the eviction port held: %0d lines retired, %0d fills waiting",
+                       held_retired() - retired_at_flush, held_waiting()));
+
+      // release, then every line must be back in the L2
+      l2.evict_ready_percent = 100;
+      wait_idle("flush with every buffer busy");
+      message = model.flush_finished();
+      if (message != "")
+        fail(message);
+      if (l2.busy())
+        fail("L2 operation still open after the flush");
+      if (l2.evicted_lines - evictions_before != 20 || expected_requests.size() != 0)
+        fail($sformatf("%0d evictions for 8 dirty lines replaced and 12 dirty lines flushed",
+                       l2.evicted_lines - evictions_before));
+      check_memory("after a flush with every buffer busy");
+      check_registers();
+
+      // every slot was invalidated
+      fills_before = l2.fill_requests;
+      for (int line = 0; line < 8; line++)
+        push_new_line(lx + 32 + line, ly);
+      for (int line = 0; line < 4; line++)
+        push_new_line(lx + line, ly + 1);
+      drain();
+      wait_idle("lines after the flush");
+      if (l2.fill_requests - fills_before != 12 || expected_requests.size() != 0)
+        fail($sformatf("%0d fill requests for 12 lines after the flush", l2.fill_requests - fills_before));
+      flush_and_check();
+      check_memory("after lines filled again");
       default_knobs();
     endtask
 
@@ -2994,6 +3290,7 @@ package zrop_env;
         fail("lines not written back by an idle flush");
       check_memory("after an idle flush");
       flush_behind_claimed_quads();
+      test_flush_buffers_busy();
     endtask
 
     // A flush written while claimed quads on resident lines wait for their
@@ -4181,6 +4478,9 @@ package zrop_env;
         "random": test_random();
         "miss_stream": test_miss_stream();
         "overdraw": test_overdraw();
+        "fill_meets_evictions": test_fill_meets_evictions();
+        "evictions_full": test_evictions_full();
+        "flush_buffers_busy": test_flush_buffers_busy();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       closing_checks();
