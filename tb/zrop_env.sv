@@ -4283,7 +4283,7 @@ package zrop_env;
       rate = 4.0 * real'(last_notice - first_notice) / real'(cycle - start_cycle);
       note($sformatf("%0d quads retired and %0d lines written back in %0d cycles, every line new, L2 round trip %0d",
                      last_notice - first_notice, l2.evicted_lines - start_evictions, cycle - start_cycle, l2.latency));
-      $display("FIGURE samples_per_cycle %0.3f", rate);
+      $display("FIGURE miss_stream_samples_per_cycle %0.3f", rate);
       if (evictions != 0 && l2.evicted_lines == start_evictions)
         fail("no dirty line was written back while the rate was taken");
       if (evictions == 0 && l2.evicted_lines != start_evictions)
@@ -4333,7 +4333,7 @@ package zrop_env;
       note($sformatf("%0d quads retired with %0d fills and %0d lines written back in %0d cycles",
                      last_notice - first_notice, l2.fill_requests - start_fills, l2.evicted_lines,
                      cycle - start_cycle));
-      $display("FIGURE samples_per_cycle %0.3f", rate);
+      $display("FIGURE overdraw_samples_per_cycle %0.3f", rate);
       checks_result++;
       if (l2.fill_requests == start_fills || l2.fill_requests - start_fills >= last_notice - first_notice)
         fail($sformatf("%0d fills for %0d quads, so hits and misses did not mix", l2.fill_requests - start_fills,
