@@ -2847,85 +2847,121 @@ package zrop_env;
       end
     endtask
 
-    // Six dirty replacements with the eviction port held. The first three
+    // Eight dirty replacements with the eviction port held. The first three
     // old lines are read and held, one in each eviction buffer, and their
-    // new lines are written beside them. The other three fills come in and
-    // wait, and once the port is released each is written behind the read
-    // of its own old line, in the buffer that a sent line has freed.
+    // new lines are written beside them. The other five fills come in and
+    // wait in the fill buffers, and once the port is released each is
+    // written behind the read of its own old line, in the eviction buffer
+    // that a sent line has freed.
     task fills_behind_reads();
       int lx;
       int ly;
       int evictions_before;
       note("fills waiting for the reads of their own old lines");
       random_base(lx, ly);
-      dirty_lines(lx, ly, 6);
+      dirty_lines(lx, ly, 8);
       evictions_before = l2.evicted_lines;
       complete_window = 1;
       hold_evictions();
-      for (int line = 0; line < 6; line++)
+      for (int line = 0; line < 8; line++)
         push_new_line(lx + 32 + line, ly);
       step_held(300);
       note($sformatf("eviction port held: %0d lines written beside their held old lines, every eviction buffer full for %0d cycles, %0d fills waiting",
                      held_retired(), hold_full_cycles, held_waiting()));
       checks_result++;
-      if (held_retired() != EVICTION_BUFFERS || held_waiting() != 3 || hold_full_cycles == 0)
-        fail($sformatf("%0d lines retired and %0d fills waiting with the eviction port held, expected %0d and 3",
-                       held_retired(), held_waiting(), EVICTION_BUFFERS));
+      if (held_retired() != EVICTION_BUFFERS || held_waiting() != FILL_BUFFERS || hold_full_cycles == 0)
+        fail($sformatf("%0d lines retired and %0d fills waiting with the eviction port held, expected %0d and %0d",
+                       held_retired(), held_waiting(), EVICTION_BUFFERS, FILL_BUFFERS));
       l2.evict_ready_percent = 100;
       drain();
       wait_idle("fills behind reads");
-      if (l2.evicted_lines - evictions_before != 6 || expected_requests.size() != 0)
-        fail($sformatf("%0d evictions for 6 dirty lines replaced, %0d fill requests missing",
+      if (l2.evicted_lines - evictions_before != 8 || expected_requests.size() != 0)
+        fail($sformatf("%0d evictions for 8 dirty lines replaced, %0d fill requests missing",
                        l2.evicted_lines - evictions_before, expected_requests.size()));
       flush_and_check();
       check_memory("after fills behind reads");
       default_knobs();
     endtask
 
-    // Three dirty replacements hold every eviction buffer, 29 lines go into
-    // empty slots, and three more dirty replacements then take the table
-    // indices of the held ones. A buffer that has read its line must not
-    // release the fill of a newer operation with its index, so the three
-    // new fills wait until their own old lines are read.
-    task fills_beside_held_indices();
+    // wait until every line offered has left the fill port and every fill
+    // that can be written is written
+    task wait_fills_written();
+      for (int waited = 0; (alloc_queue.size() != 0 || alloc_presented != 2'b00 || l2.fill_owed()) && waited < 2000;
+           waited++)
+        step_held(1);
+      step_held(20);
+    endtask
+
+    // Three dirty replacements hold every eviction buffer and 29 more
+    // operations follow, the last few of them dirty replacements whose
+    // fills wait in the lowest fill buffers. The next three operations take
+    // the table indices of the held ones. Those from the first aliased index
+    // on are dirty replacements and wait in the next fill buffers, beside a
+    // held eviction of their own index, which must not release them. The
+    // fills waiting ahead and the first aliased index thus set which fill
+    // buffer meets each eviction buffer.
+    task fills_beside_held_indices(int stuck, int first_alias);
       int lx;
       int ly;
       int evictions_before;
-      note("fills beside held evictions of the same table indices");
+      int aliases;
+      int expected_retired;
+      int expected_waiting;
+      note($sformatf("fills beside held evictions of their table indices: %0d fills waiting ahead, first aliased index %0d",
+                     stuck, first_alias));
       random_base(lx, ly);
-      dirty_lines(lx, ly, 6);
+      dirty_lines(lx, ly, 6 + stuck);
       evictions_before = l2.evicted_lines;
       complete_window = 1;
       hold_evictions();
       for (int line = 0; line < 3; line++)
         push_new_line(lx + 32 + line, ly);
-      for (int line = 0; line < 29; line++)
+      for (int line = 0; line < 29 - stuck; line++)
         push_new_line(lx + line, ly + 1);
-      for (int waited = 0; held_retired() < 32 && waited < 2000; waited++)
-        step_held(1);
-      for (int line = 3; line < 6; line++)
+      wait_fills_written();
+      for (int line = 3; line < 3 + stuck; line++)
         push_new_line(lx + 32 + line, ly);
+      wait_fills_written();
+
+      // lines into empty slots up to the first aliased index, each written before the next
+      for (int index = 0; index < first_alias; index++) begin
+        push_new_line(lx + index, ly + 2);
+        wait_fills_written();
+      end
+      aliases = EVICTION_BUFFERS - first_alias;
+      for (int line = 0; line < aliases; line++)
+        push_new_line(lx + 32 + 3 + stuck + line, ly);
       step_held(300);
+      expected_retired = 32 - stuck + (stuck == 0 ? first_alias : 0);
+      expected_waiting = stuck + (aliases < FILL_BUFFERS - stuck ? aliases : FILL_BUFFERS - stuck) +
+                         (stuck != 0 ? first_alias : 0);
       note($sformatf("eviction port held: %0d lines retired, every eviction buffer full for %0d cycles, %0d fills waiting",
                      held_retired(), hold_full_cycles, held_waiting()));
       checks_result++;
-      if (held_retired() != 32 || held_waiting() != 3 || hold_full_cycles == 0)
-        fail($sformatf("%0d lines retired and %0d fills waiting with the eviction port held, expected 32 and 3",
-                       held_retired(), held_waiting()));
+      if (held_retired() != expected_retired || held_waiting() != expected_waiting || hold_full_cycles == 0)
+        fail($sformatf("%0d lines retired and %0d fills waiting with the eviction port held, expected %0d and %0d",
+                       held_retired(), held_waiting(), expected_retired, expected_waiting));
       l2.evict_ready_percent = 100;
       drain();
       wait_idle("fills beside held indices");
-      if (l2.evicted_lines - evictions_before != 6 || expected_requests.size() != 0)
-        fail($sformatf("%0d evictions for 6 dirty lines replaced, %0d fill requests missing",
-                       l2.evicted_lines - evictions_before, expected_requests.size()));
+      if (l2.evicted_lines - evictions_before != 3 + stuck + aliases || expected_requests.size() != 0)
+        fail($sformatf("%0d evictions for %0d dirty lines replaced, %0d fill requests missing",
+                       l2.evicted_lines - evictions_before, 3 + stuck + aliases, expected_requests.size()));
       flush_and_check();
       check_memory("after fills beside held indices");
       default_knobs();
     endtask
 
+    // Rounds with zero to four fills waiting ahead pair fill buffer n + j
+    // with eviction buffer j, and two more with lines into empty slots at
+    // the first indices pair fill buffer 0 with eviction buffers 1 and 2,
+    // so every pair of fill and eviction buffer meets once.
     task test_fill_meets_evictions();
       fills_behind_reads();
-      fills_beside_held_indices();
+      for (int stuck = 0; stuck < FILL_BUFFERS; stuck++)
+        fills_beside_held_indices(stuck, 0);
+      for (int first_alias = 1; first_alias < EVICTION_BUFFERS; first_alias++)
+        fills_beside_held_indices(0, first_alias);
     endtask
 
     // Eight dirty replacements and 40 lines into empty slots with the
