@@ -1115,31 +1115,125 @@ Verification
 
 The bench (``tb/``) is written from the interface specification with a
 transaction-level reference model, and the sign-off command runs its twelve
-runs (``design.json``) with coverage and mutants. Mutants that survive are
-listed here with the reason that no port sees them:
+runs (``design.json``) with coverage and mutants. Twelve is the most that
+the command takes, so some tests run at the end of a related run. You can
+still run each of them alone with its ``+test=`` name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - cases
+   * - ``handshakes``
+     - ``resets``
+     - reset handshakes of the completion and L2 ports
+   * - ``color_stop``
+     - ``backpressure``
+     - drops of ``color_ready`` at two quads a cycle
+   * - ``fill_meets_evictions``
+     - ``hold``
+     - fills written beside held old lines, fills waiting for the reads of
+       their own old lines, and fills beside held evictions of their table
+       index
+   * - ``evictions_full``
+     - ``hold``
+     - every fill and eviction buffer full, allocation stopped
+   * - ``flush_buffers_busy``
+     - ``flush``
+     - a flush written while every buffer is busy
+
+The last three hold ``l2_evict_ready`` low. A replacement line is written
+only after its old line has been read, so while the port takes nothing,
+each replacement line that retires holds an eviction buffer, and each line
+taken from the fill port that has not retired waits in a fill buffer. The
+tests count these from the ports and fail when every eviction buffer was
+never full at once, or when the counts differ from the three eviction and
+five fill buffers. Because the mutants unroll the fill overlap check for
+each pair of buffers, the held-index case runs seven rounds, so that each
+of the 15 pairs of fill and eviction buffer meets a held eviction of its
+own table index. The hold and flush runs of ``make verify`` on commit
+``cadc2e3`` counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - counts with the eviction port held
+   * - eight dirty replacements
+     - every eviction buffer full for 267 cycles, 5 fills waiting
+   * - held table indices, seven rounds
+     - every eviction buffer full for 404 to 456 cycles in each round,
+       1 to 5 fills waiting
+   * - every buffer full
+     - every eviction buffer full for 369 cycles, 5 fills waiting, 367
+       fill beats refused, no allocation for 366 cycles, first quad
+       retired 18 cycles after the release
+   * - flush with every buffer busy
+     - flush running for 146 cycles with 3 lines held for eviction, 5
+       fills waiting and 160 fill beats refused
+
+Each of their checks was seen to fail on a bad input, a copy of the RTL or
+of the L2 model outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check that failed
+   * - two eviction buffers
+     - 2 lines held and every eviction buffer never full, in all three
+       tests
+   * - four fill buffers
+     - 4 fills waiting, in all three tests
+   * - fill overlap that counts a read issued in the same cycle
+     - eviction data, in all three tests
+   * - still-reading condition inverted for fill buffer 0 and eviction
+       buffer 2 (mutant 96)
+     - the round that pairs those buffers: 35 lines retired and 0 fills
+       waiting, then eviction data
+   * - the two lines of a claim pair queued swapped
+     - fill requests in claim order
+   * - no invalidation at the end of a flush
+     - 0 fill requests for the 12 lines used again after the flush
+   * - L2 model that takes eviction beats during a flush
+     - buffers moved during the flush with the port held
+   * - L2 model that keeps the port held 250 cycles longer
+     - no quad retired within 200 cycles of the release
+   * - no lines into empty slots behind the replacements
+     - no fill beat refused, allocation not stopped
+
+Mutants that survive are listed here with the reason that no port sees
+them. The numbers are those of ``make verify`` on commit ``cadc2e3``, which
+caught 29 of 30 mutants over all modules and 17 of 20 in control logic (one
+more of each draw was proved equivalent).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
+     - change
      - reason
-   * - ``cmpl_qy[18]`` stuck
-     - The bank uses only the set and quad-index bits of a position; that
-       bit is stored in the payload and never read.
-   * - ROB ``odd_index_q[0]`` loses its reset
+   * - 21
+     - ROB payload ``cmpl_qy[18]`` stuck at 0
+     - The bank uses only the set and quad-index bits of a position, and
+       that bit is stored in the payload and never read.
+   * - 101
+     - ROB ``odd_index_q[0]`` loses its reset
      - The register is loaded with 0 again on the second reset edge, and a
        core reset lasts at least four edges.
-   * - Fill write never overlaps the eviction read
-     - A fill then waits until the whole old line has been read, which only
-       changes timing that the interface leaves open (3.556 samples a cycle
-       on the stream either way).
-   * - Overlap checked against the other eviction buffer, or forced on
-     - Both take effect only for eviction buffers of a flush, which never
-       meet a fill.
-   * - Same-line test of a claim pair always false
+   * - 105
+     - Same-line test of a claim pair (``same_line01``) stuck at 0
      - The second claim of a same-line pair then waits one cycle, which the
        bank's one quad a cycle for such pairs already absorbs (the
        sustained workload stays at 8.000 samples a cycle).
+   * - 108
+     - Operation match of the fill overlap stuck at 0 for fill buffer 0
+       and eviction buffer 2
+     - That fill then waits until the whole old line has been read, which
+       only changes timing that the interface leaves open. A copy of the
+       RTL without the overlap for any pair gives the same 5.333 and 5.302
+       samples a cycle on the four streams of the streaming-miss check.
 
 RTL freeze
 ----------
