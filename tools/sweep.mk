@@ -27,7 +27,7 @@ sweep-line-buffers:
 	  for stream in $(SWEEP_STREAMS); do \
 	    name=$${stream%%=*}; args=$$(echo $${stream#*=} | tr , ' '); \
 	    $(MISS_RATE_SIM) $$dir/files.f $(MISS_RATE_ARGS) $$args > $$dir/$$name.log 2>&1 || true; \
-	    rate=$$(sed -n 's/^FIGURE samples_per_cycle //p' $$dir/$$name.log | tail -n 1); \
+	    rate=$$(sed -n 's/^FIGURE miss_stream_samples_per_cycle //p' $$dir/$$name.log | tail -n 1); \
 	    if [ -z "$$rate" ]; then echo "sweep: no rate in $$dir/$$name.log"; exit 1; fi; \
 	    rates="$$rates,$$rate"; \
 	  done; \
