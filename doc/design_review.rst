@@ -10,7 +10,10 @@ after the RTL freeze, made in the same way. DR-18 to DR-24 come from a
 third review, of the plan for line claims ahead of dispatch, by a reviewer
 who had only the requirements, the plan and the interface specification.
 DR-25 and DR-26 were found while the specification was written against the
-RTL of that change. Bench runs are named by their plusargs
+RTL of that change. DR-27 to DR-36 come from a fourth review, of the release
+1.1 floorplan, by a reviewer with no part in it who had the requirements
+and the changed plan sections, and who measured each case in the placed and
+routed layouts of the first 1.1 layout (``layout-1.1a``). Bench runs are named by their plusargs
 (``test=NAME``); the bench is ``tb/zrop_tb.sv``.
 
 .. list-table::
@@ -307,3 +310,85 @@ RTL of that change. Bench runs are named by their plusargs
      - A fill write may overlap only an eviction buffer that is still
        reading.
      - ``test=hold``: evictions withheld across 32 line operations.
+   * - DR-27
+     - Fourth review. The new die is 151.2 um high, so the bump rows of
+       release 1.0 (VDD from y = 20.0, VSS from 41.6, 43.2 um apart) leave
+       no VDD row over the north macro row (115.4 to 149.0 um); its top is
+       36 um from the nearest VDD feed, against 12.6 um before.
+     - serious
+     - Confirmed: ``layout-1.1a`` failed the IR-drop check on VDD (3.124%
+       at bank 0's tag macro). The bump rows of both rails are now centred
+       on the die's height (VDD from 10.8, VSS from 32.4), which puts a VDD
+       and a VSS row over each macro row, as the release 1.0 rows were
+       over its shorter die. The integration notes give the positions.
+     - ``ir-centred``: VDD 2.00%, VSS 1.49%; the sign-off runs' ir group.
+   * - DR-28
+     - Fourth review. Line operations still described two fill and two
+       eviction buffers and a listed miss, and the pending list kept the
+       four streaming-miss rows.
+     - serious
+     - The plan and the interface specification give five and three, and
+       the four rows are removed.
+     - ``make check-miss-rate`` in every sign-off run.
+   * - DR-29
+     - Fourth review. The 5,120 line-buffer flip-flops (1,866 um2) do not
+       fit the north middle gap (1,693 um2), and the placer puts the fill
+       buffers east of it in the band, so the stated reason for the equal
+       gap split did not hold.
+     - minor
+     - The plan describes the placement as measured and bases the split on
+       the halved-gap trial, which changed slack and wire length by little.
+     - ``layout-1.1-gap25``.
+   * - DR-30
+     - Fourth review. The north pins came out in name order, which put
+       ``l2_req_addr`` at the east end, 156 um from its registers beside
+       the claim unit.
+     - minor
+     - The pin plan orders the L2 pins along the data flow, west to east:
+       requests, acknowledges, reset handshake, evictions, fills. The final
+       909 ps slack rose from 28.2 to 35.2 ps and the 869 ps slack from
+       -11.8 to -4.8 ps before the ECO.
+     - ``layout-1.1-pins``; the port budgets of every sign-off run.
+   * - DR-31
+     - Fourth review. The tag reads of banks 1 and 3 run about 175 um from
+       the claim unit and back, and the plan's claim that tag and data
+       reads share a line-read address register is false.
+     - minor
+     - The tag macros stay beside their data macros, which the floorplan
+       requires, on the side facing the claim unit. The plan drops the
+       false claim and names these reads as the longest macro reads.
+     - The slack group of every sign-off run.
+   * - DR-32
+     - Fourth review. The worst 869 ps paths, the claim decision with 717
+       to 757 ps of logic, were missing from the critical-path table.
+     - minor
+     - Added to the plan's Timing budgets. The ECO recovers them.
+     - The ECO rounds (``runs/eco.rst``).
+   * - DR-33
+     - Fourth review. The retire notice registers sit beside the commit
+       unit and drive about 230 um of wire to the east pins, which no
+       budget line covered.
+     - minor
+     - Added to the plan's Timing budgets, inside the output's 565 ps at
+       869 ps.
+     - The port budgets in the slack group of every sign-off run.
+   * - DR-34
+     - Fourth review. The completion payload runs up to 71 um (lane 0) and
+       85 um (lane 1) from pin to macro, not about 40 um.
+     - editorial
+     - The plan gives the measured lengths.
+     - None needed.
+   * - DR-35
+     - Fourth review. The die is 1.58:1, and only the core is 1.6:1.
+     - minor
+     - The specification's aspect goal is the core's
+       (``core_width_um / core_height_um``); the plan states that the die
+       with its equal margins is 1.58:1.
+     - The goals group of the 869 ps sign-off runs.
+   * - DR-36
+     - Fourth review. The width was counted in M4 pitches where the
+       0.048 um tracks in x are M5's, the channels were given as 4.9 um
+       where they are 4.86 um, and the Power figures read as current.
+     - editorial
+     - Corrected in the plan.
+     - None needed.

@@ -989,8 +989,10 @@ Timing budgets
 
 Port delays are the specification's shares of the period, measured from
 the mean clock arrival at the registers. Every input and output is
-registered at its pin, so the budget inside the block is one register and
-its wire.
+registered, with no logic between the pin and its register, so the budget
+inside the block is one register and its wire. The placer puts most port
+registers near their pins, but a register that also feeds logic far away
+may sit between the two (Retire outputs, below).
 
 .. list-table::
    :header-rows: 1
@@ -1057,21 +1059,34 @@ clock-to-output and setup, and the 5% derate. The critical paths are:
    * - Return crossbar
      - A bank's return register, four-way lane mux, up to 200 um to the
        east-edge color port registers.
+   * - Retire outputs
+     - The retire notice registers (``color_retire_tag``,
+       ``color_retire_valid``) sit beside the commit unit at the band's west
+       end, and drive about 230 um of wire to their east pins, inside the
+       565 ps that the output budget leaves at 869 ps.
+   * - Claim decision
+     - The registered commit pointer, the tag match and claimant distance
+       of each queued claim, the two decisions of a pair and the shift of
+       the twelve-entry queue: 30 stages and 717 to 757 ps of logic at SS,
+       over the 710 ps above. It is the worst path of the layout at both
+       periods, misses 869 ps by up to 12 ps before the ECO, and the ECO
+       recovers it by sizing and Vt swaps.
 
 Floorplan
 ---------
 
 The outline is fixed at RTL freeze as numbers in the floorplan settings: a
 die of 239.328 by 151.2 um (36,186 um2), and inside a margin of 2.16 um a
-core of 235.008 by 146.88 um (34,518 um2). The core is a 1.6:1 rectangle,
+core of 235.008 by 146.88 um (34,518 um2). The core is a 1.6:1 rectangle
+(the die, with its equal margins, is 1.58:1),
 long side east-west, sized for 50% starting utilization of cells and
 macros, with every flip-flop counted as its scan twin. For the RTL frozen
 at commit ``951aef2`` the floorplan stage counts 75,892 cells of
 11,721 um2 (15,491 flip-flops as scan twins) and 5,465 um2 of macros,
 17,186 um2 in all. At 50% that needs 34,372 um2. The height is 544
 rows of 0.27 um (68 steps of 2.16 um, as the earlier outline had 55), and
-the width, 1.6 times the height, is a whole number of M4 pitches (4,896 of
-0.048 um), so the core comes to 34,518 um2 and a starting utilization of
+the width, 1.6 times the height, is a whole number of vertical track
+pitches of M5 (4,896 of 0.048 um), so the core comes to 34,518 um2 and a starting utilization of
 49.8%.
 
 The utilization check reads the floorplan stage's layout and fails a
@@ -1100,31 +1115,37 @@ west side. The rows follow the data flow:
 * The ROB macros stand at the west end of both rows, the three even-lane
   macros north and the three odd-lane macros south, because the
   completions arrive on the west edge, lane 0 over its north half and lane
-  1 over its south half. Each lane's payload then runs about 40 um from
-  its pins to its macros' write ports.
+  1 over its south half. Each lane's payload then runs from its pins
+  through its port registers to the three macros' write ports, 70 um at
+  most for lane 0 and 85 um for lane 1 (final layout of the first 1.1
+  trial).
 * Bank 0 (north) and bank 2 (south) follow the ROB macros without a gap,
   so the crossbar's 192-bit dispatch lanes run from the ROB's read ports
   into the band and out to the nearest banks over the shortest distance
   the rows allow.
-* Each bank's tag macro stands directly west of its three data macros, in
-  the same pin channel order, because the claim unit, which reads the tag
-  macros, lies between the ROB and the banks, and the tag and data reads
-  of one bank share its line-read address register.
+* Each bank's tag macro stands directly west of its three data macros,
+  beside them, so that the bank's line-state logic reaches all four, and
+  on the side that faces the claim unit, which alone reads the tag macros
+  and lies between the ROB and the banks. The tag reads of banks 1 and 3
+  still run about 175 um out and back from the claim unit. They are the
+  longest macro reads, and the sign-off runs time them.
 * The rest of each row, 89.8 um, is split equally between a gap in the
-  middle and a gap at the east end. The middle gap of the north row
-  (92.6 to 143.0 um) lies under the L2 pins, and the L2 interface with its
-  line buffers is placed there, so its 256-bit fill and eviction buses run
-  at most half the width to the four banks' write ports. Banks 1 and 3
-  stand east of the middle gap. The east gap holds the color output
-  registers and the return crossbar near the east pins.
+  middle and a gap at the east end. The middle gap of the north row lies
+  under the L2 pins (44.9 um of free row, 92.6 to 143.0 um with bank 1's
+  channel). The placer puts the eviction buffers there and the fill
+  buffers east of it in the band, because they do not fit the gap (5,120
+  flip-flops of line buffers take 1,866 um2, the gap 1,693 um2). Banks 1
+  and 3 stand east of the middle gap, and the east gap takes L2 and
+  line-state logic of banks 1 and 3.
 
 A trial with the middle gap halved (22.4 um, banks 1 and 3 moved 22 um
-west) changed the placed design's total wire length by 1.5% and its slack
-by 0.2 ps, and it lengthened the ROB's nets while shortening the L2
-interface's. The equal split keeps the middle gap under the L2 pins, so it
-stays.
+west) changed the placed design's total wire length by 1.5% and the final
+909 ps slack by 1.6 ps (26.6 against 28.2 ps), and it lengthened the ROB's
+nets while shortening the L2 interface's. Neither split is better by a
+margin that matters, and the equal one keeps the gap under the middle of
+the L2 pins, so it stays.
 
-Every pin channel is 4.9 um or more, sized so that about five hold
+Every pin channel is 4.86 um or more, sized so that about five hold
 buffers fit beside each macro input, and channels between macros carry
 soft blockages. The band between the rows is 79.7 um high and free of
 macro obstructions on M1 to M4.
@@ -1318,8 +1339,8 @@ The line claims that answer DR-17 (design review) change the RTL again.
 They add the claim unit with its claim queue and hazard tracker, the
 operation table, the request queue, the fill and eviction buffers and the
 acknowledge FIFO, and they remove the bank's hit check, since the tag
-macros now serve the claims. The outline stays as it is, at 67.5% starting
-utilization (Floorplan). The RTL is frozen again at commit ``d3ec546``;
+macros now serve the claims. Release 1.0 kept the outline as it was, at
+67.5% starting utilization. The RTL is frozen again at commit ``d3ec546``;
 the fifth sign-off run (``signoff-5``, commit ``0632f22``) gave SIGNOFF
 PASS on it. The M9 straps were then grouped under the bumps (Power), which
 rebuilt the database without an RTL change; the seventh run

@@ -47,7 +47,7 @@ set hold_buffers_per_input 5
 set pin_plan {
   {west  {0.04 0.96} {M4 M6} {cmpl_*/0 alloc_* cmpl_reset_req cmpl_reset_ack cmpl_*/1}}
   {east  {0.04 0.96} {M4 M6} {color_*/0 color_ready color_*/1}}
-  {north {0.25 0.75} {M5 M7} {l2_*}}
+  {north {0.25 0.75} {M5 M7} {l2_req_* l2_ack_* l2_reset_* l2_evict_* l2_fill_*}}
   {south {0.48 0.52} {M5 M7} {rst_n axi_clk_phase clk test_mode scan_en axi_rst_n}}
   {south {0.56 0.86} {M5 M7} {axi_*}}
 }
@@ -69,8 +69,7 @@ set tap_distance 25
 # straps follow the chip's bumps, 43.2 um apart on each rail: the five
 # straps under each bump's 16 um pad are of the bump's net, so that the pad
 # joins all five, and the two straps between a VSS pad and the next VDD pad
-# are VSS, because the VSS bumps lie between the register-file rows and
-# their current has farther to go (seven VSS to five VDD).
+# are VSS (seven VSS to five VDD), which release 1.0's VSS drop needed.
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 3.456}
 set mesh_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 4.0}

@@ -20,10 +20,11 @@ PAD_UM = 16.0
 POINT_STEP_UM = 3.2
 POINTS = 5
 # Bump centres: first column x, first row y and the pitch of both, in um.
-# Rows continue up the die while a whole pad lies inside it.
+# The rows of both rails, 21.6 um apart, are centred on the die's height,
+# and continue up the die while a whole pad lies inside it.
 BUMPS = {
-    "VDD": (31.36, 20.0, 43.2),
-    "VSS": (6.16, 41.6, 43.2),
+    "VDD": (31.36, 10.8, 43.2),
+    "VSS": (6.16, 32.4, 43.2),
 }
 
 

@@ -45,122 +45,201 @@ model = ["tb/models/fakeregfile_32x46.v"]
 
 # Power on the workload, run at 869 ps, and the supply bumps for the
 # IR-drop check. The chip's bumps are taken to stand 43.2 um apart on each
-# rail, VDD and VSS in a checkerboard, each a 16 um pad on the Pad layer that
-# joins, through V9, every M9 strap of its net whose centre line lies under
-# it, at five points on each. The block's own M9 pins would otherwise feed
-# every strap along its whole length. Written by scripts/bump_sources.py
-# from the layout's M9 straps; make check-bumps compares them.
+# rail, VDD and VSS in a checkerboard whose rows are centred on the die's
+# height, each a 16 um pad on the Pad layer that joins, through V9, every
+# M9 strap of its net whose centre line lies under it, at five points on
+# each. The block's own M9 pins would otherwise feed every strap along its
+# whole length. Written by scripts/bump_sources.py from the layout's M9
+# straps; make check-bumps compares them.
 [power]
 workload = "test=workload +period_ns=0.869"
 sources.VDD = [
-  ["M9", 24.16, 13.6], ["M9", 24.16, 16.8], ["M9", 24.16, 20], ["M9", 24.16, 23.2], ["M9", 24.16, 26.4],
-  ["M9", 27.76, 13.6], ["M9", 27.76, 16.8], ["M9", 27.76, 20], ["M9", 27.76, 23.2], ["M9", 27.76, 26.4],
-  ["M9", 31.36, 13.6], ["M9", 31.36, 16.8], ["M9", 31.36, 20], ["M9", 31.36, 23.2], ["M9", 31.36, 26.4],
-  ["M9", 34.96, 13.6], ["M9", 34.96, 16.8], ["M9", 34.96, 20], ["M9", 34.96, 23.2], ["M9", 34.96, 26.4],
-  ["M9", 38.56, 13.6], ["M9", 38.56, 16.8], ["M9", 38.56, 20], ["M9", 38.56, 23.2], ["M9", 38.56, 26.4],
-  ["M9", 24.16, 56.8], ["M9", 24.16, 60], ["M9", 24.16, 63.2], ["M9", 24.16, 66.4], ["M9", 24.16, 69.6],
-  ["M9", 27.76, 56.8], ["M9", 27.76, 60], ["M9", 27.76, 63.2], ["M9", 27.76, 66.4], ["M9", 27.76, 69.6],
-  ["M9", 31.36, 56.8], ["M9", 31.36, 60], ["M9", 31.36, 63.2], ["M9", 31.36, 66.4], ["M9", 31.36, 69.6],
-  ["M9", 34.96, 56.8], ["M9", 34.96, 60], ["M9", 34.96, 63.2], ["M9", 34.96, 66.4], ["M9", 34.96, 69.6],
-  ["M9", 38.56, 56.8], ["M9", 38.56, 60], ["M9", 38.56, 63.2], ["M9", 38.56, 66.4], ["M9", 38.56, 69.6],
-  ["M9", 24.16, 100], ["M9", 24.16, 103.2], ["M9", 24.16, 106.4], ["M9", 24.16, 109.6], ["M9", 24.16, 112.8],
-  ["M9", 27.76, 100], ["M9", 27.76, 103.2], ["M9", 27.76, 106.4], ["M9", 27.76, 109.6], ["M9", 27.76, 112.8],
-  ["M9", 31.36, 100], ["M9", 31.36, 103.2], ["M9", 31.36, 106.4], ["M9", 31.36, 109.6], ["M9", 31.36, 112.8],
-  ["M9", 34.96, 100], ["M9", 34.96, 103.2], ["M9", 34.96, 106.4], ["M9", 34.96, 109.6], ["M9", 34.96, 112.8],
-  ["M9", 38.56, 100], ["M9", 38.56, 103.2], ["M9", 38.56, 106.4], ["M9", 38.56, 109.6], ["M9", 38.56, 112.8],
-  ["M9", 67.36, 13.6], ["M9", 67.36, 16.8], ["M9", 67.36, 20], ["M9", 67.36, 23.2], ["M9", 67.36, 26.4],
-  ["M9", 70.96, 13.6], ["M9", 70.96, 16.8], ["M9", 70.96, 20], ["M9", 70.96, 23.2], ["M9", 70.96, 26.4],
-  ["M9", 74.56, 13.6], ["M9", 74.56, 16.8], ["M9", 74.56, 20], ["M9", 74.56, 23.2], ["M9", 74.56, 26.4],
-  ["M9", 78.16, 13.6], ["M9", 78.16, 16.8], ["M9", 78.16, 20], ["M9", 78.16, 23.2], ["M9", 78.16, 26.4],
-  ["M9", 81.76, 13.6], ["M9", 81.76, 16.8], ["M9", 81.76, 20], ["M9", 81.76, 23.2], ["M9", 81.76, 26.4],
-  ["M9", 67.36, 56.8], ["M9", 67.36, 60], ["M9", 67.36, 63.2], ["M9", 67.36, 66.4], ["M9", 67.36, 69.6],
-  ["M9", 70.96, 56.8], ["M9", 70.96, 60], ["M9", 70.96, 63.2], ["M9", 70.96, 66.4], ["M9", 70.96, 69.6],
-  ["M9", 74.56, 56.8], ["M9", 74.56, 60], ["M9", 74.56, 63.2], ["M9", 74.56, 66.4], ["M9", 74.56, 69.6],
-  ["M9", 78.16, 56.8], ["M9", 78.16, 60], ["M9", 78.16, 63.2], ["M9", 78.16, 66.4], ["M9", 78.16, 69.6],
-  ["M9", 81.76, 56.8], ["M9", 81.76, 60], ["M9", 81.76, 63.2], ["M9", 81.76, 66.4], ["M9", 81.76, 69.6],
-  ["M9", 67.36, 100], ["M9", 67.36, 103.2], ["M9", 67.36, 106.4], ["M9", 67.36, 109.6], ["M9", 67.36, 112.8],
-  ["M9", 70.96, 100], ["M9", 70.96, 103.2], ["M9", 70.96, 106.4], ["M9", 70.96, 109.6], ["M9", 70.96, 112.8],
-  ["M9", 74.56, 100], ["M9", 74.56, 103.2], ["M9", 74.56, 106.4], ["M9", 74.56, 109.6], ["M9", 74.56, 112.8],
-  ["M9", 78.16, 100], ["M9", 78.16, 103.2], ["M9", 78.16, 106.4], ["M9", 78.16, 109.6], ["M9", 78.16, 112.8],
-  ["M9", 81.76, 100], ["M9", 81.76, 103.2], ["M9", 81.76, 106.4], ["M9", 81.76, 109.6], ["M9", 81.76, 112.8],
-  ["M9", 110.56, 13.6], ["M9", 110.56, 16.8], ["M9", 110.56, 20], ["M9", 110.56, 23.2], ["M9", 110.56, 26.4],
-  ["M9", 114.16, 13.6], ["M9", 114.16, 16.8], ["M9", 114.16, 20], ["M9", 114.16, 23.2], ["M9", 114.16, 26.4],
-  ["M9", 117.76, 13.6], ["M9", 117.76, 16.8], ["M9", 117.76, 20], ["M9", 117.76, 23.2], ["M9", 117.76, 26.4],
-  ["M9", 121.36, 13.6], ["M9", 121.36, 16.8], ["M9", 121.36, 20], ["M9", 121.36, 23.2], ["M9", 121.36, 26.4],
-  ["M9", 124.96, 13.6], ["M9", 124.96, 16.8], ["M9", 124.96, 20], ["M9", 124.96, 23.2], ["M9", 124.96, 26.4],
-  ["M9", 110.56, 56.8], ["M9", 110.56, 60], ["M9", 110.56, 63.2], ["M9", 110.56, 66.4], ["M9", 110.56, 69.6],
-  ["M9", 114.16, 56.8], ["M9", 114.16, 60], ["M9", 114.16, 63.2], ["M9", 114.16, 66.4], ["M9", 114.16, 69.6],
-  ["M9", 117.76, 56.8], ["M9", 117.76, 60], ["M9", 117.76, 63.2], ["M9", 117.76, 66.4], ["M9", 117.76, 69.6],
-  ["M9", 121.36, 56.8], ["M9", 121.36, 60], ["M9", 121.36, 63.2], ["M9", 121.36, 66.4], ["M9", 121.36, 69.6],
-  ["M9", 124.96, 56.8], ["M9", 124.96, 60], ["M9", 124.96, 63.2], ["M9", 124.96, 66.4], ["M9", 124.96, 69.6],
-  ["M9", 110.56, 100], ["M9", 110.56, 103.2], ["M9", 110.56, 106.4], ["M9", 110.56, 109.6], ["M9", 110.56, 112.8],
-  ["M9", 114.16, 100], ["M9", 114.16, 103.2], ["M9", 114.16, 106.4], ["M9", 114.16, 109.6], ["M9", 114.16, 112.8],
-  ["M9", 117.76, 100], ["M9", 117.76, 103.2], ["M9", 117.76, 106.4], ["M9", 117.76, 109.6], ["M9", 117.76, 112.8],
-  ["M9", 121.36, 100], ["M9", 121.36, 103.2], ["M9", 121.36, 106.4], ["M9", 121.36, 109.6], ["M9", 121.36, 112.8],
-  ["M9", 124.96, 100], ["M9", 124.96, 103.2], ["M9", 124.96, 106.4], ["M9", 124.96, 109.6], ["M9", 124.96, 112.8],
-  ["M9", 153.76, 13.6], ["M9", 153.76, 16.8], ["M9", 153.76, 20], ["M9", 153.76, 23.2], ["M9", 153.76, 26.4],
-  ["M9", 157.36, 13.6], ["M9", 157.36, 16.8], ["M9", 157.36, 20], ["M9", 157.36, 23.2], ["M9", 157.36, 26.4],
-  ["M9", 160.96, 13.6], ["M9", 160.96, 16.8], ["M9", 160.96, 20], ["M9", 160.96, 23.2], ["M9", 160.96, 26.4],
-  ["M9", 164.56, 13.6], ["M9", 164.56, 16.8], ["M9", 164.56, 20], ["M9", 164.56, 23.2], ["M9", 164.56, 26.4],
-  ["M9", 168.16, 13.6], ["M9", 168.16, 16.8], ["M9", 168.16, 20], ["M9", 168.16, 23.2], ["M9", 168.16, 26.4],
-  ["M9", 153.76, 56.8], ["M9", 153.76, 60], ["M9", 153.76, 63.2], ["M9", 153.76, 66.4], ["M9", 153.76, 69.6],
-  ["M9", 157.36, 56.8], ["M9", 157.36, 60], ["M9", 157.36, 63.2], ["M9", 157.36, 66.4], ["M9", 157.36, 69.6],
-  ["M9", 160.96, 56.8], ["M9", 160.96, 60], ["M9", 160.96, 63.2], ["M9", 160.96, 66.4], ["M9", 160.96, 69.6],
-  ["M9", 164.56, 56.8], ["M9", 164.56, 60], ["M9", 164.56, 63.2], ["M9", 164.56, 66.4], ["M9", 164.56, 69.6],
-  ["M9", 168.16, 56.8], ["M9", 168.16, 60], ["M9", 168.16, 63.2], ["M9", 168.16, 66.4], ["M9", 168.16, 69.6],
-  ["M9", 153.76, 100], ["M9", 153.76, 103.2], ["M9", 153.76, 106.4], ["M9", 153.76, 109.6], ["M9", 153.76, 112.8],
-  ["M9", 157.36, 100], ["M9", 157.36, 103.2], ["M9", 157.36, 106.4], ["M9", 157.36, 109.6], ["M9", 157.36, 112.8],
-  ["M9", 160.96, 100], ["M9", 160.96, 103.2], ["M9", 160.96, 106.4], ["M9", 160.96, 109.6], ["M9", 160.96, 112.8],
-  ["M9", 164.56, 100], ["M9", 164.56, 103.2], ["M9", 164.56, 106.4], ["M9", 164.56, 109.6], ["M9", 164.56, 112.8],
-  ["M9", 168.16, 100], ["M9", 168.16, 103.2], ["M9", 168.16, 106.4], ["M9", 168.16, 109.6], ["M9", 168.16, 112.8],
+  ["M9", 24.16, 4.4], ["M9", 24.16, 7.6], ["M9", 24.16, 10.8], ["M9", 24.16, 14], ["M9", 24.16, 17.2],
+  ["M9", 27.76, 4.4], ["M9", 27.76, 7.6], ["M9", 27.76, 10.8], ["M9", 27.76, 14], ["M9", 27.76, 17.2],
+  ["M9", 31.36, 4.4], ["M9", 31.36, 7.6], ["M9", 31.36, 10.8], ["M9", 31.36, 14], ["M9", 31.36, 17.2],
+  ["M9", 34.96, 4.4], ["M9", 34.96, 7.6], ["M9", 34.96, 10.8], ["M9", 34.96, 14], ["M9", 34.96, 17.2],
+  ["M9", 38.56, 4.4], ["M9", 38.56, 7.6], ["M9", 38.56, 10.8], ["M9", 38.56, 14], ["M9", 38.56, 17.2],
+  ["M9", 24.16, 47.6], ["M9", 24.16, 50.8], ["M9", 24.16, 54], ["M9", 24.16, 57.2], ["M9", 24.16, 60.4],
+  ["M9", 27.76, 47.6], ["M9", 27.76, 50.8], ["M9", 27.76, 54], ["M9", 27.76, 57.2], ["M9", 27.76, 60.4],
+  ["M9", 31.36, 47.6], ["M9", 31.36, 50.8], ["M9", 31.36, 54], ["M9", 31.36, 57.2], ["M9", 31.36, 60.4],
+  ["M9", 34.96, 47.6], ["M9", 34.96, 50.8], ["M9", 34.96, 54], ["M9", 34.96, 57.2], ["M9", 34.96, 60.4],
+  ["M9", 38.56, 47.6], ["M9", 38.56, 50.8], ["M9", 38.56, 54], ["M9", 38.56, 57.2], ["M9", 38.56, 60.4],
+  ["M9", 24.16, 90.8], ["M9", 24.16, 94], ["M9", 24.16, 97.2], ["M9", 24.16, 100.4], ["M9", 24.16, 103.6],
+  ["M9", 27.76, 90.8], ["M9", 27.76, 94], ["M9", 27.76, 97.2], ["M9", 27.76, 100.4], ["M9", 27.76, 103.6],
+  ["M9", 31.36, 90.8], ["M9", 31.36, 94], ["M9", 31.36, 97.2], ["M9", 31.36, 100.4], ["M9", 31.36, 103.6],
+  ["M9", 34.96, 90.8], ["M9", 34.96, 94], ["M9", 34.96, 97.2], ["M9", 34.96, 100.4], ["M9", 34.96, 103.6],
+  ["M9", 38.56, 90.8], ["M9", 38.56, 94], ["M9", 38.56, 97.2], ["M9", 38.56, 100.4], ["M9", 38.56, 103.6],
+  ["M9", 24.16, 134], ["M9", 24.16, 137.2], ["M9", 24.16, 140.4], ["M9", 24.16, 143.6], ["M9", 24.16, 146.8],
+  ["M9", 27.76, 134], ["M9", 27.76, 137.2], ["M9", 27.76, 140.4], ["M9", 27.76, 143.6], ["M9", 27.76, 146.8],
+  ["M9", 31.36, 134], ["M9", 31.36, 137.2], ["M9", 31.36, 140.4], ["M9", 31.36, 143.6], ["M9", 31.36, 146.8],
+  ["M9", 34.96, 134], ["M9", 34.96, 137.2], ["M9", 34.96, 140.4], ["M9", 34.96, 143.6], ["M9", 34.96, 146.8],
+  ["M9", 38.56, 134], ["M9", 38.56, 137.2], ["M9", 38.56, 140.4], ["M9", 38.56, 143.6], ["M9", 38.56, 146.8],
+  ["M9", 67.36, 4.4], ["M9", 67.36, 7.6], ["M9", 67.36, 10.8], ["M9", 67.36, 14], ["M9", 67.36, 17.2],
+  ["M9", 70.96, 4.4], ["M9", 70.96, 7.6], ["M9", 70.96, 10.8], ["M9", 70.96, 14], ["M9", 70.96, 17.2],
+  ["M9", 74.56, 4.4], ["M9", 74.56, 7.6], ["M9", 74.56, 10.8], ["M9", 74.56, 14], ["M9", 74.56, 17.2],
+  ["M9", 78.16, 4.4], ["M9", 78.16, 7.6], ["M9", 78.16, 10.8], ["M9", 78.16, 14], ["M9", 78.16, 17.2],
+  ["M9", 81.76, 4.4], ["M9", 81.76, 7.6], ["M9", 81.76, 10.8], ["M9", 81.76, 14], ["M9", 81.76, 17.2],
+  ["M9", 67.36, 47.6], ["M9", 67.36, 50.8], ["M9", 67.36, 54], ["M9", 67.36, 57.2], ["M9", 67.36, 60.4],
+  ["M9", 70.96, 47.6], ["M9", 70.96, 50.8], ["M9", 70.96, 54], ["M9", 70.96, 57.2], ["M9", 70.96, 60.4],
+  ["M9", 74.56, 47.6], ["M9", 74.56, 50.8], ["M9", 74.56, 54], ["M9", 74.56, 57.2], ["M9", 74.56, 60.4],
+  ["M9", 78.16, 47.6], ["M9", 78.16, 50.8], ["M9", 78.16, 54], ["M9", 78.16, 57.2], ["M9", 78.16, 60.4],
+  ["M9", 81.76, 47.6], ["M9", 81.76, 50.8], ["M9", 81.76, 54], ["M9", 81.76, 57.2], ["M9", 81.76, 60.4],
+  ["M9", 67.36, 90.8], ["M9", 67.36, 94], ["M9", 67.36, 97.2], ["M9", 67.36, 100.4], ["M9", 67.36, 103.6],
+  ["M9", 70.96, 90.8], ["M9", 70.96, 94], ["M9", 70.96, 97.2], ["M9", 70.96, 100.4], ["M9", 70.96, 103.6],
+  ["M9", 74.56, 90.8], ["M9", 74.56, 94], ["M9", 74.56, 97.2], ["M9", 74.56, 100.4], ["M9", 74.56, 103.6],
+  ["M9", 78.16, 90.8], ["M9", 78.16, 94], ["M9", 78.16, 97.2], ["M9", 78.16, 100.4], ["M9", 78.16, 103.6],
+  ["M9", 81.76, 90.8], ["M9", 81.76, 94], ["M9", 81.76, 97.2], ["M9", 81.76, 100.4], ["M9", 81.76, 103.6],
+  ["M9", 67.36, 134], ["M9", 67.36, 137.2], ["M9", 67.36, 140.4], ["M9", 67.36, 143.6], ["M9", 67.36, 146.8],
+  ["M9", 70.96, 134], ["M9", 70.96, 137.2], ["M9", 70.96, 140.4], ["M9", 70.96, 143.6], ["M9", 70.96, 146.8],
+  ["M9", 74.56, 134], ["M9", 74.56, 137.2], ["M9", 74.56, 140.4], ["M9", 74.56, 143.6], ["M9", 74.56, 146.8],
+  ["M9", 78.16, 134], ["M9", 78.16, 137.2], ["M9", 78.16, 140.4], ["M9", 78.16, 143.6], ["M9", 78.16, 146.8],
+  ["M9", 81.76, 134], ["M9", 81.76, 137.2], ["M9", 81.76, 140.4], ["M9", 81.76, 143.6], ["M9", 81.76, 146.8],
+  ["M9", 110.56, 4.4], ["M9", 110.56, 7.6], ["M9", 110.56, 10.8], ["M9", 110.56, 14], ["M9", 110.56, 17.2],
+  ["M9", 114.16, 4.4], ["M9", 114.16, 7.6], ["M9", 114.16, 10.8], ["M9", 114.16, 14], ["M9", 114.16, 17.2],
+  ["M9", 117.76, 4.4], ["M9", 117.76, 7.6], ["M9", 117.76, 10.8], ["M9", 117.76, 14], ["M9", 117.76, 17.2],
+  ["M9", 121.36, 4.4], ["M9", 121.36, 7.6], ["M9", 121.36, 10.8], ["M9", 121.36, 14], ["M9", 121.36, 17.2],
+  ["M9", 124.96, 4.4], ["M9", 124.96, 7.6], ["M9", 124.96, 10.8], ["M9", 124.96, 14], ["M9", 124.96, 17.2],
+  ["M9", 110.56, 47.6], ["M9", 110.56, 50.8], ["M9", 110.56, 54], ["M9", 110.56, 57.2], ["M9", 110.56, 60.4],
+  ["M9", 114.16, 47.6], ["M9", 114.16, 50.8], ["M9", 114.16, 54], ["M9", 114.16, 57.2], ["M9", 114.16, 60.4],
+  ["M9", 117.76, 47.6], ["M9", 117.76, 50.8], ["M9", 117.76, 54], ["M9", 117.76, 57.2], ["M9", 117.76, 60.4],
+  ["M9", 121.36, 47.6], ["M9", 121.36, 50.8], ["M9", 121.36, 54], ["M9", 121.36, 57.2], ["M9", 121.36, 60.4],
+  ["M9", 124.96, 47.6], ["M9", 124.96, 50.8], ["M9", 124.96, 54], ["M9", 124.96, 57.2], ["M9", 124.96, 60.4],
+  ["M9", 110.56, 90.8], ["M9", 110.56, 94], ["M9", 110.56, 97.2], ["M9", 110.56, 100.4], ["M9", 110.56, 103.6],
+  ["M9", 114.16, 90.8], ["M9", 114.16, 94], ["M9", 114.16, 97.2], ["M9", 114.16, 100.4], ["M9", 114.16, 103.6],
+  ["M9", 117.76, 90.8], ["M9", 117.76, 94], ["M9", 117.76, 97.2], ["M9", 117.76, 100.4], ["M9", 117.76, 103.6],
+  ["M9", 121.36, 90.8], ["M9", 121.36, 94], ["M9", 121.36, 97.2], ["M9", 121.36, 100.4], ["M9", 121.36, 103.6],
+  ["M9", 124.96, 90.8], ["M9", 124.96, 94], ["M9", 124.96, 97.2], ["M9", 124.96, 100.4], ["M9", 124.96, 103.6],
+  ["M9", 110.56, 134], ["M9", 110.56, 137.2], ["M9", 110.56, 140.4], ["M9", 110.56, 143.6], ["M9", 110.56, 146.8],
+  ["M9", 114.16, 134], ["M9", 114.16, 137.2], ["M9", 114.16, 140.4], ["M9", 114.16, 143.6], ["M9", 114.16, 146.8],
+  ["M9", 117.76, 134], ["M9", 117.76, 137.2], ["M9", 117.76, 140.4], ["M9", 117.76, 143.6], ["M9", 117.76, 146.8],
+  ["M9", 121.36, 134], ["M9", 121.36, 137.2], ["M9", 121.36, 140.4], ["M9", 121.36, 143.6], ["M9", 121.36, 146.8],
+  ["M9", 124.96, 134], ["M9", 124.96, 137.2], ["M9", 124.96, 140.4], ["M9", 124.96, 143.6], ["M9", 124.96, 146.8],
+  ["M9", 153.76, 4.4], ["M9", 153.76, 7.6], ["M9", 153.76, 10.8], ["M9", 153.76, 14], ["M9", 153.76, 17.2],
+  ["M9", 157.36, 4.4], ["M9", 157.36, 7.6], ["M9", 157.36, 10.8], ["M9", 157.36, 14], ["M9", 157.36, 17.2],
+  ["M9", 160.96, 4.4], ["M9", 160.96, 7.6], ["M9", 160.96, 10.8], ["M9", 160.96, 14], ["M9", 160.96, 17.2],
+  ["M9", 164.56, 4.4], ["M9", 164.56, 7.6], ["M9", 164.56, 10.8], ["M9", 164.56, 14], ["M9", 164.56, 17.2],
+  ["M9", 168.16, 4.4], ["M9", 168.16, 7.6], ["M9", 168.16, 10.8], ["M9", 168.16, 14], ["M9", 168.16, 17.2],
+  ["M9", 153.76, 47.6], ["M9", 153.76, 50.8], ["M9", 153.76, 54], ["M9", 153.76, 57.2], ["M9", 153.76, 60.4],
+  ["M9", 157.36, 47.6], ["M9", 157.36, 50.8], ["M9", 157.36, 54], ["M9", 157.36, 57.2], ["M9", 157.36, 60.4],
+  ["M9", 160.96, 47.6], ["M9", 160.96, 50.8], ["M9", 160.96, 54], ["M9", 160.96, 57.2], ["M9", 160.96, 60.4],
+  ["M9", 164.56, 47.6], ["M9", 164.56, 50.8], ["M9", 164.56, 54], ["M9", 164.56, 57.2], ["M9", 164.56, 60.4],
+  ["M9", 168.16, 47.6], ["M9", 168.16, 50.8], ["M9", 168.16, 54], ["M9", 168.16, 57.2], ["M9", 168.16, 60.4],
+  ["M9", 153.76, 90.8], ["M9", 153.76, 94], ["M9", 153.76, 97.2], ["M9", 153.76, 100.4], ["M9", 153.76, 103.6],
+  ["M9", 157.36, 90.8], ["M9", 157.36, 94], ["M9", 157.36, 97.2], ["M9", 157.36, 100.4], ["M9", 157.36, 103.6],
+  ["M9", 160.96, 90.8], ["M9", 160.96, 94], ["M9", 160.96, 97.2], ["M9", 160.96, 100.4], ["M9", 160.96, 103.6],
+  ["M9", 164.56, 90.8], ["M9", 164.56, 94], ["M9", 164.56, 97.2], ["M9", 164.56, 100.4], ["M9", 164.56, 103.6],
+  ["M9", 168.16, 90.8], ["M9", 168.16, 94], ["M9", 168.16, 97.2], ["M9", 168.16, 100.4], ["M9", 168.16, 103.6],
+  ["M9", 153.76, 134], ["M9", 153.76, 137.2], ["M9", 153.76, 140.4], ["M9", 153.76, 143.6], ["M9", 153.76, 146.8],
+  ["M9", 157.36, 134], ["M9", 157.36, 137.2], ["M9", 157.36, 140.4], ["M9", 157.36, 143.6], ["M9", 157.36, 146.8],
+  ["M9", 160.96, 134], ["M9", 160.96, 137.2], ["M9", 160.96, 140.4], ["M9", 160.96, 143.6], ["M9", 160.96, 146.8],
+  ["M9", 164.56, 134], ["M9", 164.56, 137.2], ["M9", 164.56, 140.4], ["M9", 164.56, 143.6], ["M9", 164.56, 146.8],
+  ["M9", 168.16, 134], ["M9", 168.16, 137.2], ["M9", 168.16, 140.4], ["M9", 168.16, 143.6], ["M9", 168.16, 146.8],
+  ["M9", 196.96, 4.4], ["M9", 196.96, 7.6], ["M9", 196.96, 10.8], ["M9", 196.96, 14], ["M9", 196.96, 17.2],
+  ["M9", 200.56, 4.4], ["M9", 200.56, 7.6], ["M9", 200.56, 10.8], ["M9", 200.56, 14], ["M9", 200.56, 17.2],
+  ["M9", 204.16, 4.4], ["M9", 204.16, 7.6], ["M9", 204.16, 10.8], ["M9", 204.16, 14], ["M9", 204.16, 17.2],
+  ["M9", 207.76, 4.4], ["M9", 207.76, 7.6], ["M9", 207.76, 10.8], ["M9", 207.76, 14], ["M9", 207.76, 17.2],
+  ["M9", 211.36, 4.4], ["M9", 211.36, 7.6], ["M9", 211.36, 10.8], ["M9", 211.36, 14], ["M9", 211.36, 17.2],
+  ["M9", 196.96, 47.6], ["M9", 196.96, 50.8], ["M9", 196.96, 54], ["M9", 196.96, 57.2], ["M9", 196.96, 60.4],
+  ["M9", 200.56, 47.6], ["M9", 200.56, 50.8], ["M9", 200.56, 54], ["M9", 200.56, 57.2], ["M9", 200.56, 60.4],
+  ["M9", 204.16, 47.6], ["M9", 204.16, 50.8], ["M9", 204.16, 54], ["M9", 204.16, 57.2], ["M9", 204.16, 60.4],
+  ["M9", 207.76, 47.6], ["M9", 207.76, 50.8], ["M9", 207.76, 54], ["M9", 207.76, 57.2], ["M9", 207.76, 60.4],
+  ["M9", 211.36, 47.6], ["M9", 211.36, 50.8], ["M9", 211.36, 54], ["M9", 211.36, 57.2], ["M9", 211.36, 60.4],
+  ["M9", 196.96, 90.8], ["M9", 196.96, 94], ["M9", 196.96, 97.2], ["M9", 196.96, 100.4], ["M9", 196.96, 103.6],
+  ["M9", 200.56, 90.8], ["M9", 200.56, 94], ["M9", 200.56, 97.2], ["M9", 200.56, 100.4], ["M9", 200.56, 103.6],
+  ["M9", 204.16, 90.8], ["M9", 204.16, 94], ["M9", 204.16, 97.2], ["M9", 204.16, 100.4], ["M9", 204.16, 103.6],
+  ["M9", 207.76, 90.8], ["M9", 207.76, 94], ["M9", 207.76, 97.2], ["M9", 207.76, 100.4], ["M9", 207.76, 103.6],
+  ["M9", 211.36, 90.8], ["M9", 211.36, 94], ["M9", 211.36, 97.2], ["M9", 211.36, 100.4], ["M9", 211.36, 103.6],
+  ["M9", 196.96, 134], ["M9", 196.96, 137.2], ["M9", 196.96, 140.4], ["M9", 196.96, 143.6], ["M9", 196.96, 146.8],
+  ["M9", 200.56, 134], ["M9", 200.56, 137.2], ["M9", 200.56, 140.4], ["M9", 200.56, 143.6], ["M9", 200.56, 146.8],
+  ["M9", 204.16, 134], ["M9", 204.16, 137.2], ["M9", 204.16, 140.4], ["M9", 204.16, 143.6], ["M9", 204.16, 146.8],
+  ["M9", 207.76, 134], ["M9", 207.76, 137.2], ["M9", 207.76, 140.4], ["M9", 207.76, 143.6], ["M9", 207.76, 146.8],
+  ["M9", 211.36, 134], ["M9", 211.36, 137.2], ["M9", 211.36, 140.4], ["M9", 211.36, 143.6], ["M9", 211.36, 146.8],
 ]
 sources.VSS = [
-  ["M9", 6.16, 35.2], ["M9", 6.16, 38.4], ["M9", 6.16, 41.6], ["M9", 6.16, 44.8], ["M9", 6.16, 48],
-  ["M9", 9.76, 35.2], ["M9", 9.76, 38.4], ["M9", 9.76, 41.6], ["M9", 9.76, 44.8], ["M9", 9.76, 48],
-  ["M9", 13.36, 35.2], ["M9", 13.36, 38.4], ["M9", 13.36, 41.6], ["M9", 13.36, 44.8], ["M9", 13.36, 48],
-  ["M9", 6.16, 78.4], ["M9", 6.16, 81.6], ["M9", 6.16, 84.8], ["M9", 6.16, 88], ["M9", 6.16, 91.2],
-  ["M9", 9.76, 78.4], ["M9", 9.76, 81.6], ["M9", 9.76, 84.8], ["M9", 9.76, 88], ["M9", 9.76, 91.2],
-  ["M9", 13.36, 78.4], ["M9", 13.36, 81.6], ["M9", 13.36, 84.8], ["M9", 13.36, 88], ["M9", 13.36, 91.2],
-  ["M9", 42.16, 35.2], ["M9", 42.16, 38.4], ["M9", 42.16, 41.6], ["M9", 42.16, 44.8], ["M9", 42.16, 48],
-  ["M9", 45.76, 35.2], ["M9", 45.76, 38.4], ["M9", 45.76, 41.6], ["M9", 45.76, 44.8], ["M9", 45.76, 48],
-  ["M9", 49.36, 35.2], ["M9", 49.36, 38.4], ["M9", 49.36, 41.6], ["M9", 49.36, 44.8], ["M9", 49.36, 48],
-  ["M9", 52.96, 35.2], ["M9", 52.96, 38.4], ["M9", 52.96, 41.6], ["M9", 52.96, 44.8], ["M9", 52.96, 48],
-  ["M9", 56.56, 35.2], ["M9", 56.56, 38.4], ["M9", 56.56, 41.6], ["M9", 56.56, 44.8], ["M9", 56.56, 48],
-  ["M9", 42.16, 78.4], ["M9", 42.16, 81.6], ["M9", 42.16, 84.8], ["M9", 42.16, 88], ["M9", 42.16, 91.2],
-  ["M9", 45.76, 78.4], ["M9", 45.76, 81.6], ["M9", 45.76, 84.8], ["M9", 45.76, 88], ["M9", 45.76, 91.2],
-  ["M9", 49.36, 78.4], ["M9", 49.36, 81.6], ["M9", 49.36, 84.8], ["M9", 49.36, 88], ["M9", 49.36, 91.2],
-  ["M9", 52.96, 78.4], ["M9", 52.96, 81.6], ["M9", 52.96, 84.8], ["M9", 52.96, 88], ["M9", 52.96, 91.2],
-  ["M9", 56.56, 78.4], ["M9", 56.56, 81.6], ["M9", 56.56, 84.8], ["M9", 56.56, 88], ["M9", 56.56, 91.2],
-  ["M9", 85.36, 35.2], ["M9", 85.36, 38.4], ["M9", 85.36, 41.6], ["M9", 85.36, 44.8], ["M9", 85.36, 48],
-  ["M9", 88.96, 35.2], ["M9", 88.96, 38.4], ["M9", 88.96, 41.6], ["M9", 88.96, 44.8], ["M9", 88.96, 48],
-  ["M9", 92.56, 35.2], ["M9", 92.56, 38.4], ["M9", 92.56, 41.6], ["M9", 92.56, 44.8], ["M9", 92.56, 48],
-  ["M9", 96.16, 35.2], ["M9", 96.16, 38.4], ["M9", 96.16, 41.6], ["M9", 96.16, 44.8], ["M9", 96.16, 48],
-  ["M9", 99.76, 35.2], ["M9", 99.76, 38.4], ["M9", 99.76, 41.6], ["M9", 99.76, 44.8], ["M9", 99.76, 48],
-  ["M9", 85.36, 78.4], ["M9", 85.36, 81.6], ["M9", 85.36, 84.8], ["M9", 85.36, 88], ["M9", 85.36, 91.2],
-  ["M9", 88.96, 78.4], ["M9", 88.96, 81.6], ["M9", 88.96, 84.8], ["M9", 88.96, 88], ["M9", 88.96, 91.2],
-  ["M9", 92.56, 78.4], ["M9", 92.56, 81.6], ["M9", 92.56, 84.8], ["M9", 92.56, 88], ["M9", 92.56, 91.2],
-  ["M9", 96.16, 78.4], ["M9", 96.16, 81.6], ["M9", 96.16, 84.8], ["M9", 96.16, 88], ["M9", 96.16, 91.2],
-  ["M9", 99.76, 78.4], ["M9", 99.76, 81.6], ["M9", 99.76, 84.8], ["M9", 99.76, 88], ["M9", 99.76, 91.2],
-  ["M9", 128.56, 35.2], ["M9", 128.56, 38.4], ["M9", 128.56, 41.6], ["M9", 128.56, 44.8], ["M9", 128.56, 48],
-  ["M9", 132.16, 35.2], ["M9", 132.16, 38.4], ["M9", 132.16, 41.6], ["M9", 132.16, 44.8], ["M9", 132.16, 48],
-  ["M9", 135.76, 35.2], ["M9", 135.76, 38.4], ["M9", 135.76, 41.6], ["M9", 135.76, 44.8], ["M9", 135.76, 48],
-  ["M9", 139.36, 35.2], ["M9", 139.36, 38.4], ["M9", 139.36, 41.6], ["M9", 139.36, 44.8], ["M9", 139.36, 48],
-  ["M9", 142.96, 35.2], ["M9", 142.96, 38.4], ["M9", 142.96, 41.6], ["M9", 142.96, 44.8], ["M9", 142.96, 48],
-  ["M9", 128.56, 78.4], ["M9", 128.56, 81.6], ["M9", 128.56, 84.8], ["M9", 128.56, 88], ["M9", 128.56, 91.2],
-  ["M9", 132.16, 78.4], ["M9", 132.16, 81.6], ["M9", 132.16, 84.8], ["M9", 132.16, 88], ["M9", 132.16, 91.2],
-  ["M9", 135.76, 78.4], ["M9", 135.76, 81.6], ["M9", 135.76, 84.8], ["M9", 135.76, 88], ["M9", 135.76, 91.2],
-  ["M9", 139.36, 78.4], ["M9", 139.36, 81.6], ["M9", 139.36, 84.8], ["M9", 139.36, 88], ["M9", 139.36, 91.2],
-  ["M9", 142.96, 78.4], ["M9", 142.96, 81.6], ["M9", 142.96, 84.8], ["M9", 142.96, 88], ["M9", 142.96, 91.2],
-  ["M9", 171.76, 35.2], ["M9", 171.76, 38.4], ["M9", 171.76, 41.6], ["M9", 171.76, 44.8], ["M9", 171.76, 48],
-  ["M9", 175.36, 35.2], ["M9", 175.36, 38.4], ["M9", 175.36, 41.6], ["M9", 175.36, 44.8], ["M9", 175.36, 48],
-  ["M9", 178.96, 35.2], ["M9", 178.96, 38.4], ["M9", 178.96, 41.6], ["M9", 178.96, 44.8], ["M9", 178.96, 48],
-  ["M9", 182.56, 35.2], ["M9", 182.56, 38.4], ["M9", 182.56, 41.6], ["M9", 182.56, 44.8], ["M9", 182.56, 48],
-  ["M9", 186.16, 35.2], ["M9", 186.16, 38.4], ["M9", 186.16, 41.6], ["M9", 186.16, 44.8], ["M9", 186.16, 48],
-  ["M9", 171.76, 78.4], ["M9", 171.76, 81.6], ["M9", 171.76, 84.8], ["M9", 171.76, 88], ["M9", 171.76, 91.2],
-  ["M9", 175.36, 78.4], ["M9", 175.36, 81.6], ["M9", 175.36, 84.8], ["M9", 175.36, 88], ["M9", 175.36, 91.2],
-  ["M9", 178.96, 78.4], ["M9", 178.96, 81.6], ["M9", 178.96, 84.8], ["M9", 178.96, 88], ["M9", 178.96, 91.2],
-  ["M9", 182.56, 78.4], ["M9", 182.56, 81.6], ["M9", 182.56, 84.8], ["M9", 182.56, 88], ["M9", 182.56, 91.2],
-  ["M9", 186.16, 78.4], ["M9", 186.16, 81.6], ["M9", 186.16, 84.8], ["M9", 186.16, 88], ["M9", 186.16, 91.2],
+  ["M9", 6.16, 26], ["M9", 6.16, 29.2], ["M9", 6.16, 32.4], ["M9", 6.16, 35.6], ["M9", 6.16, 38.8],
+  ["M9", 9.76, 26], ["M9", 9.76, 29.2], ["M9", 9.76, 32.4], ["M9", 9.76, 35.6], ["M9", 9.76, 38.8],
+  ["M9", 13.36, 26], ["M9", 13.36, 29.2], ["M9", 13.36, 32.4], ["M9", 13.36, 35.6], ["M9", 13.36, 38.8],
+  ["M9", 6.16, 69.2], ["M9", 6.16, 72.4], ["M9", 6.16, 75.6], ["M9", 6.16, 78.8], ["M9", 6.16, 82],
+  ["M9", 9.76, 69.2], ["M9", 9.76, 72.4], ["M9", 9.76, 75.6], ["M9", 9.76, 78.8], ["M9", 9.76, 82],
+  ["M9", 13.36, 69.2], ["M9", 13.36, 72.4], ["M9", 13.36, 75.6], ["M9", 13.36, 78.8], ["M9", 13.36, 82],
+  ["M9", 6.16, 112.4], ["M9", 6.16, 115.6], ["M9", 6.16, 118.8], ["M9", 6.16, 122], ["M9", 6.16, 125.2],
+  ["M9", 9.76, 112.4], ["M9", 9.76, 115.6], ["M9", 9.76, 118.8], ["M9", 9.76, 122], ["M9", 9.76, 125.2],
+  ["M9", 13.36, 112.4], ["M9", 13.36, 115.6], ["M9", 13.36, 118.8], ["M9", 13.36, 122], ["M9", 13.36, 125.2],
+  ["M9", 42.16, 26], ["M9", 42.16, 29.2], ["M9", 42.16, 32.4], ["M9", 42.16, 35.6], ["M9", 42.16, 38.8],
+  ["M9", 45.76, 26], ["M9", 45.76, 29.2], ["M9", 45.76, 32.4], ["M9", 45.76, 35.6], ["M9", 45.76, 38.8],
+  ["M9", 49.36, 26], ["M9", 49.36, 29.2], ["M9", 49.36, 32.4], ["M9", 49.36, 35.6], ["M9", 49.36, 38.8],
+  ["M9", 52.96, 26], ["M9", 52.96, 29.2], ["M9", 52.96, 32.4], ["M9", 52.96, 35.6], ["M9", 52.96, 38.8],
+  ["M9", 56.56, 26], ["M9", 56.56, 29.2], ["M9", 56.56, 32.4], ["M9", 56.56, 35.6], ["M9", 56.56, 38.8],
+  ["M9", 42.16, 69.2], ["M9", 42.16, 72.4], ["M9", 42.16, 75.6], ["M9", 42.16, 78.8], ["M9", 42.16, 82],
+  ["M9", 45.76, 69.2], ["M9", 45.76, 72.4], ["M9", 45.76, 75.6], ["M9", 45.76, 78.8], ["M9", 45.76, 82],
+  ["M9", 49.36, 69.2], ["M9", 49.36, 72.4], ["M9", 49.36, 75.6], ["M9", 49.36, 78.8], ["M9", 49.36, 82],
+  ["M9", 52.96, 69.2], ["M9", 52.96, 72.4], ["M9", 52.96, 75.6], ["M9", 52.96, 78.8], ["M9", 52.96, 82],
+  ["M9", 56.56, 69.2], ["M9", 56.56, 72.4], ["M9", 56.56, 75.6], ["M9", 56.56, 78.8], ["M9", 56.56, 82],
+  ["M9", 42.16, 112.4], ["M9", 42.16, 115.6], ["M9", 42.16, 118.8], ["M9", 42.16, 122], ["M9", 42.16, 125.2],
+  ["M9", 45.76, 112.4], ["M9", 45.76, 115.6], ["M9", 45.76, 118.8], ["M9", 45.76, 122], ["M9", 45.76, 125.2],
+  ["M9", 49.36, 112.4], ["M9", 49.36, 115.6], ["M9", 49.36, 118.8], ["M9", 49.36, 122], ["M9", 49.36, 125.2],
+  ["M9", 52.96, 112.4], ["M9", 52.96, 115.6], ["M9", 52.96, 118.8], ["M9", 52.96, 122], ["M9", 52.96, 125.2],
+  ["M9", 56.56, 112.4], ["M9", 56.56, 115.6], ["M9", 56.56, 118.8], ["M9", 56.56, 122], ["M9", 56.56, 125.2],
+  ["M9", 85.36, 26], ["M9", 85.36, 29.2], ["M9", 85.36, 32.4], ["M9", 85.36, 35.6], ["M9", 85.36, 38.8],
+  ["M9", 88.96, 26], ["M9", 88.96, 29.2], ["M9", 88.96, 32.4], ["M9", 88.96, 35.6], ["M9", 88.96, 38.8],
+  ["M9", 92.56, 26], ["M9", 92.56, 29.2], ["M9", 92.56, 32.4], ["M9", 92.56, 35.6], ["M9", 92.56, 38.8],
+  ["M9", 96.16, 26], ["M9", 96.16, 29.2], ["M9", 96.16, 32.4], ["M9", 96.16, 35.6], ["M9", 96.16, 38.8],
+  ["M9", 99.76, 26], ["M9", 99.76, 29.2], ["M9", 99.76, 32.4], ["M9", 99.76, 35.6], ["M9", 99.76, 38.8],
+  ["M9", 85.36, 69.2], ["M9", 85.36, 72.4], ["M9", 85.36, 75.6], ["M9", 85.36, 78.8], ["M9", 85.36, 82],
+  ["M9", 88.96, 69.2], ["M9", 88.96, 72.4], ["M9", 88.96, 75.6], ["M9", 88.96, 78.8], ["M9", 88.96, 82],
+  ["M9", 92.56, 69.2], ["M9", 92.56, 72.4], ["M9", 92.56, 75.6], ["M9", 92.56, 78.8], ["M9", 92.56, 82],
+  ["M9", 96.16, 69.2], ["M9", 96.16, 72.4], ["M9", 96.16, 75.6], ["M9", 96.16, 78.8], ["M9", 96.16, 82],
+  ["M9", 99.76, 69.2], ["M9", 99.76, 72.4], ["M9", 99.76, 75.6], ["M9", 99.76, 78.8], ["M9", 99.76, 82],
+  ["M9", 85.36, 112.4], ["M9", 85.36, 115.6], ["M9", 85.36, 118.8], ["M9", 85.36, 122], ["M9", 85.36, 125.2],
+  ["M9", 88.96, 112.4], ["M9", 88.96, 115.6], ["M9", 88.96, 118.8], ["M9", 88.96, 122], ["M9", 88.96, 125.2],
+  ["M9", 92.56, 112.4], ["M9", 92.56, 115.6], ["M9", 92.56, 118.8], ["M9", 92.56, 122], ["M9", 92.56, 125.2],
+  ["M9", 96.16, 112.4], ["M9", 96.16, 115.6], ["M9", 96.16, 118.8], ["M9", 96.16, 122], ["M9", 96.16, 125.2],
+  ["M9", 99.76, 112.4], ["M9", 99.76, 115.6], ["M9", 99.76, 118.8], ["M9", 99.76, 122], ["M9", 99.76, 125.2],
+  ["M9", 128.56, 26], ["M9", 128.56, 29.2], ["M9", 128.56, 32.4], ["M9", 128.56, 35.6], ["M9", 128.56, 38.8],
+  ["M9", 132.16, 26], ["M9", 132.16, 29.2], ["M9", 132.16, 32.4], ["M9", 132.16, 35.6], ["M9", 132.16, 38.8],
+  ["M9", 135.76, 26], ["M9", 135.76, 29.2], ["M9", 135.76, 32.4], ["M9", 135.76, 35.6], ["M9", 135.76, 38.8],
+  ["M9", 139.36, 26], ["M9", 139.36, 29.2], ["M9", 139.36, 32.4], ["M9", 139.36, 35.6], ["M9", 139.36, 38.8],
+  ["M9", 142.96, 26], ["M9", 142.96, 29.2], ["M9", 142.96, 32.4], ["M9", 142.96, 35.6], ["M9", 142.96, 38.8],
+  ["M9", 128.56, 69.2], ["M9", 128.56, 72.4], ["M9", 128.56, 75.6], ["M9", 128.56, 78.8], ["M9", 128.56, 82],
+  ["M9", 132.16, 69.2], ["M9", 132.16, 72.4], ["M9", 132.16, 75.6], ["M9", 132.16, 78.8], ["M9", 132.16, 82],
+  ["M9", 135.76, 69.2], ["M9", 135.76, 72.4], ["M9", 135.76, 75.6], ["M9", 135.76, 78.8], ["M9", 135.76, 82],
+  ["M9", 139.36, 69.2], ["M9", 139.36, 72.4], ["M9", 139.36, 75.6], ["M9", 139.36, 78.8], ["M9", 139.36, 82],
+  ["M9", 142.96, 69.2], ["M9", 142.96, 72.4], ["M9", 142.96, 75.6], ["M9", 142.96, 78.8], ["M9", 142.96, 82],
+  ["M9", 128.56, 112.4], ["M9", 128.56, 115.6], ["M9", 128.56, 118.8], ["M9", 128.56, 122], ["M9", 128.56, 125.2],
+  ["M9", 132.16, 112.4], ["M9", 132.16, 115.6], ["M9", 132.16, 118.8], ["M9", 132.16, 122], ["M9", 132.16, 125.2],
+  ["M9", 135.76, 112.4], ["M9", 135.76, 115.6], ["M9", 135.76, 118.8], ["M9", 135.76, 122], ["M9", 135.76, 125.2],
+  ["M9", 139.36, 112.4], ["M9", 139.36, 115.6], ["M9", 139.36, 118.8], ["M9", 139.36, 122], ["M9", 139.36, 125.2],
+  ["M9", 142.96, 112.4], ["M9", 142.96, 115.6], ["M9", 142.96, 118.8], ["M9", 142.96, 122], ["M9", 142.96, 125.2],
+  ["M9", 171.76, 26], ["M9", 171.76, 29.2], ["M9", 171.76, 32.4], ["M9", 171.76, 35.6], ["M9", 171.76, 38.8],
+  ["M9", 175.36, 26], ["M9", 175.36, 29.2], ["M9", 175.36, 32.4], ["M9", 175.36, 35.6], ["M9", 175.36, 38.8],
+  ["M9", 178.96, 26], ["M9", 178.96, 29.2], ["M9", 178.96, 32.4], ["M9", 178.96, 35.6], ["M9", 178.96, 38.8],
+  ["M9", 182.56, 26], ["M9", 182.56, 29.2], ["M9", 182.56, 32.4], ["M9", 182.56, 35.6], ["M9", 182.56, 38.8],
+  ["M9", 186.16, 26], ["M9", 186.16, 29.2], ["M9", 186.16, 32.4], ["M9", 186.16, 35.6], ["M9", 186.16, 38.8],
+  ["M9", 171.76, 69.2], ["M9", 171.76, 72.4], ["M9", 171.76, 75.6], ["M9", 171.76, 78.8], ["M9", 171.76, 82],
+  ["M9", 175.36, 69.2], ["M9", 175.36, 72.4], ["M9", 175.36, 75.6], ["M9", 175.36, 78.8], ["M9", 175.36, 82],
+  ["M9", 178.96, 69.2], ["M9", 178.96, 72.4], ["M9", 178.96, 75.6], ["M9", 178.96, 78.8], ["M9", 178.96, 82],
+  ["M9", 182.56, 69.2], ["M9", 182.56, 72.4], ["M9", 182.56, 75.6], ["M9", 182.56, 78.8], ["M9", 182.56, 82],
+  ["M9", 186.16, 69.2], ["M9", 186.16, 72.4], ["M9", 186.16, 75.6], ["M9", 186.16, 78.8], ["M9", 186.16, 82],
+  ["M9", 171.76, 112.4], ["M9", 171.76, 115.6], ["M9", 171.76, 118.8], ["M9", 171.76, 122], ["M9", 171.76, 125.2],
+  ["M9", 175.36, 112.4], ["M9", 175.36, 115.6], ["M9", 175.36, 118.8], ["M9", 175.36, 122], ["M9", 175.36, 125.2],
+  ["M9", 178.96, 112.4], ["M9", 178.96, 115.6], ["M9", 178.96, 118.8], ["M9", 178.96, 122], ["M9", 178.96, 125.2],
+  ["M9", 182.56, 112.4], ["M9", 182.56, 115.6], ["M9", 182.56, 118.8], ["M9", 182.56, 122], ["M9", 182.56, 125.2],
+  ["M9", 186.16, 112.4], ["M9", 186.16, 115.6], ["M9", 186.16, 118.8], ["M9", 186.16, 122], ["M9", 186.16, 125.2],
+  ["M9", 214.96, 26], ["M9", 214.96, 29.2], ["M9", 214.96, 32.4], ["M9", 214.96, 35.6], ["M9", 214.96, 38.8],
+  ["M9", 218.56, 26], ["M9", 218.56, 29.2], ["M9", 218.56, 32.4], ["M9", 218.56, 35.6], ["M9", 218.56, 38.8],
+  ["M9", 222.16, 26], ["M9", 222.16, 29.2], ["M9", 222.16, 32.4], ["M9", 222.16, 35.6], ["M9", 222.16, 38.8],
+  ["M9", 225.76, 26], ["M9", 225.76, 29.2], ["M9", 225.76, 32.4], ["M9", 225.76, 35.6], ["M9", 225.76, 38.8],
+  ["M9", 229.36, 26], ["M9", 229.36, 29.2], ["M9", 229.36, 32.4], ["M9", 229.36, 35.6], ["M9", 229.36, 38.8],
+  ["M9", 214.96, 69.2], ["M9", 214.96, 72.4], ["M9", 214.96, 75.6], ["M9", 214.96, 78.8], ["M9", 214.96, 82],
+  ["M9", 218.56, 69.2], ["M9", 218.56, 72.4], ["M9", 218.56, 75.6], ["M9", 218.56, 78.8], ["M9", 218.56, 82],
+  ["M9", 222.16, 69.2], ["M9", 222.16, 72.4], ["M9", 222.16, 75.6], ["M9", 222.16, 78.8], ["M9", 222.16, 82],
+  ["M9", 225.76, 69.2], ["M9", 225.76, 72.4], ["M9", 225.76, 75.6], ["M9", 225.76, 78.8], ["M9", 225.76, 82],
+  ["M9", 229.36, 69.2], ["M9", 229.36, 72.4], ["M9", 229.36, 75.6], ["M9", 229.36, 78.8], ["M9", 229.36, 82],
+  ["M9", 214.96, 112.4], ["M9", 214.96, 115.6], ["M9", 214.96, 118.8], ["M9", 214.96, 122], ["M9", 214.96, 125.2],
+  ["M9", 218.56, 112.4], ["M9", 218.56, 115.6], ["M9", 218.56, 118.8], ["M9", 218.56, 122], ["M9", 218.56, 125.2],
+  ["M9", 222.16, 112.4], ["M9", 222.16, 115.6], ["M9", 222.16, 118.8], ["M9", 222.16, 122], ["M9", 222.16, 125.2],
+  ["M9", 225.76, 112.4], ["M9", 225.76, 115.6], ["M9", 225.76, 118.8], ["M9", 225.76, 122], ["M9", 225.76, 125.2],
+  ["M9", 229.36, 112.4], ["M9", 229.36, 115.6], ["M9", 229.36, 118.8], ["M9", 229.36, 122], ["M9", 229.36, 125.2],
 ]
 
 # Scan chains
