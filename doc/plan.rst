@@ -616,9 +616,11 @@ The line protocol and the bank pipeline are model-checked in Murphi
 scheme in which a quad that missed held dispatch for one line operation at
 a time, were written before the bank and commit RTL. Both were then
 extended to line claims, several outstanding line operations and the
-dispatch limit, after the RTL of that change (DR-24). Each model runs in
-under five minutes with 4 threads, and ``make -C model faults`` runs a
-copy of each with one of four faults planted, which must fail.
+dispatch limit, after the RTL of that change (DR-24), and later brought to
+the five fill and three eviction buffers of the L2 interface (DR-17). Each
+model runs in under five minutes with 4 threads, and ``make -C model
+faults`` runs a copy of each with one planted fault at a time, which must
+fail.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +630,7 @@ copy of each with one of four faults planted, which must fail.
      - checks
      - leaves out
    * - ``line_protocol.m``
-     - 35.0 million, 180 s
+     - 42.1 million, 191 s
      - Ownership (the cache while dirty or evicting, else the L2), fill
        data equal to what quads last wrote, no second operation on a slot,
        no fill request for a line whose eviction is unacknowledged, beat
@@ -636,33 +638,63 @@ copy of each with one of four faults planted, which must fail.
        every line operation and reset handshake. Claims in tag order with
        their waits for an unretired claimant and for the eviction wait,
        two fills and two unacknowledged evictions at the L2, fills
-       answered in request order and acknowledges in eviction order, core
-       resets at any time, also during a handshake.
+       answered in request order and acknowledges in the order the lines
+       were sent, the next line sent from any waiting eviction buffer with
+       its acknowledge owed from its last beat, core resets at any time,
+       also during a handshake.
      - The pipeline: a quad acts at once when it retires, with no
        write-back in flight, and eviction reads and fill writes take the
        bank at any time. Flush, the claim lookup stage and pairs of claims.
        Two banks of one set, two lines to a set, two tags; an operation
-       FIFO of 2, a request queue of 1, two fill and two eviction buffers.
+       FIFO of 2, a request queue of 1, five fill and three eviction
+       buffers. The operation FIFO and the two slots keep at most two of
+       each kind of buffer held, so neither count holds a line back here.
        A line is three one-bit words; at most two resets, one stray beat
        and one stray acknowledge; messages are whole steps.
    * - ``bank_pipeline.m``
-     - 3.2 million, 134 s
+     - 6.7 million, 186 s
      - Every committed old value against a tag-order reference, notices in
        tag order, results 2 cycles after notices, no tag twice in flight,
        no dispatch of a quad whose line is filling, no fill write meeting a
-       read of its address, fill data held while both fill buffers are
-       taken, eviction reads and fill writes deferred by the pipeline,
-       operations finishing out of order, pair dispatch, deadlock and
-       progress.
+       read of its address, no eviction read meeting a fill write to its
+       address, fill writes that overlap the eviction read once it has
+       passed their entry, eviction reads and fill writes deferred by the
+       pipeline, operations finishing out of order, pair dispatch,
+       deadlock and progress. Buffers are chosen by index as in the RTL.
+       A line takes the first free buffer, the lowest dirty eviction buffer
+       with half its line read takes the L2 port until the line is sent,
+       and the lower index wins a bank's read or write port. Up to three
+       evictions are in flight together.
      - Flush, resets and the reset handshakes, ``color_ready``, the test
        state, completion errors, the ROB's done bits and payload macros and
        the tagger's latency. The claim lookup stage (the decision sees the
        tracker already updated) and stale claimant tags after the tags
        wrap, which only make a claim wait. The L2 takes requests and
        evictions at once, every quad dirties its line, and there are no
-       clean evictions. Bank 0 has two sets and bank 1 one, two lines to a
-       set, three tags, an operation FIFO of 3, a request queue of 1, two
-       fill and two eviction buffers; data followed in one cell.
+       clean evictions. Lines of sets outside the model, which can hold
+       fill buffers and take the banks' ports and the two write buses, and
+       so defer a modelled fill write.
+       Bank 0 has two sets and bank 1 one, two lines to a set, three tags,
+       an operation FIFO of 3, a request queue of 1, five fill and three
+       eviction buffers; data followed in one cell. Slot 0 changes line
+       freely, and slots 1 and 2 at most once.
+
+The pipeline model cannot let every slot change line freely at these
+buffer counts. With all three slots free it took 14.4 million states and
+517 s, and with slot 1 free and slot 2 changing line once 9.8 million
+states and 344 s, both over the time limit (trial runs at this change,
+4 threads). Slots 1 and 2 therefore change line at most once. That is
+enough to put all three eviction buffers in use together, at any point of
+slot 0's own sequence of replacements. Slot 2 no longer replaces its line
+again and again as it did with two buffers, but slot 0 still does, and
+the line logic is the same for every slot.
+
+The three operations of the pipeline model hold at most three of the five
+fill buffers, so the modelled lines alone never fill them. Lines of other
+sets can hold the rest, and the flow control then holds fill data back,
+which the L2's delay already covers. The design run therefore needs no
+other lines, and the planted fault for the flow control sends fill data in
+a cycle in which other sets hold every free buffer.
 
 Each planted fault's counterexample is a sequence that a bench run drives
 and checks at the ports:
@@ -678,10 +710,12 @@ and checks at the ports:
    * - A quad is dispatched while its line fills
      - ``test=hazards``, same samples across a line fill and same samples
        behind a fill
-   * - Fill data with both fill buffers held
+   * - Fill data with every fill buffer held
      - ``test=miss_stream`` with the L2 answering at once (every beat
        checked), and ``test=misses``, fills in two banks beside dirty
        evictions
+   * - A fill write meets the eviction read of its address
+     - Not yet matched to a bench case.
    * - A fill request overtakes an unacknowledged eviction of its line
      - ``test=hazards``, line claimed again while its eviction waits for
        the acknowledge, with the L2 model's check of that order
@@ -695,9 +729,10 @@ that ignores the eviction wait, an L2 that answers the reset request while
 it owes an acknowledge and an acknowledge that leaves the eviction wait set
 (protocol model), and a claim that ignores an unretired claimant, a
 dispatch limit that ignores incomplete operations, fill data with no flow
-control and a fill into an empty set that waits for an eviction (pipeline
-model). The third pipeline fault is the design note's first rule for fill
-data; the RTL's ``l2_fill_ready`` back-pressure is what the model
+control, a fill into an empty set that waits for an eviction and a fill
+write that overlaps the eviction read without waiting for its entry
+(pipeline model). The third pipeline fault is the design note's first rule
+for fill data; the RTL's ``l2_fill_ready`` back-pressure is what the model
 assumes. The model also showed that an eviction read two cycles after the
 last claimant's commit, one after its write-back, keeps every check; the
 design's margin is larger.

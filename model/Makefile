@@ -9,15 +9,17 @@ TIME_LIMIT := 300
 
 # Planted faults, each with the error its verifier must report
 FAULTS := line_protocol-1 line_protocol-2 line_protocol-3 line_protocol-4 \
-          bank_pipeline-1 bank_pipeline-2 bank_pipeline-3 bank_pipeline-4
+          bank_pipeline-1 bank_pipeline-2 bank_pipeline-3 bank_pipeline-4 \
+          bank_pipeline-5
 EXPECT_line_protocol-1 := second operation on one slot
 EXPECT_line_protocol-2 := fill request overtakes an unacknowledged eviction of its line
 EXPECT_line_protocol-3 := acknowledge error only from a stray
 EXPECT_line_protocol-4 := deadlock
 EXPECT_bank_pipeline-1 := second operation on one slot
 EXPECT_bank_pipeline-2 := fill write meets a read of its address
-EXPECT_bank_pipeline-3 := fill data with both fill buffers held
+EXPECT_bank_pipeline-3 := fill data with every fill buffer held
 EXPECT_bank_pipeline-4 := deadlock
+EXPECT_bank_pipeline-5 := eviction read meets a fill write to its address
 
 .PHONY: all checks faults clean $(MODELS:%=check-%) $(FAULTS:%=fault-%)
 
@@ -35,16 +37,17 @@ $(FAULTS:%=$(BUILD)/%.m): $(BUILD)/%.m: $$(firstword $$(subst -, ,$$*)).m
 	sed 's/^  FAULT: 0;$$/  FAULT: $(lastword $(subst -, ,$*));/' $< > $@
 	@grep -q '^  FAULT: $(lastword $(subst -, ,$*));$$' $@ || { rm -f $@; echo "model: no fault switch in $<"; exit 1; }
 
-# Generate each verifier with a fixed thread count so runs repeat
+# Generate each verifier with a fixed thread count so runs repeat. The
+# state is left unpacked, which runs faster, and both models fit in memory.
 $(MODELS:%=$(BUILD)/%.c): $(BUILD)/%.c: %.m
 	@mkdir -p $(BUILD)
 	@echo "model: generating $*"
-	$(RUMUR) --threads $(THREADS) --colour off --quiet --output $@ $<
+	$(RUMUR) --threads $(THREADS) --colour off --quiet --pack-state off --output $@ $<
 
 # One thread finds the shortest trace, and the same one on every run
 $(FAULTS:%=$(BUILD)/%.c): $(BUILD)/%.c: $(BUILD)/%.m
 	@echo "model: generating $*"
-	$(RUMUR) --threads 1 --colour off --quiet --output $@ $<
+	$(RUMUR) --threads 1 --colour off --quiet --pack-state off --output $@ $<
 
 $(MODELS:%=$(BUILD)/%) $(FAULTS:%=$(BUILD)/%): $(BUILD)/%: $(BUILD)/%.c
 	@echo "model: compiling $*"

@@ -3,9 +3,16 @@
 -- Slots 0 and 1 are the two sets of bank 0 and slot 2 the one set of bank
 -- 1. A set takes two lines of two entries and three tags are in flight.
 -- The L2 takes requests and evictions at once, and sends fill data and
--- acknowledges in order after any delay. Fill data waits while both fill
--- buffers are held. Flush, resets, color_ready, the test state, completion
--- errors and the payload macros are left out.
+-- acknowledges in order after any delay. Flush, resets, color_ready, the
+-- test state, completion errors and the payload macros are left out.
+
+-- Buffers are indexed as in the RTL. A line takes the first free buffer,
+-- the lowest ready eviction buffer takes the L2 port, and the lower index
+-- wins a bank's read or write port. The three operations hold at most
+-- three of the five fill buffers, so only lines of sets outside the model
+-- can take the rest. The flow control then holds fill data back, which
+-- the L2's delay already covers, and only the planted fault 3 sends fill
+-- data while other sets hold every free buffer.
 const
   NUM_BANKS: 2;
   NUM_SLOTS: 3;
@@ -14,13 +21,19 @@ const
   NUM_TAGS: 3;
   OP_DEPTH: 3;
   REQUEST_DEPTH: 1;
-  NUM_FILL_BUFFERS: 2;
-  NUM_EVICT_BUFFERS: 2;
+  NUM_FILL_BUFFERS: 5;
+  NUM_EVICT_BUFFERS: 3;
 
   -- 0 for the design; 1 a claim ignores an unretired claimant, 2 the limit
   -- ignores incomplete operations, 3 fill data arrives whether or not a
-  -- fill buffer is free, 4 a fill into an empty set waits for an eviction
+  -- fill buffer is free, 4 a fill into an empty set waits for an eviction,
+  -- 5 a fill write overlaps the eviction read without waiting for its entry
   FAULT: 0;
+
+  -- fill port choices: none, a modelled line, and with fault 3 a modelled
+  -- line while other sets hold every free buffer
+  FILL_CHOICES: FAULT = 3 ? 2 : 1;
+  NO_SENDER: NUM_EVICT_BUFFERS;
 
   NO_LINE: NUM_LINES;
   X_LINE: NUM_LINES + 1;
@@ -47,7 +60,10 @@ type
   Word: 0..3;
   Hit: enum { MISS, HIT, UNKNOWN };
   LineState: enum { INVALID, VALID, DIRTY };
-  EvictPhase: enum { READING, SENDING };
+  EvictPhase: enum { FREE, READING, SENDING };
+  FillIndex: 0..NUM_FILL_BUFFERS-1;
+  EvictIndex: 0..NUM_EVICT_BUFFERS-1;
+  Quad: 0..7;
 
   Payload: record
     slot: Slot;
@@ -124,6 +140,7 @@ type
 
   -- go: the buffer owns its bank's port in the coming cycle
   FillBuffer: record
+    held: boolean;
     slot: Slot;
     line: Line;
     data: Word;
@@ -158,10 +175,9 @@ var
   op_count: 0..OP_DEPTH;
   requests: array [0..REQUEST_DEPTH-1] of Request;
   request_count: 0..REQUEST_DEPTH;
-  fills: array [0..NUM_FILL_BUFFERS-1] of FillBuffer;
-  fill_count: 0..NUM_FILL_BUFFERS;
-  evicts: array [0..NUM_EVICT_BUFFERS-1] of EvictBuffer;
-  evict_count: 0..NUM_EVICT_BUFFERS;
+  fills: array [FillIndex] of FillBuffer;
+  evicts: array [EvictIndex] of EvictBuffer;
+  sender: 0..NO_SENDER;
   acks: array [0..NUM_SLOTS-1] of Slot;
   ack_count: 0..NUM_SLOTS;
 
@@ -406,10 +422,15 @@ begin
   op_count := 0;
   undefine requests;
   request_count := 0;
-  undefine fills;
-  fill_count := 0;
-  undefine evicts;
-  evict_count := 0;
+  for j: FillIndex do
+    undefine fills[j];
+    fills[j].held := false;
+  end;
+  for j: EvictIndex do
+    undefine evicts[j];
+    evicts[j].phase := FREE;
+  end;
+  sender := NO_SENDER;
   undefine acks;
   ack_count := 0;
   for l: Lane do
@@ -442,11 +463,37 @@ end;
 
 -- Allocation
 
--- Only slot 0 follows data, so only its quads use both entries. The quads
--- of slot 1 use one line, which is filled once.
-function useful(s: Slot; n: Line; e: Entry): boolean;
+-- Only slot 0 follows data, so only its quads use both entries. Kinds 0
+-- to 3 are slot 0 with either line and entry, 4 to 7 slots 1 and 2 with
+-- either line.
+function quad_slot(q: Quad): Slot;
 begin
-  return (e = 0 | s = WATCH_SLOT) & (s != 1 | n = 0);
+  return q < 4 ? WATCH_SLOT : 1 + (q - 4) / 2;
+end;
+
+function quad_line(q: Quad): Line;
+begin
+  return q < 4 ? q / 2 : (q - 4) % 2;
+end;
+
+function quad_entry(q: Quad): Entry;
+begin
+  return q < 4 ? q % 2 : 0;
+end;
+
+-- Slots 1 and 2 start on line 0 and may move to line 1 once, which is
+-- enough to have all three eviction buffers in use together. Slot 0
+-- changes line freely. With slot 2 free as well the model does not
+-- finish in the time limit.
+function moved(s: Slot): boolean;
+begin
+  return (tracker[s].valid & tracker[s].line = 1)
+         | exists t: Tag do allocated[t] & payload[t].slot = s & payload[t].line = 1 end;
+end;
+
+function useful(q: Quad): boolean;
+begin
+  return quad_slot(q) = WATCH_SLOT | quad_line(q) = 1 | !moved(quad_slot(q));
 end;
 
 -- A tag's line matters only once the claim queue's head reaches it, so it
@@ -499,14 +546,35 @@ begin
   request_count := request_count - 1;
 end;
 
--- Fill data goes to a fill buffer in operation order. The beats of a line
--- are taken as one step, and the buffer fills the bank only once the
--- operation's eviction read is done.
-procedure take_fill();
+function free_fill(): 0..NUM_FILL_BUFFERS;
+begin
+  for j: FillIndex do
+    if !fills[j].held then
+      return j;
+    end;
+  end;
+  return NUM_FILL_BUFFERS;
+end;
+
+function free_evict(b: array [EvictIndex] of EvictBuffer): 0..NUM_EVICT_BUFFERS;
+begin
+  for j: EvictIndex do
+    if b[j].phase = FREE then
+      return j;
+    end;
+  end;
+  return NUM_EVICT_BUFFERS;
+end;
+
+-- Fill data goes to the first free fill buffer, for the operations in
+-- order. The beats of a line are taken as one step.
+procedure take_fill(others_full: boolean);
 var
   k: 0..OP_DEPTH;
+  j: 0..NUM_FILL_BUFFERS;
 begin
-  assert fill_count < NUM_FILL_BUFFERS "fill data with both fill buffers held";
+  j := free_fill();
+  assert j < NUM_FILL_BUFFERS & !others_full "fill data with every fill buffer held";
   k := OP_DEPTH;
   for i: 0..OP_DEPTH-1 do
     if k = OP_DEPTH & i < op_count & !ops[i].filled then
@@ -516,12 +584,12 @@ begin
   assert k < OP_DEPTH & ops[k].slot = owed[0].slot & ops[k].line = owed[0].line
     "fill data for another operation";
   ops[k].filled := true;
-  fills[fill_count].slot := owed[0].slot;
-  fills[fill_count].line := owed[0].line;
-  fills[fill_count].data := owed[0].data;
-  fills[fill_count].next := 0;
-  fills[fill_count].go := false;
-  fill_count := fill_count + 1;
+  fills[j].held := true;
+  fills[j].slot := owed[0].slot;
+  fills[j].line := owed[0].line;
+  fills[j].data := owed[0].data;
+  fills[j].next := 0;
+  fills[j].go := false;
   for i: 0..OP_DEPTH-2 do
     owed[i] := owed[i + 1];
   end;
@@ -529,20 +597,34 @@ begin
   owed_count := owed_count - 1;
 end;
 
--- The three beats of an eviction are taken as one step.
-procedure take_eviction();
+-- The port sends one line at a time from the lowest buffer whose line is
+-- dirty and half read, and stays with it until the L2 has the line. The
+-- three beats are taken as one step once the buffer has read the line.
+procedure send_eviction();
 begin
-  if evicts[0].slot = WATCH_SLOT & evicts[0].line = WATCH_LINE then
-    assert evicts[0].data != X & evicts[0].data != OTHER "eviction of undefined data";
-    l2 := evicts[0].data;
+  if sender = NO_SENDER then
+    for j: EvictIndex do
+      if sender = NO_SENDER
+         & (evicts[j].phase = SENDING | (evicts[j].phase = READING & evicts[j].next > 0))
+         & evicts[j].dirty then
+        sender := j;
+      end;
+    end;
   end;
-  acks[ack_count] := evicts[0].slot;
-  ack_count := ack_count + 1;
-  for i: 0..NUM_EVICT_BUFFERS-2 do
-    evicts[i] := evicts[i + 1];
+  if sender != NO_SENDER then
+    if evicts[sender].phase = SENDING then
+      if evicts[sender].slot = WATCH_SLOT & evicts[sender].line = WATCH_LINE then
+        assert evicts[sender].data != X & evicts[sender].data != OTHER
+          "eviction of undefined data";
+        l2 := evicts[sender].data;
+      end;
+      acks[ack_count] := evicts[sender].slot;
+      ack_count := ack_count + 1;
+      undefine evicts[sender];
+      evicts[sender].phase := FREE;
+      sender := NO_SENDER;
+    end;
   end;
-  undefine evicts[NUM_EVICT_BUFFERS - 1];
-  evict_count := evict_count - 1;
 end;
 
 procedure take_ack();
@@ -563,14 +645,12 @@ end;
 -- The L2's answers land at the clock edge, in any combination. A tag may
 -- be allocated, and the quads whose completions have arrived are
 -- dispatched.
-ruleset fill: boolean; ack: boolean; a_slot: Slot; a_line: Line; a_entry: Entry;
-        dispatch: 0..2 do
+ruleset fill: 0..FILL_CHOICES; ack: boolean; quad: Quad; dispatch: 0..2 do
 rule "clock"
-  (!fill | (owed_count > 0 & (FAULT = 3 | fill_count < NUM_FILL_BUFFERS)))
+  (fill = 0 | (owed_count > 0 & (FAULT = 3 | free_fill() < NUM_FILL_BUFFERS)))
   & (!ack | ack_count > 0)
-  & (to_allocate() < 2 ? useful(a_slot, a_line, a_entry)
-                       : a_slot = 0 & a_line = 0 & a_entry = 0)
-  & dispatch <= ready()
+  & (dispatch = 0 | dispatch <= ready())
+  & (quad = 0 | (to_allocate() < 2 & useful(quad)))
 ==>
 var
   n_allocated: array [Tag] of boolean;
@@ -583,11 +663,8 @@ var
   n_op_count: 0..OP_DEPTH;
   n_requests: array [0..REQUEST_DEPTH-1] of Request;
   n_request_count: 0..REQUEST_DEPTH;
-  n_fills: array [0..NUM_FILL_BUFFERS-1] of FillBuffer;
-  n_fill_count: 0..NUM_FILL_BUFFERS;
-  kept: array [0..NUM_FILL_BUFFERS-1] of FillBuffer;
-  n_evicts: array [0..NUM_EVICT_BUFFERS-1] of EvictBuffer;
-  n_evict_count: 0..NUM_EVICT_BUFFERS;
+  n_fills: array [FillIndex] of FillBuffer;
+  n_evicts: array [EvictIndex] of EvictBuffer;
   n_s1: array [Lane] of LaneReg;
   n_s3: array [Bank] of LaneReg;
   n_s4: array [Bank] of CheckReg;
@@ -611,6 +688,7 @@ var
   tag_write: array [Slot] of boolean;
   port_taken: array [Bank] of boolean;
   reading: array [Bank] of boolean;
+  entry_free: boolean;
   view: Tracker;
   old: Word;
   merged: Word;
@@ -625,15 +703,14 @@ var
   k: Bank;
   s: Slot;
   i: 0..OP_DEPTH;
+  e: 0..NUM_EVICT_BUFFERS;
 begin
   if ack then
     take_ack();
   end;
-  if evict_count > 0 & evicts[0].phase = SENDING then
-    take_eviction();
-  end;
-  if fill then
-    take_fill();
+  send_eviction();
+  if fill > 0 then
+    take_fill(fill = 2);
   end;
   if request_count > 0 & owed_count < OP_DEPTH then
     take_request();
@@ -641,9 +718,9 @@ begin
   if to_allocate() < 2 then
     t := tag_of(ptr_add(claim_ptr, to_allocate()));
     allocated[t] := true;
-    payload[t].slot := a_slot;
-    payload[t].line := a_line;
-    payload[t].entry := a_entry;
+    payload[t].slot := quad_slot(quad);
+    payload[t].line := quad_line(quad);
+    payload[t].entry := quad_entry(quad);
   end;
 
   n_allocated := allocated;
@@ -656,9 +733,7 @@ begin
   n_requests := requests;
   n_request_count := request_count;
   n_fills := fills;
-  n_fill_count := fill_count;
   n_evicts := evicts;
-  n_evict_count := evict_count;
   n_resident := resident;
   n_state := state;
   n_macro := macro;
@@ -724,15 +799,48 @@ begin
     end;
   end;
 
+  -- Write a filled entry in a cycle the pipeline leaves free
+  for j: FillIndex do
+    if fills[j].held & fills[j].go then
+      s := fills[j].slot;
+      k := bank_of(s);
+      assert !wb_valid[k] "fill write meets a write-back";
+      assert !line_write[k] "two fill writes to one bank";
+      assert !(s3[k].valid & s3[k].pay.slot = s & s3[k].pay.entry = fills[j].next)
+        "fill write meets a read of its address";
+      line_write[k] := true;
+      line_write_slot[k] := s;
+      line_write_entry[k] := fills[j].next;
+      n_fills[j].go := false;
+      if watched_cell(s, fills[j].next) then
+        n_macro := fills[j].line = WATCH_LINE ? fills[j].data : OTHER;
+      end;
+      if fills[j].next < NUM_ENTRIES - 1 then
+        n_fills[j].next := fills[j].next + 1;
+      else
+        tag_write[s] := true;
+        n_resident[s] := fills[j].line;
+        n_state[s] := VALID;
+        i := op_of(s);
+        assert i < OP_DEPTH "fill write without its operation";
+        n_ops[i].fill_done := true;
+        undefine n_fills[j];
+        n_fills[j].held := false;
+      end;
+    end;
+  end;
+
   -- Read an evicted entry in a cycle the pipeline leaves free
-  for j: 0..NUM_EVICT_BUFFERS-1 do
-    if j < evict_count & evicts[j].go then
+  for j: EvictIndex do
+    if evicts[j].phase != FREE & evicts[j].go then
       s := evicts[j].slot;
       k := bank_of(s);
       assert evicts[j].phase = READING "eviction read after the last entry";
       assert !s3[k].valid "eviction read meets a read of the bank";
       assert !(wb_valid[k] & wb_slot[k] = s & wb_entry[k] = evicts[j].next)
         "eviction read meets a write-back to its address";
+      assert !(line_write[k] & line_write_slot[k] = s & line_write_entry[k] = evicts[j].next)
+        "eviction read meets a fill write to its address";
       n_evicts[j].go := false;
       assert !(wb_valid[k] & wb_slot[k] = s) "eviction read beside a write-back to its line";
       if evicts[j].next = 0 then
@@ -760,51 +868,11 @@ begin
   end;
 
   -- Drop the clean lines at once and free their slots
-  if evict_count > 0 & n_evicts[evict_count - 1].phase = SENDING
-     & !n_evicts[evict_count - 1].dirty then
-    n_tracker[n_evicts[evict_count - 1].slot].evict_wait := false;
-    undefine n_evicts[evict_count - 1];
-    n_evict_count := evict_count - 1;
-  end;
-
-  -- Write a filled entry in a cycle the pipeline leaves free
-  for j: 0..NUM_FILL_BUFFERS-1 do
-    if j < fill_count & fills[j].go then
-      s := fills[j].slot;
-      k := bank_of(s);
-      assert !wb_valid[k] "fill write meets a write-back";
-      assert !line_write[k] "two fill writes to one bank";
-      assert !(s3[k].valid & s3[k].pay.slot = s & s3[k].pay.entry = fills[j].next)
-        "fill write meets a read of its address";
-      line_write[k] := true;
-      line_write_slot[k] := s;
-      line_write_entry[k] := fills[j].next;
-      n_fills[j].go := false;
-      if watched_cell(s, fills[j].next) then
-        n_macro := fills[j].line = WATCH_LINE ? fills[j].data : OTHER;
-      end;
-      if fills[j].next < NUM_ENTRIES - 1 then
-        n_fills[j].next := fills[j].next + 1;
-      else
-        tag_write[s] := true;
-        n_resident[s] := fills[j].line;
-        n_state[s] := VALID;
-        i := op_of(s);
-        assert i < OP_DEPTH "fill write without its operation";
-        n_ops[i].fill_done := true;
-        undefine n_fills[j].next;
-      end;
-    end;
-  end;
-
-  -- Free the fill buffers that wrote their last entry
-  kept := n_fills;
-  undefine n_fills;
-  n_fill_count := 0;
-  for j: 0..NUM_FILL_BUFFERS-1 do
-    if j < fill_count & !(fills[j].go & fills[j].next = NUM_ENTRIES - 1) then
-      n_fills[n_fill_count] := kept[j];
-      n_fill_count := n_fill_count + 1;
+  for j: EvictIndex do
+    if n_evicts[j].phase = SENDING & !n_evicts[j].dirty then
+      n_tracker[n_evicts[j].slot].evict_wait := false;
+      undefine n_evicts[j];
+      n_evicts[j].phase := FREE;
     end;
   end;
 
@@ -992,32 +1060,29 @@ begin
     n_op_count := n_op_count - 1;
   end;
 
-  -- Start the next eviction read in operation order
-  if !(exists j: 0..NUM_EVICT_BUFFERS-1 do
-         j < n_evict_count & n_evicts[j].phase = READING end)
-     & n_evict_count < NUM_EVICT_BUFFERS then
+  -- Hand the next operation that replaces a line to the first free
+  -- eviction buffer
+  e := free_evict(n_evicts);
+  if e < NUM_EVICT_BUFFERS then
     first := true;
     for m: 0..OP_DEPTH-1 do
       if first & m < n_op_count & n_ops[m].replace & !n_ops[m].evict_done
-         & !(exists j: 0..NUM_EVICT_BUFFERS-1 do
-               j < n_evict_count & n_evicts[j].slot = n_ops[m].slot end) then
+         & !(exists j: EvictIndex do
+               n_evicts[j].phase != FREE & n_evicts[j].slot = n_ops[m].slot end) then
         first := false;
-        n_evicts[n_evict_count].phase := READING;
-        n_evicts[n_evict_count].slot := n_ops[m].slot;
-        undefine n_evicts[n_evict_count].line;
-        undefine n_evicts[n_evict_count].dirty;
-        n_evicts[n_evict_count].data := OTHER;
-        n_evicts[n_evict_count].next := 0;
-        n_evicts[n_evict_count].go := false;
-        n_evict_count := n_evict_count + 1;
-      elsif m < n_op_count & n_ops[m].replace & !n_ops[m].evict_done then
-        first := false;
+        n_evicts[e].phase := READING;
+        n_evicts[e].slot := n_ops[m].slot;
+        undefine n_evicts[e].line;
+        undefine n_evicts[e].dirty;
+        n_evicts[e].data := OTHER;
+        n_evicts[e].next := 0;
+        n_evicts[e].go := false;
       end;
     end;
   end;
 
-  -- Give the read ports whose bank input register stays empty to the
-  -- eviction read
+  -- Give each read port whose bank input register stays empty to the
+  -- lowest eviction buffer that reads the bank
   for b: Bank do
     reading[b] := false;
     for j: Lane do
@@ -1026,24 +1091,35 @@ begin
       end;
     end;
   end;
-  for j: 0..NUM_EVICT_BUFFERS-1 do
-    if j < n_evict_count & n_evicts[j].phase = READING then
-      n_evicts[j].go := !reading[bank_of(n_evicts[j].slot)];
+  for j: EvictIndex do
+    if n_evicts[j].phase = READING then
+      k := bank_of(n_evicts[j].slot);
+      n_evicts[j].go := !reading[k];
+      reading[k] := true;
     end;
   end;
 
-  -- Give the write ports whose stage-5 register is empty to the fill
-  -- buffers, the older operation first
-  for m: 0..OP_DEPTH-1 do
-    if m < n_op_count & n_ops[m].filled & n_ops[m].evict_done & !n_ops[m].fill_done then
-      k := bank_of(n_ops[m].slot);
-      for j: 0..NUM_FILL_BUFFERS-1 do
-        if j < n_fill_count & n_fills[j].slot = n_ops[m].slot then
-          n_fills[j].go := !s5[k].valid & !port_taken[k];
-          if !s5[k].valid then
-            port_taken[k] := true;
-          end;
+  -- Give each write port whose stage-5 register is empty to the lowest
+  -- fill buffer that may write its next entry. An entry is free once the
+  -- operation's eviction read is done, or once the buffer still reading
+  -- the old line has read that entry in an earlier cycle.
+  for j: FillIndex do
+    if n_fills[j].held then
+      i := OP_DEPTH;
+      for m: 0..OP_DEPTH-1 do
+        if m < n_op_count & n_ops[m].slot = n_fills[j].slot then
+          i := m;
         end;
+      end;
+      entry_free := n_ops[i].evict_done
+        | exists x: EvictIndex do
+            n_evicts[x].phase = READING & n_evicts[x].slot = n_fills[j].slot
+            & (n_evicts[x].next > n_fills[j].next | FAULT = 5)
+          end;
+      k := bank_of(n_fills[j].slot);
+      n_fills[j].go := entry_free & !s5[k].valid & !port_taken[k];
+      if entry_free & !s5[k].valid then
+        port_taken[k] := true;
       end;
     end;
   end;
@@ -1084,9 +1160,7 @@ begin
   requests := n_requests;
   request_count := n_request_count;
   fills := n_fills;
-  fill_count := n_fill_count;
   evicts := n_evicts;
-  evict_count := n_evict_count;
   s7 := s6;
   s6 := n_s6;
   s5 := n_s5;
@@ -1130,9 +1204,9 @@ function cache_owns(): boolean;
 begin
   return (resident[WATCH_SLOT] = WATCH_LINE & state[WATCH_SLOT] = DIRTY)
          | (s6[bank_of(WATCH_SLOT)].valid & s6[bank_of(WATCH_SLOT)].slot = WATCH_SLOT)
-         | (exists j: 0..NUM_EVICT_BUFFERS-1 do
-              j < evict_count & evicts[j].slot = WATCH_SLOT
-              & evicts[j].phase = SENDING & evicts[j].line = WATCH_LINE
+         | (exists j: EvictIndex do
+              evicts[j].phase = SENDING & evicts[j].slot = WATCH_SLOT
+              & evicts[j].line = WATCH_LINE
               & evicts[j].dirty
             end);
 end;

@@ -4,6 +4,11 @@
 -- at once when they retire, eviction reads and fill writes take the bank
 -- at any time, and a line is three one-bit words, followed for one line.
 -- Flushes are left out.
+
+-- The buffers are counted as in the RTL, but the operation FIFO of two
+-- keeps at most two fill buffers held and the two slots at most two
+-- eviction buffers, so neither count holds a line back here. The bank
+-- pipeline model runs the buffers against their limits.
 const
   NUM_SLOTS: 2;
   LINES_PER_SET: 2;
@@ -11,11 +16,12 @@ const
   NUM_TAGS: 2;
   OP_DEPTH: 2;
   REQUEST_DEPTH: 1;
-  NUM_FILL_BUFFERS: 2;
-  NUM_EVICT_BUFFERS: 2;
+  NUM_FILL_BUFFERS: 5;
+  NUM_EVICT_BUFFERS: 3;
   MAX_RESETS: 2;
   STRAYS: 1;
   WATCH_LINE: 0;
+  WATCH_SLOT: WATCH_LINE / LINES_PER_SET;
 
   -- 0 for the design; 1 a claim ignores an unretired claimant, 2 a claim
   -- ignores evict_wait, 3 the L2 answers the reset request while it owes
@@ -169,7 +175,7 @@ end;
 -- eviction buffer holds it.
 function owned_by_cache(): boolean;
 begin
-  return (state[slot_of(WATCH_LINE)] = DIRTY & resident[slot_of(WATCH_LINE)] = WATCH_LINE)
+  return (state[WATCH_SLOT] = DIRTY & resident[WATCH_SLOT] = WATCH_LINE)
          | (exists i: 0..NUM_EVICT_BUFFERS-1 do
               i < evict_count & evicts[i].line = WATCH_LINE end);
 end;
@@ -354,7 +360,7 @@ end;
 -- leaves its line clean.
 ruleset w: Word; write: boolean do
   rule "retire"
-    claimed > 0 & limit() > 0 & (quads[0] = WATCH_LINE | w = 0) & (write | w = 0)
+    (write | w = 0) & claimed > 0 & (quads[0] = WATCH_LINE | w = 0) & limit() > 0
   ==>
   var
     x: Line;
@@ -395,6 +401,26 @@ end;
 
 -- Line operations
 
+-- Keep the line on its way first and the others by line. Any waiting
+-- buffer may send next, so their order carries nothing, and one order
+-- for each set of buffers keeps the state count down.
+procedure order_evicts();
+var
+  e: EvictBuffer;
+begin
+  for pass: 1..NUM_EVICT_BUFFERS-1 do
+    for i: 0..NUM_EVICT_BUFFERS-2 do
+      if i + 1 < evict_count
+         & (evicts[i + 1].sent > 0
+            | (evicts[i].sent = 0 & evicts[i + 1].line < evicts[i].line)) then
+        e := evicts[i];
+        evicts[i] := evicts[i + 1];
+        evicts[i + 1] := e;
+      end;
+    end;
+  end;
+end;
+
 -- The oldest operation that replaces a line reads it into a free eviction
 -- buffer. A clean line is dropped there and frees its slot at once.
 rule "eviction read"
@@ -422,59 +448,73 @@ begin
     end;
     evicts[evict_count].sent := 0;
     evict_count := evict_count + 1;
-    pending[pending_count].slot := s;
-    pending[pending_count].line := resident[s];
-    pending_count := pending_count + 1;
+    order_evicts();
   else
     tracker[s].evict_wait := false;
   end;
   ops[k].evict_done := true;
 end;
 
-rule "eviction beat"
-  evict_count > 0 & !reset_req
-==>
+-- The port sends one line at a time, and the next may come from any
+-- buffer, since the RTL takes the first ready buffer and a line takes
+-- the first free one. The acknowledge is owed from the last beat on.
+function sending(): boolean;
 begin
+  return exists i: 0..NUM_EVICT_BUFFERS-1 do i < evict_count & evicts[i].sent > 0 end;
+end;
 
-  -- Take the beat at the L2
-  if part_count = 0 then
-    part_line := evicts[0].line;
-    part_epoch := resets;
-    part_mixed := false;
-  elsif part_line != evicts[0].line | part_epoch != resets then
-    part_mixed := true;
-  end;
-  if evicts[0].line = WATCH_LINE then
-    part_data[part_count] := evicts[0].data[evicts[0].sent];
-  end;
-  part_count := part_count + 1;
+ruleset j: 0..NUM_EVICT_BUFFERS-1 do
+  rule "eviction beat"
+    j < evict_count & !reset_req & (evicts[j].sent > 0 | !sending())
+  ==>
+  begin
 
-  -- Commit the line and queue its acknowledge
-  if part_count = 3 then
-    assert !part_mixed "L2 commits an eviction of two lines or two resets";
-    assert evicts[0].sent = 2 "eviction beats out of step";
-    assert ack_count < NUM_SLOTS "acknowledge queue full";
-    if part_line = WATCH_LINE then
-      mem := part_data;
+    -- Take the beat at the L2
+    if part_count = 0 then
+      part_line := evicts[j].line;
+      part_epoch := resets;
+      part_mixed := false;
+    elsif part_line != evicts[j].line | part_epoch != resets then
+      part_mixed := true;
     end;
-    acks[ack_count].line := part_line;
-    acks[ack_count].epoch := part_epoch;
-    ack_count := ack_count + 1;
-    drop_partial();
-  end;
+    if evicts[j].line = WATCH_LINE then
+      part_data[part_count] := evicts[j].data[evicts[j].sent];
+    end;
+    part_count := part_count + 1;
 
-  if evicts[0].sent = 2 then
-    for i: 0..NUM_EVICT_BUFFERS-2 do
-      if i + 1 < evict_count then
-        evicts[i] := evicts[i + 1];
-      else
-        undefine evicts[i];
+    -- Commit the line and queue its acknowledge
+    if part_count = 3 then
+      assert !part_mixed "L2 commits an eviction of two lines or two resets";
+      assert evicts[j].sent = 2 "eviction beats out of step";
+      assert ack_count < NUM_SLOTS "acknowledge queue full";
+      if part_line = WATCH_LINE then
+        mem := part_data;
       end;
+      acks[ack_count].line := part_line;
+      acks[ack_count].epoch := part_epoch;
+      ack_count := ack_count + 1;
+      drop_partial();
     end;
-    undefine evicts[NUM_EVICT_BUFFERS - 1];
-    evict_count := evict_count - 1;
-  else
-    evicts[0].sent := evicts[0].sent + 1;
+
+    if evicts[j].sent = 2 then
+      pending[pending_count].slot := slot_of(evicts[j].line);
+      pending[pending_count].line := evicts[j].line;
+      pending_count := pending_count + 1;
+      for i: 0..NUM_EVICT_BUFFERS-2 do
+        if i >= j then
+          if i + 1 < evict_count then
+            evicts[i] := evicts[i + 1];
+          else
+            undefine evicts[i];
+          end;
+        end;
+      end;
+      undefine evicts[NUM_EVICT_BUFFERS - 1];
+      evict_count := evict_count - 1;
+    else
+      evicts[j].sent := evicts[j].sent + 1;
+      order_evicts();
+    end;
   end;
 end;
 
@@ -533,7 +573,7 @@ begin
       assert ops[k].line = jobs[0].line "fill data for another line";
       assert ops[k].beats = b "fill beat out of order";
       assert ops[k].beats > 0 | fill_buffers_held() < NUM_FILL_BUFFERS
-        "fill data with both fill buffers held";
+        "fill data with every fill buffer held";
       if jobs[0].line = WATCH_LINE then
         ops[k].data[b] := mem[b];
       end;
@@ -571,7 +611,7 @@ ruleset i: 0..OP_DEPTH-1 do
     if ops[i].line = WATCH_LINE then
       assert ops[i].data = ref "fill returns stale data";
       cache := ops[i].data;
-    elsif s = slot_of(WATCH_LINE) then
+    elsif s = WATCH_SLOT then
       undefine cache;
     end;
     resident[s] := ops[i].line;
@@ -688,17 +728,17 @@ end;
 -- Checks
 
 invariant "ownership"
-  owned_by_cache() | mem = ref;
+  mem = ref | owned_by_cache();
 
 invariant "the owner holds the data"
-  (state[slot_of(WATCH_LINE)] = DIRTY & resident[slot_of(WATCH_LINE)] = WATCH_LINE
+  (state[WATCH_SLOT] = DIRTY & resident[WATCH_SLOT] = WATCH_LINE
    -> cache = ref)
   & forall i: 0..NUM_EVICT_BUFFERS-1 do
       (i < evict_count & evicts[i].line = WATCH_LINE) -> evicts[i].data = ref
     end;
 
 invariant "clean copy matches L2"
-  (state[slot_of(WATCH_LINE)] = VALID & resident[slot_of(WATCH_LINE)] = WATCH_LINE)
+  (state[WATCH_SLOT] = VALID & resident[WATCH_SLOT] = WATCH_LINE)
   -> cache = mem;
 
 invariant "tracker and bank agree"
