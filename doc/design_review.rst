@@ -213,11 +213,11 @@ routed layouts of the first 1.1 layout (``layout-1.1a``). Bench runs are named b
      - serious
      - Lines are claimed in tag order at allocation, from the line address
        that the allocation port now carries, and up to 32 line operations
-       run ahead of dispatch. The rate is still short of the bar of 4.8
-       samples a cycle: two fill and two eviction buffers fit the fixed
-       outline and give 3.56 samples a cycle; five and three reach the
-       port's 5.33 but need 74% starting utilization (line-claim run
-       record). Listed as a miss.
+       run ahead of dispatch. Release 1.0 kept two fill and two eviction
+       buffers, which fit its fixed outline and gave 3.56 samples a cycle,
+       and listed the miss. Release 1.1 has five fill and three eviction
+       buffers (5.333 with write-backs, 5.302 without) in an outline sized
+       for them (line-claim run record, Line buffers).
      - ``make check-miss-rate``, four runs (with and without write-backs,
        L2 round trips of 0 and 64 cycles).
    * - DR-18
@@ -263,7 +263,8 @@ routed layouts of the first 1.1 layout (``layout-1.1a``). Bench runs are named b
        tracker in flip-flops, reached 74.1%; the tag macros now hold the
        tracker's tags and claimants, and two fill and two eviction buffers
        give 67.5%. The utilization check allows 75% at every layout stage
-       (plan, Floorplan).
+       (plan, Floorplan). Release 1.1 sizes the outline again, for 50% of
+       the netlist with five fill and three eviction buffers.
      - The floorplan stage's starting utilization and ``make
        check-utilization`` on every layout.
    * - DR-22
@@ -271,9 +272,9 @@ routed layouts of the first 1.1 layout (``layout-1.1a``). Bench runs are named b
        the write-back stream stays under 4.8 samples a cycle once quads
        take read cycles.
      - serious
-     - Measured rather than fixed: with two fill buffers the fill side
-       limits first (3.56 samples a cycle); five fill and three eviction
-       buffers reached 5.33. See DR-17.
+     - Measured: with two fill buffers the fill side limits first (3.56
+       samples a cycle); five fill and three eviction buffers, taken in
+       release 1.1, reach 5.333 with write-backs. See DR-17.
      - ``make check-miss-rate``.
    * - DR-23
      - Third review. A slot last claimed 256 tags back keeps that tag as

@@ -75,11 +75,75 @@ Neighbouring units
 Physical
 --------
 
-The block uses M1 to M7 for signals. Every third M7 track is blocked over
-the whole block, so the chip's L2 crossbar can route over it on those
-tracks. The supplies are brought in on an M9 mesh with M8 below it. Pins
-sit on their edges by interface: raster and completion west, color east,
-L2 north, AXI, clock, resets and test south.
+The die is 239.328 by 151.2 um (36,186 um2), and its core, 2.16 um inside
+each edge, is 235.008 by 146.88 um. Both revisions have this outline. The
+block uses M1 to M7 for signals. Every third M7 track is blocked over the
+whole block, so the chip's L2 crossbar can route over it on those tracks.
+The supplies are brought in on an M9 mesh with M8 below it. Pins sit on
+their edges by interface: raster and completion west, color east, L2
+north, AXI, clock, resets and test south. The spans below are the pin
+centres in the block's coordinates, from the die's lower left corner
+(``y`` on the west and east edges, ``x`` on the north and south edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span (um)
+     - layers
+   * - west
+     - ``cmpl_`` lane 1 (the second half of each bus)
+     - 8.2 to 64.6
+     - M4, M6
+   * - west
+     - ``cmpl_reset_req``, ``cmpl_reset_ack``, ``alloc_``
+     - 64.9 to 86.3
+     - M4, M6
+   * - west
+     - ``cmpl_`` lane 0
+     - 86.6 to 143.0
+     - M4, M6
+   * - east
+     - ``color_`` lane 1
+     - 8.3 to 75.6
+     - M4, M6
+   * - east
+     - ``color_ready``
+     - 75.6
+     - M4
+   * - east
+     - ``color_`` lane 0
+     - 76.0 to 143.0
+     - M4, M6
+   * - north
+     - ``l2_req_``, ``l2_ack_``, ``l2_reset_``
+     - 61.0 to 66.6
+     - M5, M7
+   * - north
+     - ``l2_evict_``
+     - 66.8 to 124.8
+     - M5, M7
+   * - north
+     - ``l2_fill_``
+     - 125.0 to 178.3
+     - M5, M7
+   * - south
+     - ``rst_n``, ``axi_clk_phase``, ``clk``, ``test_mode``,
+       ``scan_en``, ``axi_rst_n``
+     - 115.7 to 123.6
+     - M5, M7
+   * - south
+     - ``axi_``
+     - 134.1 to 203.9
+     - M5, M7
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]``, chain ``i`` in the ``i``-th
+       sixteenth of the edge
+     - 10.4 to 228.9
+     - M5, M7
+
+The abstract (``zrop.lef``) gives every pin's exact shape.
 
 Port budgets
 ------------
@@ -184,21 +248,16 @@ Supply bumps
 ------------
 
 The static IR-drop figures assume the chip's bumps over the block at a
-43.2 um pitch on each rail, VDD and VSS in a checkerboard, each a 16 um pad
-on the Pad layer, centred at each pair of the x and y given for its net in
-the block's coordinates. Each pad must join, through an array of V9 cuts,
-every M9 strap of its own net whose centre line lies under it: five straps
-under each pad (three under the VSS pads at x = 6.16, where the die ends).
-Straps of the other net that pass under a pad must not be joined to it.
-The M9 straps are 2.0 um wide, 3.6 um apart, in groups of twelve that
-repeat with the bumps, so a pad lands on five straps of its net wherever
-the bump pitch is kept.
-
-On these bumps the worst static drop is 2.37% (16.6 mV) on VSS at 909 ps
-and 2.46% (17.2 mV) at 869 ps, with VDD at 2.07% and 2.15%, against a
-budget of 3% (``signoff-7``). Bumps that lie farther apart, or pads that
-join fewer straps, leave less margin; with each pad joined to one strap
-the 869 ps revision reached 3.03% on VSS.
+43.2 um pitch on each rail, VDD and VSS in a checkerboard whose rows are
+centred on the die's height, each a 16 um pad on the Pad layer, centred at
+each pair of the x and y given for its net in the block's coordinates. A
+VDD and a VSS row then lie over each row of register files. Each pad must
+join, through an array of V9 cuts, every M9 strap of its own net whose
+centre line lies under it: five straps under each pad (three under the VSS
+pads at x = 6.16, where the die ends). Straps of the other net that pass
+under a pad must not be joined to it. The M9 straps are 2.0 um wide, 3.6
+um apart, in groups of twelve that repeat with the bumps, so a pad lands on
+five straps of its net wherever the bump pitch is kept.
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +266,18 @@ the 869 ps revision reached 3.03% on VSS.
      - x (um)
      - y (um)
    * - VDD
-     - 31.36, 74.56, 117.76, 160.96
-     - 20.0, 63.2, 106.4
+     - 31.36, 74.56, 117.76, 160.96, 204.16
+     - 10.8, 54.0, 97.2, 140.4
    * - VSS
-     - 6.16, 49.36, 92.56, 135.76, 178.96
-     - 41.6, 84.8
+     - 6.16, 49.36, 92.56, 135.76, 178.96, 222.16
+     - 32.4, 75.6, 118.8
+
+On these bumps the worst static drop is 2.00% (14.0 mV) on VDD at 909 ps
+and 2.07% (14.5 mV) at 869 ps, with VSS at 1.49% and 1.54%, against a
+budget of 3% (``signoff-9``). Bumps that lie farther apart, rows placed otherwise, or pads that join
+fewer straps leave less margin. With the rows of release 1.0 (VDD from
+y = 20.0), no VDD row lies over the north register files of this die, and
+the 909 ps revision reached 3.12% on VDD (design review, DR-27).
 
 Estimated figures
 -----------------
@@ -222,7 +288,7 @@ figures are estimates:
 - The timing at SS and FF of every path into and out of a register file,
   which is derated by 10% instead of 5%. This covers the macro read paths inside
   the block and the arcs of the Liberty models that run through them.
-- The power of the block at TT (225.8 mW at 909 ps and 233.4 mW at
-  869 ps on the sustained workload, ``signoff-7``), of which the register
-  files take 85% as the sign-off command counts them, and the static IR
+- The power of the block at TT (232.4 mW at 909 ps and 240.3 mW at
+  869 ps on the sustained workload, ``signoff-9``), most of it in the
+  register files as the sign-off command counts them, and the static IR
   drop computed from it.

@@ -1152,8 +1152,7 @@ west side. The rows follow the data flow:
   completions arrive on the west edge, lane 0 over its north half and lane
   1 over its south half. Each lane's payload then runs from its pins
   through its port registers to the three macros' write ports, 70 um at
-  most for lane 0 and 85 um for lane 1 (final layout of the first 1.1
-  trial).
+  most for lane 0 and 85 um for lane 1 (measured in ``layout-1.1a``).
 * Bank 0 (north) and bank 2 (south) follow the ROB macros without a gap,
   so the crossbar's 192-bit dispatch lanes run from the ROB's read ports
   into the band and out to the nearest banks over the shortest distance
@@ -1413,4 +1412,11 @@ pad the VSS drop reached 3.03% (``signoff-eco-3``). Each pad on the Pad
 layer joins every strap of its net under it, and the M9 straps were
 grouped under the bumps for that (Floorplan, and the run record of the
 power grid): 2.07% on VDD and 2.37% on VSS at 909 ps, and 2.15% and 2.46% at 869 ps, in
-the seventh sign-off run (``signoff-7``).
+the seventh sign-off run (``signoff-7``, release 1.0).
+
+In the release 1.1 outline the sign-off check counts 232.4 mW at 909 ps
+and 240.3 mW at 869 ps, and with the bump rows centred on the taller die
+the drop is 2.00% on VDD and 1.49% on VSS at 909 ps, and 2.07% and 1.54%
+at 869 ps (``signoff-9``). With the rows of release 1.0, which leave no VDD
+row over the north register files of this die, VDD dropped 3.124%
+(``signoff-1.1a-groups``, design review, DR-27).

@@ -1,5 +1,130 @@
-zrop release 1.0
-================
+zrop releases
+=============
+
+Each release delivers both revisions of zrop: the first stepping at 909 ps
+(1.10 GHz) and the second at 869 ps (1.15 GHz), reached from the first by
+a timing ECO on its frozen database. Release 1.1 is the current one.
+Release 1.0 stays buildable from its commit, ``a66f1cb``.
+
+Release 1.1
+-----------
+
+Release 1.1 delivers the line buffers that meet the streaming-miss rate
+and an outline sized for their netlist. The RTL is frozen at ``951aef2``.
+The release commit is the one that adds this section. ``signoff-9``
+built both databases from a clean clone of commit ``e951892``, the ECO
+round included, gave SIGNOFF PASS on both and renewed
+``runs/signoff.csv``. The release commit changes only run records and
+documents after it, and it is built and signed off once more from a clean
+clone, in release mode, which compares every recorded figure
+(``runs/signoff.rst``, Release 1.1 runs).
+
+Every one of the project's own checks passes on both revisions, the four
+streaming-miss rates included, and nothing stands in ``signoff/pending``.
+
+What changed from 1.0, and why:
+
+- Five fill and three eviction buffers, in place of two and two. Release
+  1.0 missed the streaming-miss bar of 4.8 samples a cycle (3.556 with
+  write-backs, 3.535 without; design review, DR-17). A sweep of every count
+  from two to six fill and two to four eviction buffers found five and three
+  the least storage that meets it in all four streams (5.333 / 5.302;
+  ``runs/line_claims.rst``).
+- The fill data register at the L2 pins loads every beat, because the fill
+  valid pin's fan-out to its 256-bit enable gave the worst 909 ps paths of
+  release 1.0.
+- A new outline, sized for 50% starting utilization of the new netlist: die
+  239.328 by 151.2 um (36,186 um2), core 235.008 by 146.88 um. Release 1.0
+  started at 67.5% of a core sized for the netlist before line claims. The
+  utilization check now fails a starting utilization outside 49.0% to
+  51.0% (``runs/outline.rst``).
+- The L2 pins are ordered along the data flow, and the supply-bump rows of
+  the IR-drop check are centred on the taller die (design review, DR-27
+  and DR-30). The integration notes give the new pin spans and bump
+  positions.
+- The bench gained three directed buffer tests, run inside the hold and
+  flush runs, and the overdraw run's rate a figure of its own
+  (``bench_overdraw_samples_per_cycle``). The Murphi models follow the new
+  buffer counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 909 ps
+     - 869 ps
+   * - throughput on the sustained workload
+     - 8.80 Gsample/s
+     - 9.206 Gsample/s
+   * - streaming-miss rate, write-backs / new lines only
+     - 5.333 / 5.302
+     - 5.333 / 5.302
+   * - setup at SS, hold at FF
+     - +45.8 ps, +11.2 ps
+     - +15.4 ps, +10.5 ps
+   * - static IR drop, VDD / VSS (estimates)
+     - 2.00% / 1.49%
+     - 2.07% / 1.54%
+   * - power at TT on the workload (estimate)
+     - 232.4 mW
+     - 240.3 mW
+   * - starting utilization, final utilization
+     - 50.0%, 53.6%
+     - (the same layout)
+   * - instances changed by the ECO, SLVT share
+     - (frozen start)
+     - 25, 0.01%
+
+All from ``signoff-9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL, frozen at ``951aef2``
+     - ``rtl/``
+   * - Testbench and reference model, Murphi models
+     - ``tb/``, ``tests/``, ``model/``
+   * - Constraints by mode
+     - ``constraints/``
+   * - Synthesis, floorplan, power grid, scan, placement, clock tree and
+       routing scripts
+     - ``tools/``, ``flow/``
+   * - ECO scripts and round
+     - ``eco/`` (one round, 25 instances resized, 0.01% SLVT)
+   * - Sign-off configurations
+     - ``signoff/zrop.toml`` (909 ps), ``signoff/zrop_eco.toml`` (869 ps)
+   * - Hand-off views of both revisions
+     - built by ``make views`` into ``build/views/`` (not in the
+       repository; last built from the databases of commit ``e951892``,
+       each corner's Liberty in a session of its own); their use is in
+       the integration notes
+   * - Run records
+     - ``runs/``
+
+What stays open in 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Claims can wait on a claimant from 512 claims back (DR-23); no run
+  measures the rate of a stream that meets it.
+- With six fill buffers the write-back rate falls below that of five
+  (4.047 with three eviction buffers), which the sweep shows and no run
+  has diagnosed.
+- Power and IR figures are estimates, because the register files' only
+  power view is typical. The sign-off command adds the specification's
+  ``macro_mw`` to each register file's Liberty power, where the
+  requirements count 58 mW for the 22 files; the grid passes with the
+  larger figure.
+- The IR figures assume the bump landing of the integration notes: rows
+  centred on the die, and each pad joined to every M9 strap of its net
+  under it. With the rows of release 1.0 the 909 ps revision reached 3.12%
+  on VDD.
+- The power and IR figures and the sweep's rates come from the bench's
+  workloads only.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers both revisions of zrop: the first stepping at 909 ps
 (1.10 GHz) and the second at 869 ps (1.15 GHz), reached from the first by
@@ -18,7 +143,7 @@ stream of misses, fails on both revisions and stands in
 ``signoff/pending``.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +173,7 @@ Contents
      - ``runs/``
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +200,7 @@ Figures
 All from ``signoff-7``; ``signoff-8`` printed the same figures.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 The sign-off command's release mode (``signoff run --release``) holds each
 configuration to its release bars, under which nothing may be open, and
@@ -95,8 +220,8 @@ Their sign-off lines are in ``runs/signoff.rst`` (Release runs). The
 project's own checks are not part of release mode; they ran in
 ``signoff-7`` and ``signoff-8``.
 
-What stays open
----------------
+What stayed open
+~~~~~~~~~~~~~~~~
 
 - The rate on a stream of new lines: 3.556 samples a cycle with
   write-backs and 3.535 without, at L2 round trips of 0 and 64 cycles,

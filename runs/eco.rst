@@ -7,9 +7,10 @@ may size cells, swap their threshold voltage within the 25% SLVT share,
 add buffers and move cells, and then routes the touched nets again. The
 constraints are the same files, read with ``ZROP_CLK_PERIOD_PS=869``.
 
-The release database is that of ``signoff-7``: a clean clone of commit
-``4a8d27f`` built both revisions with ``make signoff THREADS=8``, the
-ECO round included, and signed both off. The same round had first run on
+The release 1.1 database is that of ``signoff-9`` (Round 1 on the release
+1.1 database, below). Release 1.0's was that of ``signoff-7``: a clean
+clone of commit ``4a8d27f`` built both revisions with ``make signoff
+THREADS=8``, the ECO round included, and signed both off. The same round had first run on
 the database of ``signoff-5`` (``eco1-claims``, below), whose 869 ps
 sign-off failed only the static IR drop on VSS; the grid change that
 fixed it (``runs/power_grid.rst``, Bump landing) rebuilt the 909 ps
@@ -32,8 +33,127 @@ and writes its database, DEF, netlist and SPEF under ``build/zrop/eco1``.
 for the sign-off configuration ``signoff/zrop_eco.toml``, and proves each
 round's netlist equal to the synthesized one.
 
-Round 1 on the release database
--------------------------------
+Round 1 on the release 1.1 database
+-----------------------------------
+
+The release 1.1 database is that of ``signoff-9``: a clean clone of commit
+``e951892`` built both revisions with ``make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``, the ECO round included, and
+signed both off. The round script is the same as for release 1.0.
+
+At 869 ps the 909 ps database missed setup by 4.8 ps at SS, in the
+forwarding loop of banks 1 and 0 (stage-6 entry back into itself, 20 to 21
+stages and 680 ps of logic) and the claim decision (30 stages, 727 ps of
+logic). Hold met everywhere (+11.4 ps at FF). The round resized 25 cells,
+13 of them to SLVT, and added, removed and moved none:
+
+.. code-block:: text
+
+   eco1: worst setup -4.8 ps, worst hold 11.4 ps, 0 limit violations
+   eco1: 90 nets to route again
+   eco1: changed 25 instances in all
+   eco1: SLVT 13 of 88142 cells (0.01%)
+   eco1: 0 routing violations
+   eco1: 0 antenna violations
+   eco1: timing after at 869 ps
+   eco1: slow setup WNS 9.9 ps TNS 0.0 ps, hold WNS 32.6 ps TNS 0.0 ps
+   eco1: fast setup WNS 190.5 ps TNS 0.0 ps, hold WNS 11.3 ps TNS 0.0 ps
+
+The equivalence checker proved the round's netlist equal to the
+synthesized one (exit 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - added
+     - removed
+     - resized
+     - moved
+     - in all
+     - SLVT share
+     - port-register skew at 869 ps
+     - sign-off verdict
+   * - ``eco1`` on ``signoff-9``
+     - 0
+     - 0
+     - 25
+     - 0
+     - 25
+     - 0.01%
+     - 8.4 ps (own check, SS)
+     - SIGNOFF PASS (``signoff-9``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - before (round)
+     - after (round)
+     - after (sign-off)
+   * - func setup, SS
+     - -4.8 ps
+     - +9.9 ps
+     - +15.4 ps
+   * - func setup, FF
+     - +190.5 ps
+     - +190.5 ps
+     - +190.8 ps
+   * - hold in every mode, SS
+     - +32.6 ps
+     - +32.6 ps
+     - +32.3 ps
+   * - hold in every mode, FF
+     - +11.4 ps
+     - +11.3 ps
+     - +10.5 ps
+
+The worst setup paths in functional mode at SS, from the round's timing:
+
+.. code-block:: text
+
+   before                                                                after
+   -4.8  gen_bank[1].u_bank.s6_entry[98] -> gen_bank[1].u_bank.s6_entry[154]    +9.9  gen_bank[0].u_bank.s6_entry[33] -> gen_bank[0].u_bank.s6_entry[137]
+   -1.1  gen_bank[0].u_bank.s6_entry[32] -> gen_bank[0].u_bank.s6_entry[137]    +10.3 gen_bank[1].u_bank.s5_bypass[2] -> gen_bank[1].u_bank.s6_entry[144]
+    0.0  u_claim.commit_q[1] -> u_claim.entry_tag[0][11]                        +11.0 gen_bank[1].u_bank.s5_bypass[2] -> gen_bank[1].u_bank.s6_entry[145]
+
+Sign-off of the release database (``signoff-9``, 869 ps part):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 365 s
+   PASS  slack        54 of 54 items passed, 1067 s
+   PASS  ir           2 of 2 items passed, 1493 s
+   PASS  drc          3 of 3 items passed, 1548 s
+   PASS  mutants      2 of 2 items passed, 1781 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals held: 0.869 ns, 9.206 Gsample/s (at least 9.2) and 25 changed
+instances (at most 1,500). The frozen check found no change to the logic,
+pins, pin order, outline or clock tree. Power on the workload is 240.3 mW
+and the drop 2.07% on VDD (14.5 mV) and 1.54% on VSS, estimates because
+the register files' only power view is typical. The worst setup paths
+after the round, in the sign-off run, are bank 1's tag reads into the
+claimant distance (+15.4 ps), which cross the band from the north row
+(design review, DR-31).
+
+The own checks of the 869 ps revision, in the same run, at 869 ps:
+
+.. code-block:: text
+
+   scan PASS: 15491 scan flops in 16 chains of 968 to 969, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 135 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.01% at eco
+   utilization PASS: start 50.0% of cells and macros, final 53.6%, eco 53.6%
+   port_skew_SS PASS: SS 869 ps +8.4 ps;  port_skew_FF PASS: FF 869 ps +7.3 ps
+   reserved_tracks PASS: 1247 reserved M7 tracks free of signal shapes (30049 M7 shapes)
+   bumps PASS: signoff/zrop_eco.toml feeds 920 points, every zrop.def strap under each pad and no other
+   miss_rate PASS: 5.333;  miss_rate_latency PASS: 5.333;  miss_rate_clean PASS: 5.302;  miss_rate_clean_latency PASS: 5.302
+
+Round 1 on the release 1.0 database
+-----------------------------------
 
 At 869 ps the ``signoff-7`` database missed setup by 13.2 ps at SS, in
 the test stage of bank 3 (``s6_entry`` to ``s6_entry``) and the claim

@@ -50,3 +50,10 @@ release-1.0-869,2026-12-20,2258f73,release,0.869,0.0145,0.0,0.0099,0,0,23934.5,7
 signoff-8,2026-12-20,a66f1cb,final,0.909,0.0262,0.0,0.0110,0,0,23934.5,74411,"make signoff THREADS=8 SIGNOFF_JOBS=8 in one call from a clean clone of the release commit, 82 min: SIGNOFF PASS at 909 ps (28 passed) and at 869 ps (29 passed); both figure lines equal signoff-7's; ECO round 166 changed; own checks pass on both but the listed miss rates (exit status 2); lock not applicable, no lock copy beside the clone"
 release-1.0-909-final,2026-12-20,a66f1cb,release,0.909,0.0262,0.0,0.0110,0,0,23934.5,74411,"signoff run signoff/zrop.toml --release -j 8 on the signoff-8 database in its clean clone of a66f1cb, 25 min: SIGNOFF PASS, 29 passed; lock passed; record 26 of 26 figures equal runs/signoff.csv"
 release-1.0-869-final,2026-12-20,a66f1cb,release,0.869,0.0145,0.0,0.0099,0,0,23934.5,74411,"signoff run signoff/zrop_eco.toml --release -j 8 on the signoff-8 ECO database in its clean clone of a66f1cb, 29 min: SIGNOFF PASS, 30 passed; lock passed; goals 8 of 8; record 28 of 28 figures equal runs/signoff.csv"
+sweep-line-buffers,2026-12-20,951aef2,floorplan,0.869,,,,,,,75892,"make sweep-line-buffers THREADS=8: 15 counts of fill and eviction buffers, the four streaming-miss rates, synthesis and the floorplan stage's count in the new outline; five fill and three eviction buffers are the least storage meeting 4.8 (5.333/5.333/5.302/5.302), 75,892 cells, 49.8% starting utilization (runs/line_claims.rst)"
+layout-1.1a,2026-12-20,3e27c46,final,0.909,0.0282,0.0,0.0126,0,0,36185.7,96406,"make final THREADS=8 in the new outline with the release 1.0 rows and pins: placed 52.3%, final 53.5%; 869 ps WNS -11.8 ps; own checks all pass (make check-all); ECO round 38 resized, +10.1 ps at 869 ps (runs/outline.rst)"
+signoff-1.1a-groups,2026-12-20,3e27c46,final,0.909,,,,0,,36185.7,96406,"signoff --only placement,...,slack,... -j 6 on layout-1.1a, stopped after the routing group: slack 54 of 54, electrical 19 of 19, ir FAIL on VDD 3.124% at bank 0's tag macro; VSS 2.23% (runs/outline.rst)"
+layout-1.1-gap25,2026-12-20,3e27c46,final,0.909,0.0266,0.0,,0,,36185.7,,"make final THREADS=4 in a scratch worktree with row_gap_shares {0 0.25 0.75}: placed wire length 1,006,194 um against 1,021,957 um, 869 ps WNS -13.4 ps; equal split kept (runs/outline.rst)"
+layout-1.1-pins,2026-12-20,252bfb6,final,0.909,0.0352,0.0,0.0114,0,0,36185.7,96030,"make final THREADS=4 in a scratch worktree with the L2 pins ordered requests, acknowledges, reset, evictions, fills: 869 ps WNS -4.8 ps; the same layout as commit e951892 (runs/outline.rst)"
+ir-centred,2026-12-20,252bfb6,final,0.909,,,,,,36185.7,96030,"signoff --only power,ir -j 4 on layout-1.1-pins with the bump rows centred on the die (VDD from 10.8 um, VSS from 32.4 um): VDD 2.00%, VSS 1.49%; 232.41 mW (runs/outline.rst)"
+signoff-9,2026-12-21,e951892,final,0.909,0.0458,0.0,0.0112,0,0,36186.4,96030,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone with the lock beside it, 113 min: SIGNOFF PASS at 909 ps (28 passed) and at 869 ps (29 passed); ir 2.00%/1.49% at 909 ps, 2.07%/1.54% at 869 ps; 232.4 and 240.3 mW; ECO round 25 resized, SLVT 0.01%, 869 ps setup +15.4 ps, hold +10.5 ps; 9.206 Gsample/s; every own check passes on both, the four streaming-miss rates included (5.333/5.333/5.302/5.302); figures written to runs/signoff.csv"

@@ -1,51 +1,53 @@
 name,figure,value
 zrop,bench_color_stop_notices_max,14
 zrop,bench_color_stop_results_max,18
-zrop,bench_cycles,4195
+zrop,bench_cycles,4008
 zrop,bench_hold_max_in_flight,256
-zrop,bench_max_in_flight,147
+zrop,bench_max_in_flight,149
+zrop,bench_overdraw_samples_per_cycle,1.794
 zrop,bench_raster_samples_per_cycle,8
 zrop,bench_retire_latency_max,2
-zrop,bench_same_bank_samples_per_cycle,4.944
+zrop,bench_same_bank_samples_per_cycle,4.963
 zrop,bench_samples_per_cycle,8
-zrop,cell_area_um2,10675.7
-zrop,core_area_um2,22581.5
+zrop,cell_area_um2,12796.2
+zrop,core_area_um2,34518
 zrop,core_aspect,1.6
-zrop,die_area_um2,23934.5
+zrop,die_area_um2,36186.4
 zrop,excepted_endpoints,12
 zrop,exceptions,8
 zrop,gsamples_per_s,8.80088
-zrop,hold_slack_ns,0.011038
+zrop,hold_slack_ns,0.011233
 zrop,max_delays_ns,5.4545
 zrop,period_ns,0.909
-zrop,power_mw,225.754
-zrop,setup_slack_ns,0.026189
-zrop,synth_cells,63327
-zrop,timed_endpoints,83485
-zrop,wire_length_um,662046
+zrop,power_mw,232.407
+zrop,setup_slack_ns,0.045754
+zrop,synth_cells,75892
+zrop,timed_endpoints,99403
+zrop,wire_length_um,832185
 zrop_eco,bench_color_stop_notices_max,14
 zrop_eco,bench_color_stop_results_max,18
-zrop_eco,bench_cycles,4195
+zrop_eco,bench_cycles,4008
 zrop_eco,bench_hold_max_in_flight,256
-zrop_eco,bench_max_in_flight,147
+zrop_eco,bench_max_in_flight,149
+zrop_eco,bench_overdraw_samples_per_cycle,1.794
 zrop_eco,bench_raster_samples_per_cycle,8
 zrop_eco,bench_retire_latency_max,2
-zrop_eco,bench_same_bank_samples_per_cycle,4.944
+zrop_eco,bench_same_bank_samples_per_cycle,4.963
 zrop_eco,bench_samples_per_cycle,8
-zrop_eco,cell_area_um2,10675.1
-zrop_eco,cells_changed,166
-zrop_eco,core_area_um2,22581.5
+zrop_eco,cell_area_um2,12796.2
+zrop_eco,cells_changed,25
+zrop_eco,core_area_um2,34518
 zrop_eco,core_aspect,1.6
-zrop_eco,die_area_um2,23934.5
+zrop_eco,die_area_um2,36186.4
 zrop_eco,excepted_endpoints,12
 zrop_eco,exceptions,8
 zrop_eco,gsamples_per_s,9.20598
 zrop_eco,gsamples_per_s_raised,9.20598
-zrop_eco,hold_slack_ns,0.009866
+zrop_eco,hold_slack_ns,0.010488
 zrop_eco,max_delays_ns,5.4345
 zrop_eco,period_ns,0.869
-zrop_eco,power_mw,233.355
-zrop_eco,setup_slack_ns,0.014468
-zrop_eco,synth_cells,63327
-zrop_eco,timed_endpoints,83485
-zrop_eco,wire_length_um,662089
+zrop_eco,power_mw,240.305
+zrop_eco,setup_slack_ns,0.015431
+zrop_eco,synth_cells,75892
+zrop_eco,timed_endpoints,99403
+zrop_eco,wire_length_um,832189

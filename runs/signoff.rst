@@ -420,6 +420,115 @@ revisions: scan, xprop, SLVT share, utilization, port-register skew
 bump feed points pass; the four listed miss rates fail (3.556 and 3.535
 samples a cycle), so ``make signoff`` ended with exit status 2.
 
+Ninth sign-off run
+------------------
+
+``signoff-9`` ran ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in one call from a clean clone of commit
+``e951892``, with a copy of the specification's lock beside the clone. It
+is the first run of release 1.1: five fill and three eviction buffers
+(RTL of ``951aef2``), the outline sized for 50% starting utilization, the
+L2 pins along the data flow and the bump rows centred on the die
+(``runs/outline.rst``). It rebuilt both revisions, the ECO round included,
+in about 10 minutes, then took 41 minutes to the 909 ps verdict, 14 for
+that revision's own checks, 41 to the 869 ps verdict and 7
+for its own checks. Its figures renew ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 1165 s
+   PASS  ir           2 of 2 items passed, 1250 s
+   PASS  drc          3 of 3 items passed, 1558 s
+   PASS  mutants      2 of 2 items passed, 1702 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   zrop_eco (869 ps)
+   PASS  frozen       5 of 5 items passed, 365 s
+   PASS  slack        54 of 54 items passed, 1067 s
+   PASS  ir           2 of 2 items passed, 1493 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks of the 909 ps revision (the 869 ps revision's are in
+``runs/eco.rst``), every one passing:
+
+.. code-block:: text
+
+   scan PASS: 15491 scan flops in 16 chains of 968 to 969, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 135 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.00% at synth
+   utilization PASS: start 50.0% of cells and macros, place 52.2%, cts 53.0%, route 53.6%, final 53.6%
+   port_skew_SS PASS: SS 909 ps +8.5 ps;  port_skew_FF PASS: FF 909 ps +8.1 ps
+   reserved_tracks PASS: 1247 reserved M7 tracks free of signal shapes (30015 M7 shapes)
+   bumps PASS: signoff/zrop.toml feeds 920 points, every zrop.def strap under each pad and no other
+   miss_rate PASS: 5.333;  miss_rate_latency PASS: 5.333;  miss_rate_clean PASS: 5.302;  miss_rate_clean_latency PASS: 5.302
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-7`` (release 1.0), 909 ps
+     - ``signoff-9``, 909 ps
+     - ``signoff-9``, 869 ps
+   * - setup slack, func, SS / FF
+     - +26.2 / +195.3 ps
+     - +45.8 / +208.6 ps
+     - +15.4 / +190.8 ps
+   * - hold slack, every mode, SS / FF
+     - +35.6 / +11.0 ps
+     - +32.3 / +11.2 ps
+     - +32.3 / +10.5 ps
+   * - port-register skew (own check, SS / FF)
+     - 6.4 / 5.2 ps
+     - 8.5 / 8.1 ps
+     - 8.4 / 7.3 ps
+   * - die, starting utilization
+     - 23,935 um2, 67.5%
+     - 36,186 um2, 50.0%
+     - (the same)
+   * - synthesized cells, final utilization
+     - 63,327, 72.4%
+     - 75,892, 53.6%
+     - 75,892, 53.6%
+   * - power at TT on the workload
+     - 225.8 mW
+     - 232.4 mW
+     - 240.3 mW
+   * - static IR drop, VDD / VSS
+     - 2.07% / 2.37%
+     - 2.00% / 1.49% (14.0 and 10.4 mV)
+     - 2.07% / 1.54% (14.5 and 10.8 mV)
+   * - streaming-miss rate, write-backs / new lines
+     - 3.556 / 3.535 (listed)
+     - 5.333 / 5.302
+     - 5.333 / 5.302
+
+The three worst setup paths at SS in functional mode, 909 ps:
+
+.. code-block:: text
+
+   +45.8 ps  gen_bank[0].u_bank.s5_bypass[2] -> gen_bank[0].u_bank.s6_entry[146]   (forwarding loop)
+   +45.9 ps  u_claim.commit_q[1] -> u_claim.entry_tag[0][11]                         (claim decision)
+   +47.5 ps  u_claim.commit_q[1] -> u_claim.entry_tag[0][13]
+
+and 869 ps, after the ECO round:
+
+.. code-block:: text
+
+   +15.4 ps  bank 1 tag macro -> u_claim.entry_dist[10][8]   (claimant distance from the tag read)
+   +16.2 ps  bank 1 tag macro -> u_claim.entry_dist[1][6]
+   +16.7 ps  bank 1 tag macro -> u_claim.entry_dist[0][7]
+
+At 909 ps the forwarding loop and the claim decision limit, both bound by
+logic (20 to 31 stages, under 16 ps of wire in the flow's report). The L2
+fill-valid paths of release 1.0 are gone. At 869 ps the round has brought
+both up, and the tag read of bank 1, which crosses the band from the
+north row to the claim unit (design review, DR-31), is left within 17 ps.
+Power and drop are estimates, because the register files' only power view
+is typical.
+
 Release runs
 ------------
 
