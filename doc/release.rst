@@ -11,13 +11,17 @@ Release 1.1
 
 Release 1.1 delivers the line buffers that meet the streaming-miss rate
 and an outline sized for their netlist. The RTL is frozen at ``951aef2``.
-The release commit is the one that adds this section. ``signoff-9``
-built both databases from a clean clone of commit ``e951892``, the ECO
-round included, gave SIGNOFF PASS on both and renewed
-``runs/signoff.csv``. The release commit changes only run records and
-documents after it, and it is built and signed off once more from a clean
-clone, in release mode, which compares every recorded figure
-(``runs/signoff.rst``, Release 1.1 runs).
+The release commit is ``474a14b``. ``signoff-9`` built both databases
+from a clean clone of commit ``e951892``, the ECO round included, gave
+SIGNOFF PASS on both and renewed ``runs/signoff.csv``, and the release
+commit changes only run records and documents after it. ``make signoff
+SIGNOFF_FLAGS=--release`` in one call from a clean clone of ``474a14b``
+then rebuilt both databases, ran the sign-off command in release mode on
+each and every own check on each: SIGNOFF PASS at 909 ps (29 passed,
+record 27 of 27, ``release-1.1-909``) and at 869 ps (30 passed, goals 8 of
+8, record 29 of 29, ``release-1.1-869``), with figures equal to those of
+``signoff-9`` (``runs/signoff.rst``, Release 1.1 run). Later commits
+change only run records and documents.
 
 Every one of the project's own checks passes on both revisions, the four
 streaming-miss rates included, and nothing stands in ``signoff/pending``.

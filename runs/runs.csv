@@ -57,3 +57,5 @@ layout-1.1-gap25,2026-12-20,3e27c46,final,0.909,0.0266,0.0,,0,,36185.7,,"make fi
 layout-1.1-pins,2026-12-20,252bfb6,final,0.909,0.0352,0.0,0.0114,0,0,36185.7,96030,"make final THREADS=4 in a scratch worktree with the L2 pins ordered requests, acknowledges, reset, evictions, fills: 869 ps WNS -4.8 ps; the same layout as commit e951892 (runs/outline.rst)"
 ir-centred,2026-12-20,252bfb6,final,0.909,,,,,,36185.7,96030,"signoff --only power,ir -j 4 on layout-1.1-pins with the bump rows centred on the die (VDD from 10.8 um, VSS from 32.4 um): VDD 2.00%, VSS 1.49%; 232.41 mW (runs/outline.rst)"
 signoff-9,2026-12-21,e951892,final,0.909,0.0458,0.0,0.0112,0,0,36186.4,96030,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone with the lock beside it, 113 min: SIGNOFF PASS at 909 ps (28 passed) and at 869 ps (29 passed); ir 2.00%/1.49% at 909 ps, 2.07%/1.54% at 869 ps; 232.4 and 240.3 mW; ECO round 25 resized, SLVT 0.01%, 869 ps setup +15.4 ps, hold +10.5 ps; 9.206 Gsample/s; every own check passes on both, the four streaming-miss rates included (5.333/5.333/5.302/5.302); figures written to runs/signoff.csv"
+release-1.1-909,2026-12-21,474a14b,release,0.909,0.0458,0.0,0.0112,0,0,36186.4,96030,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (120 min for both revisions): SIGNOFF PASS, 29 passed; lock passed; record 27 of 27 figures equal runs/signoff.csv; own checks all pass"
+release-1.1-869,2026-12-21,474a14b,release,0.869,0.0154,0.0,0.0105,0,0,36186.4,96030,"the 869 ps part of the same make call, on its ECO round (25 resized): SIGNOFF PASS, 30 passed; lock passed; goals 8 of 8; record 29 of 29 figures equal runs/signoff.csv; own checks all pass; exit status 0"

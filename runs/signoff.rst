@@ -529,6 +529,42 @@ north row to the claim unit (design review, DR-31), is left within 17 ps.
 Power and drop are estimates, because the register files' only power view
 is typical.
 
+Release 1.1 run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran in
+one call from a clean clone of the release commit ``474a14b``, with a copy
+of the specification's lock beside it. It rebuilt both databases, the ECO
+round included, ran the sign-off command in release mode on each
+(``release-1.1-909``, ``release-1.1-869``), which holds each configuration
+to its release bars and compares every recorded figure with
+``runs/signoff.csv``, and ran every own check on each. It took 120
+minutes, with a CI run on the same machine during its first 12, and ended
+with exit status 0. Both figure lines equal those of ``signoff-9``
+character for character (compared with ``diff``).
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 1125 s
+   PASS  ir           2 of 2 items passed, 1918 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   zrop_eco (869 ps)
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 470 s
+   PASS  slack        54 of 54 items passed, 1108 s
+   PASS  ir           2 of 2 items passed, 1723 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks passed on both revisions with the results of ``signoff-9``:
+scan, xprop, SLVT share, utilization (start 50.0%), port-register skew,
+reserved tracks, bump feed points and the four streaming-miss rates.
+
 Release runs
 ------------
 
