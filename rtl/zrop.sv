@@ -243,6 +243,7 @@ module zrop
   zrop_tagger u_tagger (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_en         (scan_en),
     .alloc_valid     (alloc_valid),
     .alloc_ready     (alloc_ready),
     .alloc_tag_valid (alloc_tag_valid),
@@ -258,6 +259,7 @@ module zrop
   zrop_claim #(.NUM_BANKS(NB)) u_claim (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_en         (scan_en),
     .alloc_valid     (alloc_valid),
     .alloc_ready     (alloc_ready),
     .alloc_line      (alloc_line),
@@ -295,6 +297,7 @@ module zrop
   zrop_rob #(.NUM_BANKS(NB)) u_rob (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_en          (scan_en),
     .cmpl_valid       (cmpl_valid),
     .cmpl_ready       (cmpl_ready),
     .cmpl_tag         (cmpl_tag),
@@ -324,6 +327,7 @@ module zrop
   zrop_xbar #(.NUM_BANKS(NB)) u_xbar (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .disp_valid    (disp_valid),
     .disp_tag      (disp_tag),
     .disp_bank     (disp_bank),
@@ -347,6 +351,7 @@ module zrop
     zrop_bank #(.NUM_BANKS(NB)) u_bank (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .test_en        (scan_en),
       .cfg            (cfg),
       .bin_valid      (bin_valid[b]),
       .bin_tag        (bin_tag[b*8 +: 8]),
@@ -380,6 +385,7 @@ module zrop
   zrop_commit #(.NUM_BANKS(NB)) u_commit (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_en          (scan_en),
     .hc_valid         (hc_valid),
     .retire_valid     (retire_valid),
     .retire_tag       (retire_tag),
@@ -393,6 +399,7 @@ module zrop
   zrop_l2if #(.NUM_BANKS(NB)) u_l2if (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_en          (scan_en),
     .reset_busy       (l2_reset_busy),
     .l2_req_valid     (l2_req_valid),
     .l2_req_ready     (l2_req_ready),
@@ -446,6 +453,7 @@ module zrop
   zrop_colorif u_colorif (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_en            (scan_en),
     .color_ready        (color_ready),
     .color_retire_valid (color_retire_valid),
     .color_retire_tag   (color_retire_tag),
@@ -469,6 +477,7 @@ module zrop
   zrop_regs u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .test_en          (scan_en),
     .req              (axi_req),
     .req_write        (axi_req_write),
     .req_addr         (axi_req_addr),
@@ -499,6 +508,7 @@ module zrop
     .axi_clk          (axi_clk),
     .axi_rst_n        (axi_rst_sync_n),
     .core_rst_n       (core_rst_n),
+    .test_en          (scan_en),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),

@@ -4,6 +4,7 @@ module zrop_axi (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        core_rst_n,
+  input  logic        test_en,
 
   // AXI4-Lite port
   input  logic        axi_awvalid,
@@ -200,11 +201,22 @@ module zrop_axi (
       bresp_q <= resp_code;
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (respond && !write_q) begin
-      rresp_q <= resp_code;
-      rdata_q <= ack_rdata;
-    end
+  // gate the read response on its launch
+  logic read_response_load;
+  logic read_response_clk;
+
+  assign read_response_load = respond & ~write_q;
+
+  zrop_clock_gate u_cg_read_response (
+    .clk         (axi_clk),
+    .enable      (read_response_load),
+    .test_enable (test_en),
+    .gated_clk   (read_response_clk)
+  );
+
+  always_ff @(posedge read_response_clk) begin
+    rresp_q <= resp_code;
+    rdata_q <= ack_rdata;
   end
 
   // drive the outputs

@@ -7,6 +7,7 @@ module zrop_bank
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
   input  logic [CFG_W-1:0]   cfg,
 
   // quad from the crossbar, cycle 3
@@ -90,7 +91,20 @@ module zrop_bank
       s4_valid <= bin_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // gate stage 4 data on the incoming valid
+  logic s4_data_load;
+  logic s4_data_clk;
+
+  assign s4_data_load = bin_valid;
+
+  zrop_clock_gate u_cg_s4_data (
+    .clk         (clk),
+    .enable      (s4_data_load),
+    .test_enable (test_en),
+    .gated_clk   (s4_data_clk)
+  );
+
+  always_ff @(posedge s4_data_clk) begin
     s4_tag <= bin_tag;
     s4_quad <= bin_payload;
   end
@@ -140,7 +154,20 @@ module zrop_bank
       s5_valid <= s4_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // gate stage 5 data on the stage 4 valid
+  logic s5_data_load;
+  logic s5_data_clk;
+
+  assign s5_data_load = s4_valid;
+
+  zrop_clock_gate u_cg_s5_data (
+    .clk         (clk),
+    .enable      (s5_data_load),
+    .test_enable (test_en),
+    .gated_clk   (s5_data_clk)
+  );
+
+  always_ff @(posedge s5_data_clk) begin
     s5_tag <= s4_tag;
     s5_quad <= s4_quad[Q_QX_LSB-1:0];
     s5_addr <= s4_addr;
@@ -180,7 +207,20 @@ module zrop_bank
       s6_valid <= s5_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // gate stage 6 data on the stage 5 valid
+  logic s6_data_load;
+  logic s6_data_clk;
+
+  assign s6_data_load = s5_valid;
+
+  zrop_clock_gate u_cg_s6_data (
+    .clk         (clk),
+    .enable      (s6_data_load),
+    .test_enable (test_en),
+    .gated_clk   (s6_data_clk)
+  );
+
+  always_ff @(posedge s6_data_clk) begin
     s6_tag <= s5_tag;
     s6_addr <= s5_addr;
     s6_mask <= s5_mask;
@@ -203,7 +243,20 @@ module zrop_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the return register on the stage 6 valid
+  logic res_data_load;
+  logic res_data_clk;
+
+  assign res_data_load = s6_valid;
+
+  zrop_clock_gate u_cg_res_data (
+    .clk         (clk),
+    .enable      (res_data_load),
+    .test_enable (test_en),
+    .gated_clk   (res_data_clk)
+  );
+
+  always_ff @(posedge res_data_clk) begin
     res_tag <= s6_tag;
     res_mask <= s6_mask;
     res_entry <= s6_entry;

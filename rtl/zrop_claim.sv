@@ -7,6 +7,7 @@ module zrop_claim
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_en,
 
   // allocation port and the tagger's accepted allocations
   input  logic [1:0]                alloc_valid,
@@ -201,6 +202,13 @@ module zrop_claim
   assign consume = {1'b0, go[0]} + {1'b0, go[1]};
   assign claim_wait = (count != 4'd0) & entry_known[0] & ~go[0];
 
+  // The gates below open whenever the oldest claim may be decided. Every
+  // start and every shift needs it, and the busy check behind go is too
+  // deep for a gate enable.
+  logic claim_ready;
+
+  assign claim_ready = (count != 4'd0) & entry_known[0] & ~flush_stop;
+
   // write the decided words into the tag macros
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,20 +231,49 @@ module zrop_claim
     end
   end
 
+  // gate the valid and eviction-wait bits
+  logic slot_valid_load;
+  logic slot_valid_clk;
+  logic slot_wait_load;
+  logic slot_wait_clk;
+
+  assign slot_valid_load = claim_ready | invalidate_all | ~rst_n;
+  assign slot_wait_load = slot_valid_load | (|clear_valid);
+
+  zrop_clock_gate u_cg_slot_valid (
+    .clk         (clk),
+    .enable      (slot_valid_load),
+    .test_enable (test_en),
+    .gated_clk   (slot_valid_clk)
+  );
+
+  zrop_clock_gate u_cg_slot_wait (
+    .clk         (clk),
+    .enable      (slot_wait_load),
+    .test_enable (test_en),
+    .gated_clk   (slot_wait_clk)
+  );
+
   // update the valid and eviction-wait bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_valid_clk) begin
     if (!rst_n || invalidate_all) begin
       slot_valid <= '0;
+    end else begin
+      if (start[0])
+        slot_valid[entry_slot[0]] <= 1'b1;
+      if (start[1])
+        slot_valid[entry_slot[1]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge slot_wait_clk) begin
+    if (!rst_n || invalidate_all) begin
       slot_wait <= '0;
     end else begin
-      if (start[0]) begin
-        slot_valid[entry_slot[0]] <= 1'b1;
+      if (start[0])
         slot_wait[entry_slot[0]] <= valid_now[0];
-      end
-      if (start[1]) begin
-        slot_valid[entry_slot[1]] <= 1'b1;
+      if (start[1])
         slot_wait[entry_slot[1]] <= valid_now[1];
-      end
       for (int c = 0; c < 2; c++) begin
         if (clear_valid[c])
           slot_wait[clear_slot[7*c +: 7]] <= 1'b0;
@@ -471,33 +508,82 @@ module zrop_claim
   assign left = count - {2'd0, consume};
   assign second = left + {3'd0, take[0]};
 
-  always_ff @(posedge clk) begin
+  // Gate the queue as a whole, because a shift moves every entry. The
+  // words also change when a tag read arrives, the copied bits when a
+  // slot is cleared or invalidated.
+  logic queue_load;
+  logic queue_clk;
+  logic word_load;
+  logic word_clk;
+  logic bits_load;
+  logic bits_clk;
+
+  assign queue_load = claim_ready | (|take);
+  assign word_load = queue_load | (|arrive_pipe[1]);
+  assign bits_load = queue_load | (|clear_valid) | invalidate_all;
+
+  zrop_clock_gate u_cg_queue (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (test_en),
+    .gated_clk   (queue_clk)
+  );
+
+  zrop_clock_gate u_cg_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_en),
+    .gated_clk   (word_clk)
+  );
+
+  zrop_clock_gate u_cg_bits (
+    .clk         (clk),
+    .enable      (bits_load),
+    .test_enable (test_en),
+    .gated_clk   (bits_clk)
+  );
+
+  // shift the lines and slots
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (i + 32'(consume) < DEPTH) begin
         entry_line[i] <= entry_line[i + 32'(consume)];
         entry_slot[i] <= entry_slot[i + 32'(consume)];
+      end
+    end
+    if (take[0]) begin
+      entry_line[left] <= port_line[0];
+      entry_slot[left] <= push_slot[0];
+    end
+    if (take[1]) begin
+      entry_line[second] <= port_line[1];
+      entry_slot[second] <= push_slot[1];
+    end
+  end
+
+  // shift the words read or decided
+  always_ff @(posedge word_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i + 32'(consume) < DEPTH) begin
         entry_tag[i] <= tag_next[i + 32'(consume)];
         entry_match[i] <= match_next[i + 32'(consume)];
         entry_dist[i] <= dist_next[i + 32'(consume)];
       end
     end
     if (take[0]) begin
-      entry_line[left] <= port_line[0];
-      entry_slot[left] <= push_slot[0];
       entry_tag[left] <= push_tag[0];
       entry_match[left] <= push_match[0];
       entry_dist[left] <= push_dist[0];
     end
     if (take[1]) begin
-      entry_line[second] <= port_line[1];
-      entry_slot[second] <= push_slot[1];
       entry_tag[second] <= push_tag[1];
       entry_match[second] <= push_match[1];
       entry_dist[second] <= push_dist[1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  // shift the copied slot bits
+  always_ff @(posedge bits_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (i + 32'(consume) < DEPTH) begin
         entry_valid[i] <= valid_next[i + 32'(consume)];
@@ -555,7 +641,20 @@ module zrop_claim
 
   assign start_count = {1'b0, start[0]} + {1'b0, start[1]};
 
-  always_ff @(posedge clk) begin
+  // gate the start tags
+  logic start_tag_load;
+  logic start_tag_clk;
+
+  assign start_tag_load = claim_ready;
+
+  zrop_clock_gate u_cg_start_tag (
+    .clk         (clk),
+    .enable      (start_tag_load),
+    .test_enable (test_en),
+    .gated_clk   (start_tag_clk)
+  );
+
+  always_ff @(posedge start_tag_clk) begin
     if (start[0])
       start_tag[start_tail] <= tag0;
     if (start[1])

@@ -5,6 +5,7 @@ module zrop_colorif
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   // color stage
   input  logic                 color_ready,
@@ -32,10 +33,6 @@ module zrop_colorif
   logic [1:0]  retire_valid_q;
   logic [15:0] retire_tag_q;
   logic [1:0]  valid_q;
-  logic [15:0] tag_q;
-  logic [7:0]  mask_q;
-  logic [255:0] depth_q;
-  logic [63:0] stencil_q;
   logic [2:0]  pass_count [2];
 
   // register color_ready
@@ -59,27 +56,60 @@ module zrop_colorif
     end
   end
 
+  // gate the retire tags on either retire notice
+  logic retire_tag_load;
+  logic retire_tag_clk;
+
+  assign retire_tag_load = |retire_valid;
+
+  zrop_clock_gate u_cg_retire_tag (
+    .clk         (clk),
+    .enable      (retire_tag_load),
+    .test_enable (test_en),
+    .gated_clk   (retire_tag_clk)
+  );
+
   // load data by lane valid
   for (genvar k = 0; k < 2; k++) begin : gen_lane
-    always_ff @(posedge clk) begin
+    logic [7:0]   tag_q;
+    logic [3:0]   mask_q;
+    logic [127:0] depth_q;
+    logic [31:0]  stencil_q;
+    logic         result_load;
+    logic         result_clk;
+
+    always_ff @(posedge retire_tag_clk) begin
       if (retire_valid[k])
         retire_tag_q[8*k +: 8] <= retire_tag[8*k +: 8];
     end
 
-    always_ff @(posedge clk) begin
-      if (lane_valid[k]) begin
-        tag_q[8*k +: 8] <= lane_tag[8*k +: 8];
-        mask_q[4*k +: 4] <= lane_mask[4*k +: 4];
-        depth_q[128*k +: 128] <= lane_entry[ENTRY_W*k +: 128];
-        stencil_q[32*k +: 32] <= lane_entry[ENTRY_W*k + E_STENCIL_LSB +: 32];
-      end
+    // gate the lane result
+    assign result_load = lane_valid[k];
+
+    zrop_clock_gate u_cg_result (
+      .clk         (clk),
+      .enable      (result_load),
+      .test_enable (test_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      tag_q <= lane_tag[8*k +: 8];
+      mask_q <= lane_mask[4*k +: 4];
+      depth_q <= lane_entry[ENTRY_W*k +: 128];
+      stencil_q <= lane_entry[ENTRY_W*k + E_STENCIL_LSB +: 32];
     end
+
+    assign color_tag[8*k +: 8] = tag_q;
+    assign color_mask[4*k +: 4] = mask_q;
+    assign color_depth[128*k +: 128] = depth_q;
+    assign color_stencil[32*k +: 32] = stencil_q;
 
     // count passed samples of a valid result
     always_comb begin
       pass_count[k] = 3'd0;
       for (int i = 0; i < 4; i++)
-        pass_count[k] = pass_count[k] + {2'b00, mask_q[4*k + i] & valid_q[k]};
+        pass_count[k] = pass_count[k] + {2'b00, mask_q[i] & valid_q[k]};
     end
   end
 
@@ -87,10 +117,6 @@ module zrop_colorif
   assign color_retire_valid = retire_valid_q & {2{rst_n}};
   assign color_retire_tag = retire_tag_q;
   assign color_valid = valid_q & {2{rst_n}};
-  assign color_tag = tag_q;
-  assign color_mask = mask_q;
-  assign color_depth = depth_q;
-  assign color_stencil = stencil_q;
 
   // count releases and samples
   assign release_count = {1'b0, valid_q[0]} + {1'b0, valid_q[1]};

@@ -7,6 +7,7 @@ module zrop_commit
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_en,
 
   // quads in the commit stage
   input  logic [NUM_BANKS-1:0]        hc_valid,

@@ -7,6 +7,7 @@ module zrop_l2if
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_en,
   input  logic                        reset_busy,
 
   // L2 fill request
@@ -136,17 +137,42 @@ module zrop_l2if
 
   assign second_index = tail_ptr[4:0] + {4'd0, op_start[0]};
 
-  always_ff @(posedge clk) begin
-    if (op_start[0]) begin
-      table_bank[tail_ptr[4:0]] <= op_bank[1:0];
-      table_set[tail_ptr[4:0]] <= op_set[4:0];
-      table_old_tag[tail_ptr[4:0]] <= op_old_tag[TW-1:0];
+  for (genvar i = 0; i < OPS; i++) begin : gen_table
+    logic          first_write;
+    logic          second_write;
+    logic          table_entry_load;
+    logic          table_entry_clk;
+    logic [1:0]    entry_bank;
+    logic [4:0]    entry_set;
+    logic [TW-1:0] entry_old_tag;
+
+    assign first_write = op_start[0] && tail_ptr[4:0] == 5'(i);
+    assign second_write = op_start[1] && second_index == 5'(i);
+    assign table_entry_load = first_write | second_write;
+
+    // gate each entry
+    zrop_clock_gate u_cg_table_entry (
+      .clk         (clk),
+      .enable      (table_entry_load),
+      .test_enable (test_en),
+      .gated_clk   (table_entry_clk)
+    );
+
+    always_ff @(posedge table_entry_clk) begin
+      if (second_write) begin
+        entry_bank <= op_bank[3:2];
+        entry_set <= op_set[9:5];
+        entry_old_tag <= op_old_tag[TAG_MAX_W +: TW];
+      end else begin
+        entry_bank <= op_bank[1:0];
+        entry_set <= op_set[4:0];
+        entry_old_tag <= op_old_tag[TW-1:0];
+      end
     end
-    if (op_start[1]) begin
-      table_bank[second_index] <= op_bank[3:2];
-      table_set[second_index] <= op_set[9:5];
-      table_old_tag[second_index] <= op_old_tag[TAG_MAX_W +: TW];
-    end
+
+    assign table_bank[i] = entry_bank;
+    assign table_set[i] = entry_set;
+    assign table_old_tag[i] = entry_old_tag;
   end
 
   // fill buffers
@@ -248,11 +274,30 @@ module zrop_l2if
 
   assign second_request = request_tail[2:0] + {2'd0, op_start[0]};
 
-  always_ff @(posedge clk) begin
-    if (op_start[0])
-      request_line[request_tail[2:0]] <= op_line[LINE_W-1:0];
-    if (op_start[1])
-      request_line[second_request] <= op_line[2*LINE_W-1:LINE_W];
+  for (genvar i = 0; i < REQUESTS; i++) begin : gen_request
+    logic              first_write;
+    logic              second_write;
+    logic              request_line_load;
+    logic              request_line_clk;
+    logic [LINE_W-1:0] line;
+
+    assign first_write = op_start[0] && request_tail[2:0] == 3'(i);
+    assign second_write = op_start[1] && second_request == 3'(i);
+    assign request_line_load = first_write | second_write;
+
+    // gate each entry
+    zrop_clock_gate u_cg_request_line (
+      .clk         (clk),
+      .enable      (request_line_load),
+      .test_enable (test_en),
+      .gated_clk   (request_line_clk)
+    );
+
+    always_ff @(posedge request_line_clk) begin
+      line <= second_write ? op_line[2*LINE_W-1:LINE_W] : op_line[LINE_W-1:0];
+    end
+
+    assign request_line[i] = line;
   end
 
   // send them back to back while the L2 takes them
@@ -374,10 +419,8 @@ module zrop_l2if
       // receive
       if (fill_beat_in) begin
         fill_state[beat_buffer] <= FILL_RECEIVE;
-        if (!receiving) begin
-          fill_op[beat_buffer] <= fill_ptr[4:0];
+        if (!receiving)
           fill_slot <= beat_buffer;
-        end
         if (fill_beat[beat_buffer] == 2'd2) begin
           fill_state[beat_buffer] <= FILL_WRITE;
           fill_entry[beat_buffer] <= 3'd0;
@@ -401,22 +444,82 @@ module zrop_l2if
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_beat_in) begin
-      case (fill_beat[beat_buffer])
-        2'd0: begin
-          fill_depth[beat_buffer][0] <= fill_data_q[127:0];
-          fill_depth[beat_buffer][1] <= fill_data_q[255:128];
-        end
-        2'd1: begin
-          fill_depth[beat_buffer][2] <= fill_data_q[127:0];
-          fill_depth[beat_buffer][3] <= fill_data_q[255:128];
-        end
-        default: begin
-          for (int q = 0; q < 4; q++)
-            fill_stencil[beat_buffer][q] <= fill_data_q[32*q +: 32];
-        end
-      endcase
+  // take the line's operation with its first beat
+  logic fill_op_load;
+  logic fill_op_clk;
+
+  assign fill_op_load = rst_n & fill_beat_in & ~receiving;
+
+  zrop_clock_gate u_cg_fill_op (
+    .clk         (clk),
+    .enable      (fill_op_load),
+    .test_enable (test_en),
+    .gated_clk   (fill_op_clk)
+  );
+
+  always_ff @(posedge fill_op_clk) begin
+    fill_op[beat_buffer] <= fill_ptr[4:0];
+  end
+
+  // Store each beat in its buffer: depth entries 0 and 1, then 2 and 3,
+  // then the four stencil words
+  for (genvar i = 0; i < FILLS; i++) begin : gen_fill_line
+    logic         beat_here;
+    logic         fill_depth_low_load;
+    logic         fill_depth_low_clk;
+    logic         fill_depth_high_load;
+    logic         fill_depth_high_clk;
+    logic         fill_stencil_load;
+    logic         fill_stencil_clk;
+    logic [255:0] depth_low;
+    logic [255:0] depth_high;
+    logic [127:0] stencil;
+
+    assign beat_here = fill_beat_in && beat_buffer == FB'(i);
+    assign fill_depth_low_load = beat_here && fill_beat[i] == 2'd0;
+    assign fill_depth_high_load = beat_here && fill_beat[i] == 2'd1;
+    assign fill_stencil_load = beat_here && fill_beat[i][1];
+
+    // gate each beat of the buffer
+    zrop_clock_gate u_cg_fill_depth_low (
+      .clk         (clk),
+      .enable      (fill_depth_low_load),
+      .test_enable (test_en),
+      .gated_clk   (fill_depth_low_clk)
+    );
+
+    zrop_clock_gate u_cg_fill_depth_high (
+      .clk         (clk),
+      .enable      (fill_depth_high_load),
+      .test_enable (test_en),
+      .gated_clk   (fill_depth_high_clk)
+    );
+
+    zrop_clock_gate u_cg_fill_stencil (
+      .clk         (clk),
+      .enable      (fill_stencil_load),
+      .test_enable (test_en),
+      .gated_clk   (fill_stencil_clk)
+    );
+
+    always_ff @(posedge fill_depth_low_clk) begin
+      depth_low <= fill_data_q;
+    end
+
+    always_ff @(posedge fill_depth_high_clk) begin
+      depth_high <= fill_data_q;
+    end
+
+    always_ff @(posedge fill_stencil_clk) begin
+      stencil <= fill_data_q[127:0];
+    end
+
+    assign fill_depth[i][0] = depth_low[127:0];
+    assign fill_depth[i][1] = depth_low[255:128];
+    assign fill_depth[i][2] = depth_high[127:0];
+    assign fill_depth[i][3] = depth_high[255:128];
+    for (genvar q = 0; q < 4; q++) begin : gen_stencil
+      assign fill_stencil[i][q] = stencil[32*q +: 32];
     end
   end
 
@@ -462,32 +565,76 @@ module zrop_l2if
 
   // mark operations and retire the oldest once its line is written
   logic evict_skip;
+  logic table_replace_load;
+  logic table_replace_clk;
+  logic table_evicted_load;
+  logic table_evicted_clk;
+  logic old_line_read;
+
+  always_comb begin
+    old_line_read = 1'b0;
+    for (int j = 0; j < EVICTS; j++)
+      if (evict_read_done[j] && evict_for_op[j])
+        old_line_read = 1'b1;
+  end
+
+  // gate the flags written by the starts
+  assign table_replace_load = op_start[0] | op_start[1] | ~rst_n;
+  assign table_evicted_load = op_start[0] | op_start[1] | old_line_read | ~rst_n;
+
+  zrop_clock_gate u_cg_table_replace (
+    .clk         (clk),
+    .enable      (table_replace_load),
+    .test_enable (test_en),
+    .gated_clk   (table_replace_clk)
+  );
+
+  zrop_clock_gate u_cg_table_evicted (
+    .clk         (clk),
+    .enable      (table_evicted_load),
+    .test_enable (test_en),
+    .gated_clk   (table_evicted_clk)
+  );
+
+  always_ff @(posedge table_replace_clk) begin
+    if (!rst_n) begin
+      table_replace <= '0;
+    end else begin
+      if (op_start[0])
+        table_replace[tail_ptr[4:0]] <= op_replace[0];
+      if (op_start[1])
+        table_replace[second_index] <= op_replace[1];
+    end
+  end
+
+  always_ff @(posedge table_evicted_clk) begin
+    if (!rst_n) begin
+      table_evicted <= '0;
+    end else begin
+      if (op_start[0])
+        table_evicted[tail_ptr[4:0]] <= ~op_replace[0];
+      if (op_start[1])
+        table_evicted[second_index] <= ~op_replace[1];
+      for (int j = 0; j < EVICTS; j++) begin
+        if (evict_read_done[j] && evict_for_op[j])
+          table_evicted[evict_op[j]] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ptr <= 6'd0;
       tail_ptr <= 6'd0;
       op_pop <= 1'b0;
-      table_evicted <= '0;
       table_filled <= '0;
-      table_replace <= '0;
     end else begin
       op_pop <= 1'b0;
       tail_ptr <= tail_ptr + {5'd0, op_start[0]} + {5'd0, op_start[1]};
-      if (op_start[0]) begin
-        table_replace[tail_ptr[4:0]] <= op_replace[0];
-        table_evicted[tail_ptr[4:0]] <= ~op_replace[0];
+      if (op_start[0])
         table_filled[tail_ptr[4:0]] <= 1'b0;
-      end
-      if (op_start[1]) begin
-        table_replace[second_index] <= op_replace[1];
-        table_evicted[second_index] <= ~op_replace[1];
+      if (op_start[1])
         table_filled[second_index] <= 1'b0;
-      end
-      for (int j = 0; j < EVICTS; j++) begin
-        if (evict_read_done[j] && evict_for_op[j])
-          table_evicted[evict_op[j]] <= 1'b1;
-      end
       for (int i = 0; i < FILLS; i++) begin
         if (fill_issue[i] && fill_entry[i] == 3'd3)
           table_filled[fill_op[i]] <= 1'b1;
@@ -547,7 +694,26 @@ module zrop_l2if
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A buffer that wants the read port either issues or finds its bank
+  // taken by an earlier one, so the gate needs no claim chain
+  logic lop_rd_addr_load;
+  logic lop_rd_addr_clk;
+
+  always_comb begin
+    lop_rd_addr_load = 1'b0;
+    for (int j = 0; j < EVICTS; j++)
+      if (evict_active[j] && evict_issued[j] != 3'd4 && !read_busy[evict_bank[j]])
+        lop_rd_addr_load = 1'b1;
+  end
+
+  zrop_clock_gate u_cg_lop_rd_addr (
+    .clk         (clk),
+    .enable      (lop_rd_addr_load),
+    .test_enable (test_en),
+    .gated_clk   (lop_rd_addr_clk)
+  );
+
+  always_ff @(posedge lop_rd_addr_clk) begin
     for (int b = 0; b < NB; b++) begin
       for (int j = 0; j < EVICTS; j++)
         if (evict_issue[j] && evict_bank[j] == 2'(b))
@@ -671,16 +837,40 @@ module zrop_l2if
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (evict_take_op || evict_take_flush) begin
-      evict_for_op[evict_assign] <= evict_take_op;
-      evict_op[evict_assign] <= evict_ptr[4:0];
-      evict_bank[evict_assign] <= evict_take_op ? table_bank[evict_ptr[4:0]] : flush_slot[6:5];
-      evict_set[evict_assign] <= evict_take_op ? table_set[evict_ptr[4:0]] : flush_slot[4:0];
-      evict_line[evict_assign] <= evict_take_op ?
+  for (genvar j = 0; j < EVICTS; j++) begin : gen_evict_line
+    logic              evict_line_load;
+    logic              evict_line_clk;
+    logic              line_for_op;
+    logic [4:0]        line_op;
+    logic [1:0]        line_bank;
+    logic [4:0]        line_set;
+    logic [LINE_W-1:0] line_addr;
+
+    assign evict_line_load = (evict_take_op || evict_take_flush) && evict_assign == EB'(j);
+
+    // gate each buffer
+    zrop_clock_gate u_cg_evict_line (
+      .clk         (clk),
+      .enable      (evict_line_load),
+      .test_enable (test_en),
+      .gated_clk   (evict_line_clk)
+    );
+
+    always_ff @(posedge evict_line_clk) begin
+      line_for_op <= evict_take_op;
+      line_op <= evict_ptr[4:0];
+      line_bank <= evict_take_op ? table_bank[evict_ptr[4:0]] : flush_slot[6:5];
+      line_set <= evict_take_op ? table_set[evict_ptr[4:0]] : flush_slot[4:0];
+      line_addr <= evict_take_op ?
         line_of_slot(TAG_MAX_W'(table_old_tag[evict_ptr[4:0]]), table_bank[evict_ptr[4:0]], table_set[evict_ptr[4:0]], NB) :
         line_of_slot(flush_tag, flush_slot[6:5], flush_slot[4:0], NB);
     end
+
+    assign evict_for_op[j] = line_for_op;
+    assign evict_op[j] = line_op;
+    assign evict_bank[j] = line_bank;
+    assign evict_set[j] = line_set;
+    assign evict_line[j] = line_addr;
   end
 
   // collect the read data and the line's dirty bit
@@ -699,14 +889,41 @@ module zrop_l2if
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (evict_pipe2_valid[j]) begin
-        evict_depth[j][evict_pipe2[j]] <= rdata[127:0];
-        evict_stencil[j][evict_pipe2[j]] <= rdata[159:128];
-        if (evict_pipe2[j] == 2'd0)
-          evict_dirty[j] <= rdirty;
+    // The dirty bit comes with entry 0, so it shares that entry's gate
+    logic dirty;
+
+    for (genvar p = 0; p < 4; p++) begin : gen_entry
+      logic         evict_entry_load;
+      logic         evict_entry_clk;
+      logic [127:0] depth;
+      logic [31:0]  stencil;
+
+      assign evict_entry_load = evict_pipe2_valid[j] && evict_pipe2[j] == 2'(p);
+
+      // gate each entry
+      zrop_clock_gate u_cg_evict_entry (
+        .clk         (clk),
+        .enable      (evict_entry_load),
+        .test_enable (test_en),
+        .gated_clk   (evict_entry_clk)
+      );
+
+      always_ff @(posedge evict_entry_clk) begin
+        depth <= rdata[127:0];
+        stencil <= rdata[159:128];
       end
+
+      if (p == 0) begin : gen_dirty
+        always_ff @(posedge evict_entry_clk) begin
+          dirty <= rdirty;
+        end
+      end
+
+      assign evict_depth[j][p] = depth;
+      assign evict_stencil[j][p] = stencil;
     end
+
+    assign evict_dirty[j] = dirty;
   end
 
   // clear the wait of a slot whose old line was clean

@@ -5,6 +5,7 @@ module zrop_regs
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
 
   // access from the AXI slave
   input  logic             req,
@@ -147,27 +148,70 @@ module zrop_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      ack_rdata_q <= read_data;
-      ack_err_q <= ~mapped;
-    end
+  // gate the response data on an access
+  logic ack_data_load;
+  logic ack_data_clk;
+
+  assign ack_data_load = access;
+
+  zrop_clock_gate u_cg_ack_data (
+    .clk         (clk),
+    .enable      (ack_data_load),
+    .test_enable (test_en),
+    .gated_clk   (ack_data_clk)
+  );
+
+  always_ff @(posedge ack_data_clk) begin
+    ack_rdata_q <= read_data;
+    ack_err_q <= ~mapped;
   end
 
   // write test state by byte
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ctrl_q <= '0;
+    else if (write && word == ADDR_CTRL)
+      ctrl_q <= (ctrl_q & ~byte_mask[5:0]) | (req_wdata[5:0] & byte_mask[5:0]);
+  end
+
+  // gate the front stencil state, clocked through reset
+  logic front_load;
+  logic front_clk;
+
+  assign front_load = (write & (word == ADDR_STENCIL_FRONT)) | ~rst_n;
+
+  zrop_clock_gate u_cg_front (
+    .clk         (clk),
+    .enable      (front_load),
+    .test_enable (test_en),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    if (!rst_n)
       front_q <= '0;
+    else
+      front_q <= (front_q & ~byte_mask) | (req_wdata[27:0] & byte_mask);
+  end
+
+  // gate the back stencil state, clocked through reset
+  logic back_load;
+  logic back_clk;
+
+  assign back_load = (write & (word == ADDR_STENCIL_BACK)) | ~rst_n;
+
+  zrop_clock_gate u_cg_back (
+    .clk         (clk),
+    .enable      (back_load),
+    .test_enable (test_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    if (!rst_n)
       back_q <= '0;
-    end else if (write) begin
-      if (word == ADDR_CTRL)
-        ctrl_q <= (ctrl_q & ~byte_mask[5:0]) | (req_wdata[5:0] & byte_mask[5:0]);
-      if (word == ADDR_STENCIL_FRONT)
-        front_q <= (front_q & ~byte_mask) | (req_wdata[27:0] & byte_mask);
-      if (word == ADDR_STENCIL_BACK)
-        back_q <= (back_q & ~byte_mask) | (req_wdata[27:0] & byte_mask);
-    end
+    else
+      back_q <= (back_q & ~byte_mask) | (req_wdata[27:0] & byte_mask);
   end
 
   always_ff @(posedge clk) begin

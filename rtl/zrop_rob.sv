@@ -7,6 +7,7 @@ module zrop_rob
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_en,
 
   // shader completion
   input  logic [1:0]          cmpl_valid,
@@ -148,21 +149,53 @@ module zrop_rob
 
   // set done at an accepted completion, clear it at commit
   for (genvar k = 0; k < 2; k++) begin : gen_done
-    always_ff @(posedge clk) begin
+    logic         done_load;
+    logic         done_clk;
+    logic         bank_load;
+    logic         bank_clk;
+    logic [127:0] lane_done_q;
+    logic [1:0]   lane_bank_q [128];
+
+    // The gates open on every completion of the lane's parity. The window
+    // and duplicate checks are too deep for a gate enable, so they stay in
+    // the write select.
+    assign bank_load = cmpl_valid_q[k] & lane_ok[k];
+    assign done_load = bank_load | done_clear_valid[k] | ~rst_n;
+
+    // gate the done bits
+    zrop_clock_gate u_cg_done (
+      .clk         (clk),
+      .enable      (done_load),
+      .test_enable (test_en),
+      .gated_clk   (done_clk)
+    );
+
+    always_ff @(posedge done_clk) begin
       if (!rst_n) begin
-        done_q[k] <= '0;
+        lane_done_q <= '0;
       end else begin
         if (done_clear_valid[k])
-          done_q[k][done_clear_tag[8*k+1 +: 7]] <= 1'b0;
+          lane_done_q[done_clear_tag[8*k+1 +: 7]] <= 1'b0;
         if (write_entry[k])
-          done_q[k][cmpl_tag_q[k][7:1]] <= 1'b1;
+          lane_done_q[cmpl_tag_q[k][7:1]] <= 1'b1;
       end
     end
 
-    always_ff @(posedge clk) begin
+    // gate the banks
+    zrop_clock_gate u_cg_bank (
+      .clk         (clk),
+      .enable      (bank_load),
+      .test_enable (test_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
       if (write_entry[k])
-        bank_q[k][cmpl_tag_q[k][7:1]] <= bank_new[k];
+        lane_bank_q[cmpl_tag_q[k][7:1]] <= bank_new[k];
     end
+
+    assign done_q[k] = lane_done_q;
+    assign bank_q[k] = lane_bank_q;
   end
 
   // Read the done bits and banks of tags d to d+3 from the arrays. Even

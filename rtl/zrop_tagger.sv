@@ -3,6 +3,7 @@
 module zrop_tagger (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic [1:0]  alloc_valid,
   output logic        alloc_ready,
   output logic [1:0]  alloc_tag_valid,
@@ -71,11 +72,22 @@ module zrop_tagger (
       tag_valid_q <= take_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (take_q[0]) begin
-      tag_q[7:0] <= alloc_ptr_q[7:0];
-      tag_q[15:8] <= alloc_ptr_q[7:0] + 8'd1;
-    end
+  // gate the tags on a taken allocation
+  logic tag_load;
+  logic tag_clk;
+
+  assign tag_load = take_q[0];
+
+  zrop_clock_gate u_cg_tag (
+    .clk         (clk),
+    .enable      (tag_load),
+    .test_enable (test_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_q[7:0] <= alloc_ptr_q[7:0];
+    tag_q[15:8] <= alloc_ptr_q[7:0] + 8'd1;
   end
 
   // drive the outputs

@@ -7,6 +7,7 @@ module zrop_xbar
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_en,
 
   // dispatch lanes
   input  logic [1:0]                   disp_valid,
@@ -43,8 +44,6 @@ module zrop_xbar
 
   // bank input registers, cycle 2
   logic [NB-1:0]     bin_valid_q;
-  logic [7:0]        bin_tag_q [NB];
-  logic [QUAD_W-1:0] bin_payload_q [NB];
 
   // load the lane registers
   always_ff @(posedge clk) begin
@@ -55,19 +54,41 @@ module zrop_xbar
   end
 
   for (genvar k = 0; k < 2; k++) begin : gen_lane
-    always_ff @(posedge clk) begin
-      if (disp_valid[k]) begin
-        stage_tag_q[k] <= disp_tag[8*k +: 8];
-        stage_bank_q[k] <= disp_bank[2*k +: 2];
-        stage_payload_q[k] <= disp_payload[QUAD_W*k +: QUAD_W];
-      end
+    logic              stage_load;
+    logic              stage_clk;
+    logic [7:0]        tag_q;
+    logic [1:0]        bank_q;
+    logic [QUAD_W-1:0] payload_q;
+
+    assign stage_load = disp_valid[k];
+
+    // gate the lane registers
+    zrop_clock_gate u_cg_stage (
+      .clk         (clk),
+      .enable      (stage_load),
+      .test_enable (test_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      tag_q <= disp_tag[8*k +: 8];
+      bank_q <= disp_bank[2*k +: 2];
+      payload_q <= disp_payload[QUAD_W*k +: QUAD_W];
     end
+
+    assign stage_tag_q[k] = tag_q;
+    assign stage_bank_q[k] = bank_q;
+    assign stage_payload_q[k] = payload_q;
   end
 
   // route each lane to its bank
   for (genvar b = 0; b < NB; b++) begin : gen_bank
-    logic from_lane0;
-    logic from_lane1;
+    logic              from_lane0;
+    logic              from_lane1;
+    logic              bin_load;
+    logic              bin_clk;
+    logic [7:0]        tag_q;
+    logic [QUAD_W-1:0] payload_q;
 
     assign from_lane0 = stage_valid_q[0] & (stage_bank_q[0] == 2'(b));
     assign from_lane1 = stage_valid_q[1] & (stage_bank_q[1] == 2'(b));
@@ -80,18 +101,28 @@ module zrop_xbar
         bin_valid_q[b] <= from_lane0 | from_lane1;
     end
 
-    always_ff @(posedge clk) begin
+    assign bin_load = from_lane0 | from_lane1;
+
+    // gate the bank input registers
+    zrop_clock_gate u_cg_bin (
+      .clk         (clk),
+      .enable      (bin_load),
+      .test_enable (test_en),
+      .gated_clk   (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk) begin
       if (from_lane1) begin
-        bin_tag_q[b] <= stage_tag_q[1];
-        bin_payload_q[b] <= stage_payload_q[1];
-      end else if (from_lane0) begin
-        bin_tag_q[b] <= stage_tag_q[0];
-        bin_payload_q[b] <= stage_payload_q[0];
+        tag_q <= stage_tag_q[1];
+        payload_q <= stage_payload_q[1];
+      end else begin
+        tag_q <= stage_tag_q[0];
+        payload_q <= stage_payload_q[0];
       end
     end
 
-    assign bin_tag[8*b +: 8] = bin_tag_q[b];
-    assign bin_payload[QUAD_W*b +: QUAD_W] = bin_payload_q[b];
+    assign bin_tag[8*b +: 8] = tag_q;
+    assign bin_payload[QUAD_W*b +: QUAD_W] = payload_q;
   end
 
   assign bin_valid = bin_valid_q;
