@@ -11,7 +11,10 @@ include tools/synth.mk
 include flow/flow.mk
 include tools/sim.mk
 include tools/sweep.mk
+include tools/activity.mk
+include tools/power_sim.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 .PHONY: all bench verify model early ci signoff clean
 

@@ -2,6 +2,7 @@
 
 set stage cts
 set previous_stage place
+set constraints_before_tree 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 
@@ -18,7 +19,7 @@ build_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_sk
 report_cts -out_file $stage_dir/cts.rpt
 
 # Read the constraints again, so that the port budgets count from the
-# tree's mean arrival
+# tree's mean arrival, and the scan modes' for the first time
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

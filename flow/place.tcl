@@ -15,6 +15,37 @@ report_stage_area
 # Stitch the scan chains by location
 stitch_scan_chains
 
+# Move each register group's clock gate to the centre of its flops. The
+# placer weighs no clock net, so it leaves a gate beside its enable logic,
+# and the gated branch would then start far from its sinks.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set sink [$iterm getInst]
+      if {$sink eq $inst} {
+        continue
+      }
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr moved_gates
+  }
+}
+puts "place: moved $moved_gates clock gates to the centres of their flops"
+
 # Buffer the ports, then repair slew, capacitance and fanout. The case
 # analysis of functional mode is lifted meanwhile, because it would leave the
 # scan enable's thousands of loads and the test mode port unbuffered.

@@ -12,9 +12,10 @@ proc pin_location {pin} {
 
 # Print the worst setup paths: ends, slack, cell and wire delay, stages and
 # the distance between the ends
-proc report_worst_paths {count} {
+proc report_worst_paths {count {ends {}}} {
+  set to [expr {[llength $ends] ? [list -to $ends] : {}}]
   puts [format "%-8s %-8s %-8s %-6s %-7s %s" slack logic wire stages span "start -> end"]
-  foreach path_end [lrange [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] 0 [expr {$count - 1}]] {
+  foreach path_end [lrange [find_timing_paths {*}$to -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] 0 [expr {$count - 1}]] {
     set logic 0.0
     set wire 0.0
     set stages 0
@@ -46,14 +47,44 @@ proc report_worst_paths {count} {
 # read again for it. The wires are estimated from the placement or the
 # global routes, or keep the parasitics already read when none is named.
 proc report_stage_timing {period {parasitics placement}} {
-  global stage report_path_count
+  global stage report_path_count corner_stages test_modes
   set ::env(ZROP_CLK_PERIOD_PS) $period
-  read_sdc $::env(SDC_FILE)
+  if {$stage in $corner_stages} {
+    # Drop the scan modes' clocks first, because the functional port
+    # budgets read while those exist count from an AXI register's clock
+    # pin, which clk reaches only in the scan modes
+    foreach mode $test_modes {
+      set_mode $mode
+      delete_clock [all_clocks]
+    }
+    set_mode func
+    read_constraints
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
   if {$parasitics ne ""} {
     estimate_parasitics -$parasitics
   }
   puts "$stage: at $period ps, WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
   report_worst_paths $report_path_count
+  report_gate_enables
+}
+
+# Print the worst setup paths into the clock gates' enables
+proc report_gate_enables {} {
+  global stage
+  set enables {}
+  foreach cell [get_cells *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "ENA"} {
+          lappend enables $pin
+        }
+      }
+    }
+  }
+  puts "$stage: worst paths into [llength $enables] clock gate enables"
+  report_worst_paths 5 $enables
 }
 
 # Print setup and hold slack at each corner

@@ -14,10 +14,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # Floorplan: outline, fixed at RTL freeze, in um. The core is 1.6:1 and
 # sized for 50% starting utilization of cells and macros; its height is
-# 544 rows (68 steps of 2.16 um) and its width a whole number of M4
-# pitches (4,896).
-set core_width 235.008
-set core_height 146.88
+# 520 rows (65 steps of 2.16 um) and its width a whole number of M4
+# pitches (4,680).
+set core_width 224.64
+set core_height 140.4
 set core_margin 2.16
 set core_aspect 1.6
 

@@ -60,16 +60,21 @@ set dbu [$tech getDbUnitsPerMicron]
 # Read the constraints. From the clock tree on, the scan modes are timed
 # at the fast corner beside the functional mode, so that hold is repaired
 # in them too. Their port budgets count from clk, which reaches the AXI
-# registers later than the rest.
-proc read_constraints {} {
+# registers later than the rest. The functional constraints must be read
+# before any scan mode has its own: read again after them, the functional
+# port budgets lose their reference pin's clock latency, and every output
+# path then reads over 100 ps short.
+proc read_constraints {{modes all}} {
   global stage corner_stages test_modes design
   if {$stage ni $corner_stages} {
     read_sdc $::env(SDC_FILE)
     return
   }
   read_sdc -mode func $::env(SDC_FILE)
-  foreach mode $test_modes {
-    read_sdc -mode $mode [file join [file dirname $::env(SDC_FILE)] ${design}_$mode.sdc]
+  if {$modes eq "all"} {
+    foreach mode $test_modes {
+      read_sdc -mode $mode [file join [file dirname $::env(SDC_FILE)] ${design}_$mode.sdc]
+    }
   }
   set_mode func
 }
@@ -88,7 +93,9 @@ if {$stage in $corner_stages} {
 # Constrain and set the wire models. A stage may read the constraints
 # itself once its wires are extracted, because a second reading with
 # another reference pin for the port budgets leaves the first one in force.
-if {![info exists constraints_after_extraction]} {
+if {[info exists constraints_before_tree]} {
+  read_constraints func
+} elseif {![info exists constraints_after_extraction]} {
   read_constraints
 }
 source $platform_dir/setRC.tcl

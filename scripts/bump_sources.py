@@ -23,8 +23,8 @@ POINTS = 5
 # The rows of both rails, 21.6 um apart, are centred on the die's height,
 # and continue up the die while a whole pad lies inside it.
 BUMPS = {
-    "VDD": (31.36, 10.8, 43.2),
-    "VSS": (6.16, 32.4, 43.2),
+    "VDD": (31.36, 18.36, 43.2),
+    "VSS": (6.16, 39.96, 43.2),
 }
 
 

@@ -110,13 +110,12 @@ figure = "bench_retire_latency_max"
 max = 10
 
 # Outline: 1.6:1, long side east-west, sized for 50% starting utilization
-# of cells and macros. The ceiling is the 50% outline of the line-claim
-# netlist with the line buffers that meet the streaming-miss rate (about
-# 17,300 um2 of cells and macros), with 2% headroom; the utilization at
-# start is the project's own check.
+# of cells and macros. The ceiling is the outline frozen with the line
+# buffers that meet the streaming-miss rate (die 239.328 x 151.2 um); the
+# utilization at start is the project's own check.
 [[goal]]
 figure = "die_area_um2"
-max = 37000
+max = 36200
 
 [[goal]]
 figure = "core_aspect"

@@ -44,192 +44,164 @@ model = ["tb/models/fakeregfile_32x46.v"]
 # from the layout's M9 straps; make check-bumps compares them.
 [power]
 sources.VDD = [
-  ["M9", 24.16, 4.4], ["M9", 24.16, 7.6], ["M9", 24.16, 10.8], ["M9", 24.16, 14], ["M9", 24.16, 17.2],
-  ["M9", 27.76, 4.4], ["M9", 27.76, 7.6], ["M9", 27.76, 10.8], ["M9", 27.76, 14], ["M9", 27.76, 17.2],
-  ["M9", 31.36, 4.4], ["M9", 31.36, 7.6], ["M9", 31.36, 10.8], ["M9", 31.36, 14], ["M9", 31.36, 17.2],
-  ["M9", 34.96, 4.4], ["M9", 34.96, 7.6], ["M9", 34.96, 10.8], ["M9", 34.96, 14], ["M9", 34.96, 17.2],
-  ["M9", 38.56, 4.4], ["M9", 38.56, 7.6], ["M9", 38.56, 10.8], ["M9", 38.56, 14], ["M9", 38.56, 17.2],
-  ["M9", 24.16, 47.6], ["M9", 24.16, 50.8], ["M9", 24.16, 54], ["M9", 24.16, 57.2], ["M9", 24.16, 60.4],
-  ["M9", 27.76, 47.6], ["M9", 27.76, 50.8], ["M9", 27.76, 54], ["M9", 27.76, 57.2], ["M9", 27.76, 60.4],
-  ["M9", 31.36, 47.6], ["M9", 31.36, 50.8], ["M9", 31.36, 54], ["M9", 31.36, 57.2], ["M9", 31.36, 60.4],
-  ["M9", 34.96, 47.6], ["M9", 34.96, 50.8], ["M9", 34.96, 54], ["M9", 34.96, 57.2], ["M9", 34.96, 60.4],
-  ["M9", 38.56, 47.6], ["M9", 38.56, 50.8], ["M9", 38.56, 54], ["M9", 38.56, 57.2], ["M9", 38.56, 60.4],
-  ["M9", 24.16, 90.8], ["M9", 24.16, 94], ["M9", 24.16, 97.2], ["M9", 24.16, 100.4], ["M9", 24.16, 103.6],
-  ["M9", 27.76, 90.8], ["M9", 27.76, 94], ["M9", 27.76, 97.2], ["M9", 27.76, 100.4], ["M9", 27.76, 103.6],
-  ["M9", 31.36, 90.8], ["M9", 31.36, 94], ["M9", 31.36, 97.2], ["M9", 31.36, 100.4], ["M9", 31.36, 103.6],
-  ["M9", 34.96, 90.8], ["M9", 34.96, 94], ["M9", 34.96, 97.2], ["M9", 34.96, 100.4], ["M9", 34.96, 103.6],
-  ["M9", 38.56, 90.8], ["M9", 38.56, 94], ["M9", 38.56, 97.2], ["M9", 38.56, 100.4], ["M9", 38.56, 103.6],
-  ["M9", 24.16, 134], ["M9", 24.16, 137.2], ["M9", 24.16, 140.4], ["M9", 24.16, 143.6], ["M9", 24.16, 146.8],
-  ["M9", 27.76, 134], ["M9", 27.76, 137.2], ["M9", 27.76, 140.4], ["M9", 27.76, 143.6], ["M9", 27.76, 146.8],
-  ["M9", 31.36, 134], ["M9", 31.36, 137.2], ["M9", 31.36, 140.4], ["M9", 31.36, 143.6], ["M9", 31.36, 146.8],
-  ["M9", 34.96, 134], ["M9", 34.96, 137.2], ["M9", 34.96, 140.4], ["M9", 34.96, 143.6], ["M9", 34.96, 146.8],
-  ["M9", 38.56, 134], ["M9", 38.56, 137.2], ["M9", 38.56, 140.4], ["M9", 38.56, 143.6], ["M9", 38.56, 146.8],
-  ["M9", 67.36, 4.4], ["M9", 67.36, 7.6], ["M9", 67.36, 10.8], ["M9", 67.36, 14], ["M9", 67.36, 17.2],
-  ["M9", 70.96, 4.4], ["M9", 70.96, 7.6], ["M9", 70.96, 10.8], ["M9", 70.96, 14], ["M9", 70.96, 17.2],
-  ["M9", 74.56, 4.4], ["M9", 74.56, 7.6], ["M9", 74.56, 10.8], ["M9", 74.56, 14], ["M9", 74.56, 17.2],
-  ["M9", 78.16, 4.4], ["M9", 78.16, 7.6], ["M9", 78.16, 10.8], ["M9", 78.16, 14], ["M9", 78.16, 17.2],
-  ["M9", 81.76, 4.4], ["M9", 81.76, 7.6], ["M9", 81.76, 10.8], ["M9", 81.76, 14], ["M9", 81.76, 17.2],
-  ["M9", 67.36, 47.6], ["M9", 67.36, 50.8], ["M9", 67.36, 54], ["M9", 67.36, 57.2], ["M9", 67.36, 60.4],
-  ["M9", 70.96, 47.6], ["M9", 70.96, 50.8], ["M9", 70.96, 54], ["M9", 70.96, 57.2], ["M9", 70.96, 60.4],
-  ["M9", 74.56, 47.6], ["M9", 74.56, 50.8], ["M9", 74.56, 54], ["M9", 74.56, 57.2], ["M9", 74.56, 60.4],
-  ["M9", 78.16, 47.6], ["M9", 78.16, 50.8], ["M9", 78.16, 54], ["M9", 78.16, 57.2], ["M9", 78.16, 60.4],
-  ["M9", 81.76, 47.6], ["M9", 81.76, 50.8], ["M9", 81.76, 54], ["M9", 81.76, 57.2], ["M9", 81.76, 60.4],
-  ["M9", 67.36, 90.8], ["M9", 67.36, 94], ["M9", 67.36, 97.2], ["M9", 67.36, 100.4], ["M9", 67.36, 103.6],
-  ["M9", 70.96, 90.8], ["M9", 70.96, 94], ["M9", 70.96, 97.2], ["M9", 70.96, 100.4], ["M9", 70.96, 103.6],
-  ["M9", 74.56, 90.8], ["M9", 74.56, 94], ["M9", 74.56, 97.2], ["M9", 74.56, 100.4], ["M9", 74.56, 103.6],
-  ["M9", 78.16, 90.8], ["M9", 78.16, 94], ["M9", 78.16, 97.2], ["M9", 78.16, 100.4], ["M9", 78.16, 103.6],
-  ["M9", 81.76, 90.8], ["M9", 81.76, 94], ["M9", 81.76, 97.2], ["M9", 81.76, 100.4], ["M9", 81.76, 103.6],
-  ["M9", 67.36, 134], ["M9", 67.36, 137.2], ["M9", 67.36, 140.4], ["M9", 67.36, 143.6], ["M9", 67.36, 146.8],
-  ["M9", 70.96, 134], ["M9", 70.96, 137.2], ["M9", 70.96, 140.4], ["M9", 70.96, 143.6], ["M9", 70.96, 146.8],
-  ["M9", 74.56, 134], ["M9", 74.56, 137.2], ["M9", 74.56, 140.4], ["M9", 74.56, 143.6], ["M9", 74.56, 146.8],
-  ["M9", 78.16, 134], ["M9", 78.16, 137.2], ["M9", 78.16, 140.4], ["M9", 78.16, 143.6], ["M9", 78.16, 146.8],
-  ["M9", 81.76, 134], ["M9", 81.76, 137.2], ["M9", 81.76, 140.4], ["M9", 81.76, 143.6], ["M9", 81.76, 146.8],
-  ["M9", 110.56, 4.4], ["M9", 110.56, 7.6], ["M9", 110.56, 10.8], ["M9", 110.56, 14], ["M9", 110.56, 17.2],
-  ["M9", 114.16, 4.4], ["M9", 114.16, 7.6], ["M9", 114.16, 10.8], ["M9", 114.16, 14], ["M9", 114.16, 17.2],
-  ["M9", 117.76, 4.4], ["M9", 117.76, 7.6], ["M9", 117.76, 10.8], ["M9", 117.76, 14], ["M9", 117.76, 17.2],
-  ["M9", 121.36, 4.4], ["M9", 121.36, 7.6], ["M9", 121.36, 10.8], ["M9", 121.36, 14], ["M9", 121.36, 17.2],
-  ["M9", 124.96, 4.4], ["M9", 124.96, 7.6], ["M9", 124.96, 10.8], ["M9", 124.96, 14], ["M9", 124.96, 17.2],
-  ["M9", 110.56, 47.6], ["M9", 110.56, 50.8], ["M9", 110.56, 54], ["M9", 110.56, 57.2], ["M9", 110.56, 60.4],
-  ["M9", 114.16, 47.6], ["M9", 114.16, 50.8], ["M9", 114.16, 54], ["M9", 114.16, 57.2], ["M9", 114.16, 60.4],
-  ["M9", 117.76, 47.6], ["M9", 117.76, 50.8], ["M9", 117.76, 54], ["M9", 117.76, 57.2], ["M9", 117.76, 60.4],
-  ["M9", 121.36, 47.6], ["M9", 121.36, 50.8], ["M9", 121.36, 54], ["M9", 121.36, 57.2], ["M9", 121.36, 60.4],
-  ["M9", 124.96, 47.6], ["M9", 124.96, 50.8], ["M9", 124.96, 54], ["M9", 124.96, 57.2], ["M9", 124.96, 60.4],
-  ["M9", 110.56, 90.8], ["M9", 110.56, 94], ["M9", 110.56, 97.2], ["M9", 110.56, 100.4], ["M9", 110.56, 103.6],
-  ["M9", 114.16, 90.8], ["M9", 114.16, 94], ["M9", 114.16, 97.2], ["M9", 114.16, 100.4], ["M9", 114.16, 103.6],
-  ["M9", 117.76, 90.8], ["M9", 117.76, 94], ["M9", 117.76, 97.2], ["M9", 117.76, 100.4], ["M9", 117.76, 103.6],
-  ["M9", 121.36, 90.8], ["M9", 121.36, 94], ["M9", 121.36, 97.2], ["M9", 121.36, 100.4], ["M9", 121.36, 103.6],
-  ["M9", 124.96, 90.8], ["M9", 124.96, 94], ["M9", 124.96, 97.2], ["M9", 124.96, 100.4], ["M9", 124.96, 103.6],
-  ["M9", 110.56, 134], ["M9", 110.56, 137.2], ["M9", 110.56, 140.4], ["M9", 110.56, 143.6], ["M9", 110.56, 146.8],
-  ["M9", 114.16, 134], ["M9", 114.16, 137.2], ["M9", 114.16, 140.4], ["M9", 114.16, 143.6], ["M9", 114.16, 146.8],
-  ["M9", 117.76, 134], ["M9", 117.76, 137.2], ["M9", 117.76, 140.4], ["M9", 117.76, 143.6], ["M9", 117.76, 146.8],
-  ["M9", 121.36, 134], ["M9", 121.36, 137.2], ["M9", 121.36, 140.4], ["M9", 121.36, 143.6], ["M9", 121.36, 146.8],
-  ["M9", 124.96, 134], ["M9", 124.96, 137.2], ["M9", 124.96, 140.4], ["M9", 124.96, 143.6], ["M9", 124.96, 146.8],
-  ["M9", 153.76, 4.4], ["M9", 153.76, 7.6], ["M9", 153.76, 10.8], ["M9", 153.76, 14], ["M9", 153.76, 17.2],
-  ["M9", 157.36, 4.4], ["M9", 157.36, 7.6], ["M9", 157.36, 10.8], ["M9", 157.36, 14], ["M9", 157.36, 17.2],
-  ["M9", 160.96, 4.4], ["M9", 160.96, 7.6], ["M9", 160.96, 10.8], ["M9", 160.96, 14], ["M9", 160.96, 17.2],
-  ["M9", 164.56, 4.4], ["M9", 164.56, 7.6], ["M9", 164.56, 10.8], ["M9", 164.56, 14], ["M9", 164.56, 17.2],
-  ["M9", 168.16, 4.4], ["M9", 168.16, 7.6], ["M9", 168.16, 10.8], ["M9", 168.16, 14], ["M9", 168.16, 17.2],
-  ["M9", 153.76, 47.6], ["M9", 153.76, 50.8], ["M9", 153.76, 54], ["M9", 153.76, 57.2], ["M9", 153.76, 60.4],
-  ["M9", 157.36, 47.6], ["M9", 157.36, 50.8], ["M9", 157.36, 54], ["M9", 157.36, 57.2], ["M9", 157.36, 60.4],
-  ["M9", 160.96, 47.6], ["M9", 160.96, 50.8], ["M9", 160.96, 54], ["M9", 160.96, 57.2], ["M9", 160.96, 60.4],
-  ["M9", 164.56, 47.6], ["M9", 164.56, 50.8], ["M9", 164.56, 54], ["M9", 164.56, 57.2], ["M9", 164.56, 60.4],
-  ["M9", 168.16, 47.6], ["M9", 168.16, 50.8], ["M9", 168.16, 54], ["M9", 168.16, 57.2], ["M9", 168.16, 60.4],
-  ["M9", 153.76, 90.8], ["M9", 153.76, 94], ["M9", 153.76, 97.2], ["M9", 153.76, 100.4], ["M9", 153.76, 103.6],
-  ["M9", 157.36, 90.8], ["M9", 157.36, 94], ["M9", 157.36, 97.2], ["M9", 157.36, 100.4], ["M9", 157.36, 103.6],
-  ["M9", 160.96, 90.8], ["M9", 160.96, 94], ["M9", 160.96, 97.2], ["M9", 160.96, 100.4], ["M9", 160.96, 103.6],
-  ["M9", 164.56, 90.8], ["M9", 164.56, 94], ["M9", 164.56, 97.2], ["M9", 164.56, 100.4], ["M9", 164.56, 103.6],
-  ["M9", 168.16, 90.8], ["M9", 168.16, 94], ["M9", 168.16, 97.2], ["M9", 168.16, 100.4], ["M9", 168.16, 103.6],
-  ["M9", 153.76, 134], ["M9", 153.76, 137.2], ["M9", 153.76, 140.4], ["M9", 153.76, 143.6], ["M9", 153.76, 146.8],
-  ["M9", 157.36, 134], ["M9", 157.36, 137.2], ["M9", 157.36, 140.4], ["M9", 157.36, 143.6], ["M9", 157.36, 146.8],
-  ["M9", 160.96, 134], ["M9", 160.96, 137.2], ["M9", 160.96, 140.4], ["M9", 160.96, 143.6], ["M9", 160.96, 146.8],
-  ["M9", 164.56, 134], ["M9", 164.56, 137.2], ["M9", 164.56, 140.4], ["M9", 164.56, 143.6], ["M9", 164.56, 146.8],
-  ["M9", 168.16, 134], ["M9", 168.16, 137.2], ["M9", 168.16, 140.4], ["M9", 168.16, 143.6], ["M9", 168.16, 146.8],
-  ["M9", 196.96, 4.4], ["M9", 196.96, 7.6], ["M9", 196.96, 10.8], ["M9", 196.96, 14], ["M9", 196.96, 17.2],
-  ["M9", 200.56, 4.4], ["M9", 200.56, 7.6], ["M9", 200.56, 10.8], ["M9", 200.56, 14], ["M9", 200.56, 17.2],
-  ["M9", 204.16, 4.4], ["M9", 204.16, 7.6], ["M9", 204.16, 10.8], ["M9", 204.16, 14], ["M9", 204.16, 17.2],
-  ["M9", 207.76, 4.4], ["M9", 207.76, 7.6], ["M9", 207.76, 10.8], ["M9", 207.76, 14], ["M9", 207.76, 17.2],
-  ["M9", 211.36, 4.4], ["M9", 211.36, 7.6], ["M9", 211.36, 10.8], ["M9", 211.36, 14], ["M9", 211.36, 17.2],
-  ["M9", 196.96, 47.6], ["M9", 196.96, 50.8], ["M9", 196.96, 54], ["M9", 196.96, 57.2], ["M9", 196.96, 60.4],
-  ["M9", 200.56, 47.6], ["M9", 200.56, 50.8], ["M9", 200.56, 54], ["M9", 200.56, 57.2], ["M9", 200.56, 60.4],
-  ["M9", 204.16, 47.6], ["M9", 204.16, 50.8], ["M9", 204.16, 54], ["M9", 204.16, 57.2], ["M9", 204.16, 60.4],
-  ["M9", 207.76, 47.6], ["M9", 207.76, 50.8], ["M9", 207.76, 54], ["M9", 207.76, 57.2], ["M9", 207.76, 60.4],
-  ["M9", 211.36, 47.6], ["M9", 211.36, 50.8], ["M9", 211.36, 54], ["M9", 211.36, 57.2], ["M9", 211.36, 60.4],
-  ["M9", 196.96, 90.8], ["M9", 196.96, 94], ["M9", 196.96, 97.2], ["M9", 196.96, 100.4], ["M9", 196.96, 103.6],
-  ["M9", 200.56, 90.8], ["M9", 200.56, 94], ["M9", 200.56, 97.2], ["M9", 200.56, 100.4], ["M9", 200.56, 103.6],
-  ["M9", 204.16, 90.8], ["M9", 204.16, 94], ["M9", 204.16, 97.2], ["M9", 204.16, 100.4], ["M9", 204.16, 103.6],
-  ["M9", 207.76, 90.8], ["M9", 207.76, 94], ["M9", 207.76, 97.2], ["M9", 207.76, 100.4], ["M9", 207.76, 103.6],
-  ["M9", 211.36, 90.8], ["M9", 211.36, 94], ["M9", 211.36, 97.2], ["M9", 211.36, 100.4], ["M9", 211.36, 103.6],
-  ["M9", 196.96, 134], ["M9", 196.96, 137.2], ["M9", 196.96, 140.4], ["M9", 196.96, 143.6], ["M9", 196.96, 146.8],
-  ["M9", 200.56, 134], ["M9", 200.56, 137.2], ["M9", 200.56, 140.4], ["M9", 200.56, 143.6], ["M9", 200.56, 146.8],
-  ["M9", 204.16, 134], ["M9", 204.16, 137.2], ["M9", 204.16, 140.4], ["M9", 204.16, 143.6], ["M9", 204.16, 146.8],
-  ["M9", 207.76, 134], ["M9", 207.76, 137.2], ["M9", 207.76, 140.4], ["M9", 207.76, 143.6], ["M9", 207.76, 146.8],
-  ["M9", 211.36, 134], ["M9", 211.36, 137.2], ["M9", 211.36, 140.4], ["M9", 211.36, 143.6], ["M9", 211.36, 146.8],
+  ["M9", 24.16, 11.96], ["M9", 24.16, 15.16], ["M9", 24.16, 18.36], ["M9", 24.16, 21.56], ["M9", 24.16, 24.76],
+  ["M9", 27.76, 11.96], ["M9", 27.76, 15.16], ["M9", 27.76, 18.36], ["M9", 27.76, 21.56], ["M9", 27.76, 24.76],
+  ["M9", 31.36, 11.96], ["M9", 31.36, 15.16], ["M9", 31.36, 18.36], ["M9", 31.36, 21.56], ["M9", 31.36, 24.76],
+  ["M9", 34.96, 11.96], ["M9", 34.96, 15.16], ["M9", 34.96, 18.36], ["M9", 34.96, 21.56], ["M9", 34.96, 24.76],
+  ["M9", 38.56, 11.96], ["M9", 38.56, 15.16], ["M9", 38.56, 18.36], ["M9", 38.56, 21.56], ["M9", 38.56, 24.76],
+  ["M9", 24.16, 55.16], ["M9", 24.16, 58.36], ["M9", 24.16, 61.56], ["M9", 24.16, 64.76], ["M9", 24.16, 67.96],
+  ["M9", 27.76, 55.16], ["M9", 27.76, 58.36], ["M9", 27.76, 61.56], ["M9", 27.76, 64.76], ["M9", 27.76, 67.96],
+  ["M9", 31.36, 55.16], ["M9", 31.36, 58.36], ["M9", 31.36, 61.56], ["M9", 31.36, 64.76], ["M9", 31.36, 67.96],
+  ["M9", 34.96, 55.16], ["M9", 34.96, 58.36], ["M9", 34.96, 61.56], ["M9", 34.96, 64.76], ["M9", 34.96, 67.96],
+  ["M9", 38.56, 55.16], ["M9", 38.56, 58.36], ["M9", 38.56, 61.56], ["M9", 38.56, 64.76], ["M9", 38.56, 67.96],
+  ["M9", 24.16, 98.36], ["M9", 24.16, 101.56], ["M9", 24.16, 104.76], ["M9", 24.16, 107.96], ["M9", 24.16, 111.16],
+  ["M9", 27.76, 98.36], ["M9", 27.76, 101.56], ["M9", 27.76, 104.76], ["M9", 27.76, 107.96], ["M9", 27.76, 111.16],
+  ["M9", 31.36, 98.36], ["M9", 31.36, 101.56], ["M9", 31.36, 104.76], ["M9", 31.36, 107.96], ["M9", 31.36, 111.16],
+  ["M9", 34.96, 98.36], ["M9", 34.96, 101.56], ["M9", 34.96, 104.76], ["M9", 34.96, 107.96], ["M9", 34.96, 111.16],
+  ["M9", 38.56, 98.36], ["M9", 38.56, 101.56], ["M9", 38.56, 104.76], ["M9", 38.56, 107.96], ["M9", 38.56, 111.16],
+  ["M9", 67.36, 11.96], ["M9", 67.36, 15.16], ["M9", 67.36, 18.36], ["M9", 67.36, 21.56], ["M9", 67.36, 24.76],
+  ["M9", 70.96, 11.96], ["M9", 70.96, 15.16], ["M9", 70.96, 18.36], ["M9", 70.96, 21.56], ["M9", 70.96, 24.76],
+  ["M9", 74.56, 11.96], ["M9", 74.56, 15.16], ["M9", 74.56, 18.36], ["M9", 74.56, 21.56], ["M9", 74.56, 24.76],
+  ["M9", 78.16, 11.96], ["M9", 78.16, 15.16], ["M9", 78.16, 18.36], ["M9", 78.16, 21.56], ["M9", 78.16, 24.76],
+  ["M9", 81.76, 11.96], ["M9", 81.76, 15.16], ["M9", 81.76, 18.36], ["M9", 81.76, 21.56], ["M9", 81.76, 24.76],
+  ["M9", 67.36, 55.16], ["M9", 67.36, 58.36], ["M9", 67.36, 61.56], ["M9", 67.36, 64.76], ["M9", 67.36, 67.96],
+  ["M9", 70.96, 55.16], ["M9", 70.96, 58.36], ["M9", 70.96, 61.56], ["M9", 70.96, 64.76], ["M9", 70.96, 67.96],
+  ["M9", 74.56, 55.16], ["M9", 74.56, 58.36], ["M9", 74.56, 61.56], ["M9", 74.56, 64.76], ["M9", 74.56, 67.96],
+  ["M9", 78.16, 55.16], ["M9", 78.16, 58.36], ["M9", 78.16, 61.56], ["M9", 78.16, 64.76], ["M9", 78.16, 67.96],
+  ["M9", 81.76, 55.16], ["M9", 81.76, 58.36], ["M9", 81.76, 61.56], ["M9", 81.76, 64.76], ["M9", 81.76, 67.96],
+  ["M9", 67.36, 98.36], ["M9", 67.36, 101.56], ["M9", 67.36, 104.76], ["M9", 67.36, 107.96], ["M9", 67.36, 111.16],
+  ["M9", 70.96, 98.36], ["M9", 70.96, 101.56], ["M9", 70.96, 104.76], ["M9", 70.96, 107.96], ["M9", 70.96, 111.16],
+  ["M9", 74.56, 98.36], ["M9", 74.56, 101.56], ["M9", 74.56, 104.76], ["M9", 74.56, 107.96], ["M9", 74.56, 111.16],
+  ["M9", 78.16, 98.36], ["M9", 78.16, 101.56], ["M9", 78.16, 104.76], ["M9", 78.16, 107.96], ["M9", 78.16, 111.16],
+  ["M9", 81.76, 98.36], ["M9", 81.76, 101.56], ["M9", 81.76, 104.76], ["M9", 81.76, 107.96], ["M9", 81.76, 111.16],
+  ["M9", 110.56, 11.96], ["M9", 110.56, 15.16], ["M9", 110.56, 18.36], ["M9", 110.56, 21.56], ["M9", 110.56, 24.76],
+  ["M9", 114.16, 11.96], ["M9", 114.16, 15.16], ["M9", 114.16, 18.36], ["M9", 114.16, 21.56], ["M9", 114.16, 24.76],
+  ["M9", 117.76, 11.96], ["M9", 117.76, 15.16], ["M9", 117.76, 18.36], ["M9", 117.76, 21.56], ["M9", 117.76, 24.76],
+  ["M9", 121.36, 11.96], ["M9", 121.36, 15.16], ["M9", 121.36, 18.36], ["M9", 121.36, 21.56], ["M9", 121.36, 24.76],
+  ["M9", 124.96, 11.96], ["M9", 124.96, 15.16], ["M9", 124.96, 18.36], ["M9", 124.96, 21.56], ["M9", 124.96, 24.76],
+  ["M9", 110.56, 55.16], ["M9", 110.56, 58.36], ["M9", 110.56, 61.56], ["M9", 110.56, 64.76], ["M9", 110.56, 67.96],
+  ["M9", 114.16, 55.16], ["M9", 114.16, 58.36], ["M9", 114.16, 61.56], ["M9", 114.16, 64.76], ["M9", 114.16, 67.96],
+  ["M9", 117.76, 55.16], ["M9", 117.76, 58.36], ["M9", 117.76, 61.56], ["M9", 117.76, 64.76], ["M9", 117.76, 67.96],
+  ["M9", 121.36, 55.16], ["M9", 121.36, 58.36], ["M9", 121.36, 61.56], ["M9", 121.36, 64.76], ["M9", 121.36, 67.96],
+  ["M9", 124.96, 55.16], ["M9", 124.96, 58.36], ["M9", 124.96, 61.56], ["M9", 124.96, 64.76], ["M9", 124.96, 67.96],
+  ["M9", 110.56, 98.36], ["M9", 110.56, 101.56], ["M9", 110.56, 104.76], ["M9", 110.56, 107.96], ["M9", 110.56, 111.16],
+  ["M9", 114.16, 98.36], ["M9", 114.16, 101.56], ["M9", 114.16, 104.76], ["M9", 114.16, 107.96], ["M9", 114.16, 111.16],
+  ["M9", 117.76, 98.36], ["M9", 117.76, 101.56], ["M9", 117.76, 104.76], ["M9", 117.76, 107.96], ["M9", 117.76, 111.16],
+  ["M9", 121.36, 98.36], ["M9", 121.36, 101.56], ["M9", 121.36, 104.76], ["M9", 121.36, 107.96], ["M9", 121.36, 111.16],
+  ["M9", 124.96, 98.36], ["M9", 124.96, 101.56], ["M9", 124.96, 104.76], ["M9", 124.96, 107.96], ["M9", 124.96, 111.16],
+  ["M9", 153.76, 11.96], ["M9", 153.76, 15.16], ["M9", 153.76, 18.36], ["M9", 153.76, 21.56], ["M9", 153.76, 24.76],
+  ["M9", 157.36, 11.96], ["M9", 157.36, 15.16], ["M9", 157.36, 18.36], ["M9", 157.36, 21.56], ["M9", 157.36, 24.76],
+  ["M9", 160.96, 11.96], ["M9", 160.96, 15.16], ["M9", 160.96, 18.36], ["M9", 160.96, 21.56], ["M9", 160.96, 24.76],
+  ["M9", 164.56, 11.96], ["M9", 164.56, 15.16], ["M9", 164.56, 18.36], ["M9", 164.56, 21.56], ["M9", 164.56, 24.76],
+  ["M9", 168.16, 11.96], ["M9", 168.16, 15.16], ["M9", 168.16, 18.36], ["M9", 168.16, 21.56], ["M9", 168.16, 24.76],
+  ["M9", 153.76, 55.16], ["M9", 153.76, 58.36], ["M9", 153.76, 61.56], ["M9", 153.76, 64.76], ["M9", 153.76, 67.96],
+  ["M9", 157.36, 55.16], ["M9", 157.36, 58.36], ["M9", 157.36, 61.56], ["M9", 157.36, 64.76], ["M9", 157.36, 67.96],
+  ["M9", 160.96, 55.16], ["M9", 160.96, 58.36], ["M9", 160.96, 61.56], ["M9", 160.96, 64.76], ["M9", 160.96, 67.96],
+  ["M9", 164.56, 55.16], ["M9", 164.56, 58.36], ["M9", 164.56, 61.56], ["M9", 164.56, 64.76], ["M9", 164.56, 67.96],
+  ["M9", 168.16, 55.16], ["M9", 168.16, 58.36], ["M9", 168.16, 61.56], ["M9", 168.16, 64.76], ["M9", 168.16, 67.96],
+  ["M9", 153.76, 98.36], ["M9", 153.76, 101.56], ["M9", 153.76, 104.76], ["M9", 153.76, 107.96], ["M9", 153.76, 111.16],
+  ["M9", 157.36, 98.36], ["M9", 157.36, 101.56], ["M9", 157.36, 104.76], ["M9", 157.36, 107.96], ["M9", 157.36, 111.16],
+  ["M9", 160.96, 98.36], ["M9", 160.96, 101.56], ["M9", 160.96, 104.76], ["M9", 160.96, 107.96], ["M9", 160.96, 111.16],
+  ["M9", 164.56, 98.36], ["M9", 164.56, 101.56], ["M9", 164.56, 104.76], ["M9", 164.56, 107.96], ["M9", 164.56, 111.16],
+  ["M9", 168.16, 98.36], ["M9", 168.16, 101.56], ["M9", 168.16, 104.76], ["M9", 168.16, 107.96], ["M9", 168.16, 111.16],
+  ["M9", 196.96, 11.96], ["M9", 196.96, 15.16], ["M9", 196.96, 18.36], ["M9", 196.96, 21.56], ["M9", 196.96, 24.76],
+  ["M9", 200.56, 11.96], ["M9", 200.56, 15.16], ["M9", 200.56, 18.36], ["M9", 200.56, 21.56], ["M9", 200.56, 24.76],
+  ["M9", 204.16, 11.96], ["M9", 204.16, 15.16], ["M9", 204.16, 18.36], ["M9", 204.16, 21.56], ["M9", 204.16, 24.76],
+  ["M9", 207.76, 11.96], ["M9", 207.76, 15.16], ["M9", 207.76, 18.36], ["M9", 207.76, 21.56], ["M9", 207.76, 24.76],
+  ["M9", 211.36, 11.96], ["M9", 211.36, 15.16], ["M9", 211.36, 18.36], ["M9", 211.36, 21.56], ["M9", 211.36, 24.76],
+  ["M9", 196.96, 55.16], ["M9", 196.96, 58.36], ["M9", 196.96, 61.56], ["M9", 196.96, 64.76], ["M9", 196.96, 67.96],
+  ["M9", 200.56, 55.16], ["M9", 200.56, 58.36], ["M9", 200.56, 61.56], ["M9", 200.56, 64.76], ["M9", 200.56, 67.96],
+  ["M9", 204.16, 55.16], ["M9", 204.16, 58.36], ["M9", 204.16, 61.56], ["M9", 204.16, 64.76], ["M9", 204.16, 67.96],
+  ["M9", 207.76, 55.16], ["M9", 207.76, 58.36], ["M9", 207.76, 61.56], ["M9", 207.76, 64.76], ["M9", 207.76, 67.96],
+  ["M9", 211.36, 55.16], ["M9", 211.36, 58.36], ["M9", 211.36, 61.56], ["M9", 211.36, 64.76], ["M9", 211.36, 67.96],
+  ["M9", 196.96, 98.36], ["M9", 196.96, 101.56], ["M9", 196.96, 104.76], ["M9", 196.96, 107.96], ["M9", 196.96, 111.16],
+  ["M9", 200.56, 98.36], ["M9", 200.56, 101.56], ["M9", 200.56, 104.76], ["M9", 200.56, 107.96], ["M9", 200.56, 111.16],
+  ["M9", 204.16, 98.36], ["M9", 204.16, 101.56], ["M9", 204.16, 104.76], ["M9", 204.16, 107.96], ["M9", 204.16, 111.16],
+  ["M9", 207.76, 98.36], ["M9", 207.76, 101.56], ["M9", 207.76, 104.76], ["M9", 207.76, 107.96], ["M9", 207.76, 111.16],
+  ["M9", 211.36, 98.36], ["M9", 211.36, 101.56], ["M9", 211.36, 104.76], ["M9", 211.36, 107.96], ["M9", 211.36, 111.16],
 ]
 sources.VSS = [
-  ["M9", 6.16, 26], ["M9", 6.16, 29.2], ["M9", 6.16, 32.4], ["M9", 6.16, 35.6], ["M9", 6.16, 38.8],
-  ["M9", 9.76, 26], ["M9", 9.76, 29.2], ["M9", 9.76, 32.4], ["M9", 9.76, 35.6], ["M9", 9.76, 38.8],
-  ["M9", 13.36, 26], ["M9", 13.36, 29.2], ["M9", 13.36, 32.4], ["M9", 13.36, 35.6], ["M9", 13.36, 38.8],
-  ["M9", 6.16, 69.2], ["M9", 6.16, 72.4], ["M9", 6.16, 75.6], ["M9", 6.16, 78.8], ["M9", 6.16, 82],
-  ["M9", 9.76, 69.2], ["M9", 9.76, 72.4], ["M9", 9.76, 75.6], ["M9", 9.76, 78.8], ["M9", 9.76, 82],
-  ["M9", 13.36, 69.2], ["M9", 13.36, 72.4], ["M9", 13.36, 75.6], ["M9", 13.36, 78.8], ["M9", 13.36, 82],
-  ["M9", 6.16, 112.4], ["M9", 6.16, 115.6], ["M9", 6.16, 118.8], ["M9", 6.16, 122], ["M9", 6.16, 125.2],
-  ["M9", 9.76, 112.4], ["M9", 9.76, 115.6], ["M9", 9.76, 118.8], ["M9", 9.76, 122], ["M9", 9.76, 125.2],
-  ["M9", 13.36, 112.4], ["M9", 13.36, 115.6], ["M9", 13.36, 118.8], ["M9", 13.36, 122], ["M9", 13.36, 125.2],
-  ["M9", 42.16, 26], ["M9", 42.16, 29.2], ["M9", 42.16, 32.4], ["M9", 42.16, 35.6], ["M9", 42.16, 38.8],
-  ["M9", 45.76, 26], ["M9", 45.76, 29.2], ["M9", 45.76, 32.4], ["M9", 45.76, 35.6], ["M9", 45.76, 38.8],
-  ["M9", 49.36, 26], ["M9", 49.36, 29.2], ["M9", 49.36, 32.4], ["M9", 49.36, 35.6], ["M9", 49.36, 38.8],
-  ["M9", 52.96, 26], ["M9", 52.96, 29.2], ["M9", 52.96, 32.4], ["M9", 52.96, 35.6], ["M9", 52.96, 38.8],
-  ["M9", 56.56, 26], ["M9", 56.56, 29.2], ["M9", 56.56, 32.4], ["M9", 56.56, 35.6], ["M9", 56.56, 38.8],
-  ["M9", 42.16, 69.2], ["M9", 42.16, 72.4], ["M9", 42.16, 75.6], ["M9", 42.16, 78.8], ["M9", 42.16, 82],
-  ["M9", 45.76, 69.2], ["M9", 45.76, 72.4], ["M9", 45.76, 75.6], ["M9", 45.76, 78.8], ["M9", 45.76, 82],
-  ["M9", 49.36, 69.2], ["M9", 49.36, 72.4], ["M9", 49.36, 75.6], ["M9", 49.36, 78.8], ["M9", 49.36, 82],
-  ["M9", 52.96, 69.2], ["M9", 52.96, 72.4], ["M9", 52.96, 75.6], ["M9", 52.96, 78.8], ["M9", 52.96, 82],
-  ["M9", 56.56, 69.2], ["M9", 56.56, 72.4], ["M9", 56.56, 75.6], ["M9", 56.56, 78.8], ["M9", 56.56, 82],
-  ["M9", 42.16, 112.4], ["M9", 42.16, 115.6], ["M9", 42.16, 118.8], ["M9", 42.16, 122], ["M9", 42.16, 125.2],
-  ["M9", 45.76, 112.4], ["M9", 45.76, 115.6], ["M9", 45.76, 118.8], ["M9", 45.76, 122], ["M9", 45.76, 125.2],
-  ["M9", 49.36, 112.4], ["M9", 49.36, 115.6], ["M9", 49.36, 118.8], ["M9", 49.36, 122], ["M9", 49.36, 125.2],
-  ["M9", 52.96, 112.4], ["M9", 52.96, 115.6], ["M9", 52.96, 118.8], ["M9", 52.96, 122], ["M9", 52.96, 125.2],
-  ["M9", 56.56, 112.4], ["M9", 56.56, 115.6], ["M9", 56.56, 118.8], ["M9", 56.56, 122], ["M9", 56.56, 125.2],
-  ["M9", 85.36, 26], ["M9", 85.36, 29.2], ["M9", 85.36, 32.4], ["M9", 85.36, 35.6], ["M9", 85.36, 38.8],
-  ["M9", 88.96, 26], ["M9", 88.96, 29.2], ["M9", 88.96, 32.4], ["M9", 88.96, 35.6], ["M9", 88.96, 38.8],
-  ["M9", 92.56, 26], ["M9", 92.56, 29.2], ["M9", 92.56, 32.4], ["M9", 92.56, 35.6], ["M9", 92.56, 38.8],
-  ["M9", 96.16, 26], ["M9", 96.16, 29.2], ["M9", 96.16, 32.4], ["M9", 96.16, 35.6], ["M9", 96.16, 38.8],
-  ["M9", 99.76, 26], ["M9", 99.76, 29.2], ["M9", 99.76, 32.4], ["M9", 99.76, 35.6], ["M9", 99.76, 38.8],
-  ["M9", 85.36, 69.2], ["M9", 85.36, 72.4], ["M9", 85.36, 75.6], ["M9", 85.36, 78.8], ["M9", 85.36, 82],
-  ["M9", 88.96, 69.2], ["M9", 88.96, 72.4], ["M9", 88.96, 75.6], ["M9", 88.96, 78.8], ["M9", 88.96, 82],
-  ["M9", 92.56, 69.2], ["M9", 92.56, 72.4], ["M9", 92.56, 75.6], ["M9", 92.56, 78.8], ["M9", 92.56, 82],
-  ["M9", 96.16, 69.2], ["M9", 96.16, 72.4], ["M9", 96.16, 75.6], ["M9", 96.16, 78.8], ["M9", 96.16, 82],
-  ["M9", 99.76, 69.2], ["M9", 99.76, 72.4], ["M9", 99.76, 75.6], ["M9", 99.76, 78.8], ["M9", 99.76, 82],
-  ["M9", 85.36, 112.4], ["M9", 85.36, 115.6], ["M9", 85.36, 118.8], ["M9", 85.36, 122], ["M9", 85.36, 125.2],
-  ["M9", 88.96, 112.4], ["M9", 88.96, 115.6], ["M9", 88.96, 118.8], ["M9", 88.96, 122], ["M9", 88.96, 125.2],
-  ["M9", 92.56, 112.4], ["M9", 92.56, 115.6], ["M9", 92.56, 118.8], ["M9", 92.56, 122], ["M9", 92.56, 125.2],
-  ["M9", 96.16, 112.4], ["M9", 96.16, 115.6], ["M9", 96.16, 118.8], ["M9", 96.16, 122], ["M9", 96.16, 125.2],
-  ["M9", 99.76, 112.4], ["M9", 99.76, 115.6], ["M9", 99.76, 118.8], ["M9", 99.76, 122], ["M9", 99.76, 125.2],
-  ["M9", 128.56, 26], ["M9", 128.56, 29.2], ["M9", 128.56, 32.4], ["M9", 128.56, 35.6], ["M9", 128.56, 38.8],
-  ["M9", 132.16, 26], ["M9", 132.16, 29.2], ["M9", 132.16, 32.4], ["M9", 132.16, 35.6], ["M9", 132.16, 38.8],
-  ["M9", 135.76, 26], ["M9", 135.76, 29.2], ["M9", 135.76, 32.4], ["M9", 135.76, 35.6], ["M9", 135.76, 38.8],
-  ["M9", 139.36, 26], ["M9", 139.36, 29.2], ["M9", 139.36, 32.4], ["M9", 139.36, 35.6], ["M9", 139.36, 38.8],
-  ["M9", 142.96, 26], ["M9", 142.96, 29.2], ["M9", 142.96, 32.4], ["M9", 142.96, 35.6], ["M9", 142.96, 38.8],
-  ["M9", 128.56, 69.2], ["M9", 128.56, 72.4], ["M9", 128.56, 75.6], ["M9", 128.56, 78.8], ["M9", 128.56, 82],
-  ["M9", 132.16, 69.2], ["M9", 132.16, 72.4], ["M9", 132.16, 75.6], ["M9", 132.16, 78.8], ["M9", 132.16, 82],
-  ["M9", 135.76, 69.2], ["M9", 135.76, 72.4], ["M9", 135.76, 75.6], ["M9", 135.76, 78.8], ["M9", 135.76, 82],
-  ["M9", 139.36, 69.2], ["M9", 139.36, 72.4], ["M9", 139.36, 75.6], ["M9", 139.36, 78.8], ["M9", 139.36, 82],
-  ["M9", 142.96, 69.2], ["M9", 142.96, 72.4], ["M9", 142.96, 75.6], ["M9", 142.96, 78.8], ["M9", 142.96, 82],
-  ["M9", 128.56, 112.4], ["M9", 128.56, 115.6], ["M9", 128.56, 118.8], ["M9", 128.56, 122], ["M9", 128.56, 125.2],
-  ["M9", 132.16, 112.4], ["M9", 132.16, 115.6], ["M9", 132.16, 118.8], ["M9", 132.16, 122], ["M9", 132.16, 125.2],
-  ["M9", 135.76, 112.4], ["M9", 135.76, 115.6], ["M9", 135.76, 118.8], ["M9", 135.76, 122], ["M9", 135.76, 125.2],
-  ["M9", 139.36, 112.4], ["M9", 139.36, 115.6], ["M9", 139.36, 118.8], ["M9", 139.36, 122], ["M9", 139.36, 125.2],
-  ["M9", 142.96, 112.4], ["M9", 142.96, 115.6], ["M9", 142.96, 118.8], ["M9", 142.96, 122], ["M9", 142.96, 125.2],
-  ["M9", 171.76, 26], ["M9", 171.76, 29.2], ["M9", 171.76, 32.4], ["M9", 171.76, 35.6], ["M9", 171.76, 38.8],
-  ["M9", 175.36, 26], ["M9", 175.36, 29.2], ["M9", 175.36, 32.4], ["M9", 175.36, 35.6], ["M9", 175.36, 38.8],
-  ["M9", 178.96, 26], ["M9", 178.96, 29.2], ["M9", 178.96, 32.4], ["M9", 178.96, 35.6], ["M9", 178.96, 38.8],
-  ["M9", 182.56, 26], ["M9", 182.56, 29.2], ["M9", 182.56, 32.4], ["M9", 182.56, 35.6], ["M9", 182.56, 38.8],
-  ["M9", 186.16, 26], ["M9", 186.16, 29.2], ["M9", 186.16, 32.4], ["M9", 186.16, 35.6], ["M9", 186.16, 38.8],
-  ["M9", 171.76, 69.2], ["M9", 171.76, 72.4], ["M9", 171.76, 75.6], ["M9", 171.76, 78.8], ["M9", 171.76, 82],
-  ["M9", 175.36, 69.2], ["M9", 175.36, 72.4], ["M9", 175.36, 75.6], ["M9", 175.36, 78.8], ["M9", 175.36, 82],
-  ["M9", 178.96, 69.2], ["M9", 178.96, 72.4], ["M9", 178.96, 75.6], ["M9", 178.96, 78.8], ["M9", 178.96, 82],
-  ["M9", 182.56, 69.2], ["M9", 182.56, 72.4], ["M9", 182.56, 75.6], ["M9", 182.56, 78.8], ["M9", 182.56, 82],
-  ["M9", 186.16, 69.2], ["M9", 186.16, 72.4], ["M9", 186.16, 75.6], ["M9", 186.16, 78.8], ["M9", 186.16, 82],
-  ["M9", 171.76, 112.4], ["M9", 171.76, 115.6], ["M9", 171.76, 118.8], ["M9", 171.76, 122], ["M9", 171.76, 125.2],
-  ["M9", 175.36, 112.4], ["M9", 175.36, 115.6], ["M9", 175.36, 118.8], ["M9", 175.36, 122], ["M9", 175.36, 125.2],
-  ["M9", 178.96, 112.4], ["M9", 178.96, 115.6], ["M9", 178.96, 118.8], ["M9", 178.96, 122], ["M9", 178.96, 125.2],
-  ["M9", 182.56, 112.4], ["M9", 182.56, 115.6], ["M9", 182.56, 118.8], ["M9", 182.56, 122], ["M9", 182.56, 125.2],
-  ["M9", 186.16, 112.4], ["M9", 186.16, 115.6], ["M9", 186.16, 118.8], ["M9", 186.16, 122], ["M9", 186.16, 125.2],
-  ["M9", 214.96, 26], ["M9", 214.96, 29.2], ["M9", 214.96, 32.4], ["M9", 214.96, 35.6], ["M9", 214.96, 38.8],
-  ["M9", 218.56, 26], ["M9", 218.56, 29.2], ["M9", 218.56, 32.4], ["M9", 218.56, 35.6], ["M9", 218.56, 38.8],
-  ["M9", 222.16, 26], ["M9", 222.16, 29.2], ["M9", 222.16, 32.4], ["M9", 222.16, 35.6], ["M9", 222.16, 38.8],
-  ["M9", 225.76, 26], ["M9", 225.76, 29.2], ["M9", 225.76, 32.4], ["M9", 225.76, 35.6], ["M9", 225.76, 38.8],
-  ["M9", 229.36, 26], ["M9", 229.36, 29.2], ["M9", 229.36, 32.4], ["M9", 229.36, 35.6], ["M9", 229.36, 38.8],
-  ["M9", 214.96, 69.2], ["M9", 214.96, 72.4], ["M9", 214.96, 75.6], ["M9", 214.96, 78.8], ["M9", 214.96, 82],
-  ["M9", 218.56, 69.2], ["M9", 218.56, 72.4], ["M9", 218.56, 75.6], ["M9", 218.56, 78.8], ["M9", 218.56, 82],
-  ["M9", 222.16, 69.2], ["M9", 222.16, 72.4], ["M9", 222.16, 75.6], ["M9", 222.16, 78.8], ["M9", 222.16, 82],
-  ["M9", 225.76, 69.2], ["M9", 225.76, 72.4], ["M9", 225.76, 75.6], ["M9", 225.76, 78.8], ["M9", 225.76, 82],
-  ["M9", 229.36, 69.2], ["M9", 229.36, 72.4], ["M9", 229.36, 75.6], ["M9", 229.36, 78.8], ["M9", 229.36, 82],
-  ["M9", 214.96, 112.4], ["M9", 214.96, 115.6], ["M9", 214.96, 118.8], ["M9", 214.96, 122], ["M9", 214.96, 125.2],
-  ["M9", 218.56, 112.4], ["M9", 218.56, 115.6], ["M9", 218.56, 118.8], ["M9", 218.56, 122], ["M9", 218.56, 125.2],
-  ["M9", 222.16, 112.4], ["M9", 222.16, 115.6], ["M9", 222.16, 118.8], ["M9", 222.16, 122], ["M9", 222.16, 125.2],
-  ["M9", 225.76, 112.4], ["M9", 225.76, 115.6], ["M9", 225.76, 118.8], ["M9", 225.76, 122], ["M9", 225.76, 125.2],
-  ["M9", 229.36, 112.4], ["M9", 229.36, 115.6], ["M9", 229.36, 118.8], ["M9", 229.36, 122], ["M9", 229.36, 125.2],
+  ["M9", 6.16, 33.56], ["M9", 6.16, 36.76], ["M9", 6.16, 39.96], ["M9", 6.16, 43.16], ["M9", 6.16, 46.36],
+  ["M9", 9.76, 33.56], ["M9", 9.76, 36.76], ["M9", 9.76, 39.96], ["M9", 9.76, 43.16], ["M9", 9.76, 46.36],
+  ["M9", 13.36, 33.56], ["M9", 13.36, 36.76], ["M9", 13.36, 39.96], ["M9", 13.36, 43.16], ["M9", 13.36, 46.36],
+  ["M9", 6.16, 76.76], ["M9", 6.16, 79.96], ["M9", 6.16, 83.16], ["M9", 6.16, 86.36], ["M9", 6.16, 89.56],
+  ["M9", 9.76, 76.76], ["M9", 9.76, 79.96], ["M9", 9.76, 83.16], ["M9", 9.76, 86.36], ["M9", 9.76, 89.56],
+  ["M9", 13.36, 76.76], ["M9", 13.36, 79.96], ["M9", 13.36, 83.16], ["M9", 13.36, 86.36], ["M9", 13.36, 89.56],
+  ["M9", 6.16, 119.96], ["M9", 6.16, 123.16], ["M9", 6.16, 126.36], ["M9", 6.16, 129.56], ["M9", 6.16, 132.76],
+  ["M9", 9.76, 119.96], ["M9", 9.76, 123.16], ["M9", 9.76, 126.36], ["M9", 9.76, 129.56], ["M9", 9.76, 132.76],
+  ["M9", 13.36, 119.96], ["M9", 13.36, 123.16], ["M9", 13.36, 126.36], ["M9", 13.36, 129.56], ["M9", 13.36, 132.76],
+  ["M9", 42.16, 33.56], ["M9", 42.16, 36.76], ["M9", 42.16, 39.96], ["M9", 42.16, 43.16], ["M9", 42.16, 46.36],
+  ["M9", 45.76, 33.56], ["M9", 45.76, 36.76], ["M9", 45.76, 39.96], ["M9", 45.76, 43.16], ["M9", 45.76, 46.36],
+  ["M9", 49.36, 33.56], ["M9", 49.36, 36.76], ["M9", 49.36, 39.96], ["M9", 49.36, 43.16], ["M9", 49.36, 46.36],
+  ["M9", 52.96, 33.56], ["M9", 52.96, 36.76], ["M9", 52.96, 39.96], ["M9", 52.96, 43.16], ["M9", 52.96, 46.36],
+  ["M9", 56.56, 33.56], ["M9", 56.56, 36.76], ["M9", 56.56, 39.96], ["M9", 56.56, 43.16], ["M9", 56.56, 46.36],
+  ["M9", 42.16, 76.76], ["M9", 42.16, 79.96], ["M9", 42.16, 83.16], ["M9", 42.16, 86.36], ["M9", 42.16, 89.56],
+  ["M9", 45.76, 76.76], ["M9", 45.76, 79.96], ["M9", 45.76, 83.16], ["M9", 45.76, 86.36], ["M9", 45.76, 89.56],
+  ["M9", 49.36, 76.76], ["M9", 49.36, 79.96], ["M9", 49.36, 83.16], ["M9", 49.36, 86.36], ["M9", 49.36, 89.56],
+  ["M9", 52.96, 76.76], ["M9", 52.96, 79.96], ["M9", 52.96, 83.16], ["M9", 52.96, 86.36], ["M9", 52.96, 89.56],
+  ["M9", 56.56, 76.76], ["M9", 56.56, 79.96], ["M9", 56.56, 83.16], ["M9", 56.56, 86.36], ["M9", 56.56, 89.56],
+  ["M9", 42.16, 119.96], ["M9", 42.16, 123.16], ["M9", 42.16, 126.36], ["M9", 42.16, 129.56], ["M9", 42.16, 132.76],
+  ["M9", 45.76, 119.96], ["M9", 45.76, 123.16], ["M9", 45.76, 126.36], ["M9", 45.76, 129.56], ["M9", 45.76, 132.76],
+  ["M9", 49.36, 119.96], ["M9", 49.36, 123.16], ["M9", 49.36, 126.36], ["M9", 49.36, 129.56], ["M9", 49.36, 132.76],
+  ["M9", 52.96, 119.96], ["M9", 52.96, 123.16], ["M9", 52.96, 126.36], ["M9", 52.96, 129.56], ["M9", 52.96, 132.76],
+  ["M9", 56.56, 119.96], ["M9", 56.56, 123.16], ["M9", 56.56, 126.36], ["M9", 56.56, 129.56], ["M9", 56.56, 132.76],
+  ["M9", 85.36, 33.56], ["M9", 85.36, 36.76], ["M9", 85.36, 39.96], ["M9", 85.36, 43.16], ["M9", 85.36, 46.36],
+  ["M9", 88.96, 33.56], ["M9", 88.96, 36.76], ["M9", 88.96, 39.96], ["M9", 88.96, 43.16], ["M9", 88.96, 46.36],
+  ["M9", 92.56, 33.56], ["M9", 92.56, 36.76], ["M9", 92.56, 39.96], ["M9", 92.56, 43.16], ["M9", 92.56, 46.36],
+  ["M9", 96.16, 33.56], ["M9", 96.16, 36.76], ["M9", 96.16, 39.96], ["M9", 96.16, 43.16], ["M9", 96.16, 46.36],
+  ["M9", 99.76, 33.56], ["M9", 99.76, 36.76], ["M9", 99.76, 39.96], ["M9", 99.76, 43.16], ["M9", 99.76, 46.36],
+  ["M9", 85.36, 76.76], ["M9", 85.36, 79.96], ["M9", 85.36, 83.16], ["M9", 85.36, 86.36], ["M9", 85.36, 89.56],
+  ["M9", 88.96, 76.76], ["M9", 88.96, 79.96], ["M9", 88.96, 83.16], ["M9", 88.96, 86.36], ["M9", 88.96, 89.56],
+  ["M9", 92.56, 76.76], ["M9", 92.56, 79.96], ["M9", 92.56, 83.16], ["M9", 92.56, 86.36], ["M9", 92.56, 89.56],
+  ["M9", 96.16, 76.76], ["M9", 96.16, 79.96], ["M9", 96.16, 83.16], ["M9", 96.16, 86.36], ["M9", 96.16, 89.56],
+  ["M9", 99.76, 76.76], ["M9", 99.76, 79.96], ["M9", 99.76, 83.16], ["M9", 99.76, 86.36], ["M9", 99.76, 89.56],
+  ["M9", 85.36, 119.96], ["M9", 85.36, 123.16], ["M9", 85.36, 126.36], ["M9", 85.36, 129.56], ["M9", 85.36, 132.76],
+  ["M9", 88.96, 119.96], ["M9", 88.96, 123.16], ["M9", 88.96, 126.36], ["M9", 88.96, 129.56], ["M9", 88.96, 132.76],
+  ["M9", 92.56, 119.96], ["M9", 92.56, 123.16], ["M9", 92.56, 126.36], ["M9", 92.56, 129.56], ["M9", 92.56, 132.76],
+  ["M9", 96.16, 119.96], ["M9", 96.16, 123.16], ["M9", 96.16, 126.36], ["M9", 96.16, 129.56], ["M9", 96.16, 132.76],
+  ["M9", 99.76, 119.96], ["M9", 99.76, 123.16], ["M9", 99.76, 126.36], ["M9", 99.76, 129.56], ["M9", 99.76, 132.76],
+  ["M9", 128.56, 33.56], ["M9", 128.56, 36.76], ["M9", 128.56, 39.96], ["M9", 128.56, 43.16], ["M9", 128.56, 46.36],
+  ["M9", 132.16, 33.56], ["M9", 132.16, 36.76], ["M9", 132.16, 39.96], ["M9", 132.16, 43.16], ["M9", 132.16, 46.36],
+  ["M9", 135.76, 33.56], ["M9", 135.76, 36.76], ["M9", 135.76, 39.96], ["M9", 135.76, 43.16], ["M9", 135.76, 46.36],
+  ["M9", 139.36, 33.56], ["M9", 139.36, 36.76], ["M9", 139.36, 39.96], ["M9", 139.36, 43.16], ["M9", 139.36, 46.36],
+  ["M9", 142.96, 33.56], ["M9", 142.96, 36.76], ["M9", 142.96, 39.96], ["M9", 142.96, 43.16], ["M9", 142.96, 46.36],
+  ["M9", 128.56, 76.76], ["M9", 128.56, 79.96], ["M9", 128.56, 83.16], ["M9", 128.56, 86.36], ["M9", 128.56, 89.56],
+  ["M9", 132.16, 76.76], ["M9", 132.16, 79.96], ["M9", 132.16, 83.16], ["M9", 132.16, 86.36], ["M9", 132.16, 89.56],
+  ["M9", 135.76, 76.76], ["M9", 135.76, 79.96], ["M9", 135.76, 83.16], ["M9", 135.76, 86.36], ["M9", 135.76, 89.56],
+  ["M9", 139.36, 76.76], ["M9", 139.36, 79.96], ["M9", 139.36, 83.16], ["M9", 139.36, 86.36], ["M9", 139.36, 89.56],
+  ["M9", 142.96, 76.76], ["M9", 142.96, 79.96], ["M9", 142.96, 83.16], ["M9", 142.96, 86.36], ["M9", 142.96, 89.56],
+  ["M9", 128.56, 119.96], ["M9", 128.56, 123.16], ["M9", 128.56, 126.36], ["M9", 128.56, 129.56], ["M9", 128.56, 132.76],
+  ["M9", 132.16, 119.96], ["M9", 132.16, 123.16], ["M9", 132.16, 126.36], ["M9", 132.16, 129.56], ["M9", 132.16, 132.76],
+  ["M9", 135.76, 119.96], ["M9", 135.76, 123.16], ["M9", 135.76, 126.36], ["M9", 135.76, 129.56], ["M9", 135.76, 132.76],
+  ["M9", 139.36, 119.96], ["M9", 139.36, 123.16], ["M9", 139.36, 126.36], ["M9", 139.36, 129.56], ["M9", 139.36, 132.76],
+  ["M9", 142.96, 119.96], ["M9", 142.96, 123.16], ["M9", 142.96, 126.36], ["M9", 142.96, 129.56], ["M9", 142.96, 132.76],
+  ["M9", 171.76, 33.56], ["M9", 171.76, 36.76], ["M9", 171.76, 39.96], ["M9", 171.76, 43.16], ["M9", 171.76, 46.36],
+  ["M9", 175.36, 33.56], ["M9", 175.36, 36.76], ["M9", 175.36, 39.96], ["M9", 175.36, 43.16], ["M9", 175.36, 46.36],
+  ["M9", 178.96, 33.56], ["M9", 178.96, 36.76], ["M9", 178.96, 39.96], ["M9", 178.96, 43.16], ["M9", 178.96, 46.36],
+  ["M9", 182.56, 33.56], ["M9", 182.56, 36.76], ["M9", 182.56, 39.96], ["M9", 182.56, 43.16], ["M9", 182.56, 46.36],
+  ["M9", 186.16, 33.56], ["M9", 186.16, 36.76], ["M9", 186.16, 39.96], ["M9", 186.16, 43.16], ["M9", 186.16, 46.36],
+  ["M9", 171.76, 76.76], ["M9", 171.76, 79.96], ["M9", 171.76, 83.16], ["M9", 171.76, 86.36], ["M9", 171.76, 89.56],
+  ["M9", 175.36, 76.76], ["M9", 175.36, 79.96], ["M9", 175.36, 83.16], ["M9", 175.36, 86.36], ["M9", 175.36, 89.56],
+  ["M9", 178.96, 76.76], ["M9", 178.96, 79.96], ["M9", 178.96, 83.16], ["M9", 178.96, 86.36], ["M9", 178.96, 89.56],
+  ["M9", 182.56, 76.76], ["M9", 182.56, 79.96], ["M9", 182.56, 83.16], ["M9", 182.56, 86.36], ["M9", 182.56, 89.56],
+  ["M9", 186.16, 76.76], ["M9", 186.16, 79.96], ["M9", 186.16, 83.16], ["M9", 186.16, 86.36], ["M9", 186.16, 89.56],
+  ["M9", 171.76, 119.96], ["M9", 171.76, 123.16], ["M9", 171.76, 126.36], ["M9", 171.76, 129.56], ["M9", 171.76, 132.76],
+  ["M9", 175.36, 119.96], ["M9", 175.36, 123.16], ["M9", 175.36, 126.36], ["M9", 175.36, 129.56], ["M9", 175.36, 132.76],
+  ["M9", 178.96, 119.96], ["M9", 178.96, 123.16], ["M9", 178.96, 126.36], ["M9", 178.96, 129.56], ["M9", 178.96, 132.76],
+  ["M9", 182.56, 119.96], ["M9", 182.56, 123.16], ["M9", 182.56, 126.36], ["M9", 182.56, 129.56], ["M9", 182.56, 132.76],
+  ["M9", 186.16, 119.96], ["M9", 186.16, 123.16], ["M9", 186.16, 126.36], ["M9", 186.16, 129.56], ["M9", 186.16, 132.76],
+  ["M9", 214.96, 33.56], ["M9", 214.96, 36.76], ["M9", 214.96, 39.96], ["M9", 214.96, 43.16], ["M9", 214.96, 46.36],
+  ["M9", 218.56, 33.56], ["M9", 218.56, 36.76], ["M9", 218.56, 39.96], ["M9", 218.56, 43.16], ["M9", 218.56, 46.36],
+  ["M9", 222.16, 33.56], ["M9", 222.16, 36.76], ["M9", 222.16, 39.96], ["M9", 222.16, 43.16], ["M9", 222.16, 46.36],
+  ["M9", 225.76, 33.56], ["M9", 225.76, 36.76], ["M9", 225.76, 39.96], ["M9", 225.76, 43.16], ["M9", 225.76, 46.36],
+  ["M9", 214.96, 76.76], ["M9", 214.96, 79.96], ["M9", 214.96, 83.16], ["M9", 214.96, 86.36], ["M9", 214.96, 89.56],
+  ["M9", 218.56, 76.76], ["M9", 218.56, 79.96], ["M9", 218.56, 83.16], ["M9", 218.56, 86.36], ["M9", 218.56, 89.56],
+  ["M9", 222.16, 76.76], ["M9", 222.16, 79.96], ["M9", 222.16, 83.16], ["M9", 222.16, 86.36], ["M9", 222.16, 89.56],
+  ["M9", 225.76, 76.76], ["M9", 225.76, 79.96], ["M9", 225.76, 83.16], ["M9", 225.76, 86.36], ["M9", 225.76, 89.56],
+  ["M9", 214.96, 119.96], ["M9", 214.96, 123.16], ["M9", 214.96, 126.36], ["M9", 214.96, 129.56], ["M9", 214.96, 132.76],
+  ["M9", 218.56, 119.96], ["M9", 218.56, 123.16], ["M9", 218.56, 126.36], ["M9", 218.56, 129.56], ["M9", 218.56, 132.76],
+  ["M9", 222.16, 119.96], ["M9", 222.16, 123.16], ["M9", 222.16, 126.36], ["M9", 222.16, 129.56], ["M9", 222.16, 132.76],
+  ["M9", 225.76, 119.96], ["M9", 225.76, 123.16], ["M9", 225.76, 126.36], ["M9", 225.76, 129.56], ["M9", 225.76, 132.76],
 ]
 
 # Scan chains
@@ -262,3 +234,10 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift", "capture"]
 reason = "the synchronizers hold no scan cell and have no test bypass, so the scan modes keep the functional structure"
+
+# Logic power on the sustained workload: at most 70% of release 1.1's
+# 39.84 mW at this revision (power_mw 232.41 less macro_power_mw 192.57)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.9
