@@ -13,7 +13,11 @@ DR-25 and DR-26 were found while the specification was written against the
 RTL of that change. DR-27 to DR-36 come from a fourth review, of the release
 1.1 floorplan, by a reviewer with no part in it who had the requirements
 and the changed plan sections, and who measured each case in the placed and
-routed layouts of the first 1.1 layout (``layout-1.1a``). Bench runs are named by their plusargs
+routed layouts of the first 1.1 layout (``layout-1.1a``). DR-37 to DR-40
+come from a fifth review, of the release 1.2 clock gating, by a reviewer
+with no part in it who had the requirements and the plan's Clock gating
+section, and who worked each case in the RTL, the synthesized netlist and
+the first 1.2 layout (``layout-1.2a``). Bench runs are named by their plusargs
 (``test=NAME``); the bench is ``tb/zrop_tb.sv``.
 
 .. list-table::
@@ -393,3 +397,53 @@ routed layouts of the first 1.1 layout (``layout-1.1a``). Bench runs are named b
      - editorial
      - Corrected in the plan.
      - None needed.
+   * - DR-37
+     - Fifth review. The L2 interface row of the gating table counted five
+       gates for the table flags, fill operations and read addresses, where
+       there are four, so the rows summed to 115 unit gates against the 114
+       of the netlist.
+     - editorial
+     - Corrected in the plan. The netlist has 114 unit gates with 13,116
+       flip-flops, and the divider's gate.
+     - ``make activity`` (gate activity run record), which counts the
+       gates and flip-flops of the netlist.
+   * - DR-38
+     - Fifth review. The plan called every enable a few gates of registers,
+       but the fill buffers' beat enables run through 10 cells from
+       ``req_taken_ptr`` and the eviction lines' through 11, across the
+       32-to-1 select of ``table_replace``.
+     - minor
+     - The plan names the deepest enables. They meet setup with 105.8 ps at
+       909 ps and 65.8 ps at 869 ps in ``layout-1.2a``, and no enable takes
+       a block input.
+     - The enable paths of every stage report, and the slack group of every
+       sign-off run, which times the gates' enables.
+   * - DR-39
+     - Fifth review. The divider's enable takes ``test_mode``, a block input
+       without a register, against the plan's rule for enables.
+     - editorial
+     - The plan excepts it: ``test_mode`` is held constant in every mode, and
+       the gate is as in release 1.1.
+     - The sdc and slack groups of every sign-off run.
+   * - DR-40
+     - Fifth review. Before reset the read response gate's enable and latch
+       are unknown in simulation, so ``rresp_q`` takes ``x0`` where release
+       1.1 kept ``xx``, until about cycle 37. ``axi_rvalid`` stays low
+       throughout.
+     - none
+     - None needed. A gate only decides whether its register loads, and
+       every gated register with a reset has ``~rst_n`` in its enable.
+     - A side-by-side simulation of the gated RTL and the release 1.1 RTL,
+       comparing all 748 output bits every cycle over the 18 bench tests
+       and four seeds of six of them, which differed only here.
+
+The fifth review found no fault in these cases. Every enable cone in the
+routed netlist starts at registers, apart from the divider's
+``test_mode``. Each of the six gated groups with a reset has ``~rst_n`` in
+its enable, and the resets tests, with each reset asserted alone in
+mid-traffic, gave outputs equal to release 1.1's. All 115 gates' test
+enables reach ``scan_en`` through buffers alone in the routed netlist. The
+gated port registers (``color_*``, ``alloc_tag``, ``axi_rdata``,
+``axi_rresp``) are within 10.6 ps of the mean arrival, and every reader of
+a gated group was checked against the enable. The side-by-side
+simulation is not part of the project's runs.

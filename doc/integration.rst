@@ -75,8 +75,10 @@ Neighbouring units
 Physical
 --------
 
-The die is 239.328 by 151.2 um (36,186 um2), and its core, 2.16 um inside
-each edge, is 235.008 by 146.88 um. Both revisions have this outline. The
+The die is 228.96 by 144.72 um (33,135 um2), and its core, 2.16 um inside
+each edge, is 224.64 by 140.4 um. Both revisions of release 1.2 have this
+outline. Release 1.1's die was 239.328 by 151.2 um, with its pins and bumps
+placed by the same rules. The
 block uses M1 to M7 for signals. Every third M7 track is blocked over the
 whole block, so the chip's L2 crossbar can route over it on those tracks.
 The supplies are brought in on an M9 mesh with M8 below it. Pins sit on
@@ -94,53 +96,53 @@ centres in the block's coordinates, from the die's lower left corner
      - layers
    * - west
      - ``cmpl_`` lane 1 (the second half of each bus)
-     - 8.2 to 64.6
+     - 7.9 to 61.8
      - M4, M6
    * - west
      - ``cmpl_reset_req``, ``cmpl_reset_ack``, ``alloc_``
-     - 64.9 to 86.3
+     - 62.2 to 82.6
      - M4, M6
    * - west
      - ``cmpl_`` lane 0
-     - 86.6 to 143.0
+     - 82.9 to 136.8
      - M4, M6
    * - east
      - ``color_`` lane 1
-     - 8.3 to 75.6
+     - 8.0 to 72.0
      - M4, M6
    * - east
      - ``color_ready``
-     - 75.6
+     - 72.4
      - M4
    * - east
      - ``color_`` lane 0
-     - 76.0 to 143.0
+     - 72.7 to 136.8
      - M4, M6
    * - north
      - ``l2_req_``, ``l2_ack_``, ``l2_reset_``
-     - 61.0 to 66.6
+     - 58.4 to 63.8
      - M5, M7
    * - north
      - ``l2_evict_``
-     - 66.8 to 124.8
+     - 64.0 to 119.3
      - M5, M7
    * - north
      - ``l2_fill_``
-     - 125.0 to 178.3
+     - 119.5 to 170.6
      - M5, M7
    * - south
      - ``rst_n``, ``axi_clk_phase``, ``clk``, ``test_mode``,
        ``scan_en``, ``axi_rst_n``
-     - 115.7 to 123.6
+     - 110.7 to 118.2
      - M5, M7
    * - south
      - ``axi_``
-     - 134.1 to 203.9
+     - 128.3 to 195.0
      - M5, M7
    * - south
      - ``scan_in[i]`` and ``scan_out[i]``, chain ``i`` in the ``i``-th
        sixteenth of the edge
-     - 10.4 to 228.9
+     - 10.0 to 219.0
      - M5, M7
 
 The abstract (``zrop.lef``) gives every pin's exact shape.
@@ -248,16 +250,17 @@ Supply bumps
 ------------
 
 The static IR-drop figures assume the chip's bumps over the block at a
-43.2 um pitch on each rail, VDD and VSS in a checkerboard whose rows are
+43.2 um pitch on each rail, VDD and VSS in a checkerboard whose six rows are
 centred on the die's height, each a 16 um pad on the Pad layer, centred at
-each pair of the x and y given for its net in the block's coordinates. A
-VDD and a VSS row then lie over each row of register files. Each pad must
-join, through an array of V9 cuts, every M9 strap of its own net whose
-centre line lies under it: five straps under each pad (three under the VSS
-pads at x = 6.16, where the die ends). Straps of the other net that pass
-under a pad must not be joined to it. The M9 straps are 2.0 um wide, 3.6
-um apart, in groups of twelve that repeat with the bumps, so a pad lands on
-five straps of its net wherever the bump pitch is kept.
+each pair of the x and y given for its net in the block's coordinates. Each
+row of register files has one rail's row over it and the other's about
+20 um off. Each pad must join, through an array of V9 cuts, every M9 strap
+of its own net whose centre line lies under it: five straps under each pad
+(three under the VSS pads at x = 6.16 and four under those at x = 222.16,
+where the die ends). Straps of the other net that pass under a pad must
+not be joined to it. The M9 straps are 2.0 um wide, 3.6 um apart, in
+groups of twelve that repeat with the bumps, so a pad lands on five straps
+of its net wherever the bump pitch is kept.
 
 .. list-table::
    :header-rows: 1
@@ -267,17 +270,63 @@ five straps of its net wherever the bump pitch is kept.
      - y (um)
    * - VDD
      - 31.36, 74.56, 117.76, 160.96, 204.16
-     - 10.8, 54.0, 97.2, 140.4
+     - 18.36, 61.56, 104.76
    * - VSS
      - 6.16, 49.36, 92.56, 135.76, 178.96, 222.16
-     - 32.4, 75.6, 118.8
+     - 39.96, 83.16, 126.36
 
-On these bumps the worst static drop is 2.00% (14.0 mV) on VDD at 909 ps
-and 2.07% (14.5 mV) at 869 ps, with VSS at 1.49% and 1.54%, against a
-budget of 3% (``signoff-9``). Bumps that lie farther apart, rows placed otherwise, or pads that join
-fewer straps leave less margin. With the rows of release 1.0 (VDD from
-y = 20.0), no VDD row lies over the north register files of this die, and
-the 909 ps revision reached 3.12% on VDD (design review, DR-27).
+On these bumps the worst static drop of release 1.2 is 2.62% on VDD and
+2.65% on VSS at 909 ps, and 2.72% and 2.74% at 869 ps, against a budget of
+3% (``layout-1.2a``, sign-off groups). Release 1.1's taller die held seven
+rows, with a row of each rail over each row of register files, and
+dropped 2.00% and 1.49% at 909 ps. Bumps that lie farther apart, rows
+placed otherwise, or pads that join fewer straps leave less margin.
+
+Power
+-----
+
+Release 1.2 clocks every register group that loads on one enable through
+a clock gate of its own. The gating shows nowhere at the ports: every port
+keeps its cycle behaviour and its budget, every output still changes only
+after a rising edge of ``clk``, no clock leaves the block, and the gated
+port registers (``color_*``, ``alloc_tag``, ``axi_rdata``, ``axi_rresp``)
+stay within 11 ps of the mean clock arrival, like the rest. In shift the
+gates are transparent, so the scan chains are as before. The register
+files' clocks are not gated.
+
+At TT the block draws, with the register files as the sign-off command
+counts them (their Liberty power and 3 mW for each 128x64 file and 1 mW
+for each 32x46 file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - 909 ps, total
+     - 909 ps, logic
+     - 869 ps, total
+     - 869 ps, logic
+   * - sustained (8 samples a cycle)
+     - 217.7 mW
+     - 25.2 mW
+     - 224.9 mW
+     - 26.4 mW
+   * - overdraw
+     - 211.4 mW
+     - 19.4 mW
+     - 218.3 mW
+     - 20.3 mW
+   * - idle, clocks running
+     - 197.4 mW
+     - 6.4 mW
+     - 203.7 mW
+     - 6.7 mW
+
+Logic is the block less its register files. Release 1.1 drew 39.8 mW of
+logic at 909 ps on the sustained workload and 29.3 mW at idle. The
+figures are from ``layout-1.2a``, whose databases ``signoff-10`` rebuilt
+unchanged (power record). The hand-off views of both revisions were
+written again with ``make views`` from those databases.
 
 Estimated figures
 -----------------
@@ -288,7 +337,6 @@ figures are estimates:
 - The timing at SS and FF of every path into and out of a register file,
   which is derated by 10% instead of 5%. This covers the macro read paths inside
   the block and the arcs of the Liberty models that run through them.
-- The power of the block at TT (232.4 mW at 909 ps and 240.3 mW at
-  869 ps on the sustained workload, ``signoff-9``), most of it in the
-  register files as the sign-off command counts them, and the static IR
-  drop computed from it.
+- The power of the block at TT (Power, above), most of it in the register
+  files as the sign-off command counts them, and the static IR drop
+  computed from it.

@@ -1111,18 +1111,20 @@ Floorplan
 ---------
 
 The outline is fixed at RTL freeze as numbers in the floorplan settings: a
-die of 239.328 by 151.2 um (36,186 um2), and inside a margin of 2.16 um a
-core of 235.008 by 146.88 um (34,518 um2). The core is a 1.6:1 rectangle
-(the die, with its equal margins, is 1.58:1),
-long side east-west, sized for 50% starting utilization of cells and
-macros, with every flip-flop counted as its scan twin. For the RTL frozen
-at commit ``951aef2`` the floorplan stage counts 75,892 cells of
-11,721 um2 (15,491 flip-flops as scan twins) and 5,465 um2 of macros,
-17,186 um2 in all. At 50% that needs 34,372 um2. The height is 544
-rows of 0.27 um (68 steps of 2.16 um, as the earlier outline had 55), and
-the width, 1.6 times the height, is a whole number of vertical track
-pitches of M5 (4,896 of 0.048 um), so the core comes to 34,518 um2 and a starting utilization of
-49.8%.
+die of 228.96 by 144.72 um (33,135 um2), and inside a margin of 2.16 um a
+core of 224.64 by 140.4 um (31,539 um2). The core is a 1.6:1 rectangle
+(the die, with its equal margins, is 1.58:1), long side east-west, sized
+for 50% starting utilization of cells and macros, with every flip-flop
+counted as its scan twin. For the gated RTL frozen at commit ``f0a2411``
+(RTL freeze) the floorplan stage counts 61,209 cells of 10,427 um2 (15,491
+flip-flops as scan twins) and 5,465 um2 of macros, 15,892 um2 in all. At
+50% that needs 31,784 um2. The height is 520 rows of 0.27 um (65 steps of
+2.16 um), and the width, 1.6 times the height, is a whole number of
+vertical track pitches of M5 (4,680 of 0.048 um), so the core comes to
+31,539 um2 and a starting utilization of 50.4%. A height of 66 steps would
+start at 48.9%. The clock gates took out the recirculating multiplexers of
+about 10,000 flip-flops, so the gated netlist started at 46.0% in the
+release 1.1 outline (235.008 by 146.88 um), outside the range below.
 
 The utilization check reads the floorplan stage's layout and fails a
 starting utilization of cells and macros outside 49.0% to 51.0%. At every
@@ -1135,9 +1137,11 @@ line claims. The line claims that answer DR-17 (design review) added the
 claim queue and hazard tracker, the operation table, the request queue,
 the acknowledge FIFO and the fill and eviction buffers, and the buffers
 that meet the streaming-miss rate (five fill and three eviction buffers of
-640 bits each) add 5,120 flip-flops on their own. Synthesis now gives
-75,892 cells with 15,495 flip-flops, and layout brings about 96,400 cells
-with taps, the clock tree and repair buffers. Four banks stay, because the
+640 bits each) add 5,120 flip-flops on their own. Synthesis of the
+release 1.1 RTL gave 75,892 cells with 15,495 flip-flops, and layout
+brought about 96,400 cells with taps, the clock tree and repair buffers.
+The gated RTL keeps the flip-flops and drops their load multiplexers:
+61,209 cells at the floorplan and 86,593 after layout (``layout-1.2a``). Four banks stay, because the
 sustained rate of 8 samples a cycle needs two quads a cycle in two banks
 with the bank hash that keeps neighbouring lines apart, and the cell count
 of each bank (about 6,000 cells and 1,730 um2 with its four macros) is not
@@ -1163,14 +1167,13 @@ west side. The rows follow the data flow:
   and lies between the ROB and the banks. The tag reads of banks 1 and 3
   still run about 175 um out and back from the claim unit. They are the
   longest macro reads, and the sign-off runs time them.
-* The rest of each row, 89.8 um, is split equally between a gap in the
-  middle and a gap at the east end. The middle gap of the north row lies
-  under the L2 pins (44.9 um of free row, 92.6 to 143.0 um with bank 1's
-  channel). The placer puts the eviction buffers there and the fill
-  buffers east of it in the band, because they do not fit the gap (5,120
-  flip-flops of line buffers take 1,866 um2, the gap 1,693 um2). Banks 1
-  and 3 stand east of the middle gap, and the east gap takes L2 and
-  line-state logic of banks 1 and 3.
+* The rest of each row, 76.0 um in the release 1.2 outline, is split
+  equally between a gap in the middle and a gap at the east end. The
+  middle gap of the north row (38.0 um of free row) lies under the L2
+  pins. The placer puts line buffers there and the rest of them east of
+  it in the band, because they do not fit the gap. Banks 1 and 3 stand
+  east of the middle gap, and the east gap takes L2 and line-state logic
+  of banks 1 and 3.
 
 A trial with the middle gap halved (22.4 um, banks 1 and 3 moved 22 um
 west) changed the placed design's total wire length by 1.5% and the final
@@ -1181,8 +1184,8 @@ the L2 pins, so it stays.
 
 Every pin channel is 4.86 um or more, sized so that about five hold
 buffers fit beside each macro input, and channels between macros carry
-soft blockages. The band between the rows is 79.7 um high and free of
-macro obstructions on M1 to M4.
+soft blockages. The band between the rows is 73.2 um high in the release
+1.2 outline and free of macro obstructions on M1 to M4.
 
 .. list-table::
    :header-rows: 1
@@ -1321,9 +1324,15 @@ of the L2 model outside the repository:
      - no fill beat refused, allocation not stopped
 
 Mutants that survive are listed here with the reason that no port sees
-them. The numbers are those of ``make verify`` on commit ``cadc2e3``, which
-caught 29 of 30 mutants over all modules and 17 of 20 in control logic (one
-more of each draw was proved equivalent).
+them. The numbers are those of the sign-off run ``mutants-1.2``
+(``signoff run --only`` with the functional groups, on commit ``2e4afca``,
+the gated RTL), which caught 29 of 30 mutants over all modules and 18 of
+20 in control logic. One more of each draw was proved equivalent, and
+mutant 105 (``op_start[0]`` stuck at 1 as the write condition of
+``table_replace``, which then rewrites the free entry at the tail) was set
+aside by the check's rule for unused writes. The clock gates brought no new
+kind of survivor: the three are the ones that release 1.1 listed as 21, 101
+and 108, drawn under new numbers.
 
 .. list-table::
    :header-rows: 1
@@ -1331,26 +1340,22 @@ more of each draw was proved equivalent).
    * - mutant
      - change
      - reason
-   * - 21
+   * - 20
      - ROB payload ``cmpl_qy[18]`` stuck at 0
      - The bank uses only the set and quad-index bits of a position, and
        that bit is stored in the payload and never read.
-   * - 101
+   * - 104
      - ROB ``odd_index_q[0]`` loses its reset
      - The register is loaded with 0 again on the second reset edge, and a
        core reset lasts at least four edges.
-   * - 105
-     - Same-line test of a claim pair (``same_line01``) stuck at 0
-     - The second claim of a same-line pair then waits one cycle, which the
-       bank's one quad a cycle for such pairs already absorbs (the
-       sustained workload stays at 8.000 samples a cycle).
-   * - 108
-     - Operation match of the fill overlap stuck at 0 for fill buffer 0
-       and eviction buffer 2
+   * - 106
+     - Operation match of the fill overlap (``evict_op[j] == fill_op[i]``)
+       stuck at 0
      - That fill then waits until the whole old line has been read, which
-       only changes timing that the interface leaves open. A copy of the
-       RTL without the overlap for any pair gives the same 5.333 and 5.302
-       samples a cycle on the four streams of the streaming-miss check.
+       only changes timing that the interface leaves open. In release 1.1,
+       a copy of the RTL without the overlap for any pair gave the same
+       5.333 and 5.302 samples a cycle on the four streams of the
+       streaming-miss check; it was not repeated on the gated RTL.
 
 RTL freeze
 ----------
@@ -1392,6 +1397,179 @@ because the fill valid pin's fan-out to the enable of the 256-bit register
 gave the worst 909 ps paths of ``signoff-7``. The RTL is frozen again at
 commit ``951aef2``, and the outline is sized for its netlist (Floorplan).
 
+Release 1.2 changes the RTL for power alone. Every register group that
+loads on one enable is clocked through a gate of its own (Clock gating),
+and no port, cycle or register changes. The RTL is frozen again at commit
+``f0a2411``, whose ``rtl/`` every later commit of the release keeps. Its
+netlist starts at 46.0% in the release 1.1 outline, so the outline is
+sized again for it (Floorplan).
+
+Clock gating
+------------
+
+Every register group that loads on one enable is clocked through its own
+clock gate. The gate is the latch-based ICG of the kit
+(``ICGx1_ASAP7_75t_R``), always instantiated through ``zrop_clock_gate``:
+its latch takes ``enable`` while ``clk`` is low and passes the next rising
+edge only if the enable was high. The register then loads on every edge
+that reaches it, so the recirculating multiplexer of a load enable is gone.
+Where a group is written under several conditions, the gate's enable is
+the OR of them, and the data multiplexer still picks the value. Where the
+exact condition is deep, the enable is a wider, shallow condition that is
+true in every cycle the register is written, and the register's own write
+select keeps its value in the other cycles. The register files' clocks
+stay ungated, because their only Liberty view charges every clock edge
+whether or not a file is accessed, so any saving there would rest on that
+view.
+
+There are 114 gates in the units and the divider's gate that makes
+``axi_clk``. They hold 13,116 of the 15,495 flip-flops of the synthesized
+netlist. The shares below are those of the rising edges at which a gate's
+enable is high, weighted by flip-flops, in the sustained workload, the
+overdraw run and the stream of new lines (gate activity run record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups (gates)
+     - flip-flops
+     - enable and its source
+     - workload
+     - overdraw
+     - new lines
+   * - L2 interface
+     - fill buffers by buffer and beat (15), eviction buffers by buffer and
+       entry (12), eviction lines (3), operation table entries (32),
+       request queue entries (8), table flags, fill operations, read
+       addresses (4)
+     - 6,225
+     - a fill beat taken (registered ``fill_taken``) for that buffer and
+       beat; the eviction read pipeline's stage-2 valid and entry; the
+       claim unit's registered ``op_start`` at the table's tail and the
+       request tail
+     - 0.6%
+     - 5.2%
+     - 4.7%
+   * - banks (4 each)
+     - stage 4, 5, 6 and result data (16)
+     - 3,468
+     - the valid register of the stage that feeds the register
+     - 35.3%
+     - 9.8%
+     - 16.6%
+   * - claim unit
+     - start tags, slot valid and wait bits, claim queue, queue words and
+       bits (6)
+     - 1,216
+     - registered claim-queue state (``count``, ``entry_known``), the L2
+       interface's flush state, the tagger's ``take_q`` and the registered
+       ``arrive_pipe``
+     - 72.0%
+     - 86.0%
+     - 48.1%
+   * - crossbar
+     - lane stages (2), bank bins (4)
+     - 940
+     - the reorder buffer's dispatch valid register; the stage valid and
+       bank registers
+     - 47.2%
+     - 13.1%
+     - 22.2%
+   * - reorder buffer
+     - bank arrays and done bits of each lane (4)
+     - 768
+     - the registered completion valid and tag; the commit unit's registered
+       clear
+     - 71.4%
+     - 24.9%
+     - 36.7%
+   * - color interface
+     - each lane's result registers, the retire tag (3)
+     - 360
+     - the banks' result valid and tag registers through the crossbar's
+       lane select; the banks' stage-5 valid through the commit unit
+     - 70.6%
+     - 20.0%
+     - 33.3%
+   * - registers, AXI port, tagger
+     - read data, stencil front and back, AXI read response, allocation tag
+       (5)
+     - 139
+     - the AXI unit's registered request, write flag and address; the
+       divider's ``axi_clk`` for the read response
+     - 0.3% to 70.6%
+     - 
+     - 
+
+These groups keep their multiplexers, because their enable would come from
+a block input without a register in between, which the port budgets leave
+no room for: the completion payload and tag (``cmpl_valid``), the allocation
+lines (``alloc_valid``), the L2 request address (``l2_req_ready``), the
+eviction data, address and acknowledge slots (``l2_evict_ready``), and the
+AXI write data and addresses. The fill data register at the L2 pins loads
+in every cycle and has no enable. Groups of fewer than 16 flip-flops keep
+theirs, and so do the fill bus selects and ``table_filled``, whose enables
+run through comparators and table look-ups. The 2,311 flip-flops on ``clk``
+with no gate are these, the counters and pointers, and the registers that
+load every cycle.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+On release 1.1's sustained workload at 909 ps the flip-flops drew
+22.58 mW, about 1.46 uW each, and the clock tree 8.59 mW, out of 39.84 mW
+of logic (power record). A gated flip-flop's clock pin toggles only on the
+edges its gate passes, 26% of them in that workload by flip-flop weight,
+so the 13,116 gated flip-flops should save about 14 mW, and the leaf
+buffers below the gates part of the tree's power, less the gates' own
+draw. That put the logic at 22 to 25 mW, against the goal of 27.9 mW.
+``layout-1.2a`` measured 25.2 mW: the flip-flops fell to 11.1 mW and the
+tree to 5.8 mW, while the combinational logic barely moved, because the
+removed multiplexers had held steady when unloaded.
+
+Enables
+~~~~~~~
+
+A gate's enable is checked against the gate's own clock pin, which the tree
+reaches about 150 ps before the flip-flops (the tree builder reports
+159 ps in ``layout-1.2a``), so an enable has about that much less of the
+period than a register-to-register path. Each enable is therefore a
+register output or shallow logic of registers: decodes of a pointer, ANDs
+and ORs of valids. The deepest are the fill buffers' beat enables (10 cells
+from the request-taken pointer) and the eviction lines' (11 cells through
+the 32-to-1 select of ``table_replace``). No unit gate's enable comes from
+a block input, and no timing exception was added. The divider's enable
+takes ``test_mode``, which every mode holds constant. The stage reports
+list the worst paths into the gates' enables beside the worst setup paths.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+Every gate's test enable is ``scan_en``, so in shift every gate is
+transparent, each chain keeps its length and the scan shift check runs
+unchanged. In capture (``scan_en`` low) the gates follow their enables and
+are timed like the functional mode. Where a gated register has a
+synchronous reset, its enable includes ``~rst_n``, so the register gets a
+clock while its reset is asserted, in mid-traffic too. The units' ``rst_n``
+is the core reset synchronizer's output, so that term is a register. The
+AXI reset resets only the AXI unit's control registers, which are not
+gated, and the unit's gated read response has no reset.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the gates. After the first global placement,
+which weighs no clock net, each gate is moved to the centre of the
+flip-flops it drives and then legalized, so that its branch starts among
+its sinks. The port registers are held within 5% of the period of the mean
+clock arrival by the own skew check. In ``layout-1.2a`` the tree's skew is
+11.7 ps with the gates about 160 ps ahead of the registers, and every port
+register lies within 9.3 ps of its clock's mean at SS and 10.8 ps at FF.
+Hold at FF is met by 10.3 ps in every mode with the flow's own hold repair,
+which the deeper gated tree gave more work (hold buffers draw 1.25 mW
+against 0.88 mW in release 1.1).
+
 Power
 -----
 
@@ -1420,3 +1598,13 @@ the drop is 2.00% on VDD and 1.49% on VSS at 909 ps, and 2.07% and 1.54%
 at 869 ps (``signoff-9``). With the rows of release 1.0, which leave no VDD
 row over the north register files of this die, VDD dropped 3.124%
 (``signoff-1.1a-groups``, design review, DR-27).
+
+Release 1.2 adds a goal on logic power, the sign-off check's ``power_mw``
+less ``macro_power_mw`` on the sustained workload, to both sign-off
+configurations: at most 70% of release 1.1's figure at the same revision.
+Release 1.1 drew 39.84 mW at 909 ps (232.41 less 192.57 mW) and 41.67 mW
+at 869 ps (240.31 less 198.63 mW), so the goals are 27.9 and 29.2 mW.
+Release 1.2 draws 25.20 and 26.36 mW, 63% of release 1.1's at both
+(``signoff-10``). Its drop is 2.62% on VDD and 2.65% on VSS at 909 ps, and
+2.72% and 2.74% at 869 ps: the lower die holds six bump rows where the
+taller one held seven (integration notes, Supply bumps).

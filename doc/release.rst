@@ -3,8 +3,120 @@ zrop releases
 
 Each release delivers both revisions of zrop: the first stepping at 909 ps
 (1.10 GHz) and the second at 869 ps (1.15 GHz), reached from the first by
-a timing ECO on its frozen database. Release 1.1 is the current one.
-Release 1.0 stays buildable from its commit, ``a66f1cb``.
+a timing ECO on its frozen database. Release 1.2 is the current one.
+Release 1.1 stays buildable from its commit, ``474a14b``, and release 1.0
+from ``a66f1cb``.
+
+Release 1.2
+-----------
+
+Release 1.2 cuts logic power by clock gating. Every register group that
+loads on one enable is clocked through a gate of its own, the outline is
+sized again for the smaller netlist, and every target of the
+specification and every own check of release 1.1 still holds. The RTL is
+frozen at ``f0a2411``. ``signoff-10`` built both databases from a clean
+clone of commit ``7722fa8``, the ECO round included, gave SIGNOFF PASS on
+both and renewed ``runs/signoff.csv``. The release commit is the one that records
+``signoff-10``, ``8aff03b``. ``make signoff SIGNOFF_FLAGS=--release`` in
+one call from a clean clone of ``8aff03b`` then rebuilt both databases,
+ran the sign-off command in release mode on each and every own check on
+each: SIGNOFF PASS at 909 ps (29 passed, goals 6 of 6, record 28 of 28,
+``release-1.2-909``) and at 869 ps (30 passed, goals 9 of 9, record 30 of
+30, ``release-1.2-869``), with figures equal to those of ``signoff-10``
+(sign-off run record, Release 1.2 run). Later commits change only run
+records and documents.
+
+Every one of the project's own checks passes on both revisions, the four
+streaming-miss rates included, and nothing stands in ``signoff/pending``.
+
+What changed from 1.1, and why:
+
+- 114 clock gates in the units, each on the load enable of one register
+  group, hold 13,116 of the 15,495 flip-flops (plan, Clock gating). In
+  release 1.1 those registers were recirculating multiplexers ahead of
+  flip-flops clocked every cycle, and flip-flops and the clock tree drew
+  over three quarters of the logic power. Each enable is a register or
+  shallow logic of registers, and no unit gate's enable takes a block
+  input. The gates are transparent in shift, so the scan chains are as
+  before, and gated registers with a reset are clocked while it is
+  asserted. The register files' clocks stay ungated.
+- Logic power on the sustained workload falls from 39.84 to 25.20 mW at
+  909 ps and from 41.67 to 26.36 mW at 869 ps (63% of release 1.1's at
+  both, against the new goal of at most 70%), overdraw from 37.54 to 19.44
+  mW and from 39.27 to 20.34 mW, and idle from 29.27 to 6.35 mW and from
+  30.65 to 6.65 mW (power record). Both sign-off configurations carry the
+  goal.
+- A new outline, sized for 50% starting utilization of the gated netlist,
+  which started at 46.0% in release 1.1's: die 228.96 by 144.72 um (33,135
+  um2), core 224.64 by 140.4 um. The macros, pins, reserved tracks and bump
+  rows follow it, and the integration notes give the new pin spans and bump
+  positions. The specification's die ceiling is now 36,200 um2, release
+  1.1's die.
+- The layout moves each clock gate to the centre of its flip-flops after
+  the first placement, and the tree is built through the gates (11.7 ps of
+  skew, gates about 160 ps ahead of the registers).
+- The tree stage read the functional constraints again after the scan
+  modes', which took an AXI register as the port budgets' reference and
+  made every output path read over 100 ps short there. It now reads them
+  in order, and its repair no longer works on paths that are not short
+  (clock gating layout record, Tree-stage report at 909 ps).
+- The bench is locked as it stood at release 1.1 and passes unchanged on
+  the gated RTL and on every netlist. Own runs measure each gate's enable
+  activity (``make activity``) and logic power at idle (``make
+  power-idle``), calibrated within 0.3% against the sign-off power check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 909 ps
+     - 869 ps
+   * - throughput on the sustained workload
+     - 8.80 Gsample/s
+     - 9.206 Gsample/s
+   * - streaming-miss rate, write-backs / new lines only
+     - 5.333 / 5.302
+     - 5.333 / 5.302
+   * - logic power, sustained / idle (release 1.1)
+     - 25.20 / 6.35 mW (39.84 / 29.27)
+     - 26.36 / 6.65 mW (41.67 / 30.65)
+   * - power at TT on the workload (estimate)
+     - 217.65 mW
+     - 224.87 mW
+   * - setup at SS, hold at FF
+     - +20.2 ps, +10.3 ps
+     - +9.7 ps, +10.3 ps
+   * - static IR drop, VDD / VSS (estimates)
+     - 2.62% / 2.65%
+     - 2.72% / 2.74%
+   * - starting utilization, final utilization
+     - 50.6%, 56.1%
+     - (the same layout)
+   * - instances changed by the ECO, SLVT share
+     - (frozen start)
+     - 168 (167 resized, one also moved), 0.19%
+
+What stays open in 1.2:
+
+- Claims can wait on a claimant from 512 claims back (DR-23), and no run
+  measures how often.
+- Power and IR drop are estimates, because the register files have a
+  typical-only view, and about 192 mW of the block's power is theirs as
+  the sign-off check counts it. Their clocks are not gated.
+- The IR margin is smaller than release 1.1's (2.74% against 3% at
+  869 ps), because the lower die holds six bump rows, and it rests on the
+  bump landing of the integration notes.
+- The setup margin at 869 ps after the ECO is 9.7 ps, against 15.4 ps in
+  release 1.1. The claim decision limits both revisions before the round,
+  and its paths are about 25 ps slower than in release 1.1 (+20.2 against
+  +45.9 ps at 909 ps); the cause in synthesis was not traced.
+- With six fill buffers the write-back rate falls below five's, which is
+  not diagnosed (release 1.1).
+- The sign-off power check adds the locked ``[power] macro_mw`` (58 mW
+  for the 22 files, the requirements' figure) to the files' own Liberty
+  power (about 134 mW), so the files count 192 to 198 mW where the
+  requirements count 58 mW. Both revisions pass with the larger figure.
+
 
 Release 1.1
 -----------

@@ -7,8 +7,8 @@ may size cells, swap their threshold voltage within the 25% SLVT share,
 add buffers and move cells, and then routes the touched nets again. The
 constraints are the same files, read with ``ZROP_CLK_PERIOD_PS=869``.
 
-The release 1.1 database is that of ``signoff-9`` (Round 1 on the release
-1.1 database, below). Release 1.0's was that of ``signoff-7``: a clean
+The release 1.2 database is that of the gated RTL (Round 1 on the release
+1.2 database, below), and the release 1.1 database that of ``signoff-9``. Release 1.0's was that of ``signoff-7``: a clean
 clone of commit ``4a8d27f`` built both revisions with ``make signoff
 THREADS=8``, the ECO round included, and signed both off. The same round had first run on
 the database of ``signoff-5`` (``eco1-claims``, below), whose 869 ps
@@ -32,6 +32,89 @@ and writes its database, DEF, netlist and SPEF under ``build/zrop/eco1``.
 ``make eco`` merges the GDS, gathers the last round in ``build/zrop/eco``
 for the sign-off configuration ``signoff/zrop_eco.toml``, and proves each
 round's netlist equal to the synthesized one.
+
+Round 1 on the release 1.2 database
+-----------------------------------
+
+Release 1.2 gates the clocks of the register groups (plan, Clock gating)
+and sizes the outline again, so the 909 ps database is new. The round
+script is the same as for release 1.1. The figures below are those of the
+first gated layout (``layout-1.2a``, clock gating layout record).
+
+At 869 ps the 909 ps database missed setup by 24.6 ps at SS (TNS
+-4,201 ps), in the claim decision: from the registered commit pointer
+through the claim queue's shift into the entry registers, 23 to 29 stages
+and about 755 ps of logic with under 8 ps of wire. Hold met everywhere
+(+10.1 ps at FF). The round resized 167 cells, 149 of them to SLVT, and
+added and removed none. One resized cell was moved by legalization:
+
+.. code-block:: text
+
+   eco1: worst setup -24.6 ps, worst hold 10.1 ps, 0 limit violations
+   eco1: 557 nets to route again
+   eco1: changed 167 instances in all
+   eco1: SLVT 149 of 78993 cells (0.19%)
+   eco1: 0 routing violations
+   eco1: 0 antenna violations
+   eco1: timing after at 869 ps
+   eco1: slow setup WNS 8.5 ps TNS 0.0 ps, hold WNS 17.5 ps TNS 0.0 ps
+   eco1: fast setup WNS 183.5 ps TNS 0.0 ps, hold WNS 10.1 ps TNS 0.0 ps
+
+The equivalence checker proved the round's netlist equal to the
+synthesized one (exit 0). The sign-off command's goal counts the resize
+and the move of that one cell apart, 168 changes against the limit of
+1,500 (``signoff-10``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - added
+     - removed
+     - resized
+     - moved
+     - in all
+     - SLVT share
+     - port-register skew at 869 ps
+   * - ``eco1`` on ``layout-1.2a``
+     - 0
+     - 0
+     - 167
+     - 1 (also resized)
+     - 167
+     - 0.19%
+     - 9.6 ps (own check, SS), 10.6 ps (FF)
+
+The worst setup paths in functional mode at SS, from the round's timing:
+
+.. code-block:: text
+
+   before                                                          after
+   -24.6  u_claim.commit_q[1] -> u_claim.entry_tag[0][13]     +8.5  gen_bank[1].u_bank.u_tag.u_macro/rdata_out[0] -> u_claim.entry_dist[0][7]
+   -24.0  u_claim.commit_q[1] -> u_claim.entry_tag[0][12]     +9.4  gen_bank[1].u_bank.u_tag.u_macro/rdata_out[0] -> u_claim.entry_dist[2][8]
+   -23.9  u_claim.commit_q[1] -> u_claim.entry_tag[0][10]     +9.7  u_l2if.fill_op[1][3] -> u_l2if.table_filled[3]
+
+After the round bank 1's tag reads into the claimant distances limit,
+which cross the band from the north row (design review, DR-31), with the
+L2 interface's retire test close behind.
+
+Groups of the sign-off command on the round (``g869-1.2a``,
+``signoff run signoff/zrop_eco.toml --only frozen,power,ir,slack,electrical
+-j 8``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 254 s
+   PASS  electrical   19 of 19 items passed, 690 s
+   PASS  slack        54 of 54 items passed, 693 s
+   PASS  power        3 of 3 items passed, 721 s
+   PASS  ir           2 of 2 items passed, 1034 s
+   figures: power_mw=224.87 period_ns=0.869 setup_slack_ns=0.009728 hold_slack_ns=0.010335
+
+``make check-all-eco`` passed every own check on the round: scan, the
+four-state reset check, SLVT 0.19% at its highest, utilization, port skew,
+reserved tracks, bump feed points and the four streaming-miss rates at
+869 ps.
 
 Round 1 on the release 1.1 database
 -----------------------------------

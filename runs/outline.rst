@@ -144,8 +144,8 @@ This layout is the one that ``signoff-9`` rebuilt from commit ``e951892``
 Not checked
 -----------
 
-The cts stage's own report at 909 ps re-reads the constraints outside the
-modes that the stage defines, and it shows output paths from the core
+The cts stage's own report at 909 ps showed output paths from the core
 reset synchronizer missing by up to 128 ps, which no later stage and no
-sign-off run shows. The cause of that difference in the report was not
-found. ``layout-1.1-gap25`` was not taken to a sign-off run.
+sign-off run showed. The cause, the order in which the stage read the
+constraints, was found in release 1.2 (clock gating layout record,
+Tree-stage report at 909 ps). ``layout-1.1-gap25`` was not taken to a sign-off run.

@@ -565,6 +565,165 @@ The own checks passed on both revisions with the results of ``signoff-9``:
 scan, xprop, SLVT share, utilization (start 50.0%), port-register skew,
 reserved tracks, bump feed points and the four streaming-miss rates.
 
+Tenth sign-off run
+------------------
+
+``signoff-10`` ran ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in one call from a clean clone of commit
+``7722fa8``, with a copy of the specification's lock beside the clone. It
+is the first whole run of release 1.2: the gated RTL of the freeze commit
+``f0a2411``, the outline sized for it and the bump rows centred on the
+lower die (clock gating layout record). It rebuilt both revisions, the
+ECO round included, in 12 minutes, then took 45 minutes to the
+909 ps verdict, about 15 for that revision's own checks, 47 to the
+869 ps verdict and about 9 for its own checks. The clocks group is the
+longest, at 44 and 46 minutes, where no group of ``signoff-9`` took over
+41 minutes. In all it took about 130 minutes.
+Its figures renew ``runs/signoff.csv``, and they equal those of the
+groups run on ``layout-1.2a``: the flow rebuilt the same databases.
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 995 s
+   PASS  power        3 of 3 items passed, 1432 s
+   PASS  ir           2 of 2 items passed, 1700 s
+   PASS  mutants      2 of 2 items passed, 2088 s
+   PASS  clocks       18 of 18 items passed, 2665 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   zrop_eco (869 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 407 s
+   PASS  slack        54 of 54 items passed, 1050 s
+   PASS  ir           2 of 2 items passed, 2010 s
+   PASS  mutants      2 of 2 items passed, 2090 s
+   PASS  clocks       18 of 18 items passed, 2765 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks of the 909 ps revision (the 869 ps revision's are in the ECO
+record), every one passing:
+
+.. code-block:: text
+
+   scan PASS: 15491 scan flops in 16 chains of 968 to 969, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 135 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.00% at synth
+   utilization PASS: start 50.6% of cells and macros, place 52.8%, cts 55.1%, route 56.1%, final 56.1%
+   port_skew_SS PASS: SS 909 ps +9.3 ps;  port_skew_FF PASS: FF 909 ps +10.8 ps
+   reserved_tracks PASS: 1193 reserved M7 tracks free of signal shapes
+   bumps PASS: signoff/zrop.toml feeds 780 points, every zrop.def strap under each pad and no other
+   miss_rate PASS: 5.333;  miss_rate_latency PASS: 5.333;  miss_rate_clean PASS: 5.302;  miss_rate_clean_latency PASS: 5.302
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-9`` (release 1.1), 909 ps
+     - ``signoff-10``, 909 ps
+     - ``signoff-10``, 869 ps
+   * - logic power on the workload (goal at most 27.9 / 29.2 mW)
+     - 39.84 mW
+     - 25.20 mW
+     - 26.36 mW
+   * - power at TT on the workload
+     - 232.4 mW
+     - 217.65 mW
+     - 224.87 mW
+   * - setup slack, func, SS
+     - +45.8 ps
+     - +20.2 ps
+     - +9.7 ps
+   * - hold slack, every mode, SS / FF
+     - +32.3 / +11.2 ps
+     - +17.7 / +10.3 ps
+     - +17.7 / +10.3 ps
+   * - die, starting utilization
+     - 36,186 um2, 50.0%
+     - 33,135 um2, 50.6%
+     - (the same)
+   * - synthesized cells, final utilization
+     - 75,892, 53.6%
+     - 61,209, 56.1%
+     - 61,209, 56.1%
+   * - static IR drop, VDD / VSS
+     - 2.00% / 1.49%
+     - 2.62% / 2.65%
+     - 2.72% / 2.74%
+   * - streaming-miss rate, write-backs / new lines
+     - 5.333 / 5.302
+     - 5.333 / 5.302
+     - 5.333 / 5.302
+
+The three worst setup paths at SS in functional mode, 909 ps:
+
+.. code-block:: text
+
+   +20.2 ps  u_claim.commit_q[1] -> u_claim.entry_tag[0][10]   (claim decision)
+   +20.2 ps  u_claim.commit_q[1] -> u_claim.entry_tag[0][12]
+   +20.2 ps  u_claim.commit_q[1] -> u_claim.entry_tag[0][13]
+
+and 869 ps, after the ECO round:
+
+.. code-block:: text
+
+   +9.7 ps   bank 1 tag macro -> u_claim.entry_dist   (claimant distance from the tag read)
+   +9.7 ps   u_l2if.fill_op -> u_l2if.table_filled      (retire test of the operation table)
+
+At 909 ps the claim decision limits, bound by logic (27 to 29 stages,
+under 8 ps of wire in the flow's report). The same paths stood at
++45.9 ps in ``signoff-9``. The gated RTL writes the claim queue in one
+block per gate and keeps its data path, and why its synthesized logic is
+about 25 ps slower was not traced. The worst paths into the gates' enables,
+from the flow's final report of the same database, keep 105.8 ps at
+909 ps and 65.8 ps at 869 ps (fill buffer beat enables from the
+request-taken pointer). Power and drop are estimates, because the register
+files' only power view is typical.
+
+
+Release 1.2 run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran in
+one call from a clean clone of the release commit ``8aff03b``, with a copy
+of the specification's lock beside it. It rebuilt both databases, the ECO
+round included, ran the sign-off command in release mode on each
+(``release-1.2-909``, ``release-1.2-869``), which holds each configuration
+to its release bars and compares every recorded figure with
+``runs/signoff.csv``, and ran every own check on each. It took 112
+minutes, with a CI run on the same machine during its first 13, and ended
+with exit status 0. Both figure lines equal those of ``signoff-10``
+character for character (compared with ``diff``).
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 911 s
+   PASS  clocks       18 of 18 items passed, 2181 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   zrop_eco (869 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 374 s
+   PASS  slack        54 of 54 items passed, 1010 s
+   PASS  clocks       18 of 18 items passed, 2404 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks passed on both revisions with the results of
+``signoff-10``: scan, xprop, SLVT share, utilization (start 50.6%),
+port-register skew, reserved tracks, bump feed points and the four
+streaming-miss rates.
+
 Release runs
 ------------
 
