@@ -17,7 +17,7 @@ routed layouts of the first 1.1 layout (``layout-1.1a``). DR-37 to DR-40
 come from a fifth review, of the release 1.2 clock gating, by a reviewer
 with no part in it who had the requirements and the plan's Clock gating
 section, and who worked each case in the RTL, the synthesized netlist and
-the first 1.2 layout (``layout-1.2a``). Bench runs are named by their plusargs
+the first 1.2 layout (``layout-1.2b``). Bench runs are named by their plusargs
 (``test=NAME``); the bench is ``tb/zrop_tb.sv``.
 
 .. list-table::
@@ -414,7 +414,7 @@ the first 1.2 layout (``layout-1.2a``). Bench runs are named by their plusargs
        32-to-1 select of ``table_replace``.
      - minor
      - The plan names the deepest enables. They meet setup with 105.8 ps at
-       909 ps and 65.8 ps at 869 ps in ``layout-1.2a``, and no enable takes
+       909 ps and 65.8 ps at 869 ps in ``layout-1.2b``, and no enable takes
        a block input.
      - The enable paths of every stage report, and the slack group of every
        sign-off run, which times the gates' enables.

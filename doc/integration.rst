@@ -277,7 +277,7 @@ of its net wherever the bump pitch is kept.
 
 On these bumps the worst static drop of release 1.2 is 2.62% on VDD and
 2.65% on VSS at 909 ps, and 2.72% and 2.74% at 869 ps, against a budget of
-3% (``layout-1.2a``, sign-off groups). Release 1.1's taller die held seven
+3% (``layout-1.2b``, sign-off groups). Release 1.1's taller die held seven
 rows, with a row of each rail over each row of register files, and
 dropped 2.00% and 1.49% at 909 ps. Bumps that lie farther apart, rows
 placed otherwise, or pads that join fewer straps leave less margin.
@@ -324,7 +324,7 @@ for each 32x46 file):
 
 Logic is the block less its register files. Release 1.1 drew 39.8 mW of
 logic at 909 ps on the sustained workload and 29.3 mW at idle. The
-figures are from ``layout-1.2a``, whose databases ``signoff-10`` rebuilt
+figures are from ``layout-1.2b``, whose databases ``signoff-10`` rebuilt
 unchanged (power record). The hand-off views of both revisions were
 written again with ``make views`` from those databases.
 

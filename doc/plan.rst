@@ -1141,7 +1141,7 @@ that meet the streaming-miss rate (five fill and three eviction buffers of
 release 1.1 RTL gave 75,892 cells with 15,495 flip-flops, and layout
 brought about 96,400 cells with taps, the clock tree and repair buffers.
 The gated RTL keeps the flip-flops and drops their load multiplexers:
-61,209 cells at the floorplan and 86,593 after layout (``layout-1.2a``). Four banks stay, because the
+61,209 cells at the floorplan and 86,593 after layout (``layout-1.2b``). Four banks stay, because the
 sustained rate of 8 samples a cycle needs two quads a cycle in two banks
 with the bank hash that keeps neighbouring lines apart, and the cell count
 of each bank (about 6,000 cells and 1,730 um2 with its four macros) is not
@@ -1524,7 +1524,7 @@ edges its gate passes, 26% of them in that workload by flip-flop weight,
 so the 13,116 gated flip-flops should save about 14 mW, and the leaf
 buffers below the gates part of the tree's power, less the gates' own
 draw. That put the logic at 22 to 25 mW, against the goal of 27.9 mW.
-``layout-1.2a`` measured 25.2 mW: the flip-flops fell to 11.1 mW and the
+``layout-1.2b`` measured 25.2 mW: the flip-flops fell to 11.1 mW and the
 tree to 5.8 mW, while the combinational logic barely moved, because the
 removed multiplexers had held steady when unloaded.
 
@@ -1533,7 +1533,7 @@ Enables
 
 A gate's enable is checked against the gate's own clock pin, which the tree
 reaches about 150 ps before the flip-flops (the tree builder reports
-159 ps in ``layout-1.2a``), so an enable has about that much less of the
+159 ps in ``layout-1.2b``), so an enable has about that much less of the
 period than a register-to-register path. Each enable is therefore a
 register output or shallow logic of registers: decodes of a pointer, ANDs
 and ORs of valids. The deepest are the fill buffers' beat enables (10 cells
@@ -1563,7 +1563,7 @@ The tree is built through the gates. After the first global placement,
 which weighs no clock net, each gate is moved to the centre of the
 flip-flops it drives and then legalized, so that its branch starts among
 its sinks. The port registers are held within 5% of the period of the mean
-clock arrival by the own skew check. In ``layout-1.2a`` the tree's skew is
+clock arrival by the own skew check. In ``layout-1.2b`` the tree's skew is
 11.7 ps with the gates about 160 ps ahead of the registers, and every port
 register lies within 9.3 ps of its clock's mean at SS and 10.8 ps at FF.
 Hold at FF is met by 10.3 ps in every mode with the flow's own hold repair,

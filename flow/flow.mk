@@ -44,6 +44,13 @@ $(LAYOUT_DIR)/cts/$(TOP).odb: $(LAYOUT_DIR)/place/$(TOP).odb $(LAYOUT_SCRIPTS) f
 	mkdir -p $(@D)
 	$(call run_pnr,flow/cts.tcl,$(@D)/cts.log)
 
+# Show which register the functional port budgets take as their reference
+# on the tree stage's database, for each order of reading the constraints
+.PHONY: budget-reference
+budget-reference: $(LAYOUT_DIR)/cts/$(TOP).odb
+	$(call run_pnr,scripts/budget_reference.tcl,$(LAYOUT_DIR)/cts/budget_reference.log)
+	grep '^budget:' $(LAYOUT_DIR)/cts/budget_reference.log
+
 $(LAYOUT_DIR)/route/$(TOP).def $(LAYOUT_DIR)/route/$(TOP).v: $(LAYOUT_DIR)/route/$(TOP).odb
 
 $(LAYOUT_DIR)/route/$(TOP).odb: $(LAYOUT_DIR)/cts/$(TOP).odb $(LAYOUT_SCRIPTS) flow/route.tcl flow/report.tcl

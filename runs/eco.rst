@@ -39,7 +39,7 @@ Round 1 on the release 1.2 database
 Release 1.2 gates the clocks of the register groups (plan, Clock gating)
 and sizes the outline again, so the 909 ps database is new. The round
 script is the same as for release 1.1. The figures below are those of the
-first gated layout (``layout-1.2a``, clock gating layout record).
+first gated layout (``layout-1.2b``, clock gating layout record).
 
 At 869 ps the 909 ps database missed setup by 24.6 ps at SS (TNS
 -4,201 ps), in the claim decision: from the registered commit pointer
@@ -76,7 +76,7 @@ and the move of that one cell apart, 168 changes against the limit of
      - in all
      - SLVT share
      - port-register skew at 869 ps
-   * - ``eco1`` on ``layout-1.2a``
+   * - ``eco1`` on ``layout-1.2b``
      - 0
      - 0
      - 167

@@ -35,7 +35,10 @@ the count:
 
 The three simulations run side by side on one thread each and take about
 4 s in all. The table is written to ``build/zrop/activity/gate_activity.txt``.
-The figures below come from commit 778c363 (RTL of cacb691).
+The figures below come from ``activity-1.2b``, run on commit ``b501a95``
+(RTL of the freeze commit ``f0a2411``). Every line of its table equals
+that of ``activity-1.2``, first run on a commit that did not land
+(release notes, Release 1.2).
 
 Runs
 ----

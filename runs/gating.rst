@@ -3,14 +3,16 @@ Release 1.2 clock gating layout
 
 Release 1.2 clocks every register group that loads on one enable through
 a gate of its own (plan, Clock gating). This record covers the first
-layout of the gated RTL (``layout-1.2a``): synthesis, the new outline,
-the tree through the gates, the 909 ps timing, the ECO round to 869 ps,
-and the groups of the sign-off command run on it. It was built with
-``make final`` and ``make gds eco`` (``THREADS=8``) from commit
-``cacb691``, whose RTL is that of the freeze commit ``f0a2411``; the
-sign-off groups ran on commit ``2e4afca`` with the bump rows of
-``0244b59``. Timing is the flow's own at SS unless a sign-off run is
-named.
+layout of the gated RTL: synthesis, the new outline, the tree through the
+gates, the 909 ps timing, the ECO round to 869 ps, and the sign-off
+command's results on it. The layout was first built as ``layout-1.2a``
+on commits that did not land (release notes, Release 1.2). Every figure
+below is from runs made again on commit ``b501a95``, whose RTL is that of
+the freeze commit ``f0a2411``: ``layout-1.2b`` (``make final eco
+THREADS=8``), which printed every line quoted here from its stage logs
+as ``layout-1.2a`` had, and ``signoff-11``, the sign-off run from a clean
+clone of the same commit. Timing is the flow's own at SS unless a
+sign-off run is named.
 
 Synthesis and outline
 ---------------------
@@ -28,6 +30,11 @@ was sized again at 50% and 1.6:1 (plan, Floorplan):
    floorplan: core 235.008 x 146.880 um (34518 um2), 46.0% starting utilization, die 239.328 x 151.200 um
    floorplan: core 224.640 x 140.400 um (31539 um2), 50.4% starting utilization, die 228.960 x 144.720 um
    floorplan: north row 142.3 um of macros and channels, gaps 0.0 38.0 38.0 um
+
+The second line is from ``floorplan-1.1-outline``: the floorplan stage
+run in a scratch clone of ``b501a95`` with release 1.1's core (235.008 by
+146.88 um) set in ``flow/settings.tcl``. The other lines are from
+``layout-1.2b``.
 
 The utilization check reads 50.6% at the start and 56.1% at the final
 stage. The macros, pins, reserved tracks and bump rows follow the outline
@@ -148,15 +155,15 @@ modes had their clocks, the functional budgets took an AXI register as
 their reference, which ``clk`` reaches only in the scan modes
 (``test_mode`` bypasses the divider there). In functional mode that pin
 has no ``clk`` arrival, so every output budget lost the tree's latency.
-``scripts/budget_reference.tcl`` shows it on the tree stage of
-``layout-1.2a``:
+``make budget-reference`` (``scripts/budget_reference.tcl``) shows it on
+the tree stage of ``layout-1.2b``:
 
 .. code-block:: text
 
-   budget: functional constraints alone                 reference u_colorif.gen_lane[0].depth_q[120]/CLK  l2_req_valid required 659.6 ps, slack 66.7 ps
-   budget: scan modes read after them                   reference u_axi.rdata_q[11]/CLK                   l2_req_valid required 659.6 ps, slack 66.7 ps
-   budget: functional read again after the scan modes   reference u_axi.rdata_q[11]/CLK                   l2_req_valid required 384.0 ps, slack -208.8 ps
-   budget: scan clocks dropped, all read again          reference u_axi.rdata_q[11]/CLK                   l2_req_valid required 659.6 ps, slack 66.7 ps
+   budget: functional constraints alone                 reference u_colorif.gen_lane[0].depth_q[120]$_DFF_P_/CLK l2_req_valid required 659.6 ps, slack 66.7 ps
+   budget: scan modes read after them                   reference u_axi.rdata_q[11]$_DFF_P_/CLK            l2_req_valid required 659.6 ps, slack 66.7 ps
+   budget: functional read again after the scan modes   reference u_axi.rdata_q[11]$_DFF_P_/CLK            l2_req_valid required 384.0 ps, slack -208.8 ps
+   budget: scan clocks dropped, all read again          reference u_axi.rdata_q[11]$_DFF_P_/CLK            l2_req_valid required 659.6 ps, slack 66.7 ps
 
 (The reference printed is the one the helper would pick at that moment;
 the budgets keep the one picked when the functional SDC was read.) The
@@ -173,7 +180,7 @@ its slack group passed in every mode. So every sign-off mode times these
 paths, and no constraint leaves a real path untimed. The flow now reads
 the functional SDC alone before the tree, then every mode after it, and
 the stage reports drop the scan modes' clocks before they read the
-functional SDC again (commit ``e45a865``).
+functional SDC again (commit ``a4305d3``).
 
 Not checked
 -----------

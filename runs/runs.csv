@@ -59,15 +59,15 @@ ir-centred,2026-12-20,252bfb6,final,0.909,,,,,,36185.7,96030,"signoff --only pow
 signoff-9,2026-12-21,e951892,final,0.909,0.0458,0.0,0.0112,0,0,36186.4,96030,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone with the lock beside it, 113 min: SIGNOFF PASS at 909 ps (28 passed) and at 869 ps (29 passed); ir 2.00%/1.49% at 909 ps, 2.07%/1.54% at 869 ps; 232.4 and 240.3 mW; ECO round 25 resized, SLVT 0.01%, 869 ps setup +15.4 ps, hold +10.5 ps; 9.206 Gsample/s; every own check passes on both, the four streaming-miss rates included (5.333/5.333/5.302/5.302); figures written to runs/signoff.csv"
 release-1.1-909,2026-12-21,474a14b,release,0.909,0.0458,0.0,0.0112,0,0,36186.4,96030,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (120 min for both revisions): SIGNOFF PASS, 29 passed; lock passed; record 27 of 27 figures equal runs/signoff.csv; own checks all pass"
 release-1.1-869,2026-12-21,474a14b,release,0.869,0.0154,0.0,0.0105,0,0,36186.4,96030,"the 869 ps part of the same make call, on its ECO round (25 resized): SIGNOFF PASS, 30 passed; lock passed; goals 8 of 8; record 29 of 29 figures equal runs/signoff.csv; own checks all pass; exit status 0"
-layout-1.2a,2026-12-21,cacb691,final,0.909,0.0154,0.0,0.0101,0,0,31539.0,86593,"make final THREADS=8 on the gated RTL (freeze f0a2411) in the 1.2 outline (core 224.64 x 140.4 um, start 50.4%): 115 clock gates, tree skew 11.7 ps with gates 159 ps ahead of the registers; 869 ps WNS -24.6 ps before the ECO; worst enable path +105.8 ps (clock gating layout record)"
-eco1-1.2a,2026-12-21,cacb691,eco,0.869,0.0085,0.0,0.0101,0,0,31539.0,86593,"make gds eco THREADS=8 on layout-1.2a: one round, 167 resized, SLVT 0.19%, proved equal to the synthesized netlist (ECO record)"
-g909-1.2a,2026-12-21,2e4afca,final,0.909,0.0202,0.0,0.0103,,,,,"signoff run signoff/zrop.toml --only power,ir,slack,clocks,electrical,goals -j 8 on layout-1.2a: all five groups pass; logic_power_mw 25.196 (goal 27.9), power_mw 217.65; IR 2.62%/2.65%; goals errored only for figures of groups left out"
-g869-1.2a,2026-12-21,0244b59,eco,0.869,0.0097,0.0,0.0103,,,,,"signoff run signoff/zrop_eco.toml --only frozen,power,ir,slack,electrical -j 8 on eco1-1.2a: all pass; power_mw 224.87, logic 26.36 mW (goal 29.2); IR 2.72%/2.74%"
-mutants-1.2,2026-12-21,2e4afca,rtl,0.909,,,,,,,,"signoff run signoff/zrop.toml --only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings -j 6: all pass; coverage 99.8% lines and branches; mutants 29/30 and 18/20, survivors 20, 104, 106 (plan, Verification)"
-activity-1.2,2026-12-21,778c363,rtl,0.909,,,,,,,,"make activity: enable-high share of each of the 115 gates in workload, overdraw and miss_stream; 26.0%, 16.2%, 16.0% weighted by flip-flops (gate activity record)"
-power-1.2a,2026-12-21,489db55,final,0.909,,,,,,,,"make power-overdraw-909/-869 and make power-idle on layout-1.2a: logic overdraw 19.44/20.34 mW, idle 6.35/6.65 mW at 909/869 ps (power record)"
-power-1.1,2026-12-21,474a14b,release,0.909,,,,,,,,"own and sign-off power runs in the release 1.1 clone: logic overdraw 37.54/39.27 mW, idle 29.27/30.65 mW at 909/869 ps; own method 39.71 mW against the sign-off's 39.84 mW on the sustained workload (power record)"
-signoff-10,2026-12-21,7722fa8,final,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone with the lock beside it, 128 min: SIGNOFF PASS at 909 ps (28 passed, goals 6 of 6) and at 869 ps (29 passed, goals 9 of 9); logic power 25.196 / 26.362 mW (goals 27.9 / 29.2); power 217.65 / 224.87 mW; IR 2.62%/2.65% and 2.72%/2.74%; ECO 167 resized (168 changes), SLVT 0.19%, 869 ps setup +9.7 ps, hold +10.3 ps; every own check passes on both; figures equal those of layout-1.2a and written to runs/signoff.csv"
-release-1.2-909,2026-12-21,8aff03b,release,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (112 min for both revisions): SIGNOFF PASS, 29 passed; lock passed; goals 6 of 6 (logic power 25.196 mW); record 28 of 28 figures equal runs/signoff.csv; own checks all pass"
-release-1.2-869,2026-12-21,8aff03b,release,0.869,0.0097,0.0,0.0103,0,0,33135.1,86593,"the 869 ps part of the same make call, on its ECO round (167 resized): SIGNOFF PASS, 30 passed; lock passed; frozen passed; goals 9 of 9 (logic power 26.362 mW); record 30 of 30 figures equal runs/signoff.csv; own checks all pass; exit status 0"
-ci-1.2,2026-12-21,8aff03b,ci,,,,,,,,,"env HOME= bash -c .ci/run in a clean clone, beside the release run's first minutes: 5 passed, 0 failed, 728 s"
+layout-1.2a,2026-12-21,cacb691,final,0.909,0.0154,0.0,0.0101,0,0,31539.0,86593,"on a commit that did not land (its machine was shut down before it was pushed): make final THREADS=8 on the gated RTL (freeze f0a2411) in the 1.2 outline (core 224.64 x 140.4 um, start 50.4%): 115 clock gates, tree skew 11.7 ps with gates 159 ps ahead of the registers; 869 ps WNS -24.6 ps before the ECO; worst enable path +105.8 ps (clock gating layout record)"
+eco1-1.2a,2026-12-21,cacb691,eco,0.869,0.0085,0.0,0.0101,0,0,31539.0,86593,"on a commit that did not land (its machine was shut down before it was pushed): make gds eco THREADS=8 on layout-1.2a: one round, 167 resized, SLVT 0.19%, proved equal to the synthesized netlist (ECO record)"
+g909-1.2a,2026-12-21,2e4afca,final,0.909,0.0202,0.0,0.0103,,,,,"on a commit that did not land (its machine was shut down before it was pushed): signoff run signoff/zrop.toml --only power,ir,slack,clocks,electrical,goals -j 8 on layout-1.2a: all five groups pass; logic_power_mw 25.196 (goal 27.9), power_mw 217.65; IR 2.62%/2.65%; goals errored only for figures of groups left out"
+g869-1.2a,2026-12-21,0244b59,eco,0.869,0.0097,0.0,0.0103,,,,,"on a commit that did not land (its machine was shut down before it was pushed): signoff run signoff/zrop_eco.toml --only frozen,power,ir,slack,electrical -j 8 on eco1-1.2a: all pass; power_mw 224.87, logic 26.36 mW (goal 29.2); IR 2.72%/2.74%"
+mutants-1.2,2026-12-21,2e4afca,rtl,0.909,,,,,,,,"on a commit that did not land (its machine was shut down before it was pushed): signoff run signoff/zrop.toml --only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings -j 6: all pass; coverage 99.8% lines and branches; mutants 29/30 and 18/20, survivors 20, 104, 106 (plan, Verification)"
+activity-1.2,2026-12-21,778c363,rtl,0.909,,,,,,,,"on a commit that did not land (its machine was shut down before it was pushed): make activity: enable-high share of each of the 115 gates in workload, overdraw and miss_stream; 26.0%, 16.2%, 16.0% weighted by flip-flops (gate activity record)"
+power-1.2a,2026-12-21,489db55,final,0.909,,,,,,,,"on a commit that did not land (its machine was shut down before it was pushed): make power-overdraw-909/-869 and make power-idle on layout-1.2a: logic overdraw 19.44/20.34 mW, idle 6.35/6.65 mW at 909/869 ps (power record)"
+power-1.1,2026-12-21,474a14b,release,0.909,,,,,,,,"with scripts of a commit that did not land (its machine was shut down before it was pushed): own and sign-off power runs in the release 1.1 clone: logic overdraw 37.54/39.27 mW, idle 29.27/30.65 mW at 909/869 ps; own method 39.71 mW against the sign-off's 39.84 mW on the sustained workload (power record)"
+signoff-10,2026-12-21,7722fa8,final,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"on a commit that did not land (its machine was shut down before it was pushed): make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone with the lock beside it, 128 min: SIGNOFF PASS at 909 ps (28 passed, goals 6 of 6) and at 869 ps (29 passed, goals 9 of 9); logic power 25.196 / 26.362 mW (goals 27.9 / 29.2); power 217.65 / 224.87 mW; IR 2.62%/2.65% and 2.72%/2.74%; ECO 167 resized (168 changes), SLVT 0.19%, 869 ps setup +9.7 ps, hold +10.3 ps; every own check passes on both; figures equal those of layout-1.2a and written to runs/signoff.csv"
+release-1.2-909,2026-12-21,8aff03b,release,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"on a commit that did not land (its machine was shut down before it was pushed): make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (112 min for both revisions): SIGNOFF PASS, 29 passed; lock passed; goals 6 of 6 (logic power 25.196 mW); record 28 of 28 figures equal runs/signoff.csv; own checks all pass"
+release-1.2-869,2026-12-21,8aff03b,release,0.869,0.0097,0.0,0.0103,0,0,33135.1,86593,"on a commit that did not land (its machine was shut down before it was pushed): the 869 ps part of the same make call, on its ECO round (167 resized): SIGNOFF PASS, 30 passed; lock passed; frozen passed; goals 9 of 9 (logic power 26.362 mW); record 30 of 30 figures equal runs/signoff.csv; own checks all pass; exit status 0"
+ci-1.2,2026-12-21,8aff03b,ci,,,,,,,,,"on a commit that did not land (its machine was shut down before it was pushed): env HOME= bash -c .ci/run in a clean clone, beside the release run's first minutes: 5 passed, 0 failed, 728 s"
