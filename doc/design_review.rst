@@ -17,8 +17,10 @@ routed layouts of the first 1.1 layout (``layout-1.1a``). DR-37 to DR-40
 come from a fifth review, of the release 1.2 clock gating, by a reviewer
 with no part in it who had the requirements and the plan's Clock gating
 section, and who worked each case in the RTL, the synthesized netlist and
-the first 1.2 layout (``layout-1.2b``). Bench runs are named by their plusargs
-(``test=NAME``); the bench is ``tb/zrop_tb.sv``.
+the first 1.2 layout (``layout-1.2a``, on a commit that did not land;
+``layout-1.2b``, built again on ``b501a95``, prints the same reports).
+Bench runs are named by their plusargs (``test=NAME``); the bench is
+``tb/zrop_tb.sv``.
 
 .. list-table::
    :header-rows: 1

@@ -230,7 +230,11 @@ revision that your chip's clock runs at.
        the slow model for setup and the fast one for hold. The models
        include the block's clock insertion delay. They were written from
        the block's constraints without the driving cells, so no delay of
-       an assumed driver is built into their arcs.
+       an assumed driver is built into their arcs, and each corner in a
+       session of its own, so the fast model carries the fast corner's
+       delays: ``clk`` to ``l2_req_valid`` at the smallest load is
+       155.8 ps in the FF model and 279.5 ps in the SS one (909 ps,
+       ``views-1.2b``).
    * - Netlist
      - ``zrop.v``
      - Run gate-level simulation and equivalence checks of the chip. The
@@ -277,7 +281,7 @@ of its net wherever the bump pitch is kept.
 
 On these bumps the worst static drop of release 1.2 is 2.62% on VDD and
 2.65% on VSS at 909 ps, and 2.72% and 2.74% at 869 ps, against a budget of
-3% (``layout-1.2b``, sign-off groups). Release 1.1's taller die held seven
+3% (``signoff-11``). Release 1.1's taller die held seven
 rows, with a row of each rail over each row of register files, and
 dropped 2.00% and 1.49% at 909 ps. Bumps that lie farther apart, rows
 placed otherwise, or pads that join fewer straps leave less margin.
@@ -324,9 +328,9 @@ for each 32x46 file):
 
 Logic is the block less its register files. Release 1.1 drew 39.8 mW of
 logic at 909 ps on the sustained workload and 29.3 mW at idle. The
-figures are from ``layout-1.2b``, whose databases ``signoff-10`` rebuilt
+figures are from ``layout-1.2b``, whose databases ``signoff-11`` rebuilt
 unchanged (power record). The hand-off views of both revisions were
-written again with ``make views`` from those databases.
+written again with ``make views`` from those databases (``views-1.2b``).
 
 Estimated figures
 -----------------

@@ -1324,10 +1324,10 @@ of the L2 model outside the repository:
      - no fill beat refused, allocation not stopped
 
 Mutants that survive are listed here with the reason that no port sees
-them. The numbers are those of the sign-off run ``mutants-1.2``
-(``signoff run --only`` with the functional groups, on commit ``2e4afca``,
-the gated RTL), which caught 29 of 30 mutants over all modules and 18 of
-20 in control logic. One more of each draw was proved equivalent, and
+them. The numbers are those of the mutants group of ``signoff-11``, on
+commit ``b501a95`` with the gated RTL (and of its first run,
+``mutants-1.2``, on a commit that did not land), which caught 29 of 30
+mutants over all modules and 18 of 20 in control logic. One more of each draw was proved equivalent, and
 mutant 105 (``op_start[0]`` stuck at 1 as the write condition of
 ``table_replace``, which then rewrites the free entry at the tail) was set
 aside by the check's rule for unused writes. The clock gates brought no new
@@ -1605,6 +1605,6 @@ configurations: at most 70% of release 1.1's figure at the same revision.
 Release 1.1 drew 39.84 mW at 909 ps (232.41 less 192.57 mW) and 41.67 mW
 at 869 ps (240.31 less 198.63 mW), so the goals are 27.9 and 29.2 mW.
 Release 1.2 draws 25.20 and 26.36 mW, 63% of release 1.1's at both
-(``signoff-10``). Its drop is 2.62% on VDD and 2.65% on VSS at 909 ps, and
+(``signoff-11``). Its drop is 2.62% on VDD and 2.65% on VSS at 909 ps, and
 2.72% and 2.74% at 869 ps: the lower die holds six bump rows where the
 taller one held seven (integration notes, Supply bumps).

@@ -14,17 +14,35 @@ Release 1.2 cuts logic power by clock gating. Every register group that
 loads on one enable is clocked through a gate of its own, the outline is
 sized again for the smaller netlist, and every target of the
 specification and every own check of release 1.1 still holds. The RTL is
-frozen at ``f0a2411``. ``signoff-10`` built both databases from a clean
-clone of commit ``7722fa8``, the ECO round included, gave SIGNOFF PASS on
-both and renewed ``runs/signoff.csv``. The release commit is the one that records
-``signoff-10``, ``8aff03b``. ``make signoff SIGNOFF_FLAGS=--release`` in
-one call from a clean clone of ``8aff03b`` then rebuilt both databases,
-ran the sign-off command in release mode on each and every own check on
-each: SIGNOFF PASS at 909 ps (29 passed, goals 6 of 6, record 28 of 28,
-``release-1.2-909``) and at 869 ps (30 passed, goals 9 of 9, record 30 of
-30, ``release-1.2-869``), with figures equal to those of ``signoff-10``
-(sign-off run record, Release 1.2 run). Later commits change only run
-records and documents.
+frozen at ``f0a2411``.
+
+The first runs of this release were made on commits that did not land:
+the machine that held them was shut down before they were pushed, and
+only its working files survived. Among those runs were ``signoff-10``, on
+commit ``7722fa8``, and the first release runs ``release-1.2-909`` and
+``release-1.2-869``, on commit ``8aff03b``; ``runs/runs.csv`` keeps each,
+marked so. The files were committed again: the tool hooks (``f0a537d``),
+the RTL freeze (``f0a2411``), the flow and checks (``a4305d3``) and the
+records (``b501a95``). Each run whose figures the records give for this
+release was made again on these commits, and each gave the figures of its
+first run: the layout (``layout-1.2b``), the enable activity
+(``activity-1.2b``), the power runs of both releases (``power-1.2b``,
+``power-1.1b``) and the sign-off (``signoff-11``). The one difference is
+the own method's calibration, whose logic figure reads 39.70 mW where the
+first record gave 39.71 mW (power record, Calibration). Two experiments of
+the first runs, the own power method started from X, were not repeated,
+and the power record names them as such.
+
+``signoff-11`` built both databases from a clean clone of ``b501a95``,
+the ECO round included, gave SIGNOFF PASS on both, and its ``--record``
+left ``runs/signoff.csv`` as ``signoff-10`` had written it. The release
+commit is ``f381eb3``, which changes from ``b501a95`` only records and
+documents and adds the diagnostic target ``make budget-reference``.
+``make signoff SIGNOFF_FLAGS=--release`` in one call from a clean clone
+of ``f381eb3`` rebuilds both databases, runs the sign-off command in
+release mode on each and every own check on each (``release-1.2b-909``,
+``release-1.2b-869``; sign-off run record). Later commits change only
+run records and documents.
 
 Every one of the project's own checks passes on both revisions, the four
 streaming-miss rates included, and nothing stands in ``signoff/pending``.
@@ -63,7 +81,7 @@ What changed from 1.1, and why:
 - The bench is locked as it stood at release 1.1 and passes unchanged on
   the gated RTL and on every netlist. Own runs measure each gate's enable
   activity (``make activity``) and logic power at idle (``make
-  power-idle``), calibrated within 0.3% against the sign-off power check.
+  power-idle``), calibrated within 0.4% against the sign-off power check.
 
 .. list-table::
    :header-rows: 1

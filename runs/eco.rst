@@ -63,7 +63,7 @@ added and removed none. One resized cell was moved by legalization:
 The equivalence checker proved the round's netlist equal to the
 synthesized one (exit 0). The sign-off command's goal counts the resize
 and the move of that one cell apart, 168 changes against the limit of
-1,500 (``signoff-10``).
+1,500 (``signoff-11``).
 
 .. list-table::
    :header-rows: 1
@@ -98,20 +98,24 @@ After the round bank 1's tag reads into the claimant distances limit,
 which cross the band from the north row (design review, DR-31), with the
 L2 interface's retire test close behind.
 
-Groups of the sign-off command on the round (``g869-1.2a``,
-``signoff run signoff/zrop_eco.toml --only frozen,power,ir,slack,electrical
--j 8``):
+The sign-off command on the round, in ``signoff-11`` (sign-off run
+record), which rebuilt the same round in a clean clone of ``b501a95``:
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 254 s
-   PASS  electrical   19 of 19 items passed, 690 s
-   PASS  slack        54 of 54 items passed, 693 s
-   PASS  power        3 of 3 items passed, 721 s
-   PASS  ir           2 of 2 items passed, 1034 s
-   figures: power_mw=224.87 period_ns=0.869 setup_slack_ns=0.009728 hold_slack_ns=0.010335
+   PASS  frozen       5 of 5 items passed, 634 s
+   PASS  slack        54 of 54 items passed, 2149 s
+   PASS  power        3 of 3 items passed, 2160 s
+   PASS  ir           2 of 2 items passed, 3114 s
+   PASS  clocks       18 of 18 items passed, 4915 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: power_mw=224.87 period_ns=0.869 setup_slack_ns=0.009728 hold_slack_ns=0.010335 logic_power_mw=26.362
 
-``make check-all-eco`` passed every own check on the round: scan, the
+Its first run, the groups ``g869-1.2a`` on a commit that did not land,
+gave the same figures.
+
+The own checks of ``signoff-11`` passed on the round: scan, the
 four-state reset check, SLVT 0.19% at its highest, utilization, port skew,
 reserved tracks, bump feed points and the four streaming-miss rates at
 869 ps.

@@ -90,7 +90,7 @@ enables, from the request-taken pointer through the fill-slot choice:
    111.3    387.7    23.5     9      84.4    u_l2if.req_taken_ptr[5] -> u_l2if.gen_fill_line[3].u_cg_fill_depth_low.u_icg/ENA
    117.4    390.4    13.9     6      105.1   u_l2if.fill_slot[0] -> u_l2if.gen_fill_line[4].u_cg_fill_depth_high.u_icg/ENA
 
-At 869 ps they keep 65.8 ps. The sign-off groups below gave 20.2 ps of
+At 869 ps they keep 65.8 ps. The sign-off run below gave 20.2 ps of
 setup and 10.3 ps of hold at 909 ps.
 
 ECO round to 869 ps
@@ -103,41 +103,39 @@ share to 0.19%, and its own extraction then met 869 ps by 8.5 ps
 (ECO record). The round's netlist is proved equal to the synthesized
 one (``make eco``).
 
-Sign-off groups and own checks
-------------------------------
+Sign-off and own checks
+-----------------------
 
-``signoff run signoff/zrop.toml --only
-power,ir,slack,clocks,electrical,goals -j 8`` (``g909-1.2a``) on the
-909 ps database:
+``signoff-11`` (sign-off run record, Eleventh sign-off run) rebuilt the
+same databases in a clean clone of ``b501a95`` and passed every check of
+the 909 ps configuration, with these figures among others:
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed, 686 s
-   PASS  slack        54 of 54 items passed, 689 s
-   PASS  power        3 of 3 items passed, 711 s
-   PASS  ir           2 of 2 items passed, 985 s
-   PASS  clocks       18 of 18 items passed, 1873 s
+   PASS  slack        54 of 54 items passed, 1545 s
+   PASS  power        3 of 3 items passed, 1882 s
+   PASS  ir           2 of 2 items passed, 2408 s
+   PASS  mutants      2 of 2 items passed, 2660 s
+   PASS  clocks       18 of 18 items passed, 3810 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: power_mw=217.65 period_ns=0.909 setup_slack_ns=0.020167 hold_slack_ns=0.010334 logic_power_mw=25.196
 
-The goals group failed there only because the other goals' figures come
-from groups that the run left out; the logic power goal passed (25.2 mW
-against 27.9). The drop is 2.62% on VDD and 2.65% on VSS, against 3%. It
-was 2.00% and 1.49% in release 1.1: the lower die holds six bump rows
-where the taller one held seven, so each macro row has one rail's row over
-it and the other's about 20 um off.
+The logic power goal passed (25.2 mW against 27.9). The drop is 2.62% on
+VDD and 2.65% on VSS, against 3%. It was 2.00% and 1.49% in release 1.1:
+the lower die holds six bump rows where the taller one held seven, so
+each macro row has one rail's row over it and the other's about 20 um off.
+The bench passed 15 of 15, coverage 99.8% of lines and branches,
+gate-level simulation 24 of 24 on the synthesized and final netlists,
+equivalence, and mutants 29 of 30 and 18 of 20 (plan, Verification).
+The first runs of these groups (``g909-1.2a``, ``g869-1.2a`` and
+``mutants-1.2``, on commits that did not land) gave the same figures.
 
-The functional groups (``mutants-1.2``, ``signoff run signoff/zrop.toml
---only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings
--j 6`` on commit ``2e4afca``) all passed: the bench 15 of 15, coverage
-99.8% of lines and branches, gate-level simulation 24 of 24 on the
-synthesized and final netlists, equivalence, and mutants 29 of 30 and 18
-of 20 (plan, Verification).
-
-``make check-all`` on the 909 ps database passed every own check: scan
-(16 chains of 968 to 969 flip-flops, every bit out after its chain's
-length), the four-state reset check, SLVT 0.00%, utilization, port skew
-at SS and FF, reserved tracks, bump feed points and the four streaming-miss
-rates (5.333, 5.333, 5.302 and 5.302 samples a cycle).
+The own checks of the same run passed on the 909 ps database: scan (16
+chains of 968 to 969 flip-flops, every bit out after its chain's length),
+the four-state reset check, SLVT 0.00%, utilization, port skew at SS and
+FF, reserved tracks, bump feed points and the four streaming-miss rates
+(5.333, 5.333, 5.302 and 5.302 samples a cycle).
 
 Tree-stage report at 909 ps
 ---------------------------
@@ -172,7 +170,7 @@ release 1.1 repaired output paths that were not short. The final stage
 read the constraints once, in order, which is why its reports were right.
 
 The sign-off command times each mode and corner in a session of its own.
-Its effective constraints of ``g909-1.2a`` give ``l2_req_valid`` a budget of
+Its effective constraints in ``signoff-11`` give ``l2_req_valid`` a budget of
 0.5 ns in functional mode and 5 ns in shift and capture, each from a
 register that ``clk`` reaches in that mode (for example
 ``u_l2if.gen_fill_line[2].depth_low[34]`` in functional mode at SS), and
@@ -185,5 +183,6 @@ functional SDC again (commit ``a4305d3``).
 Not checked
 -----------
 
-The clocks group was not run on the ECO database here. Idle and overdraw
-power of this layout are in the power record.
+The first runs of the sign-off groups left the clocks group out on the ECO
+database; ``signoff-11`` ran it there too (sign-off run record). Idle and
+overdraw power of this layout are in the power record.

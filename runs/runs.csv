@@ -71,3 +71,12 @@ signoff-10,2026-12-21,7722fa8,final,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"o
 release-1.2-909,2026-12-21,8aff03b,release,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"on a commit that did not land (its machine was shut down before it was pushed): make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (112 min for both revisions): SIGNOFF PASS, 29 passed; lock passed; goals 6 of 6 (logic power 25.196 mW); record 28 of 28 figures equal runs/signoff.csv; own checks all pass"
 release-1.2-869,2026-12-21,8aff03b,release,0.869,0.0097,0.0,0.0103,0,0,33135.1,86593,"on a commit that did not land (its machine was shut down before it was pushed): the 869 ps part of the same make call, on its ECO round (167 resized): SIGNOFF PASS, 30 passed; lock passed; frozen passed; goals 9 of 9 (logic power 26.362 mW); record 30 of 30 figures equal runs/signoff.csv; own checks all pass; exit status 0"
 ci-1.2,2026-12-21,8aff03b,ci,,,,,,,,,"on a commit that did not land (its machine was shut down before it was pushed): env HOME= bash -c .ci/run in a clean clone, beside the release run's first minutes: 5 passed, 0 failed, 728 s"
+layout-1.2b,2026-12-21,b501a95,final,0.909,0.0154,0.0,0.0101,0,0,31539.0,86593,"make final eco THREADS=8 on the files of the re-committed tree (b501a95; RTL freeze f0a2411): every stage-log line that the clock gating record quotes equals layout-1.2a's (909 ps WNS 15.4 ps, 869 ps WNS -24.6 ps before the ECO, worst enable path +105.8 ps, tree skew 11.7 ps); a later make -B of the pictures rebuilt synthesis to the final stage, with the final DEF and netlist byte-equal to those of signoff-11 and the pictures byte-equal to the committed ones"
+eco1-1.2b,2026-12-21,b501a95,eco,0.869,0.0085,0.0,0.0101,0,0,31539.0,86593,"the ECO round of the same make call on layout-1.2b: 167 resized, SLVT 0.19%, proved equal to the synthesized netlist; as eco1-1.2a"
+floorplan-1.1-outline,2026-12-21,b501a95,floorplan,0.869,,,,,,34518.0,61209,"make floorplan THREADS=2 in a scratch clone of b501a95 with release 1.1's core (235.008 x 146.88 um) set in flow/settings.tcl: 46.0% starting utilization, outside the utilization check's 49.0% to 51.0%"
+activity-1.2b,2026-12-21,b501a95,rtl,0.909,,,,,,,,"make activity THREADS=4: every table line equals that of activity-1.2 (26.0%, 16.2%, 16.0% weighted by flip-flops); make activity-bad-dump refused the dump without u_tagger.u_cg_tag"
+budget-1.2b,2026-12-21,f381eb3,cts,0.909,,,,,,,,"make budget-reference on the tree stage of layout-1.2b: l2_req_valid required 384.0 ps (slack -208.8 ps) with the functional SDC read again after the scan modes, 659.6 ps (slack 66.7 ps) in the other three orders"
+power-1.2b,2026-12-21,b501a95,final,0.909,,,,,,,,"make power POWER_JOBS=4, then make power-idle at 909 and 869 ps with the TT parasitics of those overdraw runs, on layout-1.2b: logic overdraw 19.44/20.34 mW, idle 6.35/6.65 mW; gates 0.084 mW in overdraw and 0.045 mW at idle (909 ps); equal to power-1.2a"
+power-1.1b,2026-12-21,b501a95,release,0.909,,,,,,,,"make final eco THREADS=4 in a clean clone of 474a14b (flow slack 35.2 ps at 909 ps, ECO 25 resized), then from b501a95: make power, make power-workload-909 power-workload-869 POWER_WORKLOADS=workload (POWER_ROOT in that clone, with signoff/zrop_power.toml copied in), make power-idle at 909/869 ps and make power-workload at 909 ps on its layouts: sustained power_mw 232.41/240.31 (logic 39.84/41.67 mW), overdraw logic 37.54/39.27 mW, idle 29.27/30.65 mW, own method 39.70 mW against 39.84 mW; the idle bench passed on the RTL of 474a14b at 909 and 869 ps"
+signoff-11,2026-12-21,b501a95,final,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone of b501a95 with the lock beside it, 197 min with other runs beside it: SIGNOFF PASS at 909 ps (28 passed, goals 6 of 6) and at 869 ps (29 passed, goals 9 of 9); logic power 25.196 / 26.362 mW (goals 27.9 / 29.2); power 217.65 / 224.87 mW; IR 2.62%/2.65% and 2.72%/2.74%; ECO 167 resized (168 changes), SLVT 0.19%, 869 ps setup +9.7 ps, hold +10.3 ps; every own check passes on both; --record left runs/signoff.csv unchanged (equal to signoff-10)"
+views-1.2b,2026-12-21,b501a95,final,,,,,,,,,"make views THREADS=4 in the clone of signoff-11 on its final and ECO databases: GDS, abstract with 1193 M7 tracks open, Liberty at SS and FF (each corner in a session of its own; clk to l2_req_valid 279.5 ps at SS and 155.8 ps at FF at the smallest load, 909 ps), netlist, SPEF and each mode's SDC for both revisions"

@@ -568,6 +568,12 @@ reserved tracks, bump feed points and the four streaming-miss rates.
 Tenth sign-off run
 ------------------
 
+This run and the first release 1.2 run below were made on commits that
+did not land: the machine that held them was shut down before they were
+pushed, and only the working files survived. Those files were committed
+again as ``f0a537d``, ``f0a2411``, ``a4305d3`` and ``b501a95``, and
+``signoff-11`` (Eleventh sign-off run) repeats this run on them.
+
 ``signoff-10`` ran ``make signoff THREADS=8 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record`` in one call from a clean clone of commit
 ``7722fa8``, with a copy of the specification's lock beside the clone. It
@@ -723,6 +729,80 @@ The own checks passed on both revisions with the results of
 ``signoff-10``: scan, xprop, SLVT share, utilization (start 50.6%),
 port-register skew, reserved tracks, bump feed points and the four
 streaming-miss rates.
+
+Eleventh sign-off run
+---------------------
+
+``signoff-11`` repeats ``signoff-10`` on the re-committed tree. It ran
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in one
+call from a clean clone of commit ``b501a95``, with a copy of the
+specification's lock beside the clone, from 13:04 to 16:21 (197 minutes;
+the layout and power runs of the power record, and from its 92nd minute
+the release run below, ran beside it). It rebuilt both revisions, the ECO
+round included, gave SIGNOFF PASS on both, and passed every own check on
+both. Its ``--record`` left ``runs/signoff.csv`` unchanged (``git
+status`` in the clone was clean after each revision), so every recorded
+figure equals that of ``signoff-10``, and the final DEF and netlist are
+byte-equal to those of ``layout-1.2b``.
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 1545 s
+   PASS  power        3 of 3 items passed, 1882 s
+   PASS  ir           2 of 2 items passed, 2408 s
+   PASS  mutants      2 of 2 items passed, 2660 s
+   PASS  clocks       18 of 18 items passed, 3810 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   zrop_eco (869 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 634 s
+   PASS  slack        54 of 54 items passed, 2149 s
+   PASS  power        3 of 3 items passed, 2160 s
+   PASS  ir           2 of 2 items passed, 3114 s
+   PASS  mutants      2 of 2 items passed, 3976 s
+   PASS  clocks       18 of 18 items passed, 4915 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks, every one passing:
+
+.. code-block:: text
+
+   909 ps
+   scan PASS: 15491 scan flops in 16 chains of 968 to 969, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 135 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.00% at synth
+   utilization PASS: start 50.6% of cells and macros, place 52.8%, cts 55.1%, route 56.1%, final 56.1%
+   port_skew_SS PASS: SS 909 ps +9.3, SS 869 ps +9.3 ps;  port_skew_FF PASS: FF 909 ps +10.8, FF 869 ps +10.8 ps
+   reserved_tracks PASS: 1193 reserved M7 tracks free of signal shapes (32205 M7 shapes)
+   bumps PASS: signoff/zrop.toml feeds 780 points, every zrop.def strap under each pad and no other
+   miss_rate PASS: 5.333;  miss_rate_latency PASS: 5.333;  miss_rate_clean PASS: 5.302;  miss_rate_clean_latency PASS: 5.302
+   869 ps
+   scan PASS: 15491 scan flops in 16 chains of 968 to 969, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 135 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.19% at eco
+   utilization PASS: start 50.6% of cells and macros, final 56.1%, eco 56.1%
+   port_skew_SS PASS: SS 869 ps +9.6 ps;  port_skew_FF PASS: FF 869 ps +10.6 ps
+   reserved_tracks PASS: 1193 reserved M7 tracks free of signal shapes (32469 M7 shapes)
+   bumps PASS: signoff/zrop_eco.toml feeds 780 points, every zrop.def strap under each pad and no other
+   miss_rate PASS: 5.333;  miss_rate_latency PASS: 5.333;  miss_rate_clean PASS: 5.302;  miss_rate_clean_latency PASS: 5.302
+
+The figures of the table under ``signoff-10`` above hold for
+``signoff-11`` unchanged: logic power 25.196 and 26.362 mW on the
+sustained workload (goals 27.9 and 29.2 mW), power 217.65 and 224.87 mW,
+setup +20.2 and +9.7 ps, hold +17.7 ps at SS and +10.3 ps at FF, IR drop
+2.62% / 2.65% and 2.72% / 2.74%, 168 changes in the ECO round with
+0.19% SLVT. The three worst setup paths at SS and the worst enable paths
+are those given for ``signoff-10`` (the flow's final report of
+``layout-1.2b`` prints the same lines; clock gating layout record). The
+mutants group caught 29 of 30 and 18 of 20 on each revision, with
+survivors 20, 104 and 106 (plan, Verification).
 
 Release runs
 ------------
