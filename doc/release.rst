@@ -39,10 +39,13 @@ left ``runs/signoff.csv`` as ``signoff-10`` had written it. The release
 commit is ``f381eb3``, which changes from ``b501a95`` only records and
 documents and adds the diagnostic target ``make budget-reference``.
 ``make signoff SIGNOFF_FLAGS=--release`` in one call from a clean clone
-of ``f381eb3`` rebuilds both databases, runs the sign-off command in
-release mode on each and every own check on each (``release-1.2b-909``,
-``release-1.2b-869``; sign-off run record). Later commits change only
-run records and documents.
+of ``f381eb3`` then rebuilt both databases, ran the sign-off command in
+release mode on each and every own check on each: SIGNOFF PASS at 909 ps
+(29 passed, goals 6 of 6, record 28 of 28, ``release-1.2b-909``) and at
+869 ps (30 passed, goals 9 of 9, record 30 of 30, ``release-1.2b-869``),
+with figures equal to those of ``signoff-11`` (sign-off run record,
+Release 1.2 run on the re-committed tree). Later commits change only run
+records and documents.
 
 Every one of the project's own checks passes on both revisions, the four
 streaming-miss rates included, and nothing stands in ``signoff/pending``.

@@ -80,3 +80,6 @@ power-1.2b,2026-12-21,b501a95,final,0.909,,,,,,,,"make power POWER_JOBS=4, then 
 power-1.1b,2026-12-21,b501a95,release,0.909,,,,,,,,"make final eco THREADS=4 in a clean clone of 474a14b (flow slack 35.2 ps at 909 ps, ECO 25 resized), then from b501a95: make power, make power-workload-909 power-workload-869 POWER_WORKLOADS=workload (POWER_ROOT in that clone, with signoff/zrop_power.toml copied in), make power-idle at 909/869 ps and make power-workload at 909 ps on its layouts: sustained power_mw 232.41/240.31 (logic 39.84/41.67 mW), overdraw logic 37.54/39.27 mW, idle 29.27/30.65 mW, own method 39.70 mW against 39.84 mW; the idle bench passed on the RTL of 474a14b at 909 and 869 ps"
 signoff-11,2026-12-21,b501a95,final,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone of b501a95 with the lock beside it, 197 min with other runs beside it: SIGNOFF PASS at 909 ps (28 passed, goals 6 of 6) and at 869 ps (29 passed, goals 9 of 9); logic power 25.196 / 26.362 mW (goals 27.9 / 29.2); power 217.65 / 224.87 mW; IR 2.62%/2.65% and 2.72%/2.74%; ECO 167 resized (168 changes), SLVT 0.19%, 869 ps setup +9.7 ps, hold +10.3 ps; every own check passes on both; --record left runs/signoff.csv unchanged (equal to signoff-10)"
 views-1.2b,2026-12-21,b501a95,final,,,,,,,,,"make views THREADS=4 in the clone of signoff-11 on its final and ECO databases: GDS, abstract with 1193 M7 tracks open, Liberty at SS and FF (each corner in a session of its own; clk to l2_req_valid 279.5 ps at SS and 155.8 ps at FF at the smallest load, 909 ps), netlist, SPEF and each mode's SDC for both revisions"
+release-1.2b-909,2026-12-21,f381eb3,release,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (204 min for both revisions, with signoff-11 and a CI run beside it for part of it): SIGNOFF PASS, 29 passed; lock passed; goals 6 of 6 (logic power 25.196 mW); record 28 of 28; figure line equal to signoff-11's; own checks all pass"
+release-1.2b-869,2026-12-21,f381eb3,release,0.869,0.0097,0.0,0.0103,0,0,33135.1,86593,"the 869 ps part of the same make call, on its ECO round (167 resized): SIGNOFF PASS, 30 passed; lock passed; frozen passed; goals 9 of 9 (logic power 26.362 mW); record 30 of 30; figure line equal to signoff-11's; own checks all pass; exit status 0"
+ci-1.2b,2026-12-21,adc704a,ci,,,,,,,,,"env HOME= bash -c .ci/run in a clean clone, beside the release run's 869 ps part: 5 passed, 0 failed, 1495 s"

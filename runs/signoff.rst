@@ -804,6 +804,47 @@ are those given for ``signoff-10`` (the flow's final report of
 mutants group caught 29 of 30 and 18 of 20 on each revision, with
 survivors 20, 104 and 106 (plan, Verification).
 
+Release 1.2 run on the re-committed tree
+---------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran in
+one call from a clean clone of the release commit ``f381eb3``, with a copy
+of the specification's lock beside it, from 14:36 to 18:00 (204
+minutes; ``signoff-11`` ran beside it for its first 105 minutes and a CI
+run for 25 more). It rebuilt both databases, the ECO round included, ran
+the sign-off command in release mode on each (``release-1.2b-909``,
+``release-1.2b-869``), which holds each configuration to its release bars
+and compares every recorded figure with ``runs/signoff.csv``, and ran
+every own check on each. It ended with exit status 0. Both figure lines
+equal those of ``signoff-11`` character for character (compared with
+``diff``).
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 1930 s
+   PASS  clocks       18 of 18 items passed, 4452 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   zrop_eco (869 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 977 s
+   PASS  slack        54 of 54 items passed, 1870 s
+   PASS  clocks       18 of 18 items passed, 4406 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks passed on both revisions with the results of
+``signoff-11``: scan, xprop, SLVT share, utilization (start 50.6%),
+port-register skew, reserved tracks, bump feed points and the four
+streaming-miss rates.
+
 Release runs
 ------------
 
