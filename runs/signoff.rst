@@ -805,7 +805,7 @@ mutants group caught 29 of 30 and 18 of 20 on each revision, with
 survivors 20, 104 and 106 (plan, Verification).
 
 Release 1.2 run on the re-committed tree
----------------------------------------
+----------------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran in
 one call from a clean clone of the release commit ``f381eb3``, with a copy
