@@ -141,12 +141,19 @@ module zrop_axi (
             arready_q <= 1'b1;
           end
         end
-        OFFER_WRITE,
-        OFFER_READ: begin
+        // Go on only when the transfer took place at the pins on this
+        // edge: a master in reset drops its valids instead
+        OFFER_WRITE: begin
           awready_q <= 1'b0;
           wready_q <= 1'b0;
+          if (axi_awvalid && axi_awready && axi_wvalid && axi_wready)
+            state_q <= LAUNCH;
+          else
+            state_q <= IDLE;
+        end
+        OFFER_READ: begin
           arready_q <= 1'b0;
-          if (core_active_q)
+          if (axi_arvalid && axi_arready)
             state_q <= LAUNCH;
           else
             state_q <= IDLE;

@@ -482,6 +482,8 @@ package zrop_env;
     int last_zero_in_flight = 0;
     bit phase_pulses = 1'b1;
     bit reset_on_offer = 1'b0;
+    bit axi_reset_on_offer = 1'b0;
+    bit axi_valids_follow_reset = 1'b0;
 
     //--------------------------------------------------------------------------
     // reset windows, in sample cycles: outputs low from edge n+1, registers
@@ -1462,6 +1464,16 @@ package zrop_env;
       if (reset_on_offer && cycle % 2 == 0 && core_running(cycle) && (axi_awready === 1'b1 || axi_arready === 1'b1)) begin
         request_core_assert = 1;
         reset_on_offer = 0;
+      end
+
+      // An AXI reset whose pin falls in the axi_clk cycle in which the slave
+      // offers awready and wready. The master is in reset from here on, and
+      // its valids fall with the pin (the bench's top drops them).
+      if (axi_reset_on_offer && cycle % 2 == 0 && axi_awready === 1'b1 && axi_wready === 1'b1) begin
+        request_axi_assert = 1;
+        axi_master_reset = 1;
+        axi_valids_follow_reset = 1;
+        axi_reset_on_offer = 0;
       end
       color_sample();
       l2_sample();
@@ -3899,6 +3911,100 @@ package zrop_env;
       wait_generated();
       drain();
       test_handshakes();
+      test_axi_offer_reset();
+    endtask
+
+    // Offer a write of STENCIL_BACK with its current value and reset the
+    // AXI domain in the cycle of the offer, the valids falling with the pin,
+    // so that no transfer takes place. The pin stays low for four periods.
+    task axi_reset_at_offer();
+      access_t access;
+      int id;
+      int baseline;
+      int waited;
+      id = axi_post(1, ADDR_STENCIL_BACK, {4'd0, model.back}, 4'hF);
+      accesses[id].address_delay = 0;
+      accesses[id].data_delay = 0;
+      accesses[id].check_resp = 0;
+      baseline = axi_resets;
+      axi_reset_on_offer = 1;
+      for (waited = 0; axi_resets == baseline && waited < 200; waited++)
+        step(1);
+      axi_reset_on_offer = 0;
+      if (axi_resets == baseline) begin
+        fail("the slave never offered awready and wready");
+        finish_run();
+      end
+      request_axi_release = 1;
+      while (request_axi_release)
+        step(1);
+      step(1);
+      axi_wait(id, access);
+      checks_axi++;
+      if (!access.aborted || access.accept_cycle >= 0)
+        fail("the write offered at the AXI reset was taken at the pins");
+      step(8);
+    endtask
+
+    // The previous write must not be performed again after an AXI reset at a
+    // write offer: a CTRL write before a core reset, a FLUSH write, and an
+    // ERROR write-1-to-clear before a new error
+    task test_axi_offer_reset();
+      int lx;
+      int ly;
+      int evictions_before;
+      string message;
+      random_base(lx, ly);
+
+      note("AXI reset at a write offer after a CTRL write and a core reset");
+      reg_write(ADDR_CTRL, 32'h0d);
+      reg_expect(ADDR_CTRL, 32'h0d);
+      core_reset_pulse(5);
+      wait_handshakes("core reset before the offer");
+      reg_expect(ADDR_CTRL, 32'h0);
+      axi_reset_at_offer();
+      reg_expect(ADDR_CTRL, 32'h0);
+      check_registers();
+
+      note("AXI reset at a write offer after a FLUSH write, with 8 dirty lines");
+      dirty_lines(lx, ly, 8);
+      evictions_before = l2.evicted_lines;
+      axi_reset_at_offer();
+      step(200);
+      wait_idle("after the AXI reset at an offer");
+      checks_register++;
+      if (l2.evicted_lines != evictions_before)
+        fail($sformatf("%0d lines written back after an AXI reset at a write offer, none expected",
+                       l2.evicted_lines - evictions_before));
+      evictions_before = l2.evicted_lines;
+      reg_write(ADDR_FLUSH, 32'h1);
+      wait_idle("flush of the dirty lines");
+      message = model.flush_finished();
+      if (message != "")
+        fail(message);
+      checks_register++;
+      if (l2.evicted_lines - evictions_before != 8)
+        fail($sformatf("flush wrote back %0d lines, expected the 8 dirty ones", l2.evicted_lines - evictions_before));
+
+      note("AXI reset at a write offer after an ERROR write-1-to-clear and a new error");
+      l2.inject_ack(0, cycle);
+      step(24);
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_ACK);
+      reg_write(ADDR_ERROR, 32'h1F);
+      reg_expect(ADDR_ERROR, 32'h0);
+      l2.inject_ack(0, cycle);
+      step(24);
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_ACK);
+      axi_reset_at_offer();
+      reg_expect(ADDR_ERROR, 32'h1 << ERR_ACK);
+      reg_write(ADDR_ERROR, 32'h1F);
+      reg_expect(ADDR_ERROR, 32'h0);
+
+      // the block still works
+      set_state(ctrl_value(1, 1, FUNC_LESS, 1), random_face(), random_face());
+      reset_traffic(lx, ly, 400);
+      wait_generated();
+      drain();
     endtask
 
     //--------------------------------------------------------------------------
@@ -4508,6 +4614,7 @@ package zrop_env;
         "flush": test_flush();
         "axi": test_axi();
         "resets": test_resets();
+        "axi_offer_reset": test_axi_offer_reset();
         "handshakes": test_handshakes();
         "backpressure": test_backpressure();
         "color_stop": test_color_stop();

@@ -228,6 +228,16 @@ module zrop_tb;
       @(axi_pin_event);
       #(axi_pin_delay / 1000.0);
       axi_rst_n = axi_pin_value;
+      // a master in reset drives its valids low from the pin's fall
+      if (!axi_pin_value && env.axi_valids_follow_reset) begin
+        env.axi_valids_follow_reset = 0;
+        env.axi_awvalid = 0;
+        env.axi_wvalid = 0;
+        env.axi_arvalid = 0;
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_arvalid = 0;
+      end
     end
   end
 
