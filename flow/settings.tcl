@@ -90,8 +90,8 @@ set clock_layers M4-M7
 set place_density 0.62
 set setup_margin 0.0
 
-# Scan: plain flops swap to their scan twin. Reset synchronizers keep
-# their flops, which have an asynchronous clear.
+# Scan: plain flops swap to their scan twin. The reset synchronizers'
+# flops stay plain flops, out of the chains.
 set scan_chains 16
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port scan_en
@@ -111,15 +111,13 @@ set test_modes {shift capture}
 
 # Clock tree, in ps. Clock wires are estimated on M5, whose resistance is
 # close to that of the layers the tree routes on, in place of the kit's
-# far higher default. The register files' clock pins join the tree only
-# after it is built.
+# far higher default. The register files' clock pins are sinks of the
+# same tree as the flops.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 50
 set clock_max_skew 25
-set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # Repair after the tree and after global routing, in ps
 set tree_setup_margin 25
