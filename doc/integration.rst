@@ -30,7 +30,8 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are active low and may change at any time.
 Inside, each is synchronized to its domain's clock on assertion and
 release, so zrop's outputs change only on clock edges, also when a reset
-begins. Hold a reset low for at least four ``clk`` periods. You can assert
+begins. A reset input must be sampled low on at least four rising edges of
+``clk``, so hold it low for at least five ``clk`` periods. You can assert
 either alone. A core reset alone drops the tile cache's contents without
 writing them back, so software must flush first if the contents matter.
 

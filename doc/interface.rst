@@ -66,7 +66,10 @@ port goes to arbitration. The bar for a stream in which every line is new
 is 4.8 samples a cycle (90% of 16/3), with write-backs and without, and
 both with an L2 that answers at once and with an L2 round trip of 64 cycles
 (from fill request to first beat, and from last eviction beat to
-acknowledge). The design covers round trips up to 64 cycles
+acknowledge), taken as samples per cycle between the retirement of the
+256th and of the 1,280th quad of a stream of 1,536 quads (the 32nd and the
+480th of 512 without write-backs). The bar applies to 4 banks. The design
+covers round trips up to 64 cycles
 (``make check-miss-rate``).
 
 The stream of that bar (``test=miss_stream``) allocates the four quads of
@@ -167,12 +170,14 @@ An allocation taken on edge ``n`` has its tags at the port in the cycle that
 follows edge ``n+1``, with ``alloc_tag_valid`` equal to the ``alloc_valid``
 that was taken. ``alloc_ready`` is high only when two more tags can be given
 without exceeding 256 tags in flight, and never during the completion
-port's reset handshake. A tag is in flight from its allocation until its
+port's reset handshake. It may be low once more than 252 tags are in
+flight, so single requests reach 255 tags in flight and pairs 256. A tag is in flight from its allocation until its
 result leaves on the color port.
 
 Request ``k`` of ``alloc_line`` is the line address ``{qy[11:1],
 qx[11:1]}`` of the quad allocated on ``alloc_valid[k]``, sampled on the same
-edge. zrop claims each quad's line in tag order as soon as it is allocated,
+edge. The raster engine may change or withdraw a request that has not been
+taken. zrop claims each quad's line in tag order as soon as it is allocated,
 and starts any fill then, so that the fill overlaps the shader's work. The
 claims wait in a queue of 12 quads, and ``alloc_ready`` also falls when that
 queue might overflow within two edges.
@@ -235,12 +240,14 @@ Shader completion (west)
 Lane ``k`` carries only tags whose bit 0 equals ``k``. Each tag must be
 completed exactly once, and its position (``cmpl_qx``, ``cmpl_qy``) must
 lie in the line given for it on ``alloc_line``. ``cmpl_ready`` is high
-whenever the core domain is out of reset, so both lanes take one
+from edge ``m+2`` of a core reset, so both lanes take one
 completion each cycle. During the reset handshake (see Resets) every
 completion is taken and dropped without setting ``ERROR``. Otherwise a
 completion is dropped, and sets one bit of ``ERROR``, when it is on the
 wrong lane (``LANE``), when its tag is not allocated or has already been
 committed (``TAG``), or when its tag has already been completed (``DUP``).
+A tag counts as committed from the edge that puts its retire notice on the
+port.
 The checks are made in that order and only the first that fails is
 recorded.
 
@@ -393,7 +400,8 @@ order, so up to 32 requests can wait for their fills. Evictions go out as
 their lines are read from the banks, so evictions of different lines may
 leave in any order. ``l2_req_valid`` and ``l2_evict_valid`` move one
 transfer on every edge at which their ready is high, so requests and beats
-can go back to back. Each eviction is three beats of one line with
+can go back to back. zrop keeps ``l2_req_valid`` and ``l2_evict_valid``
+high, with address and data unchanged, until they are taken. Each eviction is three beats of one line with
 ``l2_evict_addr`` unchanged, and no beat of another line comes between
 them. A fill request for a line is never sent while an eviction of that
 line is pending or waits for its acknowledge. The order between an eviction
@@ -432,7 +440,7 @@ after one in which a buffer was empty, and low otherwise. While one buffer
 receives a line, it is high in every cycle after one in which another
 buffer was empty.
 
-``l2_ack_ready`` is high whenever the core domain is out of reset, during
+``l2_ack_ready`` is high from edge ``m+2`` of a core reset, during
 the L2 reset handshake as well, so zrop takes every acknowledge on the edge
 at which it is offered.
 
@@ -471,7 +479,9 @@ AXI4-Lite (south)
 The slave handles one access at a time. It takes a write only when both
 ``axi_awvalid`` and ``axi_wvalid`` have been high, and raises
 ``axi_awready`` and ``axi_wready`` together for one cycle. When a read and a
-write are both waiting, the write goes first. Responses are OKAY, or SLVERR
+write are both waiting, the write goes first. A write is waiting once
+``axi_awvalid`` and ``axi_wvalid`` have both been sampled high on one edge
+of ``axi_clk`` while the slave is idle. Responses are OKAY, or SLVERR
 for an address that is not in the register map and for an access that the
 core reset interrupts. Address bits ``[1:0]`` are ignored. ``axi_wstrb``
 selects the bytes written.
@@ -671,8 +681,9 @@ the outcome or says that the order is free.
        retires once its completion has arrived, every line operation and
        acknowledge ends, every dirty line is written back, every line is
        invalidated, and claiming resumes in the next cycle.
-       ``STATUS.flush_busy`` is high from the write's response until the
-       invalidation.
+       ``STATUS.flush_busy`` is high from the write's response and falls
+       in the cycle that ends with the invalidation, in which ``STATUS``
+       can read 5 (idle and dispatch held).
    * - A flush and quads allocated before it that have not yet claimed
        their lines
      - Whether their results are in the lines that the flush writes back
@@ -691,8 +702,9 @@ the input low, the domain's valid and ready outputs are low from edge
 ``n+1`` and its registers take their reset values on edge ``n+2``. A
 transfer on edge ``n+1`` or earlier is taken, but what it started may be
 lost. If edge ``m`` is the first edge to sample the input high again, the
-registers leave reset after edge ``m+1``. A reset input must stay low for at
-least four periods of ``clk``.
+registers leave reset after edge ``m+1``. A reset input must be sampled low
+on at least four rising edges of ``clk``, so hold it low for at least five
+``clk`` periods.
 
 While its domain is in reset, every valid and ready output of that domain
 is low, so no transfer takes place. After a reset ends, a request that is
@@ -726,8 +738,9 @@ as new again. The two handshakes are independent.
 
 Each request is high from edge ``n+2`` of the reset. After the reset ends,
 zrop ends the handshake on the edge after it samples the acknowledge high,
-provided it has sampled the acknowledge low on some edge since the request
-rose, and lowers the request on that edge. The request is then low for at
+provided it has sampled the acknowledge low on edge ``n+1`` of the reset
+that raised the request or on a later edge, during the reset included, and
+lowers the request on that edge. The request is then low for at
 least one cycle before the next reset raises it again. A core reset during
 a handshake keeps the request high and keeps a low acknowledge already
 seen. The neighbour samples the request on every rising edge of ``clk``,
