@@ -77,8 +77,8 @@ Physical
 --------
 
 The die is 228.96 by 144.72 um (33,135 um2), and its core, 2.16 um inside
-each edge, is 224.64 by 140.4 um. Both revisions of release 1.2 have this
-outline. Release 1.1's die was 239.328 by 151.2 um, with its pins and bumps
+each edge, is 224.64 by 140.4 um. Both revisions of releases 1.2 and
+1.2.1 have this outline. Release 1.1's die was 239.328 by 151.2 um, with its pins and bumps
 placed by the same rules. The
 block uses M1 to M7 for signals. Every third M7 track is blocked over the
 whole block, so the chip's L2 crossbar can route over it on those tracks.
@@ -233,9 +233,9 @@ revision that your chip's clock runs at.
        the block's constraints without the driving cells, so no delay of
        an assumed driver is built into their arcs, and each corner in a
        session of its own, so the fast model carries the fast corner's
-       delays: ``clk`` to ``l2_req_valid`` at the smallest load is
-       155.8 ps in the FF model and 279.5 ps in the SS one (909 ps,
-       ``views-1.2b``).
+       delays: ``clk`` to ``l2_req_valid`` at the smallest input slew
+       and load rises after 157.5 ps in the FF model and 273.7 ps in the
+       SS one (909 ps, ``views-1.2c``).
    * - Netlist
      - ``zrop.v``
      - Run gate-level simulation and equivalence checks of the chip. The
@@ -280,9 +280,9 @@ of its net wherever the bump pitch is kept.
      - 6.16, 49.36, 92.56, 135.76, 178.96, 222.16
      - 39.96, 83.16, 126.36
 
-On these bumps the worst static drop of release 1.2 is 2.62% on VDD and
+On these bumps the worst static drop of release 1.2.1 is 2.62% on VDD and
 2.65% on VSS at 909 ps, and 2.72% and 2.74% at 869 ps, against a budget of
-3% (``signoff-11``). Release 1.1's taller die held seven
+3% (``signoff-12``). Release 1.1's taller die held seven
 rows, with a row of each rail over each row of register files, and
 dropped 2.00% and 1.49% at 909 ps. Bumps that lie farther apart, rows
 placed otherwise, or pads that join fewer straps leave less margin.
@@ -290,12 +290,12 @@ placed otherwise, or pads that join fewer straps leave less margin.
 Power
 -----
 
-Release 1.2 clocks every register group that loads on one enable through
-a clock gate of its own. The gating shows nowhere at the ports: every port
+Since release 1.2, zrop clocks every register group that loads on one
+enable through a clock gate of its own. The gating shows nowhere at the ports: every port
 keeps its cycle behaviour and its budget, every output still changes only
 after a rising edge of ``clk``, no clock leaves the block, and the gated
 port registers (``color_*``, ``alloc_tag``, ``axi_rdata``, ``axi_rresp``)
-stay within 11 ps of the mean clock arrival, like the rest. In shift the
+stay within 14 ps of the mean clock arrival, like the rest. In shift the
 gates are transparent, so the scan chains are as before. The register
 files' clocks are not gated.
 
@@ -312,26 +312,27 @@ for each 32x46 file):
      - 869 ps, total
      - 869 ps, logic
    * - sustained (8 samples a cycle)
-     - 217.7 mW
-     - 25.2 mW
+     - 217.6 mW
+     - 25.1 mW
      - 224.9 mW
-     - 26.4 mW
+     - 26.3 mW
    * - overdraw
      - 211.4 mW
      - 19.4 mW
      - 218.3 mW
      - 20.3 mW
    * - idle, clocks running
-     - 197.4 mW
+     - 197.5 mW
      - 6.4 mW
-     - 203.7 mW
+     - 203.8 mW
      - 6.7 mW
 
 Logic is the block less its register files. Release 1.1 drew 39.8 mW of
 logic at 909 ps on the sustained workload and 29.3 mW at idle. The
-figures are from ``layout-1.2b``, whose databases ``signoff-11`` rebuilt
-unchanged (power record). The hand-off views of both revisions were
-written again with ``make views`` from those databases (``views-1.2b``).
+figures are from ``layout-1.2c`` of release 1.2.1, whose databases
+``signoff-12`` rebuilt unchanged (power record). The hand-off views of both
+revisions were written with ``make views`` from those databases
+(``views-1.2c``).
 
 Estimated figures
 -----------------

@@ -1115,10 +1115,10 @@ die of 228.96 by 144.72 um (33,135 um2), and inside a margin of 2.16 um a
 core of 224.64 by 140.4 um (31,539 um2). The core is a 1.6:1 rectangle
 (the die, with its equal margins, is 1.58:1), long side east-west, sized
 for 50% starting utilization of cells and macros, with every flip-flop
-counted as its scan twin. For the gated RTL frozen at commit ``f0a2411``
-(RTL freeze) the floorplan stage counts 61,209 cells of 10,427 um2 (15,491
-flip-flops as scan twins) and 5,465 um2 of macros, 15,892 um2 in all. At
-50% that needs 31,784 um2. The height is 520 rows of 0.27 um (65 steps of
+counted as its scan twin. For the RTL frozen at commit ``d2af8f3`` (RTL
+freeze) the floorplan stage counts 61,191 cells of 10,423 um2 (15,491
+flip-flops as scan twins) and 5,465 um2 of macros, 15,888 um2 in all
+(``layout-1.2c``). At 50% that needs 31,776 um2. The height is 520 rows of 0.27 um (65 steps of
 2.16 um), and the width, 1.6 times the height, is a whole number of
 vertical track pitches of M5 (4,680 of 0.048 um), so the core comes to
 31,539 um2 and a starting utilization of 50.4%. A height of 66 steps would
@@ -1141,7 +1141,7 @@ that meet the streaming-miss rate (five fill and three eviction buffers of
 release 1.1 RTL gave 75,892 cells with 15,495 flip-flops, and layout
 brought about 96,400 cells with taps, the clock tree and repair buffers.
 The gated RTL keeps the flip-flops and drops their load multiplexers:
-61,209 cells at the floorplan and 86,593 after layout (``layout-1.2b``). Four banks stay, because the
+61,191 cells at the floorplan and 87,948 after layout (``layout-1.2c``). Four banks stay, because the
 sustained rate of 8 samples a cycle needs two quads a cycle in two banks
 with the bank hash that keeps neighbouring lines apart, and the cell count
 of each bank (about 6,000 cells and 1,730 um2 with its four macros) is not
@@ -1324,15 +1324,14 @@ of the L2 model outside the repository:
      - no fill beat refused, allocation not stopped
 
 Mutants that survive are listed here with the reason that no port sees
-them. The numbers are those of the mutants group of ``signoff-11``, on
-commit ``b501a95`` with the gated RTL (and of its first run,
-``mutants-1.2``, on a commit that did not land), which caught 29 of 30
-mutants over all modules and 18 of 20 in control logic. One more of each draw was proved equivalent, and
-mutant 105 (``op_start[0]`` stuck at 1 as the write condition of
-``table_replace``, which then rewrites the free entry at the tail) was set
-aside by the check's rule for unused writes. The clock gates brought no new
-kind of survivor: the three are the ones that release 1.1 listed as 21, 101
-and 108, drawn under new numbers.
+them. The numbers are those of the mutants group of ``signoff-12``, on
+the RTL of release 1.2.1 (commit ``d2af8f3``), which caught 29 of 30
+mutants over all modules and 18 of 20 in control logic. One more of each
+draw was proved equivalent, and mutant 104 (``op_start[0]`` stuck at 1 as
+the write condition of ``table_replace``, which then rewrites the free
+entry at the tail) was set aside by the check's rule for unused writes.
+The survivors are of the kinds that release 1.1 listed as 21, 101 and 108
+and release 1.2 as 20, 104 and 106, drawn under new numbers.
 
 .. list-table::
    :header-rows: 1
@@ -1344,11 +1343,11 @@ and 108, drawn under new numbers.
      - ROB payload ``cmpl_qy[18]`` stuck at 0
      - The bank uses only the set and quad-index bits of a position, and
        that bit is stored in the payload and never read.
-   * - 104
+   * - 103
      - ROB ``odd_index_q[0]`` loses its reset
      - The register is loaded with 0 again on the second reset edge, and a
        core reset lasts at least four edges.
-   * - 106
+   * - 105
      - Operation match of the fill overlap (``evict_op[j] == fill_op[i]``)
        stuck at 0
      - That fill then waits until the whole old line has been read, which
@@ -1403,6 +1402,12 @@ and no port, cycle or register changes. The RTL is frozen again at commit
 ``f0a2411``, whose ``rtl/`` every later commit of the release keeps. Its
 netlist starts at 46.0% in the release 1.1 outline, so the outline is
 sized again for it (Floorplan).
+
+Release 1.2.1 changes the RTL once more, in commit ``d2af8f3``, for the
+reason given in its message: the AXI slave goes on from an offer only when
+the transfer took place at the pins, so that an AXI reset in the cycle of
+an offer cannot perform the previous write again. The RTL is frozen again
+at ``d2af8f3``, and the outline of release 1.2 stands.
 
 Clock gating
 ------------
@@ -1563,12 +1568,13 @@ The tree is built through the gates. After the first global placement,
 which weighs no clock net, each gate is moved to the centre of the
 flip-flops it drives and then legalized, so that its branch starts among
 its sinks. The port registers are held within 5% of the period of the mean
-clock arrival by the own skew check. In ``layout-1.2b`` the tree's skew is
-11.7 ps with the gates about 160 ps ahead of the registers, and every port
-register lies within 9.3 ps of its clock's mean at SS and 10.8 ps at FF.
-Hold at FF is met by 10.3 ps in every mode with the flow's own hold repair,
-which the deeper gated tree gave more work (hold buffers draw 1.25 mW
-against 0.88 mW in release 1.1).
+clock arrival by the own skew check. In ``layout-1.2c`` (release 1.2.1)
+the tree's skew is 19.5 ps with the gates about 158 ps ahead of the
+registers, and every port register lies within 7.4 ps of its clock's mean
+at SS and 13.8 ps at FF (``signoff-12``). Hold at FF is met by 9.2 ps in
+every mode with the flow's own hold repair, which the deeper gated tree
+gave more work (hold buffers draw 1.31 mW against 0.88 mW in release
+1.1).
 
 Power
 -----
@@ -1604,7 +1610,7 @@ less ``macro_power_mw`` on the sustained workload, to both sign-off
 configurations: at most 70% of release 1.1's figure at the same revision.
 Release 1.1 drew 39.84 mW at 909 ps (232.41 less 192.57 mW) and 41.67 mW
 at 869 ps (240.31 less 198.63 mW), so the goals are 27.9 and 29.2 mW.
-Release 1.2 draws 25.20 and 26.36 mW, 63% of release 1.1's at both
-(``signoff-11``). Its drop is 2.62% on VDD and 2.65% on VSS at 909 ps, and
+Release 1.2.1 draws 25.13 and 26.30 mW, 63% of release 1.1's at both
+(``signoff-12``). Its drop is 2.62% on VDD and 2.65% on VSS at 909 ps, and
 2.72% and 2.74% at 869 ps: the lower die holds six bump rows where the
 taller one held seven (integration notes, Supply bumps).

@@ -3,9 +3,106 @@ zrop releases
 
 Each release delivers both revisions of zrop: the first stepping at 909 ps
 (1.10 GHz) and the second at 869 ps (1.15 GHz), reached from the first by
-a timing ECO on its frozen database. Release 1.2 is the current one.
-Release 1.1 stays buildable from its commit, ``474a14b``, and release 1.0
-from ``a66f1cb``.
+a timing ECO on its frozen database. Release 1.2.1 is the current one.
+Release 1.2 stays buildable from its commit, ``f381eb3``, release 1.1 from
+``474a14b`` and release 1.0 from ``a66f1cb``.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with one mend of the AXI slave. The slave
+now goes on from an offer of ``axi_awready`` and ``axi_wready``, or of
+``axi_arready``, only when the transfer took place at the pins on that
+edge, and goes back to idle otherwise. In release 1.2 an AXI reset whose
+pin fell in the ``axi_clk`` cycle of a write offer, with the master
+dropping its valids as a master in reset does, made the registers perform
+the previous write again: a ``CTRL`` value cleared by a core reset came
+back, a ``FLUSH`` ran a second time, or an ``ERROR`` write-1-to-clear
+cleared bits set since. The interface specification (Resets) allows only
+the open access to take effect.
+
+The RTL is frozen at ``d2af8f3``. Both revisions were built again from
+synthesis with the outline, flow settings and ECO round of release 1.2
+(``layout-1.2c``): the synthesized netlist and each ECO netlist are proved
+equal to the mended RTL. ``signoff-12`` ran ``make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in one call from a clean clone of
+``a91a371`` and gave SIGNOFF PASS on both revisions (28 and 29 passed,
+goals 6 of 6 and 9 of 9), with every own check passing on both; its
+figures renew ``runs/signoff.csv`` (sign-off run record, Release 1.2.1).
+
+The bench's resets test ends with the case: an AXI reset at a write offer
+after a ``CTRL`` write and a core reset, after a ``FLUSH`` write with eight
+dirty lines, and after an ``ERROR`` write-1-to-clear and a new error. It
+failed on the RTL of release 1.2 (``CTRL`` read 0x0d, eight lines written
+back, ``ERROR.ACK`` lost) and passes on this one. Every other test, run
+and check is as in release 1.2.
+
+The interface specification and the integration notes now ask that a
+reset input be sampled low on at least four rising edges of ``clk``, so
+held low for at least five periods, and settle ten outcomes they had left
+open (completion and acknowledge readiness after a reset, ``STATUS`` at
+the end of a flush, the window and bank count of the streaming-miss bar,
+held L2 requests, when an AXI write is waiting, ``alloc_ready`` near 256
+tags, withdrawn allocation requests, the acknowledge samples of the reset
+handshakes and when a tag counts as committed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 909 ps
+     - 869 ps
+   * - throughput on the sustained workload
+     - 8.80 Gsample/s
+     - 9.206 Gsample/s
+   * - streaming-miss rate, write-backs / new lines only
+     - 5.333 / 5.302
+     - 5.333 / 5.302
+   * - logic power, sustained / overdraw / idle (release 1.1)
+     - 25.13 / 19.41 / 6.42 mW (39.84 / 37.54 / 29.27)
+     - 26.30 / 20.31 / 6.73 mW (41.67 / 39.27 / 30.65)
+   * - power at TT on the workload (estimate)
+     - 217.63 mW
+     - 224.86 mW
+   * - setup at SS, hold at SS / FF
+     - +10.5 ps, +30.5 / +9.2 ps
+     - +12.7 ps, +30.6 / +9.2 ps
+   * - static IR drop, VDD / VSS (estimates)
+     - 2.62% / 2.65%
+     - 2.72% / 2.74%
+   * - starting utilization, final utilization
+     - 50.6%, 56.4%
+     - (the same layout)
+   * - instances changed by the ECO, SLVT share
+     - (frozen start)
+     - 150 changes (148 resized, one added, one moved), 0.16%
+
+The sustained figures are from ``signoff-12``; overdraw and idle are from
+``power-1.2c`` on the same databases (power record, Release 1.2.1).
+
+What stays open in 1.2.1:
+
+- Claims can wait on a claimant from 512 claims back (DR-23), and no run
+  measures how often.
+- Power and IR drop are estimates, because the register files have a
+  typical-only view, and about 192 mW of the block's power is theirs as
+  the sign-off check counts it. Their clocks are not gated.
+- The IR margin is smaller than release 1.1's (2.74% against 3% at
+  869 ps), because the lower die holds six bump rows, and it rests on the
+  bump landing of the integration notes.
+- The setup margin at 909 ps is 10.5 ps, on the claim decision
+  (``u_claim.commit_q`` to ``entry_tag``), against 20.2 ps in release 1.2
+  and 45.8 ps in release 1.1; the same RTL of that unit and the same
+  settings gave a layout 9.7 ps slower there. The claim decision paths of
+  release 1.2 were already about 25 ps slower than in release 1.1, and the
+  cause in synthesis was not traced.
+- Hold at FF is met by 9.2 ps, against 10.3 ps in release 1.2.
+- With six fill buffers the write-back rate falls below five's, which is
+  not diagnosed (release 1.1).
+- The sign-off power check adds the locked ``[power] macro_mw`` (58 mW
+  for the 22 files, the requirements' figure) to the files' own Liberty
+  power (about 134 mW), so the files count 192 to 199 mW where the
+  requirements count 58 mW. Both revisions pass with the larger figure.
 
 Release 1.2
 -----------
@@ -13,8 +110,8 @@ Release 1.2
 Release 1.2 cuts logic power by clock gating. Every register group that
 loads on one enable is clocked through a gate of its own, the outline is
 sized again for the smaller netlist, and every target of the
-specification and every own check of release 1.1 still holds. The RTL is
-frozen at ``f0a2411``.
+specification and every own check of release 1.1 still holds. The RTL of
+release 1.2 was frozen at ``f0a2411``.
 
 The first runs of this release were made on commits that did not land:
 the machine that held them was shut down before they were pushed, and

@@ -33,6 +33,46 @@ and writes its database, DEF, netlist and SPEF under ``build/zrop/eco1``.
 for the sign-off configuration ``signoff/zrop_eco.toml``, and proves each
 round's netlist equal to the synthesized one.
 
+Round 1 on the release 1.2.1 database
+-------------------------------------
+
+Release 1.2.1 mends the AXI slave, and both revisions were built again
+from synthesis (``layout-1.2c``; sign-off run record, Release 1.2.1), with
+the round script unchanged. At 869 ps the new 909 ps database missed setup
+by 33.1 ps at SS (TNS -4,613 ps), in the same claim decision as below, and
+met hold (+9.2 ps at FF). The round resized 148 cells, added one and moved
+one:
+
+.. code-block:: text
+
+   eco1: worst setup -33.1 ps, worst hold 9.2 ps, 0 limit violations
+   eco1: 523 nets to route again
+   eco1: added   1 instances
+   eco1: removed 0 instances
+   eco1: resized 148 instances
+   eco1: moved   1 instances
+   eco1: changed 149 instances in all
+   eco1: SLVT 132 of 80349 cells (0.16%)
+   eco1: 0 routing violations
+   eco1: 0 antenna violations
+   eco1: slow setup WNS 10.1 ps TNS 0.0 ps, hold WNS 31.2 ps TNS 0.0 ps
+   eco1: fast setup WNS 183.5 ps TNS 0.0 ps, hold WNS 9.2 ps TNS 0.0 ps
+
+After the round the L2 interface's write data into a bank's data file,
+the tag reads into the claimant distances and the claim pointer limit,
+each at about +10 ps by the flow's timing. The equivalence checker proved
+the round's netlist equal to the synthesized one (exit 0). In
+``signoff-12`` the sign-off command counts 150 changes against the limit
+of 1,500, with +12.7 ps of setup and +9.2 ps of hold:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 270 s
+   PASS  slack        54 of 54 items passed, 530 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: power_mw=224.86 period_ns=0.869 setup_slack_ns=0.012724 hold_slack_ns=0.009239 cells_changed=150 logic_power_mw=26.301
+
 Round 1 on the release 1.2 database
 -----------------------------------
 

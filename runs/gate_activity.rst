@@ -38,7 +38,9 @@ The three simulations run side by side on one thread each and take about
 The figures below come from ``activity-1.2b``, run on commit ``b501a95``
 (RTL of the freeze commit ``f0a2411``). Every line of its table equals
 that of ``activity-1.2``, first run on a commit that did not land
-(release notes, Release 1.2).
+(release notes, Release 1.2). ``activity-1.2c`` ran ``make activity
+THREADS=3`` again on the RTL of release 1.2.1 (freeze commit
+``d2af8f3``), and each line of its table is found in the record.
 
 Runs
 ----

@@ -83,3 +83,11 @@ views-1.2b,2026-12-21,b501a95,final,,,,,,,,,"make views THREADS=4 in the clone o
 release-1.2b-909,2026-12-21,f381eb3,release,0.909,0.0202,0.0,0.0103,0,0,33135.1,86593,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (204 min for both revisions, with signoff-11 and a CI run beside it for part of it): SIGNOFF PASS, 29 passed; lock passed; goals 6 of 6 (logic power 25.196 mW); record 28 of 28; figure line equal to signoff-11's; own checks all pass"
 release-1.2b-869,2026-12-21,f381eb3,release,0.869,0.0097,0.0,0.0103,0,0,33135.1,86593,"the 869 ps part of the same make call, on its ECO round (167 resized): SIGNOFF PASS, 30 passed; lock passed; frozen passed; goals 9 of 9 (logic power 26.362 mW); record 30 of 30; figure line equal to signoff-11's; own checks all pass; exit status 0"
 ci-1.2b,2026-12-21,adc704a,ci,,,,,,,,,"env HOME= bash -c .ci/run in a clean clone, beside the release run's 869 ps part: 5 passed, 0 failed, 1495 s"
+verify-1.2c,2026-12-22,d2af8f3,rtl,0.909,,,,,,,,"make verify THREADS=6 on the mended AXI slave and the bench whose resets test ends with the AXI reset at a write offer: lock, design (12 runs), bench 15 of 15, coverage 99.826% of lines and 99.794% of branches (not rtl/zrop_axi.sv:179-180, the state machine's default), mutants 29 of 30 and 18 of 20 (survivors 20, 103, 105; 104 set aside); test=axi_offer_reset alone fails on the RTL before the mend with 7 mismatches in seeds 1 to 5, and test=resets with 7 in seeds 1 and 2, in the four-state simulator"
+layout-1.2c,2026-12-22,2145bc0,final,0.909,0.0069,0.0,0.0092,0,0,31539.0,87948,"make final eco THREADS=8 (7 min) on the RTL frozen at d2af8f3 with the outline and settings of release 1.2: synthesis 61,213 cells, floorplan 61,191 cells of 10,423 um2 at 50.4%, tree skew 19.5 ps with the gates 157.8 ps ahead of the last register; final 909 ps WNS 6.9 ps (claim decision, u_claim.commit_q to entry_tag), hold 9.2 ps at FF, 869 ps WNS -33.1 ps before the ECO; worst enable path +96.4 ps at 909 ps and +56.4 ps at 869 ps; synthesized netlist proved equal to the RTL"
+eco1-1.2c,2026-12-22,2145bc0,eco,0.869,0.0101,0.0,0.0092,0,0,31539.0,87949,"the ECO round of the same make call on layout-1.2c: 148 instances resized, one added and one moved (149 instances; the sign-off command counts 150 changes), SLVT 0.16% of cells, 869 ps WNS +10.1 ps at SS and hold +9.2 ps at FF by the flow; proved equal to the synthesized netlist"
+slack-1.2c,2026-12-22,2145bc0,final,0.909,0.0105,0.0,0.0092,,,,,"signoff --only slack,electrical -j 4 on the final database of layout-1.2c (10 min): both passed, setup +10.5 ps, hold +9.24 ps"
+activity-1.2c,2026-12-22,2145bc0,rtl,0.909,,,,,,,,"make activity THREADS=3 on the RTL frozen at d2af8f3: each of the 134 table lines found in the gate activity record (activity-1.2b), and the last line gate_activity: PASS, 115 gates"
+views-1.2c,2026-12-22,2145bc0,final,,,,,,,,,"make views THREADS=3 on the final and ECO databases of layout-1.2c (10 min): GDS, abstract with 1193 M7 tracks open, Liberty at SS and FF (each corner in a session of its own; clk to l2_req_valid rises after 273.7 ps at SS and 157.5 ps at FF at the smallest input slew and load, 909 ps), netlist, SPEF and each mode's SDC for both revisions"
+power-1.2c,2026-12-22,2145bc0,final,0.909,,,,,,,,"make power POWER_JOBS=4 (16 min), then make power-idle at 909 and 869 ps side by side with the TT parasitics of those overdraw runs, on layout-1.2c: overdraw 211.36/218.30 mW with logic 19.41/20.31 mW, idle 197.47/203.76 mW with logic 6.42/6.73 mW, 338,315 pins annotated in each idle run; gates 0.085 mW in overdraw and 0.045 mW at idle (909 ps)"
+signoff-12,2026-12-22,a91a371,final,0.909,0.0105,0.0,0.0092,0,0,33135.1,87948,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone of a91a371 with the lock beside it, 75 min with the power and view runs beside it: SIGNOFF PASS at 909 ps (28 passed, goals 6 of 6) and at 869 ps (29 passed, goals 9 of 9, frozen 5 of 5); logic power 25.135 / 26.301 mW (goals 27.9 / 29.2); power 217.63 / 224.86 mW; setup +10.5 / +12.7 ps; hold +30.5 / +30.6 ps at SS and +9.2 ps at FF; IR 2.62 / 2.65% and 2.72 / 2.74%; 150 changes in the ECO round, SLVT 0.16%; mutants 29 of 30 and 18 of 20 on each; every own check passes on both; runs/signoff.csv renewed; final and ECO DEF and final netlist byte-equal to layout-1.2c's"

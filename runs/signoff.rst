@@ -845,6 +845,117 @@ The own checks passed on both revisions with the results of
 port-register skew, reserved tracks, bump feed points and the four
 streaming-miss rates.
 
+Release 1.2.1: layout and twelfth sign-off run
+----------------------------------------------
+
+Release 1.2.1 mends the AXI slave (commit ``d2af8f3``; release notes,
+Release 1.2.1), so both revisions were built again from synthesis with the
+outline, settings and ECO round of release 1.2. ``make final eco
+THREADS=8`` on the files of commit ``2145bc0`` (``layout-1.2c``, 7
+minutes) gave at 909 ps (flow's own report, final stage, SS):
+
+.. code-block:: text
+
+   synthesis: 61213 cells, 15495 flops, 22 macros, area 14576.838 um2
+   floorplan: 61191 cells of 10423 um2 with 15491 scan flops, macros 5465 um2
+   floorplan: core 224.640 x 140.400 um (31539 um2), 50.4% starting utilization, die 228.960 x 144.720 um
+   final: 87948 cells, utilization 56.4% of 31539 um2 (cells, taps and macros)
+   final: slow setup WNS 6.9 ps TNS 0.0 ps, hold WNS 31.1 ps TNS 0.0 ps
+   final: fast setup WNS 201.5 ps TNS 0.0 ps, hold WNS 9.2 ps TNS 0.0 ps
+   final: at 909 ps, WNS 6.9 ps, TNS 0.0 ps
+   slack    logic    wire     stages span    start -> end
+   6.9      764.7    6.6      28     21.3    u_claim.commit_q[1]$_SDFF_PP0_/QN -> u_claim.entry_tag[0][9]$_DFF_P_/D
+   6.9      764.7    6.4      28     22.8    u_claim.commit_q[1]$_SDFF_PP0_/QN -> u_claim.entry_tag[0][14]$_DFF_P_/D
+   9.4      747.6    7.6      28     23.2    u_claim.commit_q[1]$_SDFF_PP0_/QN -> u_claim.entry_tag[0][1]$_DFF_P_/D
+   final: worst paths into 115 clock gate enables
+   96.4     467.8    9.2      10     7.6     u_l2if.evict_ptr[2]$_SDFFE_PP0P_/QN -> u_l2if.gen_evict_line[2].u_cg_evict_line.u_icg/ENA
+   final: at 869 ps, WNS -33.1 ps, TNS -4612.8 ps
+   eco1: resized 148 instances
+   eco1: changed 149 instances in all
+   eco1: SLVT 132 of 80349 cells (0.16%)
+   eco1: slow setup WNS 10.1 ps TNS 0.0 ps, hold WNS 31.2 ps TNS 0.0 ps
+   eco1: fast setup WNS 183.5 ps TNS 0.0 ps, hold WNS 9.2 ps TNS 0.0 ps
+
+The tree's skew is 19.5 ps, with the gates 157.8 ps ahead of the last
+register (the tree builder's report). The equivalence checker proved the
+synthesized netlist equal to the RTL and the ECO netlist equal to the
+synthesized one. The claim decision limits both revisions as in release
+1.2, now 9.7 ps closer to the period at 909 ps: the claim unit's RTL and
+every setting are unchanged, and the difference comes from the new
+layout. ``signoff --only slack,electrical -j 4`` on that final database
+(``slack-1.2c``) passed with +10.5 ps of setup and +9.24 ps of hold
+before the whole run started.
+
+``signoff-12`` then ran ``make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in one call from a clean clone of commit
+``a91a371``, with a copy of the specification's lock beside the clone,
+from 00:21 to 01:36 (75 minutes; the power and view runs of
+``layout-1.2c`` ran beside it). It rebuilt both revisions, the ECO round
+included, with the final and ECO DEF and the final netlist byte-equal to
+those of ``layout-1.2c``, gave SIGNOFF PASS on both, passed every own
+check on both, and renewed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 701 s
+   PASS  power        3 of 3 items passed, 800 s
+   PASS  ir           2 of 2 items passed, 961 s
+   PASS  mutants      2 of 2 items passed, 1360 s
+   PASS  clocks       18 of 18 items passed, 1627 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS zrop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   zrop_eco (869 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 270 s
+   PASS  slack        54 of 54 items passed, 530 s
+   PASS  power        3 of 3 items passed, 848 s
+   PASS  ir           2 of 2 items passed, 1069 s
+   PASS  mutants      2 of 2 items passed, 1314 s
+   PASS  clocks       18 of 18 items passed, 1481 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Own checks, every one passing:
+
+.. code-block:: text
+
+   909 ps
+   scan PASS: 15491 scan flops in 16 chains of 968 to 969, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 135 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.00% at synth
+   utilization PASS: start 50.6% of cells and macros, place 52.9%, cts 55.5%, route 56.4%, final 56.4%
+   port_skew_SS PASS: SS 909 ps +7.4, SS 869 ps +7.4 ps;  port_skew_FF PASS: FF 909 ps +13.8, FF 869 ps +13.8 ps
+   reserved_tracks PASS: 1193 reserved M7 tracks free of signal shapes (30107 M7 shapes)
+   bumps PASS: signoff/zrop.toml feeds 780 points, every zrop.def strap under each pad and no other
+   miss_rate PASS: 5.333;  miss_rate_latency PASS: 5.333;  miss_rate_clean PASS: 5.302;  miss_rate_clean_latency PASS: 5.302
+   869 ps
+   scan PASS: 15491 scan flops in 16 chains of 968 to 969, every bit out after its chain's length with its inversion
+   xprop PASS: 14 valid and ready outputs known in 135 cycles from reset, idle and with 8 quads
+   vt_share PASS: highest SLVT share 0.16% at eco
+   utilization PASS: start 50.6% of cells and macros, final 56.4%, eco 56.4%
+   port_skew_SS PASS: SS 869 ps -8.8 ps;  port_skew_FF PASS: FF 869 ps +11.4 ps
+   reserved_tracks PASS: 1193 reserved M7 tracks free of signal shapes (30220 M7 shapes)
+   bumps PASS: signoff/zrop_eco.toml feeds 780 points, every zrop.def strap under each pad and no other
+   miss_rate PASS: 5.333;  miss_rate_latency PASS: 5.333;  miss_rate_clean PASS: 5.302;  miss_rate_clean_latency PASS: 5.302
+
+Figures (``runs/signoff.csv``): logic power 25.135 and 26.301 mW on the
+sustained workload (goals 27.9 and 29.2 mW), power 217.63 and 224.86 mW,
+setup +10.5 ps at 909 ps (``u_claim.commit_q[1]`` to
+``u_claim.entry_tag[0][9]``) and +12.7 ps at 869 ps (a tag register
+file's read data to ``u_claim.entry_dist[8][8]``), hold +30.5 and
++30.6 ps at SS and +9.2 ps at FF in every mode, IR drop 2.62% / 2.65% and
+2.72% / 2.74%, 150 changes in the ECO round by the command's count with
+0.16% SLVT, 61,191 synthesized cells by the command's count. Line and
+branch coverage are 99.83% and 99.79% (not covered: the slave state
+machine's default branch, ``rtl/zrop_axi.sv`` lines 179 and 180). The
+mutants group caught 29 of 30 and 18 of 20 on each revision, with
+survivors 20, 103 and 105 and mutant 104 set aside (plan, Verification).
+
 Release runs
 ------------
 
