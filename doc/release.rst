@@ -29,6 +29,14 @@ SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in one call from a clean clone of
 ``a91a371`` and gave SIGNOFF PASS on both revisions (28 and 29 passed,
 goals 6 of 6 and 9 of 9), with every own check passing on both; its
 figures renew ``runs/signoff.csv`` (sign-off run record, Release 1.2.1).
+The release commit is ``b91e970``, which adds to ``a91a371`` only records
+and documents. ``make signoff SIGNOFF_FLAGS=--release`` in one call from a
+clean clone of it rebuilt both databases, ran the sign-off command in
+release mode on each and every own check on each: SIGNOFF PASS at 909 ps
+(29 passed, goals 6 of 6, record 28 of 28, ``release-1.2.1-909``) and at
+869 ps (30 passed, goals 9 of 9, record 30 of 30, ``release-1.2.1-869``),
+with figures equal to those of ``signoff-12`` (sign-off run record,
+Release 1.2.1 run). Later commits change only run records and documents.
 
 The bench's resets test ends with the case: an AXI reset at a write offer
 after a ``CTRL`` write and a core reset, after a ``FLUSH`` write with eight

@@ -91,3 +91,7 @@ activity-1.2c,2026-12-22,2145bc0,rtl,0.909,,,,,,,,"make activity THREADS=3 on th
 views-1.2c,2026-12-22,2145bc0,final,,,,,,,,,"make views THREADS=3 on the final and ECO databases of layout-1.2c (10 min): GDS, abstract with 1193 M7 tracks open, Liberty at SS and FF (each corner in a session of its own; clk to l2_req_valid rises after 273.7 ps at SS and 157.5 ps at FF at the smallest input slew and load, 909 ps), netlist, SPEF and each mode's SDC for both revisions"
 power-1.2c,2026-12-22,2145bc0,final,0.909,,,,,,,,"make power POWER_JOBS=4 (16 min), then make power-idle at 909 and 869 ps side by side with the TT parasitics of those overdraw runs, on layout-1.2c: overdraw 211.36/218.30 mW with logic 19.41/20.31 mW, idle 197.47/203.76 mW with logic 6.42/6.73 mW, 338,315 pins annotated in each idle run; gates 0.085 mW in overdraw and 0.045 mW at idle (909 ps)"
 signoff-12,2026-12-22,a91a371,final,0.909,0.0105,0.0,0.0092,0,0,33135.1,87948,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record in one call from a clean clone of a91a371 with the lock beside it, 75 min with the power and view runs beside it: SIGNOFF PASS at 909 ps (28 passed, goals 6 of 6) and at 869 ps (29 passed, goals 9 of 9, frozen 5 of 5); logic power 25.135 / 26.301 mW (goals 27.9 / 29.2); power 217.63 / 224.86 mW; setup +10.5 / +12.7 ps; hold +30.5 / +30.6 ps at SS and +9.2 ps at FF; IR 2.62 / 2.65% and 2.72 / 2.74%; 150 changes in the ECO round, SLVT 0.16%; mutants 29 of 30 and 18 of 20 on each; every own check passes on both; runs/signoff.csv renewed; final and ECO DEF and final netlist byte-equal to layout-1.2c's"
+bench-old-axi,2026-12-22,b91e970,rtl,0.909,,,,,,,,"signoff run signoff/zrop.toml --only bench -j 4 in a scratch clone of b91e970 with rtl/zrop_axi.sv of release 1.2 (f381eb3): FAIL, 14 of 15, test=resets BENCH FAIL with the 7 mismatches of the AXI reset at a write offer (CTRL reads 0x0d, 8 lines written back, ERROR reads 0); the bench sees the fault that d2af8f3 mends"
+ci-1.2.1a,2026-12-22,a91a371,ci,,,,,,,,,"env HOME= bash -c .ci/run in a clean clone, beside the release run's first minutes: 5 passed, 0 failed, 500 s in make ci"
+release-1.2.1-909,2026-12-22,b91e970,release,0.909,0.0105,0.0,0.0092,0,0,33135.1,87948,"make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release in one call from a clean clone of the release commit with the lock beside it (86 min for both revisions, a CI run and a bench run beside it for part of it): SIGNOFF PASS, 29 passed; lock passed; goals 6 of 6 (logic power 25.135 mW); record 28 of 28; figure line equal to signoff-12's; own checks all pass"
+release-1.2.1-869,2026-12-22,b91e970,release,0.869,0.0127,0.0,0.0092,0,0,33135.1,87949,"the 869 ps part of the same make call, on its ECO round (150 changes): SIGNOFF PASS, 30 passed; lock passed; frozen passed; goals 9 of 9 (logic power 26.301 mW); record 30 of 30; figure line equal to signoff-12's; own checks all pass; exit status 0; the clone's git status clean"

@@ -956,6 +956,47 @@ machine's default branch, ``rtl/zrop_axi.sv`` lines 179 and 180). The
 mutants group caught 29 of 30 and 18 of 20 on each revision, with
 survivors 20, 103 and 105 and mutant 104 set aside (plan, Verification).
 
+Release 1.2.1 run
+-----------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` ran in
+one call from a clean clone of the release commit ``b91e970``, with a copy
+of the specification's lock beside it, from 01:44 to 03:09 (86 minutes; a
+CI run and a bench run ran beside it for part of it). It rebuilt both
+databases, the ECO round included, ran the sign-off command in release
+mode on each (``release-1.2.1-909``, ``release-1.2.1-869``), which holds
+each configuration to its release bars and compares every recorded figure
+with ``runs/signoff.csv``, and ran every own check on each. It ended with
+exit status 0, and ``git status`` in the clone was clean. Both figure
+lines equal those of ``signoff-12`` character for character (compared with
+``diff``).
+
+.. code-block:: text
+
+   zrop (909 ps)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 695 s
+   PASS  clocks       18 of 18 items passed, 1889 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS zrop: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   zrop_eco (869 ps)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 344 s
+   PASS  slack        54 of 54 items passed, 589 s
+   PASS  clocks       18 of 18 items passed, 1739 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS zrop_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks passed on both revisions with the results of
+``signoff-12``: scan, xprop, SLVT share, utilization (start 50.6%),
+port-register skew, reserved tracks, bump feed points and the four
+streaming-miss rates.
+
 Release runs
 ------------
 
