@@ -479,12 +479,13 @@ AXI4-Lite (south)
 The slave handles one access at a time. It takes a write only when both
 ``axi_awvalid`` and ``axi_wvalid`` have been high, and raises
 ``axi_awready`` and ``axi_wready`` together for one cycle. When a read and a
-write are both waiting, the write goes first. A write is waiting once
-``axi_awvalid`` and ``axi_wvalid`` have both been sampled high on one edge
-of ``axi_clk`` while the slave is idle. Responses are OKAY, or SLVERR
-for an address that is not in the register map and for an access that the
-core reset interrupts. Address bits ``[1:0]`` are ignored. ``axi_wstrb``
-selects the bytes written.
+write are both waiting, the write goes first. A request is waiting from the
+edge of ``axi_clk`` after the one that first samples its valid high (for a
+write, ``axi_awvalid`` and ``axi_wvalid`` both high), and the slave chooses
+among those waiting on the edge on which it raises a ready. Responses are
+OKAY, or SLVERR for an address that is not in the register map and for an
+access that the core reset interrupts. Address bits ``[1:0]`` are ignored.
+``axi_wstrb`` selects the bytes written.
 
 Registers
 ---------
